@@ -1,0 +1,863 @@
+========================
+Atrium-PUD Specification
+========================
+
+Atrium-PUD is the pile-up deconvolution chip of a spallation-source detector
+digitizer. It sits behind a quad 14-bit ADC running at 50 MS/s. Each of its
+four channels removes the baseline, undoes the preamplifier decay and the
+shaper tail with two recursive sections, and keeps the resulting sharp stream
+in an SRAM. A subtraction engine then works through the stream in windows of
+128 samples. Each pass finds the largest remaining peak, records it and
+subtracts its scaled template, until the residual falls below a threshold or
+the pass limit is reached. Each peak found gives one 64-bit record, which
+leaves through a record FIFO and a 16-bit link to the backplane FPGA.
+
+The chip is built in IHP SG13G2 with a core clock of 115 MHz. It holds nine
+512x64 SRAMs (two per channel and the record FIFO), about 32,000 standard
+cells and 85 pads. The pins, packets, registers and records are specified in
+the Atrium-PUD Interface.
+
+
+Level, clocks and modes
+=======================
+
+The chip is implemented flat as one level, ``atrium``. The top module
+``atrium`` holds the pads and instantiates ``atrium_core`` as ``u_core``,
+which holds the clock muxes and all logic. The sign-off configuration of the
+level is ``signoff/atrium.toml`` with the locked limits in
+``signoff/atrium.limits.toml``. With no hardened partition, no flat-timing
+merge and no split of the IR-drop limit between levels is needed.
+
+The three clocks ``core_clk`` (115 MHz), ``adc_clk`` (50 MHz) and
+``link_clk`` (25 MHz) are mutually asynchronous. Each crossing is a
+Gray-pointer FIFO, a two-flop synchronizer of a level (``sync_2ff``) or a
+reset synchronizer (``reset_sync``).
+
+.. list-table:: Modes
+   :header-rows: 1
+   :widths: 12 40 48
+
+   * - Mode
+     - Held by case analysis
+     - Clocks
+   * - func
+     - ``test_mode`` = 0, ``scan_en`` = 0
+     - all three
+   * - mbist
+     - ``test_mode`` = 0, ``scan_en`` = 0, BIST enable at the collars = 1
+     - all three, ``core_clk`` at speed
+   * - shift
+     - ``test_mode`` = 1, ``scan_en`` = 1
+     - one clock on ``core_clk`` at 50 ns, the ``adc_clk`` and ``link_clk``
+       roots switched onto it by clock muxes
+   * - capture
+     - ``test_mode`` = 1, ``scan_en`` = 0
+     - as shift
+
+The clock mux at each root (``clock_mux``, an instantiated
+``sg13g2_mux2_1``) selects ``core_clk`` when ``test_mode`` is 1. The capture
+mode is not among the modes of the locked limits. It will be constrained and
+timed for setup and hold between all domains at the clock-tree stage, and its
+results will be given in this section.
+
+
+Units
+=====
+
+Each channel is one instance of ``channel`` (``u_ch0`` to ``u_ch3``) with
+``TEMPLATE_LENGTH`` = 32.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 62
+
+   * - Unit
+     - Clock
+     - Function
+   * - ``adc_capture``
+     - ``adc_clk``
+     - seven falling-edge and seven rising-edge flops beside the pads, one
+       sample per cycle with its flash bit
+   * - ``sample_fifo``
+     - both
+     - 8 x 15 bits, Gray pointers, paced read side
+   * - ``baseline_restorer``
+     - ``core_clk``
+     - tracks and subtracts the baseline
+   * - ``inverse_shaper``
+     - ``core_clk``
+     - two ``recursive_section`` instances in cascade
+   * - ``channel_buffers``
+     - ``core_clk``
+     - SRAM A (``u_deconv``, stream) and SRAM B (``u_residual``, residual),
+       stream writer
+   * - ``subtraction_engine``
+     - ``core_clk``
+     - pass scheduler, two lanes, template store, carry buffer, peak search,
+       phase, fine time
+   * - ``channel_config``
+     - ``core_clk``
+     - staging and active sets, commit, status counters
+   * - ``record_builder``
+     - ``core_clk``
+     - 64-bit pulse records, timestamps, record credits
+   * - ``record_arbiter``
+     - ``core_clk``
+     - round robin over the four channels
+   * - ``record_fifo``
+     - ``core_clk``
+     - 512 x 64 SRAM FIFO (``u_records.u_fifo_ram``), credit returns
+   * - ``link_tx``
+     - both
+     - readback merge, 8 x 64 asynchronous FIFO into ``link_clk``, beats
+   * - ``link_rx``
+     - both
+     - byte receiver, packet decoder, 8-deep asynchronous FIFO into
+       ``core_clk``
+   * - ``config_regs``
+     - ``core_clk``
+     - executes operations, broadcast write bus, readback holding register,
+       global registers, soft resets
+   * - ``timebase``
+     - ``adc_clk``
+     - synchronizes ``flash_gate`` once for all channels
+   * - ``mbist_controller``, ``mbist_collar``
+     - ``core_clk``
+     - March C- over all nine SRAMs, one collar per SRAM
+   * - wrappers
+     - any
+     - ``sram_512x64``, ``clock_gate`` (``sg13g2_slgcp_1``), ``clock_mux``,
+       ``sync_2ff``, ``reset_sync``
+
+
+Channel datapath
+================
+
+The rules in this section are bit-exact. The reference model, the RTL and the
+testbench follow them. All values are integers, ``>>>`` is an arithmetic
+shift (floor), and ``sat16`` clips to -32768..32767.
+
+Capture and flash alignment
+---------------------------
+
+The ADC drives the high half of a sample after each rising edge of
+``adc_clk`` and the low half after each falling edge (Atrium-PUD Interface,
+section ADC input). Seven falling-edge flops take the high half in the middle
+of the cycle. At the next rising edge seven rising-edge flops take the low
+half from the pins and seven more copy the high half from the falling-edge
+flops. The whole sample x = {high, low} therefore changes on one rising edge,
+and the half-cycle path out of the falling-edge flops is the only one of its
+kind.
+
+``timebase`` synchronizes ``flash_gate`` into ``adc_clk`` once for all four
+channels, with two rising-edge flops and no further register.
+``adc_capture`` registers the result once more beside the sample, and each
+cycle one 15-bit word {flash, x} is written into the sample FIFO. In the
+table the rising edges are counted from R0, the edge after which the ADC
+drives the high half of sample 0 together with the ``flash_gate`` level F0.
+Each row gives the register contents just after the edge.
+
+.. list-table:: Capture and flash alignment
+   :header-rows: 1
+   :widths: 8 24 16 14 14 24
+
+   * - Edge
+     - Pins after the edge
+     - Falling-edge flops
+     - Timebase stage 1
+     - Timebase stage 2
+     - Sample register
+   * - R0
+     - high half of 0, F0
+     - high half of -1
+     - F(-1)
+     - F(-2)
+     - sample -1, flash bit F(-3)
+   * - R1
+     - high half of 1, F1
+     - high half of 0
+     - F0
+     - F(-1)
+     - sample 0, flash bit F(-2)
+   * - R2
+     - high half of 2, F2
+     - high half of 1
+     - F1
+     - F0
+     - sample 1, flash bit F(-1)
+   * - R3
+     - high half of 3, F3
+     - high half of 2
+     - F2
+     - F1
+     - sample 2, flash bit F0
+   * - R4
+     - high half of 4, F4
+     - high half of 3
+     - F3
+     - F2
+     - sample 3, flash bit F1
+
+The low half of sample k is driven after the falling edge that follows R(k)
+and is taken at R(k+1). Sample k is thus in the sample register from R(k+1),
+and its flash bit is F(k-2), the level driven with the high half of sample
+k-2. The three register stages of the flash path against the one of the
+sample path give exactly these two samples. A testbench drives each
+``flash_gate`` change 1.0 ns to 4.5 ns after a rising edge, like a high half,
+and expects it on the flash bit of the sample two later.
+
+``sample_valid`` rises on the third rising edge after the reset of
+``adc_capture`` is released. With the release between R(a) and R(a+1),
+sample a+2 is the first valid one and is written into the FIFO at R(a+4). Its
+flash bit F(a) was taken by the timebase at R(a+1), after the release, so no
+valid sample carries the synchronizer's reset value. After ``rst_n`` the
+reset of ``adc_capture`` passes two reset synchronizers, the chip's and the
+channel's own, and is released at the fourth rising edge after ``rst_n``
+rises (the fifth if ``rst_n`` rises close to an edge). The pad flops have no
+reset.
+
+Sample FIFO
+-----------
+
+The FIFO holds eight 15-bit words in registers, written on ``adc_clk`` and
+read through an 8-to-1 multiplexer on ``core_clk``. Its 4-bit pointers cross
+in Gray code through ``sync_2ff``, and a word written at an ``adc_clk`` edge
+is offered after the second or third ``core_clk`` edge. The read side offers
+a word only when one is present and none was popped in the previous core
+cycle, which gives the recursive sections their two-cycle loop. The pop rate
+of 57.5 MS/s lies 15% above the nominal sample rate, and the FIFO does not
+fill while ``adc_clk`` stays within 13% of its nominal rate. A word written
+into a full FIFO is lost and sets the sticky overflow bit (STATUS bit 2),
+which reaches ``core_clk`` as an event through a synchronizer.
+
+Each side has one flop that its own reset clears and the first edge after the
+release sets. The partner synchronizes this flop, not the reset net. While
+its partner looks reset, a side parks its pointer at zero and neither writes
+nor offers a word, so the pointers agree at zero once both sides run again.
+Samples that arrive while the read side is in reset are dropped and do not
+count as overflow. This needs each reset to last at least four cycles of the
+partner's clock, about 35 ns on the write side and 80 ns on the read side,
+which ``rst_n`` and the channel soft reset both exceed. A word read in the
+two or three core cycles after the write side enters reset is still a sample
+written before that reset.
+
+Stream start
+------------
+
+After ``rst_n`` or its soft reset a channel discards samples until the first
+sample whose flash bit is 1 while the flash bit of the previous sample is 0.
+After any reset the previous flash bit counts as 0, so a ``flash_gate`` that
+is already high when the reset ends starts the stream at the first sample
+the channel takes. That sample is stream sample s = 0, in window 0. From then
+on each sample popped from the FIFO is streamed, and the windows do not
+realign. The stream index s counts samples at the input of the baseline
+restorer. The restorer and the sections see only streamed samples.
+
+After ``rst_n`` all four channels take the same first sample, and a flash
+in progress starts their streams together. The case of a channel soft reset
+that ends during a flash is given in the Atrium-PUD Interface, section
+Resets.
+
+Baseline restorer
+-----------------
+
+The baseline b is 22 bits unsigned (Q14.8). At stream sample 0 it is loaded
+with x << 8 before the step below, so that this sample gives y = 0. The load
+takes place whatever BLR_THRESHOLD is. A baseline starting from 0 would only
+be acquired with BLR_THRESHOLD above the baseline level. For each sample x::
+
+    y = x - (b >> 8)                                   16-bit signed
+    if |y| < BLR_THRESHOLD:
+        b = b + (((x << 8) - b) >>> BLR_SHIFT)
+
+The result stays within 0..(16383 << 8), and BLR_THRESHOLD = 0 stops all
+updates after the load. The output y goes to the first section. The
+restorer is told of stream sample 0 by a flag that comes with the sample.
+It gives y one core cycle after the sample and updates b in the next cycle.
+
+Recursive sections
+------------------
+
+Each section realizes (1 - b z^-1) / (1 - a z^-1). The zero and the pole are
+both coded as 1 - C * 2^-K, with a 16-bit unsigned C and a 5-bit K from 0 to
+24 (codes above 24 act as 24)::
+
+    b = 1 - ZERO_C * 2^-ZERO_K
+    a = 1 - POLE_C * 2^-POLE_K
+
+Pole-zero cancellation needs fine steps near 1. A 50 us decay at 20 ns
+samples has 1 - a = 4.0e-4, coded as POLE_K = 24 and POLE_C = 6711, which
+steps the decay constant by 0.015%. A zero in Q1.15 and a pole with K up to
+15 gave the same decay only about 13 codes, steps of 8%.
+
+A pole near 1 with its product rounded in 16 bits would leave a dead band
+(about 1,260 LSB at a = 0.9996). To avoid it the section keeps the remainder e
+of the pole product and feeds it into the next sample, and its state then
+decays to 0 from any start. The zero product is rounded to nearest. The state
+is xp (previous input) and y (previous output), both 16-bit signed, and e, 24
+bits unsigned with 0 <= e < 2^POLE_K, all reset to 0. With h = 2^(ZERO_K-1),
+or 0 when ZERO_K is 0, each input x gives::
+
+    g  = (ZERO_C * xp + h) >>> ZERO_K
+    f  = x - xp + g
+    d  = e - POLE_C * y                                33-bit signed
+    st = d >>> POLE_K
+    e' = d - (st << POLE_K)
+    y' = sat16(y + st + f)
+    xp = x,  y = y',  e = e'
+
+The output y' goes to the second section, whose output goes to the stream
+writer. A clipped y' in either section marks the window of that sample as
+saturated. Each section has one 17 x 16 multiplier for both products, with
+ZERO_C * xp in the input cycle and POLE_C * y in the next. The third cycle
+adds, shifts, saturates and keeps e'. A section takes three core cycles and
+its pole loop closes in two, which the two-cycle sample spacing allows. The
+restorer and both sections deliver a sample to the stream writer 7 core cycles
+after it is popped.
+
+The shaper set (BLR_THRESHOLD, BLR_SHIFT and both sections' ZERO_C, ZERO_K,
+POLE_C and POLE_K) is sampled with each sample. It changes only at the first
+sample of a window (Configuration switch). The states xp, y and e carry across
+the change. An e that a switch to a smaller POLE_K leaves at or above 2^POLE_K
+passes its excess into the first output after the switch.
+
+Stream writer and buffers
+-------------------------
+
+Sample s lies in window w = s >> 7, taken as a 16-bit wrapping number. It is
+stored at word address (s >> 2) mod 512, lane s & 3, bits
+[16 * lane + 15 : 16 * lane]. Each buffer holds 2,048 samples (16 windows,
+41 us). SRAM A holds the stream and SRAM B the residual of the window being
+processed, with the same addressing. The writer collects four samples into a
+word and writes it into SRAM A in a cycle without an engine read, holding at
+most one word (Atrium-PUD Interface, section Contention and ordering).
+
+Windows, drops and credits
+--------------------------
+
+The engine processes window e when both of these hold:
+
+* the writer has written all of window e and the first word of window e+1
+  (samples up to 128(e+1) + 3) into SRAM A,
+* the channel has at most 128 - PASS_LIMIT records in flight, taking the
+  pass limit that window e will run with. A record is in flight from its
+  hand-over by the builder until the record FIFO pops it, which returns its
+  credit to the channel.
+
+While the engine is between windows the lag, (writer window) - e, is checked,
+where the writer window is s >> 7 of the next sample to be written. While the
+lag is 14 or more, window e is dropped: e steps by 1, DROP_COUNT steps
+(saturating), the carry buffer, the claimed start and the left neighbour are
+cleared, and the next record of the channel carries DROPPED. Windows are not
+dropped inside a window. A window starts with a lag of 13 at most and lasts at
+most eight passes (560 cycles, 1.9 windows), so the lag stays below 15.9
+windows and the writer cannot reach the window being processed or its
+look-ahead.
+
+Configuration switch
+--------------------
+
+A commit with tag t sets the channel's pending bit. The shaper set switches to
+the staged values at the first sample of the first window w that the writer
+starts with (w - t) >= 0 as a signed 16-bit number. The engine set
+(PEAK_THRESHOLD, PASS_LIMIT, TEMPLATE_OFFSET, the four phase gains and
+TEMPLATE) switches at the start of the first window e with (e - t) >= 0, and
+the pending bit clears there. A tagged window that is dropped thus switches at
+the next window started. While pending, the staging set is frozen (Atrium-PUD
+Interface, section Registers), and repeating the shaper switch at later
+windows has no effect.
+
+PASS_LIMIT of 0 acts as 1 and values above 8 act as 8. A TEMPLATE_OFFSET
+above T - 1 acts as T - 1, where T = ``TEMPLATE_LENGTH``.
+
+Passes
+------
+
+The engine keeps between windows a carry buffer carry[0..T+2] (16-bit
+signed), the claimed start and the left neighbour, all cleared by reset and
+by a drop. Within window e, r[i] (i = 0..127) is the residual and la[i]
+(i = 0..3) the look-ahead residual. carry[i] counts as 0 for i > T + 2.
+
+Pass 1 reads SRAM A and writes r into SRAM B::
+
+    r[i]  = sat16(A[128e + i] - carry[i])          i = 0..127
+    la[i] = sat16(A[128(e+1) + i])                 i = 0..3
+
+The whole carry buffer is consumed by pass 1 and cleared before any
+accumulation of this window.
+
+Pass k >= 2 reads and writes SRAM B, with c_(k-1) the template contribution
+of peak k-1::
+
+    r[i]  = sat16(r[i] - c_(k-1)(i))               i = 0..127
+    la[i] = sat16(A[128(e+1) + i] - carry[i])      i = 0..3
+
+Here carry holds the accumulation of peaks 1 to k-1 of this window.
+
+Peak search
+-----------
+
+After the subtraction of pass k the engine searches the sequence z, with
+z[-1] = left neighbour, z[i] = r[i] for i = 0..127 and z[128 + j] = la[j]
+for j = 0..3. The candidates are i = claimed start..127 and i = 128..130. A
+candidate is a local maximum if z[i] > z[i-1] and z[i] >= z[i+1]. The peak p
+is the local maximum with the largest z[p], the lowest p on a tie. Let
+P = z[p], L = z[p-1] and R = z[p+1].
+
+If there is no local maximum, or P < PEAK_THRESHOLD (signed), the window
+ends without a record. Otherwise peak k is recorded. The window goes on with
+pass k + 1 if k < PASS_LIMIT and ends after the record if k = PASS_LIMIT.
+A window of n pulses therefore takes n + 1 passes.
+
+Phase and fine time
+-------------------
+
+The phase phi, in quarter samples and positive for a pulse later than p, is
+found without division::
+
+    D = 2P - L - R          (> 0 for a local maximum, 18 bits)
+    N = R - L
+    if 4|N| >= 3D:   phi = 2 * sign(N)
+    elif 4|N| >= D:  phi = sign(N)
+    else:            phi = 0
+
+The fine time FT, in 1/256 sample and 8-bit signed, is 0 if D = 0, and
+otherwise 128 * N / D truncated toward zero and clamped to -128..127. A
+serial divider computes it during the next pass.
+
+Template contribution and carry
+-------------------------------
+
+The contribution of peak (p, P, phi) at position i, counted from the start of
+the window and possibly outside 0..127, is::
+
+    j    = i - p + TEMPLATE_OFFSET
+    t(j) = TEMPLATE[j] for 0 <= j < T, else 0
+    W(i) = (4 - phi) * t(j) + phi * t(j-1)        for phi >= 0
+    W(i) = (4 + phi) * t(j) - phi * t(j+1)        for phi < 0
+    S    = P                                      for phi = 0
+    S    = sat16((P * G + 16384) >>> 15)          otherwise
+    c(i) = (S * W(i) + 512) >>> 10
+
+W lies in 0..1020. G is the phase gain of phi (GAIN_M2, GAIN_M1, GAIN_P1 or
+GAIN_P2, unsigned Q1.15), and the record keeps P.
+
+Positions i < 0 are dropped, because that window is finished. Positions
+0..127 are subtracted in the next pass of this window, if there is one.
+Positions i >= 128 are accumulated at once, as carry[i-128] =
+sat16(carry[i-128] + c(i)), as soon as the peak is found. This includes the
+last peak of a window stopped at the pass limit and peaks in the look-ahead,
+whose whole template beyond 127 goes to the carry. The carry is computed two
+words per cycle in sample order and stays ahead of the next window's pass 1,
+which consumes two samples per cycle.
+
+Interpolation lowers the template's weight at the peak itself, below the
+on-grid weight 4 * t(TEMPLATE_OFFSET). Scaled by P alone, an interpolated
+template therefore leaves part of the peak behind. The reference model's
+off-grid test found up to 5.9% of the amplitude left at half-sample offsets,
+which gave a false second record at the reset threshold. Each gain restores
+the weight at the peak to its on-grid value, and the host computes the gains
+from its template (Atrium-PUD Interface, section Registers). With the gains,
+a Gaussian pulse of sigma 2 samples and amplitude 10,000, against a template
+sampled from the same shape, gives one record at every offset in steps of
+1/16 sample, and leaves at most 4.7% of its amplitude.
+
+Window end
+----------
+
+At the end of window e the left neighbour becomes r[127] as written in the
+last pass. A peak with p >= 128 is a look-ahead peak with m = p - 128. The
+claimed start of window e+1 is m + 1 for the largest m of the look-ahead
+peaks recorded in window e, and 0 if there was none. The search of window e+1
+thus skips the samples already recorded.
+
+Saturation flag
+---------------
+
+The record of pass k of window e carries SATURATED if a section clipped any
+sample of window e, or if a ``sat16`` clipped in the residual or look-ahead
+subtraction of passes 1 to k of window e, or in the carry accumulation of
+peaks 1 to k of window e. The carry of peak k is accumulated before its
+record is built.
+
+Timestamps
+----------
+
+Each channel keeps a 24-bit stream counter a = s mod 2^24 and the indices of
+the last two samples at which the flash bit rose, G_last and G_prev, both 0
+after reset (the first rise is at s = 0). For a peak at a = 128e + p
+(mod 2^24)::
+
+    ts = a - G_last    if (a - G_last) mod 2^24 < 2^23
+    ts = a - G_prev    otherwise                      (mod 2^24)
+
+Because the flash bit travels with the samples, all four channels give the
+same timestamp for a simultaneous pulse. The other record fields are given in
+the Atrium-PUD Interface, section Records.
+
+
+Engine schedule
+===============
+
+A window of 128 samples lasts 2.56 us, or 294.4 core cycles. A pass streams
+the window's 32 words through the two lanes at two samples per cycle,
+alternating reads and writes, and holds the SRAM port for 64 cycles. Pipeline
+fill, peak selection, phase and the gain product count against each pass,
+because the next pass needs the peak of this one. The gain product uses a
+fill cycle.
+
+.. list-table:: Cycle budget
+   :header-rows: 1
+
+   * - Item
+     - Core cycles
+   * - window (128 samples at 50 MS/s)
+     - 294.4
+   * - SRAM port per pass (32 reads, 32 writes)
+     - 64
+   * - fill, peak selection, phase and gain
+     - at most 6
+   * - pass
+     - at most 70
+   * - four passes
+     - at most 280
+   * - window start and drop check
+     - 14.4
+
+Four passes a window are sustained. A window of n pulses takes n + 1 passes,
+so the sustained rate is three cleared pulses a window per channel, or four
+records a window when all windows stop at a pass limit of 4. Four channels
+at four records a window give 6.25 million records per second, the rate of
+the link (one record per four ``link_clk`` cycles). Deeper bursts draw on the
+buffer lag of up to 13 windows and then drop windows.
+
+The carry of a peak has at most T + 3 words (51 at T = 48) and takes at most
+26 cycles at two words per cycle. It runs beside the next pass, and any wait
+it causes at T = 48 counts in the 14.4 spare cycles. The engine reads SRAM A
+in pass 1 and for the look-ahead word of each pass, and not in two
+consecutive cycles, which leaves the stream writer a free cycle in every two.
+
+The passes per window measured by ``+test=overload`` will be entered here
+from the first bench runs on the RTL.
+
+
+Record and configuration paths
+==============================
+
+Each channel's ``record_builder`` hands records to ``record_arbiter``, which
+serves the four channels in round robin into ``record_fifo``. The record FIFO
+is a single-port 512 x 64 SRAM. Writes have priority and reads use the free
+cycles. Its read data reaches ``link_tx`` through one register stage. There
+the readback holding register is merged in at record boundaries, ahead of the
+FIFO head, and the records cross into ``link_clk`` through an 8 x 64
+asynchronous FIFO and leave as four beats. Each pop of a channel's record
+pulses that channel's credit return. At 128 credits a channel, the four
+channels cannot overfill the 512 entries.
+
+``link_rx`` decodes packets in ``link_clk`` and passes whole operations (op,
+target, address and data or tag, 37 bits) through an 8-deep asynchronous FIFO
+into ``core_clk``. ``config_regs`` executes one operation per core cycle. A
+write goes onto the broadcast write bus, with a qualified write strobe per
+channel. A read loads the readback holding register if it is empty, and is
+otherwise dropped and counted. A commit goes to the channels it targets.
+
+
+Memories and MBIST
+==================
+
+The nine SRAMs are ``RM_IHPSG13_1P_512x64_c2_bm_bist`` macros, 784.48 x
+191.34 um with all pins on one long edge, each behind ``sram_512x64``:
+``u_ch<n>.u_buffers.u_deconv`` (SRAM A), ``u_ch<n>.u_buffers.u_residual``
+(SRAM B) and ``u_records.u_fifo_ram``. ``A_DLY`` is tied high and ``A_BM``
+and ``A_BIST_BM`` to all ones. With a read access of about 6.5 ns at the slow
+corner, ``A_DOUT`` goes straight into a register placed at the pins with no
+logic between. The SRAM clock pins are clocked about 0.9 ns ahead of the
+register sinks at the slow corner, which helps the read path and the hold at
+the SRAM inputs (Timing budgets).
+
+A rising edge of ``mbist_start``, synchronized into ``core_clk``, starts
+``mbist_controller``. It holds the channel and link transmitter soft resets
+asserted and freezes the record FIFO, then runs March C- over the 512
+addresses of all nine SRAMs together, one operation per cycle::
+
+    {⇕(w0); ⇑(r0,w1); ⇑(r1,w0); ⇓(r0,w1); ⇓(r1,w0); ⇕(r0)}
+
+The march runs twice, with a solid background (0 is all zeros) and a
+checkerboard (0 is 0x5555... at even addresses and 0xAAAA... at odd
+addresses, 1 its inverse). Ten operations on 512 addresses for two
+backgrounds take 10,240 cycles, about 10,300 with the enable guards and the
+compare pipeline.
+
+The controller broadcasts ``bist_en``, operation valid, write and read,
+address, data pattern and background select, and each ``mbist_collar``
+registers the bus once. The collar drives its SRAM's BIST pins, compares the
+read data with the expected pattern in a pipeline and keeps a sticky fail
+bit. ``A_BIST_CLK`` shares the ``A_CLK`` net. The collar holds ``A_MEN`` and
+``A_BIST_MEN`` low for one cycle on each side of a change of ``A_BIST_EN``,
+because the datasheet forbids an access in those cycles. This BIST_EN guard
+also covers a functional write-back still in flight when the test starts.
+
+A second register stage in the collar drives the BIST pins, so that every
+guard decision is made from flops. An operation taken by the bus register at
+edge E0 is on the pins after E1 and performed by the SRAM at E2, and a failing
+read sets the fail bit at E4. Only reads are compared. An operation issued in
+the cycle in which ``bist_en`` rises, or in the last cycle before it falls, is
+suppressed. The controller therefore raises ``bist_en`` at least 8 cycles
+before its first operation and lowers it at least 11 cycles after its last.
+
+At the end ``mbist_done`` rises and ``mbist_fail`` gives the OR of the fail
+bits. The controller empties the record FIFO and the arbiter, clears the
+channels' record credits and releases the soft resets 16 cycles later, so
+the datapath restarts with its configuration kept. The results stay until the
+next ``mbist_start`` or ``rst_n``. For the hand-over, ``+test=mbist`` must
+pass on the final netlist.
+
+
+Resets
+======
+
+All resets are asynchronous and active low. ``rst_n`` asserts at once in all
+domains and is released in each by a ``reset_sync`` of two flops. Each
+domain leaves reset within three cycles of its clock. In test mode the
+synchronizers are bypassed and the tester drives the resets directly. The
+two soft resets are started by SOFT_RESET and last 16 core cycles. Each
+reset can occur alone. The port behaviour is given in the Atrium-PUD
+Interface, section Resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 22 18
+
+   * - Reset
+     - Clears
+     - Keeps
+     - Minimum length
+   * - ``rst_n``
+     - everything, with the configuration and the MBIST result
+     - nothing
+     - 200 ns
+   * - channel soft reset
+     - capture (through a synchronizer into ``adc_clk``), sample FIFO,
+       restorer, section states, stream and window counters, engine, carry,
+       record builder, STATUS bits 1 and 2, DROP_COUNT, REFUSED_WRITES,
+       pending commit, PENDING_TAG
+     - staging and active configuration, records already handed over and
+       their credits
+     - 16 core cycles
+   * - link transmitter soft reset
+     - 8 x 64 link FIFO, reading side first, counting discarded records
+     - record FIFO, readback holding register, record in flight
+     - 16 core cycles
+   * - end of MBIST
+     - all channel soft resets, link transmitter reset, record FIFO and
+       arbiter, record credits
+     - configuration, MBIST result
+     - 16 core cycles
+
+The lengths cover the synchronizers and handshakes that a reset must clear.
+200 ns is five ``link_clk`` cycles, more than the two to three cycles of the
+slowest clock that a reset synchronizer and a partner-reset synchronizer
+need. 16 core cycles (139 ns) cover the channel reset's synchronizer into
+``adc_clk`` (at most 60 ns) and the return of that side's state to the core
+side (at most 26 ns). The link transmitter keeps its request until the link
+side has finished its reset sequence, because that reset waits for a record
+boundary.
+
+A FIFO side whose partner domain is in reset neither accepts nor presents
+data. Each side learns of its partner's reset through a ``sync_2ff``. The
+link transmitter resets the reading side before the writing side to keep a
+Gray pointer from jumping by more than one code inside a synchronizer.
+
+
+Size
+====
+
+The estimate is about 7,000 cells a channel and 4,000 shared, 32,000 in all,
+at about 28 um\ :sup:`2` a cell, or 0.9 mm\ :sup:`2`. ``TEMPLATE_LENGTH``
+moves the size most, through the template store, the carry buffer and the
+lanes' template selection. It is set within 16 to 48 after the first
+synthesis to come nearest 32,000 cells. The cell counts per unit from the
+first synthesis will be entered here.
+
+
+Floorplan
+=========
+
+The core is square at 53% starting utilization, counting cells and macros.
+With 1.35 mm\ :sup:`2` of SRAM (nine macros of 0.150 mm\ :sup:`2`) and
+0.9 mm\ :sup:`2` of cells, the core needs 2.25 / 0.53 = 4.25 mm\ :sup:`2`,
+a side of about 2,070 um. With pads 180 um deep and a further 60 um for the
+core ring, the die is about 2,550 um square before the seal ring. A
+side then has 2,190 um between the corners for at most 22 pads of 80 um.
+Signals are routed on Metal1 to Metal5.
+
+These sizes and the ones below are first estimates, in core coordinates with
+the origin at the lower left, and will be derived again from the first
+synthesis.
+
+The channels lie in a 2 x 2 array of tiles. In each tile SRAM A lies at the
+bottom with its pins facing up (MX) and SRAM B at the top with its pins
+facing down (R0). The channel's logic fills the band between them, and the
+64-bit buses run straight from the band to the pins. A channel band packed
+only between its SRAMs would exceed 80% after scan, tree and repair.
+The bands are therefore sized to hold their channel at no more than 60%.
+
+.. list-table:: Regions
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - Region
+     - Place
+     - Contents
+   * - West and south bands
+     - 60 um deep along the west and south core edges
+     - capture registers and sample FIFOs beside their pads
+   * - Left SRAM column
+     - x = 60 to 845 um
+     - SRAM A and B of ``u_ch0`` (top) and ``u_ch1`` (bottom)
+   * - Right SRAM column
+     - x = 1,125 to 1,910 um
+     - SRAM A and B of ``u_ch3`` (top) and ``u_ch2`` (bottom)
+   * - Bottom tiles
+     - y = 60 to 893 um
+     - SRAM A, a 450 um band, SRAM B
+   * - Top tiles
+     - y = 913 to 1,746 um
+     - as the bottom tiles, with a 20 um routing channel below
+   * - North strip
+     - y = 1,780 to 2,070 um
+     - record FIFO SRAM at the west end (R0, pins down), ``record_arbiter``,
+       ``config_regs``, ``timebase``, ``mbist_controller``, ``link_rx`` at
+       the east end
+   * - East column
+     - x = 1,950 to 2,070 um
+     - ``link_tx`` beside the output pads
+
+The 280 um between the SRAM columns is shared half and half by the bands on
+either side. Each band is thus 785 + 140 = 925 um wide and 450 um tall, or
+0.42 mm\ :sup:`2`, and 0.40 mm\ :sup:`2` after the SRAM halos. A channel of
+7,000 cells takes about 0.20 mm\ :sup:`2`, and about 0.24 mm\ :sup:`2` with
+scan flops, clock tree and repair buffers, which is 60% of its band. The
+north strip and the east column are sized to their logic, at about 25%
+and 15%. The record SRAM lies under the slow test and MBIST pins. The
+``core_clk`` pad lies east of it, and the clock trunk enters at the middle of
+the strip. ``u_ch3``'s samples travel up from the south pads through one
+register stage. Rows between two back-to-back SRAMs are left empty as routing
+channels, with soft placement blockages at their mouths.
+
+The utilization of each band after placement and the global-route overflow
+will be entered here from the first placed run.
+
+
+Clock distribution
+==================
+
+Each clock pad drives a trunk at twice the minimum width and spacing up to
+the first buffer level, then a balanced tree. ``core_clk`` enters at the
+middle of the north strip and spreads as an H over the four tiles and the
+strip. ``adc_clk`` runs along the west and south bands from its pad at the
+south end of the west side. ``link_clk`` serves the north-east corner and
+the east column. The ``core_clk`` tree clocks the SRAMs about 0.9 ns ahead of
+the registers at the slow corner. The falling-edge ADC capture branch is
+tapped earlier than the rising-edge one to stay within the port-skew bound.
+Registers that share an enable are gated by ``clock_gate``, whose test enable
+is ``test_mode``.
+
+
+Power
+=====
+
+TopMetal1 and TopMetal2 carry the core grid and ring, with Metal5 straps
+added over the SRAMs to reach their Metal4 supply pins. Six VDD and six VSS
+pads feed the ring from all four sides.
+
+Flash-burst power is the power with all engines running passes back to back
+at the pass limit and the link streaming without a gap. The requirement is a
+static IR drop under 2% per rail at 1.25 times that power. Static drop scales
+with current, and the limit becomes 2% / 1.25 = 1.6% at the workload's
+flash-burst power. This holds only if the workload's power window is a
+flash burst. The window therefore covers a stretch in which all engines are
+at the pass limit and the link has no idle cycle. Supply current density
+must stay under half the technology LEF's DC limit at 1.25 times flash-burst
+power, that is under 40% of the limit at the workload's power. A project script
+reads it from the sign-off current files.
+
+TopMetal2 lines wider than 5 um keep 5 um from any TopMetal2 line running
+beside them for over 50 um (the kit's TM2.bR). This applies to the straps and
+the ring as well and is measured on the final layout.
+
+The flash-burst power, the power window's activity and the worst IR drop per
+rail will be entered here from the first routed run.
+
+
+Test
+====
+
+Scan replaces every flop, in eight chains balanced by length and stitched by
+location. Chain k enters on ``link_in_data[k]`` and leaves on
+``link_out_data[k]`` (Atrium-PUD Interface, section Test and MBIST pins).
+The shift clock is ``core_clk`` at 20 MHz, and the clock muxes put the
+``adc_clk`` and ``link_clk`` domains onto it. Clock gates have their test
+enable on ``test_mode``, and the reset synchronizers are bypassed.
+
+* Where a chain passes from one clock tree to another it gets a lockup latch,
+  except in front of a falling-edge flop, where the half cycle covers the
+  skew.
+* Falling-edge flops head their chain segment.
+* No chain ends on the first stage of a synchronizer.
+* ``scan_en`` is distributed by a buffer tree.
+
+A scan shift simulation runs through all chains on the routed netlist. The
+chain lengths and the lockup latch count will be entered here after scan
+insertion.
+
+
+Timing budgets
+==============
+
+The budgets follow from the kit's slow-corner Liberty data and the limits of
+the level: 3% setup uncertainty (0.26 ns on ``core_clk``), 50 ps hold
+uncertainty and 5% OCV derates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Path
+     - Budget at the slow corner
+   * - Core register to register
+     - 8.696 - 0.26 = 8.44 ns, about 8.0 ns after the derates and the flop
+       setup. The RTL plans 5 to 6 ns of logic a stage to leave the rest for
+       wire and repair. A 16 x 16 multiply takes a whole stage.
+   * - SRAM read to register
+     - The access is 6.4 ns to 6.7 ns with load and slew, 6.9 ns derated,
+       leaving about 1.3 ns, or 2.2 ns with the 0.9 ns SRAM clock advance.
+       No logic lies between ``A_DOUT`` and its register.
+   * - SRAM inputs
+     - Hold is 0.85 ns to 1.0 ns against about 0.35 ns of clock to output.
+       The 0.9 ns clock advance covers it, and setup keeps over 6 ns.
+   * - ADC inputs
+     - Data change 1.0 ns to 4.5 ns after each ``adc_clk`` edge and are
+       captured on the opposite edge, 10 ns later. The data path less the
+       clock insertion must lie between about -0.9 ns and +4.8 ns at all
+       corners. The input pad falls 0.57 ns slower than it rises at slow
+       (0.25 ns at fast), hence the earlier tap of the falling-edge branch.
+   * - Link inputs
+     - Data at most 26 ns after the ``link_clk`` pin edge leave 14 ns less
+       1.2 ns uncertainty for the input pad, the clock insertion and the
+       flop setup. With a minimum of 0 ns each input needs about the clock
+       insertion in hold delay.
+   * - Link outputs
+     - The FPGA's 26 ns leave 14 ns less 1.2 ns uncertainty for the clock
+       pad and tree, clock to output and the output pad, which takes about
+       4.3 ns into 10 pF. The pad's Liberty limit of 2.1 pF lies below any
+       board load while its tables reach 15 pF. Its outside pins are
+       therefore treated as macro pins held to the range of the tables.
+   * - Port skew
+     - With macros present, each register on a port path lies within 3% of
+       the period or 0.5 ns, whichever is more, of the mean clock arrival of
+       its clock's registers: 0.5 ns on ``core_clk``, 0.6 ns on ``adc_clk``,
+       1.2 ns on ``link_clk``.
+
+The worst slack of each path group at both corners will be entered here from
+the first routed run.
