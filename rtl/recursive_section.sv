@@ -1,0 +1,128 @@
+module recursive_section (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               in_valid,
+  input  logic signed [15:0] in_x,
+  input  logic [15:0]        zero_c,
+  input  logic [4:0]         zero_k,
+  input  logic [15:0]        pole_c,
+  input  logic [4:0]         pole_k,
+  output logic               out_valid,
+  output logic signed [15:0] out_y,
+  output logic               out_saturated
+);
+
+  // out_y also holds the previous output, and latest_x becomes the previous
+  // input when the next sample arrives
+  logic signed [15:0] latest_x;
+  logic        [23:0] remainder;
+
+  logic               stage1;
+  logic               stage2;
+  logic signed [16:0] difference_q;
+  logic        [15:0] pole_c_q;
+  logic        [4:0]  zero_k_q;
+  logic        [4:0]  pole_k_q;
+
+  // shift codes above 24 act as 24
+  logic [4:0] zero_k_limited;
+  logic [4:0] pole_k_limited;
+
+  assign zero_k_limited = (zero_k > 5'd24) ? 5'd24 : zero_k;
+  assign pole_k_limited = (pole_k > 5'd24) ? 5'd24 : pole_k;
+
+  // the zero term takes the multiplier in the input cycle and the pole term in the next
+  logic signed [16:0] coefficient;
+  logic signed [15:0] operand;
+  logic signed [31:0] product;
+  logic signed [31:0] product_q;
+
+  assign coefficient = stage1 ? signed'({1'b0, pole_c_q}) : signed'({1'b0, zero_c});
+  assign operand = stage1 ? out_y : latest_x;
+  assign product = coefficient * operand;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage1 <= 1'b0;
+      stage2 <= 1'b0;
+      latest_x <= '0;
+      difference_q <= '0;
+      pole_c_q <= '0;
+      zero_k_q <= '0;
+      pole_k_q <= '0;
+      product_q <= '0;
+    end else begin
+      stage1 <= in_valid;
+      stage2 <= stage1;
+      if (in_valid) begin
+        latest_x <= in_x;
+        difference_q <= 17'(in_x) - 17'(latest_x);
+        pole_c_q <= pole_c;
+        zero_k_q <= zero_k_limited;
+        pole_k_q <= pole_k_limited;
+      end
+      if (in_valid || stage1) begin
+        product_q <= product;
+      end
+    end
+  end
+
+  // rounding adds the last bit shifted out as a carry
+  logic signed [32:0] zero_shifted;
+  logic signed [33:0] level;
+  logic signed [33:0] level_q;
+
+  assign zero_shifted = signed'({product_q, 1'b0}) >>> zero_k_q;
+  assign level = 34'(out_y) + 34'(difference_q) + 34'(signed'(zero_shifted[32:1])) + 34'({1'b0, zero_shifted[0]});
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      level_q <= '0;
+    end else if (stage1) begin
+      level_q <= level;
+    end
+  end
+
+  // pole step with the remainder carried to the next sample
+  logic signed [32:0] pole_error;
+  logic signed [32:0] pole_step;
+  logic        [23:0] remainder_mask;
+  logic signed [34:0] total;
+  logic               too_high;
+  logic               too_low;
+  logic signed [15:0] y_next;
+
+  assign pole_error = 33'(signed'({1'b0, remainder})) - 33'(product_q);
+  assign pole_step = pole_error >>> pole_k_q;
+  assign remainder_mask = ~(24'hffffff << pole_k_q);
+  assign total = 35'(level_q) + 35'(pole_step);
+  assign too_high = ~total[34] & (total[33:15] != '0);
+  assign too_low = total[34] & (total[33:15] != '1);
+
+  always_comb begin
+    if (too_high) begin
+      y_next = 16'sh7fff;
+    end else if (too_low) begin
+      y_next = 16'sh8000;
+    end else begin
+      y_next = total[15:0];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+      out_y <= '0;
+      out_saturated <= 1'b0;
+      remainder <= '0;
+    end else begin
+      out_valid <= stage2;
+      if (stage2) begin
+        out_y <= y_next;
+        out_saturated <= too_high | too_low;
+        remainder <= pole_error[23:0] & remainder_mask;
+      end
+    end
+  end
+
+endmodule
