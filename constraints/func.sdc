@@ -1,0 +1,6 @@
+set constraints [file dirname [file normalize [info script]]]
+
+source $constraints/clocks_func.tcl
+source $constraints/electrical.tcl
+source $constraints/ports.tcl
+source $constraints/crossings.tcl
