@@ -1,0 +1,63 @@
+GATESYN ?= gatesyn
+EQCHECK ?= eqcheck
+LAYPNR ?= laypnr
+POPPY ?= poppy
+
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SLOW_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+	$(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+
+RTL := $(sort $(wildcard rtl/*.sv))
+CONSTRAINTS := $(wildcard constraints/*.sdc constraints/*.tcl)
+THREADS ?= 4
+
+# synthesis
+SYNTH_DIR := build/synth
+
+$(SYNTH_DIR)/atrium.v: $(RTL) $(CONSTRAINTS) tools/synth.tcl
+	mkdir -p $(SYNTH_DIR)
+	$(GATESYN) tools/synth.tcl $(SYNTH_DIR) $(THREADS) $(RTL) > $(SYNTH_DIR)/synth.log 2>&1 \
+		|| { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -h 'FLOW-040' $(SYNTH_DIR)/synth.log
+
+$(SYNTH_DIR)/cells.rpt: $(SYNTH_DIR)/atrium.v
+
+# equivalence of a netlist with the RTL; the checker refuses inputs reached
+# through a link or lying in its own folder, so it runs in the real folder
+# with its inputs one level down
+NETLIST ?= $(SYNTH_DIR)/atrium.v
+EQUIV_DIR := build/equiv
+
+# a scanned netlist also holds test_mode low, where the stitched chains do
+# not reach link_out_data[7:0]
+EQUIV_CONSTANTS ?= {scan_en: 0}
+
+$(EQUIV_DIR)/in/ref.v: $(RTL) tools/eqcheck/reference.sh
+	mkdir -p $(EQUIV_DIR)/in
+	tools/eqcheck/reference.sh $(EQUIV_DIR)/in $(RTL) > $(EQUIV_DIR).ref.log 2>&1 \
+		|| { tail -20 $(EQUIV_DIR).ref.log; exit 1; }
+
+define run_equiv
+	mkdir -p $(EQUIV_DIR)/in
+	cp $(NETLIST) $(EQUIV_DIR)/in/net.v
+	rm -rf $(EQUIV_DIR)/in/stages
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	cp $(word 1,$(SLOW_LIBS)) $(EQUIV_DIR)/in/stdcell.lib
+	cp $(word 2,$(SLOW_LIBS)) $(EQUIV_DIR)/in/io.lib
+	cp $(word 3,$(SLOW_LIBS)) $(EQUIV_DIR)/in/sram.lib
+	sed 's/@CONSTANTS@/$(EQUIV_CONSTANTS)/' tools/eqcheck/job.yaml > $(EQUIV_DIR)/job.yaml
+	cd $$(realpath $(EQUIV_DIR)) && $(EQCHECK) --config job.yaml > run.log 2>&1; \
+		status=$$?; tail -5 run.log; exit $$status
+endef
+
+# layout stage: $(call layout_stage,SCRIPT,LOG)
+layout_stage = $(LAYPNR) -no_init -no_splash -exit -threads $(THREADS) $(1) > $(2) 2>&1 \
+	|| { tail -20 $(2); exit 1; }
+
+# four-state simulation: $(call simulate,FILE_LIST,TOP,SEED,LOG)
+simulate = $(POPPY) sim -f $(1) --top $(2) --seed $(3) > $(4) 2>&1 \
+	|| { tail -20 $(4); exit 1; }
+
+# layout: the router runs each stage script of flow/ in a session of its own
+PNR = $(LAYPNR) -threads $(THREADS) -no_splash -exit
