@@ -15,3 +15,6 @@ early: $(SYNTH_DIR)/atrium.v
 
 # layout through placement
 include flow/flow.mk
+
+# continuous integration
+include flow/ci.mk
