@@ -274,6 +274,7 @@ module channel #(
   channel_buffers u_buffers (
     .clk              (clk),
     .rst_n            (channel_rst_n),
+    .bist_rst_n       (rst_n),
     .test_mode        (test_mode),
     .in_valid         (shaped_valid),
     .in_sample        (shaped),

@@ -1,6 +1,7 @@
 module channel_buffers (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               bist_rst_n,
   input  logic               test_mode,
 
   // shaper output stream
@@ -213,9 +214,10 @@ module channel_buffers (
   logic [8:0]  a_bist_addr;
   logic [63:0] a_bist_din;
 
+  // the collars stay out of the channel's soft reset, which the MBIST hold asserts
   mbist_collar u_deconv_bist (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (bist_rst_n),
     .bist_en       (bist_en),
     .bist_op_valid (bist_op_valid),
     .bist_op_write (bist_op_write),
@@ -262,7 +264,7 @@ module channel_buffers (
 
   mbist_collar u_residual_bist (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (bist_rst_n),
     .bist_en       (bist_en),
     .bist_op_valid (bist_op_valid),
     .bist_op_write (bist_op_write),
