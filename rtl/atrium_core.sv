@@ -1,5 +1,5 @@
 module atrium_core #(
-  parameter int TEMPLATE_LENGTH = 32
+  parameter int TEMPLATE_LENGTH = 16
 ) (
   input  logic        core_clk,
   input  logic        adc_clk,
