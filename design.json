@@ -77,7 +77,8 @@
       "+test=resets",
       "+test=mbist",
       "+test=edges",
-      "+test=random"
+      "+test=random",
+      "+test=halt"
     ]
   },
   "spec": "doc/spec.rst",
