@@ -17,6 +17,7 @@ proc microns_box {box} {
 
 # the viewer draws nothing without an explicit area when it has no window
 save_image -width 1200 -area [microns_box [$block getDieArea]] $out_dir/placed.png
+save_image -width 480 -area [microns_box [$block getDieArea]] $out_dir/placed_small.png
 
 # density of the channel bands, in bins of 20 um
 gui::set_heatmap Placement GridX 20
