@@ -27,6 +27,6 @@ gui::set_display_controls "Heat Maps/Placement Density" visible true
 gui::set_display_controls "Layers/*" visible false
 gui::set_display_controls "Instances/StdCells/*" visible false
 gui::dump_heatmap Placement $out_dir/density.csv
-save_image -width 1200 -area [microns_box [$block getCoreArea]] $out_dir/density.png
+save_image -width 600 -area [microns_box [$block getCoreArea]] $out_dir/density.png
 
 exit
