@@ -45,8 +45,8 @@ The one failing endpoint is in channel 1's engine, from the peak value
 register through the phase decision to the high lane's weight register
 (7.990 ns against 7.759 ns required; a NAND4 driving a long net takes 1.274
 ns of it). It lies within the 0.43 ns (5% of the period) allowed at
-placement, and timing repair after the clock tree closed it on the same
-netlist (+0.852 ns setup at slow in func after repair). The floorplan check
+placement. Timing repair, which this stage does not yet run on setup paths,
+is left to the clock-tree stage. The floorplan check
 passed all 87 items. The pictures doc/images/atrium_placed.png and
 doc/images/atrium_density.png come from this run.
 
