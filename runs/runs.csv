@@ -1,0 +1,7 @@
+run,commit,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,cells,cell_area_um2,note
+r01,55c93fa,model,,,,,,,,off-grid residue 587 without phase gains; 4.7% with them
+r02,ce9f659,rtl bench,,,,,,,,"11 runs pass; passes per window 4.00, link cycles per record 4.000"
+r03,ce9f659,rtl mutants,,,,,,,,"23 of 30 caught, bar 26"
+r04,d0c5c3d,placement,0.719,0.000,,,,85266,1435727,TEMPLATE_LENGTH 32; ideal clocks
+r05,ef8372d,global placement (CI),,,,,,,,planted faults in the CI checks
+r06,dec6d38,placement,-0.231,-0.231,,,,81062,1312356,TEMPLATE_LENGTH 16; ideal clocks
