@@ -59,5 +59,9 @@ layout_stage = $(LAYPNR) -no_init -no_splash -exit -threads $(THREADS) $(1) > $(
 simulate = $(POPPY) sim -f $(1) --top $(2) --seed $(3) > $(4) 2>&1 \
 	|| { tail -20 $(4); exit 1; }
 
+# options at the head of a file list with the kit's cell models: their
+# specify blocks off, and the thread limit
+SIM_CELL_OPTIONS = -nospecify --threads $(THREADS)
+
 # layout: the router runs each stage script of flow/ in a session of its own
 PNR = $(LAYPNR) -threads $(THREADS) -no_splash -exit
