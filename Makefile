@@ -18,3 +18,6 @@ include flow/flow.mk
 
 # continuous integration
 include flow/ci.mk
+
+# checks of our own beside the sign-off
+include signoff/own.mk

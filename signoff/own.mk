@@ -1,0 +1,88 @@
+# checks of our own, beside the sign-off command; the simulator's and the
+# router's command lines (simulate, SIM_CELL_OPTIONS, PNR) are set in tools/tools.mk
+
+OWN_DIR := build/own
+LAYOUT_DEF ?= build/layout/atrium.def
+KIT_MODELS := $(KIT)/sg13g2_io/verilog/sg13g2_io.v \
+	$(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	$(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+.PHONY: own-checks xcheck xcheck-rtl xcheck-netlist scan-shift clock-tree em top-metal2
+
+own-checks: xcheck scan-shift clock-tree em top-metal2
+
+# $(call file_list,FILE,SOURCES) writes a simulator file list with the kit's models
+file_list = mkdir -p $(dir $(1)) && printf '%s\n' $(SIM_CELL_OPTIONS) $(2) $(KIT_MODELS) > $(1)
+
+# no control output unknown for 2 us after reset, on the RTL and a netlist
+XCHECK_NETLIST ?= $(SYNTH_DIR)/atrium.v
+
+xcheck: xcheck-rtl xcheck-netlist
+
+xcheck-rtl: tb/xcheck_tb.sv $(RTL)
+	$(call file_list,$(OWN_DIR)/xcheck/rtl.f,tb/xcheck_tb.sv $(RTL))
+	$(call simulate,$(OWN_DIR)/xcheck/rtl.f,xcheck_tb,1,$(OWN_DIR)/xcheck/rtl.log)
+	@grep -h '^xcheck:' $(OWN_DIR)/xcheck/rtl.log
+
+xcheck-netlist: tb/xcheck_tb.sv $(XCHECK_NETLIST)
+	$(call file_list,$(OWN_DIR)/xcheck/netlist.f,tb/xcheck_tb.sv $(XCHECK_NETLIST))
+	$(call simulate,$(OWN_DIR)/xcheck/netlist.f,xcheck_tb,1,$(OWN_DIR)/xcheck/netlist.log)
+	@grep -h '^xcheck:' $(OWN_DIR)/xcheck/netlist.log
+
+# scan shift through every chain of the stitched netlist
+SCAN_NETLIST ?= build/layout/atrium.v
+SCAN_CHAINS ?= $(PNR_DIR)/scan_chains.txt
+
+scan-shift: tb/scan_shift_tb.sv signoff/scan_chains.py $(SCAN_NETLIST) $(SCAN_CHAINS)
+	mkdir -p $(OWN_DIR)/scan
+	python3 signoff/scan_chains.py --chains $(SCAN_CHAINS) --netlist $(SCAN_NETLIST) \
+		--plusargs $(OWN_DIR)/scan/latency.f
+	$(call file_list,$(OWN_DIR)/scan/files.f,tb/scan_shift_tb.sv $(SCAN_NETLIST))
+	cat $(OWN_DIR)/scan/latency.f >> $(OWN_DIR)/scan/files.f
+	$(call simulate,$(OWN_DIR)/scan/files.f,scan_shift_tb,1,$(OWN_DIR)/scan/sim.log)
+	@grep -h '^scan:' $(OWN_DIR)/scan/sim.log
+
+# clock trunks, then latency, skew and slew of each tree in every mode at
+# both corners, one router session each
+CLOCK_DESIGN ?= $(LAYOUT_DEF)
+CLOCK_MODES := func mbist shift
+
+clock-tree: signoff/clock_tree.tcl $(CLOCK_DESIGN)
+	@mkdir -p $(OWN_DIR)/clock; rm -f $(OWN_DIR)/clock/*.log; status=0; trunks=TRUNKS=1; \
+	for mode in $(CLOCK_MODES); do \
+		for corner in slow fast; do \
+			log=$(OWN_DIR)/clock/$$mode.$$corner.log; \
+			env $$trunks DESIGN=$(CLOCK_DESIGN) CORNER=$$corner MODE=$$mode SDC=constraints/$$mode.sdc \
+				$(PNR) signoff/clock_tree.tcl > $$log 2>&1 || status=1; \
+			grep -q '^clock slew:' $$log || { tail -5 $$log; status=1; }; \
+			trunks=; \
+		done; \
+	done; \
+	grep -h '^clock tree: \(FAIL \)\?trunk' $(OWN_DIR)/clock/*.log; \
+	printf 'clock tree: %-6s %-5s %-9s %-9s %6s %8s %8s %8s %8s\n' mode corner clock sinks pins min mean max skew; \
+	grep -h '^clock tree: [a-z]* *\(slow\|fast\)' $(OWN_DIR)/clock/*.log; \
+	printf 'clock slew: %-6s %-5s %-9s %6s %8s %8s  %s\n' mode corner clock pins worst limit pin; \
+	grep -h '^clock slew:' $(OWN_DIR)/clock/*.log; \
+	exit $$status
+
+# supply current density at 1.25 times the sign-off power, from the sign-off
+# run's grid solution on the same layout
+SIGNOFF_DIR ?= build/signoff
+EM_REPORT ?= $(OWN_DIR)/em.rpt
+
+em: signoff/current_density.py signoff/supply_shapes.tcl $(LAYOUT_DEF) \
+		$(SIGNOFF_DIR)/ir/VDD.current.csv $(SIGNOFF_DIR)/ir/VSS.current.csv
+	mkdir -p $(OWN_DIR)
+	DESIGN=$(LAYOUT_DEF) OUT=$(OWN_DIR)/supply_shapes.tsv NETS="VDD VSS" \
+		$(PNR) signoff/supply_shapes.tcl > $(OWN_DIR)/supply_shapes.log 2>&1 \
+		|| { tail -5 $(OWN_DIR)/supply_shapes.log; exit 1; }
+	python3 signoff/current_density.py --lef $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef \
+		--shapes $(OWN_DIR)/supply_shapes.tsv --scale 1.25 --share 0.5 \
+		--current VDD=$(SIGNOFF_DIR)/ir/VDD.current.csv VSS=$(SIGNOFF_DIR)/ir/VSS.current.csv \
+		--report $(EM_REPORT)
+
+# TopMetal2 spacing beside wide lines, supply wiring and port pins included
+top-metal2: signoff/top_metal2.py flow/check_floorplan.py $(LAYOUT_DEF)
+	python3 signoff/top_metal2.py --def $(LAYOUT_DEF) --settings flow/settings.tcl
