@@ -25,8 +25,7 @@ register read, and the second fault failed.
 
 Good runs: xcheck passed on the RTL and on the synthesized netlist; the
 scan shift passed on a netlist written from the scan stage's database (8
-chains of 1,993 to 1,995 flops, 9 lockup latches, tied-off clock-tree stage
-of that time); the clock-tree check ran on 5_cts.odb in all three modes at
+chains of 1,993 to 1,995 flops, 9 lockup latches); the clock-tree check ran on 5_cts.odb in all three modes at
 slow and fast.
 
 An early look at current density, with no sign-off run yet: the grid
@@ -36,5 +35,6 @@ rails reached 2.67 times the half limit (998 segments); vias, TopMetal1 and
 TopMetal2 passed. This is not a sign-off figure, but the Metal1 rails need
 more straps or a second rail layer before routing. Cut layers are judged per
 cut; read per square micron of cut area, as the LEF standard defines the
-unit, Via1 to Via4 would fail by up to 25 times, which is taken as a sign
-that the kit's values are per cut.
+unit, Via1 to Via4 would fail by up to 25 times. The sign-off command's own
+documentation gives the limits in mA per um or per cut, which the check
+follows.
