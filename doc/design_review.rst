@@ -6,8 +6,9 @@ The plan was reviewed against the requirements before design work by readers
 who had no part in it. They worked concrete cases through it, recomputed its
 budgets and reported only faults they could show with a failing case. The
 plan was then fixed, and a second reading of the fixed plan added the cases
-R2-1 to R2-5. The table below is the result. Bench runs are named by their
-``+test`` argument. A row is open while the test or run that covers it does
+R2-1 to R2-5. Faults found later in the implementation are added as rows
+IR-1 onward. Bench runs are named by their ``+test`` argument and layout runs
+by their run record. A row is open while the test or run that covers it does
 not exist yet or has not passed.
 
 .. list-table::
@@ -30,7 +31,7 @@ not exist yet or has not passed.
        is dropped and counted.
      - ``+test=readback`` (reads and writes back to back with
        ``link_out_ready`` low, all writes land, drop count exact)
-     - open
+     - covered
    * - DR-2
      - A 50 us decay gives a pole of 0.9996. Rounded in 16 bits, any
        \|y\| below about 1,260 LSB is a fixed point, and the stream keeps an
@@ -43,7 +44,7 @@ not exist yet or has not passed.
        steps of +-2,000 LSB in one section and through both, state reaches
        0), ``+test=edges`` (channel 3 at that pole after steps and an
        impulse, bit-exact)
-     - open
+     - covered
    * - DR-3
      - A pulse halfway between samples, subtracted at the integer peak,
        leaves +1,670 (A = 10,000), recorded as a second pulse.
@@ -57,7 +58,7 @@ not exist yet or has not passed.
        record, and two at a half sample without the gains),
        ``+test=edges`` (off-grid pulses on channel 1, no record the model
        lacks)
-     - open
+     - covered
    * - DR-4
      - A pile-up pair across a window boundary loses the smaller pulse, and
        sample 127 is judged against a raw next sample.
@@ -65,10 +66,10 @@ not exist yet or has not passed.
      - Look-ahead of the next window's first word less the carry, look-ahead
        peaks recorded in the current window and carried whole, previous
        window's last residual as left neighbour.
-     - ``+test=edges`` (the pair inside a window and across a boundary give
-       the same records), ``+test=overload`` (pass length at most 70
-       cycles)
-     - open
+     - ``+test=edges`` (pairs 3 and 4 samples apart give the same records
+       inside a window and across a boundary), ``+test=overload`` (passes
+       of 70 cycles)
+     - covered
    * - DR-5
      - With ``link_out_ready`` low across two flashes an engine stalls in
        pass 1, the writer overwrites its window, and the carry lands in a
@@ -78,7 +79,7 @@ not exist yet or has not passed.
        are dropped between windows at a lag of 14, and a drop clears the
        carry.
      - ``+test=stall``
-     - open
+     - covered
    * - DR-6
      - A link transmitter reset mid-record jumps the Gray pointer by more
        than one code and breaks the four-beat framing.
@@ -87,30 +88,32 @@ not exist yet or has not passed.
        before the writing side and counts discarded records.
      - ``+test=linkreset`` (reset in each beat, next record whole, no stale
        record)
-     - open
+     - covered
    * - DR-7
      - The last peak of a window stopped at the pass limit is never carried,
        so its tail reappears as a false record in the next window.
      - serious
      - Carry accumulated as soon as a peak is found.
      - ``+test=edges`` (limit stop with the last peak near the window end)
-     - open
+     - covered
    * - DR-8
      - A channel band between two SRAMs packs to 72% to 86% after scan, tree
        and repair, while the shared strips stay near 9%.
      - serious
      - Bands sized for at most 60% after scan, tree, repair and halos, with
        a 280 um logic column between the SRAM columns.
-     - placement density map and global-route overflow
-     - open
+     - band density after placement, 51.5% to 53.3% against 60% (r06).
+       The global-route overflow is still open.
+     - covered
    * - DR-9
      - With the engine eight windows behind the writer, new poles and a new
        template apply at different windows.
      - serious
      - A commit tags the staged set with a window number at which both
        sets switch. Writes are refused and counted while pending.
-     - ``+test=config`` (commit during a burst with the engine lagging)
-     - open
+     - ``+test=config`` (commit during a burst with the engine lagging),
+       ``+test=stall``
+     - covered
    * - DR-10
      - The input pad's fall is 0.57 ns slower than its rise at slow, so the
        falling-edge capture flops miss the 0.6 ns port-skew bound.
@@ -118,7 +121,8 @@ not exist yet or has not passed.
      - The falling-edge branch is tapped earlier. A corner that still misses
        is listed as registers clocked apart for pin timing, with the
        measured reason.
-     - sign-off port skew on ``adc_clk``, all corners
+     - sign-off port skew on ``adc_clk``, all corners. It needs the
+       clock trees and a sign-off timing run.
      - open
    * - DR-11
      - Four records a window were stated as sustained, but n pulses take
@@ -126,15 +130,15 @@ not exist yet or has not passed.
      - minor
      - Both rates stated: three cleared pulses a window, four records a
        window in overload.
-     - ``+test=overload``, ``+test=workload`` (passes per window)
-     - open
+     - ``+test=overload`` (4.00 passes per window)
+     - covered
    * - DR-12
      - A template written one sample per packet takes 5.1 us and runs
        windows on a half-new template.
      - minor
      - Staging registers and a commit.
      - ``+test=config`` (commit mid-window)
-     - open
+     - covered
    * - DR-13
      - Fail bits read through the record FIFO under test, and a reset after
        MBIST clears them.
@@ -143,13 +147,13 @@ not exist yet or has not passed.
        datapath itself and keeps its results.
      - ``+test=mbist`` (test, readback of fail bits, traffic without a pin
        reset)
-     - open
+     - covered
    * - DR-14
      - A lockup latch in front of a falling-edge chain head opens on the
        edge at which the head samples.
      - minor
      - No lockup latch in front of a falling-edge flop.
-     - scan shift simulation
+     - scan shift simulation on the routed netlist, not yet run
      - open
    * - DR-15
      - MBIST entered in mid-traffic can access an SRAM in the cycle next to
@@ -158,34 +162,37 @@ not exist yet or has not passed.
      - The collar holds both enables low for a cycle on each side of the
        change, and ``A_BIST_CLK`` shares ``A_CLK``.
      - ``+test=mbist`` (start in mid-traffic, fault-free SRAMs pass)
-     - open
+     - covered
    * - DR-16
      - Two tails of 18,000 add to 36,000 and wrap to -29,536.
      - minor
      - Saturating accumulation and subtraction.
      - ``+test=edges`` (two large overlapping tails across a boundary)
-     - open
+     - covered
    * - DR-17
      - A lightly loaded workload reads below flash-burst power, and the 1.6%
        limit is then checked at too low a current.
      - minor
      - The power window covers only back-to-back passes at the pass limit
        on all engines with the link streaming.
-     - power window
+     - power window. ``+test=workload`` prints its burst window, 39.6 us
+       to 98.5 us, but no power run exists yet.
      - open
    * - DR-18
      - The record SRAM in the east half of the north strip covered the link
        input pads and the ``link_clk`` trunk.
      - minor
      - Record SRAM at the west end, under the test pins.
-     - floorplan macro check
-     - open
+     - floorplan macro check, placed floorplan picture
+       (``doc/images/atrium_placed.png``, r06)
+     - covered
    * - DR-19
      - SRAM input hold of 0.85 ns to 1.0 ns at slow against 0.35 ns clock to
        output needs hold buffers on about 150 pins per SRAM.
      - minor
      - SRAM clocks advanced by about 0.9 ns at slow.
-     - hold at SRAM pins, slow and fast, with the count of hold buffers
+     - hold at SRAM pins, slow and fast, with the count of hold buffers.
+       It needs the routed design.
      - open
    * - DR-20
      - The output pads' Liberty limit of 2.1 pF fails all link outputs at
@@ -193,22 +200,22 @@ not exist yet or has not passed.
      - minor
      - The pads' outside pins are held to the range of their delay tables
        (15 pF).
-     - sign-off electrical
+     - sign-off electrical, which needs the routed database
      - open
    * - DR-21
      - The SRAMs are 784.48 um wide, so a 784 um tile overlaps.
      - minor
      - SRAM columns at least 785 um.
-     - floorplan macro check
-     - open
+     - CI floorplan and macro checks (r05, r06)
+     - covered
    * - R2-1
      - A commit whose tagged window is dropped never completes and locks
        the channel's configuration.
      - serious
      - The engine set switches at the first window started with the tag
        reached, and the pending bit clears there.
-     - ``+test=config`` (commit whose tagged window is dropped)
-     - open
+     - ``+test=stall`` (commit whose tagged window is dropped)
+     - covered
    * - R2-2
      - A drop during a window puts its carry into the wrong window, and a
        claimed look-ahead peak is recorded twice.
@@ -216,7 +223,7 @@ not exist yet or has not passed.
      - Drops happen only between windows, and clear the carry, the claimed
        start and the left neighbour. The lag stays below 15.9 windows.
      - ``+test=stall``
-     - open
+     - covered
    * - R2-3
      - Scan capture between clock domains (``test_mode`` = 1, ``scan_en`` =
        0, all trees on ``core_clk``) is not timed in any signed-off mode.
@@ -224,7 +231,7 @@ not exist yet or has not passed.
      - None yet. A capture mode with separate constraints is to be timed for
        setup and hold at the clock-tree stage. The locked limits name only
        func, mbist and shift.
-     - capture-mode timing at the clock-tree stage
+     - capture-mode timing at the clock-tree stage, not yet timed
      - open
    * - R2-4
      - One carry multiplier is too slow to finish before the next window's
@@ -234,7 +241,7 @@ not exist yet or has not passed.
        peak is found. Any wait counts in the window budget at
        TEMPLATE_LENGTH 48.
      - ``+test=overload`` (passes per window)
-     - open
+     - covered
    * - R2-5
      - The timestamp has no defined link to the sample, so channels
        disagree on a simultaneous pulse.
@@ -242,4 +249,22 @@ not exist yet or has not passed.
      - ``flash_gate`` synchronized once into ``adc_clk`` and carried with
        each sample. The timestamp counts samples from that mark.
      - ``+test=workload`` (equal timestamps on all four channels)
-     - open
+     - covered
+   * - IR-1
+     - The MBIST hold asserts the channel soft resets, which also reset the
+       collars of the eight channel SRAMs. These SRAMs saw no BIST operation
+       and could never fail. Found by the mutant analysis of the bench (a
+       stuck ``A_BIST_CLK`` on a channel SRAM survived, r03).
+     - serious
+     - The channel SRAM collars take the chip reset and not the channel soft
+       reset (commit "Keep the channel SRAM collars out of the channel soft
+       reset").
+     - ``+test=mbist``, mutant run r08
+     - covered
+
+One weakness remains after IR-1. An inverted operation valid in a channel
+SRAM collar cannot be seen at the pins with fault-free SRAM models, because
+no BIST operation then reaches the SRAM and nothing is compared. It survives
+as a mutant. The fail path of a collar was exercised once, for the record
+FIFO SRAM, by fault injection in a unit bench during development. That bench
+is not part of the repository, so no kept test drives a collar's fail path.

@@ -201,7 +201,10 @@ once.
 The core takes at most one sample every two core cycles from each channel's
 sample FIFO, which leaves room for an ``adc_clk`` up to 13% above its nominal
 rate. A sample that finds the FIFO full is lost and sets the overflow bit of
-the channel's STATUS register.
+the channel's STATUS register. Each sample reaches the channel two to three
+core cycles after it is written into the FIFO and needs no later write to get
+there, so the samples already in the FIFO are processed when ``adc_clk``
+stops.
 
 
 Link input
@@ -276,7 +279,8 @@ Registers
 
 Registers are 16 bits wide. Bits above a register's width are ignored on a
 write and read as 0. Addresses that are not listed read 0 and ignore writes.
-Writes to read-only registers are ignored.
+All eight address bits are decoded, so 0x80 to 0xFF do not alias the
+registers below. Writes to read-only registers are ignored.
 
 Configuration is double-buffered in each channel. Writes go to a staging set,
 and a commit tags the staged set with a window number. The channel's shaper
@@ -437,8 +441,9 @@ table.
      - 0x0000
      - tag of the last accepted commit, kept after the switch
 
-T is the template length, 32 in this design (the template addresses are 0x20
-to 0x3F). The shaper set is 0x00 to 0x09, and the engine set is 0x0A to
+T is the template length, 16 in this design, so the template lies at 0x20 to
+0x2F. Writes beyond the template are ignored and not counted, and reads there
+return 0. The shaper set is 0x00 to 0x09, and the engine set is 0x0A to
 0x10 and the template. A freshly reset chip has templates of zero. It
 records peaks but subtracts nothing. At their reset values (b = 0, a = 0)
 the sections pass their input unchanged, and a gain of 0x8000 is 1.0. The
@@ -681,8 +686,8 @@ cycles.
        progress when the soft reset ends starts it at once.
    * - ``link_out_*``
      - ``rst_n``: ``link_out_valid`` low at once. Link transmitter reset:
-       the record in flight is finished, then ``link_out_valid`` stays low
-       while the reset lasts.
+       a record already offered is finished (Contention and ordering), then
+       ``link_out_valid`` stays low while the reset lasts.
      - The next record is sent whole from its first beat.
    * - ``mbist_done``, ``mbist_fail``
      - ``rst_n``: low
@@ -697,10 +702,10 @@ the next flash, or at once if a flash is in progress. In that case its
 timestamps count from its first sample rather than from the flash rise, and
 differ from those of the other channels until the next flash. Records it
 handed to the record path before the reset are still sent. A link transmitter
-reset takes effect at the next record boundary, discards the records waiting
-in the link transmitter (at most eight) and counts them in LINK_DISCARDS.
-Records in the record FIFO and the readback holding register are kept and
-follow after the reset.
+reset discards the records waiting in the link transmitter, at most eight,
+and counts them in LINK_DISCARDS (Contention and ordering). Records in the
+record FIFO and the readback holding register are kept and follow after the
+reset.
 
 
 Contention and ordering
@@ -781,19 +786,23 @@ MBIST against traffic
     From the rising edge of ``mbist_start`` the channels and the link
     transmitter are held in soft reset and the record FIFO is frozen. Each
     SRAM collar keeps the functional and BIST enables low for one cycle on
-    each side of a change of the BIST enable. Records in the record FIFO and
-    the link transmitter are lost, and the latter are counted in
-    LINK_DISCARDS. A read during the test waits in the holding register. At
-    the end the record FIFO and the arbiter are emptied, the credit counts
-    are cleared, and the soft resets are released 16 core cycles later. The
-    configuration and the MBIST result are kept.
+    each side of a change of the BIST enable. Records in the record FIFO are
+    lost and not counted. The link transmitter is reset as by SOFT_RESET, so
+    the records in its FIFO are discarded and counted in LINK_DISCARDS, and a
+    record already offered on the bus is finished first and not counted. A
+    read during the test waits in the holding register. At the end the record
+    FIFO and the arbiter are emptied, the credit counts are cleared, and the
+    soft resets are released 16 core cycles later. The configuration and the
+    MBIST result are kept.
 
 Link transmitter reset against a record in flight
-    A record whose first beat has transferred is finished first, however
-    long ``link_out_ready`` stays low. The reset then clears the reading side
-    of the link FIFO before its writing side. Apart from an MBIST run,
-    every record that a channel has handed to the record path either leaves
-    on the bus or is counted in LINK_DISCARDS.
+    A record whose first beat is offered on the bus is not withdrawn, even if
+    that beat has not transferred. It is finished first, however long
+    ``link_out_ready`` stays low, and is not counted. The reset then discards
+    the records in the link transmitter's FIFO of eight, counts them in
+    LINK_DISCARDS and clears the reading side of that FIFO before its writing
+    side. Apart from an MBIST run, every record that a channel has handed to
+    the record path either leaves on the bus or is counted in LINK_DISCARDS.
 
 Simultaneous soft resets
     Bits set together in one SOFT_RESET write reset their units together,

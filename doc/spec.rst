@@ -13,7 +13,7 @@ the pass limit is reached. Each peak found gives one 64-bit record, which
 leaves through a record FIFO and a 16-bit link to the backplane FPGA.
 
 The chip is built in IHP SG13G2 with a core clock of 115 MHz. It holds nine
-512x64 SRAMs (two per channel and the record FIFO), about 32,000 standard
+512x64 SRAMs (two per channel and the record FIFO), about 81,000 standard
 cells and 85 pads. The pins, packets, registers and records are specified in
 the Atrium-PUD Interface.
 
@@ -65,7 +65,7 @@ Units
 =====
 
 Each channel is one instance of ``channel`` (``u_ch0`` to ``u_ch3``) with
-``TEMPLATE_LENGTH`` = 32.
+``TEMPLATE_LENGTH`` = 16, the default of ``atrium_core`` (Size).
 
 .. list-table::
    :header-rows: 1
@@ -537,8 +537,8 @@ it causes at T = 48 counts in the 14.4 spare cycles. The engine reads SRAM A
 in pass 1 and for the look-ahead word of each pass, and not in two
 consecutive cycles, which leaves the stream writer a free cycle in every two.
 
-The passes per window measured by ``+test=overload`` will be entered here
-from the first bench runs on the RTL.
+On the RTL ``+test=overload`` measures four passes in every window of an
+overloaded channel, each pass taking exactly 70 cycles (run record r02).
 
 
 Record and configuration paths
@@ -591,11 +591,13 @@ compare pipeline.
 The controller broadcasts ``bist_en``, operation valid, write and read,
 address, data pattern and background select, and each ``mbist_collar``
 registers the bus once. The collar drives its SRAM's BIST pins, compares the
-read data with the expected pattern in a pipeline and keeps a sticky fail
-bit. ``A_BIST_CLK`` shares the ``A_CLK`` net. The collar holds ``A_MEN`` and
-``A_BIST_MEN`` low for one cycle on each side of a change of ``A_BIST_EN``,
-because the datasheet forbids an access in those cycles. This BIST_EN guard
-also covers a functional write-back still in flight when the test starts.
+read data with the expected pattern in a pipeline and keeps a sticky fail bit.
+``A_BIST_CLK`` shares the ``A_CLK`` net. The collars take the chip reset and
+not the channel soft reset, because the hold asserts the latter for the whole
+test. The collar holds ``A_MEN`` and ``A_BIST_MEN`` low for one cycle on each
+side of a change of ``A_BIST_EN``, because the datasheet forbids an access in
+those cycles. This BIST_EN guard also covers a functional write-back still in
+flight when the test starts.
 
 A second register stage in the collar drives the BIST pins, so that every
 guard decision is made from flops. An operation taken by the bus register at
@@ -646,7 +648,8 @@ Interface, section Resets.
      - 16 core cycles
    * - link transmitter soft reset
      - 8 x 64 link FIFO, reading side first, counting discarded records
-     - record FIFO, readback holding register, record in flight
+     - record FIFO, readback holding register, a record already offered on
+       the bus
      - 16 core cycles
    * - end of MBIST
      - all channel soft resets, link transmitter reset, record FIFO and
@@ -672,28 +675,67 @@ Gray pointer from jumping by more than one code inside a synchronizer.
 Size
 ====
 
-The estimate is about 7,000 cells a channel and 4,000 shared, 32,000 in all,
-at about 28 um\ :sup:`2` a cell, or 0.9 mm\ :sup:`2`. ``TEMPLATE_LENGTH``
-moves the size most, through the template store, the carry buffer and the
-lanes' template selection. It is set within 16 to 48 after the first
-synthesis to come nearest 32,000 cells. The cell counts per unit from the
-first synthesis will be entered here.
+The first synthesis counted 85,266 cells at ``TEMPLATE_LENGTH`` = 32 (run
+record r04), and the synthesis at 16 counted 81,062, 13,905 of them registers
+(run record r06). The chip is thus 2.5 times the planned 32,000 cells and
+above the ceiling of 64,000 in the locked limits. The excess lies in the
+channels. Each of the shaper's two sections needs a 17 x 16 multiply, a 33-bit
+shift by up to 24 places and two 34-bit sums with saturation inside two core
+cycles, which makes the shaper 6,600 cells a channel against about 1,500
+expected. The engine takes 7,626 cells for its two lanes, the peak search over
+two samples a cycle, the carry of two words a cycle and two template copies.
+
+.. list-table:: Cells of ``u_ch0`` at ``TEMPLATE_LENGTH`` = 16, run record r06
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Block
+     - Cells
+   * - ``subtraction_engine``
+     - 7,626
+   * - ``inverse_shaper``
+     - 6,600
+   * - ``channel_config``
+     - 1,154
+   * - ``channel_buffers``
+     - 1,109
+   * - ``baseline_restorer``
+     - 615
+   * - ``sample_fifo``
+     - 530
+   * - ``record_builder``
+     - 514
+   * - ``adc_capture``
+     - 26
+   * - stream counter, flash marks, reset synchronizers
+     - 427
+   * - channel
+     - 18,601
+
+The four channels take 18,579 to 18,668 cells each. Of the shared units the
+link transmitter is the largest at 2,761 cells, followed by the link receiver
+at 1,166. The standard cells cover 1.31 mm\ :sup:`2`.
+
+``TEMPLATE_LENGTH`` is accepted from 16 to 48. It moves the size through the
+template store, its staging registers and the carry buffer, and going from 32
+to 16 saved 4,204 cells. No accepted value brings the chip near the plan, and
+16 is the one that comes nearest.
 
 
 Floorplan
 =========
 
 The core is square at 53% starting utilization, counting cells and macros.
-With 1.35 mm\ :sup:`2` of SRAM (nine macros of 0.150 mm\ :sup:`2`) and
-0.9 mm\ :sup:`2` of cells, the core needs 2.25 / 0.53 = 4.25 mm\ :sup:`2`,
-a side of about 2,070 um. With pads 180 um deep and a further 60 um for the
-core ring, the die is about 2,550 um square before the seal ring. A
-side then has 2,190 um between the corners for at most 22 pads of 80 um.
-Signals are routed on Metal1 to Metal5.
-
-These sizes and the ones below are first estimates, in core coordinates with
-the origin at the lower left, and will be derived again from the first
-synthesis.
+With 1.31 mm\ :sup:`2` of standard cells (Size) and 1.35 mm\ :sup:`2` of
+SRAM (nine macros of 0.150 mm\ :sup:`2`), the core needs a side of
+sqrt(2.66 mm\ :sup:`2` / 0.53) = 2,241.7 um. Rounded to a whole number of
+30.24 um steps, which fit both the site width and the row height, the side is
+2,237.76 um at 53.2%. The core ring takes 60 um and the pads 180 um, and 140
+um are kept outside the pads for the bond pads and the seal ring. The die is
+therefore 2,237.76 + 2 x 380 = 2,998 um square (run record r06), and a side
+has 2,358 um between the corners for at most 22 pads, a pitch of 107.2 um. At
+``TEMPLATE_LENGTH`` = 32 the same derivation gave a core of 2,298.24 um and a
+die of 3,059 um (run record r04). Signals are routed on Metal1 to Metal5.
 
 The channels lie in a 2 x 2 array of tiles. In each tile SRAM A lies at the
 bottom with its pins facing up (MX) and SRAM B at the top with its pins
@@ -701,6 +743,7 @@ facing down (R0). The channel's logic fills the band between them, and the
 64-bit buses run straight from the band to the pins. A channel band packed
 only between its SRAMs would exceed 80% after scan, tree and repair.
 The bands are therefore sized to hold their channel at no more than 60%.
+The regions are given in core coordinates with the origin at the lower left.
 
 .. list-table:: Regions
    :header-rows: 1
@@ -715,38 +758,40 @@ The bands are therefore sized to hold their channel at no more than 60%.
    * - Left SRAM column
      - x = 60 to 845 um
      - SRAM A and B of ``u_ch0`` (top) and ``u_ch1`` (bottom)
+   * - Middle column
+     - x = 845 to 1,292.76 um
+     - channel logic, half to each side
    * - Right SRAM column
-     - x = 1,125 to 1,910 um
+     - x = 1,292.76 to 2,077.76 um
      - SRAM A and B of ``u_ch3`` (top) and ``u_ch2`` (bottom)
    * - Bottom tiles
-     - y = 60 to 893 um
-     - SRAM A, a 450 um band, SRAM B
+     - SRAM A at y = 60.0 um, SRAM B at y = 792.5 um
+     - SRAM A, a 541.2 um band, SRAM B
    * - Top tiles
-     - y = 913 to 1,746 um
-     - as the bottom tiles, with a 20 um routing channel below
+     - SRAM A at y = 1,023.9 um, SRAM B at y = 1,756.4 um
+     - as the bottom tiles, with a 40 um routing channel below
    * - North strip
-     - y = 1,780 to 2,070 um
-     - record FIFO SRAM at the west end (R0, pins down), ``record_arbiter``,
-       ``config_regs``, ``timebase``, ``mbist_controller``, ``link_rx`` at
-       the east end
+     - y = 1,947.76 to 2,237.76 um
+     - record FIFO SRAM at the west end (y = 2,046.4 um, R0, pins down),
+       ``record_arbiter``, ``config_regs``, ``timebase``,
+       ``mbist_controller``, ``link_rx`` at the east end
    * - East column
-     - x = 1,950 to 2,070 um
+     - x = 2,077.76 to 2,237.76 um
      - ``link_tx`` beside the output pads
 
-The 280 um between the SRAM columns is shared half and half by the bands on
-either side. Each band is thus 785 + 140 = 925 um wide and 450 um tall, or
-0.42 mm\ :sup:`2`, and 0.40 mm\ :sup:`2` after the SRAM halos. A channel of
-7,000 cells takes about 0.20 mm\ :sup:`2`, and about 0.24 mm\ :sup:`2` with
-scan flops, clock tree and repair buffers, which is 60% of its band. The
-north strip and the east column are sized to their logic, at about 25%
-and 15%. The record SRAM lies under the slow test and MBIST pins. The
-``core_clk`` pad lies east of it, and the clock trunk enters at the middle of
-the strip. ``u_ch3``'s samples travel up from the south pads through one
-register stage. Rows between two back-to-back SRAMs are left empty as routing
-channels, with soft placement blockages at their mouths.
+Each band is (2,237.76 - 60 - 290 - 40 - 4 x 191.34) / 2 = 541.2 um tall,
+which is what the core side leaves after the south band, the north strip, the
+routing channel and four SRAM heights. With half of the middle column it is
+785 + 224 = 1,009 um wide, or 0.55 mm\ :sup:`2`. After placement the four
+channel bands hold 51.5% to 53.3% of their area against the limit of 60%, and
+the whole core 58.5% (run record r06). The record SRAM lies under the slow
+test and MBIST pins. The ``core_clk`` pad lies east of it, and the clock trunk
+enters at the middle of the strip. ``u_ch3``'s samples travel up from the
+south pads through one register stage. Rows between two back-to-back SRAMs
+are left empty as routing channels, with soft placement blockages at their
+mouths.
 
-The utilization of each band after placement and the global-route overflow
-will be entered here from the first placed run.
+The global-route overflow will be entered here from the first routed run.
 
 
 Clock distribution

@@ -5,3 +5,4 @@ r03,ce9f659,rtl mutants,,,,,,,,"23 of 30 caught, bar 26"
 r04,d0c5c3d,placement,0.719,0.000,,,,85266,1435727,TEMPLATE_LENGTH 32; ideal clocks
 r05,ef8372d,global placement (CI),,,,,,,,planted faults in the CI checks
 r06,dec6d38,placement,-0.231,-0.231,,,,81062,1312356,TEMPLATE_LENGTH 16; ideal clocks
+r08,d55c2b7,rtl mutants,,,,,,,,"29 of 30 and 19 of 20 caught"
