@@ -25,6 +25,9 @@ The stuck BIST clock of a channel SRAM (survivor 17 of r03) is caught once
 the channel collars leave the soft reset: before the fix the channel SRAMs
 saw no BIST operation at all (design review IR-1). Survivor 9 cannot be
 seen at the pins with fault-free SRAM models and is listed in the design
-review. Survivor 110 is the engine's count of windows in flight, whose low
-bit stuck at 0 on a decrement changes only when a window start and a window
-end fall in one cycle, which the short runs do not reach.
+review. Survivor 110 is in the engine's count of records found but not yet
+taken by the record path (0 to 3). The mutated decrement differs only when
+the count is 2 or 3, and the count enters nothing but the credit check, so
+the mutant shows only when two records wait inside the engine while the
+channel's credit is within a few records of 128. The stall run reaches the
+credit limit, but not in that state.
