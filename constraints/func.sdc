@@ -4,3 +4,4 @@ source $constraints/clocks_func.tcl
 source $constraints/electrical.tcl
 source $constraints/ports.tcl
 source $constraints/crossings.tcl
+source $constraints/scan_data.tcl
