@@ -60,3 +60,19 @@ die side                  3,059 um     2,998 um
 placed setup WNS, slow    +0.719 ns    -0.231 ns
 highest band density      52.0%        53.3%
 ========================  ===========  ===========
+
+Outline figures from the same netlist, counted from its cell list and the
+kit's LEF sizes (pads and SRAMs apart):
+
+==========================================  =================
+standard cells, all                         80,968, 1,312,356 um2
+buffers and delay cells                     3,153, 29,208 um2
+standard cells without buffers              77,815, 1,283,147 um2
+SRAMs, 9 x 784.48 x 191.34 um               1,350,922 um2
+core side at 53%, cells without buffers     2,229.3 um
+core side at 53%, all cells (used)          2,241.7 um, 2,237.76 on the 30.24 um step
+die side (core + 2 x 380 um)                2,998 um
+==========================================  =================
+
+The flow sizes the core from all cells, buffers included, so the core is
+8.5 um wider than the figure without buffers.
