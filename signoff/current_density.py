@@ -154,7 +154,8 @@ for via in (via for entries in vias.values() for via in entries):
 
 # report
 cut_unit = "mA per cut" if args.cut_limit == "cut" else "mA/um2 of cut area"
-lines = [f"currents x {args.scale:g} against {args.share:g} of the LEF's DCCURRENTDENSITY AVERAGE "
+lines = ["written by signoff/current_density.py from the sign-off run's ir/*.current.csv",
+         f"currents x {args.scale:g} against {args.share:g} of the LEF's DCCURRENTDENSITY AVERAGE "
          f"(mA/um of width, {cut_unit} on cut layers)",
          f"{'layer':<10} {'limit':>6} {'items':>8} {'over':>6} {'worst':>7}  where"]
 for name in kinds:

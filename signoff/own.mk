@@ -69,13 +69,16 @@ clock-tree: signoff/clock_tree.tcl $(CLOCK_DESIGN)
 
 # supply current density at 1.25 times the sign-off power, from the sign-off
 # run's grid solution on the same layout
+# the database rather than the DEF, which names bond pads that the kit's
+# LEFs lack
 SIGNOFF_DIR ?= build/signoff
 EM_REPORT ?= $(OWN_DIR)/em.rpt
+EM_DESIGN ?= build/layout/atrium.odb
 
-em: signoff/current_density.py signoff/supply_shapes.tcl $(LAYOUT_DEF) \
+em: signoff/current_density.py signoff/supply_shapes.tcl $(EM_DESIGN) \
 		$(SIGNOFF_DIR)/ir/VDD.current.csv $(SIGNOFF_DIR)/ir/VSS.current.csv
 	mkdir -p $(OWN_DIR)
-	DESIGN=$(LAYOUT_DEF) OUT=$(OWN_DIR)/supply_shapes.tsv NETS="VDD VSS" \
+	DESIGN=$(EM_DESIGN) OUT=$(OWN_DIR)/supply_shapes.tsv NETS="VDD VSS" \
 		$(PNR) signoff/supply_shapes.tcl > $(OWN_DIR)/supply_shapes.log 2>&1 \
 		|| { tail -5 $(OWN_DIR)/supply_shapes.log; exit 1; }
 	python3 signoff/current_density.py --lef $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef \
