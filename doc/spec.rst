@@ -906,3 +906,22 @@ uncertainty and 5% OCV derates.
 
 The worst slack of each path group at both corners will be entered here from
 the first routed run.
+
+Timing exceptions
+-----------------
+
+Every path between two clocks, and every path from an asynchronous input
+(``rst_n``, ``flash_gate``, ``mbist_start``), carries a maximum delay measured
+without clock latency, and its hold check is dropped. The synchronizer or
+Gray-pointer FIFO at its end makes the exact arrival irrelevant, and the
+bound keeps the crossing from growing unseen. There is no multicycle path.
+
+One exception lies inside a clock: the hold check of every scan data pin
+(SCD) is dropped in ``func`` and ``mbist``, and the setup check is replaced
+by a 40 ns bound. The proof that no functional data pass through SCD in these
+modes is structural. The kit's scan flop takes SCD only when SCE is high,
+every SCE pin is driven from the ``scan_en`` pad through buffers and
+inverter pairs alone, and both modes hold ``scan_en`` low. The floorplan
+check (``flow/check_floorplan.py``) traces each SCE net back to the
+``u_pad_scan_en`` pad and fails where another driver appears. The shift mode
+times every SCD pin at setup and hold.
