@@ -7,7 +7,7 @@ PNR_SHIFT_SDC ?= constraints/shift.sdc
 OPENROAD ?= openroad
 PNR_COMMON := flow/settings.tcl flow/libraries.tcl flow/supplies.tcl
 
-.PHONY: floorplan pdn place pictures floorplan-check scan cts groute
+.PHONY: floorplan pdn place pictures floorplan-check scan cts groute route eco layout signoff
 
 floorplan: $(PNR_DIR)/1_floorplan.odb
 pdn: $(PNR_DIR)/2_pdn.odb
@@ -15,6 +15,8 @@ place: $(PNR_DIR)/3_place.odb pictures floorplan-check
 scan: $(PNR_DIR)/4_scan.odb
 cts: $(PNR_DIR)/5_cts.odb
 groute: $(PNR_DIR)/6_groute.odb $(PNR_DIR)/congestion.png
+route: $(PNR_DIR)/7_route.odb
+eco: $(PNR_DIR)/8_eco.odb
 
 $(PNR_DIR)/1_floorplan.odb: $(PNR_NETLIST) flow/floorplan.tcl flow/scan.tcl $(PNR_COMMON)
 	mkdir -p $(PNR_DIR)
@@ -22,7 +24,7 @@ $(PNR_DIR)/1_floorplan.odb: $(PNR_NETLIST) flow/floorplan.tcl flow/scan.tcl $(PN
 		|| { tail -20 $(PNR_DIR)/floorplan.log; exit 1; }
 	grep -h '^floorplan:\|^scan:' $(PNR_DIR)/floorplan.log
 
-$(PNR_DIR)/2_pdn.odb: $(PNR_DIR)/1_floorplan.odb flow/pdn.tcl $(PNR_COMMON)
+$(PNR_DIR)/2_pdn.odb: $(PNR_DIR)/1_floorplan.odb flow/pdn.tcl flow/pad_straps.tcl $(PNR_COMMON)
 	$(PNR) flow/pdn.tcl > $(PNR_DIR)/pdn.log 2>&1 \
 		|| { tail -20 $(PNR_DIR)/pdn.log; exit 1; }
 
@@ -67,3 +69,76 @@ $(PNR_DIR)/groute.def: $(PNR_DIR)/6_groute.odb ;
 $(PNR_DIR)/congestion.png: $(PNR_DIR)/groute.def flow/congestion_picture.tcl flow/route_layers.tcl
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_splash flow/congestion_picture.tcl > $(PNR_DIR)/congestion_picture.log 2>&1 \
 		|| { tail -20 $(PNR_DIR)/congestion_picture.log; exit 1; }
+
+# detailed routing runs on eight threads, whatever the other stages take
+$(PNR_DIR)/7_route.odb: THREADS = 8
+$(PNR_DIR)/7_route.odb: $(PNR_DIR)/6_groute.odb flow/route.tcl flow/detail_route.tcl flow/route_layers.tcl flow/modes.tcl flow/scan_paths.tcl flow/rc.tcl \
+		$(PNR_COMMON) $(PNR_SDC) $(PNR_SHIFT_SDC) $(wildcard constraints/*.tcl)
+	SDC=$(PNR_SDC) SHIFT_SDC=$(PNR_SHIFT_SDC) $(PNR) flow/route.tcl > $(PNR_DIR)/route.log 2>&1 \
+		|| { tail -20 $(PNR_DIR)/route.log; exit 1; }
+	grep -h '^route: \|^timing routed' $(PNR_DIR)/route.log
+
+$(PNR_DIR)/route.def: $(PNR_DIR)/7_route.odb ;
+
+# hold repair on the routed database, with the margin that sign-off's
+# extraction needs
+$(PNR_DIR)/8_eco.odb: THREADS = 8
+$(PNR_DIR)/8_eco.odb: $(PNR_DIR)/7_route.odb flow/eco.tcl flow/detail_route.tcl flow/route_layers.tcl flow/modes.tcl \
+		flow/scan_paths.tcl flow/rc.tcl $(PNR_COMMON) $(PNR_SDC) $(PNR_SHIFT_SDC) $(wildcard constraints/*.tcl)
+	SDC=$(PNR_SDC) SHIFT_SDC=$(PNR_SHIFT_SDC) $(PNR) flow/eco.tcl > $(PNR_DIR)/eco.log 2>&1 \
+		|| { tail -20 $(PNR_DIR)/eco.log; exit 1; }
+	grep -h '^eco: \|^timing eco' $(PNR_DIR)/eco.log
+
+# final database, DEF and netlist with the bond pads, then the GDS: the
+# cells' layouts streamed in, the kit's seal ring around the die, and fill
+LAYOUT_DIR := build/layout
+ROUTED_DB ?= $(PNR_DIR)/8_eco.odb
+KLAYOUT_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+PYTHON_EXE ?= python3
+BOND_PAD := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef
+BOND_PAD_GDS := $(FLOW_HOME)/platforms/ihp-sg13g2/gds/bondpad_70x70.gds
+LAYOUT_LEFS := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+	$(KIT)/sg13g2_io/lef/sg13g2_io.lef $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(BOND_PAD)
+LAYOUT_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_io/gds/sg13g2_io.gds \
+	$(KIT)/sg13g2_sram/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds $(BOND_PAD_GDS)
+
+layout: $(LAYOUT_DIR)/atrium.gds
+
+$(LAYOUT_DIR)/atrium.odb: $(ROUTED_DB) flow/finish.tcl $(PNR_COMMON)
+	DESIGN=$(ROUTED_DB) $(PNR) flow/finish.tcl > $(PNR_DIR)/finish.log 2>&1 \
+		|| { tail -20 $(PNR_DIR)/finish.log; exit 1; }
+	grep -h '^finish:' $(PNR_DIR)/finish.log
+
+$(LAYOUT_DIR)/atrium.def $(LAYOUT_DIR)/atrium.v: $(LAYOUT_DIR)/atrium.odb ;
+
+# the seal ring fills the die, whose size the DEF gives
+$(LAYOUT_DIR)/sealring.gds: $(LAYOUT_DIR)/atrium.def
+	side=$$(awk '/^DIEAREA/ {print ($$7 - $$3) / 1000; exit}' $<); \
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_TECH) klayout -n sg13g2 -zz \
+		-r $(KLAYOUT_TECH)/tech/scripts/sealring.py -rd width=$$side -rd height=$$side -rd output=$@ \
+		> $(LAYOUT_DIR)/sealring.log 2>&1 || { tail -20 $(LAYOUT_DIR)/sealring.log; exit 1; }
+
+$(LAYOUT_DIR)/merged.gds: $(LAYOUT_DIR)/atrium.def $(LAYOUT_DIR)/sealring.gds flow/gds.py
+	$(PYTHON_EXE) flow/gds.py --def $< --top atrium --map $(KLAYOUT_TECH)/tech/sg13g2.map \
+		--lef $(LAYOUT_LEFS) --gds $(LAYOUT_GDS) --seal $(LAYOUT_DIR)/sealring.gds --out $@ \
+		> $(LAYOUT_DIR)/gds.log 2>&1 || { tail -20 $(LAYOUT_DIR)/gds.log; exit 1; }
+	grep -h '^gds:' $(LAYOUT_DIR)/gds.log
+
+$(LAYOUT_DIR)/atrium.gds: $(LAYOUT_DIR)/merged.gds flow/fill.py
+	$(PYTHON_EXE) flow/fill.py --gds $< --top atrium --threads 8 --out $@ \
+		> $(LAYOUT_DIR)/fill.log 2>&1 || { tail -20 $(LAYOUT_DIR)/fill.log; exit 1; }
+	grep -h '^fill:' $(LAYOUT_DIR)/fill.log
+
+# feed points of the core supplies for the drop analysis, taken from the
+# final database
+signoff/sources.toml: $(LAYOUT_DIR)/atrium.odb signoff/power_sources.tcl
+	DESIGN=$< OUT=$@ $(PNR) signoff/power_sources.tcl > $(LAYOUT_DIR)/power_sources.log 2>&1 \
+		|| { tail -20 $(LAYOUT_DIR)/power_sources.log; exit 1; }
+
+# the flow to GDS, the sign-off command and the own checks; it fails when
+# either fails, and SIGNOFF OPEN passes only with every failure pending
+signoff: layout signoff/sources.toml
+	status=0; \
+	signoff run signoff/atrium.toml --out $(SIGNOFF_DIR) -j 8 || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status

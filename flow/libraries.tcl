@@ -1,10 +1,12 @@
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 
 set tech_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+# the bond pads' abstract comes from the open flow's platform, since the kit has none
 set cell_lefs [list \
     $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
     $kit/sg13g2_io/lef/sg13g2_io.lef \
-    $kit/sg13g2_sram/lef/$sram_master.lef]
+    $kit/sg13g2_sram/lef/$sram_master.lef \
+    $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef]
 
 set corner_libs {
     slow {

@@ -36,6 +36,25 @@ proc pad_box {pad side along0 along1 depth0 depth1} {
 proc via_array {swire box} {
     global via_rule block tech dbu
     lassign $box x0 y0 x1 y1
+
+    # The grid's own TopVia2 arrays where its straps meet the ring inside
+    # this box would sit off this array's cut pitch (cut short and cut
+    # spacing), so they give way to it.
+    foreach other_wire [[$swire getNet] getSWires] {
+        foreach sbox [$other_wire getWires] {
+            if {![$sbox isVia] || [$sbox xMax] <= $x0 || [$sbox xMin] >= $x1 ||
+                    [$sbox yMax] <= $y0 || [$sbox yMin] >= $y1} {
+                continue
+            }
+            set via [$sbox getBlockVia]
+            if {$via eq "NULL"} {
+                set via [$sbox getTechVia]
+            }
+            if {[[$via getTopLayer] getName] eq "TopMetal2"} {
+                odb::dbSBox_destroy $sbox
+            }
+        }
+    }
     set cut [expr {round(0.9 * $dbu)}]
     set space [expr {round(1.06 * $dbu)}]
     set enclosure [expr {round(0.5 * $dbu)}]
@@ -180,9 +199,12 @@ foreach pad [$block getInsts] {
     # keep clear of the other net's straps on that layer
     set along_axis [expr {$side in {west east} ? 1 : 0}]
     set blocked {}
+    set reach $corridor
+    lset reach $along_axis [expr {[lindex $corridor $along_axis] - $clearance}]
+    lset reach [expr {$along_axis + 2}] [expr {[lindex $corridor [expr {$along_axis + 2}]] + $clearance}]
     foreach shape [net_shapes $other $layer] {
         set box [lindex $shape 0]
-        if {[intersection $corridor $box] ne ""} {
+        if {[intersection $reach $box] ne ""} {
             lappend blocked [list [expr {[lindex $box $along_axis] - $clearance}] \
                 [expr {[lindex $box [expr {$along_axis + 2}]] + $clearance}]]
         }

@@ -1,0 +1,61 @@
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/settings.tcl
+set corners {slow fast}
+source $flow_dir/libraries.tcl
+
+set sdc constraints/func.sdc
+if {[info exists ::env(SDC)]} {
+    set sdc $::env(SDC)
+}
+set shift_sdc constraints/shift.sdc
+if {[info exists ::env(SHIFT_SDC)]} {
+    set shift_sdc $::env(SHIFT_SDC)
+}
+set out_dir build/pnr
+read_db $out_dir/7_route.odb
+source $flow_dir/rc.tcl
+source $flow_dir/modes.tcl
+
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layer_min-$signal_layer_max
+set block [ord::get_db_block]
+set start [clock seconds]
+set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
+proc elapsed {} {
+    return [format "%.1f min" [expr {([clock seconds] - $::start) / 60.0}]]
+}
+
+extract_parasitics -ext_model_file $rcx_rules -for_timing
+report_scenes routed
+
+# Sign-off reads 12 % more capacitance than this extraction at slow and 12 %
+# less at fast, which moved an ADC input's hold slack from +0.043 to
+# -0.012 ns. Hold is repaired here to 0.08 ns.
+set hold_margin 0.08
+
+remove_fillers
+global_route -start_incremental
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+detailed_placement
+check_placement -verbose
+
+# The incremental session takes the wires off every net whose pins
+# changed or moved, and the route below wires them again.
+global_route -end_incremental
+puts "eco: hold repaired, [elapsed]"
+
+set stage eco
+source $flow_dir/detail_route.tcl
+
+write_db $out_dir/8_eco.odb
+write_def $out_dir/eco.def
+
+extract_parasitics -ext_model_file $rcx_rules -for_timing
+report_scenes eco
+foreach scene $scenes {
+    report_checks -path_delay min -scenes $scene -digits 3
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+puts "eco: finished, [elapsed]"
