@@ -791,7 +791,9 @@ south pads through one register stage. Rows between two back-to-back SRAMs
 are left empty as routing channels, with soft placement blockages at their
 mouths.
 
-The global-route overflow will be entered here from the first routed run.
+Global routing on Metal2 to Metal5 ends with no overflow. Usage is 16.1% and
+the tightest cell of the routing grid reaches 105% of what detailed routing
+can fill, in the middle column between the SRAM columns (run record r09).
 
 
 Clock distribution
@@ -803,8 +805,14 @@ middle of the north strip and spreads as an H over the four tiles and the
 strip. ``adc_clk`` runs along the west and south bands from its pad at the
 south end of the west side. ``link_clk`` serves the north-east corner and
 the east column. The ``core_clk`` tree clocks the SRAMs about 0.9 ns ahead of
-the registers at the slow corner. The falling-edge ADC capture branch is
-tapped earlier than the rising-edge one to stay within the port-skew bound.
+the registers at the slow corner. The layout advances them by 1.24 ns at
+slow (0.47 ns to 0.53 ns at fast) instead. The SRAM tree is mostly wire and
+the register tree mostly cells, so the lead shrinks to about a third at the
+fast corner, and an advance of 0.85 ns at slow left about 1,900 hold buffers
+on the SRAM inputs, against none at 1.24 ns with over 5.4 ns of input setup
+kept (run record r09). The falling-edge ADC capture branch is tapped earlier
+than the rising-edge one to stay within the port-skew bound. It lies within
+0.05 ns of the ``adc_clk`` mean at both corners.
 Registers that share an enable are gated by ``clock_gate``, whose test enable
 is ``test_mode``.
 
@@ -852,9 +860,13 @@ enable on ``test_mode``, and the reset synchronizers are bypassed.
 * No chain ends on the first stage of a synchronizer.
 * ``scan_en`` is distributed by a buffer tree.
 
-A scan shift simulation runs through all chains on the routed netlist. The
-chain lengths and the lockup latch count will be entered here after scan
-insertion.
+The chains hold 1,738 or 1,739 flops each, with nine lockup latches
+(``sg13g2_dllrq_1``, reset tied inactive), named ``scan_lockup_*``. Chains 2
+to 7 begin with falling-edge capture flops. The first stage of every
+synchronizer is stitched directly ahead of its second stage. The chain order
+is written to ``build/pnr/scan_chains.txt`` (run record r09). A scan shift
+simulation through all eight chains on the routed netlist (``make
+scan-shift``) passes a 96-bit pattern through each.
 
 
 Timing budgets

@@ -1,15 +1,18 @@
-include = "signoff/atrium.limits.toml"
+include = ["signoff/atrium.limits.toml", "signoff/sources.toml"]
 design = "design.json"
+
+# a flat chip of 81,000 cells and 165,000 fill cells: every tool gets twice its time
+patience = 2
 
 [files]
 synth = "build/synth/atrium.v"
 def = "build/layout/atrium.def"
 gds = "build/layout/atrium.gds"
 
-# kit views with the pads added
+# kit views with the pads and bond pads added
 [platform]
-lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"]
-gds = ["$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds", "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
+gds = ["$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds", "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds", "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"]
 netlist = ["$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_stdcell.cdl", "$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_io.cdl"]
 
 # corners of the kit, with the pad views
@@ -43,6 +46,19 @@ sdc = ["constraints/mbist.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+# power at the workload's flash burst, fed at the core supply pads
+# (signoff/sources.toml)
+[power]
+workload = "test=workload"
+mode = "func"
+from_ns = "burst_start_ns"
+to_ns = "burst_end_ns"
+
+# the kit's extra rules are left out, as at a release of a design over
+# 10,000 cells; the main rules and density run in full
+[decks]
+extra_rules = false
 
 # memories
 [[macro]]
@@ -154,6 +170,11 @@ from = ["u_core.u_link_tx.link_discards*"]
 reason = "the discard count is sampled by core_clk only after the acknowledge has passed its synchronizer, and it holds until the next request"
 
 # scan
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches that the scan stitching places where a chain passes from one clock tree to the next; each drives only the scan data pin of the following flop, so it acts in scan shift alone"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 stage = "layout"

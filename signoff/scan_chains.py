@@ -31,7 +31,7 @@ with open(args.chains) as stream:
             continue
         if words[0] == "chain":
             chain = int(words[1])
-            chains[chain] = {"declared": int(words[words.index("flops") + 1]), "elements": []}
+            chains[chain] = {"declared": int(words[words.index("length") + 1]), "elements": []}
         elif words[0] == "lockup":
             chains[chain]["elements"].append((plain(words[1]), "latch"))
         elif len(words) == 3 and words[2] in ("rising", "falling"):

@@ -21,7 +21,8 @@ kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
 masters = read_lef_masters([
     os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef"),
     os.path.join(kit, "sg13g2_io", "lef", "sg13g2_io.lef"),
-    os.path.join(kit, "sg13g2_sram", "lef", settings["sram_master"] + ".lef")])
+    os.path.join(kit, "sg13g2_sram", "lef", settings["sram_master"] + ".lef"),
+    os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2", "lef", "bondpad_70x70.lef")])
 layout = Layout(args.def_path, masters)
 special = len(layout.special)
 
