@@ -7,3 +7,4 @@ r05,ef8372d,global placement (CI),,,,,,,,planted faults in the CI checks
 r06,dec6d38,placement,-0.231,-0.231,,,,81062,1312356,TEMPLATE_LENGTH 16; ideal clocks
 r08,d55c2b7,rtl mutants,,,,,,,,"29 of 30 and 19 of 20 caught"
 r09,d9bf698,global route,0.749,0.000,0.056,0,,,3007238,func slow setup; hold at fast; area of cells and SRAMs
+r10,c307c48,detailed route,0.748,0.000,0.040,0,0,80968,,router DRC markers; hold worst over func and shift
