@@ -121,9 +121,9 @@ not exist yet or has not passed.
      - The falling-edge branch is tapped earlier. A corner that still misses
        is listed as registers clocked apart for pin timing, with the
        measured reason.
-     - sign-off port skew on ``adc_clk``, all corners. It needs the
-       clock trees and a sign-off timing run.
-     - open
+     - sign-off clocks check, all corners (r11: port skew 0.069 ns at
+       worst; the branch lies within 0.05 ns of the ``adc_clk`` mean, r09)
+     - covered
    * - DR-11
      - Four records a window were stated as sustained, but n pulses take
        n + 1 passes.
@@ -153,8 +153,9 @@ not exist yet or has not passed.
        edge at which the head samples.
      - minor
      - No lockup latch in front of a falling-edge flop.
-     - scan shift simulation on the routed netlist, not yet run
-     - open
+     - scan shift simulation on the routed netlist (``make scan-shift``,
+       r11: eight chains pass)
+     - covered
    * - DR-15
      - MBIST entered in mid-traffic can access an SRAM in the cycle next to
        a change of ``A_BIST_EN``.
@@ -175,9 +176,10 @@ not exist yet or has not passed.
      - minor
      - The power window covers only back-to-back passes at the pass limit
        on all engines with the link streaming.
-     - power window. ``+test=workload`` prints its burst window, 39.6 us
-       to 98.5 us, but no power run exists yet.
-     - open
+     - sign-off power over the workload's burst window, 39.6 us to 98.5 us,
+       in which the link carries a record every 4.000 link cycles and every
+       engine runs at the pass limit (r11: 109.3 mW, static drop 0.34%)
+     - covered
    * - DR-18
      - The record SRAM in the east half of the north strip covered the link
        input pads and the ``link_clk`` trunk.
@@ -191,17 +193,18 @@ not exist yet or has not passed.
        output needs hold buffers on about 150 pins per SRAM.
      - minor
      - SRAM clocks advanced by about 0.9 ns at slow.
-     - hold at SRAM pins, slow and fast, with the count of hold buffers.
-       It needs the routed design.
-     - open
+     - sign-off hold at slow and fast (r11: passes), hold buffers per SRAM
+       advance (r09: none on SRAM inputs at a 1.24 ns advance)
+     - covered
    * - DR-20
      - The output pads' Liberty limit of 2.1 pF fails all link outputs at
        10 pF.
      - minor
      - The pads' outside pins are held to the range of their delay tables
        (15 pF).
-     - sign-off electrical, which needs the routed database
-     - open
+     - sign-off electrical (r11: 28 of 28 items pass, 19 pad pins held to
+       their tables' range)
+     - covered
    * - DR-21
      - The SRAMs are 784.48 um wide, so a 784 um tile overlaps.
      - minor

@@ -839,8 +839,16 @@ TopMetal2 lines wider than 5 um keep 5 um from any TopMetal2 line running
 beside them for over 50 um (the kit's TM2.bR). This applies to the straps and
 the ring as well and is measured on the final layout.
 
-The flash-burst power, the power window's activity and the worst IR drop per
-rail will be entered here from the first routed run.
+The workload run of the testbench (``+test=workload``) overloads all four
+channels, so every engine runs passes back to back at the pass limit, and
+holds ``link_out_ready`` high while the link streams one record every 4.000
+link cycles. It prints the start and end of that stretch, 39.6 us and
+98.5 us, and the sign-off power analysis takes its activity over exactly
+this window. The power there is 109.3 mW at the typical corner, of which
+99.1 mW is drawn by the core and 10.2 mW by the pads. Clock power is
+21.0 mW and the SRAMs take 20.1 mW. The static drop is 0.34% on the worse
+rail against the 1.6% limit, and the worst supply wire carries 0.333 of
+half its DC limit at 1.25 times that power (run record r11).
 
 
 Test
@@ -916,8 +924,10 @@ uncertainty and 5% OCV derates.
        its clock's registers: 0.5 ns on ``core_clk``, 0.6 ns on ``adc_clk``,
        1.2 ns on ``link_clk``.
 
-The worst slack of each path group at both corners will be entered here from
-the first routed run.
+On the routed layout with extracted parasitics, the worst setup slack is
+0.999 ns at slow in ``func`` and ``mbist`` and 2.581 ns in ``shift``. The
+worst hold slack is 0.066 ns, in ``shift`` at the fast corner. Port skew is
+at most 0.069 ns (run record r11).
 
 Timing exceptions
 -----------------

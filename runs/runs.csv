@@ -8,3 +8,4 @@ r06,dec6d38,placement,-0.231,-0.231,,,,81062,1312356,TEMPLATE_LENGTH 16; ideal c
 r08,d55c2b7,rtl mutants,,,,,,,,"29 of 30 and 19 of 20 caught"
 r09,d9bf698,global route,0.749,0.000,0.056,0,,,3007238,func slow setup; hold at fast; area of cells and SRAMs
 r10,c307c48,detailed route,0.748,0.000,0.040,0,0,80968,,router DRC markers; hold worst over func and shift
+r11,2f7cf92,signoff,0.999,0.000,0.066,0,0,98136,1656805,all sign-off checks pass but record; clock-tree own check fails

@@ -12,54 +12,64 @@ core clock, with nine 512x64 SRAMs, 85 pads, full scan and memory BIST.
 
 <img src="doc/images/atrium_placed.png" width="360" alt="placed chip">
 
-The design is **not signed off**. It is placed on its floorplan; clock trees,
-routing, GDS and the full sign-off run are not done yet. The RTL is not
-frozen.
+The design is **not signed off**. The chip is routed, sealed and filled, and
+the sign-off command passes every check but one on it (run record r11); the
+open items are listed below and in `signoff/pending`. The RTL is frozen at
+commit f4ae432: a later RTL change needs a reason from a report, a review
+finding or a failing test.
 
 ## Targets and results
 
-Figures from commit e880321 unless a row says otherwise; each names the run
-that gave it (records in [runs/](runs/)).
+Figures from the run of r11 on the tree of commit 2f7cf92 unless a row says
+otherwise; records in [runs/](runs/).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Passes per 128-sample window, one overloaded channel | at least 4.0 | 4.00 | bench `+test=overload` (r02; again at d55c2b7) |
-| Link cycles per record while streaming | at most 4.0 | 4.000 | bench `+test=workload` (r02; again at d55c2b7) |
-| Testbench, ten directed runs and one random | all pass | 11 of 11 pass, 18 s | sign-off bench check at d55c2b7 |
-| Mutants: all modules / control logic | 26 of 30 / 14 of 20 | 29 of 30 / 19 of 20 | sign-off mutants at d55c2b7 |
-| Coverage: lines / branches | 90% / 90% | 99.5% / 98.7% | sign-off coverage at d55c2b7 |
+| Passes per 128-sample window, one overloaded channel | at least 4.0 | 4.00 | sign-off goals, r11 |
+| Link cycles per record while streaming | at most 4.0 | 4.000 | sign-off goals, r11 |
+| Testbench: eleven runs on RTL, synthesized and final netlists | all pass | all pass, MBIST included | sign-off bench and gatesim, r11 |
+| Mutants: all modules / control logic | 26 of 30 / 14 of 20 | 29 of 30 / 19 of 20 | r08 |
+| Coverage: lines / branches | 90% / 90% | 99.5% / 98.7% | r08 |
+| Setup at slow with 5% OCV, func / mbist / shift | 0 ns | +0.999 / +0.999 / +2.581 ns | r11 |
+| Hold at slow and fast, worst over all modes | 0 ns | +0.066 ns (shift, fast) | r11 |
+| Port skew at port registers | 0.5 / 0.6 / 1.2 ns | 0.069 ns | r11 |
+| Static IR drop at flash-burst power | 1.6% | 0.34% (109.3 mW) | r11 |
+| Supply current density at 1.25 times that power | under 50% of the LEF DC limit | 16.7% of the limit (0.333 of the half) | own check `em`, r11 |
+| TopMetal2 spacing beside wide lines (TM2.bR) | 5 um over 50 um runs | met | own check `top-metal2`, r11 |
+| Clock trunks from each pad | twice minimum width | not met on core_clk and link_clk | own check `clock-tree`, r11 |
+| DRC (main and density rules) and LVS of the sealed, filled GDS | clean | clean | r11 |
+| Router violations, antennas | none | none | r11 |
+| Equivalence, final netlist with synthesis and with the RTL | proved | proved | r11 |
 | Cells | about 32,000 planned, 64,000 ceiling | 81,062 (not met) | r06 |
-| Core utilization at the start | 53% | 53.2% | r06 |
-| Channel band density after placement | at most 60% | 51.5% to 53.3% | r06 |
-| Setup at slow, func, after placement (ideal clocks) | no worse than -0.43 ns | -0.231 ns, one endpoint | r06 |
-| Setup and hold in every mode after routing, with OCV | 0 ns | not measured | open |
-| Static IR drop at flash-burst power | 1.6% | not measured | open |
-| Supply current density at 1.25 times that power | under 50% of the LEF DC limit | not measured | open |
-| DRC and LVS of the sealed and filled GDS | clean | not run | open |
-| Equivalence of the placed netlist with the RTL | proved | proved | CI step `ci-equiv` (r05) |
-| Early sign-off on the placed DEF (lock, sdc, constrained, exceptions) | pass | pass | CI step `ci-early` (r05) |
+| Core utilization at the start / channel bands after placement | 53% / at most 60% | 53.2% / 51.5% to 53.3% | r06 |
+| Global-route overflow | none | none | r09 |
 
 ## What is closed and what is open
 
-Closed: the specification and interface documents, the bit-exact reference
-model, the complete RTL at full size (four channels, nine SRAMs with their
-BIST collars, the pad ring), the self-checking testbench with its mutant and
-coverage bars, constraints for the `func`, `mbist` and `shift` modes,
-synthesis, floorplan, power grid, scan flop swap and placement, and CI.
+Closed: the specification and interface documents, the review table, the
+bit-exact reference model, the RTL at full size, the testbench with its
+mutant and coverage bars, constraints for `func`, `mbist` and `shift`,
+every layout stage from synthesis to the sealed and filled GDS with an ECO
+stage, the own checks, and CI.
 
-Open, each with its reason:
+Open, each with its reason (rows of `signoff/pending`):
 
-- The chip has 81,062 cells against about 32,000 planned and the 64,000
-  ceiling of its limits (r04, r06). The sign-off size check counts against
-  1.5 times the ceiling and is not the bar that this misses.
-- Scan stitching, clock trees, global and detailed routing, the GDS with
-  seal ring and fill, and the full sign-off run have not run to completion.
-- Capture-mode timing between clock domains (second review, case 3) is not
-  constrained yet.
+- `record`: runs/signoff.csv is written by a sign-off run with `--record`;
+  the row goes once that file is committed.
+- Cells: 81,062 against about 32,000 planned and the 64,000 ceiling of the
+  limits (r04, r06). The sign-off size check counts against 1.5 times the
+  ceiling and passes; the planned figure is missed.
+- Clock trunks: the routed trunks of `core_clk` and `link_clk` carry 0.20 um
+  pieces on Metal3 and Metal4 although their nets hold the double-width
+  rule (r11).
+- Scan capture between clock domains (second review, case 3) is timed in no
+  mode; the limits name only `func`, `mbist` and `shift`.
+- The kit's extra DRC rules were not run, as the sign-off command leaves
+  them out at a release of a design over 10,000 cells.
 - A channel SRAM collar whose operation-valid is inverted cannot be seen at
-  the pins with fault-free SRAM models; one mutant survives there.
-- `signoff/pending` does not exist yet, because no full sign-off run has
-  produced the list of misses.
+  the pins with fault-free SRAM models; one mutant survives there (r08).
+- The SRAM clock advance measured on the routed layout is 0.75 ns at slow,
+  below the planned 0.9 ns; hold at the SRAM inputs passes all the same.
 
 ## Use
 
@@ -72,6 +82,8 @@ which also says which tool runs each step.
 | `make ci` | the test command: bench, coverage and mutants through the sign-off command; synthesis and the flow through global placement with its checks; equivalence; early sign-off; floorplan check |
 | `make synth`, `make cells` | synthesis and cells by unit |
 | `make place` | floorplan, power grid, scan swap and placement, with pictures and the floorplan check |
+| `make signoff` | every stage to the sealed and filled GDS, then the sign-off command and the own checks |
+| `make own-checks` | four-state reset check, scan shift, clock structure, current density, TopMetal2 spacing |
 | `python3 model/atrium_model.py --selftest` | the reference model's own checks |
 | `python3 tests/gen_cases.py` | regenerates the bench's cases in tests/cases from the model |
 
@@ -87,7 +99,7 @@ it is committed.
 | model/ | bit-exact reference model |
 | tb/, tests/ | top-level testbench, generated cases and their generator |
 | constraints/ | SDC per mode |
-| flow/ | floorplan, grid, scan, placement and CI stages |
-| signoff/ | sign-off configuration and the locked limits |
+| flow/ | floorplan, grid, scan, placement, clock tree, routing, ECO, GDS and CI stages |
+| signoff/ | sign-off configuration, the locked limits, the pending list and the own checks |
 | tools/ | synthesis script and the tool-specific make include |
 | runs/ | run table and run records |
