@@ -140,5 +140,12 @@ signoff/sources.toml: $(LAYOUT_DIR)/atrium.odb signoff/power_sources.tcl
 signoff: layout signoff/sources.toml
 	status=0; \
 	signoff run signoff/atrium.toml --out $(SIGNOFF_DIR) -j 8 || status=1; \
-	$(MAKE) own-checks || status=1; \
+	$(MAKE) -k own-checks || status=1; \
 	exit $$status
+
+# picture of the routed chip, for the documents
+routed-picture: $(PNR_DIR)/routed_small.png
+
+$(PNR_DIR)/routed_small.png: $(PNR_DIR)/8_eco.odb flow/picture_routed.tcl
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_splash flow/picture_routed.tcl > $(PNR_DIR)/picture_routed.log 2>&1 \
+		|| { tail -20 $(PNR_DIR)/picture_routed.log; exit 1; }

@@ -10,7 +10,7 @@ amplitude, fine time, flags) on a 16-bit valid/ready link; configuration
 arrives on an 8-bit link input. It is built flat in IHP SG13G2 at a 115 MHz
 core clock, with nine 512x64 SRAMs, 85 pads, full scan and memory BIST.
 
-<img src="doc/images/atrium_placed.png" width="360" alt="placed chip">
+<img src="doc/images/atrium_routed.png" width="360" alt="routed chip">
 
 The design is **not signed off**. The chip is routed, sealed and filled, and
 the sign-off command passes every check but one on it (run record r11); the
