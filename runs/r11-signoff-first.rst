@@ -63,7 +63,8 @@ The same check measured the SRAM clock advance on the routed layout at
 registers) and 0.32 ns at fast, less than the 1.24 ns of the clock-tree
 stage's estimate (r09); hold at the SRAM inputs still passes.
 
-The rtl check compared the final netlist with the RTL with scan_en and
+The rtl check of the second run on this layout (r12) compared the final
+netlist with the RTL with scan_en and
 test_mode held at 0; 540 of 44,290 compare points (the engine's phase and
 gain registers among them) rest on 20,000 random cycles rather than a proof,
 as the command notes. A clean clone of commit 0546670 then passed CI in
