@@ -9,3 +9,4 @@ r08,d55c2b7,rtl mutants,,,,,,,,"29 of 30 and 19 of 20 caught"
 r09,d9bf698,global route,0.749,0.000,0.056,0,,,3007238,func slow setup; hold at fast; area of cells and SRAMs
 r10,c307c48,detailed route,0.748,0.000,0.040,0,0,80968,,router DRC markers; hold worst over func and shift
 r11,2f7cf92,signoff,0.999,0.000,0.066,0,0,98136,1656805,all sign-off checks pass but record; clock-tree own check fails
+r12,2f7cf92,signoff --record,0.999,0.000,0.066,0,0,98136,1656805,SIGNOFF PASS from the command; own clock-tree check fails
