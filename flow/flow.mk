@@ -135,12 +135,16 @@ signoff/sources.toml: $(LAYOUT_DIR)/atrium.odb signoff/power_sources.tcl
 	DESIGN=$< OUT=$@ $(PNR) signoff/power_sources.tcl > $(LAYOUT_DIR)/power_sources.log 2>&1 \
 		|| { tail -20 $(LAYOUT_DIR)/power_sources.log; exit 1; }
 
-# the flow to GDS, the sign-off command and the own checks; it fails when
-# either fails, and SIGNOFF OPEN passes only with every failure pending
+# The flow to GDS, the sign-off command and the own checks. It fails when
+# either fails, and SIGNOFF OPEN passes only with every failure pending.
+# The own checks' make is named through a variable, so that make -n does
+# not start the sign-off run.
+OWN_CHECKS = $(MAKE) -k own-checks
+
 signoff: layout signoff/sources.toml
 	status=0; \
 	signoff run signoff/atrium.toml --out $(SIGNOFF_DIR) -j 8 || status=1; \
-	$(MAKE) -k own-checks || status=1; \
+	$(OWN_CHECKS) || status=1; \
 	exit $$status
 
 # picture of the routed chip, for the documents
