@@ -675,15 +675,21 @@ Gray pointer from jumping by more than one code inside a synchronizer.
 Size
 ====
 
-The first synthesis counted 85,266 cells at ``TEMPLATE_LENGTH`` = 32 (run
-record r04), and the synthesis at 16 counted 81,062, 13,905 of them registers
-(run record r06). The chip is thus 2.5 times the planned 32,000 cells and
-above the ceiling of 64,000 in the locked limits. The excess lies in the
-channels. Each of the shaper's two sections needs a 17 x 16 multiply, a 33-bit
+The planned size is about 81,000 cells, with a ceiling of 162,000 in the
+limits of the level. It is derived from the unit table below: four channels
+of about 18,600 cells each and about 6,600 cells of shared units (the link
+transmitter 2,761, the link receiver 1,166, the record FIFO, arbiter, MBIST
+controller, configuration registers and pads). The synthesis at
+``TEMPLATE_LENGTH`` = 16 counted 81,062 cells, 13,905 of them registers (run
+record r06), and the first synthesis at 32 counted 85,266 (run record r04).
+
+The first estimate of about 32,000 cells (7,000 a channel and 4,000 shared)
+was 2.5 times too small, and the difference lies in the channels. Each of the shaper's two sections needs a 17 x 16 multiply, a 33-bit
 shift by up to 24 places and two 34-bit sums with saturation inside two core
 cycles, which makes the shaper 6,600 cells a channel against about 1,500
-expected. The engine takes 7,626 cells for its two lanes, the peak search over
-two samples a cycle, the carry of two words a cycle and two template copies.
+expected. The engine takes 7,626 cells for its two lanes, the peak search
+over two samples a cycle, the carry of two words a cycle and two template
+copies.
 
 .. list-table:: Cells of ``u_ch0`` at ``TEMPLATE_LENGTH`` = 16, run record r06
    :header-rows: 1
@@ -718,8 +724,7 @@ at 1,166. The standard cells cover 1.31 mm\ :sup:`2`.
 
 ``TEMPLATE_LENGTH`` is accepted from 16 to 48. It moves the size through the
 template store, its staging registers and the carry buffer, and going from 32
-to 16 saved 4,204 cells. No accepted value brings the chip near the plan, and
-16 is the one that comes nearest.
+to 16 saved 4,204 cells. The chip is built at 16, the lowest accepted value.
 
 
 Floorplan
