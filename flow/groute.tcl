@@ -11,6 +11,10 @@ set shift_sdc constraints/shift.sdc
 if {[info exists ::env(SHIFT_SDC)]} {
     set shift_sdc $::env(SHIFT_SDC)
 }
+set capture_sdc constraints/capture.sdc
+if {[info exists ::env(CAPTURE_SDC)]} {
+    set capture_sdc $::env(CAPTURE_SDC)
+}
 set out_dir build/pnr
 read_db $out_dir/5_cts.odb
 source $flow_dir/rc.tcl

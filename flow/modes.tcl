@@ -1,4 +1,5 @@
-# the functional mode and scan shift, each at both corners, on built trees
+# the functional mode, scan shift and scan capture, each at both corners, on
+# built trees
 set ::clock_tree_built 1
 set_mode func
 read_sdc $sdc
@@ -7,9 +8,12 @@ set_propagated_clock [all_clocks]
 set_mode shift
 read_sdc $shift_sdc
 set_propagated_clock [all_clocks]
+set_mode capture
+read_sdc $capture_sdc
+set_propagated_clock [all_clocks]
 
 set scenes {}
-foreach mode {func shift} {
+foreach mode {func shift capture} {
     foreach corner $corners {
         set libraries [lmap lib [dict get $corner_libs $corner] {string cat $kit / $lib}]
         define_scene ${mode}_$corner -mode $mode -liberty $libraries
