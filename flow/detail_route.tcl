@@ -65,6 +65,13 @@ foreach net [$block getNets] {
 }
 puts "$stage: wires of $pad_nets port nets removed"
 
+# clock trunks at full width up to their pins; where a neighbouring pin
+# leaves no room, the last 0.8 um before the pin stays narrow
+source $flow_dir/trunk_wires.tcl
+set trunk_report_dir $out_dir
+widen_trunk_tapers $block [expr {round(0.8 * [$block getDbUnitsPerMicron])}]
+puts "$stage: trunk wires widened, [elapsed]"
+
 detailed_route -check_only -output_drc $out_dir/${stage}_drc.rpt -verbose 1
 set report [open $out_dir/${stage}_drc.rpt]
 set markers [regexp -all -line {^violation type:} [read $report]]
