@@ -1,4 +1,4 @@
-# views of the signed-off chip for package, board and test
+# views of the signed-off chip for package, board and test, and the pin map
 
 VIEWS_DIR := build/views
 VIEWS_WORK := $(VIEWS_DIR)/work
@@ -18,8 +18,8 @@ VIEW_REPORT := $(abspath $(SIGNOFF_DIR))/report.json
 VIEW_CHECKED := $(VIEWS_WORK)/layout.sha256
 
 # Liberty of each corner as the sign-off times with it: the standard cells
-# from the open flow's platform, the pads of signoff/atrium.toml, the SRAM
-# from the kit
+# from the open flow's platform, the pads the sign-off configuration names,
+# the SRAM from the kit
 VIEW_STDCELL_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$(1).lib
 VIEW_SRAM_LIB = $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_$(1).lib
 VIEW_LIBS_slow_1p08V_125C := $(call VIEW_STDCELL_LIB,slow_1p08V_125C) \
@@ -34,13 +34,13 @@ VIEW_FILES := $(VIEWS_DIR)/atrium.gds $(VIEWS_DIR)/atrium.lef \
 	$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/lib/atrium_$(corner).lib) \
 	$(VIEWS_DIR)/verilog/atrium.v $(VIEWS_DIR)/verilog/atrium_pg.v \
 	$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/spef/atrium_$(corner).spef) \
-	$(VIEW_SDCS)
+	$(VIEW_SDCS) $(VIEWS_DIR)/pin_map.csv
 
 # $(call view_written,FILE,LOG): the file must hold something and the log no error
 view_written = test -s $(1) || { echo "views: $(1) was not written"; exit 1; }; \
 	if grep -n '^\[ERROR\|^Error' $(2); then echo "views: $(2) reports errors"; rm -f $(1); exit 1; fi
 
-.PHONY: views
+.PHONY: views pin-map
 
 $(VIEWS_DIR)/%: THREADS = 4
 
@@ -133,3 +133,18 @@ $(VIEWS_DIR)/lib/atrium_%.lib: $(VIEW_DB) $(VIEW_PARASITICS)/%.spef $(VIEW_CHECK
 		|| { tail -20 $(VIEWS_WORK)/model_$*.log; rm -f $@; exit 1; }
 	$(call view_written,$@,$(VIEWS_WORK)/model_$*.log)
 	grep -h '^views:' $(VIEWS_WORK)/model_$*.log
+
+$(VIEWS_DIR)/pin_map.csv: $(VIEW_DB) $(VIEW_CHECKED) flow/pin_map.tcl
+	rm -f $@
+	DESIGN=$(VIEW_DB) OUT=$(VIEWS_WORK)/pin_map.rst CSV=$@ $(PNR) flow/pin_map.tcl > $(VIEWS_WORK)/pin_map.log 2>&1 \
+		|| { tail -20 $(VIEWS_WORK)/pin_map.log; rm -f $@; exit 1; }
+	$(call view_written,$@,$(VIEWS_WORK)/pin_map.log)
+
+# the pin map of the documents, from the final database
+pin-map: doc/pin_map.rst
+
+doc/pin_map.rst: $(VIEW_DB) flow/pin_map.tcl
+	mkdir -p $(VIEWS_WORK)
+	DESIGN=$(LAYOUT_DIR)/atrium.odb OUT=$@ $(PNR) flow/pin_map.tcl > $(VIEWS_WORK)/pin_map_doc.log 2>&1 \
+		|| { tail -20 $(VIEWS_WORK)/pin_map_doc.log; exit 1; }
+	grep -h '^pin map:' $(VIEWS_WORK)/pin_map_doc.log
