@@ -32,6 +32,7 @@ EQUIV_DIR := build/equiv
 # a scanned netlist also holds test_mode low, where the stitched chains do
 # not reach link_out_data[7:0]
 EQUIV_CONSTANTS ?= {scan_en: 0}
+EQUIV_SCAN_CONSTANTS := {scan_en: 0, test_mode: 0}
 
 $(EQUIV_DIR)/in/ref.v: $(RTL) tools/eqcheck/reference.sh
 	mkdir -p $(EQUIV_DIR)/in
