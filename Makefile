@@ -16,6 +16,19 @@ early: $(SYNTH_DIR)/atrium.v
 # layout through placement
 include flow/flow.mk
 
+# routed netlist against the RTL, in functional mode: a copy with the scan
+# flops' SCE pins tied low, since the scan enable pad is a box to the checker
+FINAL_NETLIST ?= $(LAYOUT_DIR)/atrium.v
+EQUIV_FINAL_DIR ?= build/equiv-final
+
+.PHONY: equiv-final
+
+equiv-final: $(FINAL_NETLIST) flow/scan_tie.py
+	mkdir -p $(EQUIV_FINAL_DIR)
+	python3 flow/scan_tie.py $(FINAL_NETLIST) $(EQUIV_FINAL_DIR)/atrium.tied.v
+	$(MAKE) --no-print-directory equiv EQUIV_DIR=$(EQUIV_FINAL_DIR) \
+		NETLIST=$(EQUIV_FINAL_DIR)/atrium.tied.v EQUIV_CONSTANTS='$(EQUIV_SCAN_CONSTANTS)'
+
 # continuous integration
 include flow/ci.mk
 
