@@ -34,6 +34,10 @@ OP_SKIP_ON = 0x34
 OP_SKIP_OFF = 0x35
 OP_TEST_MODE = 0x36
 OP_ADC_HALT = 0x37
+OP_FAULT = 0x38
+OP_ADC_SHIFT = 0x39
+OP_IDLE = 0x3A
+OP_WAIT_BEAT = 0x3B
 OP_MARK = 0x40
 OP_RATE_WINDOWS = 0x41
 OP_MASK = 0x60
@@ -433,7 +437,7 @@ class Case:
                 link_free = release + 16
                 self._event(start, lambda chip: 'pin_reset')
                 self.notes.append(('quiet', start, release + 16, [0, 1, 2, 3]))
-                if start > op['n'] + 8:
+                if start > op['n'] + LINK_SAMPLES * op.get('after_bytes', 0) + 8:
                     raise SystemExit(f'{self.name}: pin reset at {op["n"]} waits for link bytes until {start}')
             if 'bytes' not in op:
                 continue
@@ -459,30 +463,62 @@ class Case:
         self.control(n, OP_GAPS, percent)
         self.gap_from = (n, 100.0 / (100.0 - percent))
 
-    def pin_reset(self, n, low_ns=200):
-        """the bench lets queued bytes go out first; returns the estimated release"""
-        op = self.control(n, OP_PIN_RESET, low_ns)
+    def pin_reset(self, n, low_ns=200, offset_ns=0.0, mbist=False, after_bytes=0):
+        """the bench lets queued bytes go out first (after_bytes of them queued at n), then pulls rst_n
+        low offset_ns after the next link edge; mbist_start rises 8 core cycles after the release if
+        mbist; returns the estimated release"""
+        arg = low_ns | (int(round(offset_ns * 4.0)) << 16) | ((1 << 24) if mbist else 0)
+        op = self.control(n, OP_PIN_RESET, arg)
         op['reset_ns'] = low_ns
-        return n + int(math.ceil(low_ns / SAMPLE_NS)) + 4
+        op['after_bytes'] = after_bytes
+        release = n + LINK_SAMPLES * after_bytes + int(math.ceil((low_ns + offset_ns) / SAMPLE_NS)) + 4
+        if mbist:
+            self._mbist_events(release, release + 1, 0, True)
+        return release
 
-    def mbist(self, n, stalled=False, counted=False):
+    def mbist(self, n, stalled=False, counted=False, faults=0, stuck=0, wait=True):
         """stalled: link_out_ready has been low long enough for the link fifo to be full;
-        counted: the link fifo was emptied by an earlier test and link_out_ready stayed low"""
+        counted: the link fifo was emptied by an earlier test and link_out_ready stayed low;
+        faults: the SRAMs (MBIST_STATUS bits) whose read data bit the bench holds at stuck during the test;
+        wait: for the end of the test, else a pin reset must cut it short"""
+        if faults:
+            self.control(n, OP_FAULT, (stuck << 16) | faults)
         self.control(n, OP_MBIST_START, (1 if stalled else 0) | (2 if counted else 0))
+        done = self._mbist_events(n, n + 1, faults, wait)
+        if faults:
+            self.control(n + 2, OP_FAULT, 0)
+        return done
 
+    def _mbist_events(self, n, wait_at, faults, wait):
         def start(chip):
             for channel in chip.channels:
                 channel.soft_reset()
                 channel.segment += 1
         self._event(n + 8, start)
+        if not wait:
+            return None
         done = n + MBIST_SAMPLES
 
         def finish(chip):
-            chip.mbist_status = 0x4000
+            chip.mbist_status = 0x4000 | (0x8000 if faults else 0) | faults
         self._event(done, finish)
-        self.control(n + 1, OP_MBIST_WAIT, done + 600)
+        self.control(wait_at, OP_MBIST_WAIT, done + 600)
         self.notes.append(('quiet', n, done + 600, [0, 1, 2, 3]))
         return done
+
+    def idle(self, n, cycles):
+        """link cycles without a byte, between the packets queued at n"""
+        op = {'n': n, 'code': OP_IDLE, 'arg': cycles, 't': None, 'bytes': cycles}
+        self.ops.append(op)
+        return op
+
+    def adc_shift(self, n, ps):
+        """the next low phase of adc_clk lasts ps longer, which moves it against the other clocks"""
+        self.control(n, OP_ADC_SHIFT, ps)
+
+    def lost_write(self, n, target, addr, data):
+        """a write that a pin reset cuts short or clears, so the model never sees it"""
+        return self._send(n, am.packet_write(target, addr, data))
 
     def halt(self, n, window, us):
         """the adc clock stops after the rising edge that writes sample n - 3 into the sample fifos"""
@@ -1108,6 +1144,89 @@ def test_resets():
     return case
 
 
+def test_resetsweep():
+    case = Case('resetsweep', 17600, 113)
+    case.random_start = True
+    case.ready(0, READY_HIGH)
+    peak_threshold = am.REGISTER_ADDRESS['peak_threshold']
+
+    def pulses(rise, windows):
+        for k in windows:
+            for c in range(4):
+                for _ in range(2):
+                    case.pulse(c, window_start(rise, k) + case.rng.uniform(5, 120), case.rng.uniform(3000, 9000))
+
+    # chip reset at the reset values of the configuration, 40 ns of delays against the link edge and
+    # 0 to 12 idle link cycles after a write, with a read ahead of it whose readback is under way
+    release = 100
+    count = 13
+    for k in range(count):
+        case.read(release, 1, peak_threshold)
+        case.write(release, 1, peak_threshold, 0x0300 + k)
+        case.read(release, 1, peak_threshold)
+        rise = release + 40
+        case.flash_at(rise)
+        pulses(rise, (0, 1))
+        n = window_start(rise, 4)
+        case.read(n, am.TARGET_GLOBAL, am.GLOBAL_ID)
+        if k in (2, 3, 5):
+            # every soft reset, cut short or overlapped by the chip reset
+            case.lost_write(n, am.TARGET_GLOBAL, am.GLOBAL_SOFT_RESET, 0x1F)
+        else:
+            case.lost_write(n, 1, peak_threshold, 0x1234)
+        case.idle(n, k)
+        release = case.pin_reset(n, offset_ns=40.0 * k / count, after_bytes=6 + k)
+
+    # each channel's soft reset twice, adc_clk moved on by 2.5 ns before each, with a write and a
+    # commit in the first packets after it
+    rise = release + 40
+    case.flash_at(rise)
+    pulses(rise, range(0, 26))
+    for k in range(8):
+        c = k % 4
+        n = window_start(rise, 1 + 3 * k) + 60
+        case.adc_shift(n, 2500)
+        case.soft_reset(n, 1 << c)
+        case.write(n, c, peak_threshold, 0x0240 + 8 * k)
+        case.commit(n, c, 0)
+        case.read(n + 40, c, am.ADDR_STATUS)
+        case.read(n + 48, c, am.ADDR_REFUSED_WRITES)
+        case.flash_at(n + 90)
+
+    # link transmitter soft reset in each link cycle of a record's four beats, with the link streaming
+    # and a read in the first packet after it
+    rise = window_start(rise, 26) + 40
+    case.flash_at(rise)
+    pulses(rise, range(0, 11))
+    n = window_start(rise, 2)
+    for beat in range(4):
+        case.control(n, OP_SKIP_ON)
+        case.control(n, OP_WAIT_BEAT, beat)
+        case.soft_reset(n, 0x10)
+        case.read(n, am.TARGET_GLOBAL, am.GLOBAL_ID)
+        case.control(n, OP_WAIT_LINK, 150)
+        case.control(n, OP_SKIP_OFF)
+        n += 2 * WINDOW + 64
+    case.read(n, am.TARGET_GLOBAL, am.GLOBAL_LINK_DISCARDS, CHECK_LINK_DISCARDS)
+    n = window_start(rise, 13)
+
+    # mbist_start 8 core cycles after a chip reset, then a test cut short by one
+    release = case.pin_reset(n, mbist=True)
+    done = release + MBIST_SAMPLES
+    case.read(done + 40, am.TARGET_GLOBAL, am.GLOBAL_MBIST_STATUS)
+    case.mbist(done + 80, counted=True, wait=False)
+    release = case.pin_reset(done + 1100)
+    case.read(release, am.TARGET_GLOBAL, am.GLOBAL_MBIST_STATUS)
+    case.read(release, 2, peak_threshold)
+    rise = release + 40
+    case.flash_at(rise)
+    pulses(rise, (0, 1, 2))
+    t = final_reads(case, window_start(rise, 5))
+    case.end(t + 100)
+    case.build()
+    return case
+
+
 def test_mbist():
     case = Case('mbist', 19600, 108)
     preamble(case)
@@ -1158,6 +1277,39 @@ def test_mbist():
                  if seg == 1 and w >= 3 and window_start(rise2, w + 1) + 200 < stalled)
     if queued < 3 * 8:
         raise SystemExit(f'mbist: only {queued} records queued before the stalled test')
+    return case
+
+
+def test_mbist_fault():
+    """needs the fault injector of tb/mbist_fault_tb.sv around the bench"""
+    case = Case('mbist_fault', 17400, 112)
+    preamble(case)
+    rise = 700
+    case.flash_at(rise)
+    w = lambda k: window_start(rise, k)
+    for k in range(1, 5):
+        for c in range(4):
+            for _ in range(2):
+                case.pulse(c, w(k) + case.rng.uniform(5, 120), case.rng.uniform(3000, 9000))
+    case.ready(0, READY_HIGH)
+
+    # channel 0 SRAM A alone with a bit stuck at 0, then all nine stuck at 1, then none
+    t = w(6)
+    for faults, stuck in ((0x001, 0), (0x1FF, 1), (0x000, 0)):
+        done = case.mbist(t, faults=faults, stuck=stuck)
+        case.read(done + 40, am.TARGET_GLOBAL, am.GLOBAL_MBIST_STATUS)
+        t = done + 80
+
+    # the datapath restarts with its configuration after a failed test
+    rise2 = done + 700
+    case.flash_at(rise2)
+    for k in range(1, 5):
+        for c in range(4):
+            for _ in range(2):
+                case.pulse(c, window_start(rise2, k) + case.rng.uniform(5, 120), case.rng.uniform(3000, 9000))
+    t = final_reads(case, window_start(rise2, 6))
+    case.end(t + 100)
+    case.build()
     return case
 
 
@@ -1400,7 +1552,9 @@ TESTS = {
     'stall': test_stall,
     'linkreset': test_linkreset,
     'resets': test_resets,
+    'resetsweep': test_resetsweep,
     'mbist': test_mbist,
+    'mbist_fault': test_mbist_fault,
     'edges': test_edges,
     'random': test_random,
     'halt': test_halt,
