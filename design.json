@@ -75,6 +75,7 @@
       "+test=stall",
       "+test=linkreset",
       "+test=resets",
+      "+test=resetsweep",
       "+test=mbist",
       "+test=edges",
       "+test=random",
