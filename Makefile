@@ -1,3 +1,4 @@
+include flow/stamps.mk
 include tools/tools.mk
 
 .PHONY: synth cells equiv early
