@@ -15,7 +15,7 @@ THREADS ?= 4
 # synthesis
 SYNTH_DIR := build/synth
 
-$(SYNTH_DIR)/atrium.v: $(RTL) $(CONSTRAINTS) tools/synth.tcl
+$(SYNTH_DIR)/atrium.v: $(call stamp,synth,$(RTL) constraints/func.sdc $(wildcard constraints/*.tcl) tools/synth.tcl)
 	mkdir -p $(SYNTH_DIR)
 	$(GATESYN) tools/synth.tcl $(SYNTH_DIR) $(THREADS) $(RTL) > $(SYNTH_DIR)/synth.log 2>&1 \
 		|| { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
@@ -34,7 +34,7 @@ EQUIV_DIR := build/equiv
 EQUIV_CONSTANTS ?= {scan_en: 0}
 EQUIV_SCAN_CONSTANTS := {scan_en: 0, test_mode: 0}
 
-$(EQUIV_DIR)/in/ref.v: $(RTL) tools/eqcheck/reference.sh
+$(EQUIV_DIR)/in/ref.v: $(call stamp,reference,$(RTL) tools/eqcheck/reference.sh)
 	mkdir -p $(EQUIV_DIR)/in
 	tools/eqcheck/reference.sh $(EQUIV_DIR)/in $(RTL) > $(EQUIV_DIR).ref.log 2>&1 \
 		|| { tail -20 $(EQUIV_DIR).ref.log; exit 1; }
@@ -51,6 +51,15 @@ define run_equiv
 	cd $$(realpath $(EQUIV_DIR)) && $(EQCHECK) --config job.yaml > run.log 2>&1; \
 		status=$$?; tail -5 run.log; exit $$status
 endef
+
+# a proof is kept until its netlist, the reference, the job or the
+# constants change, with a stamp for each folder
+$(EQUIV_DIR)/proved: $(EQUIV_DIR)/in/ref.v $(SYNTH_DIR)/atrium.v $(NETLIST) \
+		$(call stamp,$(notdir $(EQUIV_DIR)),$(STAMP_DIR)/reference.hash $(STAMP_DIR)/synth.hash tools/eqcheck/job.yaml, \
+		NETLIST=$(NETLIST) EQUIV_CONSTANTS=$(EQUIV_CONSTANTS))
+	rm -f $@
+	$(run_equiv)
+	touch $@
 
 # layout stage: $(call layout_stage,SCRIPT,LOG)
 layout_stage = $(LAYPNR) -no_init -no_splash -exit -threads $(THREADS) $(1) > $(2) 2>&1 \
