@@ -8,8 +8,7 @@ synth: $(SYNTH_DIR)/atrium.v
 cells: $(SYNTH_DIR)/atrium.v
 	@cat $(SYNTH_DIR)/cells.rpt
 
-equiv: $(EQUIV_DIR)/in/ref.v $(SYNTH_DIR)/atrium.v $(NETLIST)
-	$(run_equiv)
+equiv: $(EQUIV_DIR)/proved
 
 early: $(SYNTH_DIR)/atrium.v
 	signoff run signoff/atrium.toml --early $(SYNTH_DIR)/atrium.v --out build/signoff-early -j $(THREADS)
@@ -24,11 +23,15 @@ EQUIV_FINAL_DIR ?= build/equiv-final
 
 .PHONY: equiv-final
 
-equiv-final: $(FINAL_NETLIST) flow/scan_tie.py
-	mkdir -p $(EQUIV_FINAL_DIR)
-	python3 flow/scan_tie.py $(FINAL_NETLIST) $(EQUIV_FINAL_DIR)/atrium.tied.v
+equiv-final: $(EQUIV_FINAL_DIR)/atrium.tied.v
 	$(MAKE) --no-print-directory equiv EQUIV_DIR=$(EQUIV_FINAL_DIR) \
 		NETLIST=$(EQUIV_FINAL_DIR)/atrium.tied.v EQUIV_CONSTANTS='$(EQUIV_SCAN_CONSTANTS)'
+
+$(EQUIV_FINAL_DIR)/atrium.tied.v: $(FINAL_NETLIST) \
+		$(call stamp,$(notdir $(EQUIV_FINAL_DIR))-tie,$(STAMP_DIR)/finish.hash \
+		flow/scan_tie.py,FINAL_NETLIST=$(FINAL_NETLIST))
+	mkdir -p $(EQUIV_FINAL_DIR)
+	python3 flow/scan_tie.py $(FINAL_NETLIST) $@
 
 # continuous integration
 include flow/ci.mk

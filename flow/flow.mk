@@ -7,6 +7,10 @@ PNR_SHIFT_SDC ?= constraints/shift.sdc
 OPENROAD ?= openroad
 PNR_COMMON := flow/settings.tcl flow/libraries.tcl flow/supplies.tcl
 
+# constraints of the stages that time every mode
+PNR_MODES = SDC=$(PNR_SDC) SHIFT_SDC=$(PNR_SHIFT_SDC)
+PNR_MODE_FILES = $(PNR_SDC) $(PNR_SHIFT_SDC) $(wildcard constraints/*.tcl)
+
 .PHONY: floorplan pdn place pictures floorplan-check scan cts groute route eco layout signoff
 
 floorplan: $(PNR_DIR)/1_floorplan.odb
@@ -18,17 +22,20 @@ groute: $(PNR_DIR)/6_groute.odb $(PNR_DIR)/congestion.png
 route: $(PNR_DIR)/7_route.odb
 eco: $(PNR_DIR)/8_eco.odb
 
-$(PNR_DIR)/1_floorplan.odb: $(PNR_NETLIST) flow/floorplan.tcl flow/scan.tcl $(PNR_COMMON)
+$(PNR_DIR)/1_floorplan.odb: $(PNR_NETLIST) $(call stamp,floorplan,$(STAMP_DIR)/synth.hash \
+		flow/floorplan.tcl flow/scan.tcl $(PNR_COMMON),NETLIST=$(PNR_NETLIST))
 	mkdir -p $(PNR_DIR)
 	NETLIST=$(PNR_NETLIST) $(PNR) flow/floorplan.tcl > $(PNR_DIR)/floorplan.log 2>&1 \
 		|| { tail -20 $(PNR_DIR)/floorplan.log; exit 1; }
 	grep -h '^floorplan:\|^scan:' $(PNR_DIR)/floorplan.log
 
-$(PNR_DIR)/2_pdn.odb: $(PNR_DIR)/1_floorplan.odb flow/pdn.tcl flow/pad_straps.tcl $(PNR_COMMON)
+$(PNR_DIR)/2_pdn.odb: $(PNR_DIR)/1_floorplan.odb $(call stamp,pdn,$(STAMP_DIR)/floorplan.hash \
+		flow/pdn.tcl flow/pad_straps.tcl $(PNR_COMMON))
 	$(PNR) flow/pdn.tcl > $(PNR_DIR)/pdn.log 2>&1 \
 		|| { tail -20 $(PNR_DIR)/pdn.log; exit 1; }
 
-$(PNR_DIR)/3_place.odb: $(PNR_DIR)/2_pdn.odb flow/place.tcl flow/rc.tcl $(PNR_COMMON) $(PNR_SDC) $(wildcard constraints/*.tcl)
+$(PNR_DIR)/3_place.odb: $(PNR_DIR)/2_pdn.odb $(call stamp,place,$(STAMP_DIR)/pdn.hash \
+		flow/place.tcl flow/rc.tcl $(PNR_COMMON) $(PNR_SDC) $(wildcard constraints/*.tcl),SDC=$(PNR_SDC))
 	SDC=$(PNR_SDC) $(PNR) flow/place.tcl > $(PNR_DIR)/place.log 2>&1 \
 		|| { tail -20 $(PNR_DIR)/place.log; exit 1; }
 	grep -h '^worst slack\|^tns' $(PNR_DIR)/place.log
@@ -37,7 +44,8 @@ $(PNR_DIR)/placed.def: $(PNR_DIR)/3_place.odb ;
 
 pictures: $(PNR_DIR)/placed.png
 
-$(PNR_DIR)/placed.png: $(PNR_DIR)/placed.def flow/picture.tcl
+$(PNR_DIR)/placed.png: $(PNR_DIR)/placed.def $(call stamp,placed-picture,$(STAMP_DIR)/place.hash \
+		flow/picture.tcl flow/settings.tcl flow/libraries.tcl)
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_splash flow/picture.tcl > $(PNR_DIR)/picture.log 2>&1 \
 		|| { tail -20 $(PNR_DIR)/picture.log; exit 1; }
 
@@ -45,36 +53,40 @@ floorplan-check: $(PNR_DIR)/placed.def
 	python3 flow/check_floorplan.py --def $(PNR_DIR)/placed.def --settings flow/settings.tcl \
 		--record $(PNR_DIR)/floorplan.json
 
-$(PNR_DIR)/4_scan.odb: $(PNR_DIR)/3_place.odb flow/scan_stitch.tcl flow/scan_paths.tcl $(PNR_COMMON) $(PNR_SDC) $(wildcard constraints/*.tcl)
+$(PNR_DIR)/4_scan.odb: $(PNR_DIR)/3_place.odb $(call stamp,scan,$(STAMP_DIR)/place.hash \
+		flow/scan_stitch.tcl flow/scan_paths.tcl $(PNR_COMMON) $(PNR_SDC) $(wildcard constraints/*.tcl),SDC=$(PNR_SDC))
 	SDC=$(PNR_SDC) $(PNR) flow/scan_stitch.tcl > $(PNR_DIR)/scan_stitch.log 2>&1 \
 		|| { tail -20 $(PNR_DIR)/scan_stitch.log; exit 1; }
 	grep -h '^scan: chain' $(PNR_DIR)/scan_stitch.log
 
 $(PNR_DIR)/scan_chains.txt: $(PNR_DIR)/4_scan.odb ;
 
-$(PNR_DIR)/5_cts.odb: $(PNR_DIR)/4_scan.odb flow/cts.tcl flow/modes.tcl flow/scan_paths.tcl flow/rc.tcl $(PNR_COMMON) \
-		$(PNR_SDC) $(PNR_SHIFT_SDC) $(wildcard constraints/*.tcl)
-	SDC=$(PNR_SDC) SHIFT_SDC=$(PNR_SHIFT_SDC) $(PNR) flow/cts.tcl > $(PNR_DIR)/cts.log 2>&1 \
+$(PNR_DIR)/5_cts.odb: $(PNR_DIR)/4_scan.odb $(call stamp,cts,$(STAMP_DIR)/scan.hash \
+		flow/cts.tcl flow/modes.tcl flow/scan_paths.tcl flow/rc.tcl $(PNR_COMMON) $(PNR_MODE_FILES),$(PNR_MODES))
+	$(PNR_MODES) $(PNR) flow/cts.tcl > $(PNR_DIR)/cts.log 2>&1 \
 		|| { tail -20 $(PNR_DIR)/cts.log; exit 1; }
 	grep -h '^cts: [a-z_]* registers [0-9]\|^cts: SRAM\|^cts: adc_clk falling\|^timing repaired' $(PNR_DIR)/cts.log
 
-$(PNR_DIR)/6_groute.odb: $(PNR_DIR)/5_cts.odb flow/groute.tcl flow/route_layers.tcl flow/modes.tcl flow/scan_paths.tcl flow/rc.tcl \
-		$(PNR_COMMON) $(PNR_SDC) $(PNR_SHIFT_SDC) $(wildcard constraints/*.tcl)
-	SDC=$(PNR_SDC) SHIFT_SDC=$(PNR_SHIFT_SDC) $(PNR) flow/groute.tcl > $(PNR_DIR)/groute.log 2>&1 \
+$(PNR_DIR)/6_groute.odb: $(PNR_DIR)/5_cts.odb $(call stamp,groute,$(STAMP_DIR)/cts.hash \
+		flow/groute.tcl flow/route_layers.tcl flow/modes.tcl flow/scan_paths.tcl flow/rc.tcl $(PNR_COMMON) $(PNR_MODE_FILES), \
+		$(PNR_MODES))
+	$(PNR_MODES) $(PNR) flow/groute.tcl > $(PNR_DIR)/groute.log 2>&1 \
 		|| { tail -20 $(PNR_DIR)/groute.log; exit 1; }
 	grep -h 'GRT-9011\|^Total  \|^timing repaired' $(PNR_DIR)/groute.log
 
 $(PNR_DIR)/groute.def: $(PNR_DIR)/6_groute.odb ;
 
-$(PNR_DIR)/congestion.png: $(PNR_DIR)/groute.def flow/congestion_picture.tcl flow/route_layers.tcl
+$(PNR_DIR)/congestion.png: $(PNR_DIR)/groute.def $(call stamp,congestion-picture,$(STAMP_DIR)/groute.hash \
+		flow/congestion_picture.tcl flow/route_layers.tcl flow/settings.tcl flow/libraries.tcl)
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_splash flow/congestion_picture.tcl > $(PNR_DIR)/congestion_picture.log 2>&1 \
 		|| { tail -20 $(PNR_DIR)/congestion_picture.log; exit 1; }
 
 # detailed routing runs on eight threads, whatever the other stages take
 $(PNR_DIR)/7_route.odb: THREADS = 8
-$(PNR_DIR)/7_route.odb: $(PNR_DIR)/6_groute.odb flow/route.tcl flow/detail_route.tcl flow/route_layers.tcl flow/modes.tcl flow/scan_paths.tcl flow/rc.tcl \
-		$(PNR_COMMON) $(PNR_SDC) $(PNR_SHIFT_SDC) $(wildcard constraints/*.tcl)
-	SDC=$(PNR_SDC) SHIFT_SDC=$(PNR_SHIFT_SDC) $(PNR) flow/route.tcl > $(PNR_DIR)/route.log 2>&1 \
+$(PNR_DIR)/7_route.odb: $(PNR_DIR)/6_groute.odb $(call stamp,route,$(STAMP_DIR)/groute.hash \
+		flow/route.tcl flow/detail_route.tcl flow/trunk_wires.tcl flow/route_layers.tcl flow/modes.tcl flow/scan_paths.tcl flow/rc.tcl \
+		$(PNR_COMMON) $(PNR_MODE_FILES),$(PNR_MODES))
+	$(PNR_MODES) $(PNR) flow/route.tcl > $(PNR_DIR)/route.log 2>&1 \
 		|| { tail -20 $(PNR_DIR)/route.log; exit 1; }
 	grep -h '^route: \|^timing routed' $(PNR_DIR)/route.log
 
@@ -83,9 +95,10 @@ $(PNR_DIR)/route.def: $(PNR_DIR)/7_route.odb ;
 # hold repair on the routed database, with the margin that sign-off's
 # extraction needs
 $(PNR_DIR)/8_eco.odb: THREADS = 8
-$(PNR_DIR)/8_eco.odb: $(PNR_DIR)/7_route.odb flow/eco.tcl flow/detail_route.tcl flow/route_layers.tcl flow/modes.tcl \
-		flow/scan_paths.tcl flow/rc.tcl $(PNR_COMMON) $(PNR_SDC) $(PNR_SHIFT_SDC) $(wildcard constraints/*.tcl)
-	SDC=$(PNR_SDC) SHIFT_SDC=$(PNR_SHIFT_SDC) $(PNR) flow/eco.tcl > $(PNR_DIR)/eco.log 2>&1 \
+$(PNR_DIR)/8_eco.odb: $(PNR_DIR)/7_route.odb $(call stamp,eco,$(STAMP_DIR)/route.hash \
+		flow/eco.tcl flow/detail_route.tcl flow/trunk_wires.tcl flow/route_layers.tcl flow/modes.tcl flow/scan_paths.tcl flow/rc.tcl \
+		$(PNR_COMMON) $(PNR_MODE_FILES),$(PNR_MODES))
+	$(PNR_MODES) $(PNR) flow/eco.tcl > $(PNR_DIR)/eco.log 2>&1 \
 		|| { tail -20 $(PNR_DIR)/eco.log; exit 1; }
 	grep -h '^eco: \|^timing eco' $(PNR_DIR)/eco.log
 
@@ -104,7 +117,7 @@ LAYOUT_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_io/gds/
 
 layout: $(LAYOUT_DIR)/atrium.gds
 
-$(LAYOUT_DIR)/atrium.odb: $(ROUTED_DB) flow/finish.tcl $(PNR_COMMON)
+$(LAYOUT_DIR)/atrium.odb: $(ROUTED_DB) $(call stamp,finish,$(STAMP_DIR)/eco.hash flow/finish.tcl $(PNR_COMMON),DESIGN=$(ROUTED_DB))
 	DESIGN=$(ROUTED_DB) $(PNR) flow/finish.tcl > $(PNR_DIR)/finish.log 2>&1 \
 		|| { tail -20 $(PNR_DIR)/finish.log; exit 1; }
 	grep -h '^finish:' $(PNR_DIR)/finish.log
@@ -112,26 +125,27 @@ $(LAYOUT_DIR)/atrium.odb: $(ROUTED_DB) flow/finish.tcl $(PNR_COMMON)
 $(LAYOUT_DIR)/atrium.def $(LAYOUT_DIR)/atrium.v: $(LAYOUT_DIR)/atrium.odb ;
 
 # the seal ring fills the die, whose size the DEF gives
-$(LAYOUT_DIR)/sealring.gds: $(LAYOUT_DIR)/atrium.def
+$(LAYOUT_DIR)/sealring.gds: $(LAYOUT_DIR)/atrium.def $(call stamp,sealring,$(STAMP_DIR)/finish.hash)
 	side=$$(awk '/^DIEAREA/ {print ($$7 - $$3) / 1000; exit}' $<); \
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_TECH) klayout -n sg13g2 -zz \
 		-r $(KLAYOUT_TECH)/tech/scripts/sealring.py -rd width=$$side -rd height=$$side -rd output=$@ \
 		> $(LAYOUT_DIR)/sealring.log 2>&1 || { tail -20 $(LAYOUT_DIR)/sealring.log; exit 1; }
 
-$(LAYOUT_DIR)/merged.gds: $(LAYOUT_DIR)/atrium.def $(LAYOUT_DIR)/sealring.gds flow/gds.py
+$(LAYOUT_DIR)/merged.gds: $(LAYOUT_DIR)/atrium.def $(LAYOUT_DIR)/sealring.gds \
+		$(call stamp,merged-gds,$(STAMP_DIR)/sealring.hash flow/gds.py)
 	$(PYTHON_EXE) flow/gds.py --def $< --top atrium --map $(KLAYOUT_TECH)/tech/sg13g2.map \
 		--lef $(LAYOUT_LEFS) --gds $(LAYOUT_GDS) --seal $(LAYOUT_DIR)/sealring.gds --out $@ \
 		> $(LAYOUT_DIR)/gds.log 2>&1 || { tail -20 $(LAYOUT_DIR)/gds.log; exit 1; }
 	grep -h '^gds:' $(LAYOUT_DIR)/gds.log
 
-$(LAYOUT_DIR)/atrium.gds: $(LAYOUT_DIR)/merged.gds flow/fill.py
+$(LAYOUT_DIR)/atrium.gds: $(LAYOUT_DIR)/merged.gds $(call stamp,filled-gds,$(STAMP_DIR)/merged-gds.hash flow/fill.py)
 	$(PYTHON_EXE) flow/fill.py --gds $< --top atrium --threads 8 --out $@ \
 		> $(LAYOUT_DIR)/fill.log 2>&1 || { tail -20 $(LAYOUT_DIR)/fill.log; exit 1; }
 	grep -h '^fill:' $(LAYOUT_DIR)/fill.log
 
 # feed points of the core supplies for the drop analysis, taken from the
 # final database
-signoff/sources.toml: $(LAYOUT_DIR)/atrium.odb signoff/power_sources.tcl
+signoff/sources.toml: $(LAYOUT_DIR)/atrium.odb $(call stamp,power-sources,$(STAMP_DIR)/finish.hash signoff/power_sources.tcl)
 	DESIGN=$< OUT=$@ $(PNR) signoff/power_sources.tcl > $(LAYOUT_DIR)/power_sources.log 2>&1 \
 		|| { tail -20 $(LAYOUT_DIR)/power_sources.log; exit 1; }
 
@@ -150,6 +164,7 @@ signoff: layout signoff/sources.toml
 # picture of the routed chip, for the documents
 routed-picture: $(PNR_DIR)/routed_small.png
 
-$(PNR_DIR)/routed_small.png: $(PNR_DIR)/8_eco.odb flow/picture_routed.tcl
+$(PNR_DIR)/routed_small.png: $(PNR_DIR)/8_eco.odb $(call stamp,routed-picture,$(STAMP_DIR)/eco.hash \
+		flow/picture_routed.tcl flow/settings.tcl flow/libraries.tcl)
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_splash flow/picture_routed.tcl > $(PNR_DIR)/picture_routed.log 2>&1 \
 		|| { tail -20 $(PNR_DIR)/picture_routed.log; exit 1; }

@@ -88,7 +88,9 @@ which also says which tool runs each step.
 | `python3 tests/gen_cases.py` | regenerates the bench's cases in tests/cases from the model |
 
 `build/` holds every output. It may be a link to a cache folder; nothing in
-it is committed.
+it is committed. A stage reruns when the content of its sources or of the
+files named to it changes, which `build/stamps` records, so the new file
+dates of a checkout rerun nothing.
 
 ## Repository
 
