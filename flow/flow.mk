@@ -4,12 +4,13 @@ PNR_DIR := build/pnr
 PNR_NETLIST ?= build/synth/atrium.v
 PNR_SDC ?= constraints/func.sdc
 PNR_SHIFT_SDC ?= constraints/shift.sdc
+PNR_CAPTURE_SDC ?= constraints/capture.sdc
 OPENROAD ?= openroad
 PNR_COMMON := flow/settings.tcl flow/libraries.tcl flow/supplies.tcl
 
 # constraints of the stages that time every mode
-PNR_MODES = SDC=$(PNR_SDC) SHIFT_SDC=$(PNR_SHIFT_SDC)
-PNR_MODE_FILES = $(PNR_SDC) $(PNR_SHIFT_SDC) $(wildcard constraints/*.tcl)
+PNR_MODES = SDC=$(PNR_SDC) SHIFT_SDC=$(PNR_SHIFT_SDC) CAPTURE_SDC=$(PNR_CAPTURE_SDC)
+PNR_MODE_FILES = $(PNR_SDC) $(PNR_SHIFT_SDC) $(PNR_CAPTURE_SDC) $(wildcard constraints/*.tcl)
 
 .PHONY: floorplan pdn place pictures floorplan-check scan cts groute route eco layout signoff
 

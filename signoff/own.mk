@@ -47,7 +47,7 @@ scan-shift: tb/scan_shift_tb.sv signoff/scan_chains.py $(SCAN_NETLIST) $(SCAN_CH
 # clock trunks, then latency, skew and slew of each tree in every mode at
 # both corners, one router session each
 CLOCK_DESIGN ?= $(LAYOUT_DEF)
-CLOCK_MODES := func mbist shift
+CLOCK_MODES := func mbist shift capture
 
 clock-tree: signoff/clock_tree.tcl $(CLOCK_DESIGN)
 	@mkdir -p $(OWN_DIR)/clock; rm -f $(OWN_DIR)/clock/*.log; status=0; trunks=TRUNKS=1; \
