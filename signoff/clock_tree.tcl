@@ -224,7 +224,7 @@ foreach key [lsort [dict keys $arrivals]] {
     set low [tcl::mathfunc::min {*}$values]
     set high [tcl::mathfunc::max {*}$values]
     set mean [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$values]] / [llength $values]}]
-    puts [format "clock tree: %-6s %-5s %-9s %-9s %6d %8.3f %8.3f %8.3f %8.3f" \
+    puts [format "clock tree: %-7s %-5s %-9s %-9s %6d %8.3f %8.3f %8.3f %8.3f" \
         $mode $corner $clock $kind [llength $values] $low $mean $high [expr {$high - $low}]]
 }
 
@@ -259,7 +259,7 @@ foreach clock [lsort [dict keys $worst]] {
             set limit [dict get $slew_limits $key]
         }
     }
-    puts [format "clock slew: %-6s %-5s %-9s %6d %8.3f %8s  %s" $mode $corner $clock [dict get $counts $clock] $slew $limit $name]
+    puts [format "clock slew: %-7s %-5s %-9s %6d %8.3f %8s  %s" $mode $corner $clock [dict get $counts $clock] $slew $limit $name]
 }
 foreach text [lrange $over 0 19] {
     puts "clock slew: FAIL $mode $corner $text"

@@ -61,9 +61,9 @@ clock-tree: signoff/clock_tree.tcl $(CLOCK_DESIGN)
 		done; \
 	done; \
 	grep -h '^clock tree: \(FAIL \)\?trunk' $(OWN_DIR)/clock/*.log; \
-	printf 'clock tree: %-6s %-5s %-9s %-9s %6s %8s %8s %8s %8s\n' mode corner clock sinks pins min mean max skew; \
+	printf 'clock tree: %-7s %-5s %-9s %-9s %6s %8s %8s %8s %8s\n' mode corner clock sinks pins min mean max skew; \
 	grep -h '^clock tree: [a-z]* *\(slow\|fast\)' $(OWN_DIR)/clock/*.log; \
-	printf 'clock slew: %-6s %-5s %-9s %6s %8s %8s  %s\n' mode corner clock pins worst limit pin; \
+	printf 'clock slew: %-7s %-5s %-9s %6s %8s %8s  %s\n' mode corner clock pins worst limit pin; \
 	grep -h '^clock slew:' $(OWN_DIR)/clock/*.log; \
 	exit $$status
 
