@@ -39,3 +39,4 @@ include flow/ci.mk
 # checks of our own beside the sign-off
 include signoff/own.mk
 include flow/views.mk
+include signoff/gatesim.mk
