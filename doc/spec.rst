@@ -952,3 +952,146 @@ inverter pairs alone, and both modes hold ``scan_en`` low. The floorplan
 check (``flow/check_floorplan.py``) traces each SCE net back to the
 ``u_pad_scan_en`` pad and fails where another driver appears. The shift mode
 times every SCD pin at setup and hold.
+
+
+Verification
+============
+
+The testbench ``atrium_tb`` drives the pins alone and compares every record
+and readback with the reference model, which writes the expected streams of
+each run into ``tests/cases`` (``tests/gen_cases.py``). A run is chosen with
+``+test=NAME``. The twelve runs of the sign-off simulate 2.5 ms together and
+take 7.5 s of Verilator time, at most 1.3 s each. Figures are from the RTL.
+
+.. list-table:: Bench runs
+   :header-rows: 1
+   :widths: 14 58 28
+
+   * - Run
+     - Checks
+     - Main figures
+   * - ``workload``
+     - four channels overloaded at the pass limit, equal timestamps on all
+       channels, the link streaming while ``link_out_ready`` is high
+     - 512 records, 4.000 link cycles per record, flash burst 39.6 us to
+       98.5 us
+   * - ``overload``
+     - one channel overloaded, passes back to back
+     - 4.00 passes per window
+   * - ``config``
+     - staged sets, commits against a lagging engine, refused writes,
+       readback of every staged register
+     - 248 records, 132 readbacks
+   * - ``readback``
+     - reads and writes back to back with the link stalled, every write
+       lands, READ_DROPS exact
+     - 470 readbacks, 29 reads dropped
+   * - ``stall``
+     - engines waiting for credit, dropped windows, a commit whose tagged
+       window is dropped
+     - 744 records, 5 restarts after drops
+   * - ``linkreset``
+     - link transmitter reset with ``link_out_ready`` held low at each beat
+       and with random ready, LINK_DISCARDS exact
+     - 8 records discarded and counted
+   * - ``resets``
+     - scan shift and capture followed by a chip reset, a chip reset in
+       mid-traffic, each channel soft reset alone and all soft resets
+       together, each followed by a write and a commit
+     - 280 records
+   * - ``resetsweep``
+     - resets in each cycle of the transfers between clocks (Resets, below)
+     - 16 chip resets, 8 channel and 4 link soft resets, 826 records
+   * - ``mbist``
+     - three tests, with the link running, stalled with records queued and
+       right after, with status, discards and configuration kept
+     - 3 passing tests
+   * - ``edges``
+     - pile-up across window boundaries, off-grid pulses, carry saturation,
+       the slowest pole
+     - 196 records
+   * - ``random``
+     - arbitrary pins before the first reset, random configurations, ready
+       and input gaps
+     - 165 records
+   * - ``halt``
+     - ``adc_clk`` stopping after a window at nine positions of the sample
+       FIFO pointers
+     - 213 records
+
+The run ``mbist_fault`` needs ``tb/mbist_fault_tb.sv`` around the bench,
+which holds one read data bit of chosen SRAM models stuck, because the bench
+itself does not reach into the design. MBIST must report channel 0 SRAM A
+alone (MBIST_STATUS 0xC001), then all nine SRAMs (0xC1FF), then pass again
+(0x4000), on ``mbist_fail`` and in MBIST_STATUS. With fault-free models an
+inverted operation valid in a collar goes unseen, and this run finds it.
+``make mbist-fault`` runs it on the RTL. ``make gate-mbist`` runs ``mbist``
+and ``mbist_fault`` on the routed netlist, whose flat macro names the define
+``NETLIST`` selects, in 24 s with ``-j2``. Both pass on the current netlist.
+
+Resets
+------
+
+Every chip reset of the bench holds ``rst_n`` low for exactly 200 ns, and
+every soft reset lasts its 16 core cycles. The records after each reset are
+compared with the model's new stream, and no record found before a chip
+reset may leave after it.
+
+.. list-table:: Reset requirements
+   :header-rows: 1
+   :widths: 26 20 54
+
+   * - Requirement
+     - Run
+     - How
+   * - each reset alone
+     - ``resets``, ``linkreset``, ``resetsweep``, ``mbist``
+     - chip reset, each channel soft reset, link transmitter reset, end of
+       MBIST
+   * - at its minimum length
+     - every run with a reset
+     - ``rst_n`` 200 ns, soft resets and the end of MBIST 16 core cycles
+   * - together
+     - ``resets``, ``resetsweep``
+     - SOFT_RESET 0x1F. ``rst_n`` cutting a SOFT_RESET 0x1F write short,
+       meeting it at its start and in its middle, and cutting an MBIST test
+       short
+   * - from a random start state
+     - ``random``, ``resetsweep``, ``make bench-random-start``
+     - 1.5 us of arbitrary pins before the first reset, from an unknown
+       state. The reset runs from random two-state starts of the design
+       (seeds 1 to 3), and the sign-off's gate-level runs
+   * - in mid-traffic
+     - ``resets``, ``linkreset``, ``resetsweep``
+     - records flowing on all channels, the link streaming
+   * - in each cycle of the sample FIFO transfer (``adc_clk`` to
+       ``core_clk``)
+     - ``resetsweep``
+     - ``rst_n`` at 13 delays over 40 ns falls 1.1 ns to 19.6 ns after a
+       sample write and rises 200 ns later at the same phase. The channel
+       soft resets fall 2.1 ns to 18.2 ns after one. No gap exceeds 4 ns,
+       under a core cycle, and a transfer takes three
+   * - in each cycle of the record transfer (``core_clk`` to ``link_clk``)
+     - ``resetsweep``, ``linkreset``
+     - ``rst_n`` 4 to 16 link cycles after a read: readback pointer in the
+       synchronizer, visible, each of its four beats, sent. The link
+       transmitter reset at each beat of a streaming record, and with the
+       beat held
+   * - in each cycle of the operation transfer (``link_clk`` to
+       ``core_clk``)
+     - ``resetsweep``
+     - ``rst_n`` 0 to 12 link cycles after the last byte of a write: byte
+       register, decoder, FIFO, executed. The register reads its reset value
+       afterwards. No soft reset reaches this FIFO
+   * - access in the first cycle after the reset
+     - ``resetsweep``, ``resets``, ``linkreset``
+     - a read from the eighth ``link_clk`` edge after ``rst_n`` rises, and
+       ``mbist_start`` 8 core cycles after it. A write in the packet right
+       after SOFT_RESET, which reaches the channel in the last cycle of its
+       reset or the first after it, then a commit. After the link
+       transmitter reset a read, and the records waiting in the record FIFO
+
+Two cases are not tested. A ``flash_gate`` already high when a reset ends
+starts the stream at the first sample taken, which the model cannot place
+within the synchronizers' uncertainty, so every run raises the flash after
+the reset. A soft reset that outlasts the MBIST hold is not exercised.
