@@ -264,6 +264,41 @@ not exist yet or has not passed.
        reset").
      - ``+test=mbist``, mutant run r08
      - covered
+   * - IR-2
+     - With fault-free SRAM models no collar's compare and fail bit is ever
+       exercised, so an inverted operation valid in the collar of channel 0
+       SRAM A passes every run: that SRAM is never tested and MBIST still
+       reports a pass.
+     - serious
+     - A fault run forces one read data bit of chosen SRAM models from a
+       wrapper around the bench. MBIST must name channel 0 SRAM A alone
+       (0xC001) and all nine SRAMs (0xC1FF), then pass. The inverted operation
+       valid, patched into a copy of the RTL, fails it with 0xC1FE.
+     - ``+test=mbist_fault`` on the RTL (``make mbist-fault``) and on the
+       routed netlist (``make gate-mbist``)
+     - covered
+   * - IR-3
+     - The assertion ``record_not_lost`` of ``record_builder`` has no reset
+       qualifier. From a random two-state start it fires at the first
+       ``core_clk`` edge, before the reset has acted (``+test=resets`` with
+       random starts 2, 3 and 6).
+     - minor
+     - The bench turns the design's assertions on once the first reset has
+       held for 200 ns. The RTL is frozen, so the assertion keeps its form.
+     - ``make bench-random-start``
+     - covered
+   * - IR-4
+     - The bench forgot the outstanding reads at each chip reset, so a
+       readback lost well before the reset went unseen. A LINK_DISCARDS read
+       dropped by a full holding register was never checked in a draft of
+       the reset sweep. Records found before a chip reset were also accepted
+       after it.
+     - minor
+     - A read still unanswered 2 us after it was sent fails at a chip reset
+       while the link runs, and a record of an earlier reset's stream fails
+       after a chip reset.
+     - every run with a chip reset, ``+test=resetsweep``
+     - covered
 
 One weakness remains after IR-1. An inverted operation valid in a channel
 SRAM collar cannot be seen at the pins with fault-free SRAM models, because
