@@ -271,7 +271,7 @@ not exist yet or has not passed.
        reports a pass.
      - serious
      - A fault run forces one read data bit of chosen SRAM models from a
-       wrapper around the bench. MBIST must name channel 0 SRAM A alone
+       module bound into them. MBIST must name channel 0 SRAM A alone
        (0xC001) and all nine SRAMs (0xC1FF), then pass. The inverted operation
        valid, patched into a copy of the RTL, fails it with 0xC1FE.
      - ``+test=mbist_fault`` on the RTL (``make mbist-fault``) and on the

@@ -1019,15 +1019,16 @@ take 7.5 s of Verilator time, at most 1.3 s each. Figures are from the RTL.
        FIFO pointers
      - 213 records
 
-The run ``mbist_fault`` needs ``tb/mbist_fault_tb.sv`` around the bench,
-which holds one read data bit of chosen SRAM models stuck, because the bench
-itself does not reach into the design. MBIST must report channel 0 SRAM A
-alone (MBIST_STATUS 0xC001), then all nine SRAMs (0xC1FF), then pass again
-(0x4000), on ``mbist_fail`` and in MBIST_STATUS. With fault-free models an
-inverted operation valid in a collar goes unseen, and this run finds it.
-``make mbist-fault`` runs it on the RTL. ``make gate-mbist`` runs ``mbist``
-and ``mbist_fault`` on the routed netlist, whose flat macro names the define
-``NETLIST`` selects, in 24 s with ``-j2``. Both pass on the current netlist.
+The run ``mbist_fault`` needs ``tb/sram_fault.sv`` beside the bench,
+because the bench itself does not reach into the design. It is bound into
+every SRAM model, finds its SRAM from its path, which the RTL and a flat
+netlist share, and holds one read data bit stuck when the case selects that
+SRAM. MBIST must report channel 0 SRAM A alone (MBIST_STATUS 0xC001), then
+all nine SRAMs (0xC1FF), then pass again (0x4000), on ``mbist_fail`` and in
+MBIST_STATUS. With fault-free models an inverted operation valid in a collar
+goes unseen, and this run finds it. ``make mbist-fault`` runs it on the RTL.
+``make gate-mbist`` runs ``mbist`` and ``mbist_fault`` on the routed
+netlist, in 24 s with ``-j2``. Both pass on the current netlist.
 
 Resets
 ------

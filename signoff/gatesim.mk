@@ -3,7 +3,7 @@
 
 GATESIM_DIR ?= $(OWN_DIR)/gatesim
 GATE_NETLIST ?= build/layout/atrium.v
-FAULT_BENCH := tb/atrium_tb.sv tb/mbist_fault_tb.sv
+FAULT_BENCH := tb/atrium_tb.sv tb/sram_fault.sv
 
 .PHONY: mbist-fault gate-mbist gate-mbist-pass gate-mbist-fault bench-random-start
 
@@ -11,11 +11,11 @@ FAULT_BENCH := tb/atrium_tb.sv tb/mbist_fault_tb.sv
 bench_passed = grep -q '^BENCH PASS$$' $(1) && ! grep -q '^BENCH FAIL$$' $(1) \
 	|| { grep -h -A2 '^ERROR' $(1) | head -20; echo "$(1): no BENCH PASS"; exit 1; }
 
-# $(call gate_run,NAME,DEFINES SOURCES,PLUSARGS) runs the fault bench's top
+# $(call gate_run,NAME,SOURCES,PLUSARGS) runs the bench with the SRAM fault injector
 define gate_run
 	$(call file_list,$(GATESIM_DIR)/$(1).f,$(2))
 	printf '%s\n' $(3) >> $(GATESIM_DIR)/$(1).f
-	$(call simulate,$(GATESIM_DIR)/$(1).f,mbist_fault_tb,1,$(GATESIM_DIR)/$(1).log)
+	$(call simulate,$(GATESIM_DIR)/$(1).f,atrium_tb,1,$(GATESIM_DIR)/$(1).log)
 	@$(call bench_passed,$(GATESIM_DIR)/$(1).log)
 	@grep -h 'MBIST done\|SRAM faults\|^records matched' $(GATESIM_DIR)/$(1).log | grep -v 'faults 000'
 endef
@@ -30,11 +30,11 @@ gate-mbist: gate-mbist-pass gate-mbist-fault
 
 gate-mbist-pass:
 	@test -f $(GATE_NETLIST) || { echo "$(GATE_NETLIST) is missing"; exit 1; }
-	$(call gate_run,gate-mbist,+define+NETLIST $(FAULT_BENCH) $(GATE_NETLIST),+test=mbist)
+	$(call gate_run,gate-mbist,$(FAULT_BENCH) $(GATE_NETLIST),+test=mbist)
 
 gate-mbist-fault:
 	@test -f $(GATE_NETLIST) || { echo "$(GATE_NETLIST) is missing"; exit 1; }
-	$(call gate_run,gate-mbist_fault,+define+NETLIST $(FAULT_BENCH) $(GATE_NETLIST),+test=mbist_fault)
+	$(call gate_run,gate-mbist_fault,$(FAULT_BENCH) $(GATE_NETLIST),+test=mbist_fault)
 
 # the reset runs on the RTL from random two-state starts of the design;
 # sim_random_start (tools/tools.mk) gives the simulator's options for a seed

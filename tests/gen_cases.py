@@ -1281,7 +1281,7 @@ def test_mbist():
 
 
 def test_mbist_fault():
-    """needs the fault injector of tb/mbist_fault_tb.sv around the bench"""
+    """needs the fault injector of tb/sram_fault.sv beside the bench"""
     case = Case('mbist_fault', 17400, 112)
     preamble(case)
     rise = 700
