@@ -73,5 +73,8 @@ simulate = $(POPPY) sim -f $(1) --top $(2) --seed $(3) > $(4) 2>&1 \
 # specify blocks off, and the thread limit
 SIM_CELL_OPTIONS = -nospecify --threads $(THREADS)
 
+# options for a random two-state start of the design: $(call sim_random_start,SEED)
+sim_random_start = --two-state=random:$(1) --two-state-module atrium
+
 # layout: the router runs each stage script of flow/ in a session of its own
 PNR = $(LAYPNR) -threads $(THREADS) -no_splash -exit
