@@ -34,6 +34,13 @@ role = "fast"
 rc = "min"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
+# the SRAM fault run: a bound model holds one read-data bit stuck, which
+# design.json's bench may not do since it reaches into the design
+[[extra_bench]]
+top = "atrium_tb"
+files = ["tb/atrium_tb.sv", "tb/sram_fault.sv"]
+plusargs = ["+test=mbist_fault"]
+
 # modes
 [[mode]]
 name = "func"

@@ -11,7 +11,7 @@ KIT_MODELS := $(KIT)/sg13g2_io/verilog/sg13g2_io.v \
 
 .PHONY: own-checks xcheck xcheck-rtl xcheck-netlist scan-shift clock-tree em top-metal2
 
-own-checks: xcheck scan-shift clock-tree em top-metal2
+own-checks: xcheck scan-shift clock-tree em top-metal2 equiv-final gate-mbist bench-random-start
 
 # $(call file_list,FILE,SOURCES) writes a simulator file list with the kit's models
 file_list = mkdir -p $(dir $(1)) && printf '%s\n' $(SIM_CELL_OPTIONS) $(2) $(KIT_MODELS) > $(1)
