@@ -231,11 +231,13 @@ not exist yet or has not passed.
      - Scan capture between clock domains (``test_mode`` = 1, ``scan_en`` =
        0, all trees on ``core_clk``) is not timed in any signed-off mode.
      - serious
-     - None yet. A capture mode with separate constraints is to be timed for
-       setup and hold at the clock-tree stage. The locked limits name only
-       func, mbist and shift.
-     - capture-mode timing at the clock-tree stage, not yet timed
-     - open
+     - Mode ``capture`` (``constraints/capture.sdc``): one 50 ns clock on
+       ``core_clk``, no crossing exception, tester port timing as in shift.
+       The test-mode trees are balanced at their roots, and the clock-tree,
+       routing and ECO repairs include the mode.
+     - sign-off slack in capture (r14: setup 2.620 ns, hold 0.075 ns, worst
+       path between trees 0.092 ns)
+     - covered
    * - R2-4
      - One carry multiplier is too slow to finish before the next window's
        pass 1 consumes the carry.
@@ -299,10 +301,18 @@ not exist yet or has not passed.
        after a chip reset.
      - every run with a chip reset, ``+test=resetsweep``
      - covered
+   * - IR-5
+     - The router narrows a trunk wire with the double-width rule to the
+       minimum width for 1.3 um to 1.4 um before each pin, so the
+       ``core_clk`` and ``link_clk`` trunks were under twice the minimum
+       width where they enter the pad, the clock mux and the first buffer
+       (own clock-tree check, r11).
+     - minor
+     - After detailed routing every tapered trunk wire gets the trunk rule
+       again, checked by the router's DRC. Where a neighbouring pin leaves no
+       room, it stays narrow only within 0.8 um of the pin.
+     - own check ``clock-tree`` (r14), sign-off drc
+     - covered
 
-One weakness remains after IR-1. An inverted operation valid in a channel
-SRAM collar cannot be seen at the pins with fault-free SRAM models, because
-no BIST operation then reaches the SRAM and nothing is compared. It survives
-as a mutant. The fail path of a collar was exercised once, for the record
-FIFO SRAM, by fault injection in a unit bench during development. That bench
-is not part of the repository, so no kept test drives a collar's fail path.
+The surviving mutants and the weaknesses that no kept test reaches are listed
+in the README.

@@ -51,14 +51,20 @@ reset synchronizer (``reset_sync``).
      - one clock on ``core_clk`` at 50 ns, the ``adc_clk`` and ``link_clk``
        roots switched onto it by clock muxes
    * - capture
-     - ``test_mode`` = 1, ``scan_en`` = 0
+     - ``test_mode`` = 1, ``scan_en`` = 0, ``rst_n`` = 1
      - as shift
 
 The clock mux at each root (``clock_mux``, an instantiated
-``sg13g2_mux2_1``) selects ``core_clk`` when ``test_mode`` is 1. The capture
-mode is not among the modes of the locked limits. It will be constrained and
-timed for setup and hold between all domains at the clock-tree stage, and its
-results will be given in this section.
+``sg13g2_mux2_1``) selects ``core_clk`` when ``test_mode`` is 1. In shift
+and capture every register runs on the one ``core_clk``, so no crossing
+exception of the functional mode applies. Every path between the three
+trees, the first stages of the synchronizers included, is timed at setup and
+hold at the slow and fast corners, against the tester's port timing (inputs
+10 ns to 20 ns after the clock edge, outputs strobed 20 ns before the next).
+The trees are balanced against each other in test mode (Clock
+distribution). On the routed layout capture has 2.620 ns of setup slack at
+slow and 0.075 ns of hold slack at fast, and the worst functional path
+between two trees has 0.092 ns of hold slack (run record r14).
 
 
 Units
@@ -809,17 +815,42 @@ the first buffer level, then a balanced tree. ``core_clk`` enters at the
 middle of the north strip and spreads as an H over the four tiles and the
 strip. ``adc_clk`` runs along the west and south bands from its pad at the
 south end of the west side. ``link_clk`` serves the north-east corner and
-the east column. The ``core_clk`` tree clocks the SRAMs about 0.9 ns ahead of
-the registers at the slow corner. The layout advances them by 1.24 ns at
-slow (0.47 ns to 0.53 ns at fast) instead. The SRAM tree is mostly wire and
-the register tree mostly cells, so the lead shrinks to about a third at the
-fast corner, and an advance of 0.85 ns at slow left about 1,900 hold buffers
-on the SRAM inputs, against none at 1.24 ns with over 5.4 ns of input setup
-kept (run record r09). The falling-edge ADC capture branch is tapped earlier
-than the rising-edge one to stay within the port-skew bound. It lies within
-0.05 ns of the ``adc_clk`` mean at both corners.
-Registers that share an enable are gated by ``clock_gate``, whose test enable
-is ``test_mode``.
+the east column. The falling-edge ADC capture branch is tapped earlier than
+the rising-edge one to stay within the port-skew bound. It lies within
+0.05 ns of the ``adc_clk`` mean at both corners. Registers that share an
+enable are gated by ``clock_gate``, whose test enable is ``test_mode``.
+
+The router narrows a wire with a non-default rule to the minimum width for
+about the last micron before each pin. After detailed routing, every such
+taper on a trunk net is given the trunk rule again and the router's DRC
+check is run around it. Where a neighbouring pin leaves no room (the
+``A1`` pin beside ``A0`` of the clock mux, or a delay buffer placed beside
+the trunk), the wire stays narrow only within 0.8 um of the pin's shape. The
+own clock-tree check allows a narrow piece only within 1 um of a pin.
+
+The ``core_clk`` tree was planned to clock the SRAMs about 0.9 ns ahead of
+the registers at the slow corner. On the routed layout the SRAM clock pins
+arrive at 1.19 ns on average against 1.94 ns for the registers at slow, an
+advance of 0.75 ns, and at 0.51 ns against 0.83 ns at fast, an advance of
+0.32 ns (own clock-tree check). With the sign-off's extraction and
+libraries this leaves a hold margin of 0.10 ns at the SRAM inputs at fast
+(``A_DIN`` of the channel 0 residual SRAM) and 0.32 ns at slow, with over
+4.5 ns of setup kept (run record r14).
+The clock-tree stage's estimate from placement was an advance of 1.24 ns at
+slow. The SRAM tree is mostly wire and the register tree mostly cells, so
+the lead shrinks to less than half at the fast corner. An estimated advance
+of 0.85 ns at slow left about 1,900 hold buffers on the SRAM inputs, which
+is why the stage aims higher (run record r09).
+
+In test mode the root muxes put the ``adc_clk`` and ``link_clk`` trees
+behind ``core_clk``. Their test inputs are fed from the ``core_clk`` pad by
+trees of their own, delayed at the root so that the mean arrival of each
+tree's registers matches that of the ``core_clk`` registers. On the routed
+layout the three means lie within 0.035 ns of each other at both corners.
+What remains between a launching and a capturing register of different
+trees is the spread of leaf arrivals within a tree, up to about 0.25 ns at
+fast. It is covered by 81 hold buffers on 51 of the 88 synchronizer and
+discard-count inputs (run record r14).
 
 
 Power
