@@ -34,7 +34,8 @@ VIEW_FILES := $(VIEWS_DIR)/atrium.gds $(VIEWS_DIR)/atrium.lef \
 	$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/lib/atrium_$(corner).lib) \
 	$(VIEWS_DIR)/verilog/atrium.v $(VIEWS_DIR)/verilog/atrium_pg.v \
 	$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/spef/atrium_$(corner).spef) \
-	$(VIEW_SDCS) $(VIEWS_DIR)/pin_map.csv
+	$(VIEW_SDCS) $(VIEWS_DIR)/pin_map.csv \
+	$(VIEWS_DIR)/reports/ir_drop.rpt $(VIEWS_DIR)/reports/current_density.rpt
 
 # $(call view_written,FILE,LOG): the file must hold something and the log no error
 view_written = test -s $(1) || { echo "views: $(1) was not written"; exit 1; }; \
@@ -148,3 +149,17 @@ doc/pin_map.rst: $(VIEW_DB) flow/pin_map.tcl
 	DESIGN=$(LAYOUT_DIR)/atrium.odb OUT=$@ $(PNR) flow/pin_map.tcl > $(VIEWS_WORK)/pin_map_doc.log 2>&1 \
 		|| { tail -20 $(VIEWS_WORK)/pin_map_doc.log; exit 1; }
 	grep -h '^pin map:' $(VIEWS_WORK)/pin_map_doc.log
+
+# hand-over reports at the stated power: the sign-off's static drop per rail,
+# and the supply current density of the own check, both at 1.25 times the
+# flash-burst power
+IR_LIMIT_PCT := $(shell sed -n 's/^ir_drop_pct *= *//p' signoff/atrium.limits.toml)
+
+$(VIEWS_DIR)/reports/ir_drop.rpt: $(VIEW_REPORT) $(VIEW_CHECKED) signoff/ir_report.py
+	mkdir -p $(@D)
+	python3 signoff/ir_report.py --signoff $(SIGNOFF_DIR) --limit-pct $(IR_LIMIT_PCT) --report $@
+
+$(VIEWS_DIR)/reports/current_density.rpt: $(VIEW_REPORT) $(VIEW_CHECKED) signoff/current_density.py
+	$(MAKE) --no-print-directory em
+	mkdir -p $(@D)
+	cp $(EM_REPORT) $@

@@ -10,3 +10,5 @@ r09,d9bf698,global route,0.749,0.000,0.056,0,,,3007238,func slow setup; hold at 
 r10,c307c48,detailed route,0.748,0.000,0.040,0,0,80968,,router DRC markers; hold worst over func and shift
 r11,2f7cf92,signoff,0.999,0.000,0.066,0,0,98136,1656805,all sign-off checks pass but record; clock-tree own check fails
 r12,2f7cf92,signoff --record,0.999,0.000,0.066,0,0,98136,1656805,SIGNOFF PASS from the command; own clock-tree check fails
+r13,9be460c,equivalence,,,,,,,,routed netlist of r11 proved equal to the RTL in 20 s; 3075 of 3075 points
+r14,1ed0408,signoff,0.947,0.000,0.072,0,0,98026,1654187,capture mode timed; trunks widened; all checks pass but record (new mode's endpoints)
