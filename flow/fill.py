@@ -194,9 +194,16 @@ for name, (layer, boxes, over_pads) in METALS.items():
     close = fill.space_check(um(FILL_SPACE))
     dropped = fill.interacting(close.polygons(1))
     fill -= dropped
+    # The opening keeps every part 1.0 um wide along x and y, but small steps
+    # along a slanted edge of the fill area can still bring two edges of one
+    # part closer than 1.0 um across the corner (MnFil.a1); those parts go.
+    narrow = fill.width_check(um(MIN_WIDTH))
+    thin = fill.interacting(narrow.polygons(1))
+    fill -= thin
     top.shapes(index).insert(fill)
     total = area_um2(shapes_of((layer, 0), (layer, FILL_DATATYPE)))
-    log(f"{name} {100 * total / die_area:.1f} %, {dropped.count()} parts dropped for spacing")
+    log(f"{name} {100 * total / die_area:.1f} %, {dropped.count()} parts dropped for spacing, "
+        f"{thin.count()} for width")
 
 # Activ and GatPoly fill off the cells and the seal ring's own devices
 device_area = inside - outlines.sized(um(DEVICE_KEEP_OUT))

@@ -1,4 +1,4 @@
-# Each core supply pad gets one wide strap from its own supply pin to its net's ring, and a supply
+# Each core supply pad gets a wide strap from its own supply pin to its net's ring, and a supply
 # port over the pad. The pads' inner buses are not part of the grid that the drop analysis sees, so
 # without these straps the ring would be fed only through narrow joints at the fillers.
 
@@ -144,6 +144,8 @@ proc free_stretch {low high blocked} {
 }
 
 set clearance [expr {round(5.0 * $dbu)}]
+set finger_max [expr {round(25.0 * $dbu)}]
+set finger_gap [expr {round(6.0 * $dbu)}]
 set bond_edge [expr {round(3.0 * $dbu)}]
 set supply_ports [dict create]
 foreach pad [$block getInsts] {
@@ -216,23 +218,36 @@ foreach pad [$block getInsts] {
     lset corridor $along_axis [lindex $stretch 0]
     lset corridor [expr {$along_axis + 2}] [lindex $stretch 1]
 
+    # Top metal wider than 30 um needs slits (the kit's Slt.c), so the strap
+    # is drawn as fingers of at most 25 um. The gaps keep the 5 um that
+    # TM2.bR asks between wide lines running side by side.
+    set stretch_width [expr {[lindex $stretch 1] - [lindex $stretch 0]}]
+    set fingers [expr {int(ceil(double($stretch_width + $finger_gap) / ($finger_max + $finger_gap)))}]
+    set finger_width [expr {($stretch_width - ($fingers - 1) * $finger_gap) / $fingers / 10 * 10}]
     set swire [odb::dbSWire_create $net ROUTED]
-    lassign $corridor x0 y0 x1 y1
-    odb::dbSBox_create $swire [$tech findLayer $layer] $x0 $y0 $x1 $y1 STRIPE
-    if {$ring_layer ne $layer} {
-        via_array $swire [intersection $corridor $ring_box]
-    }
+    for {set finger 0} {$finger < $fingers} {incr finger} {
+        set start [expr {[lindex $stretch 0] + $finger * ($finger_width + $finger_gap)}]
+        set strap $corridor
+        lset strap $along_axis $start
+        lset strap [expr {$along_axis + 2}] [expr {$start + $finger_width}]
+        lassign $strap x0 y0 x1 y1
+        odb::dbSBox_create $swire [$tech findLayer $layer] $x0 $y0 $x1 $y1 STRIPE
+        if {$ring_layer ne $layer} {
+            via_array $swire [intersection $strap $ring_box]
+        }
 
-    # the port sits on TopMetal2 over the pad, joined down where the strap runs on TopMetal1
-    set over_pad [intersection $corridor [box_list [$pad getBBox]]]
-    if {$layer ne $pin_layer} {
-        via_array $swire [intersection $corridor [pad_box $pad $side $along0 $along1 $depth0 $depth1]]
+        # the port sits on TopMetal2 over the pad, joined down where the strap runs on TopMetal1
+        set over_pad [intersection $strap [box_list [$pad getBBox]]]
+        if {$layer ne $pin_layer} {
+            via_array $swire [intersection $strap [pad_box $pad $side $along0 $along1 $depth0 $depth1]]
+        }
+        if {$layer ne "TopMetal2"} {
+            odb::dbSBox_create $swire [$tech findLayer TopMetal2] {*}$over_pad STRIPE
+            via_array $swire $over_pad
+        }
+        dict lappend supply_ports $net_name $over_pad
     }
-    if {$layer ne "TopMetal2"} {
-        odb::dbSBox_create $swire [$tech findLayer TopMetal2] {*}$over_pad STRIPE
-        via_array $swire $over_pad
-    }
-    dict lappend supply_ports $net_name $over_pad
+    puts "pdn: [$pad getName] strap on $layer in $fingers fingers of [format %.2f [expr {double($finger_width) / $dbu}]] um"
 }
 
 foreach net_name {VDD VSS} {
