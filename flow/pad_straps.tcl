@@ -148,6 +148,7 @@ set finger_max [expr {round(25.0 * $dbu)}]
 set finger_gap [expr {round(6.0 * $dbu)}]
 set bond_edge [expr {round(3.0 * $dbu)}]
 set supply_ports [dict create]
+set supply_pads [dict create]
 foreach pad [$block getInsts] {
     if {![regexp {^u_pad_(vdd|vss)_([nesw])[0-9]+$} [$pad getName] -> kind side_letter]} {
         continue
@@ -247,6 +248,7 @@ foreach pad [$block getInsts] {
         }
         dict lappend supply_ports $net_name $over_pad
     }
+    dict lappend supply_pads $net_name [$pad getName]
     puts "pdn: [$pad getName] strap on $layer in $fingers fingers of [format %.2f [expr {double($finger_width) / $dbu}]] um"
 }
 
@@ -260,5 +262,5 @@ foreach net_name {VDD VSS} {
         odb::dbBox_create $pin [$tech findLayer TopMetal2] {*}$box
         $pin setPlacementStatus FIRM
     }
-    puts "pdn: $net_name fed at [llength [dict get $supply_ports $net_name]] pads"
+    puts "pdn: $net_name fed at [llength [dict get $supply_pads $net_name]] pads by [llength [dict get $supply_ports $net_name]] pins"
 }
