@@ -8,12 +8,12 @@ atrium,cell_area_um2,1.6568e+06
 atrium,core_area_um2,5.00757e+06
 atrium,die_area_um2,8.988e+06
 atrium,excepted_endpoints,58036
-atrium,exceptions,21
+atrium,exceptions,24
 atrium,hold_slack_ns,0.065531
 atrium,max_delays_ns,48.696
 atrium,period_ns,8.696
 atrium,power_mw,109.339
 atrium,setup_slack_ns,0.999009
 atrium,synth_cells,81033
-atrium,timed_endpoints,108755
+atrium,timed_endpoints,138081
 atrium,wire_length_um,5.40916e+06
