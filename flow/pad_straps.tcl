@@ -226,6 +226,15 @@ foreach pad [$block getInsts] {
     set fingers [expr {int(ceil(double($stretch_width + $finger_gap) / ($finger_max + $finger_gap)))}]
     set finger_width [expr {($stretch_width - ($fingers - 1) * $finger_gap) / $fingers / 10 * 10}]
     set swire [odb::dbSWire_create $net ROUTED]
+
+    # Where the strap crosses a ring on the other layer, it is one bar over
+    # the ring's width, so that the grid's own straps, which start at the
+    # ring, leave no notch between fingers.
+    if {$ring_layer ne $layer} {
+        set crossing [intersection $corridor $ring_box]
+        odb::dbSBox_create $swire [$tech findLayer $layer] {*}$crossing STRIPE
+        via_array $swire $crossing
+    }
     for {set finger 0} {$finger < $fingers} {incr finger} {
         set start [expr {[lindex $stretch 0] + $finger * ($finger_width + $finger_gap)}]
         set strap $corridor
@@ -233,9 +242,6 @@ foreach pad [$block getInsts] {
         lset strap [expr {$along_axis + 2}] [expr {$start + $finger_width}]
         lassign $strap x0 y0 x1 y1
         odb::dbSBox_create $swire [$tech findLayer $layer] $x0 $y0 $x1 $y1 STRIPE
-        if {$ring_layer ne $layer} {
-            via_array $swire [intersection $strap $ring_box]
-        }
 
         # the port sits on TopMetal2 over the pad, joined down where the strap runs on TopMetal1
         set over_pad [intersection $strap [box_list [$pad getBBox]]]
