@@ -460,10 +460,6 @@ Known limits
   timing models, so the synchronizer inputs, the scan data pins and the
   MBIST status outputs are modeled without their bounds. The models can be
   tighter than the chip there.
-* The capture mode was not timed in runs r11 and r12 (Atrium-PUD Design
-  Review, case R2-3).
-* An inverted operation valid in a channel SRAM collar cannot be seen at the
-  pins with fault-free SRAMs, and no kept test drives a collar's fail path
-  (Atrium-PUD Design Review, after IR-1).
-* The kit's extra DRC rules were not run in runs r11 and r12, as the
-  sign-off leaves them out for a design of this size.
+* The routed netlist is proved equal to the RTL in functional mode only
+  (``scan_en`` and ``test_mode`` at 0). Scan shift is checked by
+  simulation through all eight chains, and capture by timing.

@@ -1127,3 +1127,23 @@ Two cases are not tested. A ``flash_gate`` already high when a reset ends
 starts the stream at the first sample taken, which the model cannot place
 within the synchronizers' uncertainty, so every run raises the flash after
 the reset. A soft reset that outlasts the MBIST hold is not exercised.
+
+Mutants
+-------
+
+The sign-off's mutants check counts the SRAM fault run as an extra bench.
+With it 30 of 30 mutants over all modules and 19 of 20 in control logic are
+caught (the bench alone catches 29 of 30). The survivor in control logic
+forces bit 0 of ``in_engine - 1`` to 0 in the subtraction engine of channel
+3, which changes the count of records found but not yet taken only when it
+holds 0 or 2. With ``test_mode`` low the count never leaves 0 and 1. Between
+two finds the engine hands exactly one record to the record builder, the
+next find comes at least 54 cycles after the builder takes a record, and
+the arbiter takes a waiting record within about 5 cycles, because the MBIST
+hold resets the channels at once and the record FIFO cannot be full while a
+record waits. A bounded model check of the engine and the builder with the
+record's wait limited to 54 cycles found no count of 2, and one at a limit
+of 56 cycles. That check was run once outside the repository and is not
+kept. The count reaches 2 only with ``test_mode`` high during an MBIST test,
+which the Atrium-PUD Interface rules out, so no test at the pins can show
+the mutant.
