@@ -313,6 +313,19 @@ not exist yet or has not passed.
        room, it stays narrow only within 0.8 um of the pin.
      - own check ``clock-tree`` (r14), sign-off drc
      - covered
+   * - IR-6
+     - The kit's extra DRC rules, which the sign-off leaves out at this size,
+       marked the GDS of r11: supply pad straps of 37 um on TopMetal1 and
+       65 um on TopMetal2 wider than 30 um without slits (Slt.c, 12
+       markers), and fill parts under 1.0 um wide across a corner on Metal1
+       to Metal3 (MnFil.a1, 2,456 markers).
+     - minor
+     - Each pad strap is drawn as fingers of at most 25 um with 6 um gaps,
+       one bar where it crosses a ring on the other layer. The fill drops a
+       part that fails the width check.
+     - sign-off drc with the extra rules on the release GDS (r15: Slt.c and
+       MnFil.a1 clean)
+     - covered
 
 The surviving mutants and the weaknesses that no kept test reaches are listed
 in the README.

@@ -333,7 +333,8 @@ ignored, and ``rst_n`` ends a test and clears its result.
 Die and bond pads
 =================
 
-The die is 2,998 um square (run record r06), sealed and filled. Each pad
+The die is 2,998 um square (run record r06), sealed and filled, and has
+8.988 mm\ :sup:`2` against the 9.01 mm\ :sup:`2` of the outline goal. Each pad
 has a 70 um square bond pad on TopMetal2 outside its bond edge, centred on
 the pad. The side, order and centre of every bond pad, with the origin at
 the lower left corner of the die, are listed in the Atrium-PUD Pin Map.
@@ -355,34 +356,38 @@ up to date after each release run.
    * - Power at flash burst, typical corner (workload window 39.6 us to
        98.5 us)
      - 109.3 mW
-     - r11
+     - r15
    * - Of it in the core and in the pads
      - 99.1 mW and 10.2 mW
-     - r11
+     - r15
    * - Core supply current at flash burst (99.1 mW at 1.20 V)
      - 82.6 mA
-     - r11
-   * - Static IR drop on the worse rail at flash burst
-     - 0.34% (limit 1.6%)
-     - r11
-   * - Setup slack at slow, func, mbist and shift
-     - +0.999, +0.999 and +2.581 ns
-     - r11
+     - r15
+   * - Static IR drop on the worse rail at flash burst, and at 1.25 times it
+     - 0.345% (limit 1.6%), 0.43% (limit 2%)
+     - r15
+   * - Supply current density at 1.25 times flash-burst power
+     - 0.334 of half the LEF DC limit (Metal1)
+     - r15
+   * - Setup slack at slow, func and mbist, shift and capture
+     - +0.969 and +2.604 ns
+     - r15
    * - Hold slack, worst over modes and corners
-     - +0.066 ns (shift, fast)
-     - r11
-   * - Setup and hold slack in capture
-     - not timed
-     - r11
+     - +0.033 ns (func, slow, ``adc3_data[2]``)
+     - r15
+   * - Hold slack in capture at fast, and of the worst path between two
+       clock trees
+     - +0.067 ns and +0.081 ns
+     - r15
    * - Port skew at the port registers
-     - 0.069 ns
-     - r11
+     - 0.059 ns
+     - r15
    * - Scan chains
      - 8, of 1,738 or 1,739 flops
      - r09
    * - Sign-off verdict
-     - SIGNOFF PASS
-     - r12
+     - SIGNOFF PASS, every own check passing
+     - r15
 
 
 Views

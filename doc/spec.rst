@@ -62,9 +62,9 @@ trees, the first stages of the synchronizers included, is timed at setup and
 hold at the slow and fast corners, against the tester's port timing (inputs
 10 ns to 20 ns after the clock edge, outputs strobed 20 ns before the next).
 The trees are balanced against each other in test mode (Clock
-distribution). On the routed layout capture has 2.620 ns of setup slack at
-slow and 0.075 ns of hold slack at fast, and the worst functional path
-between two trees has 0.092 ns of hold slack (run record r14).
+distribution). On the routed layout capture has 2.604 ns of setup slack at
+slow and 0.067 ns of hold slack at fast, and the worst functional path
+between two trees has 0.081 ns of hold slack (run record r15).
 
 
 Units
@@ -833,9 +833,9 @@ the registers at the slow corner. On the routed layout the SRAM clock pins
 arrive at 1.19 ns on average against 1.94 ns for the registers at slow, an
 advance of 0.75 ns, and at 0.51 ns against 0.83 ns at fast, an advance of
 0.32 ns (own clock-tree check). With the sign-off's extraction and
-libraries this leaves a hold margin of 0.10 ns at the SRAM inputs at fast
-(``A_DIN`` of the channel 0 residual SRAM) and 0.32 ns at slow, with over
-4.5 ns of setup kept (run record r14).
+libraries this leaves a hold margin of 0.11 ns at the SRAM inputs at fast
+(``A_DIN`` of the channel 0 deconvolved-stream SRAM) and 0.33 ns at slow,
+with over 4.5 ns of setup kept (run record r15).
 The clock-tree stage's estimate from placement was an advance of 1.24 ns at
 slow. The SRAM tree is mostly wire and the register tree mostly cells, so
 the lead shrinks to less than half at the fast corner. An estimated advance
@@ -849,8 +849,8 @@ tree's registers matches that of the ``core_clk`` registers. On the routed
 layout the three means lie within 0.035 ns of each other at both corners.
 What remains between a launching and a capturing register of different
 trees is the spread of leaf arrivals within a tree, up to about 0.25 ns at
-fast. It is covered by 81 hold buffers on 51 of the 88 synchronizer and
-discard-count inputs (run record r14).
+fast. It is covered by 86 hold buffers on 53 of the 88 synchronizer and
+discard-count inputs (run record r15).
 
 
 Power
@@ -881,10 +881,11 @@ holds ``link_out_ready`` high while the link streams one record every 4.000
 link cycles. It prints the start and end of that stretch, 39.6 us and
 98.5 us, and the sign-off power analysis takes its activity over exactly
 this window. The power there is 109.3 mW at the typical corner, of which
-99.1 mW is drawn by the core and 10.2 mW by the pads. Clock power is
-21.0 mW and the SRAMs take 20.1 mW. The static drop is 0.34% on the worse
-rail against the 1.6% limit, and the worst supply wire carries 0.333 of
-half its DC limit at 1.25 times that power (run record r11).
+99.1 mW is drawn by the core and 10.2 mW by the pads, and the SRAMs take
+20.1 mW. The static drop is 0.345% on the worse rail (VSS) against the 1.6%
+limit, 0.43% at 1.25 times that power against 2%, and the worst supply wire
+carries 0.334 of half its DC limit at 1.25 times that power (run record
+r15).
 
 
 Test
@@ -961,9 +962,10 @@ uncertainty and 5% OCV derates.
        1.2 ns on ``link_clk``.
 
 On the routed layout with extracted parasitics, the worst setup slack is
-0.999 ns at slow in ``func`` and ``mbist`` and 2.581 ns in ``shift``. The
-worst hold slack is 0.066 ns, in ``shift`` at the fast corner. Port skew is
-at most 0.069 ns (run record r11).
+0.969 ns at slow in ``func`` and ``mbist`` and 2.604 ns in ``shift`` and
+``capture``. The worst hold slack is 0.033 ns, from ``adc3_data[2]`` in
+``func`` at the slow corner, and 0.067 ns in ``shift`` and ``capture`` at
+the fast corner. Port skew is at most 0.059 ns (run record r15).
 
 Timing exceptions
 -----------------

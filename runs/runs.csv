@@ -12,3 +12,4 @@ r11,2f7cf92,signoff,0.999,0.000,0.066,0,0,98136,1656805,all sign-off checks pass
 r12,2f7cf92,signoff --record,0.999,0.000,0.066,0,0,98136,1656805,SIGNOFF PASS from the command; own clock-tree check fails
 r13,9be460c,equivalence,,,,,,,,routed netlist of r11 proved equal to the RTL in 20 s; 3075 of 3075 points
 r14,1ed0408,signoff,0.947,0.000,0.072,0,0,98026,1654187,capture mode timed; trunks widened; all checks pass but record (new mode's endpoints)
+r15,7d6fecd,signoff (release),0.969,0.000,0.033,0,0,98058,1654423,clean checkout; SIGNOFF PASS and every own check; capture timed; trunks at full width

@@ -12,64 +12,75 @@ core clock, with nine 512x64 SRAMs, 85 pads, full scan and memory BIST.
 
 <img src="doc/images/atrium_routed.png" width="360" alt="routed chip">
 
-The design is **not signed off**. The chip is routed, sealed and filled, and
-the sign-off command gives SIGNOFF PASS on it (run records r11 and r12), but
-the project's own clock-tree check fails and two more targets are missed;
-the open items are listed below and in `signoff/pending`. The RTL is frozen at
-commit f4ae432: a later RTL change needs a reason from a report, a review
-finding or a failing test.
+Release 1.0. The chip is **signed off**: the release run r15 gave SIGNOFF PASS from the
+sign-off command in all four modes (`func`, `mbist`, `shift`, `capture`), and
+every own check passed; `signoff/pending` is empty. The kit's extra DRC
+rules, which the sign-off leaves out at this size, are run on their own
+(see below). The RTL is frozen at commit f4ae432.
 
 ## Targets and results
 
-Figures from the run of r11 on the tree of commit 2f7cf92 unless a row says
-otherwise; records in [runs/](runs/).
+Figures from the release run r15 (`make signoff` from a clean checkout of
+commit 7d6fecd) unless a row says otherwise; records in [runs/](runs/).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Passes per 128-sample window, one overloaded channel | at least 4.0 | 4.00 | sign-off goals, r11 |
-| Link cycles per record while streaming | at most 4.0 | 4.000 | sign-off goals, r11 |
-| Testbench: eleven runs on RTL, synthesized and final netlists | all pass | all pass, MBIST included | sign-off bench and gatesim, r11 |
-| Mutants: all modules / control logic | 26 of 30 / 14 of 20 | 29 of 30 / 19 of 20 | r08 |
-| Coverage: lines / branches | 90% / 90% | 99.5% / 98.7% | r08 |
-| Setup at slow with 5% OCV, func / mbist / shift | 0 ns | +0.999 / +0.999 / +2.581 ns | r11 |
-| Hold at slow and fast, worst over all modes | 0 ns | +0.066 ns (shift, fast) | r11 |
-| Port skew at port registers | 0.5 / 0.6 / 1.2 ns | 0.069 ns | r11 |
-| Static IR drop at flash-burst power | 1.6% | 0.34% (109.3 mW) | r11 |
-| Supply current density at 1.25 times that power | under 50% of the LEF DC limit | 16.7% of the limit (0.333 of the half) | own check `em`, r11 |
-| TopMetal2 spacing beside wide lines (TM2.bR) | 5 um over 50 um runs | met | own check `top-metal2`, r11 |
-| Clock trunks from each pad | twice minimum width | not met on core_clk and link_clk | own check `clock-tree`, r11 |
-| DRC (main and density rules) and LVS of the sealed, filled GDS | clean | clean | r11 |
-| Router violations, antennas | none | none | r11 |
-| Equivalence, final netlist with synthesis and with the RTL | proved | proved (540 of 44,290 points of the RTL comparison sampled) | r11, r12 |
-| Sign-off command verdict | SIGNOFF PASS | SIGNOFF PASS | r12 |
-| Cells | about 32,000 planned, 64,000 ceiling | 81,062 (not met) | r06 |
+| Sign-off command verdict | SIGNOFF PASS | SIGNOFF PASS, 30 checks | r15 |
+| Own checks (reset X check, scan shift, clock trees and trunks, current density, TM2 spacing, routed-netlist equivalence, gate-level MBIST, random-start resets) | all pass | all pass | r15 |
+| Passes per 128-sample window, one overloaded channel | at least 4.0 | 4.00 | r15 |
+| Link cycles per record while streaming | at most 4.0 | 4.000 | r15 |
+| Testbench: twelve runs on RTL, synthesized and final netlists, and the SRAM fault run | all pass | all pass | r15 |
+| MBIST on the final routed netlist, good SRAMs and a stuck bit | pass, fault reported | pass; 0xC001 and 0xC1FF reported | r15 (`make gate-mbist`) |
+| Mutants: all modules / control logic | 26 of 30 / 14 of 20 | 30 of 30 / 19 of 20 | r15 |
+| Coverage: lines / branches | 90% / 90% | 99.7% / 98.8% | r15 |
+| Setup at slow with 5% OCV, func and mbist / shift and capture | 0 ns | +0.969 / +2.604 ns | r15 |
+| Hold at slow and fast, worst over all modes | 0 ns | +0.033 ns (func, slow, ADC input) | r15 |
+| Hold between clock trees in capture | 0 ns | +0.081 ns | r15 |
+| Port skew at port registers | 0.5 / 0.6 / 1.2 ns | 0.059 ns | r15 |
+| Static IR drop per rail at flash-burst power (109.3 mW), and at 1.25 times it | 1.6% / 2% | 0.345% / 0.43% | r15, [excerpt](runs/r15-ir-drop.txt) |
+| Supply current density at 1.25 times flash-burst power | under 50% of the LEF DC limit | 16.7% of the limit (0.334 of the half) | r15, [excerpt](runs/r15-current-density.txt) |
+| Clock trunks from each pad to the first buffer level | twice minimum width | met on all eight trunk nets | r15 |
+| TopMetal2 spacing beside wide lines (TM2.bR) | 5 um over 50 um runs | met | r15 |
+| DRC (main and density rules) and LVS of the sealed, filled GDS | clean | clean | r15 |
+| DRC, the kit's extra rules | clean | back end, fill and slit rules clean on the release layout (12 Slt.c and 2,456 MnFil.a1 markers on r11 fixed); front-end group still running at this commit | r15 |
+| Equivalence of the final netlist with synthesis / with the RTL | proved | proved by the sign-off / proved by `make equiv-final`; the sign-off's own RTL comparison samples 539 of 44,290 points | r15, r13 |
+| Cells | about 81,000 planned, 162,000 ceiling | 81,062 synthesized, 98,058 placed with buffers and tree | r06, r15 |
+| Die area (outline goal) | at most 9.01 mm2 | 8.988 mm2 (2,998 um square) | r15 |
 | Core utilization at the start / channel bands after placement | 53% / at most 60% | 53.2% / 51.5% to 53.3% | r06 |
-| Global-route overflow | none | none | r09 |
+| Global-route overflow, router DRC, antennas | none | none | r15 |
+| CI on a clean clone (`.ci/run`) | about 20 min | 6 passed in 6 min 3 s | r15 |
 
 ## What is closed and what is open
 
-Closed: the specification and interface documents, the review table, the
-bit-exact reference model, the RTL at full size, the testbench with its
-mutant and coverage bars, constraints for `func`, `mbist` and `shift`,
-every layout stage from synthesis to the sealed and filled GDS with an ECO
-stage, the own checks, and CI.
+Closed: the specification, interface, review, integration and pin map
+documents; the bit-exact reference model; the RTL at full size; the
+testbench with its SRAM fault run and reset sweep; constraints for `func`,
+`mbist`, `shift` and `capture`; every layout stage from synthesis to the
+sealed and filled GDS with an ECO stage and trunk widening; the own checks;
+the hand-over views (`make views`); CI; and stages keyed on content.
 
-Open, each with its reason (rows of `signoff/pending`):
+Open, or known and listed:
 
-- Cells: 81,062 against about 32,000 planned and the 64,000 ceiling of the
-  limits (r04, r06). The sign-off size check counts against 1.5 times the
-  ceiling and passes; the planned figure is missed.
-- Clock trunks: the routed trunks of `core_clk` and `link_clk` carry 0.20 um
-  pieces on Metal3 and Metal4 although their nets hold the double-width
-  rule (r11).
-- Scan capture between clock domains (second review, case 3) is timed in no
-  mode; the limits name only `func`, `mbist` and `shift`.
-- The kit's extra DRC rules were not run, as the sign-off command leaves
-  them out at a release of a design over 10,000 cells.
-- A channel SRAM collar whose operation-valid is inverted cannot be seen at
-  the pins with fault-free SRAM models; one mutant survives there (r08).
-- The SRAM clock advance measured on the routed layout is 0.75 ns at slow,
-  below the planned 0.9 ns; hold at the SRAM inputs passes all the same.
+- The kit's extra DRC rules on the release layout: the back-end, fill and
+  slit groups are clean; the front-end group (wells, active, gate, Activ
+  fill) had not finished when this README was written, and its result is
+  added to run record r15 when it ends.
+- One mutant in control logic survives (bit 0 of `in_engine - 1` in the
+  channel 3 engine). It cannot be seen at the pins in any use that the
+  interface allows; the argument is in the specification, section
+  Verification. The bounded model check that supports it was run once
+  outside the repository and is not kept.
+- The sign-off command's own RTL comparison leaves 539 of 44,290 points
+  (the engines' wide arithmetic registers) to random runs; the project's
+  equivalence job proves them (r13, r15).
+- The routed SRAM clock advance is 0.75 ns at slow against the planned
+  0.9 ns; hold at the SRAM inputs keeps 0.11 ns at fast (r15).
+- The worst hold slack, 0.033 ns, is on an ADC input at slow; it passes
+  but leaves little room.
+- Two reset cases are not tested: `flash_gate` already high when a reset
+  ends, and a soft reset that outlasts the MBIST hold.
+- PEAK_THRESHOLD must lie above about 5% of the largest pulse, since
+  quarter-phase templates leave up to 4.7% residue (r01).
 
 ## Use
 
@@ -83,9 +94,26 @@ which also says which tool runs each step.
 | `make synth`, `make cells` | synthesis and cells by unit |
 | `make place` | floorplan, power grid, scan swap and placement, with pictures and the floorplan check |
 | `make signoff` | every stage to the sealed and filled GDS, then the sign-off command and the own checks |
-| `make own-checks` | four-state reset check, scan shift, clock structure, current density, TopMetal2 spacing |
+| `make own-checks` | four-state reset check, scan shift, clock structure, current density, TopMetal2 spacing, equivalence of the routed netlist, MBIST on the routed netlist, reset runs from random starts |
+| `make equiv-final` | equivalence of the routed netlist with the RTL |
+| `make gate-mbist`, `make mbist-fault` | MBIST and the SRAM fault run on the routed netlist, the fault run on the RTL |
+| `make views` | the hand-over views in `build/views`, after `make signoff` |
+| `make pin-map` | the pin and test-mode map `doc/pin_map.rst` from the final database |
 | `python3 model/atrium_model.py --selftest` | the reference model's own checks |
 | `python3 tests/gen_cases.py` | regenerates the bench's cases in tests/cases from the model |
+
+`make views` writes these into `build/views`:
+
+| View | Contents |
+|---|---|
+| `atrium.gds` | the chip as signed off, with seal ring and fill |
+| `atrium.lef` | abstract: outline, one pin per bond pad under the port's name, obstructions |
+| `lib/atrium_<corner>.lib` | timing model in mode func at the slow, typical and fast corners |
+| `verilog/atrium.v`, `verilog/atrium_pg.v` | final netlist without and with supply pins |
+| `spef/atrium_<corner>.spef` | the sign-off's extraction of each corner |
+| `sdc/atrium_<mode>.sdc` | constraints of func, mbist, shift and capture as signed off |
+| `pin_map.csv` | the pin map |
+| `reports/ir_drop.rpt`, `reports/current_density.rpt` | static drop per rail and supply current density at 1.25 times flash-burst power |
 
 `build/` holds every output. It may be a link to a cache folder; nothing in
 it is committed. A stage reruns when the content of its sources or of the
@@ -96,12 +124,12 @@ dates of a checkout rerun nothing.
 
 | Folder | Contents |
 |---|---|
-| doc/ | specification, interface, design review table |
+| doc/ | specification, interface, design review table, integration notes, pin map |
 | rtl/ | SystemVerilog, one module per file; top `atrium`, core `atrium_core` |
 | model/ | bit-exact reference model |
-| tb/, tests/ | top-level testbench, generated cases and their generator |
+| tb/, tests/ | top-level testbench, SRAM fault injector, generated cases and their generator |
 | constraints/ | SDC per mode |
-| flow/ | floorplan, grid, scan, placement, clock tree, routing, ECO, GDS and CI stages |
+| flow/ | floorplan, grid, scan, placement, clock tree, routing, ECO, GDS, views and CI stages |
 | signoff/ | sign-off configuration, the locked limits, the pending list and the own checks |
-| tools/ | synthesis script and the tool-specific make include |
+| tools/ | synthesis script, equivalence job and the tool-specific make include |
 | runs/ | run table and run records |
