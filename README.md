@@ -47,7 +47,7 @@ commit 7d6fecd) unless a row says otherwise; records in [runs/](runs/).
 | Cells | about 81,000 planned, 162,000 ceiling | 81,062 synthesized, 98,058 placed with buffers and tree | r06, r15 |
 | Die area (outline goal) | at most 9.01 mm2 | 8.988 mm2 (2,998 um square) | r15 |
 | Core utilization at the start / channel bands after placement | 53% / at most 60% | 53.2% / 51.5% to 53.3% | r06 |
-| Global-route overflow, router DRC, antennas | none | none | r15 |
+| Global-route overflow, router DRC, antennas | none | 2 gcell edges 2 tracks over the adjusted capacity, with free tracks left; router DRC and antennas none | r15 |
 | CI on a clean clone (`.ci/run`) | about 20 min | 6 passed in 6 min 3 s | r15 |
 
 ## What is closed and what is open
