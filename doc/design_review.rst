@@ -323,8 +323,8 @@ not exist yet or has not passed.
      - Each pad strap is drawn as fingers of at most 25 um with 6 um gaps,
        one bar where it crosses a ring on the other layer. The fill drops a
        part that fails the width check.
-     - sign-off drc with the extra rules on the release GDS (r15: Slt.c and
-       MnFil.a1 clean)
+     - sign-off drc with the extra rules on the release GDS (r15: 863 rules
+       clean)
      - covered
 
 The surviving mutants and the weaknesses that no kept test reaches are listed

@@ -388,6 +388,9 @@ up to date after each release run.
    * - Sign-off verdict
      - SIGNOFF PASS, every own check passing
      - r15
+   * - DRC with the kit's extra rules, run on their own
+     - clean, 863 rules
+     - r15
 
 
 Views

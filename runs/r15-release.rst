@@ -95,11 +95,18 @@ Extra DRC rules
 
 ``signoff run signoff/extra/atrium.toml --only drc --out
 build/signoff-extra-r15 -j 4`` ran the kit's main, density and extra rules
-on the release layout. The extra decks that had finished when this record
-was written found nothing: the back-end rules, fill (MnFil) and slits
-(Slt) among them, which had given 12 Slt.c and 2,456 MnFil.a1 markers on
-the GDS of r11. The main back-end deck gave the 987 markers where a bond
-pad meets its I/O cell (Pad.fR), which the sign-off notes and does not
-count. The front-end extra deck (wells, active, gate and Activ fill rules,
-179 rules on one core) was still running after 55 minutes of CPU, and on
-the GDS of r11 it had not ended after 76 minutes either.
+on the release layout (the working tree's GDS, equal in geometry to the
+release build's) in 100 minutes, most of it in the front-end extra deck on
+one core::
+
+   PASS  drc          3 of 3 items passed, 6025 s
+   ran 863 KLayout rules, density
+   not counted: 987 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, ..., Pad.fR_TM2)
+
+The slit (Slt.c) and fill width (MnFil.a1) rules, which gave 12 and 2,456
+markers on the GDS of r11, found nothing. The 987 Pad.fR markers lie where
+the kit's bond pad cell meets the kit's I/O cell, as in the main deck of
+every run; the sign-off notes them and does not count them.
+
+``signoff/ir_report.py`` was seen to fail on a bad input: with a limit of
+0.3% it printed ``ir report: FAIL VSS drop 0.344% over 0.3%`` on r14.

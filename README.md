@@ -15,8 +15,8 @@ core clock, with nine 512x64 SRAMs, 85 pads, full scan and memory BIST.
 Release 1.0. The chip is **signed off**: the release run r15 gave SIGNOFF PASS from the
 sign-off command in all four modes (`func`, `mbist`, `shift`, `capture`), and
 every own check passed; `signoff/pending` is empty. The kit's extra DRC
-rules, which the sign-off leaves out at this size, are run on their own
-(see below). The RTL is frozen at commit f4ae432.
+rules, which the sign-off leaves out at this size, ran on their own on the
+same layout and were clean. The RTL is frozen at commit f4ae432.
 
 ## Targets and results
 
@@ -42,7 +42,7 @@ commit 7d6fecd) unless a row says otherwise; records in [runs/](runs/).
 | Clock trunks from each pad to the first buffer level | twice minimum width | met on all eight trunk nets | r15 |
 | TopMetal2 spacing beside wide lines (TM2.bR) | 5 um over 50 um runs | met | r15 |
 | DRC (main and density rules) and LVS of the sealed, filled GDS | clean | clean | r15 |
-| DRC, the kit's extra rules | clean | back end, fill and slit rules clean on the release layout (12 Slt.c and 2,456 MnFil.a1 markers on r11 fixed); front-end group still running at this commit | r15 |
+| DRC, the kit's extra rules | clean | clean: 863 rules with density, run on their own in 100 min (12 Slt.c and 2,456 MnFil.a1 markers of r11 fixed) | r15 |
 | Equivalence of the final netlist with synthesis / with the RTL | proved | proved by the sign-off / proved by `make equiv-final`; the sign-off's own RTL comparison samples 539 of 44,290 points | r15, r13 |
 | Cells | about 81,000 planned, 162,000 ceiling | 81,062 synthesized, 98,058 placed with buffers and tree | r06, r15 |
 | Die area (outline goal) | at most 9.01 mm2 | 8.988 mm2 (2,998 um square) | r15 |
@@ -61,10 +61,12 @@ the hand-over views (`make views`); CI; and stages keyed on content.
 
 Open, or known and listed:
 
-- The kit's extra DRC rules on the release layout: the back-end, fill and
-  slit groups are clean; the front-end group (wells, active, gate, Activ
-  fill) had not finished when this README was written, and its result is
-  added to run record r15 when it ends.
+- The kit's extra DRC rules are not part of the sign-off run, which leaves
+  them out at this size; they run on their own with
+  `signoff/extra/atrium.toml` (`--only drc`, about 100 minutes) and were
+  clean on the release layout. Both decks mark 987 places where the kit's
+  bond pad meets its I/O cell (Pad.fR on Metal2 to TopMetal2), inside the
+  kit's own cells, which the sign-off notes and does not count.
 - One mutant in control logic survives (bit 0 of `in_engine - 1` in the
   channel 3 engine). It cannot be seen at the pins in any use that the
   interface allows; the argument is in the specification, section
