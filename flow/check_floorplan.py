@@ -437,6 +437,106 @@ def check_scan(checks, layout, settings):
     print("info  %d flops, %d scan inputs still open for stitching" % (len(flops), open_inputs))
 
 
+def check_spares(checks, layout, settings):
+    groups = {}
+    for name, component in layout.components.items():
+        match = re.match(r"spare_(\d+)_", name)
+        if match:
+            groups.setdefault(int(match.group(1)), []).append(name)
+    checks.expect(bool(groups), "spare groups are placed")
+    if not groups:
+        return
+    mix = settings["spare_mix"]
+    expected = {mix[i]: int(mix[i + 1]) for i in range(0, len(mix), 2)}
+    expected[settings["spare_flop_master"]] = expected.get(settings["spare_flop_master"], 0) + 2
+    wrong_mix = []
+    for group, names in sorted(groups.items()):
+        counts = {}
+        for name in names:
+            master = layout.components[name]["master"]
+            if master not in ("sg13g2_tielo", "sg13g2_tiehi"):
+                counts[master] = counts.get(master, 0) + 1
+        if counts != expected:
+            wrong_mix.append(group)
+    checks.expect(not wrong_mix, "every spare group holds the stated mix", "groups %s" % wrong_mix[:5])
+
+    spares = {name for names in groups.values() for name in names}
+    logic = [c for name, c in layout.components.items() if c["placed"] and name not in spares
+             and layout.masters[c["master"]]["class"] == "CORE"]
+    share = len(spares) / float(len(logic) + len(spares))
+    checks.expect(0.01 <= share <= 0.02, "spare cells %d, %.2f %% of the placed cells, within 1 to 2 %%"
+                  % (len(spares), 100 * share))
+
+    centres = []
+    for names in groups.values():
+        boxes = [layout.components[name]["box"] for name in names if layout.components[name]["placed"]]
+        centres.append((sum(b[0] + b[2] for b in boxes) / (2 * len(boxes)),
+                        sum(b[1] + b[3] for b in boxes) / (2 * len(boxes))))
+    reach = settings["spare_reach"]
+    farthest = 0.0
+    for component in logic:
+        box = component["box"]
+        x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+        farthest = max(farthest, min(((x - cx) ** 2 + (y - cy) ** 2) ** 0.5 for cx, cy in centres))
+    checks.expect(farthest <= reach, "every placed cell within %.0f um of a spare group" % reach,
+                  "farthest at %.1f um" % farthest)
+    print("info  %d spare groups, farthest cell %.1f um from one" % (len(groups), farthest))
+
+    blocked = [name for name in spares if layout.components[name]["placed"] and
+               any(overlap(layout.components[name]["box"], box) for soft, box in layout.blockages)]
+    checks.expect(not blocked, "no spare cell in a channel or its mouths", "%s" % blocked[:3])
+
+    pin_net = {}
+    drivers = {}
+    for net, pins in layout.nets.items():
+        for inst, pin in pins:
+            pin_net[(inst, pin)] = net
+            component = layout.components.get(inst)
+            if component and layout.masters[component["master"]]["pins"].get(pin) == "OUTPUT":
+                drivers[net] = (inst, pin)
+
+    def clock_pad(net):
+        for _ in range(64):
+            driver = drivers.get(net)
+            if driver is None:
+                return None
+            inst, pin = driver
+            master = layout.components[inst]["master"]
+            if pin == "p2c":
+                return inst
+            if re.match(r"sg13g2_(buf|inv)_", master):
+                net = pin_net.get((inst, "A"))
+            elif re.match(r"sg13g2_mux2_", master):
+                net = pin_net.get((inst, "A0"))
+            else:
+                return None
+        return None
+
+    wrong_clock = []
+    wrong_ties = []
+    for name in sorted(spares):
+        master = layout.components[name]["master"]
+        pins = layout.masters[master]["pins"]
+        match = re.search(r"_flop_(core|adc|link)_", name)
+        if match:
+            if clock_pad(pin_net.get((name, "CLK"))) != "u_pad_%s_clk" % match.group(1):
+                wrong_clock.append(name)
+            tied = {"D": "sg13g2_tielo", "RESET_B": "sg13g2_tiehi"}
+        elif master in ("sg13g2_tielo", "sg13g2_tiehi", "sg13g2_antennanp"):
+            continue
+        else:
+            tied = {pin: "sg13g2_tielo" for pin, direction in pins.items() if direction == "INPUT"}
+            outputs = [pin for pin, direction in pins.items() if direction == "OUTPUT" and (name, pin) in pin_net]
+            if outputs:
+                wrong_ties.append(name)
+        for pin, tie in tied.items():
+            driver = drivers.get(pin_net.get((name, pin)))
+            if driver is None or layout.components[driver[0]]["master"] != tie:
+                wrong_ties.append(name)
+    checks.expect(not wrong_clock, "every spare flop is on its clock's root net", "%s" % wrong_clock[:3])
+    checks.expect(not wrong_ties, "spare inputs are tied and outputs open", "%s" % sorted(set(wrong_ties))[:3])
+
+
 def main():
     parser = argparse.ArgumentParser(description="holds a placed DEF and the flow settings to the floorplan and scan plan")
     parser.add_argument("--def", dest="def_path", required=True)
@@ -463,6 +563,7 @@ def main():
     check_layers(checks, layout, settings, record)
     check_top_metal2(checks, layout)
     check_scan(checks, layout, settings)
+    check_spares(checks, layout, settings)
 
     print("floorplan: %d passed, %d failed" % (checks.passed, checks.failed))
     return 1 if checks.failed else 0

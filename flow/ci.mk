@@ -58,7 +58,7 @@ ci-floorplan: ci-place
 # global placement, legalized, with the checks of constraints, macros and
 # supplies; it stops on a fault before writing anything
 $(GLOBAL_PLACE).def $(GLOBAL_PLACE).v $(GLOBAL_PLACE).equiv.v &: $(PNR_DIR)/2_pdn.odb $(call stamp,global-place, \
-		$(STAMP_DIR)/pdn.hash flow/global_place.tcl flow/rc.tcl $(PNR_COMMON) $(PNR_SDC) $(wildcard constraints/*.tcl),SDC=$(PNR_SDC))
+		$(STAMP_DIR)/pdn.hash flow/global_place.tcl flow/spares.tcl flow/rc.tcl $(PNR_COMMON) $(PNR_SDC) $(wildcard constraints/*.tcl),SDC=$(PNR_SDC))
 	rm -f $(GLOBAL_PLACE).def $(GLOBAL_PLACE).v $(GLOBAL_PLACE).equiv.v
 	SDC=$(PNR_SDC) $(PNR) flow/global_place.tcl > $(GLOBAL_PLACE).log 2>&1 \
 		|| { grep '^global place: FAULT' $(GLOBAL_PLACE).log; tail -5 $(GLOBAL_PLACE).log; exit 1; }

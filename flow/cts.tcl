@@ -710,6 +710,17 @@ dict for {clock pad} $clock_pads {
     puts "cts: $clock trunk of [llength $trunk] nets: $trunk"
 }
 
+# Spare flops stay free until their tree is built, because the tree builder
+# stops on a dont_touch sink. From here on no repair may resize or remove them.
+set spare_flops 0
+foreach inst [$block getInsts] {
+    if {[regexp {^spare_[0-9]+_flop_} [$inst getName]]} {
+        $inst setDoNotTouch 1
+        incr spare_flops
+    }
+}
+puts "cts: $spare_flops spare flops held from here on"
+
 # timing repair on the built trees, in the functional mode and in scan shift
 source $flow_dir/modes.tcl
 

@@ -1,5 +1,4 @@
-# Fill cells go in before the route so that the router sees their rails.
-# Decap cells are left out: beside routed Metal1 they break M1.b.
+# fill cells go in before the route so that the router sees their rails
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set supply_nets {}
 foreach net [$block getNets] {

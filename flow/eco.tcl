@@ -38,9 +38,28 @@ report_scenes routed
 # -0.012 ns. Hold is repaired here to 0.08 ns.
 set hold_margin 0.08
 
-remove_fillers
+# fill cells go by name, since remove_fillers takes the decap with them
+set supply_nets {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] && [$net isDoNotTouch]} {
+        lappend supply_nets $net
+        $net setDoNotTouch 0
+    }
+}
+set fill_cells 0
+foreach inst [$block getInsts] {
+    if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+        odb::dbInst_destroy $inst
+        incr fill_cells
+    }
+}
+foreach net $supply_nets {
+    $net setDoNotTouch 1
+}
+puts "eco: $fill_cells fill cells removed, [elapsed]"
 global_route -start_incremental
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+source $flow_dir/port_hold.tcl
 detailed_placement
 check_placement -verbose
 
@@ -57,6 +76,7 @@ write_def $out_dir/eco.def
 
 extract_parasitics -ext_model_file $rcx_rules -for_timing
 report_scenes eco
+puts "eco: [llength [short_port_ends $port_hold_min]] input port endpoints under $port_hold_min ns after the route"
 foreach scene $scenes {
     report_checks -path_delay min -scenes $scene -digits 3
 }

@@ -36,7 +36,7 @@ $(PNR_DIR)/2_pdn.odb: $(PNR_DIR)/1_floorplan.odb $(call stamp,pdn,$(STAMP_DIR)/f
 		|| { tail -20 $(PNR_DIR)/pdn.log; exit 1; }
 
 $(PNR_DIR)/3_place.odb: $(PNR_DIR)/2_pdn.odb $(call stamp,place,$(STAMP_DIR)/pdn.hash \
-		flow/place.tcl flow/rc.tcl $(PNR_COMMON) $(PNR_SDC) $(wildcard constraints/*.tcl),SDC=$(PNR_SDC))
+		flow/place.tcl flow/spares.tcl flow/rc.tcl $(PNR_COMMON) $(PNR_SDC) $(wildcard constraints/*.tcl),SDC=$(PNR_SDC))
 	SDC=$(PNR_SDC) $(PNR) flow/place.tcl > $(PNR_DIR)/place.log 2>&1 \
 		|| { tail -20 $(PNR_DIR)/place.log; exit 1; }
 	grep -h '^worst slack\|^tns' $(PNR_DIR)/place.log
@@ -85,7 +85,7 @@ $(PNR_DIR)/congestion.png: $(PNR_DIR)/groute.def $(call stamp,congestion-picture
 # detailed routing runs on eight threads, whatever the other stages take
 $(PNR_DIR)/7_route.odb: THREADS = 8
 $(PNR_DIR)/7_route.odb: $(PNR_DIR)/6_groute.odb $(call stamp,route,$(STAMP_DIR)/groute.hash \
-		flow/route.tcl flow/detail_route.tcl flow/trunk_wires.tcl flow/route_layers.tcl flow/modes.tcl flow/scan_paths.tcl flow/rc.tcl \
+		flow/route.tcl flow/decap.tcl flow/detail_route.tcl flow/trunk_wires.tcl flow/route_layers.tcl flow/modes.tcl flow/scan_paths.tcl flow/rc.tcl \
 		$(PNR_COMMON) $(PNR_MODE_FILES),$(PNR_MODES))
 	$(PNR_MODES) $(PNR) flow/route.tcl > $(PNR_DIR)/route.log 2>&1 \
 		|| { tail -20 $(PNR_DIR)/route.log; exit 1; }
@@ -97,7 +97,7 @@ $(PNR_DIR)/route.def: $(PNR_DIR)/7_route.odb ;
 # extraction needs
 $(PNR_DIR)/8_eco.odb: THREADS = 8
 $(PNR_DIR)/8_eco.odb: $(PNR_DIR)/7_route.odb $(call stamp,eco,$(STAMP_DIR)/route.hash \
-		flow/eco.tcl flow/detail_route.tcl flow/trunk_wires.tcl flow/route_layers.tcl flow/modes.tcl flow/scan_paths.tcl flow/rc.tcl \
+		flow/eco.tcl flow/port_hold.tcl flow/detail_route.tcl flow/trunk_wires.tcl flow/route_layers.tcl flow/modes.tcl flow/scan_paths.tcl flow/rc.tcl \
 		$(PNR_COMMON) $(PNR_MODE_FILES),$(PNR_MODES))
 	$(PNR_MODES) $(PNR) flow/eco.tcl > $(PNR_DIR)/eco.log 2>&1 \
 		|| { tail -20 $(PNR_DIR)/eco.log; exit 1; }

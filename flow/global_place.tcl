@@ -104,6 +104,7 @@ foreach inst [$block getInsts] {
 set_dont_touch [get_cells $scan_tails]
 
 global_placement -timing_driven -density $place_density
+source $flow_dir/spares.tcl
 
 # legalized, so that the placement check and the floorplan's keep-outs can judge it
 detailed_placement

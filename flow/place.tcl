@@ -37,6 +37,7 @@ if {[llength $scan_tails] != $scan_chains} {
 set_dont_touch [get_cells $scan_tails]
 
 global_placement -timing_driven -density $place_density
+source $flow_dir/spares.tcl
 
 estimate_parasitics -placement
 repair_design

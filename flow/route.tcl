@@ -28,6 +28,8 @@ proc elapsed {} {
     return [format "%.1f min" [expr {([clock seconds] - $::start) / 60.0}]]
 }
 
+source $flow_dir/decap.tcl
+
 set stage route
 source $flow_dir/detail_route.tcl
 

@@ -106,3 +106,27 @@ set dont_use_cells {
     sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold
     sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_df* sg13g2_dl* sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*
 }
+
+# spare cells: one group at each point of a grid over the core
+set spare_pitch 300.0
+set spare_mix {
+    sg13g2_inv_2 2 sg13g2_buf_2 1 sg13g2_buf_4 1
+    sg13g2_nand2_1 2 sg13g2_nand3_1 1 sg13g2_nor2_1 2 sg13g2_nor3_1 1
+    sg13g2_a21oi_1 1 sg13g2_a22oi_1 1 sg13g2_o21ai_1 1
+    sg13g2_xor2_1 1 sg13g2_xnor2_1 1 sg13g2_mux2_1 1
+    sg13g2_antennanp 2
+}
+set spare_flop_master sg13g2_sdfrbpq_1
+set spare_tie_fanout 8
+set link_rx_reach 400.0
+set spare_clock_reach 200.0
+set spare_reach 225.0
+
+# decap: cells with their capacitance in fF at 1.2 V and 25 C (flow/decap_capacitance.py)
+set decap_cells {sg13g2_decap_8 35.9 sg13g2_decap_4 17.9}
+set decap_hold_share 0.25
+
+# hold at the input ports: the floor that every port path keeps at sign-off,
+# and the margin that the ECO stage repairs them to
+set port_hold_min 0.1
+set port_hold_margin 0.2
