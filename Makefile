@@ -40,3 +40,4 @@ include flow/ci.mk
 include signoff/own.mk
 include flow/views.mk
 include signoff/gatesim.mk
+include formal/formal.mk

@@ -1137,15 +1137,63 @@ The sign-off's mutants check counts the SRAM fault run as an extra bench.
 With it 30 of 30 mutants over all modules and 19 of 20 in control logic are
 caught (the bench alone catches 29 of 30). The survivor in control logic
 forces bit 0 of ``in_engine - 1`` to 0 in the subtraction engine of channel
-3, which changes the count of records found but not yet taken only when it
-holds 0 or 2. With ``test_mode`` low the count never leaves 0 and 1. Between
-two finds the engine hands exactly one record to the record builder, the
-next find comes at least 54 cycles after the builder takes a record, and
-the arbiter takes a waiting record within about 5 cycles, because the MBIST
-hold resets the channels at once and the record FIFO cannot be full while a
-record waits. A bounded model check of the engine and the builder with the
-record's wait limited to 54 cycles found no count of 2, and one at a limit
-of 56 cycles. That check was run once outside the repository and is not
-kept. The count reaches 2 only with ``test_mode`` high during an MBIST test,
-which the Atrium-PUD Interface rules out, so no test at the pins can show
-the mutant.
+3. ``in_engine`` counts the records found but not yet taken by the arbiter,
+and the mutant changes it only when a record is taken while the count holds
+0 or 2. With ``test_mode`` low the count never leaves 0 and 1, so no test at
+the pins can show the mutant and it remains a survivor. The count reaches 2
+only with ``test_mode`` high during an MBIST test, which the Atrium-PUD
+Interface rules out.
+
+``make record-count`` proves the bound. It checks ``subtraction_engine`` and
+``record_builder`` on one channel reset, connected as in ``channel``, at the
+``TEMPLATE_LENGTH`` of ``atrium_core``. The property is that ``in_engine``
+holds 0 or 1 in every cycle. The abc pdr engine of sby proves it for every
+depth in about 15 s, and the target prints one line that begins with
+``record count:``. A counterexample is replayed with z3 and written to
+``build/formal/record_count_wait<limit>/engine_0/trace.vcd``. An error, a
+time-out after 300 s or any other result fails the target.
+
+A find (``deciding`` with a valid peak) is made in step 0 of a pass, and a
+pass takes 70 cycles, so two finds are at least 70 cycles apart. The record
+of a find waits for its carry. The carry ring turns in steps 4 to 13 of the
+same pass (ten steps of two words at T = 16), ``record_valid`` is set in
+step 15 and the builder offers the record in step 16. The next find can
+come in step 0 of the following pass, 54 cycles after the offer. When the
+find ends its window, the next pass starts two cycles later with the ring a
+step earlier, so the record is offered 17 cycles after the find and the
+next find comes 72 cycles after it. The count therefore stays at 0 or 1
+exactly when every record is taken at most 54 cycles after the cycle in
+which it is first offered. The margin shrinks as the template grows, to 46
+cycles at T = 32 and 38 at T = 48.
+
+.. list-table:: Assumptions of the record count check
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Assumption
+     - Reason
+   * - both resets are asserted in the first cycle
+     - the chip reset. Afterwards both are free, since a channel soft reset
+       can come at any time
+   * - ``test_mode`` is low
+     - functional mode. In the engine it only opens the clock gates of the
+       carry ring and the template store
+   * - a record offered by the builder (``rec_valid``) is taken at most
+       ``WAIT_LIMIT`` cycles after it is first offered, 54 by default
+     - the arbiter grants the waiting channel within a few cycles in round
+       robin. The record FIFO cannot be full while a record waits, because
+       the 128 credits of each channel keep the four channels within its
+       512 entries. The MBIST hold stops the arbiter, but it also holds the
+       channel soft resets, which clear the builder a cycle later
+   * - the outputs of ``peak_finder`` are free in every cycle
+     - an over-approximation of the data path, so the proof holds for any
+       samples. The carry ring, template store and lanes then lie outside
+       the property's cone and are dropped, so their gated clocks need no
+       model
+
+All other inputs of the engine and the builder are free in every cycle. The
+builder's own assertion that no record is overwritten uses a sequence
+implication that the formal front end does not read, so it is not checked
+here. ``make record-count WAIT_LIMIT=56`` finds a count of 2 in about
+15 s, and so does a limit of 55. The sign-off's faults check plants the
+limit of 56 as the default and expects this failure.

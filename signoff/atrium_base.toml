@@ -186,3 +186,10 @@ reason = "lockup latches that the scan stitching places where a chain passes fro
 hold = { scan_en = 0, test_mode = 0 }
 stage = "layout"
 reason = "scan flops and chains are added by the layout flow, and compare in functional mode"
+
+# the record count check with an offered record left waiting 56 cycles
+[[fault]]
+name = "record_count_wait_56"
+patch = "tests/faults/record_count_wait_56.patch"
+command = "make record-count"
+says = "record count: FAIL at wait limit 56"
