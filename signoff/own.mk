@@ -2,6 +2,7 @@
 # router's command lines (simulate, SIM_CELL_OPTIONS, PNR) are set in tools/tools.mk
 
 OWN_DIR := build/own
+SIGNOFF_DIR ?= build/signoff
 LAYOUT_DEF ?= build/layout/atrium.def
 KIT_MODELS := $(KIT)/sg13g2_io/verilog/sg13g2_io.v \
 	$(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
@@ -9,9 +10,9 @@ KIT_MODELS := $(KIT)/sg13g2_io/verilog/sg13g2_io.v \
 	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
 	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
-.PHONY: own-checks xcheck xcheck-rtl xcheck-netlist scan-shift clock-tree em top-metal2
+.PHONY: own-checks xcheck xcheck-rtl xcheck-netlist scan-shift clock-tree port-timing em top-metal2
 
-own-checks: xcheck scan-shift clock-tree em top-metal2 equiv-final gate-mbist bench-random-start
+own-checks: xcheck scan-shift clock-tree port-timing em top-metal2 equiv-final gate-mbist bench-random-start record-count
 
 # $(call file_list,FILE,SOURCES) writes a simulator file list with the kit's models
 file_list = mkdir -p $(dir $(1)) && printf '%s\n' $(SIM_CELL_OPTIONS) $(2) $(KIT_MODELS) > $(1)
@@ -67,11 +68,29 @@ clock-tree: signoff/clock_tree.tcl $(CLOCK_DESIGN)
 	grep -h '^clock slew:' $(OWN_DIR)/clock/*.log; \
 	exit $$status
 
+# setup and hold of every port group in each mode at both corners, on the
+# sign-off run's extraction of the same layout; hold must keep port_hold_min
+PORT_DESIGN ?= build/layout/atrium.odb
+PORT_CORNERS := slow:slow_1p08V_125C fast:fast_1p32V_m40C
+
+port-timing: signoff/port_timing.tcl $(PORT_DESIGN) $(foreach corner,$(PORT_CORNERS),$(SIGNOFF_DIR)/parasitics/$(word 2,$(subst :, ,$(corner))).spef)
+	@mkdir -p $(OWN_DIR)/ports; rm -f $(OWN_DIR)/ports/*.log; status=0; \
+	for mode in $(CLOCK_MODES); do \
+		for corner in $(PORT_CORNERS); do \
+			log=$(OWN_DIR)/ports/$$mode.$${corner%%:*}.log; \
+			env DESIGN=$(PORT_DESIGN) CORNER=$${corner%%:*} MODE=$$mode SDC=constraints/$$mode.sdc \
+				SPEF=$(SIGNOFF_DIR)/parasitics/$${corner#*:}.spef \
+				$(PNR) signoff/port_timing.tcl > $$log 2>&1 || status=1; \
+			grep -q '^port timing: .* done' $$log || { tail -5 $$log; status=1; }; \
+		done; \
+	done; \
+	grep -h '^port timing:' $(OWN_DIR)/ports/*.log; \
+	exit $$status
+
 # supply current density at 1.25 times the sign-off power, from the sign-off
 # run's grid solution on the same layout
 # the database rather than the DEF, which names bond pads that the kit's
 # LEFs lack
-SIGNOFF_DIR ?= build/signoff
 EM_REPORT ?= $(OWN_DIR)/em.rpt
 EM_DESIGN ?= build/layout/atrium.odb
 
