@@ -1030,15 +1030,18 @@ take 7.5 s of Verilator time, at most 1.3 s each. Figures are from the RTL.
    * - ``resets``
      - scan shift and capture followed by a chip reset, a chip reset in
        mid-traffic, each channel soft reset alone and all soft resets
-       together, each followed by a write and a commit
-     - 280 records
+       together, each followed by a write and a commit, and a channel soft
+       reset and a chip reset that end while ``flash_gate`` is high
+     - 310 records
    * - ``resetsweep``
      - resets in each cycle of the transfers between clocks (Resets, below)
      - 16 chip resets, 8 channel and 4 link soft resets, 826 records
    * - ``mbist``
      - three tests, with the link running, stalled with records queued and
-       right after, with status, discards and configuration kept
-     - 3 passing tests
+       right after, with status, discards and configuration kept, and the
+       third ending during a flash with channel soft resets ending just
+       before and after its hold
+     - 3 passing tests, 56 records, 25 readbacks
    * - ``edges``
      - pile-up across window boundaries, off-grid pulses, carry saturation,
        the slowest pole
@@ -1124,11 +1127,73 @@ reset may leave after it.
        after SOFT_RESET, which reaches the channel in the last cycle of its
        reset or the first after it, then a commit. After the link
        transmitter reset a read, and the records waiting in the record FIFO
+   * - with ``flash_gate`` already high when it ends
+     - ``resets``, ``mbist``
+     - a soft reset of channel 1 in mid-traffic and a chip reset at the
+       reset values of the configuration, each with the flash raised before
+       the reset, and the end of the third MBIST test. Every stream is
+       checked against its window of first samples (below)
+   * - combined with the MBIST hold
+     - ``mbist``
+     - at the end of the third test, SOFT_RESET 0x01 ending 5 to 14 core
+       cycles before the hold does and SOFT_RESET 0x0A 5 to 13 cycles after
+       it, 9 and 9 on the RTL. Channels 0 and 2 restart from the end
+       of the hold, channels 1 and 3 from the end of their soft reset. A
+       read behind the packets waits in the holding register
 
-Two cases are not tested. A ``flash_gate`` already high when a reset ends
-starts the stream at the first sample taken, which the model cannot place
-within the synchronizers' uncertainty, so every run raises the flash after
-the reset. A soft reset that outlasts the MBIST hold is not exercised.
+A reset that ends with ``flash_gate`` high starts the stream at the first
+sample the channel takes, and the synchronizers place that sample only
+within a window. The end of the reset passes four flops in ``adc_clk``
+before it releases ``adc_capture``: the chip's and the channel's
+``reset_sync`` for ``rst_n``, or the channel's ``sync_2ff`` of its soft
+reset and its ``reset_sync``. ``adc_capture`` starts three edges later. The
+read side of the sample FIFO runs at most 6 core cycles after the end of the
+reset, well before the first write, so no sample is dropped. With sample m
+the first whose high half is driven after an ``adc_clk`` edge later than
+the end of the reset, the first sample taken is m + 5, or m + 6 if the first
+flop misses that edge. The bench finds the end of the reset from its pins.
+
+.. list-table:: First sample after a reset that ends during a flash
+   :header-rows: 1
+   :widths: 22 54 24
+
+   * - Reset
+     - End of the reset
+     - First sample
+   * - ``rst_n``
+     - the rise of ``rst_n``
+     - m + 5 or m + 6
+   * - channel soft reset
+     - 19 or 20 core edges after the first core edge that follows the
+       third ``link_clk`` edge after the last byte of the SOFT_RESET packet
+       is driven. The byte is taken at the first, decoded at the second and
+       written into the operation FIFO at the third
+     - m + 5 of the earlier end to m + 6 of the later, two or three
+       samples
+   * - end of MBIST
+     - 18 core edges after ``mbist_done`` rises
+     - m + 5 or m + 6
+
+When a soft reset and the MBIST hold combine, the later end counts. The
+model gives one record list for each first sample from one sample before the
+window to one after it, and their first records differ, because the
+timestamps count from the first sample until the next flash. The first
+record after the reset picks a list. Its first sample must lie in the
+window, every sample of the window must have a list, and the later records
+must follow the chosen list exactly. On the RTL every stream starts at the
+first sample of its window.
+
+The bench cannot see the hold, so it sends the two packets of the MBIST case
+back to back from a prediction of ``mbist_done``, the start of the test plus
+the length of the previous test at the pins. That length varies by less
+than a core cycle from test to test. The last byte is taken by the first
+``link_clk`` edge at or after 39 ns before the predicted rise.
+
+A link transmitter soft reset that outlasts the hold is not exercised. The
+only test that the bench can time in this way runs with ``link_out_ready``
+low, where the transmitter stays in reset until the stalled record leaves.
+A soft reset of the transmitter there would also hide a hold that never
+reached it.
 
 Mutants
 -------

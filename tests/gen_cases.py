@@ -38,6 +38,8 @@ OP_FAULT = 0x38
 OP_ADC_SHIFT = 0x39
 OP_IDLE = 0x3A
 OP_WAIT_BEAT = 0x3B
+OP_TAKE = 0x3C
+OP_TIMED = 0x3D
 OP_MARK = 0x40
 OP_RATE_WINDOWS = 0x41
 OP_MASK = 0x60
@@ -62,6 +64,16 @@ MARK_BURST_END = 4
 EXEC_LATENCY = 6
 EXEC_SPREAD = 10
 MBIST_SAMPLES = 4700
+# from the rise of mbist_start to the release of the held soft resets, about 10,293 core cycles
+MBIST_HOLD_SAMPLES = 4475
+# A reset that ends with the flash in progress starts the stream at the first sample taken. With the
+# bench's clocks that sample lies this far after the estimated execution of a SOFT_RESET write, the
+# scheduled start of a pin reset and the end of the MBIST hold, and the model gives records for one
+# sample more on either side of the bench's window.
+SOFT_FIRST = 12
+RESET_FIRST = 16
+HOLD_FIRST = 5
+TAKE_MARGIN = 1
 EXTENSION = 20 * WINDOW
 
 
@@ -164,6 +176,13 @@ class TracedChannel(am.ChannelModel):
         self.restarts = alts is not None
         self.shadows = []
         self.carry_full = set()
+        self.take_from = 0
+
+    def push_sample(self, x, flash):
+        # samples ahead of the first one the channel takes after a reset never reach it
+        if self.clock[0] < self.take_from:
+            return
+        super().push_sample(x, flash)
 
     def soft_reset(self):
         if getattr(self, 'pending', False):
@@ -248,6 +267,10 @@ class Case:
         self.pending_log = [[] for _ in range(4)]
         self.clock = [0]
         self.notes = []
+        self.takes = []
+        self.take_choice = 0
+        self.reset_op = None
+        self.out_candidates = [[] for _ in range(4)]
 
     # stimulus
 
@@ -393,7 +416,7 @@ class Case:
         if commit:
             self.commit(n, target, tag)
 
-    def _soft_reset_events(self, n, t, data):
+    def _soft_reset_events(self, n, t, data, cut):
         channels = [c for c in range(4) if data >> c & 1]
 
         def registers(chip):
@@ -419,12 +442,17 @@ class Case:
                 ch.pending, ch.pending_tag, ch.refused_writes = kept
                 ch.segment += 1
                 ch.restarting = False
-        self._event(t + EXEC_SPREAD + 16, stream)
+        self._event(cut, stream)
         if channels:
             self.notes.append(('quiet', n, t + 60, channels))
 
-    def soft_reset(self, n, mask):
-        return self.write(n, am.TARGET_GLOBAL, am.GLOBAL_SOFT_RESET, mask)
+    def soft_reset(self, n, mask, cut_after=None):
+        """cut_after: samples from the estimated execution to the end of the old stream in the model, later
+        than the chip's by default, so that the model's records are a superset of the chip's"""
+        op = self.write(n, am.TARGET_GLOBAL, am.GLOBAL_SOFT_RESET, mask)
+        if cut_after is not None:
+            op['cut_after'] = cut_after
+        return op
 
     def schedule(self):
         """execution time of every packet, with the bench sending the queued bytes back to back"""
@@ -435,6 +463,7 @@ class Case:
                 start = max(op['n'], link_free)
                 release = start + int(math.ceil(op['reset_ns'] / SAMPLE_NS)) + 4
                 link_free = release + 16
+                op['start'] = start
                 self._event(start, lambda chip: 'pin_reset')
                 self.notes.append(('quiet', start, release + 16, [0, 1, 2, 3]))
                 if start > op['n'] + LINK_SAMPLES * op.get('after_bytes', 0) + 8:
@@ -447,7 +476,8 @@ class Case:
             if 'action' in op:
                 self._event(op['t'], op['action'])
             if 'soft_reset' in op:
-                self._soft_reset_events(op['n'], op['t'], op['soft_reset'])
+                op['cut'] = op['t'] + op.get('cut_after', EXEC_SPREAD + 16)
+                self._soft_reset_events(op['n'], op['t'], op['soft_reset'], op['cut'])
 
     # bench controls
 
@@ -469,6 +499,7 @@ class Case:
         mbist; returns the estimated release"""
         arg = low_ns | (int(round(offset_ns * 4.0)) << 16) | ((1 << 24) if mbist else 0)
         op = self.control(n, OP_PIN_RESET, arg)
+        self.reset_op = op
         op['reset_ns'] = low_ns
         op['after_bytes'] = after_bytes
         release = n + LINK_SAMPLES * after_bytes + int(math.ceil((low_ns + offset_ns) / SAMPLE_NS)) + 4
@@ -476,15 +507,16 @@ class Case:
             self._mbist_events(release, release + 1, 0, True)
         return release
 
-    def mbist(self, n, stalled=False, counted=False, faults=0, stuck=0, wait=True):
+    def mbist(self, n, stalled=False, counted=False, faults=0, stuck=0, wait=True, wait_at=None):
         """stalled: link_out_ready has been low long enough for the link fifo to be full;
         counted: the link fifo was emptied by an earlier test and link_out_ready stayed low;
         faults: the SRAMs (MBIST_STATUS bits) whose read data bit the bench holds at stuck during the test;
-        wait: for the end of the test, else a pin reset must cut it short"""
+        wait: for the end of the test, else a pin reset must cut it short;
+        wait_at: where the bench starts waiting for the end, so that the ops before it go out during the test"""
         if faults:
             self.control(n, OP_FAULT, (stuck << 16) | faults)
         self.control(n, OP_MBIST_START, (1 if stalled else 0) | (2 if counted else 0))
-        done = self._mbist_events(n, n + 1, faults, wait)
+        done = self._mbist_events(n, n + 1 if wait_at is None else wait_at, faults, wait)
         if faults:
             self.control(n + 2, OP_FAULT, 0)
         return done
@@ -505,6 +537,42 @@ class Case:
         self.control(wait_at, OP_MBIST_WAIT, done + 600)
         self.notes.append(('quiet', n, done + 600, [0, 1, 2, 3]))
         return done
+
+    def take(self, n, channels, low, width, ignore_from, chip_reset=False, soft_reset=False, mbist_end=False):
+        """flash_gate is high when the reset of the channels ends, so each stream starts at the first sample
+        its channel takes. The bench works out the window of that sample from the pin times of the reset's
+        end: the chip reset just done, the SOFT_RESET packet queued last or the end of the running MBIST
+        test, the latest of those selected. The model ignores the samples from ignore_from on and gives one
+        record list for each first sample from low to low + width - 1, and the bench accepts exactly the
+        lists whose first sample lies in the window. low and ignore_from may be functions of the scheduled
+        ops."""
+        arg = sum(1 << c for c in channels) | (int(chip_reset) << 8) | (int(soft_reset) << 9) | (int(mbist_end) << 10)
+        self.control(n, OP_TAKE, arg)
+        self.takes.append({'channels': list(channels), 'low': low, 'width': width, 'ignore_from': ignore_from,
+                           'segments': {}})
+
+    def timed(self, n, count, offset_ns):
+        """the next count link bytes go out back to back, the last taken by the first link_clk edge at or
+        after offset_ns from the end of the running MBIST test, predicted from the length of the last test"""
+        self.control(n, OP_TIMED, ((offset_ns & 0xFFFF) << 16) | count)
+
+    def _take_events(self):
+        for take in self.takes:
+            for key in ('low', 'ignore_from'):
+                if callable(take[key]):
+                    take[key] = take[key]()
+            take['high'] = take['low'] + take['width'] - 1
+            if not all(self.flash[s] for s in range(take['low'], take['high'] + 1)):
+                raise SystemExit(f'{self.name}: flash low at a first sample in {take["low"]}..{take["high"]}')
+
+            def ignore(chip, take=take):
+                for c in take['channels']:
+                    chip.channels[c].take_from = take['low'] + min(self.take_choice, take['width'] - 1)
+
+            def segments(chip, take=take):
+                take['segments'] = {c: chip.channels[c].segment for c in take['channels']}
+            self._event(take['ignore_from'], ignore)
+            self._event(take['low'] - 1, segments)
 
     def idle(self, n, cycles):
         """link cycles without a byte, between the packets queued at n"""
@@ -571,12 +639,15 @@ class Case:
         self.chip = chip
 
     def check_timing(self):
-        """flash rises must stay clear of resets"""
+        """flash rises must stay clear of resets, except while channels wait for a first sample with the flash
+        in progress"""
         for kind, begin, finish, channels in self.notes:
             if not channels:
                 continue
             for r in self.flash_rises:
-                if begin - 4 <= r <= finish:
+                waiting = all(any(c in t['channels'] and begin <= t['low'] and r + 4 <= t['low'] for t in self.takes)
+                              for c in channels)
+                if begin - 4 <= r <= finish and not waiting:
                     raise SystemExit(f'{self.name}: flash rise at {r} inside reset interval {begin}..{finish}')
 
     # output
@@ -642,7 +713,9 @@ class Case:
         n_alt = []
         for c in range(4):
             dump(f'rec{c}.hex', [v for _, _, v in self.out[c]], 16)
-            dump(f'meta{c}.hex', [(s << 24) | (w & 0xFFFF) for s, w, _ in self.out[c]], 8)
+            candidates = self.out_candidates[c] or [0] * len(self.out[c])
+            dump(f'meta{c}.hex', [(s << 24) | (k << 16) | (w & 0xFFFF)
+                                  for (s, w, _), k in zip(self.out[c], candidates)], 8)
             alt_words = []
             if self.restarts:
                 for seg, start, records, resume in sorted(self.alts[c], key=lambda a: (a[0], a[1])):
@@ -652,9 +725,17 @@ class Case:
                         alt_words.append(value)
             dump(f'alt{c}.hex', alt_words, 16)
             n_alt.append(len(alt_words))
+        starts = []
+        for take in self.takes:
+            for c, seg in sorted(take['segments'].items()):
+                for k in range(take['width']):
+                    starts.append((c << 56) | (seg << 48) | ((k + 1) << 40) | (take['low'] + k))
+        if starts:
+            dump('starts.hex', starts, 16)
         flags = (1 if self.restarts else 0) | (2 if self.random_start else 0)
         timeout = int((self.length + EXTENSION) * SAMPLE_NS / 1000.0 * 1.5) + self.timeout_extra_us
-        info = [0x41545231, len(words), len(ops)] + [len(self.out[c]) for c in range(4)] + n_alt + [flags, timeout]
+        info = [0x41545231, len(words), len(ops)] + [len(self.out[c]) for c in range(4)] + n_alt + [flags, timeout,
+                                                                                                 len(starts)]
         dump('info.hex', info, 8)
         sizes = sum(os.path.getsize(os.path.join(folder, f)) for f in os.listdir(folder))
         print(f'{self.name}: {self.length} samples, {len(words)} sample words, {len(ops)} ops, '
@@ -666,10 +747,52 @@ class Case:
                 if op['n'] >= self.gap_from[0]:
                     op['gap_factor'] = self.gap_from[1]
         self.schedule()
-        self.run_model()
+        self._take_events()
+        if self.takes and self.restarts:
+            raise SystemExit(f'{self.name}: first samples left open and drop restarts in one case')
+        width = max([t['width'] for t in self.takes], default=1)
+        runs = {}
+        # the first choice runs last, so that the chip, the pending log and the readbacks are its own
+        for choice in list(range(1, width)) + [0]:
+            self.take_choice = choice
+            self.out = [[] for _ in range(4)]
+            self.pending_log = [[] for _ in range(4)]
+            self.run_model()
+            runs[choice] = (self.out, [op['arg'] for op in self.ops], [dict(t['segments']) for t in self.takes])
+        self._merge_takes(runs)
         self.check_timing()
         self.check_certainty()
         self.write_files()
+
+    def _merge_takes(self, runs):
+        """one record list per first sample in each segment that starts with the flash in progress"""
+        out, args, segments = runs[0]
+        places = {}
+        for take, found in zip(self.takes, segments):
+            for c, seg in found.items():
+                places[(c, seg)] = take
+        for choice, (other, other_args, other_segments) in runs.items():
+            if other_args != args or other_segments != segments:
+                raise SystemExit(f'{self.name}: readbacks or segments depend on the first sample')
+            for c in range(4):
+                if [r for r in other[c] if (c, r[0]) not in places] != [r for r in out[c] if (c, r[0]) not in places]:
+                    raise SystemExit(f'{self.name}: ch{c} records outside the open segments depend on the first sample')
+        for c in range(4):
+            merged = [(seg, w, v, 0) for seg, w, v in out[c] if (c, seg) not in places]
+            for (number, seg), take in places.items():
+                if number != c:
+                    continue
+                firsts = set()
+                for k in range(take['width']):
+                    records = [(s, w, v, k + 1) for s, w, v in runs[k][0][c] if s == seg]
+                    if not records or records[0][2] in firsts:
+                        raise SystemExit(f'{self.name}: ch{c} segment {seg} from sample {take["low"] + k} '
+                                         f'has no first record of its own')
+                    firsts.add(records[0][2])
+                    merged += records
+            merged.sort(key=lambda r: (r[0], r[3]))
+            self.out[c] = [r[:3] for r in merged]
+            self.out_candidates[c] = [r[3] for r in merged]
 
     def check_certainty(self):
         """writes and pending flags must not depend on how far the engine lags"""
@@ -1138,8 +1261,26 @@ def test_resets():
         case.read(n + 40, c0, am.ADDR_STATUS)
         case.read(n + 56, c0, am.ADDR_REFUSED_WRITES)
         case.flash_at(n + 90)
-    final_reads(case, v(36))
-    case.end(v(38))
+
+    # channel 1 alone with the flash in progress when its soft reset ends
+    n = v(7) + 60
+    case.flash_at(n - 30, 80)
+    soft = case.soft_reset(n, 0x2, cut_after=2)
+    case.take(n, [1], lambda: soft['t'] + SOFT_FIRST - TAKE_MARGIN, 3 + 2 * TAKE_MARGIN, lambda: soft['cut'],
+              soft_reset=True)
+    t = final_reads(case, v(36))
+
+    # a chip reset with the flash in progress, at the reset values of the configuration
+    n = t + 150
+    case.flash_at(n - 20, 100)
+    release = case.pin_reset(n, 200)
+    pin = case.reset_op
+    case.take(n, [0, 1, 2, 3], lambda: pin['start'] + RESET_FIRST - TAKE_MARGIN, 2 + 2 * TAKE_MARGIN,
+              lambda: pin['start'], chip_reset=True)
+    for k in range(2):
+        for c in range(4):
+            case.pulse(c, release + WINDOW * k + case.rng.uniform(10, 110), case.rng.uniform(3000, 9000))
+    case.end(release + 3 * WINDOW)
     case.build()
     return case
 
@@ -1256,7 +1397,28 @@ def test_mbist():
     case.ready(window_start(rise2, 3), READY_LOW)
     stalled = window_start(rise2, 9) + 20
     done = case.mbist(stalled, stalled=True)
-    done = case.mbist(done + 40, counted=True)
+    start = done + 40
+    end = start + MBIST_HOLD_SAMPLES
+    done = case.mbist(start, counted=True, wait_at=end + 20)
+
+    # The test right after it ends with the flash in progress. Channel 0's soft reset ends about 9 cycles
+    # before the hold and that of channels 1 and 3 about 9 cycles after it, with both packets timed from
+    # the length of the stalled test. The link transmitter is left out, because with link_out_ready low
+    # its reset lasts until the stalled record goes, and its own soft reset would hide a hold that never
+    # reached it.
+    case.flash_at(end - 120, 300)
+    n = end - 60
+    case.timed(n, 8, -39)
+    case.soft_reset(n, 0x01)
+    first = end + HOLD_FIRST - TAKE_MARGIN
+    case.take(n, [0], first, 2 + 2 * TAKE_MARGIN, start + 8, soft_reset=True, mbist_end=True)
+    case.soft_reset(n, 0x0A)
+    case.take(n, [1, 3], first + 4, 3 + 2 * TAKE_MARGIN, start + 8, soft_reset=True, mbist_end=True)
+    case.take(n, [2], first, 2 + 2 * TAKE_MARGIN, start + 8, mbist_end=True)
+    case.read(n, am.TARGET_GLOBAL, am.GLOBAL_ID)
+    for k in range(3):
+        for c in range(4):
+            case.pulse(c, end + WINDOW * k + case.rng.uniform(10, 110), case.rng.uniform(3000, 9000))
     case.ready(done + 100, READY_HIGH)
     t = done + 700
     case.read(t, am.TARGET_GLOBAL, am.GLOBAL_MBIST_STATUS)
