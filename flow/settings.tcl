@@ -129,4 +129,4 @@ set decap_hold_share 0.25
 # hold at the input ports: the floor that every port path keeps at sign-off,
 # and the margin that the ECO stage repairs them to
 set port_hold_min 0.1
-set port_hold_margin 0.2
+set port_hold_margin 0.25

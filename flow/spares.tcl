@@ -259,6 +259,16 @@ foreach point $points {
     incr spare_cells [llength $members]
     incr group
 }
+set supply_nets {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] && [$net isDoNotTouch]} {
+        lappend supply_nets $net
+        $net setDoNotTouch 0
+    }
+}
 global_connect
+foreach net $supply_nets {
+    $net setDoNotTouch 1
+}
 puts "spares: $group groups on a [format %.0f $spare_pitch] um grid of $columns x $lines points,\
     $spare_cells cells, $spare_flops flops"
