@@ -162,10 +162,15 @@ signoff: layout signoff/sources.toml
 	$(OWN_CHECKS) || status=1; \
 	exit $$status
 
-# picture of the routed chip, for the documents
-routed-picture: $(PNR_DIR)/routed_small.png
+# pictures of the routed chip, and of its spare groups and decap, for the documents
+routed-picture: $(PNR_DIR)/routed_small.png $(PNR_DIR)/spares_small.png
 
 $(PNR_DIR)/routed_small.png: $(PNR_DIR)/8_eco.odb $(call stamp,routed-picture,$(STAMP_DIR)/eco.hash \
 		flow/picture_routed.tcl flow/settings.tcl flow/libraries.tcl)
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_splash flow/picture_routed.tcl > $(PNR_DIR)/picture_routed.log 2>&1 \
 		|| { tail -20 $(PNR_DIR)/picture_routed.log; exit 1; }
+
+$(PNR_DIR)/spares_small.png: $(PNR_DIR)/8_eco.odb $(call stamp,spares-picture,$(STAMP_DIR)/eco.hash \
+		flow/picture_spares.tcl flow/settings.tcl flow/libraries.tcl)
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_splash flow/picture_spares.tcl > $(PNR_DIR)/picture_spares.log 2>&1 \
+		|| { tail -20 $(PNR_DIR)/picture_spares.log; exit 1; }
