@@ -326,6 +326,78 @@ not exist yet or has not passed.
      - sign-off drc with the extra rules on the release GDS (r15: 863 rules
        clean)
      - covered
+   * - IR-7
+     - Release 1.0 has no spare cells. A logic fix found after tapeout would
+       need new base layers and so every mask, and a fix that needs a flop
+       would also add a sink to a built clock tree.
+     - serious
+     - 64 spare groups on a 300 um grid, each with inverters, buffers, NAND,
+       NOR, AOI, OAI, XOR, XNOR, a mux, two antenna diodes and two scan
+       flops. The flops hang on their band's clock root before the trees are
+       built and sit in the scan chains. Inputs are tied, outputs open, and
+       every spare is dont_touch once its tree is built.
+     - floorplan check (mix, share, reach, clocks, ties), ``make
+       scan-shift``, ``make equiv-final``, the sign-off of r17
+     - covered
+   * - IR-8
+     - The core has no decap. Decap placed after routing breaks M1.b beside
+       routed Metal1, and the ECO stage began with ``remove_fillers``, which
+       deletes every spacer cell, the kit's decap cells among them.
+     - minor
+     - Decap is inserted once, after global routing and ahead of the first
+       detailed route, leaving a quarter of each free gap for hold repair.
+       The ECO stage removes fill cells by name.
+     - sign-off routing, drc, lvs and ir, the own current-density check,
+       and the kit's extra DRC rules on the release GDS (r17)
+     - covered
+   * - IR-9
+     - The worst hold slack of release 1.0 is +0.033 ns, ``adc3_data[2]``
+       into ``u_ch3.u_capture.low_rise[2]`` at slow, and the link inputs keep
+       0.068 ns to 0.081 ns at fast. The rising-edge ADC capture clock
+       arrives 2.8 ns after the pin behind the delay that matches the falling
+       edge, and the common hold repair stops at 0.08 ns in the flow's
+       extraction, which reads the tree earlier than the sign-off.
+     - minor
+     - The ECO stage puts buffers in front of each input-port endpoint until
+       it keeps 0.25 ns in the flow's extraction. No input delay or
+       uncertainty changes.
+     - own check ``port-timing`` (at least 0.1 ns for every port group in
+       every mode at both corners; it failed on the r15 layout), r16, r17
+     - covered
+   * - IR-10
+     - The specification argued that the surviving control mutant cannot be
+       seen at the pins from a bounded model check that was run once and not
+       kept, and it counted the 54-cycle wait from the take of a record
+       rather than from its offer.
+     - minor
+     - ``make record-count`` proves the count of found records at 0 or 1 for
+       every depth (abc pdr) with a record taken within 54 cycles of its
+       offer, and finds a count of 2 at 55 and 56 cycles. The mutant stays
+       a survivor.
+     - own check ``record-count``, and the sign-off fault
+       ``record_count_wait_56``
+     - covered
+   * - IR-11
+     - Two reset cases were untested: ``flash_gate`` already high when a
+       reset ends, and a soft reset that outlasts the MBIST hold.
+     - minor
+     - Cases of ``+test=resets`` and ``+test=mbist`` accept exactly the first
+       samples that the synchronizers allow. Both pass on the frozen RTL, so
+       no RTL change was made. A link transmitter reset around the hold
+       remains untested.
+     - ``+test=resets``, ``+test=mbist``, ``make bench-random-start``
+     - covered
+   * - IR-12
+     - The ADC capture flops of channels 1 and 3 are placed in the middle
+       and east columns, far from their pads, and not in the port bands of
+       the plan. The ``adc_clk`` tree therefore spans the core, which sets
+       the 2.8 ns capture clock of IR-9 and keeps the ``adc_clk`` test tree
+       0.39 ns behind ``core_clk`` in scan shift and capture.
+     - minor
+     - None in this release. Every bound passes: port skew 0.45 ns against
+       1.5 ns in test mode, and hold between trees in capture.
+     - sign-off clocks and slack in capture, own check ``port-timing``
+     - open
 
 The surviving mutants and the weaknesses that no kept test reaches are listed
 in the README.

@@ -888,6 +888,37 @@ carries 0.334 of half its DC limit at 1.25 times that power (run record
 r15).
 
 
+Decoupling
+----------
+
+The core rows carry decap cells (``sg13g2_decap_8`` and ``sg13g2_decap_4``)
+in the space that placement leaves. At flash-burst power the logic switches
+about P / (V\ :sup:`2` f) = 109.3 mW / (1.2 V\ :sup:`2` x 115 MHz) = 0.66 nF
+a cycle. Holding the droop of one cycle's charge to 10% of the supply from
+on-chip capacitance alone would take ten times that, 6.6 nF. The
+non-switching nodes of the logic supply part of it, and the free rows set
+the rest, so the decap fills the rows as far as the share kept for hold
+repair allows.
+
+The cells are inserted once, after global routing and ahead of the first
+detailed route, so that every later route wires around them. Decap placed
+beside routed Metal1 breaks the kit's rule M1.b. Each free gap of a row keeps
+a quarter of its sites, split between its two ends, so that every band
+keeps at least a quarter of its free sites for the hold buffers of the ECO
+stage, and decap fills the rest of the gap. Fill cells close what is left.
+The kit's decap cells are spacer cells like the fill cells, so the ECO stage
+removes the fill cells by name and the decap stays in place. Their
+capacitance comes from an AC simulation of the kit's cell netlists at 1.2 V
+and the typical corner (``flow/decap_capacitance.py``): 35.9 fF for
+``sg13g2_decap_8`` and 17.9 fF for ``sg13g2_decap_4``.
+
+The final layout holds 89,749 decap cells on 1.049 mm\ :sup:`2` with
+2.92 nF, 4.4 times the switched capacitance of a cycle, and 34.9% of the free
+sites stay for hold repair and fill (run record r16). The sign-off analyses
+only static drop, which decap does not change, so the droop of a cycle is
+estimated here and not simulated.
+
+
 Test
 ====
 
@@ -905,13 +936,94 @@ enable on ``test_mode``, and the reset synchronizers are bypassed.
 * No chain ends on the first stage of a synchronizer.
 * ``scan_en`` is distributed by a buffer tree.
 
-The chains hold 1,738 or 1,739 flops each, with nine lockup latches
-(``sg13g2_dllrq_1``, reset tied inactive), named ``scan_lockup_*``. Chains 2
-to 7 begin with falling-edge capture flops. The first stage of every
-synchronizer is stitched directly ahead of its second stage. The chain order
-is written to ``build/pnr/scan_chains.txt`` (run record r09). A scan shift
+The chains hold 1,754 or 1,755 flops each, the 128 spare flops among them,
+with nine lockup latches (``sg13g2_dllrq_1``, reset tied inactive), named
+``scan_lockup_*`` (run record r17). Chains 2 to 7 begin with falling-edge
+capture flops. The first stage of every synchronizer is stitched directly
+ahead of its second stage. The chain order is written to
+``build/pnr/scan_chains.txt``. A scan shift
 simulation through all eight chains on the routed netlist (``make
 scan-shift``) passes a 96-bit pattern through each.
+
+
+Spare cells
+===========
+
+The chip carries spare cells so that a logic fix found after tapeout can be
+made on the metal layers alone. They lie in 64 groups, one at each point of
+an 8 x 8 grid over the core, about 300 um apart. The outer grid lines run
+through the west and south port bands, the east column and the north strip.
+A point that falls on an SRAM, its halo or a routing channel moves to the
+nearest free row, and a point within 150 um of another group is dropped.
+Every placed cell then lies within 215 um of a group, and the floorplan
+check holds that reach to 225 um.
+
+.. list-table:: Cells of one spare group
+   :header-rows: 1
+   :widths: 34 10 56
+
+   * - Cell
+     - Count
+     - Use
+   * - ``sg13g2_inv_2``
+     - 2
+     - inversion, a repair of polarity
+   * - ``sg13g2_buf_2``, ``sg13g2_buf_4``
+     - 1 each
+     - drive and delay, a hold fix
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - qualifying or combining an enable, a reset or a valid
+   * - ``sg13g2_nand3_1``, ``sg13g2_nor3_1``
+     - 1 each
+     - a third term in a decode
+   * - ``sg13g2_a21oi_1``, ``sg13g2_a22oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - a term added to a next-state or select equation in one cell
+   * - ``sg13g2_xor2_1``, ``sg13g2_xnor2_1``
+     - 1 each
+     - a compare or a parity bit, and a controlled inversion
+   * - ``sg13g2_mux2_1``
+     - 1
+     - a select or a hold path around a register
+   * - ``sg13g2_antennanp``
+     - 2
+     - antenna repair of a rerouted net
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - a state bit or a pipeline stage, of the core's scan flop type
+
+The mix follows the fixes that control logic most often needs: a gate in a
+path, a changed decode, a qualified enable and one or two new state bits. A
+group holds 20 such cells and six tie cells, 26 cells in all, and the 64
+groups hold 1,664 cells, 1.8% of the placed cells.
+
+Every gate input and every spare flop's data input is tied low, and every
+flop's reset is tied high, through ``sg13g2_tielo`` and ``sg13g2_tiehi``
+cells of the group with at most eight pins each. Every output is open. A fix
+cuts a tie connection and wires the spare in its place. The cells are named
+``spare_<group>_<cell>_<n>``, the flops ``spare_<group>_flop_<clock>_<n>``.
+
+A spare flop must serve a fix without adding a sink to a clock tree, so the
+flops are sinks from the start. They are created after global placement
+with their clock pin on the root net of their band's clock, before the
+clock trees are built, their scan enable on the ``scan_en`` net and their
+scan input left open for the chain stitcher. Their clock follows the band:
+``adc_clk`` in the west and south port bands, ``link_clk`` in the
+north-east corner, and ``core_clk`` elsewhere, with one ``core_clk`` and
+one ``link_clk`` flop in the groups at the east end of the north strip
+beside ``link_rx``. A group gets its band's ``adc_clk`` or ``link_clk``
+only within 200 um of that clock's registers. The ``link_tx`` and
+``link_rx`` registers are placed in the north-east corner rather than down
+the east column, and spare ``link_clk`` flops along the whole east column
+stretched that tree by 0.43 ns at slow in a trial layout (run record r16),
+which worsens the hold of every link input. The chip therefore has 113
+spare ``core_clk`` flops, 12 ``adc_clk`` flops and 3 ``link_clk`` flops.
+
+The gates and ties are dont_touch from their creation, so that no repair
+resizes, removes or buffers them. The flops are made dont_touch only once
+the trees are built, because the tree builder stops on a dont_touch sink.
+Every spare is in the final netlist, in LVS and in the views.
 
 
 Timing budgets
