@@ -4,16 +4,16 @@ atrium,bench_burst_start_ns,39596.4
 atrium,bench_cycles,14588
 atrium,bench_link_cycles_per_record,4
 atrium,bench_passes_per_window,4
-atrium,cell_area_um2,1.6568e+06
+atrium,cell_area_um2,1.68207e+06
 atrium,core_area_um2,5.00757e+06
 atrium,die_area_um2,8.988e+06
-atrium,excepted_endpoints,58036
+atrium,excepted_endpoints,58548
 atrium,exceptions,24
-atrium,hold_slack_ns,0.065531
+atrium,hold_slack_ns,0.080693
 atrium,max_delays_ns,48.696
 atrium,period_ns,8.696
-atrium,power_mw,109.339
-atrium,setup_slack_ns,0.999009
+atrium,power_mw,110.539
+atrium,setup_slack_ns,1.01113
 atrium,synth_cells,81033
-atrium,timed_endpoints,138081
-atrium,wire_length_um,5.40916e+06
+atrium,timed_endpoints,138593
+atrium,wire_length_um,5.44944e+06
