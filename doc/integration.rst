@@ -52,6 +52,10 @@ supply pad must be bonded, because the drop analysis feeds the core grid at
 all twelve core supply pads. The supply current at flash burst is given
 under Figures.
 
+The core rows carry 89,750 decap cells of 2.92 nF between VDD and VSS
+(Atrium-PUD Specification, section Power). They add about 0.07 mW of
+leakage at the typical corner and no load to any signal.
+
 
 Power-up and reset
 ==================
@@ -274,6 +278,10 @@ flop directly, past the synchronizers.
      - ``scan_en`` = 1
      - shift out while the next pattern shifts in
 
+The chains hold the 128 spare flops of the chip (Atrium-PUD
+Specification, section Spare cells). They shift like every other flop and
+capture 0, since their data inputs are tied low.
+
 Where a chain passes from one clock tree to another it holds a lockup latch
 (``sg13g2_dllrq_1``, named ``scan_lockup_*``), nine in all. They are
 transparent while ``core_clk`` is low and add no shift cycle. Chains 2 to 7
@@ -328,6 +336,16 @@ transmitter are discarded and counted in LINK_DISCARDS. The datapath
 restarts by itself 16 core cycles after ``mbist_done`` rises, with its
 configuration kept. A rising edge of ``mbist_start`` during a test is
 ignored, and ``rst_n`` ends a test and clears its result.
+
+
+Spare cells
+===========
+
+The die carries 64 groups of spare cells for a logic fix on the metal
+layers alone, 1,664 cells in all, named ``spare_<group>_<cell>_<n>``
+(Atrium-PUD Specification, section Spare cells). Their inputs are tied and
+their outputs open, so they have no function in the delivered chip. They
+appear in the netlists, the LVS netlist and the views like any other cell.
 
 
 Die and bond pads
