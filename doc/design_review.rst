@@ -337,7 +337,7 @@ not exist yet or has not passed.
        built and sit in the scan chains. Inputs are tied, outputs open, and
        every spare is dont_touch once its tree is built.
      - floorplan check (mix, share, reach, clocks, ties), ``make
-       scan-shift``, ``make equiv-final``, the sign-off of r17
+       scan-shift``, ``make equiv-final``, the sign-off of r18
      - covered
    * - IR-8
      - The core has no decap. Decap placed after routing breaks M1.b beside
@@ -348,7 +348,7 @@ not exist yet or has not passed.
        detailed route, leaving a quarter of each free gap for hold repair.
        The ECO stage removes fill cells by name.
      - sign-off routing, drc, lvs and ir, the own current-density check,
-       and the kit's extra DRC rules on the release GDS (r17)
+       and the kit's extra DRC rules on the release GDS (r17, r18)
      - covered
    * - IR-9
      - The worst hold slack of release 1.0 is +0.033 ns, ``adc3_data[2]``
@@ -362,7 +362,7 @@ not exist yet or has not passed.
        it keeps 0.25 ns in the flow's extraction. No input delay or
        uncertainty changes.
      - own check ``port-timing`` (at least 0.1 ns for every port group in
-       every mode at both corners; it failed on the r15 layout), r16, r17
+       every mode at both corners; it failed on the r15 layout), r16, r18
      - covered
    * - IR-10
      - The specification argued that the surviving control mutant cannot be

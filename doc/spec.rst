@@ -61,10 +61,10 @@ exception of the functional mode applies. Every path between the three
 trees, the first stages of the synchronizers included, is timed at setup and
 hold at the slow and fast corners, against the tester's port timing (inputs
 10 ns to 20 ns after the clock edge, outputs strobed 20 ns before the next).
-The trees are balanced against each other in test mode (Clock
-distribution). On the routed layout capture has 2.604 ns of setup slack at
-slow and 0.067 ns of hold slack at fast, and the worst functional path
-between two trees has 0.081 ns of hold slack (run record r15).
+The trees are balanced against each other in test mode as far as their
+insertion allows (Clock distribution). On the routed layout capture has
+2.684 ns of setup slack at slow and 0.081 ns of hold slack at fast (run
+record r18).
 
 
 Units
@@ -795,7 +795,8 @@ which is what the core side leaves after the south band, the north strip, the
 routing channel and four SRAM heights. With half of the middle column it is
 785 + 224 = 1,009 um wide, or 0.55 mm\ :sup:`2`. After placement the four
 channel bands hold 51.5% to 53.3% of their area against the limit of 60%, and
-the whole core 58.5% (run record r06). The record SRAM lies under the slow
+the whole core 58.5% (run record r06). With the spare groups they hold 52.0%
+to 53.8%, and the core 58.9% (run record r18). The record SRAM lies under the slow
 test and MBIST pins. The ``core_clk`` pad lies east of it, and the clock trunk
 enters at the middle of the strip. ``u_ch3``'s samples travel up from the
 south pads through one register stage. Rows between two back-to-back SRAMs
@@ -830,12 +831,13 @@ own clock-tree check allows a narrow piece only within 1 um of a pin.
 
 The ``core_clk`` tree was planned to clock the SRAMs about 0.9 ns ahead of
 the registers at the slow corner. On the routed layout the SRAM clock pins
-arrive at 1.19 ns on average against 1.94 ns for the registers at slow, an
-advance of 0.75 ns, and at 0.51 ns against 0.83 ns at fast, an advance of
-0.32 ns (own clock-tree check). With the sign-off's extraction and
-libraries this leaves a hold margin of 0.11 ns at the SRAM inputs at fast
-(``A_DIN`` of the channel 0 deconvolved-stream SRAM) and 0.33 ns at slow,
-with over 4.5 ns of setup kept (run record r15).
+arrive at 1.20 ns on average against 1.87 ns for the registers at slow, an
+advance of 0.67 ns, and at 0.51 ns against 0.80 ns at fast, an advance of
+0.29 ns (own clock-tree check). With the sign-off's extraction and
+libraries this leaves a hold margin of 0.088 ns at the SRAM inputs at fast
+and 0.29 ns at slow (run record r18). The advance was 0.75 ns in release
+1.0. The ``core_clk`` registers now arrive earlier, and the SRAM tree has no
+delay at its root left to remove.
 The clock-tree stage's estimate from placement was an advance of 1.24 ns at
 slow. The SRAM tree is mostly wire and the register tree mostly cells, so
 the lead shrinks to less than half at the fast corner. An estimated advance
@@ -845,12 +847,15 @@ is why the stage aims higher (run record r09).
 In test mode the root muxes put the ``adc_clk`` and ``link_clk`` trees
 behind ``core_clk``. Their test inputs are fed from the ``core_clk`` pad by
 trees of their own, delayed at the root so that the mean arrival of each
-tree's registers matches that of the ``core_clk`` registers. On the routed
-layout the three means lie within 0.035 ns of each other at both corners.
-What remains between a launching and a capturing register of different
-trees is the spread of leaf arrivals within a tree, up to about 0.25 ns at
-fast. It is covered by 86 hold buffers on 53 of the 88 synchronizer and
-discard-count inputs (run record r15).
+tree's registers matches that of the ``core_clk`` registers. The
+``link_clk`` registers lie within 0.02 ns of the ``core_clk`` mean. The
+``adc_clk`` registers lie 0.39 ns after it at slow, because the functional
+``adc_clk`` tree, with its spare flops and six delay buffers ahead of the
+rising-edge branch, is longer than the whole ``core_clk`` insertion less
+the test tree's own minimum (release 1.0: within 0.035 ns). The difference
+between a launching and a capturing register of different trees is covered
+by hold buffers, and capture passes at 0.081 ns of hold at fast (run record
+r18).
 
 
 Power
@@ -880,12 +885,12 @@ channels, so every engine runs passes back to back at the pass limit, and
 holds ``link_out_ready`` high while the link streams one record every 4.000
 link cycles. It prints the start and end of that stretch, 39.6 us and
 98.5 us, and the sign-off power analysis takes its activity over exactly
-this window. The power there is 109.3 mW at the typical corner, of which
-99.1 mW is drawn by the core and 10.2 mW by the pads, and the SRAMs take
-20.1 mW. The static drop is 0.345% on the worse rail (VSS) against the 1.6%
+this window. The power there is 110.5 mW at the typical corner, of which
+100.3 mW is drawn by the core and 10.2 mW by the pads, and the SRAMs take
+20.1 mW. The static drop is 0.344% on the worse rail against the 1.6%
 limit, 0.43% at 1.25 times that power against 2%, and the worst supply wire
-carries 0.334 of half its DC limit at 1.25 times that power (run record
-r15).
+carries 0.446 of half its DC limit at 1.25 times that power (run record
+r18).
 
 
 Decoupling
@@ -912,9 +917,10 @@ capacitance comes from an AC simulation of the kit's cell netlists at 1.2 V
 and the typical corner (``flow/decap_capacitance.py``): 35.9 fF for
 ``sg13g2_decap_8`` and 17.9 fF for ``sg13g2_decap_4``.
 
-The final layout holds 89,749 decap cells on 1.049 mm\ :sup:`2` with
+The final layout holds 89,750 decap cells on 1.049 mm\ :sup:`2` with
 2.92 nF, 4.4 times the switched capacitance of a cycle, and 34.9% of the free
-sites stay for hold repair and fill (run record r16). The sign-off analyses
+sites stay for hold repair and fill (run record r18). The ECO stage placed
+383 hold buffers in the sites kept free. The sign-off analyses
 only static drop, which decap does not change, so the droop of a cycle is
 estimated here and not simulated.
 
@@ -938,7 +944,7 @@ enable on ``test_mode``, and the reset synchronizers are bypassed.
 
 The chains hold 1,754 or 1,755 flops each, the 128 spare flops among them,
 with nine lockup latches (``sg13g2_dllrq_1``, reset tied inactive), named
-``scan_lockup_*`` (run record r17). Chains 2 to 7 begin with falling-edge
+``scan_lockup_*`` (run record r18). Chains 2 to 7 begin with falling-edge
 capture flops. The first stage of every synchronizer is stitched directly
 ahead of its second stage. The chain order is written to
 ``build/pnr/scan_chains.txt``. A scan shift
@@ -1073,11 +1079,68 @@ uncertainty and 5% OCV derates.
        its clock's registers: 0.5 ns on ``core_clk``, 0.6 ns on ``adc_clk``,
        1.2 ns on ``link_clk``.
 
+Every port path keeps at least 0.1 ns of hold in every mode at both
+corners. The rising-edge ADC capture clock arrives about 2.8 ns after the
+``adc_clk`` pin at slow, behind the delay that matches its branch to the
+slower falling edge of the pad, against a minimum input delay of 1.0 ns,
+so each ADC input needs about 1.8 ns of hold delay. The common hold repair
+stops at a margin that the sign-off's extraction reads about 0.05 ns thinner
+at slow. The ECO stage therefore puts buffers ahead of every input-port
+endpoint until it keeps 0.25 ns in the flow's extraction, and
+``make port-timing`` measures every port group on the sign-off's extraction
+and fails under 0.1 ns. No input delay or uncertainty was changed.
+
 On the routed layout with extracted parasitics, the worst setup slack is
-0.969 ns at slow in ``func`` and ``mbist`` and 2.604 ns in ``shift`` and
-``capture``. The worst hold slack is 0.033 ns, from ``adc3_data[2]`` in
-``func`` at the slow corner, and 0.067 ns in ``shift`` and ``capture`` at
-the fast corner. Port skew is at most 0.059 ns (run record r15).
+1.011 ns at slow in ``func`` and ``mbist`` and 2.684 ns in ``shift`` and
+``capture``. The worst hold slack is 0.081 ns, in ``shift`` and
+``capture`` at the fast corner, and 0.088 ns in ``func``. The worst port
+path keeps 0.173 ns of hold (``adc3_data`` at slow), and the ADC inputs
+keep 3.86 ns of setup or more. Port skew is at most 0.073 ns in ``func``
+and ``mbist`` and 0.434 ns in ``shift`` and ``capture`` (run record r18).
+
+.. list-table:: Hold of the input groups in ``func``, sign-off extraction
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Group
+     - 1.0 slow
+     - 1.1 slow
+     - 1.0 fast
+     - 1.1 fast
+   * - ``adc0_data``
+     - 0.312
+     - 0.190
+     - 0.619
+     - 0.561
+   * - ``adc1_data``
+     - 0.105
+     - 0.217
+     - 0.567
+     - 0.591
+   * - ``adc2_data``
+     - 0.165
+     - 0.193
+     - 0.568
+     - 0.570
+   * - ``adc3_data``
+     - 0.007
+     - 0.173
+     - 0.467
+     - 0.559
+   * - ``link_in_valid``, ``link_in_data``
+     - 0.263
+     - 0.713
+     - 0.069
+     - 0.247
+   * - ``link_out_ready``
+     - 0.328
+     - 0.693
+     - 0.068
+     - 0.216
+
+The figures are in ns, from the kit's Liberty as ``make port-timing`` reads
+it, on the layouts of run records r15 and r18. The sign-off's own libraries
+read ``adc3_data`` 0.026 ns better in release 1.0.
 
 Timing exceptions
 -----------------
