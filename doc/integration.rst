@@ -373,43 +373,44 @@ up to date after each release run.
      - Run
    * - Power at flash burst, typical corner (workload window 39.6 us to
        98.5 us)
-     - 109.3 mW
-     - r15
+     - 110.5 mW
+     - r18
    * - Of it in the core and in the pads
-     - 99.1 mW and 10.2 mW
-     - r15
-   * - Core supply current at flash burst (99.1 mW at 1.20 V)
-     - 82.6 mA
-     - r15
+     - 100.3 mW and 10.2 mW
+     - r18
+   * - Core supply current at flash burst (100.3 mW at 1.20 V)
+     - 83.6 mA
+     - r18
    * - Static IR drop on the worse rail at flash burst, and at 1.25 times it
-     - 0.345% (limit 1.6%), 0.43% (limit 2%)
-     - r15
+     - 0.344% (limit 1.6%), 0.43% (limit 2%)
+     - r18
    * - Supply current density at 1.25 times flash-burst power
-     - 0.334 of half the LEF DC limit (Metal1)
-     - r15
+     - 0.446 of half the LEF DC limit (Metal1)
+     - r18
    * - Setup slack at slow, func and mbist, shift and capture
-     - +0.969 and +2.604 ns
-     - r15
+     - +1.011 and +2.684 ns
+     - r18
    * - Hold slack, worst over modes and corners
-     - +0.033 ns (func, slow, ``adc3_data[2]``)
-     - r15
-   * - Hold slack in capture at fast, and of the worst path between two
-       clock trees
-     - +0.067 ns and +0.081 ns
-     - r15
-   * - Port skew at the port registers
-     - 0.059 ns
-     - r15
+     - +0.081 ns (shift and capture, fast)
+     - r18
+   * - Hold slack of the port paths, worst
+     - +0.173 ns (func, slow, ``adc3_data``)
+     - r18
+   * - Port skew at the port registers, functional and test modes
+     - 0.073 ns and 0.434 ns
+     - r18
    * - Scan chains
-     - 8, of 1,738 or 1,739 flops
-     - r09
+     - 8, of 1,754 or 1,755 flops
+     - r18
+   * - Spare cells and decap
+     - 64 groups of 1,664 cells, 89,750 decap cells of 2.92 nF
+     - r18
    * - Sign-off verdict
      - SIGNOFF PASS, every own check passing
-     - r15
+     - r18
    * - DRC with the kit's extra rules, run on their own
      - clean, 863 rules
-     - r15
-
+     - r18
 
 Views
 =====
@@ -486,6 +487,10 @@ Known limits
   timing models, so the synchronizer inputs, the scan data pins and the
   MBIST status outputs are modeled without their bounds. The models can be
   tighter than the chip there.
+* In scan shift and capture the ``adc_clk`` registers receive the shift
+  clock 0.39 ns after the ``core_clk`` registers at slow. Setup and hold
+  between the trees are met at the 50 ns test period with the tester timing
+  under Scan test, and a faster test clock is not covered.
 * The routed netlist is proved equal to the RTL in functional mode only
   (``scan_en`` and ``test_mode`` at 0). Scan shift is checked by
   simulation through all eight chains, and capture by timing.

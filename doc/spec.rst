@@ -961,8 +961,10 @@ an 8 x 8 grid over the core, about 300 um apart. The outer grid lines run
 through the west and south port bands, the east column and the north strip.
 A point that falls on an SRAM, its halo or a routing channel moves to the
 nearest free row, and a point within 150 um of another group is dropped.
-Every placed cell then lies within 215 um of a group, and the floorplan
-check holds that reach to 225 um.
+Every placed cell then lies within 155 um of a group along each axis and
+within 215 um in a straight line, and the floorplan check holds the straight
+reach to 225 um. A sixth of the cells (15,529) lie more than 150 um from a
+group in a straight line, near the diagonals of the grid.
 
 .. list-table:: Cells of one spare group
    :header-rows: 1
@@ -1017,9 +1019,11 @@ clock trees are built, their scan enable on the ``scan_en`` net and their
 scan input left open for the chain stitcher. Their clock follows the band:
 ``adc_clk`` in the west and south port bands, ``link_clk`` in the
 north-east corner, and ``core_clk`` elsewhere, with one ``core_clk`` and
-one ``link_clk`` flop in the groups at the east end of the north strip
-beside ``link_rx``. A group gets its band's ``adc_clk`` or ``link_clk``
-only within 200 um of that clock's registers. The ``link_tx`` and
+one ``link_clk`` flop in the group beside ``link_rx`` at the east end of
+the north strip. A group gets its band's ``adc_clk`` or ``link_clk`` only
+within 200 um of that clock's registers. The capture flops of channel 1 lie
+in the middle column (Atrium-PUD Design Review, row IR-12), so the groups
+in the lower half of the west band have ``core_clk`` flops. The ``link_tx`` and
 ``link_rx`` registers are placed in the north-east corner rather than down
 the east column, and spare ``link_clk`` flops along the whole east column
 stretched that tree by 0.43 ns at slow in a trial layout (run record r16),

@@ -14,4 +14,5 @@ r13,9be460c,equivalence,,,,,,,,routed netlist of r11 proved equal to the RTL in 
 r14,1ed0408,signoff,0.947,0.000,0.072,0,0,98026,1654187,capture mode timed; trunks widened; all checks pass but record (new mode's endpoints)
 r15,7d6fecd,signoff (release),0.969,0.000,0.033,0,0,98058,1654423,clean checkout; SIGNOFF PASS and every own check; capture timed; trunks at full width
 r16,d063ec8,signoff (no bench),1.037,0.000,0.080,0,0,100174,1682163,spare groups and decap in; input-port hold repaired to 0.2 ns; 22 checks run and passed
-r17,18c7997,signoff --record,1.011,0.000,0.081,0,0,100163,1682070,SIGNOFF PASS and every own check; port hold to 0.25 ns; extra DRC rules on the same GDS
+r17,18c7997,signoff --record,1.011,0.000,0.081,0,0,100163,1682070,SIGNOFF PASS and every own check; port hold to 0.25 ns; runs/signoff.csv recorded
+r18,ec56e59,signoff (release),1.011,0.000,0.081,0,0,100163,1682070,clean checkout; SIGNOFF PASS (31 checks) and every own check; extra DRC rules clean on the release GDS
