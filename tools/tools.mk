@@ -23,6 +23,10 @@ $(SYNTH_DIR)/atrium.v: $(call stamp,synth,$(RTL) constraints/func.sdc $(wildcard
 
 $(SYNTH_DIR)/cells.rpt: $(SYNTH_DIR)/atrium.v
 
+# $(call synthesize,DIR,FILES) runs the same script on other RTL
+synthesize = mkdir -p $(1) && $(GATESYN) tools/synth.tcl $(1) $(THREADS) $(2) > $(1)/synth.log 2>&1 \
+	|| { tail -20 $(1)/synth.log; exit 1; }
+
 # equivalence of a netlist with the RTL; the checker refuses inputs reached
 # through a link or lying in its own folder, so it runs in the real folder
 # with its inputs one level down
