@@ -41,3 +41,6 @@ include signoff/own.mk
 include flow/views.mk
 include signoff/gatesim.mk
 include formal/formal.mk
+
+# the functional change of release 1.2 on the 1.1 database
+include eco/eco.mk

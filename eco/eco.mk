@@ -1,0 +1,166 @@
+# Release 1.2: a functional change on the metal layers of the 1.1 database.
+# The RTL, bench, cases and model of 1.1 stay as they are; the patches below
+# make a copy of them, which is synthesized alone, compared with the base's
+# netlist and put into the base's final database with spare cells.
+
+ECO_DIR := build/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_FIXES ?= eco/fr1_template_load.patch eco/fr2_mbist_restart.patch eco/fr3_link_write.patch
+ECO_PATCHES = $(ECO_FIXES) eco/bench.patch
+ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL))
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_LAYOUT_DIR := $(ECO_DIR)/layout
+ECO_SIGNOFF_DIR ?= build/signoff-eco
+ECO_OWN_DIR := $(ECO_DIR)/own
+
+.PHONY: signoff eco-source eco-synth eco-diff eco-layout eco-gds signoff-eco eco-checks eco-equiv eco-gate-mbist \
+	eco-random-start eco-record-count eco-xcheck-rtl
+
+# the 1.1 base from its frozen scripts, then the change and its sign-off
+signoff: signoff-eco
+
+# patched copy, with its cases generated again from its model
+eco-source: $(ECO_SRC)/applied
+
+$(ECO_SRC)/applied: $(call stamp,eco-source,$(RTL) $(wildcard tb/*.sv) tests/gen_cases.py model/atrium_model.py \
+		$(wildcard formal/*) $(ECO_PATCHES),ECO_FIXES=$(ECO_FIXES))
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb tests model formal $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+		patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch -s < $$patch || exit 1; \
+	done
+	python3 $(ECO_SRC)/tests/gen_cases.py > $(ECO_DIR)/cases.log 2>&1 || { tail -20 $(ECO_DIR)/cases.log; exit 1; }
+	touch $@
+
+$(ECO_RTL): $(ECO_SRC)/applied ;
+
+# the copy through the frozen synthesis script
+eco-synth: $(ECO_SYNTH_DIR)/atrium.v
+
+$(ECO_SYNTH_DIR)/atrium.v: $(ECO_SRC)/applied $(call stamp,eco-synth,$(STAMP_DIR)/eco-source.hash \
+		constraints/func.sdc $(wildcard constraints/*.tcl) tools/synth.tcl)
+	$(call synthesize,$(ECO_SYNTH_DIR),$(ECO_RTL))
+
+# the change between the two netlists, and the spare cells that make it
+eco-diff: $(ECO_DIR)/diff.json
+
+$(ECO_DIR)/diff.json: $(SYNTH_DIR)/atrium.v $(ECO_SYNTH_DIR)/atrium.v \
+		$(call stamp,eco-diff,$(STAMP_DIR)/synth.hash $(STAMP_DIR)/eco-synth.hash eco/netlist_diff.py)
+	python3 eco/netlist_diff.py --base $(SYNTH_DIR)/atrium.v --patched $(ECO_SYNTH_DIR)/atrium.v \
+		--liberty $(SLOW_LIBS) --out $@ > $(ECO_DIR)/diff.log 2>&1 || { tail -20 $(ECO_DIR)/diff.log; exit 1; }
+	cat $(ECO_DIR)/diff.log
+
+$(ECO_DIR)/edits.txt: $(ECO_DIR)/diff.json $(LAYOUT_DIR)/atrium.def $(LAYOUT_DIR)/atrium.v \
+		$(call stamp,eco-plan,$(STAMP_DIR)/eco-diff.hash $(STAMP_DIR)/finish.hash eco/plan.py)
+	python3 eco/plan.py --diff $< --synth $(SYNTH_DIR)/atrium.v --netlist $(LAYOUT_DIR)/atrium.v \
+		--def $(LAYOUT_DIR)/atrium.def --out $@ --report $(ECO_DIR)/spares.txt
+
+# the edits on the final database, and the route of the nets they touch
+eco-layout: $(ECO_LAYOUT_DIR)/atrium.odb
+
+$(ECO_LAYOUT_DIR)/atrium.odb: THREADS = 8
+$(ECO_LAYOUT_DIR)/atrium.odb: $(ECO_DIR)/edits.txt $(LAYOUT_DIR)/atrium.odb \
+		$(call stamp,eco-layout,$(STAMP_DIR)/eco-plan.hash $(STAMP_DIR)/finish.hash eco/layout.tcl $(PNR_COMMON) \
+		flow/route_layers.tcl)
+	mkdir -p $(ECO_LAYOUT_DIR)
+	BASE=$(LAYOUT_DIR)/atrium.odb EDITS=$(ECO_DIR)/edits.txt OUT=$(ECO_LAYOUT_DIR) \
+		$(PNR) eco/layout.tcl > $(ECO_LAYOUT_DIR)/eco.log 2>&1 || { tail -20 $(ECO_LAYOUT_DIR)/eco.log; exit 1; }
+	grep -h '^eco:' $(ECO_LAYOUT_DIR)/eco.log
+
+$(ECO_LAYOUT_DIR)/atrium.def $(ECO_LAYOUT_DIR)/atrium.v: $(ECO_LAYOUT_DIR)/atrium.odb ;
+
+# the GDS as for the base: cells, seal ring and fill; the fill is drawn
+# again over the whole die and changes only around the new wires
+eco-gds: $(ECO_LAYOUT_DIR)/atrium.gds
+
+$(ECO_LAYOUT_DIR)/merged.gds: $(ECO_LAYOUT_DIR)/atrium.def $(LAYOUT_DIR)/sealring.gds \
+		$(call stamp,eco-merged-gds,$(STAMP_DIR)/eco-layout.hash $(STAMP_DIR)/sealring.hash flow/gds.py)
+	$(PYTHON_EXE) flow/gds.py --def $< --top atrium --map $(KLAYOUT_TECH)/tech/sg13g2.map \
+		--lef $(LAYOUT_LEFS) --gds $(LAYOUT_GDS) --seal $(LAYOUT_DIR)/sealring.gds --out $@ \
+		> $(ECO_LAYOUT_DIR)/gds.log 2>&1 || { tail -20 $(ECO_LAYOUT_DIR)/gds.log; exit 1; }
+	grep -h '^gds:' $(ECO_LAYOUT_DIR)/gds.log
+
+$(ECO_LAYOUT_DIR)/atrium.gds: $(ECO_LAYOUT_DIR)/merged.gds $(call stamp,eco-filled-gds,$(STAMP_DIR)/eco-merged-gds.hash flow/fill.py)
+	$(PYTHON_EXE) flow/fill.py --gds $< --top atrium --threads 8 --out $@ \
+		> $(ECO_LAYOUT_DIR)/fill.log 2>&1 || { tail -20 $(ECO_LAYOUT_DIR)/fill.log; exit 1; }
+	grep -h '^fill:' $(ECO_LAYOUT_DIR)/fill.log
+
+# routed netlist of the change against the patched RTL, in functional mode
+ECO_EQUIV_DIR := $(ECO_DIR)/equiv
+
+$(ECO_EQUIV_DIR)/atrium.tied.v: $(ECO_LAYOUT_DIR)/atrium.v flow/scan_tie.py
+	mkdir -p $(ECO_EQUIV_DIR)
+	python3 flow/scan_tie.py $< $@
+
+$(ECO_EQUIV_DIR)/in/ref.v: $(ECO_SRC)/applied
+	mkdir -p $(ECO_EQUIV_DIR)/in
+	tools/eqcheck/reference.sh $(ECO_EQUIV_DIR)/in $(ECO_RTL) > $(ECO_DIR)/equiv.ref.log 2>&1 \
+		|| { tail -20 $(ECO_DIR)/equiv.ref.log; exit 1; }
+
+eco-equiv: EQUIV_DIR = $(ECO_EQUIV_DIR)
+eco-equiv: NETLIST = $(ECO_EQUIV_DIR)/atrium.tied.v
+eco-equiv: SYNTH_DIR = $(ECO_SYNTH_DIR)
+eco-equiv: EQUIV_CONSTANTS = $(EQUIV_SCAN_CONSTANTS)
+eco-equiv: $(ECO_EQUIV_DIR)/in/ref.v $(ECO_EQUIV_DIR)/atrium.tied.v $(ECO_SYNTH_DIR)/atrium.v
+	$(run_equiv)
+
+# bench runs of the patched copy on the routed netlist and from random starts
+ECO_BENCH := $(ECO_SRC)/tb/atrium_tb.sv
+ECO_CASES := $(ECO_SRC)/tests/cases
+
+eco-gate-mbist: $(ECO_LAYOUT_DIR)/atrium.v $(ECO_SRC)/applied
+	@mkdir -p $(ECO_OWN_DIR)/gatesim; status=0; \
+	for run in mbist mbist_fault; do \
+		name=$(ECO_OWN_DIR)/gatesim/gate-$$run; \
+		printf '%s\n' $(SIM_CELL_OPTIONS) $(ECO_BENCH) $(ECO_SRC)/tb/sram_fault.sv $< $(KIT_MODELS) \
+			+test=$$run +case=$(ECO_CASES)/$$run > $$name.f; \
+		( $(call simulate,$$name.f,atrium_tb,1,$$name.log) ) && ( $(call bench_passed,$$name.log) ) \
+			&& echo "routed netlist: $$run passes" || status=1; \
+	done; \
+	exit $$status
+
+eco-random-start: $(ECO_SRC)/applied
+	@mkdir -p $(ECO_OWN_DIR)/random; status=0; \
+	for run in $(RANDOM_START_RUNS); do \
+		for seed in $(RANDOM_START_SEEDS); do \
+			name=$(ECO_OWN_DIR)/random/$$run.$$seed; \
+			printf '%s\n' $(SIM_CELL_OPTIONS) $(call sim_random_start,$$seed) $(ECO_BENCH) $(ECO_RTL) \
+				$(KIT_MODELS) +test=$$run +case=$(ECO_CASES)/$$run > $$name.f; \
+			( $(call simulate,$$name.f,atrium_tb,$$seed,$$name.log) ) \
+				&& ( $(call bench_passed,$$name.log) ) \
+				&& echo "random start $$seed: $$run passes" || status=1; \
+		done; \
+	done; \
+	exit $$status
+
+# the record count on the patched engine
+eco-record-count: $(ECO_SRC)/applied
+	cd $(ECO_SRC) && python3 formal/record_count.py --wait-limit $(WAIT_LIMIT) \
+		--work $(CURDIR)/$(ECO_DIR)/formal/record_count_wait$(WAIT_LIMIT)
+
+# own checks of the base, pointed at the change's layout and sign-off run
+ECO_OWN_VARIABLES = OWN_DIR=$(ECO_OWN_DIR) SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) LAYOUT_DEF=$(ECO_LAYOUT_DIR)/atrium.def \
+	XCHECK_NETLIST=$(ECO_SYNTH_DIR)/atrium.v SCAN_NETLIST=$(ECO_LAYOUT_DIR)/atrium.v \
+	CLOCK_DESIGN=$(ECO_LAYOUT_DIR)/atrium.def PORT_DESIGN=$(ECO_LAYOUT_DIR)/atrium.odb \
+	EM_DESIGN=$(ECO_LAYOUT_DIR)/atrium.odb
+
+eco-checks: $(ECO_LAYOUT_DIR)/atrium.v $(ECO_SYNTH_DIR)/atrium.v
+	status=0; \
+	$(MAKE) -k --no-print-directory xcheck-netlist scan-shift clock-tree port-timing em top-metal2 \
+		$(ECO_OWN_VARIABLES) || status=1; \
+	$(MAKE) -k --no-print-directory eco-xcheck-rtl eco-equiv eco-gate-mbist eco-random-start eco-record-count \
+		|| status=1; \
+	exit $$status
+
+eco-xcheck-rtl: $(ECO_SRC)/applied
+	$(call file_list,$(ECO_OWN_DIR)/xcheck/rtl.f,$(ECO_SRC)/tb/xcheck_tb.sv $(ECO_RTL))
+	$(call simulate,$(ECO_OWN_DIR)/xcheck/rtl.f,xcheck_tb,1,$(ECO_OWN_DIR)/xcheck/rtl.log)
+	@grep -h '^xcheck:' $(ECO_OWN_DIR)/xcheck/rtl.log
+
+# the change's sign-off: the ECO configuration and the own checks on its layout
+signoff-eco: $(ECO_LAYOUT_DIR)/atrium.gds $(ECO_SYNTH_DIR)/atrium.v signoff/sources.toml
+	status=0; \
+	signoff run signoff/atrium_eco.toml --out $(ECO_SIGNOFF_DIR) -j 8 || status=1; \
+	$(MAKE) -k eco-checks || status=1; \
+	exit $$status
