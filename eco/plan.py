@@ -15,6 +15,7 @@ SPARE_OUTPUT = {
     'inv_2': 'Y', 'buf_2': 'X', 'buf_4': 'X', 'nand2_1': 'Y', 'nand3_1': 'Y', 'nor2_1': 'Y', 'nor3_1': 'Y',
     'a21oi_1': 'Y', 'a22oi_1': 'Y', 'o21ai_1': 'Y', 'xor2_1': 'X', 'xnor2_1': 'Y', 'mux2_1': 'X',
 }
+MAX_FANOUT = 8
 DIRECT = {
     'sg13g2_inv': 'inv_2', 'sg13g2_nand2': 'nand2_1', 'sg13g2_nand3': 'nand3_1', 'sg13g2_nor2': 'nor2_1',
     'sg13g2_nor3': 'nor3_1', 'sg13g2_a21oi': 'a21oi_1', 'sg13g2_a22oi': 'a22oi_1', 'sg13g2_o21ai': 'o21ai_1',
@@ -63,6 +64,12 @@ class Plan:
         self.cells = []
         self.serial = 0
         self.memo = {}
+        self.taken = defaultdict(int)
+        self.layout_driver = {}
+        for name, (master, connections) in self.layout_cells.items():
+            for pin, net in connections.items():
+                if pin in ('X', 'Y', 'Q', 'p2c', 'L_HI', 'L_LO'):
+                    self.layout_driver[net] = name
         self.spares = defaultdict(list)
         for name, (master, _) in self.layout_cells.items():
             match = re.match(r'^(spare_\d+)_(.+)_(\d+)$', name)
@@ -75,7 +82,55 @@ class Plan:
         self.serial += 1
         return 'eco_net_%d' % self.serial
 
+    def copies(self, net, depth=0):
+        found = [net]
+        for name, pin in self.layout_nets.get(net, []):
+            master, connections = self.layout_cells[name]
+            if depth < 8 and pin == 'A' and re.match(r'sg13g2_buf_\d+$', master) and 'X' in connections:
+                found.extend(self.copies(connections['X'], depth + 1))
+        return found
+
+    def loads(self, net):
+        return sum(1 for name, pin in self.layout_nets.get(net, []) if pin not in ('X', 'Y', 'Q', 'p2c'))
+
+    def room(self, net):
+        # loads that the net and its buffered copies can still take under
+        # the kit's fanout limit of 8, less those the plan has taken
+        free = sum(max(0, MAX_FANOUT - self.loads(copy)) for copy in self.copies(net))
+        return free - self.taken[net]
+
+    def reserve(self, net):
+        # a net without room is read through a spare inverter from its
+        # complement
+        if self.room(net) > 0:
+            self.taken[net] += 1
+            return ('net', net)
+        complements = []
+        source = self.layout_driver.get(net)
+        if source and re.match(r'sg13g2_inv_\d+$', self.layout_cells[source][0]):
+            complements.append(self.layout_cells[source][1]['A'])
+        for copy in self.copies(net):
+            for name, pin in self.layout_nets.get(copy, []):
+                master, connections = self.layout_cells[name]
+                if pin == 'A' and re.match(r'sg13g2_inv_\d+$', master) and 'Y' in connections:
+                    complements.append(connections['Y'])
+        for complement in complements:
+            if self.room(complement) > 0 or ('inv_2', (('A', ('net', complement)),), None) in self.memo:
+                key = ('inv_2', (('A', ('net', complement)),), None)
+                if key not in self.memo:
+                    self.taken[complement] += 1
+                return self.gate('inv_2', {'A': ('net', complement)})
+        raise SystemExit('eco plan: %s and its complements have no room for another load' % net)
+
     def layout_net(self, net):
+        return self.reserve_result(self.find_net(net))
+
+    def reserve_result(self, reference):
+        if reference[0] == 'net':
+            return self.reserve(reference[1])
+        return reference
+
+    def find_net(self, net):
         # a net of the synthesized base, as the final database has it: by
         # name, else at its driver's pin, else through a removed buffer or
         # inverter
@@ -88,7 +143,7 @@ class Plan:
             if name in self.layout_cells and pin in self.layout_cells[name][1]:
                 return ('net', self.layout_cells[name][1][pin])
             if re.match(r'sg13g2_buf_', master):
-                return self.layout_net(connections['A'])
+                return self.find_net(connections['A'])
             if re.match(r'sg13g2_inv_', master):
                 return self.gate('inv_2', {'A': self.layout_net(connections['A'])})
         raise SystemExit('eco plan: base net %s is not in the final database' % net)
@@ -193,7 +248,7 @@ def main():
     old_nets = {}
     for driver in diff['drivers']:
         net = driver['net']
-        layout = plan.layout_net(net)
+        layout = plan.find_net(net)
         if layout[0] != 'net':
             raise SystemExit('eco plan: redriven net %s has no net in the final database' % net)
         net = layout[1]
@@ -323,18 +378,29 @@ def main():
                 found.extend(copies(connections['X'], depth + 1))
         return found
 
+    # that has room for one more load under the kit's fanout limit of 8
+    added_loads = defaultdict(int)
+
+    def load_count(net):
+        return plan.loads(net) + added_loads[net]
+
     def nearest_copy(net, spare):
         if net.startswith('eco_net_') or net not in plan.layout_nets:
             return net
         x, y = places[spare][1:]
-        best = net
+        best = None
         best_distance = 1e30
-        for copy in copies(net):
+        for copy in plan.copies(net):
+            if load_count(copy) >= MAX_FANOUT:
+                continue
             for name, _ in plan.layout_nets.get(copy, []):
                 if name in places:
                     distance = math.hypot(places[name][1] - x, places[name][2] - y)
                     if distance < best_distance:
                         best, best_distance = copy, distance
+        if best is None:
+            raise SystemExit('eco plan: every copy of %s has %d loads already' % (net, MAX_FANOUT))
+        added_loads[best] += 1
         return best
 
     lines = []
