@@ -52,21 +52,25 @@ $(ECO_DIR)/diff.json: $(SYNTH_DIR)/atrium.v $(ECO_SYNTH_DIR)/atrium.v \
 	cat $(ECO_DIR)/diff.log
 
 $(ECO_DIR)/edits.txt: $(ECO_DIR)/diff.json $(LAYOUT_DIR)/atrium.def $(LAYOUT_DIR)/atrium.v \
-		$(call stamp,eco-plan,$(STAMP_DIR)/eco-diff.hash $(STAMP_DIR)/finish.hash eco/plan.py)
+		$(call stamp,eco-plan,$(STAMP_DIR)/eco-diff.hash $(STAMP_DIR)/finish.hash eco/plan.py eco/netlist_diff.py)
 	python3 eco/plan.py --diff $< --synth $(SYNTH_DIR)/atrium.v --netlist $(LAYOUT_DIR)/atrium.v \
-		--def $(LAYOUT_DIR)/atrium.def --out $@ --report $(ECO_DIR)/spares.txt
+		--def $(LAYOUT_DIR)/atrium.def --liberty $(SLOW_LIBS) --out $@ --report $(ECO_DIR)/spares.txt
 
 # the edits on the final database, and the route of the nets they touch
 eco-layout: $(ECO_LAYOUT_DIR)/atrium.odb
 
 $(ECO_LAYOUT_DIR)/atrium.odb: THREADS = 8
 $(ECO_LAYOUT_DIR)/atrium.odb: $(ECO_DIR)/edits.txt $(LAYOUT_DIR)/atrium.odb \
-		$(call stamp,eco-layout,$(STAMP_DIR)/eco-plan.hash $(STAMP_DIR)/finish.hash eco/layout.tcl $(PNR_COMMON) \
-		flow/route_layers.tcl)
+		$(call stamp,eco-layout,$(STAMP_DIR)/eco-plan.hash $(STAMP_DIR)/finish.hash eco/layout.tcl eco/compare_routed.py \
+		$(PNR_COMMON) flow/route_layers.tcl)
 	mkdir -p $(ECO_LAYOUT_DIR)
 	BASE=$(LAYOUT_DIR)/atrium.odb EDITS=$(ECO_DIR)/edits.txt OUT=$(ECO_LAYOUT_DIR) \
 		$(PNR) eco/layout.tcl > $(ECO_LAYOUT_DIR)/eco.log 2>&1 || { tail -20 $(ECO_LAYOUT_DIR)/eco.log; exit 1; }
 	grep -h '^eco:' $(ECO_LAYOUT_DIR)/eco.log
+	python3 eco/compare_routed.py --synth $(ECO_SYNTH_DIR)/atrium.v --routed $(ECO_LAYOUT_DIR)/atrium.v \
+		--spares $(ECO_DIR)/spares.txt --liberty $(SLOW_LIBS) | tee $(ECO_LAYOUT_DIR)/compare.log
+	@grep -q '^routed compare: PASS' $(ECO_LAYOUT_DIR)/compare.log \
+		|| { rm -f $@; echo "eco: the routed netlist differs from the patched synthesis"; exit 1; }
 
 $(ECO_LAYOUT_DIR)/atrium.def $(ECO_LAYOUT_DIR)/atrium.v: $(ECO_LAYOUT_DIR)/atrium.odb ;
 

@@ -6,9 +6,12 @@ layout stage makes."""
 import argparse
 import json
 import math
+import random
 import re
 import sys
 from collections import defaultdict
+
+from netlist_diff import MASK, Netlist, liberty_cells
 
 # spare kinds of flow/settings.tcl, and their output pins
 SPARE_OUTPUT = {
@@ -56,8 +59,16 @@ def read_netlist(path):
 
 
 class Plan:
-    def __init__(self, diff, synth, layout, places):
+    def __init__(self, diff, synth, layout, places, base, layout_netlist):
         self.diff = diff
+        self.base = base
+        self.layout = layout_netlist
+        self.layout_by_sig = defaultdict(list)
+        for net in sorted(layout_netlist.driver):
+            source = layout_netlist.driver[net][0]
+            if layout_netlist.cells[source][0] in ('sg13g2_tielo', 'sg13g2_tiehi'):
+                continue
+            self.layout_by_sig[layout_netlist.sig(net)].append(net)
         self.synth_cells, self.synth_nets = synth
         self.layout_cells, self.layout_nets = layout
         self.places = places
@@ -82,43 +93,31 @@ class Plan:
         self.serial += 1
         return 'eco_net_%d' % self.serial
 
-    def copies(self, net, depth=0):
-        found = [net]
-        for name, pin in self.layout_nets.get(net, []):
-            master, connections = self.layout_cells[name]
-            if depth < 8 and pin == 'A' and re.match(r'sg13g2_buf_\d+$', master) and 'X' in connections:
-                found.extend(self.copies(connections['X'], depth + 1))
-        return found
+    def copies(self, net):
+        # every net of the final database with the function of this one
+        return self.layout_by_sig.get(self.layout.sig(net), [net])
 
     def loads(self, net):
         return sum(1 for name, pin in self.layout_nets.get(net, []) if pin not in ('X', 'Y', 'Q', 'p2c'))
 
     def room(self, net):
-        # loads that the net and its buffered copies can still take under
-        # the kit's fanout limit of 8, less those the plan has taken
+        # loads that the net and its copies can still take under the kit's
+        # fanout limit of 8, less those the plan has taken
         free = sum(max(0, MAX_FANOUT - self.loads(copy)) for copy in self.copies(net))
-        return free - self.taken[net]
+        return free - self.taken[self.layout.sig(net)]
 
     def reserve(self, net):
-        # a net without room is read through a spare inverter from its
+        # a function without room is read through a spare inverter from its
         # complement
         if self.room(net) > 0:
-            self.taken[net] += 1
+            self.taken[self.layout.sig(net)] += 1
             return ('net', net)
-        complements = []
-        source = self.layout_driver.get(net)
-        if source and re.match(r'sg13g2_inv_\d+$', self.layout_cells[source][0]):
-            complements.append(self.layout_cells[source][1]['A'])
-        for copy in self.copies(net):
-            for name, pin in self.layout_nets.get(copy, []):
-                master, connections = self.layout_cells[name]
-                if pin == 'A' and re.match(r'sg13g2_inv_\d+$', master) and 'Y' in connections:
-                    complements.append(connections['Y'])
-        for complement in complements:
-            if self.room(complement) > 0 or ('inv_2', (('A', ('net', complement)),), None) in self.memo:
-                key = ('inv_2', (('A', ('net', complement)),), None)
-                if key not in self.memo:
-                    self.taken[complement] += 1
+        for complement in self.layout_by_sig.get(MASK ^ self.layout.sig(net), []):
+            key = ('inv_2', (('A', ('net', complement)),), None)
+            if key in self.memo:
+                return self.memo[key]
+            if self.room(complement) > 0:
+                self.taken[self.layout.sig(complement)] += 1
                 return self.gate('inv_2', {'A': ('net', complement)})
         raise SystemExit('eco plan: %s and its complements have no room for another load' % net)
 
@@ -131,22 +130,17 @@ class Plan:
         return reference
 
     def find_net(self, net):
-        # a net of the synthesized base, as the final database has it: by
-        # name, else at its driver's pin, else through a removed buffer or
-        # inverter
-        if net in self.layout_nets:
-            return ('net', net)
-        for name, pin in self.synth_nets.get(net, []):
-            master, connections = self.synth_cells[name]
-            if pin not in ('X', 'Y'):
-                continue
-            if name in self.layout_cells and pin in self.layout_cells[name][1]:
-                return ('net', self.layout_cells[name][1][pin])
-            if re.match(r'sg13g2_buf_', master):
-                return self.find_net(connections['A'])
-            if re.match(r'sg13g2_inv_', master):
-                return self.gate('inv_2', {'A': self.layout_net(connections['A'])})
-        raise SystemExit('eco plan: base net %s is not in the final database' % net)
+        # a function of the synthesized base, found in the final database by
+        # its signature: the layout flow buffers, clones and renames nets, and
+        # one name was seen on the complement of its synthesized function
+        wanted = self.base.sig(net)
+        found = self.layout_by_sig.get(wanted)
+        if found:
+            return ('net', net if net in found else found[0])
+        inverted = self.layout_by_sig.get(MASK ^ wanted)
+        if inverted:
+            return self.gate('inv_2', {'A': self.reserve(inverted[0])})
+        raise SystemExit('eco plan: the function of base net %s is not in the final database' % net)
 
     def gate(self, kind, inputs, output=None):
         key = (kind, tuple(sorted(inputs.items())), output)
@@ -231,6 +225,7 @@ def main():
     parser.add_argument('--synth', required=True)
     parser.add_argument('--netlist', required=True)
     parser.add_argument('--def', dest='def_path', required=True)
+    parser.add_argument('--liberty', nargs='+', required=True)
     parser.add_argument('--flop-region', default='north')
     parser.add_argument('--out', required=True)
     parser.add_argument('--report', required=True)
@@ -240,7 +235,12 @@ def main():
     if diff['removed_cells']:
         raise SystemExit('eco plan: the patched netlist removes cells %s' % diff['removed_cells'])
     places = read_def(args.def_path)
-    plan = Plan(diff, read_netlist(args.synth), read_netlist(args.netlist), places)
+    random.seed(1)
+    outputs, functions = liberty_cells(args.liberty)
+    values = {}
+    base = Netlist(args.synth, outputs, functions, values)
+    layout = Netlist(args.netlist, outputs, functions, values)
+    plan = Plan(diff, read_netlist(args.synth), read_netlist(args.netlist), places, base, layout)
 
     # the new drivers, each with the old function where it is combined
     actions = []
@@ -255,6 +255,26 @@ def main():
         instance, pin = driver['base_driver'].split('/')
         if instance not in plan.layout_cells or plan.layout_cells[instance][1].get(pin) != net:
             raise SystemExit('eco plan: %s no longer drives %s' % (driver['base_driver'], net))
+
+        # a clone made by the layout flow would keep the old function for its
+        # loads: the final database must compute the function, or its
+        # complement, at no more gates than the synthesized base
+        def sources(netlist, function):
+            count = 0
+            for candidate, (name, _) in netlist.driver.items():
+                if re.match(r'sg13g2_(buf|inv)_\d+$', netlist.cells[name][0]):
+                    continue
+                if netlist.sig(candidate) in (function, MASK ^ function):
+                    count += 1
+            return count
+
+        old_function = plan.layout.sig(net)
+        if plan.base.sig(driver['net']) != old_function:
+            raise SystemExit('eco plan: %s differs in function from the base net %s' % (net, driver['net']))
+        if sources(plan.layout, old_function) > sources(plan.base, old_function):
+            raise SystemExit('eco plan: the final database computes the function of %s at more gates than the base'
+                             % net)
+
         source = driver['source']
         if 'combine' in source:
             old = plan.new_net()

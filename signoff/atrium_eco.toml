@@ -22,10 +22,11 @@ extra_rules = false
 start = "build/layout/atrium.def"
 keep = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
 
-# The patch's edits change the pins of 83 nets (build/eco/edits.txt: the
-# nets of the spare inputs and outputs, their tie nets, the redriven nets
-# and the nets that gain a load). One in ten more is allowed for neighbours
-# that the router moves aside: 83 * 1.1 = 91.
+# The patch's edits changed the pins of 83 nets in the plan this bound was
+# written from (build/eco/edits.txt: the nets of the spare inputs and
+# outputs, their tie nets, the redriven nets and the nets that gain a load).
+# One in ten more is allowed for neighbours that the router moves aside:
+# 83 * 1.1 = 91.
 [[goal]]
 figure = "cells_added"
 max = 0
