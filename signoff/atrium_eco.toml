@@ -99,7 +99,7 @@ sdc = ["constraints/capture.sdc"]
 # power at the workload's flash burst, fed at the core supply pads
 # (signoff/sources.toml)
 [power]
-workload = "test=workload"
+workload = "test=workload,case=workload"
 mode = "func"
 from_ns = "burst_start_ns"
 to_ns = "burst_end_ns"
