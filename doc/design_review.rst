@@ -401,3 +401,98 @@ not exist yet or has not passed.
 
 The surviving mutants and the weaknesses that no kept test reaches are listed
 in the README.
+
+
+Functional review after release 1.1
+===================================
+
+Release 1.1 was reviewed again for functional faults once it had been
+signed off as the mask base. Rows FR-1 to FR-3 are faults of the RTL, fixed
+in release 1.2 by a metal-only change (Atrium-PUD Specification, section
+Metal-only change of release 1.2). Row FR-4 corrects the Atrium-PUD
+Interface and the reference model, and the RTL is unchanged. Severity is
+graded high, medium or low. Each row stays
+open until its bench run and the sign-off of the changed layout have
+passed. Run r19 shows each case failing on the 1.1 RTL, and run r21 the
+sign-off of the changed layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 8 30 20 8
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - State
+   * - FR-1
+     - A commit with tag t switches PEAK_THRESHOLD and PASS_LIMIT at the
+       start of window t, and the template, TEMPLATE_OFFSET and gains about
+       14 core cycles later, once pass 1 has carried the previous window's
+       last peak. The flag ``template_switch`` that carries the load was
+       cleared by the channel reset, while the threshold and the limit are
+       on the chip reset. A channel SOFT_RESET or an MBIST start in those
+       14 cycles left the new threshold and limit with the old template,
+       offset and gains until the next commit, and every pulse then gave
+       repeated records.
+     - high
+     - ``template_switch`` is on the chip reset, and a channel reset
+       completes a pending load in its first cycle. A reset after the
+       switch leaves the whole new set, and a reset before it clears the
+       pending commit and keeps the whole old set. No flop is added.
+     - ``+test=resetsweep`` (48 SOFT_RESET trials 5 ns apart and 20 MBIST
+       starts 8 ns apart across the switch, each leaving one whole set),
+       runs r19 and r21
+     - closed
+   * - FR-2
+     - The MBIST controller ignored ``mbist_start`` for 17 cycles after
+       ``mbist_done`` rose, the 16 cycles of the held soft resets and one
+       more, but consumed the edge. A rise 20 ns to 120 ns after
+       ``mbist_done`` started no test, and ``mbist_done`` and
+       ``mbist_fail`` kept the previous result, a stale pass on a retest.
+     - medium
+     - One flop (``start_held``) keeps a rise seen after ``mbist_done`` in
+       LEAVE or RESTART, and the next test starts when the controller is
+       idle. A rise during a running test, before ``mbist_done``, is still
+       ignored. ``mbist_done`` falls within 145 ns of the rise on the RTL,
+       against 40 core cycles allowed.
+     - ``+test=mbist`` (15 tests back to back, ``mbist_start`` rising
+       20 ns to 300 ns after ``mbist_done`` in steps of 20 ns), runs
+       r19 and r21
+     - closed
+   * - FR-3
+     - The link FIFO's write side took a record in the first core cycle of
+       the transmitter's soft reset. A readback handed over from the
+       holding register in that cycle was cleared with the FIFO and counted
+       in LINK_DISCARDS, against the Atrium-PUD Interface, section Resets,
+       which keeps the holding register's record for after the reset. The
+       review's rate of about one in eighteen for the SOFT_RESET 0x10 form
+       was not confirmed. The read and the reset packet pass the same link
+       receiver, and the readback entered the FIFO 1, 6, 10 or 14 core
+       cycles ahead of the reset, never in its first cycle. The case fails
+       through the MBIST hold.
+     - medium
+     - The FIFO write and ``in_ready`` toward the holding register are
+       qualified by ``write_open``, which is low in the cycle the reset
+       request arrives.
+     - ``+test=linkreset`` (an MBIST start one core cycle before, in and
+       one after the cycle in which the readback enters the FIFO, the
+       readback after the reset, LINK_DISCARDS equal to the pulse records
+       discarded), ``+test=mbist`` (SOFT_RESET 0x10 ending 6, 7 and 15
+       cycles after the hold), runs r19 and r21
+     - closed
+   * - FR-4
+     - When the writer has already started window t, the engine switches
+       at its next window start, but STATUS bit 0 stays set until the
+       writer's next window start, up to 294 core cycles later. The
+       Atrium-PUD Interface said that the bit clears at the engine switch,
+       and the model never switched the shaper set in this case.
+     - low
+     - None in the RTL, which is right. The Atrium-PUD Interface and the
+       model clear the pending bit when both the shaper set and the engine
+       set have switched.
+     - ``+test=config`` (a commit against a lagging engine, STATUS polled
+       18 times against the model), model self-test (tells the old model
+       from the new), runs r19 and r21
+     - closed

@@ -335,7 +335,11 @@ reset. Records in the record FIFO are lost, and those in the link
 transmitter are discarded and counted in LINK_DISCARDS. The datapath
 restarts by itself 16 core cycles after ``mbist_done`` rises, with its
 configuration kept. A rising edge of ``mbist_start`` during a test is
-ignored, and ``rst_n`` ends a test and clears its result.
+ignored, and ``rst_n`` ends a test and clears its result. A rising edge after
+``mbist_done`` has risen starts the next test once the controller is idle,
+also while the datapath still restarts (Atrium-PUD Interface, section Test
+and MBIST pins). On release 1.1 parts an edge in that restart is lost
+(Errata of release 1.1 parts).
 
 
 Spare cells
@@ -465,6 +469,66 @@ drivers, so each input arc starts at the pin with the transition the user
 applies. ``test_mode`` and ``scan_en`` are held at 0. To time the chip
 itself, read the kit's Liberty of one corner, ``atrium.v``, the SPEF of the
 same corner and a mode's SDC, and propagate the clocks.
+
+
+Errata of release 1.1 parts
+===========================
+
+Release 1.1 parts have three functional faults that release 1.2 corrects.
+Each can be avoided by the host. The workarounds also run unchanged on
+release 1.2 parts.
+
+.. list-table:: Errata of release 1.1
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Item
+     - Symptom at the pins
+     - Workaround
+   * - FR-1
+     - A channel SOFT_RESET or an MBIST start that lands within about 14
+       core cycles after the engine switch of a commit leaves the channel
+       with the new PEAK_THRESHOLD and PASS_LIMIT but the old template,
+       TEMPLATE_OFFSET and phase gains. Every pulse then gives repeated
+       records until the next commit. STATUS bit 0 reads 0 after the reset,
+       and reads of the staged registers show the new values.
+     - Before a channel SOFT_RESET or an MBIST start, wait until STATUS bit
+       0 (pending) reads 0 on every channel with a commit outstanding. The
+       pending bit clears only after the template has loaded. Otherwise
+       commit the set again after the reset.
+   * - FR-2
+     - A rising edge of ``mbist_start`` 20 ns to 120 ns after
+       ``mbist_done`` rises starts no test. ``mbist_done`` stays high, and
+       ``mbist_done``, ``mbist_fail`` and MBIST_STATUS keep the previous
+       result, so a retest can report a stale pass.
+     - Raise ``mbist_start`` no earlier than 200 ns after ``mbist_done``
+       rises. Otherwise check that ``mbist_done`` falls within 40 core
+       cycles of the rise, and raise ``mbist_start`` again if it does not.
+   * - FR-3
+     - A readback that enters the link transmitter in the first core cycle
+       of its soft reset is discarded with the records there. Its answer
+       never arrives, and LINK_DISCARDS counts it with the pulse records.
+       The case was shown with an MBIST start. With SOFT_RESET 0x10 the read
+       and the reset come through the same link receiver, and simulation of
+       release 1.1 never placed the readback in that cycle.
+     - Wait for the answer to every read before a SOFT_RESET 0x10 or an
+       MBIST start. Otherwise treat a read that is unanswered after such a
+       reset as lost and read again.
+
+Release 1.1 and release 1.2 parts differ only in these three faults. Both
+read 0xA7D1 in ID, so the host cannot tell them apart by a register.
+
+
+Masks of release 1.2
+====================
+
+Release 1.2 is a metal-only change of release 1.1 (Atrium-PUD
+Specification, section Metal-only change of release 1.2). It changes nine
+masks: Metal1 to Metal5 and Via1 to Via4, with the metal fill of Metal2 to
+Metal5. A layer-by-layer comparison of the two GDS files finds 13 of 55
+layers changed and no other (``make eco-masks``, run r20). The front-end
+layers (Activ, GatPoly, the implants and Cont), the Metal1 fill and the top
+metals with their vias are those of release 1.1.
 
 
 Known limits

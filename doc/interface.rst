@@ -285,10 +285,10 @@ registers below. Writes to read-only registers are ignored.
 Configuration is double-buffered in each channel. Writes go to a staging set,
 and a commit tags the staged set with a window number. The channel's shaper
 set and engine set then switch to the staged values at that window, as
-defined in the Atrium-PUD Specification, section Configuration switch. Until
-the engine has switched the commit is pending, and writes to the channel's
-staged registers and further commits to the channel are refused and counted
-in REFUSED_WRITES. A read of a staged register returns the staged value. The
+defined in the Atrium-PUD Specification, section Configuration switch. The
+commit is pending until both sets have switched, and while it is pending
+writes to the channel's staged registers and further commits to the channel
+are refused and counted in REFUSED_WRITES. A read of a staged register returns the staged value. The
 staging and active sets are reset by ``rst_n`` only, to the values in the
 table.
 
@@ -447,7 +447,8 @@ return 0. The shaper set is 0x00 to 0x09, and the engine set is 0x0A to
 0x10 and the template. A freshly reset chip has templates of zero. It
 records peaks but subtracts nothing. At their reset values (b = 0, a = 0)
 the sections pass their input unchanged, and a gain of 0x8000 is 1.0. The
-engine is busy from the start of a window to its end. The overflow bit is
+engine is busy from the start of a window to its end, and STATUS bit 1 also
+stays high through the carry sweep between two windows. The overflow bit is
 sticky. STATUS bits 1 and 2, DROP_COUNT, REFUSED_WRITES, WINDOW, PENDING_TAG
 and the pending commit are cleared by ``rst_n`` and by the channel's soft
 reset, which leaves the configuration as it is. Only a write to a staged
@@ -650,11 +651,16 @@ and then high for at least 100 ns each. Its rising edge clears the previous
 result, drives ``mbist_done`` low and tests all nine SRAMs together in about
 10,300 core cycles (90 us). ``mbist_done`` then rises, with ``mbist_fail``
 high if any SRAM failed, and both hold until the next rising edge of
-``mbist_start`` or ``rst_n``. A rising edge of ``mbist_start`` during a test
-is ignored, and ``rst_n`` ends a test and clears its result. The result per
-SRAM can be read back in MBIST_STATUS. While the test runs the datapath is
-held in reset, and at its end the chip restarts the datapath by itself, with
-the configuration kept.
+``mbist_start`` or ``rst_n``. ``rst_n`` ends a test and clears its result.
+The result per SRAM can be read back in MBIST_STATUS. While the test runs
+the datapath is held in reset, and at its end the chip restarts the datapath
+by itself, with the configuration kept.
+
+A rising edge of ``mbist_start`` during a test, before ``mbist_done`` rises,
+is ignored. A rising edge after ``mbist_done`` has risen starts the next
+test, also while the chip still restarts the datapath after the previous
+one. Such an edge is held until the MBIST controller is idle, and
+``mbist_done`` falls within 40 core cycles of it.
 
 
 Resets
@@ -705,7 +711,8 @@ handed to the record path before the reset are still sent. A link transmitter
 reset discards the records waiting in the link transmitter, at most eight,
 and counts them in LINK_DISCARDS (Contention and ordering). Records in the
 record FIFO and the readback holding register are kept and follow after the
-reset.
+reset. This includes a readback that the holding register offers to the link
+transmitter in the core cycle in which the reset arrives.
 
 
 Contention and ordering
@@ -721,24 +728,37 @@ Commit against a lagging engine
     A commit with tag t sets the channel's pending bit. The shaper set
     switches at the first window w that the writer starts with (w - t),
     taken as a signed 16-bit number, at least 0. The engine set switches at
-    the first window e that the engine starts with (e - t) at least 0, and
-    the pending bit clears there. Until then writes to staged registers and
+    the first window e that the engine starts with (e - t) at least 0.
+    PEAK_THRESHOLD and PASS_LIMIT change at the start of window e, and the
+    template, TEMPLATE_OFFSET and the phase gains about 14 core cycles
+    later, once pass 1 has carried the last peak of the previous window.
+    The pending bit (STATUS bit 0) clears when both the shaper set and the
+    engine set have switched. Until then writes to staged registers and
     commits to the channel are refused and counted in REFUSED_WRITES, and
     the FPGA can poll STATUS bit 0. Both sets switch at window t when the
     commit's last byte is sent at least 1 us before the first sample of
     window t is driven at the ADC pins. If the writer has already started
     window t, the shaper set switches at the writer's next window while the
     engine set still switches as above, so the windows between them are
-    processed with a set they were not shaped with.
+    processed with a set they were not shaped with. The pending bit then
+    stays set until the writer's next window starts, up to 294 core cycles
+    after the engine has switched.
 
 A commit whose tagged window is dropped
     The engine set switches at the first window started after the drop, and
-    the pending bit clears there. A drop does not leave a commit pending.
+    the pending bit clears once the shaper set has switched as well. A drop
+    does not leave a commit pending.
 
 Commits and soft resets
-    A channel soft reset clears a pending commit without switching. A commit
-    that reaches a channel while it is in soft reset is ignored and not
-    counted. Writes to staged registers during a soft reset are accepted.
+    A channel soft reset, or the hold of an MBIST test, that begins before
+    the engine switch clears the pending commit, and the engine keeps its
+    whole old set. One that begins after the switch leaves the whole new
+    engine set, with its template, TEMPLATE_OFFSET and phase gains, even
+    when it begins in the 14 core cycles between the switch and their load.
+    A shaper set
+    that has already switched stays switched. A commit that reaches a
+    channel while it is in soft reset is ignored and not counted. Writes to
+    staged registers during a soft reset are accepted.
 
 Readback against a full record path
     A read loads the single readback holding register if it is empty. If it
@@ -790,7 +810,10 @@ MBIST against traffic
     lost and not counted. The link transmitter is reset as by SOFT_RESET, so
     the records in its FIFO are discarded and counted in LINK_DISCARDS, and a
     record already offered on the bus is finished first and not counted. A
-    read during the test waits in the holding register. At the end the record
+    read during the test waits in the holding register. A read of
+    LINK_DISCARDS while the hold lasts returns the count from before the
+    test, and the records that the test discarded show in a read after the
+    hold. At the end the record
     FIFO and the arbiter are emptied, the credit counts are cleared, and the
     soft resets are released 16 core cycles later. The configuration and the
     MBIST result are kept.
@@ -801,7 +824,9 @@ Link transmitter reset against a record in flight
     ``link_out_ready`` stays low, and is not counted. The reset then discards
     the records in the link transmitter's FIFO of eight, counts them in
     LINK_DISCARDS and clears the reading side of that FIFO before its writing
-    side. Apart from an MBIST run, every record that a channel has handed to
+    side. The FIFO takes no record in the core cycle in which the reset
+    arrives, so a readback handed over in that cycle stays in the holding
+    register and is sent after the reset. Apart from an MBIST run, every record that a channel has handed to
     the record path either leaves on the bus or is counted in LINK_DISCARDS.
 
 Simultaneous soft resets

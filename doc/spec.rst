@@ -363,15 +363,34 @@ look-ahead.
 Configuration switch
 --------------------
 
-A commit with tag t sets the channel's pending bit. The shaper set switches to
-the staged values at the first sample of the first window w that the writer
-starts with (w - t) >= 0 as a signed 16-bit number. The engine set
-(PEAK_THRESHOLD, PASS_LIMIT, TEMPLATE_OFFSET, the four phase gains and
-TEMPLATE) switches at the start of the first window e with (e - t) >= 0, and
-the pending bit clears there. A tagged window that is dropped thus switches at
-the next window started. While pending, the staging set is frozen (Atrium-PUD
-Interface, section Registers), and repeating the shaper switch at later
-windows has no effect.
+A commit with tag t sets both halves of the channel's pending state, one for
+the shaper set and one for the engine set. The shaper set switches to the
+staged values at the first sample of the first window w that the writer
+starts with (w - t) >= 0 as a signed 16-bit number, and clears its half. The
+engine set (PEAK_THRESHOLD, PASS_LIMIT, TEMPLATE_OFFSET, the four phase gains
+and TEMPLATE) switches at the start of the first window e with (e - t) >= 0.
+A tagged window that is dropped thus switches at the next window started.
+While pending, the staging set is frozen (Atrium-PUD Interface, section
+Registers).
+
+The engine set switches in two steps. PEAK_THRESHOLD and PASS_LIMIT change
+at the window start, and the same edge sets the flag ``template_switch``.
+TEMPLATE, TEMPLATE_OFFSET and the gains load about 14 core cycles later,
+when pass 1 has carried the previous window's last peak, which still needs
+the old template. The load clears the flag and the engine's half of the
+pending state. STATUS bit 0 is the OR of the two halves, so it clears when
+both sets have switched. When the writer has already started window t at
+the commit, the shaper set switches at the writer's next window start,
+which can come up to 294 core cycles after the engine switch, and STATUS
+bit 0 stays set until then.
+
+The active sets and ``template_switch`` are reset by ``rst_n`` alone. In the
+first cycle of a channel reset a set flag completes the load, so a channel
+reset after the switch leaves the whole new engine set. A channel reset
+before the switch clears the pending state, and the engine keeps the whole
+old set. The MBIST hold acts through the channel resets and has the same
+outcome. The load on a channel reset adds no flop to the engine, only a few
+gates a channel.
 
 PASS_LIMIT of 0 acts as 1 and values above 8 act as 8. A TEMPLATE_OFFSET
 above T - 1 acts as T - 1, where T = ``TEMPLATE_LENGTH``.
@@ -614,11 +633,20 @@ suppressed. The controller therefore raises ``bist_en`` at least 8 cycles
 before its first operation and lowers it at least 11 cycles after its last.
 
 At the end ``mbist_done`` rises and ``mbist_fail`` gives the OR of the fail
-bits. The controller empties the record FIFO and the arbiter, clears the
-channels' record credits and releases the soft resets 16 cycles later, so
-the datapath restarts with its configuration kept. The results stay until the
-next ``mbist_start`` or ``rst_n``. For the hand-over, ``+test=mbist`` must
-pass on the final netlist.
+bits. The controller then stays in LEAVE for the 16 cycles in which the
+held soft resets finish, and in RESTART for one more. It empties the record
+FIFO and the arbiter, clears the channels' record credits and releases the
+soft resets, so the datapath restarts with its configuration kept, and
+returns to IDLE. The results stay until the next ``mbist_start`` or
+``rst_n``. For the hand-over, ``+test=mbist`` must pass on the final
+netlist.
+
+The controller starts a test from IDLE on a rise of the synchronized
+``mbist_start``. A rise seen after ``done`` has risen, while the controller
+is in LEAVE or RESTART, is kept in one flop (``start_held``), and the next
+test starts when the controller reaches IDLE. A rise during a running test,
+before ``done`` rises, is ignored. ``mbist_done`` falls within 40 core
+cycles of a rise after ``done``, and within 145 ns on the RTL.
 
 
 Resets
@@ -676,6 +704,13 @@ A FIFO side whose partner domain is in reset neither accepts nor presents
 data. Each side learns of its partner's reset through a ``sync_2ff``. The
 link transmitter resets the reading side before the writing side to keep a
 Gray pointer from jumping by more than one code inside a synchronizer.
+
+The link FIFO's write and the ``in_ready`` toward the holding register are
+both qualified by ``write_open``, which is high while the writing side runs
+and the transmitter's soft reset input is low. No record is written in the
+core cycle in which the reset request arrives, so a readback offered in that
+cycle stays in the holding register and is sent after the reset. A record
+already in the FIFO is discarded and counted.
 
 
 Size
@@ -1036,6 +1071,47 @@ the trees are built, because the tree builder stops on a dont_touch sink.
 Every spare is in the final netlist, in LVS and in the views.
 
 
+Metal-only change of release 1.2
+================================
+
+Release 1.2 corrects three faults of release 1.1 on its base layers
+(Atrium-PUD Design Review, rows FR-1 to FR-3). The changes to the RTL are
+those described under Configuration switch, Memories and MBIST and Resets.
+In release 1.1 ``template_switch`` was cleared by the channel reset, the
+controller dropped a rise of ``mbist_start`` that came in LEAVE or RESTART,
+and the link FIFO took a record in the first cycle of the transmitter's soft
+reset.
+
+The patched RTL is synthesized with the same script as release 1.1. The
+two netlists are compared by simulation signatures, with registers matched
+by name, and the nets whose signatures differ give the change. Seven nets
+of the base take a new function, and four register reset pins are
+reconnected, those of ``template_switch`` in the four channels, from the
+channel reset to the chip reset. The new logic is built from spare cells of
+the 1.1 base, 25 spare gates and one spare flop of ten groups (run r20).
+The flop holds ``start_held``. Its clock pin has hung on the ``core_clk``
+tree since release 1.1, so no clock tree changes. Each spare is wired in
+place of its tie connections (Spare cells).
+
+No cell is added, removed, moved or resized. Only the touched nets are
+rerouted, and every other wire of the 1.1 layout stays as it is.
+
+.. list-table:: Figures of the change (run r21)
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Figure
+     - Value
+   * - Nets rerouted
+     - 86, of which 82 have other pins (goal at most 91)
+   * - Wire added
+     - 9,371 um, 15.7 mm on the rerouted nets
+   * - Worst setup slack at slow, func and mbist
+     - +1.011 ns, as in release 1.1
+   * - Worst hold slack over modes and corners
+     - +0.081 ns, as in release 1.1
+
+
 Timing budgets
 ==============
 
@@ -1172,8 +1248,9 @@ Verification
 The testbench ``atrium_tb`` drives the pins alone and compares every record
 and readback with the reference model, which writes the expected streams of
 each run into ``tests/cases`` (``tests/gen_cases.py``). A run is chosen with
-``+test=NAME``. The twelve runs of the sign-off simulate 2.5 ms together and
-take 7.5 s of Verilator time, at most 1.3 s each. Figures are from the RTL.
+``+test=NAME``. The twelve runs of the sign-off simulate 5.4 ms
+together and take 11.5 s of simulator time. Figures are from the RTL
+of release 1.2 (run r20).
 
 .. list-table:: Bench runs
    :header-rows: 1
@@ -1192,8 +1269,9 @@ take 7.5 s of Verilator time, at most 1.3 s each. Figures are from the RTL.
      - 4.00 passes per window
    * - ``config``
      - staged sets, commits against a lagging engine, refused writes,
-       readback of every staged register
-     - 248 records, 132 readbacks
+       readback of every staged register, STATUS polled 18 times after a
+       commit against a lagging engine until both sets have switched
+     - 254 records, 151 readbacks
    * - ``readback``
      - reads and writes back to back with the link stalled, every write
        lands, READ_DROPS exact
@@ -1204,8 +1282,10 @@ take 7.5 s of Verilator time, at most 1.3 s each. Figures are from the RTL.
      - 744 records, 5 restarts after drops
    * - ``linkreset``
      - link transmitter reset with ``link_out_ready`` held low at each beat
-       and with random ready, LINK_DISCARDS exact
-     - 8 records discarded and counted
+       and with random ready, LINK_DISCARDS exact. An MBIST start one core
+       cycle before, in and one after the cycle in which a readback enters
+       the link FIFO, with the readback sent after the reset
+     - 91 records discarded and counted
    * - ``resets``
      - scan shift and capture followed by a chip reset, a chip reset in
        mid-traffic, each channel soft reset alone and all soft resets
@@ -1213,14 +1293,20 @@ take 7.5 s of Verilator time, at most 1.3 s each. Figures are from the RTL.
        reset and a chip reset that end while ``flash_gate`` is high
      - 310 records
    * - ``resetsweep``
-     - resets in each cycle of the transfers between clocks (Resets, below)
-     - 16 chip resets, 8 channel and 4 link soft resets, 826 records
+     - resets in each cycle of the transfers between clocks (Resets, below).
+       48 channel soft resets in 5 ns steps and 20 MBIST starts in 8 ns
+       steps across an engine switch, each leaving one whole engine set
+     - 16 chip resets, 8 channel and 4 link soft resets, 1,058
+       records
    * - ``mbist``
      - three tests, with the link running, stalled with records queued and
        right after, with status, discards and configuration kept, and the
        third ending during a flash with channel soft resets ending just
-       before and after its hold
-     - 3 passing tests, 56 records, 25 readbacks
+       before and after its hold. Then 15 tests back to back, each started
+       20 ns to 300 ns after ``mbist_done`` in steps of 20 ns, with
+       ``mbist_done`` low within 40 core cycles of the rise
+     - 18 passing tests, 68 records, 27
+       readbacks
    * - ``edges``
      - pile-up across window boundaries, off-grid pulses, carry saturation,
        the slowest pole
@@ -1318,7 +1404,9 @@ reset may leave after it.
        cycles before the hold does and SOFT_RESET 0x0A 5 to 13 cycles after
        it, 9 and 9 on the RTL. Channels 0 and 2 restart from the end
        of the hold, channels 1 and 3 from the end of their soft reset. A
-       read behind the packets waits in the holding register
+       read behind the packets waits in the holding register. SOFT_RESET
+       0x10 ending 6, 7 and 15 cycles after the hold, with whole records
+       after it and LINK_DISCARDS exact
 
 A reset that ends with ``flash_gate`` high starts the stream at the first
 sample the channel takes, and the synchronizers place that sample only
@@ -1368,11 +1456,27 @@ the length of the previous test at the pins. That length varies by less
 than a core cycle from test to test. The last byte is taken by the first
 ``link_clk`` edge at or after 39 ns before the predicted rise.
 
-A link transmitter soft reset that outlasts the hold is not exercised. The
-only test that the bench can time in this way runs with ``link_out_ready``
-low, where the transmitter stays in reset until the stalled record leaves.
-A soft reset of the transmitter there would also hide a hold that never
-reached it.
+A link transmitter soft reset that outlasts the hold is placed in the last
+cycles of a test of ``+test=mbist`` in the same way, with SOFT_RESET 0x10
+ending 6, 7 and 15 core cycles after the end of the hold. The records after
+it must be whole, and LINK_DISCARDS must equal the records discarded.
+
+The engine switch of ``+test=resetsweep`` places a channel soft reset in 48
+trials 5 ns apart and an MBIST start in 20 trials 8 ns apart across the
+switch and the template load that follows it. After each, every segment of
+the stream must run with one whole set, old or new, against the model.
+``+test=mbist`` checks from the pins that ``mbist_done`` falls within 40
+core cycles of every rise that comes after it. ``+test=linkreset`` checks
+that the readback arrives after the reset in each of its three placements.
+The SOFT_RESET 0x10 form of that case cannot be placed. The read and the
+reset packet share the link receiver, and on the 1.1 RTL the readback
+entered the link FIFO 1, 6, 10 or 14 core cycles ahead of the reset, never
+in its first cycle. ``+test=config`` polls STATUS 18 times after a commit
+against a lagging engine and compares each answer with the model, which
+clears the pending bit only when both sets have switched. A self-test of
+the model tells it from the model of release 1.1, which cleared the bit at
+the engine switch and never switched the shaper set when the writer had
+already started the tagged window.
 
 Mutants
 -------
