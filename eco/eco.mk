@@ -14,7 +14,7 @@ ECO_SIGNOFF_DIR ?= build/signoff-eco
 ECO_OWN_DIR := $(ECO_DIR)/own
 
 .PHONY: signoff eco-source eco-synth eco-diff eco-layout eco-gds signoff-eco eco-checks eco-equiv eco-gate-mbist \
-	eco-random-start eco-record-count eco-xcheck-rtl
+	eco-random-start eco-record-count eco-xcheck-rtl eco-masks eco-picture
 
 # the 1.1 base from its frozen scripts, then the change and its sign-off
 signoff: signoff-eco
@@ -89,6 +89,19 @@ $(ECO_LAYOUT_DIR)/atrium.gds: $(ECO_LAYOUT_DIR)/merged.gds $(call stamp,eco-fill
 	$(PYTHON_EXE) flow/fill.py --gds $< --top atrium --threads 8 --out $@ \
 		> $(ECO_LAYOUT_DIR)/fill.log 2>&1 || { tail -20 $(ECO_LAYOUT_DIR)/fill.log; exit 1; }
 	grep -h '^fill:' $(ECO_LAYOUT_DIR)/fill.log
+
+# picture of the spare cells and nets of the change, for the documents
+eco-picture: $(ECO_LAYOUT_DIR)/change.png
+
+$(ECO_LAYOUT_DIR)/change.png: $(ECO_LAYOUT_DIR)/atrium.def $(call stamp,eco-picture,$(STAMP_DIR)/eco-layout.hash eco/picture.tcl)
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_splash eco/picture.tcl > $(ECO_LAYOUT_DIR)/picture.log 2>&1 \
+		|| { tail -20 $(ECO_LAYOUT_DIR)/picture.log; exit 1; }
+
+# the layers on which the change's GDS differs from the base's
+eco-masks: $(ECO_LAYOUT_DIR)/atrium.gds $(LAYOUT_DIR)/atrium.gds
+	$(PYTHON_EXE) eco/mask_compare.py $(LAYOUT_DIR)/atrium.gds $(ECO_LAYOUT_DIR)/atrium.gds --threads 4 \
+		> $(ECO_DIR)/masks.txt 2>&1 || { tail -20 $(ECO_DIR)/masks.txt; exit 1; }
+	grep -v ' same,' $(ECO_DIR)/masks.txt
 
 # routed netlist of the change against the patched RTL, in functional mode
 ECO_EQUIV_DIR := $(ECO_DIR)/equiv

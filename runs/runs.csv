@@ -16,3 +16,6 @@ r15,7d6fecd,signoff (release),0.969,0.000,0.033,0,0,98058,1654423,clean checkout
 r16,d063ec8,signoff (no bench),1.037,0.000,0.080,0,0,100174,1682163,spare groups and decap in; input-port hold repaired to 0.2 ns; 22 checks run and passed
 r17,18c7997,signoff --record,1.011,0.000,0.081,0,0,100163,1682070,SIGNOFF PASS and every own check; port hold to 0.25 ns; runs/signoff.csv recorded
 r18,ec56e59,signoff (release),1.011,0.000,0.081,0,0,100163,1682070,clean checkout; SIGNOFF PASS (31 checks) and every own check; extra DRC rules clean on the release GDS
+r19,2a3bcf3,rtl bench,,,,,,,,"cases of FR-1 to FR-3 fail on the 1.1 RTL (resetsweep, mbist, linkreset) and pass with the fixes; 12 runs"
+r20,1e8ad75,signoff (change),1.011,0.000,0.081,0,0,100163,1682070,"first layout of the change wrong on channel 0 (nets taken by name); second: 29 checks passed, power and drop failed on the workload run's name"
+r21,aa1e5a5,signoff --record (change),1.011,0.000,0.081,0,0,100163,1682070,"SIGNOFF PASS (31 checks) and every own check on the change; 86 nets rerouted, no cell added, removed, moved or resized"
