@@ -12,93 +12,112 @@ core clock, with nine 512x64 SRAMs, 85 pads, full scan and memory BIST.
 
 <img src="doc/images/atrium_routed.png" width="360" alt="routed chip">
 
-Release 1.1, the mask base. The chip is **signed off**: the release run r18
-(`make signoff` from a clean checkout of commit ec56e59) gave SIGNOFF PASS
-from the sign-off command in all four modes (`func`, `mbist`, `shift`,
-`capture`), and every own check passed; `signoff/pending` is empty. Release
-1.1 adds 64 spare groups for metal-only fixes, 2.92 nF of decap in the core
-rows ([picture](doc/images/atrium_spares.png)), and 0.1 ns or more of hold
-on every port path. The RTL stays frozen at commit f4ae432. Release 1.0
-remains buildable from commit a5bac33.
+Release 1.2 corrects three functional faults of release 1.1 by a metal-only
+change on the 1.1 mask base: a channel soft reset or MBIST start just after
+an engine switch left a half-switched engine set, a restart of MBIST soon
+after `mbist_done` was lost, and a readback handed to the link in the first
+cycle of a transmitter reset was discarded (Atrium-PUD Design Review, rows
+FR-1 to FR-3). The fixes are patches in [eco/](eco/) to a copy of the frozen
+RTL, bench, cases and model, and the change uses 25 spare gates and one
+spare flop of the 1.1 base, with no cell added, removed, moved or resized.
+The change is **signed off** by run r21 at commit aa1e5a5: SIGNOFF PASS of
+`signoff/atrium_eco.toml` in all four modes (`func`, `mbist`, `shift`,
+`capture`) with its frozen table and goals, and every own check passing on
+the change's layout ([picture](doc/images/atrium_change.png)). Release 1.2
+itself is **not yet released**: its release run from a clean checkout, with
+the kit's extra DRC rules on the change's GDS, is still to come.
+
+Release 1.1 (the base, with the errata of the Atrium-PUD Integration Notes)
+is built by the frozen scripts of this checkout, and `make signoff-base`
+signs it off; it is also buildable from commit ec56e59, and release 1.0 from
+commit a5bac33.
 
 ## Targets and results
 
-Figures from the release run r18 (`make signoff` from a clean checkout of
-commit ec56e59) unless a row says otherwise; records in [runs/](runs/).
+Figures of the change from run r21 (commit aa1e5a5, `signoff run
+signoff/atrium_eco.toml --record` and `make eco-checks` on the layout built
+at commit 1e8ad75); figures of the 1.1 base from its release run r18 (commit
+ec56e59). Records in [runs/](runs/).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off command verdict | SIGNOFF PASS | SIGNOFF PASS, 31 checks | r18 |
-| Own checks (reset X check, scan shift, clock trees and trunks, port timing, current density, TM2 spacing, routed-netlist equivalence, gate-level MBIST, random-start resets, record count proof) | all pass | all pass | r18 |
-| Passes per 128-sample window, one overloaded channel | at least 4.0 | 4.00 | r18 |
-| Link cycles per record while streaming | at most 4.0 | 4.000 | r18 |
-| Testbench: twelve runs on RTL, synthesized and final netlists, and the SRAM fault run | all pass, under 40 s together | all pass, 8.0 s | r18 |
-| MBIST on the final routed netlist, good SRAMs and a stuck bit | pass, fault reported | pass; 0xC001 and 0xC1FF reported | r18 (`make gate-mbist`) |
-| Mutants: all modules / control logic | 26 of 30 / 14 of 20 | 30 of 30 / 19 of 20 | r18 |
-| Coverage: lines / branches | 90% / 90% | 99.7% / 98.8% | r18 |
-| Setup at slow with 5% OCV, func and mbist / shift and capture | 0 ns | +1.011 / +2.684 ns | r18 |
-| Hold at slow and fast, worst over all modes | 0 ns | +0.081 ns (shift, fast) | r18 |
-| Hold of every port path, each mode at slow and fast | at least 0.1 ns | +0.173 ns (`adc3_data`, func, slow) | r18 (`make port-timing`) |
-| Hold between clock trees in capture | 0 ns | +0.081 ns | r18 |
-| Port skew at port registers | 0.5 / 0.6 / 1.2 ns, 1.5 ns in test modes | 0.073 ns in func and mbist, 0.434 ns in shift and capture | r18 |
-| Static IR drop per rail at flash-burst power (110.5 mW), and at 1.25 times it | 1.6% / 2% | 0.344% / 0.43% | r18, [excerpt](runs/r18-ir-drop.txt) |
-| Supply current density at 1.25 times flash-burst power | under 50% of the LEF DC limit | 22.3% of the limit (0.446 of the half) | r18, [excerpt](runs/r18-current-density.txt) |
-| Clock trunks from each pad to the first buffer level | twice minimum width | met on all eight trunk nets | r18 |
-| TopMetal2 spacing beside wide lines (TM2.bR) | 5 um over 50 um runs | met | r18 |
-| DRC (main and density rules) and LVS of the sealed, filled GDS | clean | clean | r18 |
-| DRC, the kit's extra rules | clean | clean: 863 rules with density, run on their own on the release GDS in 96 min | r18 |
-| Equivalence of the final netlist with synthesis / with the RTL | proved | proved by the sign-off / proved by `make equiv-final`; the sign-off's own RTL comparison samples 540 of 44,290 points | r18 |
-| Cells | about 81,000 planned, 162,000 ceiling | 81,033 synthesized, 100,163 placed with buffers, tree and spares | r18 |
-| Spare cells | 1 to 2% of the placed cells, every cell within about 150 um of a group | 64 groups, 1,664 cells (1.8%); every cell within 155 um along each axis, 215 um in a straight line | r18 |
-| Decap | as far as the free rows allow | 89,750 cells, 1.049 mm2, 2.92 nF; 34.9% of the free sites kept | r18 |
-| Die area (outline goal) | at most 9.01 mm2 | 8.988 mm2 (2,998 um square) | r18 |
-| Core utilization at the start / channel bands after placement | 53% / at most 60% | 53.2% / 52.0% to 53.8% | r18 |
-| Global-route overflow, router DRC, antennas | none | none | r18 |
-| CI on a clean clone (`.ci/run`) | about 20 min | 6 passed in 5 min 13 s | commit ec56e59 |
+| Sign-off command verdict, the change | SIGNOFF PASS | SIGNOFF PASS, 31 checks | r21 |
+| Sign-off command verdict, the 1.1 base | SIGNOFF PASS | SIGNOFF PASS, 31 checks | r18 |
+| Frozen: cells added, removed, moved, resized | 0 | 0, 0, 0, 0 | r21 |
+| Frozen: nets rerouted | at most 91 (the 83 nets whose pins the plan changed, plus one in ten) | 86 | r21 |
+| Own checks on the change (reset X check, scan shift, clock trees and trunks, port timing, current density, TM2 spacing, routed-netlist equivalence with the patched RTL, gate-level MBIST, random-start resets, record count proof) | all pass | all pass | r21 |
+| Cases of FR-1, FR-2, FR-3 on the 1.1 RTL | fail | fail (`resetsweep`, `mbist`, `linkreset`) | r19 |
+| Each fix taken back out (planted faults) | bench fails | fails, 3 of 3 | r21 |
+| Passes per 128-sample window, one overloaded channel | at least 4.0 | 4.00 | r21 |
+| Link cycles per record while streaming | at most 4.0 | 4.000 | r21 |
+| Testbench: twelve runs on RTL, synthesized and final netlists, and the SRAM fault run | all pass, under 40 s together | all pass, 9.8 s | r21 |
+| Mutants: all modules / control logic | 26 of 30 / 14 of 20 | 30 of 30 / 19 of 20 | r21 |
+| Coverage: lines / branches | 90% / 90% | 99.7% / 98.8% | r21 |
+| Setup at slow with 5% OCV, func and mbist / shift and capture | 0 ns | +1.011 / +2.684 ns | r21 |
+| Hold at slow and fast, worst over all modes | 0 ns | +0.081 ns (shift, fast) | r21 |
+| Hold of every port path, each mode at slow and fast | at least 0.1 ns | +0.173 ns (`adc3_data`, func, slow) | r21 (`make eco-checks`) |
+| Port skew at port registers | 0.5 / 0.6 / 1.2 ns, 1.5 ns in test modes | 0.434 ns in shift and capture | r21 |
+| Static IR drop per rail at flash-burst power (110.5 mW) | 1.6% | 0.344% | r21 |
+| Supply current density at 1.25 times flash-burst power | under 50% of the LEF DC limit | 0.446 of the half | r21 |
+| DRC (main and density rules) and LVS of the sealed, filled GDS | clean | clean | r21 |
+| DRC, the kit's extra rules | clean | not run on the change's GDS; clean on the 1.1 GDS | r18 |
+| Equivalence of the routed netlist with the patched RTL | proved | proved (`make eco-equiv`) | r21 |
+| Masks changed by the change | metal and via layers only | Metal1 to Metal5, Via1 to Via4 and the fill of Metal2 to Metal5; 13 of 55 GDS layers | r20 ([list](runs/r20-mask-compare.txt)) |
+| Wire added by the change | | 9,371 um on 82 nets | r21 |
+| Cells | about 81,000 planned, 162,000 ceiling | 81,033 synthesized in 1.1 (80,813 for the patched RTL), 100,163 placed | r18, r21 |
+| Spare cells | 1 to 2% of the placed cells | 64 groups, 1,664 cells; 1,638 left after the change | r21 |
+| Die area (outline goal) | at most 9.01 mm2 | 8.988 mm2 (2,998 um square) | r21 |
+| CI on a clean clone (`.ci/run`) | about 20 min | 6 passed in 5 min 13 s at commit ec56e59 | ec56e59 |
 
 ## What is closed and what is open
 
 Closed: the specification, interface, review, integration and pin map
-documents; the bit-exact reference model; the RTL at full size; the
-testbench with its SRAM fault run, reset sweep and the resets that end
-during a flash or around the MBIST hold; constraints for `func`, `mbist`,
-`shift` and `capture`; every layout stage from synthesis to the sealed and
-filled GDS with spare groups, decap, an ECO stage with input-port hold
-repair and trunk widening; the own checks; the record count proof; the
-hand-over views (`make views`); CI; and stages keyed on content.
+documents, updated for release 1.2 with the errata of 1.1 parts; the
+bit-exact reference model; the RTL at full size, frozen at release 1.1 with
+the fixes of 1.2 as patches; the testbench with the cases of FR-1 to FR-3;
+constraints for `func`, `mbist`, `shift` and `capture`; every layout stage
+from synthesis to the sealed and filled GDS; the metal-only change stage
+(netlist comparison, spare cell plan, route of the touched nets, comparison
+of the routed netlist); the own checks; the record count proof; the
+hand-over views of the base (`make views`); CI; and stages keyed on content.
 
 Open, or known and listed:
 
+- Release 1.2 is not released: the run of `make signoff` from a clean
+  checkout, the comparison of its rebuilt base DEF with that of r18, the
+  kit's extra DRC rules on the change's GDS and the hand-over views of the
+  change are still to run. The figures above come from a build cache.
+- The FR-3 case as first stated, a read right ahead of SOFT_RESET 0x10,
+  cannot fail on the 1.1 RTL: the read and the reset come through the same
+  link receiver, and the readback never reached the FIFO in the reset's first
+  cycle. The fault is shown through the MBIST hold, whose start the bench
+  places from two register stage counts of the design (r19).
+- The FR-1 sweeps leave single-cycle gaps (7 for the soft reset, 6 and 8 for
+  MBIST), though the two together reach every cycle of the 14-cycle window;
+  the FR-2 check bounds the fall of `mbist_done` at 40 core cycles only.
+- The new wires of the change are long, up to 1 mm, since each channel's
+  template load now reads the channel reset; no path through them is among
+  the worst (r21). The router moved four neighbouring nets (r20).
+- Parts of releases 1.1 and 1.2 read the same ID; the workarounds of the
+  errata run unchanged on both.
 - The kit's extra DRC rules are not part of the sign-off run, which leaves
   them out at this size; they run on their own with
   `signoff/extra/atrium.toml` (`--only drc`, 96 minutes with `-j 8`) and
-  were clean on the release GDS (r18). Both decks mark 987 places where the
-  kit's bond pad meets its I/O cell (Pad.fR on Metal2 to TopMetal2), inside
-  the kit's own cells, which the sign-off notes and does not count.
+  were clean on the 1.1 GDS (r18).
 - One mutant in control logic survives (bit 0 of `in_engine - 1` in the
-  channel 3 engine). `make record-count` proves that the count it touches
-  stays at 0 or 1 while records are taken within 54 cycles of their offer,
-  which holds with `test_mode` low; the specification, section Verification,
-  gives the assumptions. The arbiter's side of that bound is argued, not
-  proved.
-- The sign-off command's own RTL comparison leaves 540 of 44,290 points
-  (the engines' wide arithmetic registers) to random runs; the project's
-  equivalence job proves them (r18).
-- The routed SRAM clock advance is 0.67 ns at slow and 0.29 ns at fast
-  against the planned 0.9 ns; hold at the SRAM inputs keeps 0.088 ns at fast
-  (r18, r15: 0.11 ns).
-- The ADC capture flops of channels 1 and 3 are placed in the middle and
-  east columns, away from their pads and the port bands of the plan. The
-  `adc_clk` tree spans the core, and in scan shift and capture its registers
-  lie 0.39 ns behind the `core_clk` registers (Atrium-PUD Design Review,
-  row IR-12).
-- A link transmitter soft reset that outlasts the MBIST hold is not
-  exercised by the bench.
-- Decap is sized from the switched charge of a cycle, but the sign-off
-  analyses static drop only, so the droop within a cycle is not simulated.
-- The worst supply wire's current density rose from 0.334 to 0.446 of half
-  the limit with the decap in the rows; the cause on that one rail segment
-  was not traced further (r17).
+  channel 3 engine). `make record-count` (and `make eco-record-count` on the
+  patched engine) proves that the count it touches stays at 0 or 1 while
+  records are taken within 54 cycles of their offer; the arbiter's side of
+  that bound is argued, not proved.
+- The routed SRAM clock advance is 0.67 ns at slow against the planned
+  0.9 ns; hold at the SRAM inputs keeps 0.088 ns at fast.
+- The ADC capture flops of channels 1 and 3 are placed away from their pads,
+  and in scan shift and capture the `adc_clk` registers lie 0.39 ns behind
+  the `core_clk` registers (Atrium-PUD Design Review, row IR-12).
+- Decap is sized from the switched charge of a cycle, but the droop within a
+  cycle is not simulated; the worst supply wire's current density rose from
+  0.334 to 0.446 of half the limit with the decap in 1.1, and the cause on
+  that rail segment was not traced further.
 - PEAK_THRESHOLD must lie above about 5% of the largest pulse, since
   quarter-phase templates leave up to 4.7% residue (r01).
 
@@ -113,7 +132,11 @@ which also says which tool runs each step.
 | `make ci` | the test command: bench, coverage and mutants through the sign-off command; synthesis and the flow through global placement with its checks; equivalence; early sign-off; floorplan check |
 | `make synth`, `make cells` | synthesis and cells by unit |
 | `make place` | floorplan, power grid, scan swap, placement and spare groups, with pictures and the floorplan check |
-| `make signoff` | every stage to the sealed and filled GDS, then the sign-off command and the own checks |
+| `make signoff` | the 1.1 base to its sealed and filled GDS, then the change on it and its GDS, the change's sign-off and the own checks on its layout |
+| `make signoff-base` | the 1.1 base alone, with its sign-off and own checks |
+| `make eco-layout`, `make eco-gds` | the patched copy, its synthesis, the netlist comparison, the spare cell plan and the change's route, then its GDS |
+| `make signoff-eco`, `make eco-checks` | the change's sign-off and own checks, on a change already built |
+| `make eco-masks` | the GDS layers that the change alters |
 | `make own-checks` | four-state reset check, scan shift, clock structure, port timing, current density, TopMetal2 spacing, equivalence of the routed netlist, MBIST on the routed netlist, reset runs from random starts, record count proof |
 | `make port-timing` | setup and hold of every port group in each mode at both corners, on the sign-off's extraction |
 | `make record-count` | the proof that the engine's count of records found but not taken stays at 0 or 1 (`WAIT_LIMIT` in cycles, 54 by default) |
@@ -152,7 +175,8 @@ dates of a checkout rerun nothing.
 | tb/, tests/ | top-level testbench, SRAM fault injector, generated cases and their generator, the planted fault of the sign-off |
 | constraints/ | SDC per mode |
 | flow/ | floorplan, grid, scan, placement, spare cells, clock tree, decap, routing, ECO, GDS, views and CI stages |
-| signoff/ | sign-off configuration, the locked limits, the pending list and the own checks |
+| eco/ | the fixes of release 1.2 and their cases as patches, the netlist comparison, the spare cell plan, the change's layout stage and its design description |
+| signoff/ | sign-off configurations of the base and of the change, the locked limits, the pending list and the own checks |
 | formal/ | the record count proof |
 | tools/ | synthesis script, equivalence job and the tool-specific make include |
 | runs/ | run table and run records |
