@@ -38,6 +38,9 @@ EQUIV_DIR := build/equiv
 EQUIV_CONSTANTS ?= {scan_en: 0}
 EQUIV_SCAN_CONSTANTS := {scan_en: 0, test_mode: 0}
 
+# $(call equiv_reference,DIR,FILES,LOG) writes the reference of other RTL
+equiv_reference = mkdir -p $(1) && tools/eqcheck/reference.sh $(1) $(2) > $(3) 2>&1 || { tail -20 $(3); exit 1; }
+
 $(EQUIV_DIR)/in/ref.v: $(call stamp,reference,$(RTL) tools/eqcheck/reference.sh)
 	mkdir -p $(EQUIV_DIR)/in
 	tools/eqcheck/reference.sh $(EQUIV_DIR)/in $(RTL) > $(EQUIV_DIR).ref.log 2>&1 \
