@@ -111,9 +111,7 @@ $(ECO_EQUIV_DIR)/atrium.tied.v: $(ECO_LAYOUT_DIR)/atrium.v flow/scan_tie.py
 	python3 flow/scan_tie.py $< $@
 
 $(ECO_EQUIV_DIR)/in/ref.v: $(ECO_SRC)/applied
-	mkdir -p $(ECO_EQUIV_DIR)/in
-	tools/eqcheck/reference.sh $(ECO_EQUIV_DIR)/in $(ECO_RTL) > $(ECO_DIR)/equiv.ref.log 2>&1 \
-		|| { tail -20 $(ECO_DIR)/equiv.ref.log; exit 1; }
+	$(call equiv_reference,$(ECO_EQUIV_DIR)/in,$(ECO_RTL),$(ECO_DIR)/equiv.ref.log)
 
 eco-equiv: EQUIV_DIR = $(ECO_EQUIV_DIR)
 eco-equiv: NETLIST = $(ECO_EQUIV_DIR)/atrium.tied.v
