@@ -67,7 +67,7 @@ ec56e59). Records in [runs/](runs/).
 | Cells | about 81,000 planned, 162,000 ceiling | 81,033 synthesized in 1.1 (80,813 for the patched RTL), 100,163 placed | r18, r21 |
 | Spare cells | 1 to 2% of the placed cells | 64 groups, 1,664 cells; 1,638 left after the change | r21 |
 | Die area (outline goal) | at most 9.01 mm2 | 8.988 mm2 (2,998 um square) | r21 |
-| CI on a clean clone (`.ci/run`) | about 20 min | 6 passed in 5 min 13 s at commit ec56e59 | ec56e59 |
+| CI on a clean clone (`.ci/run`), the change's lock, design, bench, coverage and mutants included | about 20 min | 7 passed in 7 min 22 s | commit 2cf1e5c |
 
 ## What is closed and what is open
 
