@@ -16,8 +16,9 @@ ECO_OWN_DIR := $(ECO_DIR)/own
 .PHONY: signoff eco-source eco-synth eco-diff eco-layout eco-gds signoff-eco eco-checks eco-equiv eco-gate-mbist \
 	eco-random-start eco-record-count eco-xcheck-rtl eco-masks eco-picture
 
-# the 1.1 base from its frozen scripts, then the change and its sign-off
-signoff: signoff-eco
+# the 1.1 base from its frozen scripts to its GDS, then the change, its
+# sign-off and the layers it alters
+signoff: layout signoff-eco eco-masks
 
 # patched copy, with its cases generated again from its model
 eco-source: $(ECO_SRC)/applied
