@@ -83,10 +83,12 @@ hand-over views of the base (`make views`); CI; and stages keyed on content.
 
 Open, or known and listed:
 
-- Release 1.2 is not released: the run of `make signoff` from a clean
-  checkout, the comparison of its rebuilt base DEF with that of r18, the
-  kit's extra DRC rules on the change's GDS and the hand-over views of the
-  change are still to run. The figures above come from a build cache.
+- Release 1.2 is not released: the release run of `make signoff` from a
+  clean checkout of the commit to be released, the kit's extra DRC rules on
+  the change's GDS and the hand-over views of the change are still to run.
+  The figures above come from a build cache. A rehearsal from a clean
+  checkout of commit 94b3610 (r22) passed the sign-off and every own check,
+  rebuilt the base's DEF byte for byte as r18 and the change's DEF as r21.
 - The FR-3 case as first stated, a read right ahead of SOFT_RESET 0x10,
   cannot fail on the 1.1 RTL: the read and the reset come through the same
   link receiver, and the readback never reached the FIFO in the reset's first
