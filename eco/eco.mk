@@ -14,7 +14,7 @@ ECO_SIGNOFF_DIR ?= build/signoff-eco
 ECO_OWN_DIR := $(ECO_DIR)/own
 
 .PHONY: signoff eco-source eco-synth eco-diff eco-layout eco-gds signoff-eco eco-checks eco-equiv eco-gate-mbist \
-	eco-random-start eco-record-count eco-xcheck-rtl eco-masks eco-picture
+	eco-random-start eco-record-count eco-xcheck-rtl eco-masks eco-picture eco-views eco-extra-drc
 
 # the 1.1 base from its frozen scripts to its GDS, then the change, its
 # sign-off and the layers it alters
@@ -180,3 +180,19 @@ signoff-eco: $(ECO_LAYOUT_DIR)/atrium.gds $(ECO_SYNTH_DIR)/atrium.v signoff/sour
 	signoff run signoff/atrium_eco.toml --out $(ECO_SIGNOFF_DIR) -j 8 || status=1; \
 	$(MAKE) -k eco-checks || status=1; \
 	exit $$status
+
+# hand-over views of the change (GDS, LEF, Liberty, netlists, extraction,
+# SDCs, pin map, drop and current density), written by the views' own rules
+# from the change's layout and its sign-off run
+ECO_VIEWS_DIR := $(ECO_DIR)/views
+
+eco-views: $(ECO_LAYOUT_DIR)/atrium.gds $(ECO_SIGNOFF_DIR)/report.json
+	$(MAKE) --no-print-directory views VIEWS_DIR=$(ECO_VIEWS_DIR) VIEW_LAYOUT_DIR=$(ECO_LAYOUT_DIR) \
+		$(ECO_OWN_VARIABLES)
+
+# the kit's extra DRC rules on the change's GDS, alone and in a folder of
+# their own (about 96 minutes at 8 threads)
+ECO_EXTRA_DIR ?= build/signoff-eco-extra
+
+eco-extra-drc: $(ECO_LAYOUT_DIR)/atrium.gds
+	signoff run signoff/extra/atrium_eco.toml --only drc --out $(ECO_EXTRA_DIR) -j 8

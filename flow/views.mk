@@ -3,6 +3,9 @@
 VIEWS_DIR := build/views
 VIEWS_WORK := $(VIEWS_DIR)/work
 SIGNOFF_DIR ?= build/signoff
+# the layout the views are written from: the base's by default, the change's
+# through eco-views
+VIEW_LAYOUT_DIR ?= $(LAYOUT_DIR)
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_MODES := func mbist shift capture
 
@@ -10,9 +13,9 @@ VIEW_MODES := func mbist shift capture
 # absolute path so that no rule of the flow rebuilds the layout under
 # parasitics that were extracted from another one. The views also check that
 # the sign-off judged exactly this DEF and GDS.
-VIEW_DB := $(abspath $(LAYOUT_DIR))/atrium.odb
-VIEW_DEF := $(abspath $(LAYOUT_DIR))/atrium.def
-VIEW_GDS := $(abspath $(LAYOUT_DIR))/atrium.gds
+VIEW_DB := $(abspath $(VIEW_LAYOUT_DIR))/atrium.odb
+VIEW_DEF := $(abspath $(VIEW_LAYOUT_DIR))/atrium.def
+VIEW_GDS := $(abspath $(VIEW_LAYOUT_DIR))/atrium.gds
 VIEW_PARASITICS := $(abspath $(SIGNOFF_DIR))/parasitics
 VIEW_REPORT := $(abspath $(SIGNOFF_DIR))/report.json
 VIEW_CHECKED := $(VIEWS_WORK)/layout.sha256
@@ -73,7 +76,7 @@ $(VIEW_PARASITICS)/%.spef:
 # belong to another
 $(VIEW_CHECKED): $(VIEW_DEF) $(VIEW_GDS) $(VIEW_REPORT)
 	mkdir -p $(VIEWS_WORK)
-	for file in $(LAYOUT_DIR)/atrium.def $(LAYOUT_DIR)/atrium.gds; do \
+	for file in $(VIEW_LAYOUT_DIR)/atrium.def $(VIEW_LAYOUT_DIR)/atrium.gds; do \
 		sum=$$(sha256sum < $$file | cut -d' ' -f1); \
 		grep -q "\"$$file\": \"$$sum\"" $(VIEW_REPORT) \
 			|| { echo "views: $$file is not the layout of $(VIEW_REPORT)" >&2; exit 1; }; \
