@@ -413,8 +413,9 @@ Metal-only change of release 1.2). Row FR-4 corrects the Atrium-PUD
 Interface and the reference model, and the RTL is unchanged. Severity is
 graded high, medium or low. Each row stays
 open until its bench run and the sign-off of the changed layout have
-passed. Run r19 shows each case failing on the 1.1 RTL, and run r21 the
-sign-off of the changed layout.
+passed. Run r19 shows each case failing on the 1.1 RTL, run r21 the
+sign-off of the changed layout, and run r23, the release run of 1.2, the
+same sign-off and bench from a clean checkout.
 
 .. list-table::
    :header-rows: 1

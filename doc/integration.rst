@@ -378,50 +378,54 @@ up to date after each release run.
    * - Power at flash burst, typical corner (workload window 39.6 us to
        98.5 us)
      - 110.5 mW
-     - r18
+     - r23
    * - Of it in the core and in the pads
      - 100.3 mW and 10.2 mW
-     - r18
+     - r23
    * - Core supply current at flash burst (100.3 mW at 1.20 V)
      - 83.6 mA
-     - r18
+     - r23
    * - Static IR drop on the worse rail at flash burst, and at 1.25 times it
      - 0.344% (limit 1.6%), 0.43% (limit 2%)
-     - r18
+     - r23
    * - Supply current density at 1.25 times flash-burst power
      - 0.446 of half the LEF DC limit (Metal1)
-     - r18
+     - r23
    * - Setup slack at slow, func and mbist, shift and capture
      - +1.011 and +2.684 ns
-     - r18
+     - r23
    * - Hold slack, worst over modes and corners
      - +0.081 ns (shift and capture, fast)
-     - r18
+     - r23
    * - Hold slack of the port paths, worst
      - +0.173 ns (func, slow, ``adc3_data``)
-     - r18
+     - r23
    * - Port skew at the port registers, functional and test modes
-     - 0.073 ns and 0.434 ns
-     - r18
+     - 0.065 ns and 0.434 ns
+     - r23
    * - Scan chains
      - 8, of 1,754 or 1,755 flops
-     - r18
+     - r23
    * - Spare cells and decap
-     - 64 groups of 1,664 cells, 89,750 decap cells of 2.92 nF
-     - r18
-   * - Sign-off verdict
-     - SIGNOFF PASS, every own check passing
-     - r18
+     - 64 groups of 1,664 cells, 1,638 left after the change of 1.2;
+       89,750 decap cells of 2.92 nF
+     - r23
+   * - Sign-off verdict of release 1.2
+     - SIGNOFF PASS in func, mbist, shift and capture, every own check
+       passing
+     - r23
    * - DRC with the kit's extra rules, run on their own
-     - clean, 863 rules
-     - r18
+     - clean on the GDS of release 1.2, 863 rules
+     - r23
 
 Views
 =====
 
-``make views`` writes the views below into ``build/views`` from the final
-layout and the sign-off's extraction (``SIGNOFF_DIR``, by default
-``build/signoff``). It fails unless the sign-off judged exactly this DEF and
+``make eco-views`` writes the views below for release 1.2 into
+``build/eco/views``, from the change's layout and its sign-off's extraction
+(``build/signoff-eco``); ``make views`` writes those of the 1.1 base into
+``build/views`` from the base's layout and sign-off (``SIGNOFF_DIR``, by
+default ``build/signoff``). It fails unless the sign-off judged exactly this DEF and
 GDS, and when a view is empty or its tool reports an error.
 ``manifest.txt`` beside them gives each file's size and checksum and tells
 which mode SDCs the sign-off read. ``make pin-map`` regenerates the

@@ -1175,8 +1175,9 @@ On the routed layout with extracted parasitics, the worst setup slack is
 ``capture``. The worst hold slack is 0.081 ns, in ``shift`` and
 ``capture`` at the fast corner, and 0.088 ns in ``func``. The worst port
 path keeps 0.173 ns of hold (``adc3_data`` at slow), and the ADC inputs
-keep 3.86 ns of setup or more. Port skew is at most 0.073 ns in ``func``
-and ``mbist`` and 0.434 ns in ``shift`` and ``capture`` (run record r18).
+keep 3.86 ns of setup or more. Port skew is at most 0.065 ns in ``func``
+and ``mbist`` and 0.434 ns in ``shift`` and ``capture`` (run records r18
+and r23, the same in both).
 
 .. list-table:: Hold of the input groups in ``func``, sign-off extraction
    :header-rows: 1

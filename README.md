@@ -20,12 +20,13 @@ cycle of a transmitter reset was discarded (Atrium-PUD Design Review, rows
 FR-1 to FR-3). The fixes are patches in [eco/](eco/) to a copy of the frozen
 RTL, bench, cases and model, and the change uses 25 spare gates and one
 spare flop of the 1.1 base, with no cell added, removed, moved or resized.
-The change is **signed off** by run r21 at commit aa1e5a5: SIGNOFF PASS of
+Release 1.2 is **signed off and released** by its release run r23, `make
+signoff` from a clean checkout of commit 20a7212: SIGNOFF PASS of
 `signoff/atrium_eco.toml` in all four modes (`func`, `mbist`, `shift`,
-`capture`) with its frozen table and goals, and every own check passing on
-the change's layout ([picture](doc/images/atrium_change.png)). Release 1.2
-itself is **not yet released**: its release run from a clean checkout, with
-the kit's extra DRC rules on the change's GDS, is still to come.
+`capture`) with its frozen table, goals and record check, every own check
+passing on the change's layout, the kit's extra DRC rules clean on the
+change's GDS, and the base rebuilt byte for byte as released in 1.1
+([picture](doc/images/atrium_change.png)).
 
 Release 1.1 (the base, with the errata of the Atrium-PUD Integration Notes)
 is built by the frozen scripts of this checkout, and `make signoff-base`
@@ -34,40 +35,43 @@ commit a5bac33.
 
 ## Targets and results
 
-Figures of the change from run r21 (commit aa1e5a5, `signoff run
-signoff/atrium_eco.toml --record` and `make eco-checks` on the layout built
-at commit 1e8ad75); figures of the 1.1 base from its release run r18 (commit
-ec56e59). Records in [runs/](runs/).
+Figures of release 1.2 from its release run r23 (commit 20a7212, `make
+signoff`, `make eco-extra-drc` and `make eco-views` from a clean checkout);
+figures of the 1.1 base from its release run r18 (commit ec56e59), whose
+layout r23 rebuilt byte for byte. Records in [runs/](runs/), the release
+record in [runs/r23-release.rst](runs/r23-release.rst) with a before-and-after
+table against r18.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off command verdict, the change | SIGNOFF PASS | SIGNOFF PASS, 31 checks | r21 |
+| Sign-off command verdict, release 1.2 | SIGNOFF PASS | SIGNOFF PASS, 32 checks (lock, frozen, goals, faults and record among them) | r23 |
 | Sign-off command verdict, the 1.1 base | SIGNOFF PASS | SIGNOFF PASS, 31 checks | r18 |
-| Frozen: cells added, removed, moved, resized | 0 | 0, 0, 0, 0 | r21 |
-| Frozen: nets rerouted | at most 91 (the 83 nets whose pins the plan changed, plus one in ten) | 86 | r21 |
-| Own checks on the change (reset X check, scan shift, clock trees and trunks, port timing, current density, TM2 spacing, routed-netlist equivalence with the patched RTL, gate-level MBIST, random-start resets, record count proof) | all pass | all pass | r21 |
+| Rebuilt 1.1 base against its release | same layout | synthesized netlist, routed DEF and netlist byte for byte r18's; GDS the same layout | r23 |
+| Frozen: cells added, removed, moved, resized | 0 | 0, 0, 0, 0 | r23 |
+| Frozen: nets rerouted | at most 91 (the 83 nets whose pins the plan changed, plus one in ten) | 86 | r23 |
+| Own checks on the change (reset X check, scan shift, clock trees and trunks, port timing, current density, TM2 spacing, routed-netlist equivalence with the patched RTL, gate-level MBIST, random-start resets, record count proof) | all pass | all pass | r23 |
 | Cases of FR-1, FR-2, FR-3 on the 1.1 RTL | fail | fail (`resetsweep`, `mbist`, `linkreset`) | r19 |
-| Each fix taken back out (planted faults) | bench fails | fails, 3 of 3 | r21 |
-| Passes per 128-sample window, one overloaded channel | at least 4.0 | 4.00 | r21 |
-| Link cycles per record while streaming | at most 4.0 | 4.000 | r21 |
-| Testbench: twelve runs on RTL, synthesized and final netlists, and the SRAM fault run | all pass, under 40 s together | all pass, 9.8 s | r21 |
-| Mutants: all modules / control logic | 26 of 30 / 14 of 20 | 30 of 30 / 19 of 20 | r21 |
-| Coverage: lines / branches | 90% / 90% | 99.7% / 98.8% | r21 |
-| Setup at slow with 5% OCV, func and mbist / shift and capture | 0 ns | +1.011 / +2.684 ns | r21 |
-| Hold at slow and fast, worst over all modes | 0 ns | +0.081 ns (shift, fast) | r21 |
-| Hold of every port path, each mode at slow and fast | at least 0.1 ns | +0.173 ns (`adc3_data`, func, slow) | r21 (`make eco-checks`) |
-| Port skew at port registers | 0.5 / 0.6 / 1.2 ns, 1.5 ns in test modes | 0.434 ns in shift and capture | r21 |
-| Static IR drop per rail at flash-burst power (110.5 mW) | 1.6% | 0.344% | r21 |
-| Supply current density at 1.25 times flash-burst power | under 50% of the LEF DC limit | 0.446 of the half | r21 |
-| DRC (main and density rules) and LVS of the sealed, filled GDS | clean | clean | r21 |
-| DRC, the kit's extra rules | clean | not run on the change's GDS; clean on the 1.1 GDS | r18 |
-| Equivalence of the routed netlist with the patched RTL | proved | proved (`make eco-equiv`) | r21 |
-| Masks changed by the change | metal and via layers only | Metal1 to Metal5, Via1 to Via4 and the fill of Metal2 to Metal5; 13 of 55 GDS layers | r20 ([list](runs/r20-mask-compare.txt)) |
-| Wire added by the change | | 9,371 um on 82 nets | r21 |
-| Cells | about 81,000 planned, 162,000 ceiling | 81,033 synthesized in 1.1 (80,813 for the patched RTL), 100,163 placed | r18, r21 |
-| Spare cells | 1 to 2% of the placed cells | 64 groups, 1,664 cells; 1,638 left after the change | r21 |
-| Die area (outline goal) | at most 9.01 mm2 | 8.988 mm2 (2,998 um square) | r21 |
-| CI on a clean clone (`.ci/run`), the change's lock, design, bench, coverage and mutants included | about 20 min | 7 passed in 7 min 22 s | commit 2cf1e5c |
+| Each fix taken back out (planted faults) | bench fails | fails, 3 of 3 | r23 |
+| Passes per 128-sample window, one overloaded channel | at least 4.0 | 4.00 | r23 |
+| Link cycles per record while streaming | at most 4.0 | 4.000 | r23 |
+| Testbench: twelve runs on RTL, synthesized and final netlists, and the SRAM fault run | all pass, under 40 s together | all pass, 11.1 s | r23 |
+| Mutants: all modules / control logic | 26 of 30 / 14 of 20 | 30 of 30 / 19 of 20 | r23 |
+| Coverage: lines / branches | 90% / 90% | 99.7% / 98.8% | r23 |
+| Setup at slow with 5% OCV, func and mbist / shift and capture | 0 ns | +1.011 / +2.684 ns | r23 |
+| Hold at slow and fast, worst over all modes | 0 ns | +0.081 ns (shift, fast) | r23 |
+| Hold of every port path, each mode at slow and fast | at least 0.1 ns | +0.173 ns (`adc3_data`, func, slow) | r23 (`make eco-checks`) |
+| Port skew at port registers | 0.5 / 0.6 / 1.2 ns, 1.5 ns in test modes | 0.065 ns in func and mbist, 0.434 ns in shift and capture | r23 |
+| Static IR drop per rail at flash-burst power (110.5 mW) | 1.6% | 0.344% ([report](runs/r23-ir-drop.txt)) | r23 |
+| Supply current density at 1.25 times flash-burst power | under 50% of the LEF DC limit | 0.446 of the half ([report](runs/r23-current-density.txt)) | r23 |
+| DRC (main and density rules) and LVS of the sealed, filled GDS | clean | clean | r23 |
+| DRC, the kit's extra rules, on the change's GDS | clean | clean, 863 rules with density (the 987 Pad.fR markers where the kit's bond pad meets its I/O cell noted, not counted) | r23 |
+| Equivalence of the routed netlist with the patched RTL | proved | proved (`make eco-equiv`) | r23 |
+| Masks changed by the change | metal and via layers only | Metal1 to Metal5, Via1 to Via4 and the fill of Metal2 to Metal5; 13 of 55 GDS layers | r23 (the same list as [r20](runs/r20-mask-compare.txt)) |
+| Wire added by the change | | 9,371 um on 82 nets | r23 |
+| Cells | about 81,000 planned, 162,000 ceiling | 81,033 synthesized in 1.1 (80,813 for the patched RTL), 100,163 placed | r18, r23 |
+| Spare cells | 1 to 2% of the placed cells | 64 groups, 1,664 cells; 1,638 left after the change | r23 |
+| Die area (outline goal) | at most 9.01 mm2 | 8.988 mm2 (2,998 um square) | r23 |
+| CI on a clean clone (`.ci/run`), the change's lock, design, bench, coverage and mutants included | about 20 min | 7 passed in 7 min 28 s | commit 20a7212 |
 
 ## What is closed and what is open
 
@@ -79,16 +83,11 @@ constraints for `func`, `mbist`, `shift` and `capture`; every layout stage
 from synthesis to the sealed and filled GDS; the metal-only change stage
 (netlist comparison, spare cell plan, route of the touched nets, comparison
 of the routed netlist); the own checks; the record count proof; the
-hand-over views of the base (`make views`); CI; and stages keyed on content.
+hand-over views of the base (`make views`) and of release 1.2 (`make
+eco-views`); CI; stages keyed on content; and release 1.2 itself (r23).
 
 Open, or known and listed:
 
-- Release 1.2 is not released: the release run of `make signoff` from a
-  clean checkout of the commit to be released, the kit's extra DRC rules on
-  the change's GDS and the hand-over views of the change are still to run.
-  The figures above come from a build cache. A rehearsal from a clean
-  checkout of commit 94b3610 (r22) passed the sign-off and every own check,
-  rebuilt the base's DEF byte for byte as r18 and the change's DEF as r21.
 - The FR-3 case as first stated, a read right ahead of SOFT_RESET 0x10,
   cannot fail on the 1.1 RTL: the read and the reset come through the same
   link receiver, and the readback never reached the FIFO in the reset's first
@@ -99,13 +98,16 @@ Open, or known and listed:
   the FR-2 check bounds the fall of `mbist_done` at 40 core cycles only.
 - The new wires of the change are long, up to 1 mm, since each channel's
   template load now reads the channel reset; no path through them is among
-  the worst (r21). The router moved four neighbouring nets (r20).
+  the worst (r23). The router moved four neighbouring nets (r20).
 - Parts of releases 1.1 and 1.2 read the same ID; the workarounds of the
   errata run unchanged on both.
 - The kit's extra DRC rules are not part of the sign-off run, which leaves
-  them out at this size; they run on their own with
-  `signoff/extra/atrium.toml` (`--only drc`, 96 minutes with `-j 8`) and
-  were clean on the 1.1 GDS (r18).
+  them out at this size; they run on their own, 96 minutes or so with
+  `-j 8`: `make eco-extra-drc` on the change's GDS
+  (`signoff/extra/atrium_eco.toml`, clean in r23) and
+  `signoff/extra/atrium.toml` with `--only drc` on the base's (clean in
+  r18). The 987 Pad.fR markers where the kit's bond pad meets its I/O cell
+  are noted by the sign-off command and not counted.
 - One mutant in control logic survives (bit 0 of `in_engine - 1` in the
   channel 3 engine). `make record-count` (and `make eco-record-count` on the
   patched engine) proves that the count it touches stays at 0 or 1 while
@@ -139,17 +141,21 @@ which also says which tool runs each step.
 | `make eco-layout`, `make eco-gds` | the patched copy, its synthesis, the netlist comparison, the spare cell plan and the change's route, then its GDS |
 | `make signoff-eco`, `make eco-checks` | the change's sign-off and own checks, on a change already built |
 | `make eco-masks` | the GDS layers that the change alters |
+| `make eco-views` | the hand-over views of release 1.2 in `build/eco/views`, after `make signoff` |
+| `make eco-extra-drc` | the kit's extra DRC rules on the change's GDS, in `build/signoff-eco-extra` |
 | `make own-checks` | four-state reset check, scan shift, clock structure, port timing, current density, TopMetal2 spacing, equivalence of the routed netlist, MBIST on the routed netlist, reset runs from random starts, record count proof |
 | `make port-timing` | setup and hold of every port group in each mode at both corners, on the sign-off's extraction |
 | `make record-count` | the proof that the engine's count of records found but not taken stays at 0 or 1 (`WAIT_LIMIT` in cycles, 54 by default) |
 | `make equiv-final` | equivalence of the routed netlist with the RTL |
 | `make gate-mbist`, `make mbist-fault` | MBIST and the SRAM fault run on the routed netlist, the fault run on the RTL |
-| `make views` | the hand-over views in `build/views`, after `make signoff` |
+| `make views` | the hand-over views of the 1.1 base in `build/views`, after `make signoff-base` |
 | `make pin-map` | the pin and test-mode map `doc/pin_map.rst` from the final database |
 | `python3 model/atrium_model.py --selftest` | the reference model's own checks |
 | `python3 tests/gen_cases.py` | regenerates the bench's cases in tests/cases from the model |
 
-`make views` writes these into `build/views`:
+`make eco-views` writes these for release 1.2 into `build/eco/views`, and
+`make views` the same for the 1.1 base into `build/views`; the manifest of
+r23's views is in [runs/r23-views-manifest.txt](runs/r23-views-manifest.txt):
 
 | View | Contents |
 |---|---|
