@@ -55,8 +55,32 @@ define run_equiv
 	cp $(word 2,$(SLOW_LIBS)) $(EQUIV_DIR)/in/io.lib
 	cp $(word 3,$(SLOW_LIBS)) $(EQUIV_DIR)/in/sram.lib
 	sed 's/@CONSTANTS@/$(EQUIV_CONSTANTS)/' tools/eqcheck/job.yaml > $(EQUIV_DIR)/job.yaml
-	cd $$(realpath $(EQUIV_DIR)) && $(EQCHECK) --config job.yaml > run.log 2>&1; \
-		status=$$?; tail -5 run.log; exit $$status
+	$(call equiv_job,$(EQUIV_DIR))
+endef
+
+# $(call equiv_job,DIR) runs the job of DIR and prints its verdict and wall
+# time from the report; the budget in the job files is 3,600 s, against
+# under 120 s measured for each proof of this design
+equiv_job = cd $$(realpath $(1)) && $(EQCHECK) --config job.yaml > run.log 2>&1; \
+	status=$$?; tail -5 run.log; \
+	python3 -c 'import json; r = json.load(open("report.json")); \
+		print("equivalence: %s in %.0f s wall on %d threads" % (r["verdict"], r["resources"]["wall_s"], \
+		r["resources"]["hardware_threads"]))' 2>/dev/null; \
+	exit $$status
+
+# A netlist against another netlist of the same design (GOLDEN, with the
+# reference's black boxes in GOLDEN_BOXES), without hints, since no synthesis
+# lies between them. With run_equiv on GOLDEN it proves NETLIST in two steps.
+define run_equiv_netlists
+	mkdir -p $(EQUIV_DIR)/in
+	cp $(GOLDEN) $(EQUIV_DIR)/in/gold.v
+	cp $(GOLDEN_BOXES) $(EQUIV_DIR)/in/gold.v.boxes
+	cp $(NETLIST) $(EQUIV_DIR)/in/net.v
+	cp $(word 1,$(SLOW_LIBS)) $(EQUIV_DIR)/in/stdcell.lib
+	cp $(word 2,$(SLOW_LIBS)) $(EQUIV_DIR)/in/io.lib
+	cp $(word 3,$(SLOW_LIBS)) $(EQUIV_DIR)/in/sram.lib
+	sed 's/@CONSTANTS@/$(EQUIV_CONSTANTS)/' tools/eqcheck/netlists.yaml > $(EQUIV_DIR)/job.yaml
+	$(call equiv_job,$(EQUIV_DIR))
 endef
 
 # a proof is kept until its netlist, the reference, the job or the
