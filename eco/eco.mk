@@ -104,22 +104,38 @@ eco-masks: $(ECO_LAYOUT_DIR)/atrium.gds $(LAYOUT_DIR)/atrium.gds
 		> $(ECO_DIR)/masks.txt 2>&1 || { tail -20 $(ECO_DIR)/masks.txt; exit 1; }
 	grep -v ' same,' $(ECO_DIR)/masks.txt
 
-# routed netlist of the change against the patched RTL, in functional mode
+# Routed netlist of the change against the patched RTL, in functional mode,
+# in two steps: the patched RTL against its own synthesis, guided by that
+# synthesis's stages, then that netlist against the routed one. The routed
+# netlist descends from the base's synthesis, not the patched copy's, so in
+# one step the stages did not lead to it and the search went on unguided.
 ECO_EQUIV_DIR := $(ECO_DIR)/equiv
 
-$(ECO_EQUIV_DIR)/atrium.tied.v: $(ECO_LAYOUT_DIR)/atrium.v flow/scan_tie.py
-	mkdir -p $(ECO_EQUIV_DIR)
+.PHONY: eco-equiv-synth eco-equiv-routed
+
+$(ECO_EQUIV_DIR)/routed/atrium.tied.v: $(ECO_LAYOUT_DIR)/atrium.v flow/scan_tie.py
+	mkdir -p $(ECO_EQUIV_DIR)/routed
 	python3 flow/scan_tie.py $< $@
 
-$(ECO_EQUIV_DIR)/in/ref.v: $(ECO_SRC)/applied
-	$(call equiv_reference,$(ECO_EQUIV_DIR)/in,$(ECO_RTL),$(ECO_DIR)/equiv.ref.log)
+$(ECO_EQUIV_DIR)/synth/in/ref.v: $(ECO_SRC)/applied
+	$(call equiv_reference,$(ECO_EQUIV_DIR)/synth/in,$(ECO_RTL),$(ECO_DIR)/equiv.ref.log)
 
-eco-equiv: EQUIV_DIR = $(ECO_EQUIV_DIR)
-eco-equiv: NETLIST = $(ECO_EQUIV_DIR)/atrium.tied.v
-eco-equiv: SYNTH_DIR = $(ECO_SYNTH_DIR)
-eco-equiv: EQUIV_CONSTANTS = $(EQUIV_SCAN_CONSTANTS)
-eco-equiv: $(ECO_EQUIV_DIR)/in/ref.v $(ECO_EQUIV_DIR)/atrium.tied.v $(ECO_SYNTH_DIR)/atrium.v
+eco-equiv: eco-equiv-synth eco-equiv-routed
+
+eco-equiv-synth: EQUIV_DIR = $(ECO_EQUIV_DIR)/synth
+eco-equiv-synth: NETLIST = $(ECO_SYNTH_DIR)/atrium.v
+eco-equiv-synth: SYNTH_DIR = $(ECO_SYNTH_DIR)
+eco-equiv-synth: EQUIV_CONSTANTS = {scan_en: 0}
+eco-equiv-synth: $(ECO_EQUIV_DIR)/synth/in/ref.v $(ECO_SYNTH_DIR)/atrium.v
 	$(run_equiv)
+
+eco-equiv-routed: EQUIV_DIR = $(ECO_EQUIV_DIR)/routed
+eco-equiv-routed: GOLDEN = $(ECO_SYNTH_DIR)/atrium.v
+eco-equiv-routed: GOLDEN_BOXES = $(ECO_EQUIV_DIR)/synth/in/ref.v.boxes
+eco-equiv-routed: NETLIST = $(ECO_EQUIV_DIR)/routed/atrium.tied.v
+eco-equiv-routed: EQUIV_CONSTANTS = $(EQUIV_SCAN_CONSTANTS)
+eco-equiv-routed: $(ECO_EQUIV_DIR)/synth/in/ref.v $(ECO_EQUIV_DIR)/routed/atrium.tied.v $(ECO_SYNTH_DIR)/atrium.v
+	$(run_equiv_netlists)
 
 # bench runs of the patched copy on the routed netlist and from random starts
 ECO_BENCH := $(ECO_SRC)/tb/atrium_tb.sv
