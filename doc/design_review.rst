@@ -497,3 +497,36 @@ same sign-off and bench from a clean checkout.
        18 times against the model), model self-test (tells the old model
        from the new), runs r19 and r21
      - closed
+
+
+Review of release 1.2
+=====================
+
+``make signoff`` was run once from a clean checkout of the release commit
+on a slower machine than the release run's. It gave SIGNOFF PASS with the
+release figures, and every own check passed but the equivalence proof of
+the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 8 30 20 8
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - State
+   * - RR-1
+     - ``make eco-equiv`` ended with no answer at its 3,600 s budget. The
+       hints came from the synthesis of the patched copy, while the routed
+       netlist descends from the base's synthesis, so 1,079 compare points
+       stayed open after them and the proof went on unguided (114 s on the
+       release machine).
+     - medium
+     - The proof runs in two steps: the patched RTL against its own
+       synthesis, guided by that synthesis's stages, then that netlist
+       against the routed netlist. Every proof prints its wall time, and
+       the budgets are over 100 times the longest step.
+     - ``make eco-equiv`` on the 1.2 change, 19 s and 7 s, run r24
+     - closed

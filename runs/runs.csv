@@ -21,3 +21,4 @@ r20,1e8ad75,signoff (change),1.011,0.000,0.081,0,0,100163,1682070,"first layout 
 r21,aa1e5a5,signoff --record (change),1.011,0.000,0.081,0,0,100163,1682070,"SIGNOFF PASS (31 checks) and every own check on the change; 86 nets rerouted, no cell added, removed, moved or resized"
 r22,94b3610,make signoff (clean checkout),1.011,0.000,0.081,0,0,100163,1682070,"rehearsal of the release run: base DEF equal to r18, change DEF equal to r21; SIGNOFF PASS with the record check and every own check; extra DRC rules not run"
 r23,20a7212,make signoff (release 1.2),1.011,0.000,0.081,0,0,100163,1682070,"clean checkout: base DEF equal to r18, change DEF equal to r21; SIGNOFF PASS (32 checks, lock and record included) and every own check; 86 nets rerouted, no cell added, removed, moved or resized; extra DRC rules clean on its GDS (863 rules); a first attempt was killed out of memory"
+r24,9ce1a10,eco-equiv (release 1.2 change),,,,,,,,"the change proved in two steps, 19 s and 7 s, against 114 s in one (no answer within 3,600 s on a slower machine); the change left out: no answer, target fails"

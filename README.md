@@ -65,7 +65,7 @@ table against r18.
 | Supply current density at 1.25 times flash-burst power | under 50% of the LEF DC limit | 0.446 of the half ([report](runs/r23-current-density.txt)) | r23 |
 | DRC (main and density rules) and LVS of the sealed, filled GDS | clean | clean | r23 |
 | DRC, the kit's extra rules, on the change's GDS | clean | clean, 863 rules with density (the 987 Pad.fR markers where the kit's bond pad meets its I/O cell noted, not counted) | r23 |
-| Equivalence of the routed netlist with the patched RTL | proved | proved (`make eco-equiv`) | r23 |
+| Equivalence of the routed netlist with the patched RTL | proved | proved (`make eco-equiv`; in two steps of 19 s and 7 s since r24, where r23's single proof took 114 s and found no answer within 3,600 s on a slower machine) | r23, r24 |
 | Masks changed by the change | metal and via layers only | Metal1 to Metal5, Via1 to Via4 and the fill of Metal2 to Metal5; 13 of 55 GDS layers | r23 (the same list as [r20](runs/r20-mask-compare.txt)) |
 | Wire added by the change | | 9,371 um on 82 nets | r23 |
 | Cells | about 81,000 planned, 162,000 ceiling | 81,033 synthesized in 1.1 (80,813 for the patched RTL), 100,163 placed | r18, r23 |
