@@ -42,5 +42,5 @@ include flow/views.mk
 include signoff/gatesim.mk
 include formal/formal.mk
 
-# the functional change of release 1.2 on the 1.1 database
+# metal-only changes on a final database
 include eco/eco.mk

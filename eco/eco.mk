@@ -1,30 +1,27 @@
-# Release 1.2: a functional change on the metal layers of the 1.1 database.
-# The RTL, bench, cases and model of 1.1 stay as they are; the patches below
-# make a copy of them, which is synthesized alone, compared with the base's
-# netlist and put into the base's final database with spare cells.
+# Metal-only changes on a final database. ECO_PATCHES lists the patches of
+# the change, applied to a copy of the RTL, bench, cases, model and proofs;
+# the copy is synthesized alone, compared with the base's netlist and put
+# into the base's final database with its spare cells. ECO_BASE_LAYOUT and
+# ECO_BASE_SYNTH name the base: this checkout's layout and synthesis unless
+# set, for example to the build of a released commit.
 
-ECO_DIR := build/eco
+ECO_PATCHES ?=
+ECO_BASE_LAYOUT ?= $(LAYOUT_DIR)
+ECO_BASE_SYNTH ?= $(SYNTH_DIR)
+ECO_DIR ?= build/eco
 ECO_SRC := $(ECO_DIR)/src
-ECO_FIXES ?= eco/fr1_template_load.patch eco/fr2_mbist_restart.patch eco/fr3_link_write.patch
-ECO_PATCHES = $(ECO_FIXES) eco/bench.patch
 ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL))
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_LAYOUT_DIR := $(ECO_DIR)/layout
-ECO_SIGNOFF_DIR ?= build/signoff-eco
-ECO_OWN_DIR := $(ECO_DIR)/own
 
-.PHONY: signoff eco-source eco-synth eco-diff eco-layout eco-gds signoff-eco eco-checks eco-equiv eco-gate-mbist \
-	eco-random-start eco-record-count eco-xcheck-rtl eco-masks eco-picture eco-views eco-extra-drc
-
-# the 1.1 base from its frozen scripts to its GDS, then the change, its
-# sign-off and the layers it alters
-signoff: layout signoff-eco eco-masks
+.PHONY: eco-source eco-synth eco-diff eco-layout eco-gds eco-masks eco-picture eco-equiv eco-equiv-synth eco-equiv-routed
 
 # patched copy, with its cases generated again from its model
 eco-source: $(ECO_SRC)/applied
 
 $(ECO_SRC)/applied: $(call stamp,eco-source,$(RTL) $(wildcard tb/*.sv) tests/gen_cases.py model/atrium_model.py \
-		$(wildcard formal/*) $(ECO_PATCHES),ECO_FIXES=$(ECO_FIXES))
+		$(wildcard formal/*) $(ECO_PATCHES),ECO_PATCHES=$(ECO_PATCHES) ECO_DIR=$(ECO_DIR))
+	@test -n "$(ECO_PATCHES)" || { echo "eco: ECO_PATCHES names no patch"; exit 1; }
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp -r rtl tb tests model formal $(ECO_SRC)/
@@ -36,7 +33,7 @@ $(ECO_SRC)/applied: $(call stamp,eco-source,$(RTL) $(wildcard tb/*.sv) tests/gen
 
 $(ECO_RTL): $(ECO_SRC)/applied ;
 
-# the copy through the frozen synthesis script
+# the copy through the same synthesis script
 eco-synth: $(ECO_SYNTH_DIR)/atrium.v
 
 $(ECO_SYNTH_DIR)/atrium.v: $(ECO_SRC)/applied $(call stamp,eco-synth,$(STAMP_DIR)/eco-source.hash \
@@ -46,26 +43,27 @@ $(ECO_SYNTH_DIR)/atrium.v: $(ECO_SRC)/applied $(call stamp,eco-synth,$(STAMP_DIR
 # the change between the two netlists, and the spare cells that make it
 eco-diff: $(ECO_DIR)/diff.json
 
-$(ECO_DIR)/diff.json: $(SYNTH_DIR)/atrium.v $(ECO_SYNTH_DIR)/atrium.v \
-		$(call stamp,eco-diff,$(STAMP_DIR)/synth.hash $(STAMP_DIR)/eco-synth.hash eco/netlist_diff.py)
-	python3 eco/netlist_diff.py --base $(SYNTH_DIR)/atrium.v --patched $(ECO_SYNTH_DIR)/atrium.v \
+$(ECO_DIR)/diff.json: $(ECO_BASE_SYNTH)/atrium.v $(ECO_SYNTH_DIR)/atrium.v \
+		$(call stamp,eco-diff,$(ECO_BASE_SYNTH)/atrium.v $(STAMP_DIR)/eco-synth.hash eco/netlist_diff.py)
+	python3 eco/netlist_diff.py --base $(ECO_BASE_SYNTH)/atrium.v --patched $(ECO_SYNTH_DIR)/atrium.v \
 		--liberty $(SLOW_LIBS) --out $@ > $(ECO_DIR)/diff.log 2>&1 || { tail -20 $(ECO_DIR)/diff.log; exit 1; }
 	cat $(ECO_DIR)/diff.log
 
-$(ECO_DIR)/edits.txt: $(ECO_DIR)/diff.json $(LAYOUT_DIR)/atrium.def $(LAYOUT_DIR)/atrium.v \
-		$(call stamp,eco-plan,$(STAMP_DIR)/eco-diff.hash $(STAMP_DIR)/finish.hash eco/plan.py eco/netlist_diff.py)
-	python3 eco/plan.py --diff $< --synth $(SYNTH_DIR)/atrium.v --netlist $(LAYOUT_DIR)/atrium.v \
-		--def $(LAYOUT_DIR)/atrium.def --liberty $(SLOW_LIBS) --out $@ --report $(ECO_DIR)/spares.txt
+$(ECO_DIR)/edits.txt: $(ECO_DIR)/diff.json $(ECO_BASE_LAYOUT)/atrium.def $(ECO_BASE_LAYOUT)/atrium.v \
+		$(call stamp,eco-plan,$(STAMP_DIR)/eco-diff.hash $(ECO_BASE_LAYOUT)/atrium.def $(ECO_BASE_LAYOUT)/atrium.v \
+		eco/plan.py eco/netlist_diff.py)
+	python3 eco/plan.py --diff $< --synth $(ECO_BASE_SYNTH)/atrium.v --netlist $(ECO_BASE_LAYOUT)/atrium.v \
+		--def $(ECO_BASE_LAYOUT)/atrium.def --liberty $(SLOW_LIBS) --out $@ --report $(ECO_DIR)/spares.txt
 
 # the edits on the final database, and the route of the nets they touch
 eco-layout: $(ECO_LAYOUT_DIR)/atrium.odb
 
 $(ECO_LAYOUT_DIR)/atrium.odb: THREADS = 8
-$(ECO_LAYOUT_DIR)/atrium.odb: $(ECO_DIR)/edits.txt $(LAYOUT_DIR)/atrium.odb \
-		$(call stamp,eco-layout,$(STAMP_DIR)/eco-plan.hash $(STAMP_DIR)/finish.hash eco/layout.tcl eco/compare_routed.py \
+$(ECO_LAYOUT_DIR)/atrium.odb: $(ECO_DIR)/edits.txt $(ECO_BASE_LAYOUT)/atrium.odb \
+		$(call stamp,eco-layout,$(STAMP_DIR)/eco-plan.hash $(ECO_BASE_LAYOUT)/atrium.def eco/layout.tcl eco/compare_routed.py \
 		$(PNR_COMMON) flow/route_layers.tcl)
 	mkdir -p $(ECO_LAYOUT_DIR)
-	BASE=$(LAYOUT_DIR)/atrium.odb EDITS=$(ECO_DIR)/edits.txt OUT=$(ECO_LAYOUT_DIR) \
+	BASE=$(ECO_BASE_LAYOUT)/atrium.odb EDITS=$(ECO_DIR)/edits.txt OUT=$(ECO_LAYOUT_DIR) \
 		$(PNR) eco/layout.tcl > $(ECO_LAYOUT_DIR)/eco.log 2>&1 || { tail -20 $(ECO_LAYOUT_DIR)/eco.log; exit 1; }
 	grep -h '^eco:' $(ECO_LAYOUT_DIR)/eco.log
 	python3 eco/compare_routed.py --synth $(ECO_SYNTH_DIR)/atrium.v --routed $(ECO_LAYOUT_DIR)/atrium.v \
@@ -79,10 +77,10 @@ $(ECO_LAYOUT_DIR)/atrium.def $(ECO_LAYOUT_DIR)/atrium.v: $(ECO_LAYOUT_DIR)/atriu
 # again over the whole die and changes only around the new wires
 eco-gds: $(ECO_LAYOUT_DIR)/atrium.gds
 
-$(ECO_LAYOUT_DIR)/merged.gds: $(ECO_LAYOUT_DIR)/atrium.def $(LAYOUT_DIR)/sealring.gds \
-		$(call stamp,eco-merged-gds,$(STAMP_DIR)/eco-layout.hash $(STAMP_DIR)/sealring.hash flow/gds.py)
+$(ECO_LAYOUT_DIR)/merged.gds: $(ECO_LAYOUT_DIR)/atrium.def $(ECO_BASE_LAYOUT)/sealring.gds \
+		$(call stamp,eco-merged-gds,$(STAMP_DIR)/eco-layout.hash $(ECO_BASE_LAYOUT)/sealring.gds flow/gds.py)
 	$(PYTHON_EXE) flow/gds.py --def $< --top atrium --map $(KLAYOUT_TECH)/tech/sg13g2.map \
-		--lef $(LAYOUT_LEFS) --gds $(LAYOUT_GDS) --seal $(LAYOUT_DIR)/sealring.gds --out $@ \
+		--lef $(LAYOUT_LEFS) --gds $(LAYOUT_GDS) --seal $(ECO_BASE_LAYOUT)/sealring.gds --out $@ \
 		> $(ECO_LAYOUT_DIR)/gds.log 2>&1 || { tail -20 $(ECO_LAYOUT_DIR)/gds.log; exit 1; }
 	grep -h '^gds:' $(ECO_LAYOUT_DIR)/gds.log
 
@@ -99,8 +97,8 @@ $(ECO_LAYOUT_DIR)/change.png: $(ECO_LAYOUT_DIR)/atrium.def $(call stamp,eco-pict
 		|| { tail -20 $(ECO_LAYOUT_DIR)/picture.log; exit 1; }
 
 # the layers on which the change's GDS differs from the base's
-eco-masks: $(ECO_LAYOUT_DIR)/atrium.gds $(LAYOUT_DIR)/atrium.gds
-	$(PYTHON_EXE) eco/mask_compare.py $(LAYOUT_DIR)/atrium.gds $(ECO_LAYOUT_DIR)/atrium.gds --threads 4 \
+eco-masks: $(ECO_LAYOUT_DIR)/atrium.gds $(ECO_BASE_LAYOUT)/atrium.gds
+	$(PYTHON_EXE) eco/mask_compare.py $(ECO_BASE_LAYOUT)/atrium.gds $(ECO_LAYOUT_DIR)/atrium.gds --threads 4 \
 		> $(ECO_DIR)/masks.txt 2>&1 || { tail -20 $(ECO_DIR)/masks.txt; exit 1; }
 	grep -v ' same,' $(ECO_DIR)/masks.txt
 
@@ -110,8 +108,6 @@ eco-masks: $(ECO_LAYOUT_DIR)/atrium.gds $(LAYOUT_DIR)/atrium.gds
 # netlist descends from the base's synthesis, not the patched copy's, so in
 # one step the stages did not lead to it and the search went on unguided.
 ECO_EQUIV_DIR := $(ECO_DIR)/equiv
-
-.PHONY: eco-equiv-synth eco-equiv-routed
 
 $(ECO_EQUIV_DIR)/routed/atrium.tied.v: $(ECO_LAYOUT_DIR)/atrium.v flow/scan_tie.py
 	mkdir -p $(ECO_EQUIV_DIR)/routed
@@ -136,79 +132,3 @@ eco-equiv-routed: NETLIST = $(ECO_EQUIV_DIR)/routed/atrium.tied.v
 eco-equiv-routed: EQUIV_CONSTANTS = $(EQUIV_SCAN_CONSTANTS)
 eco-equiv-routed: $(ECO_EQUIV_DIR)/synth/in/ref.v $(ECO_EQUIV_DIR)/routed/atrium.tied.v $(ECO_SYNTH_DIR)/atrium.v
 	$(run_equiv_netlists)
-
-# bench runs of the patched copy on the routed netlist and from random starts
-ECO_BENCH := $(ECO_SRC)/tb/atrium_tb.sv
-ECO_CASES := $(ECO_SRC)/tests/cases
-
-eco-gate-mbist: $(ECO_LAYOUT_DIR)/atrium.v $(ECO_SRC)/applied
-	@mkdir -p $(ECO_OWN_DIR)/gatesim; status=0; \
-	for run in mbist mbist_fault; do \
-		name=$(ECO_OWN_DIR)/gatesim/gate-$$run; \
-		printf '%s\n' $(SIM_CELL_OPTIONS) $(ECO_BENCH) $(ECO_SRC)/tb/sram_fault.sv $< $(KIT_MODELS) \
-			+test=$$run +case=$(ECO_CASES)/$$run > $$name.f; \
-		( $(call simulate,$$name.f,atrium_tb,1,$$name.log) ) && ( $(call bench_passed,$$name.log) ) \
-			&& echo "routed netlist: $$run passes" || status=1; \
-	done; \
-	exit $$status
-
-eco-random-start: $(ECO_SRC)/applied
-	@mkdir -p $(ECO_OWN_DIR)/random; status=0; \
-	for run in $(RANDOM_START_RUNS); do \
-		for seed in $(RANDOM_START_SEEDS); do \
-			name=$(ECO_OWN_DIR)/random/$$run.$$seed; \
-			printf '%s\n' $(SIM_CELL_OPTIONS) $(call sim_random_start,$$seed) $(ECO_BENCH) $(ECO_RTL) \
-				$(KIT_MODELS) +test=$$run +case=$(ECO_CASES)/$$run > $$name.f; \
-			( $(call simulate,$$name.f,atrium_tb,$$seed,$$name.log) ) \
-				&& ( $(call bench_passed,$$name.log) ) \
-				&& echo "random start $$seed: $$run passes" || status=1; \
-		done; \
-	done; \
-	exit $$status
-
-# the record count on the patched engine
-eco-record-count: $(ECO_SRC)/applied
-	cd $(ECO_SRC) && python3 formal/record_count.py --wait-limit $(WAIT_LIMIT) \
-		--work $(CURDIR)/$(ECO_DIR)/formal/record_count_wait$(WAIT_LIMIT)
-
-# own checks of the base, pointed at the change's layout and sign-off run
-ECO_OWN_VARIABLES = OWN_DIR=$(ECO_OWN_DIR) SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) LAYOUT_DEF=$(ECO_LAYOUT_DIR)/atrium.def \
-	XCHECK_NETLIST=$(ECO_SYNTH_DIR)/atrium.v SCAN_NETLIST=$(ECO_LAYOUT_DIR)/atrium.v \
-	CLOCK_DESIGN=$(ECO_LAYOUT_DIR)/atrium.def PORT_DESIGN=$(ECO_LAYOUT_DIR)/atrium.odb \
-	EM_DESIGN=$(ECO_LAYOUT_DIR)/atrium.odb
-
-eco-checks: $(ECO_LAYOUT_DIR)/atrium.v $(ECO_SYNTH_DIR)/atrium.v
-	status=0; \
-	$(MAKE) -k --no-print-directory xcheck-netlist scan-shift clock-tree port-timing em top-metal2 \
-		$(ECO_OWN_VARIABLES) || status=1; \
-	$(MAKE) -k --no-print-directory eco-xcheck-rtl eco-equiv eco-gate-mbist eco-random-start eco-record-count \
-		|| status=1; \
-	exit $$status
-
-eco-xcheck-rtl: $(ECO_SRC)/applied
-	$(call file_list,$(ECO_OWN_DIR)/xcheck/rtl.f,$(ECO_SRC)/tb/xcheck_tb.sv $(ECO_RTL))
-	$(call simulate,$(ECO_OWN_DIR)/xcheck/rtl.f,xcheck_tb,1,$(ECO_OWN_DIR)/xcheck/rtl.log)
-	@grep -h '^xcheck:' $(ECO_OWN_DIR)/xcheck/rtl.log
-
-# the change's sign-off: the ECO configuration and the own checks on its layout
-signoff-eco: $(ECO_LAYOUT_DIR)/atrium.gds $(ECO_SYNTH_DIR)/atrium.v signoff/sources.toml
-	status=0; \
-	signoff run signoff/atrium_eco.toml --out $(ECO_SIGNOFF_DIR) -j 8 || status=1; \
-	$(MAKE) -k eco-checks || status=1; \
-	exit $$status
-
-# hand-over views of the change (GDS, LEF, Liberty, netlists, extraction,
-# SDCs, pin map, drop and current density), written by the views' own rules
-# from the change's layout and its sign-off run
-ECO_VIEWS_DIR := $(ECO_DIR)/views
-
-eco-views: $(ECO_LAYOUT_DIR)/atrium.gds $(ECO_SIGNOFF_DIR)/report.json
-	$(MAKE) --no-print-directory views VIEWS_DIR=$(ECO_VIEWS_DIR) VIEW_LAYOUT_DIR=$(ECO_LAYOUT_DIR) \
-		$(ECO_OWN_VARIABLES)
-
-# the kit's extra DRC rules on the change's GDS, alone and in a folder of
-# their own (about 96 minutes at 8 threads)
-ECO_EXTRA_DIR ?= build/signoff-eco-extra
-
-eco-extra-drc: $(ECO_LAYOUT_DIR)/atrium.gds
-	signoff run signoff/extra/atrium_eco.toml --only drc --out $(ECO_EXTRA_DIR) -j 8

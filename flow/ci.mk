@@ -2,7 +2,7 @@
 # be run again alone, and leaves its result and time in build/ci/steps
 
 CI_DIR := build/ci
-CI_STEPS := ci-signoff ci-eco ci-synth ci-place ci-equiv ci-early ci-floorplan
+CI_STEPS := ci-signoff ci-synth ci-place ci-equiv ci-early ci-floorplan
 CI_CHECKS := lock,design,bench,coverage,mutants
 CI_EQUIV_CONSTANTS := {scan_en: 0, test_mode: 0}
 GLOBAL_PLACE := $(PNR_DIR)/global_place
@@ -29,19 +29,14 @@ ci_step = @mkdir -p $(CI_DIR)/steps; rm -f $(CI_DIR)/steps/$@; echo "ci: $@"; st
 	echo "$$result in $$(( $$(date +%s) - start )) s" > $(CI_DIR)/steps/$@; \
 	exit $$status
 
-# $(call signoff_step,OPTIONS,OUT[,CONFIGURATION]) passes on exit status 0
+# $(call signoff_step,OPTIONS,OUT) passes on exit status 0
 # with the verdict PARTIAL, the best that a part of the sign-off can give
-signoff_step = signoff run $(or $(3),signoff/atrium.toml) $(1) --out $(2) -j $(THREADS) > $(2).log 2>&1; \
+signoff_step = signoff run signoff/atrium.toml $(1) --out $(2) -j $(THREADS) > $(2).log 2>&1; \
 	status=$$?; cat $(2).log; \
 	test $$status -eq 0 && tail -n 1 $(2).log | grep -q '^SIGNOFF PARTIAL '
 
 ci-signoff:
 	$(call ci_step,$(call signoff_step,--only $(CI_CHECKS),$(CI_DIR)/signoff))
-
-# the change of release 1.2 on its patched copy
-ci-eco:
-	$(call ci_step,$(MAKE) --no-print-directory eco-source \
-		&& $(call signoff_step,--only $(CI_CHECKS),$(CI_DIR)/signoff-eco,signoff/atrium_eco.toml))
 
 ci-synth:
 	$(call ci_step,$(MAKE) --no-print-directory synth)

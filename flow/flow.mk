@@ -12,7 +12,7 @@ PNR_COMMON := flow/settings.tcl flow/libraries.tcl flow/supplies.tcl
 PNR_MODES = SDC=$(PNR_SDC) SHIFT_SDC=$(PNR_SHIFT_SDC) CAPTURE_SDC=$(PNR_CAPTURE_SDC)
 PNR_MODE_FILES = $(PNR_SDC) $(PNR_SHIFT_SDC) $(PNR_CAPTURE_SDC) $(wildcard constraints/*.tcl)
 
-.PHONY: floorplan pdn place pictures floorplan-check scan cts groute route eco layout signoff-base
+.PHONY: floorplan pdn place pictures floorplan-check scan cts groute route eco layout signoff
 
 floorplan: $(PNR_DIR)/1_floorplan.odb
 pdn: $(PNR_DIR)/2_pdn.odb
@@ -150,13 +150,13 @@ signoff/sources.toml: $(LAYOUT_DIR)/atrium.odb $(call stamp,power-sources,$(STAM
 	DESIGN=$< OUT=$@ $(PNR) signoff/power_sources.tcl > $(LAYOUT_DIR)/power_sources.log 2>&1 \
 		|| { tail -20 $(LAYOUT_DIR)/power_sources.log; exit 1; }
 
-# The base's flow to GDS, the sign-off command and the own checks. It fails
+# The flow to GDS, the sign-off command and the own checks. It fails
 # when either fails, and SIGNOFF OPEN passes only with every failure pending.
 # The own checks' make is named through a variable, so that make -n does
 # not start the sign-off run.
 OWN_CHECKS = $(MAKE) -k own-checks
 
-signoff-base: layout signoff/sources.toml
+signoff: layout signoff/sources.toml
 	status=0; \
 	signoff run signoff/atrium.toml --out $(SIGNOFF_DIR) -j 8 || status=1; \
 	$(OWN_CHECKS) || status=1; \

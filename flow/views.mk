@@ -3,8 +3,8 @@
 VIEWS_DIR := build/views
 VIEWS_WORK := $(VIEWS_DIR)/work
 SIGNOFF_DIR ?= build/signoff
-# the layout the views are written from: the base's by default, the change's
-# through eco-views
+# the layout the views are written from: this checkout's by default, or
+# another final layout such as a change's
 VIEW_LAYOUT_DIR ?= $(LAYOUT_DIR)
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_MODES := func mbist shift capture

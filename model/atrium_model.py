@@ -289,8 +289,19 @@ class ChannelModel:
         self.drop_count = 0
         self.refused_writes = 0
         self.overflow = False
-        self.pending = False
+        self.shaper_pending = False
+        self.engine_pending = False
         self.pending_tag = 0
+
+    # STATUS bit 0 stays set until both the shaper set and the engine set have switched
+    @property
+    def pending(self):
+        return self.shaper_pending or self.engine_pending
+
+    @pending.setter
+    def pending(self, value):
+        self.shaper_pending = value
+        self.engine_pending = value
 
     # configuration
 
@@ -371,8 +382,9 @@ class ChannelModel:
             window = s >> 7
             self.window_saturated[window] = False
             self.window_saturated.pop(window - 32, None)
-            if self.pending and window_reached(window, self.pending_tag):
+            if self.shaper_pending and window_reached(window, self.pending_tag):
                 self.shaper_active = {name: self.staged[name] for name in SHAPER_FIELDS}
+                self.shaper_pending = False
 
         shaper = self.shaper_active
         if s == 0:
@@ -425,13 +437,13 @@ class ChannelModel:
                 continue
             if self.hold:
                 return
-            switching = self.pending and window_reached(e, self.pending_tag)
+            switching = self.engine_pending and window_reached(e, self.pending_tag)
             engine = self._engine_set(self.staged) if switching else self.engine_active
             if self.credit_check and self.in_flight + effective_pass_limit(engine['pass_limit']) > CREDIT_LIMIT:
                 return
             if switching:
                 self.engine_active = engine
-                self.pending = False
+                self.engine_pending = False
             self._run_window(e)
             self.e = e + 1
 
@@ -860,6 +872,34 @@ def check_dropped_tag():
     return failures
 
 
+def check_late_commit():
+    # the writer is already in the tagged window: the held engine switches on release, the shaper
+    # at the writer's next window, and the pending bit clears only then
+    failures = []
+    channel = ChannelModel(0)
+    channel.configure(template=gaussian_template(2.0, 8), template_offset=8, **IDENTITY_SHAPER)
+    samples = [0] * (128 * 8)
+    for n, x in enumerate(samples):
+        if n == 128 * 3 + 2:
+            channel.hold = True
+        if n == 128 * 4 + 20:
+            channel.write(REGISTER_ADDRESS['peak_threshold'], 3000)
+            channel.write(REGISTER_ADDRESS['s1_pole_k'], 3)
+            channel.commit(3)
+        if n == 128 * 4 + 40:
+            channel.release()
+            if channel.engine_active['peak_threshold'] != 3000:
+                failures.append('engine did not switch on release')
+            if not channel.read(ADDR_STATUS) & 1:
+                failures.append('pending cleared before the shaper switched')
+        channel.push_sample(x, 1 if n < 8 else 0)
+        if n == 128 * 5 - 2 and not channel.read(ADDR_STATUS) & 1:
+            failures.append('pending cleared before the writer reached window 5')
+        if n == 128 * 5 and (channel.read(ADDR_STATUS) & 1 or channel.shaper_active['s1_pole_k'] != 3):
+            failures.append('shaper did not switch at window 5')
+    return failures
+
+
 def check_registers_and_packets():
     failures = []
     chip = ChipModel()
@@ -939,6 +979,7 @@ def selftest():
         ('limit stop carries the last peak', check_limit_carry),
         ('overlapping tails saturate', check_carry_saturation),
         ('dropped tagged window', check_dropped_tag),
+        ('commit behind the writer', check_late_commit),
         ('registers and packets', check_registers_and_packets),
         ('timestamps from flash rises', check_timestamp),
     ]

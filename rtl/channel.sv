@@ -316,6 +316,7 @@ module channel #(
     .clk              (clk),
     .rst_n            (channel_rst_n),
     .config_rst_n     (rst_n),
+    .channel_reset    (!core_reset_in),
     .test_mode        (test_mode),
     .a_read           (a_read),
     .a_addr           (a_addr),

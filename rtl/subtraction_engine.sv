@@ -4,6 +4,7 @@ module subtraction_engine #(
   input  logic                            clk,
   input  logic                            rst_n,
   input  logic                            config_rst_n,
+  input  logic                            channel_reset,
   input  logic                            test_mode,
 
   // buffer ports, registered by channel_buffers
@@ -337,8 +338,11 @@ module subtraction_engine #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // the flag sits on the chip reset, and a channel reset completes a load in
+  // its first cycle, so that the set switched at the window start never
+  // stays half loaded
+  always_ff @(posedge clk or negedge config_rst_n) begin
+    if (!config_rst_n) begin
       template_switch <= 1'b0;
     end else if (start_window && switch_now) begin
       template_switch <= 1'b1;
@@ -347,7 +351,7 @@ module subtraction_engine #(
     end
   end
 
-  assign template_load = template_switch && first_pass && (step == ring_done);
+  assign template_load = template_switch && ((first_pass && (step == ring_done)) || channel_reset);
   assign switched = template_load;
 
   // phase of a new peak

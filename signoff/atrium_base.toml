@@ -193,3 +193,19 @@ name = "record_count_wait_56"
 patch = "tests/faults/record_count_wait_56.patch"
 command = "make record-count"
 says = "record count: FAIL at wait limit 56"
+
+# each fix of FR-1 to FR-3 taken back out: the bench's cases of that fault fail
+[[fault]]
+name = "without_template_load_fix"
+patch = "tests/faults/without_template_load_fix.patch"
+fails = "bench"
+
+[[fault]]
+name = "without_mbist_restart_fix"
+patch = "tests/faults/without_mbist_restart_fix.patch"
+fails = "bench"
+
+[[fault]]
+name = "without_link_write_fix"
+patch = "tests/faults/without_link_write_fix.patch"
+fails = "bench"

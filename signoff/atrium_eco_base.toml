@@ -1,247 +1,0 @@
-include = ["signoff/atrium.limits.toml", "signoff/sources.toml"]
-name = "atrium-eco"
-design = "eco/design.json"
-
-# a flat chip of 81,000 cells and 165,000 fill cells: every tool gets twice its time
-patience = 2
-
-[files]
-synth = "build/eco/synth/atrium.v"
-def = "build/eco/layout/atrium.def"
-gds = "build/eco/layout/atrium.gds"
-
-# a metal-only change on the final database of release 1.1: every cell,
-# fill cell and decap stays where it was, and the clock trees, ports and pins
-# with them
-[frozen]
-start = "build/layout/atrium.def"
-keep = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
-
-# The patch's edits changed the pins of 83 nets in the plan this bound was
-# written from (build/eco/edits.txt: the nets of the spare inputs and
-# outputs, their tie nets, the redriven nets and the nets that gain a load).
-# One in ten more is allowed for neighbours that the router moves aside:
-# 83 * 1.1 = 91.
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 91
-
-# kit views with the pads and bond pads added
-[platform]
-lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
-gds = ["$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds", "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds", "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"]
-netlist = ["$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_stdcell.cdl", "$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_io.cdl"]
-
-# corners of the kit, with the pad views
-[[corner]]
-name = "slow_1p08V_125C"
-role = "slow"
-rc = "max"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
-
-[[corner]]
-name = "typ_1p20V_25C"
-role = "typical"
-rc = "nom"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
-
-[[corner]]
-name = "fast_1p32V_m40C"
-role = "fast"
-rc = "min"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
-
-# the SRAM fault run: a bound model holds one read-data bit stuck, which
-# design.json's bench may not do since it reaches into the design
-[[extra_bench]]
-top = "atrium_tb"
-files = ["build/eco/src/tb/atrium_tb.sv", "build/eco/src/tb/sram_fault.sv"]
-plusargs = ["+test=mbist_fault +case=build/eco/src/tests/cases/mbist_fault"]
-
-# modes
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "mbist"
-sdc = ["constraints/mbist.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-[[mode]]
-name = "capture"
-sdc = ["constraints/capture.sdc"]
-
-# power at the workload's flash burst, fed at the core supply pads
-# (signoff/sources.toml)
-[power]
-workload = "test=workload,case=workload"
-mode = "func"
-from_ns = "burst_start_ns"
-to_ns = "burst_end_ns"
-
-# memories
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-
-# board drivers, and the tester's load on the MBIST status pins, which the
-# specification leaves open
-[[timing.port]]
-name = ["*"]
-driver = "sg13g2_buf_4"
-
-[[timing.port]]
-name = ["mbist_done", "mbist_fail"]
-load_ff = 10000.0
-
-# tester timing in scan shift and capture, against the core_clk pin: inputs
-# change 10 to 20 ns after the clock edge and outputs are strobed 20 ns before
-# the next
-[[timing.port]]
-name = ["flash_gate", "mbist_start", "adc0_data", "adc1_data", "adc2_data", "adc3_data", "link_in_valid", "link_in_data", "link_out_ready"]
-modes = ["shift", "capture"]
-input_ns = [10.0, 20.0]
-
-[[timing.port]]
-name = ["mbist_done", "mbist_fail", "link_out_data", "link_out_valid"]
-modes = ["shift", "capture"]
-output_ns = [0.0, 20.0]
-
-# output pads
-[[timing.macro_pin]]
-name = ["u_pad_link_out_data_*/pad", "u_pad_link_out_valid/pad", "u_pad_mbist_done/pad", "u_pad_mbist_fail/pad"]
-reason = "the board load of 10 pF lies above the pad's Liberty limit of 2.1 pF, while its delay tables reach 15 pF"
-
-# chip reset
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-modes = ["func", "mbist"]
-reason = "chip reset pin, asserted at once and released by a reset_sync in each clock domain"
-
-# asynchronous pins
-[[crossing]]
-scheme = "synchroniser"
-from = ["flash_gate"]
-reason = "beam flash gate pin, two flops into adc_clk in the timebase"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["mbist_start"]
-reason = "MBIST start pin, two flops into core_clk ahead of the controller's edge detector"
-
-# sample fifos, adc_clk to core_clk
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_core.u_ch*.u_fifo.wr_gray*", "u_core.u_ch*.u_fifo.rd_gray*"]
-reason = "Gray pointers of the sample FIFOs"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_core.u_ch*.u_fifo.wr_running*", "u_core.u_ch*.u_fifo.rd_running*"]
-reason = "each side of a sample FIFO tells the other that it is out of reset"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_core.u_ch*.u_fifo.slots*"]
-reason = "sample words are read only after the synchronized write pointer has passed them"
-
-# channel soft resets into adc_clk, and the overflow flag back
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_core.channel_soft_reset*"]
-reason = "soft reset of each channel, from the configuration registers or the MBIST controller, into the channel's adc_clk side"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_core.u_ch*.overflow_seen*"]
-reason = "sticky sample FIFO overflow flag, read as channel status on core_clk"
-
-# configuration operations, link_clk to core_clk
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_core.u_link_rx.u_op_fifo.wr_gray*", "u_core.u_link_rx.u_op_fifo.rd_gray*", "u_core.u_link_rx.u_op_fifo.wr_alive*", "u_core.u_link_rx.u_op_fifo.rd_alive*"]
-reason = "Gray pointers and running flags of the link receiver's operation FIFO"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_core.u_link_rx.u_op_fifo.storage*"]
-reason = "operation words are read only after the synchronized write pointer has passed them"
-
-# records, core_clk to link_clk
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_core.u_link_tx.u_fifo.wr_gray*", "u_core.u_link_tx.u_fifo.rd_gray*", "u_core.u_link_tx.u_fifo.wr_alive*", "u_core.u_link_tx.u_fifo.rd_alive*"]
-reason = "Gray pointers and running flags of the link transmitter's record FIFO"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_core.u_link_tx.u_fifo.storage*"]
-reason = "record words are read only after the synchronized write pointer has passed them"
-
-# link transmitter soft reset
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_core.u_link_tx.reset_request*", "u_core.u_link_tx.reset_ack*"]
-reason = "request and acknowledge of the link transmitter's soft reset"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_core.u_link_tx.link_discards*"]
-reason = "the discard count is sampled by core_clk only after the acknowledge has passed its synchronizer, and it holds until the next request"
-
-# scan
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "lockup latches that the scan stitching places where a chain passes from one clock tree to the next; each drives only the scan data pin of the following flop, so it acts in scan shift alone"
-
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-stage = "layout"
-reason = "scan flops and chains are added by the layout flow, and compare in functional mode"
-
-# the record count check with an offered record left waiting 56 cycles
-[[fault]]
-name = "record_count_wait_56"
-patch = "tests/faults/record_count_wait_56.patch"
-command = "make eco-record-count"
-says = "record count: FAIL at wait limit 56"
-
-# each fix of the change taken back out: the bench's cases of that fault fail
-[[fault]]
-name = "without_template_load_fix"
-patch = "tests/faults/eco_without_fr1.patch"
-build = "make eco-source"
-fails = "bench"
-
-[[fault]]
-name = "without_mbist_restart_fix"
-patch = "tests/faults/eco_without_fr2.patch"
-build = "make eco-source"
-fails = "bench"
-
-[[fault]]
-name = "without_link_write_fix"
-patch = "tests/faults/eco_without_fr3.patch"
-build = "make eco-source"
-fails = "bench"
