@@ -20,6 +20,7 @@
     "rtl/link_tx.sv",
     "rtl/mbist_collar.sv",
     "rtl/mbist_controller.sv",
+    "rtl/metal_option.sv",
     "rtl/peak_finder.sv",
     "rtl/record_arbiter.sv",
     "rtl/record_builder.sv",

@@ -8,6 +8,9 @@ LOOKAHEAD_SAMPLES = 4
 DROP_LAG = 14
 CREDIT_LIMIT = 128
 CHIP_ID = 0xA7D1
+BASE_REVISION = 0x02
+METAL_REVISION = 0x0
+REVISION = BASE_REVISION << 8 | METAL_REVISION
 
 FLAG_DROPPED = 1 << 11
 FLAG_LOOKAHEAD = 1 << 10
@@ -27,6 +30,7 @@ GLOBAL_SOFT_RESET = 0x01
 GLOBAL_READ_DROPS = 0x02
 GLOBAL_LINK_DISCARDS = 0x03
 GLOBAL_MBIST_STATUS = 0x04
+GLOBAL_REVISION = 0x05
 
 OP_WRITE = 0
 OP_READ = 1
@@ -619,7 +623,8 @@ class ChipModel:
     def read_global(self, addr):
         return {GLOBAL_ID: CHIP_ID, GLOBAL_READ_DROPS: self.read_drops,
                 GLOBAL_LINK_DISCARDS: self.link_discards,
-                GLOBAL_MBIST_STATUS: self.mbist_status}.get(addr & 0xFF, 0)
+                GLOBAL_MBIST_STATUS: self.mbist_status,
+                GLOBAL_REVISION: REVISION}.get(addr & 0xFF, 0)
 
     def apply_op(self, op, holding_full=False):
         """execute one decoded op; a read returns its readback record (None when dropped or ignored)"""
@@ -915,10 +920,13 @@ def check_registers_and_packets():
     channel = chip.channels[1]
     if channel.read(ADDR_STATUS) != 1 or channel.read(ADDR_PENDING_TAG) != 0xAB or channel.read(ADDR_REFUSED_WRITES) != 2:
         failures.append('pending commit state')
-    chip.feed_bytes(packet_read(TARGET_GLOBAL, GLOBAL_ID) + packet_read(TARGET_ALL, 0x0A))
-    identity, broadcast = chip.readbacks
+    chip.feed_bytes(packet_read(TARGET_GLOBAL, GLOBAL_ID) + packet_read(TARGET_ALL, 0x0A)
+                    + packet_read(TARGET_GLOBAL, GLOBAL_REVISION))
+    identity, broadcast, revision = chip.readbacks
     if identity != pack_readback(7, GLOBAL_ID, CHIP_ID) or unpack_record(identity)['data'] != CHIP_ID:
         failures.append('id readback %x' % identity)
+    if revision != pack_readback(7, GLOBAL_REVISION, 0x0200 | METAL_REVISION):
+        failures.append('revision readback %x' % revision)
     if broadcast != (1 << 60) | (0x0A << 48) | 0x1234:
         failures.append('target 4 read %x' % broadcast)
     if chip.apply_op(ops[0] | {'op': OP_READ}, holding_full=True) is not None or chip.read_global(GLOBAL_READ_DROPS) != 1:

@@ -1,5 +1,6 @@
 module atrium_core #(
-  parameter int TEMPLATE_LENGTH = 16
+  parameter int TEMPLATE_LENGTH = 16,
+  parameter logic [3:0] METAL_REVISION = 4'd0
 ) (
   input  logic        core_clk,
   input  logic        adc_clk,
@@ -116,7 +117,9 @@ module atrium_core #(
   logic [15:0]      link_discards;
   logic [15:0]      mbist_status;
 
-  config_regs u_config (
+  config_regs #(
+    .METAL_REVISION(METAL_REVISION)
+  ) u_config (
     .clk            (core_clk),
     .rst_n          (core_rst_n),
     .op_valid       (op_valid),

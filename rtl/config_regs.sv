@@ -1,4 +1,6 @@
-module config_regs (
+module config_regs #(
+  parameter logic [3:0] METAL_REVISION = 4'd0
+) (
   input  logic             clk,
   input  logic             rst_n,
 
@@ -36,12 +38,14 @@ module config_regs (
   localparam logic [2:0]  TARGET_ALL    = 3'd4;
   localparam logic [2:0]  TARGET_GLOBAL = 3'd7;
   localparam logic [15:0] CHIP_ID = 16'hA7D1;
+  localparam logic [7:0]  BASE_REVISION = 8'h02;
 
   localparam logic [7:0] ADDR_ID            = 8'h00;
   localparam logic [7:0] ADDR_SOFT_RESET    = 8'h01;
   localparam logic [7:0] ADDR_READ_DROPS    = 8'h02;
   localparam logic [7:0] ADDR_LINK_DISCARDS = 8'h03;
   localparam logic [7:0] ADDR_MBIST_STATUS  = 8'h04;
+  localparam logic [7:0] ADDR_REVISION      = 8'h05;
 
   assign op_ready = 1'b1;
 
@@ -131,6 +135,14 @@ module config_regs (
     end
   end
 
+  // metal revision
+  logic [3:0] metal_revision;
+
+  metal_option #(.VALUE(METAL_REVISION[0])) u_metal_0 (.value(metal_revision[0]));
+  metal_option #(.VALUE(METAL_REVISION[1])) u_metal_1 (.value(metal_revision[1]));
+  metal_option #(.VALUE(METAL_REVISION[2])) u_metal_2 (.value(metal_revision[2]));
+  metal_option #(.VALUE(METAL_REVISION[3])) u_metal_3 (.value(metal_revision[3]));
+
   // read pipeline
   logic        read_address_stage;
   logic        read_data_stage;
@@ -161,6 +173,7 @@ module config_regs (
           ADDR_READ_DROPS:    global_rdata <= read_drops;
           ADDR_LINK_DISCARDS: global_rdata <= link_discards;
           ADDR_MBIST_STATUS:  global_rdata <= mbist_status;
+          ADDR_REVISION:      global_rdata <= {BASE_REVISION, 4'h0, metal_revision};
           default:            global_rdata <= 16'h0000;
         endcase
       end

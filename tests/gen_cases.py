@@ -1138,6 +1138,7 @@ def test_readback():
         case.read(t, 1, addr)
         t += 8
     case.read(t, am.TARGET_GLOBAL, am.GLOBAL_ID)
+    case.read(t + 8, am.TARGET_GLOBAL, am.GLOBAL_REVISION)
     case.ready(t + 40, READY_LOW)
     rise = 600
     case.flash_at(rise)
@@ -1159,7 +1160,7 @@ def test_readback():
     case.read(n, 5, 0x00)
     case.write(n, 6, 0x00, 0x0FFF)
     case.write(n, am.TARGET_GLOBAL, am.GLOBAL_ID, 0x0000)
-    case.write(n, am.TARGET_GLOBAL, 0x05, 0x000F)
+    case.write(n, am.TARGET_GLOBAL, am.GLOBAL_REVISION, 0x000F)
     case.ready(n + 800, READY_HIGH)
     case.control(n + 800, OP_WAIT_IDLE, 20)
     t = n + 1700
@@ -1175,7 +1176,7 @@ def test_readback():
         case.read(t, target, am.ADDR_TEMPLATE + 3 * j)
         t += 8
     case.read(t, am.TARGET_ALL, am.ADDR_TEMPLATE + 1)
-    case.read(t + 8, am.TARGET_GLOBAL, 0x05)
+    case.read(t + 8, am.TARGET_GLOBAL, am.GLOBAL_REVISION)
     case.read(t + 16, am.TARGET_GLOBAL, 0x01)
     case.read(t + 24, 6, 0x00)
     t = staged_patterns(case, t + 32)
@@ -1494,6 +1495,7 @@ def test_resetsweep():
     case.mbist(done + 80, counted=True, wait=False)
     release = case.pin_reset(done + 1100)
     case.read(release, am.TARGET_GLOBAL, am.GLOBAL_MBIST_STATUS)
+    case.read(release, am.TARGET_GLOBAL, am.GLOBAL_REVISION)
     case.read(release, 2, peak_threshold)
     rise = release + 40
     case.flash_at(rise)
@@ -1603,6 +1605,7 @@ def test_mbist():
     case.read(t + 8, am.TARGET_GLOBAL, am.GLOBAL_ID)
     case.read(t + 16, 1, am.REGISTER_ADDRESS['peak_threshold'])
     case.read(t + 24, am.TARGET_GLOBAL, am.GLOBAL_LINK_DISCARDS, CHECK_LINK_DISCARDS)
+    case.read(t + 32, am.TARGET_GLOBAL, am.GLOBAL_REVISION)
     rise2 = t + 100
     case.flash_at(rise2)
     for k in range(1, 9):
