@@ -30,6 +30,10 @@ read_sdc constraints/func.sdc
 # insertion; the scan tail buffers are placeholders that the stitcher reconnects
 set_dont_touch [get_cells {u_pad_* u_core.u_scan_tail_*}]
 
+# each metal option keeps both ties, the one its strap leaves unused too,
+# and its buffer, so that the read logic takes the bit from a cell
+set_dont_touch [get_cells {u_core.u_config.u_metal_*}]
+
 synthesize -stages $out/stages
 report_results > $out/results.rpt
 report_estimate > $out/estimate.rpt
