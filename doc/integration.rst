@@ -520,7 +520,9 @@ release 1.2 parts.
        reset as lost and read again.
 
 Release 1.1 and release 1.2 parts differ only in these three faults. Both
-read 0xA7D1 in ID, so the host cannot tell them apart by a register.
+read 0xA7D1 in ID, so the host cannot tell them apart by a register. From
+release 1.3 on, REVISION (global address 0x05) gives the revision; parts of
+releases 1.1 and 1.2 read 0x0000 there.
 
 
 Masks of release 1.2

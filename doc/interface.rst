@@ -512,12 +512,25 @@ contribution and carry), and a lower threshold records it as a second pulse.
      - 15:14, 8:0
      - 0x0000
      - bits 8:0 fail per SRAM, bit 14 done, bit 15 fail
+   * - 0x05
+     - REVISION
+     - read
+     - 15:8, 3:0
+     - 0x0200
+     - bits 15:8 base revision, bits 3:0 metal revision
 
 The MBIST_STATUS fail bits are numbered 0 for channel 0 SRAM A, 1 for channel
 0 SRAM B, 2 and 3 for channel 1, 4 and 5 for channel 2, 6 and 7 for channel 3,
 and 8 for the record FIFO. READ_DROPS and LINK_DISCARDS are cleared by
 ``rst_n`` only. A SOFT_RESET write holds each selected unit in reset for 16
 core cycles (Resets, below). Counters saturate at 0xFFFF.
+
+REVISION tells the revision of a part. Bits 15:8 give the base layers,
+0x02 for revision B of release 1.3, and bits 3:0 the metal layers, 0 as
+revision B was taped out. A later metal-only change sets bits 3:0 and leaves
+bits 15:8. Bits 7:4 read 0. Parts of releases 1.1 and 1.2 have no REVISION
+register and read 0x0000 at address 0x05, as at any unlisted address, so a
+base revision of 0 marks a part of either release.
 
 
 Records

@@ -1112,6 +1112,34 @@ rerouted, and every other wire of the 1.1 layout stays as it is.
      - +0.081 ns, as in release 1.1
 
 
+Revision field
+==============
+
+The REVISION register (Atrium-PUD Interface, section Registers) has a base
+part and a metal part. The base part, bits 15:8, is a constant of
+``config_regs``, 0x02 for revision B, and changes only with the base layers.
+Bit n of the metal part, bits 3:0, comes from the metal option ``u_metal_n``
+of ``config_regs``.
+
+A metal option (``metal_option``) is three ordinary cells of the kit: a
+``sg13g2_tiehi`` (``u_high``), a ``sg13g2_tielo`` (``u_low``) and a
+``sg13g2_buf_1`` (``u_buffer``), whose output feeds the read multiplexer. The
+buffer's input, the strap, is joined to ``L_HI`` of ``u_high`` for a 1 and to
+``L_LO`` of ``u_low`` for a 0. Both ties stay in every option, the unused one
+with its output open, so the base layers are the same for either value. A
+net strapped straight to a supply rail would fail LVS, and a tie cell
+swapped for the other kind would change the front end.
+
+The parameter ``METAL_REVISION`` of ``atrium_core``, 0 by default, reaches
+``config_regs`` and sets each strap in the RTL. A metal-only change moves a
+strap to the other tie on Via1 and Metal2 alone and sets the same bit of the
+parameter in its patch of the RTL, and of the reference model's
+``METAL_REVISION``. The cells themselves do not change, so synthesis, scan,
+equivalence and LVS see the same ordinary cells in either state. Synthesis
+keeps each option's three cells as instantiated, and the layout must keep
+them unsized and unbuffered for the same reason.
+
+
 Timing budgets
 ==============
 
