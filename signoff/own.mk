@@ -108,3 +108,20 @@ em: signoff/current_density.py signoff/supply_shapes.tcl $(EM_DESIGN) \
 # TopMetal2 spacing beside wide lines, supply wiring and port pins included
 top-metal2: signoff/top_metal2.py flow/check_floorplan.py $(LAYOUT_DEF)
 	python3 signoff/top_metal2.py --def $(LAYOUT_DEF) --settings flow/settings.tcl
+
+# offsets in core cycles from an engine switch to a channel reset reached by
+# the soft reset trials and by the MBIST trials of the resetsweep run, from a
+# probe bound into the design beside the bench; each must reach 1 to 14
+SWEEP_CASE ?= tests/cases/resetsweep
+SWEEP_DIR := $(OWN_DIR)/sweep
+
+.PHONY: sweep-offsets
+
+sweep-offsets: tb/switch_probe.sv tb/atrium_tb.sv $(RTL)
+	$(call file_list,$(SWEEP_DIR)/files.f,tb/atrium_tb.sv tb/switch_probe.sv $(RTL))
+	printf '%s\n' +test=resetsweep +case=$(SWEEP_CASE) >> $(SWEEP_DIR)/files.f
+	$(call simulate,$(SWEEP_DIR)/files.f,atrium_tb,1,$(SWEEP_DIR)/sim.log)
+	@$(call bench_passed,$(SWEEP_DIR)/sim.log)
+	@grep -h '^switch probe: [0-9]* loads\|^switch probe: .*offsets\|^switch probe: \(PASS\|FAIL\)' $(SWEEP_DIR)/sim.log
+	@grep -q '^switch probe: PASS' $(SWEEP_DIR)/sim.log \
+		|| { echo "sweep-offsets: $(SWEEP_CASE) leaves offsets out"; exit 1; }
