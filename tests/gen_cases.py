@@ -1605,9 +1605,14 @@ def switch_sweep(case, n):
     def edge_ps(m):
         return SWEEP_ALIGN_PS + (m - aligned) * SAMPLE_PS + sum(v for j, v in shifts.items() if aligned < j <= m)
 
-    # the packet goes out on link edge e when the op runs between two takes: sample m - 1 in (e - 41, e - 12.5] ns
+    # a packet queued at sample m goes out on link edge e when the edge of m - 1 lies in (e - 41, e - 12.5] ns
     early = BYTE_TAKE_PS[1] - LINK_PS - OP_RUN_PS[0]
     late = BYTE_TAKE_PS[0] - OP_RUN_PS[1]
+    step = SWEEP_LINK_ROUND * LINK_PS - SWEEP_SOFT_ROUND * SAMPLE_PS - SWEEP_SOFT_SHIFT_PS
+    if (SWEEP_SOFT_ROUND * SAMPLE_PS + SWEEP_SOFT_SHIFT_PS) % CORE_PS or SWEEP_MBIST_ROUND * SAMPLE_PS % CORE_PS:
+        raise SystemExit(f'{case.name}: a sweep round is no whole number of core cycles')
+    if not 0 < step <= CORE_PS:
+        raise SystemExit(f'{case.name}: soft reset sweep steps {step} ps')
     link = None
     trials = []
     for k in range(SWEEP_SOFT_ROUNDS):
@@ -1618,7 +1623,7 @@ def switch_sweep(case, n):
             link = LINK_PS * round((edge_ps(at - SWEEP_RESET_LEAD - 1) - (early + late) / 2) / LINK_PS)
         else:
             link += SWEEP_LINK_ROUND * LINK_PS
-        m = min(range(at - 4, at + 4), key=lambda m: abs(edge_ps(m - 1) - link - (early + late) / 2))
+        m = min(range(at - 8, at + 8), key=lambda j: abs(edge_ps(j - 1) - link - (early + late) / 2))
         if min(edge_ps(m - 1) - link - early, link + late - edge_ps(m - 1)) < 4000:
             raise SystemExit(f'{case.name}: soft reset of sweep round {k} within 4 ns of a link edge take')
 
