@@ -415,7 +415,9 @@ graded high, medium or low. Each row stays
 open until its bench run and the sign-off of the changed layout have
 passed. Run r19 shows each case failing on the 1.1 RTL, run r21 the
 sign-off of the changed layout, and run r23, the release run of 1.2, the
-same sign-off and bench from a clean checkout.
+same sign-off and bench from a clean checkout. Run r25 places the FR-1
+trials to reach every offset and bounds the FR-2 restart at the RTL's
+figure.
 
 .. list-table::
    :header-rows: 1
@@ -442,9 +444,11 @@ same sign-off and bench from a clean checkout.
        completes a pending load in its first cycle. A reset after the
        switch leaves the whole new set, and a reset before it clears the
        pending commit and keeps the whole old set. No flop is added.
-     - ``+test=resetsweep`` (48 SOFT_RESET trials 5 ns apart and 20 MBIST
-       starts 8 ns apart across the switch, each leaving one whole set),
-       runs r19 and r21
+     - ``+test=resetsweep`` (24 SOFT_RESET trials and 20 MBIST starts
+       across the switch, each channel one core cycle later per round, each
+       kind reaching every offset from 1 to 14 cycles, ``make
+       sweep-offsets``; each trial leaving one whole set), runs r19, r21
+       and r25
      - closed
    * - FR-2
      - The MBIST controller ignored ``mbist_start`` for 17 cycles after
@@ -456,11 +460,12 @@ same sign-off and bench from a clean checkout.
      - One flop (``start_held``) keeps a rise seen after ``mbist_done`` in
        LEAVE or RESTART, and the next test starts when the controller is
        idle. A rise during a running test, before ``mbist_done``, is still
-       ignored. ``mbist_done`` falls within 145 ns of the rise on the RTL,
-       against 40 core cycles allowed.
+       ignored. ``mbist_done`` falls at the 18th core edge after it rose,
+       136.5 ns after a rise 20 ns after it.
      - ``+test=mbist`` (15 tests back to back, ``mbist_start`` rising
-       20 ns to 300 ns after ``mbist_done`` in steps of 20 ns), runs
-       r19 and r21
+       20 ns to 300 ns after ``mbist_done`` in steps of 20 ns, ``mbist_done``
+       low by its 18th core edge, or by the fourth after a later rise),
+       runs r19, r21 and r25
      - closed
    * - FR-3
      - The link FIFO's write side took a record in the first core cycle of

@@ -645,8 +645,11 @@ The controller starts a test from IDLE on a rise of the synchronized
 ``mbist_start``. A rise seen after ``done`` has risen, while the controller
 is in LEAVE or RESTART, is kept in one flop (``start_held``), and the next
 test starts when the controller reaches IDLE. A rise during a running test,
-before ``done`` rises, is ignored. ``mbist_done`` falls within 40 core
-cycles of a rise after ``done``, and within 145 ns on the RTL.
+before ``done`` rises, is ignored. For a rise kept in ``start_held``,
+``mbist_done`` falls at the 18th core edge after it rose (16 in LEAVE, one
+in RESTART, one in IDLE into ENTER). For a later rise it falls at the third
+edge after the rise, through the two synchronizer flops and the edge
+detector. A rise 20 ns after ``mbist_done`` clears it 136.5 ns later.
 
 
 Resets
@@ -1323,9 +1326,10 @@ of release 1.2 (run r20).
      - 310 records
    * - ``resetsweep``
      - resets in each cycle of the transfers between clocks (Resets, below).
-       48 channel soft resets in 5 ns steps and 20 MBIST starts in 8 ns
-       steps across an engine switch, each leaving one whole engine set
-     - 16 chip resets, 8 channel and 4 link soft resets, 1,058
+       24 channel soft resets and 20 MBIST starts across an engine switch,
+       each kind reaching every offset from 1 to 14 core cycles after the
+       switch, each leaving one whole engine set
+     - 16 chip resets, 8 channel and 4 link soft resets, 1,002
        records
    * - ``mbist``
      - three tests, with the link running, stalled with records queued and
@@ -1333,7 +1337,8 @@ of release 1.2 (run r20).
        third ending during a flash with channel soft resets ending just
        before and after its hold. Then 15 tests back to back, each started
        20 ns to 300 ns after ``mbist_done`` in steps of 20 ns, with
-       ``mbist_done`` low within 40 core cycles of the rise
+       ``mbist_done`` low by the 18th core edge after it rose, or by the
+       fourth after a later rise
      - 18 passing tests, 68 records, 27
        readbacks
    * - ``edges``
@@ -1490,12 +1495,27 @@ cycles of a test of ``+test=mbist`` in the same way, with SOFT_RESET 0x10
 ending 6, 7 and 15 core cycles after the end of the hold. The records after
 it must be whole, and LINK_DISCARDS must equal the records discarded.
 
-The engine switch of ``+test=resetsweep`` places a channel soft reset in 48
-trials 5 ns apart and an MBIST start in 20 trials 8 ns apart across the
-switch and the template load that follows it. After each, every segment of
-the stream must run with one whole set, old or new, against the model.
-``+test=mbist`` checks from the pins that ``mbist_done`` falls within 40
-core cycles of every rise that comes after it. ``+test=linkreset`` checks
+The engine switch of ``+test=resetsweep`` places a channel soft reset in 24
+trials (six rounds of four channels) and an MBIST start in 20 (five rounds)
+across the switch and the template load 14 core cycles after it. A reset
+reaches the engine as many core cycles after the switch as there are
+``core_clk`` edges between the ``adc_clk`` edge that brings the switch and
+the edge that brings the reset, and the channels switch 40 ns, 4 or 5
+cycles, apart, so each channel must reach five offsets in a row. The bench
+aligns ``adc_clk`` to ``link_clk`` before the sweep. Each round lasts a
+whole number of core cycles for ``adc_clk`` (2,897 for a soft reset round,
+15,000 for an MBIST round) and moves the trial one core cycle later against
+the switch: an MBIST start by exactly one cycle, a soft reset, which goes
+out on a ``link_clk`` edge 630 link cycles after the previous round's, by
+1.008 ns less, so that its offset may stay once in six rounds but never
+skips one. Together the channels reach every offset from 1 to 14 with
+either kind, whatever the core phase, which ``make sweep-offsets`` checks
+with a probe of the engine. After each trial, every segment of the stream
+must run with one whole set, old or new, against the model.
+``+test=mbist`` checks from the pins that ``mbist_done`` falls by the 18th
+core edge after it rose for a rise of ``mbist_start`` that the controller
+holds, and by the fourth edge after a later rise, one edge above the
+design's three for the synchronizer. ``+test=linkreset`` checks
 that the readback arrives after the reset in each of its three placements.
 The SOFT_RESET 0x10 form of that case cannot be placed. The read and the
 reset packet share the link receiver, and on the 1.1 RTL the readback

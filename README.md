@@ -93,9 +93,10 @@ Open, or known and listed:
   link receiver, and the readback never reached the FIFO in the reset's first
   cycle. The fault is shown through the MBIST hold, whose start the bench
   places from two register stage counts of the design (r19).
-- The FR-1 sweeps leave single-cycle gaps (7 for the soft reset, 6 and 8 for
-  MBIST), though the two together reach every cycle of the 14-cycle window;
-  the FR-2 check bounds the fall of `mbist_done` at 40 core cycles only.
+- The FR-1 sweeps reach every offset from 1 to 14 core cycles after the
+  switch with each kind alone only at the bench's clock periods, since each
+  round lasts a whole number of core cycles; `make sweep-offsets` shows it
+  on the RTL, and is not part of CI or the own checks (r25).
 - The new wires of the change are long, up to 1 mm, since each channel's
   template load now reads the channel reset; no path through them is among
   the worst (r23). The router moved four neighbouring nets (r20).
