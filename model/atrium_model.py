@@ -6,6 +6,9 @@ import time
 WINDOW_SAMPLES = 128
 LOOKAHEAD_SAMPLES = 4
 DROP_LAG = 14
+# a flash rise moves the marks only this far after the last one that did: the chip builds a record of
+# window e before any sample past 128e + 2079 reaches its marks, so no peak has two counted rises after it
+FLASH_SPACING = 17 * WINDOW_SAMPLES
 CREDIT_LIMIT = 128
 CHIP_ID = 0xA7D1
 BASE_REVISION = 0x02
@@ -377,7 +380,7 @@ class ChannelModel:
             self.streaming = True
 
         s = self.s
-        if rise:
+        if rise and (s - self.flash_last) & 0xFFFFFF >= FLASH_SPACING:
             self.flash_previous = self.flash_last
             self.flash_last = s & 0xFFFFFF
 
@@ -944,14 +947,23 @@ def check_registers_and_packets():
 
 def check_timestamp():
     failures = []
-    channel = ChannelModel(0)
-    channel.configure(template=gaussian_template(2.0, 8), template_offset=8, **IDENTITY_SHAPER)
-    samples = gaussian_pulses([(300, 2000), (700, 2000), (1100, 2000)], 128 * 10, 2.0)
-    for n, x in enumerate(samples):
-        channel.push_sample(x, 1 if n < 8 or 600 <= n < 610 else 0)
-    found = [r['ts'] for r in channel.records]
-    if found != [300, 100, 500]:
-        failures.append('timestamps %s' % found)
+    # rises at 2600 and 2700 come too soon after 2500 to count; the held engine builds the record of
+    # the peak at 2400 after all three, 7 windows late
+    flashes = (0, 2500, 2600, 2700, 4700)
+    expected = [300, 2400, 50, 300, 100]
+    samples = gaussian_pulses([(300, 2000), (2400, 2000), (2550, 2000), (2800, 2000), (4800, 2000)], 128 * 40, 2.0)
+    for held in (False, True):
+        channel = ChannelModel(0)
+        channel.configure(template=gaussian_template(2.0, 8), template_offset=8, **IDENTITY_SHAPER)
+        for n, x in enumerate(samples):
+            if held and n == 2300:
+                channel.hold = True
+            if held and n == 3300:
+                channel.release()
+            channel.push_sample(x, 1 if any(f <= n < f + 8 for f in flashes) else 0)
+        found = [r['ts'] for r in channel.records]
+        if found != expected:
+            failures.append('timestamps %s%s' % (found, ' with the engine held' if held else ''))
     return failures
 
 

@@ -33,6 +33,7 @@ module channel #(
 );
 
   localparam int T = TEMPLATE_LENGTH;
+  localparam logic [23:0] FLASH_SPACING = 24'd2176;
 
   // channel resets; test mode keeps the soft reset off so the tester owns them
   logic core_reset_in;
@@ -122,12 +123,19 @@ module channel #(
   logic [23:0] stream_index;
   logic [23:0] flash_last;
   logic [23:0] flash_previous;
+  logic [23:0] since_flash;
+  logic        flash_counted;
   logic        stream_valid;
   logic        stream_first;
   logic [13:0] stream_x;
   logic        window_start;
 
+  // a rise moves the flash marks only 17 windows after the last one that
+  // did: a record of window e is built before sample 128e + 2080 reaches
+  // them, so they always hold the latest counted rise at or before its peak
   assign flash_rise = fifo_sample[14] & ~previous_flash;
+  assign since_flash = stream_index - flash_last;
+  assign flash_counted = flash_rise && (since_flash >= FLASH_SPACING);
   assign streamed = fifo_valid & (streaming | flash_rise);
   assign window_start = streamed && (stream_index[6:0] == 7'd0);
 
@@ -151,7 +159,7 @@ module channel #(
         streaming <= 1'b1;
         stream_index <= stream_index + 24'd1;
         stream_x <= fifo_sample[13:0];
-        if (flash_rise) begin
+        if (flash_counted) begin
           flash_previous <= flash_last;
           flash_last <= stream_index;
         end

@@ -1570,8 +1570,8 @@ def switch_round(case, rise, trial):
 
 def check_pulses(case, rise):
     """Staggered streams from rise, and once all have started, a small pulse in one window and two large
-    ones in the next on every channel. The records are built before any later flash, since a record
-    counts from one newer flash at most. Returns the start of the window of the small pulses."""
+    ones in the next on every channel. The records are built before any later flash. Returns the start of
+    the window of the small pulses."""
     check = rise + SWEEP_STAGGER * 3
     for c in range(4):
         begin = rise + SWEEP_STAGGER * c
