@@ -1247,6 +1247,10 @@ def test_stall():
     w = lambda k: window_start(rise, k)
     for k in (0, 24, 84):
         case.flash_at(w(k))
+    # three flashes shorter than a window while the engines lag 13 windows, just before ready rises:
+    # the records of the windows before them are built after all three, and only the first counts
+    for k in range(3):
+        case.flash_at(w(57) + 20 + 30 * k, 8)
     for k in range(1, 100):
         start = w(k)
         for c in (0, 1, 3):
