@@ -549,7 +549,7 @@ Records are 64 bits. Bits 61:60 give the type.
    * - 61:60
      - type, 0
    * - 59:36
-     - timestamp, in samples from the latest flash (Atrium-PUD
+     - timestamp, in samples from the latest counted flash (Atrium-PUD
        Specification, section Timestamps)
    * - 35:20
      - amplitude P, 16-bit signed, the residual at the peak
@@ -718,8 +718,10 @@ section states, stream and window counters, engine, carry, record builder and
 status (STATUS bits 1 and 2, DROP_COUNT, REFUSED_WRITES, WINDOW, the pending
 commit, PENDING_TAG). The channel then starts a new stream at sample 0 with
 the next flash, or at once if a flash is in progress. In that case its
-timestamps count from its first sample rather than from the flash rise, and
-differ from those of the other channels until the next flash. Records it
+timestamps count from its first sample rather than from the flash rise. The
+channel counts flashes from its own stream start (Contention and ordering,
+Timestamps against newer flashes), so its timestamps can differ from those
+of the other channels until a flash that all of them count. Records it
 handed to the record path before the reset are still sent. A link transmitter
 reset discards the records waiting in the link transmitter, at most eight,
 and counts them in LINK_DISCARDS (Contention and ordering). Records in the
@@ -849,11 +851,15 @@ Simultaneous soft resets
     soft reset and the hold of a running MBIST combine, and the unit leaves
     reset when both have ended.
 
-Timestamps against a new flash
-    A record's timestamp counts from the latest flash whose rise lies before
-    the peak, also when one newer flash has already reached the channel's
-    input while the engine lags (Atrium-PUD Specification, section
-    Timestamps).
+Timestamps against newer flashes
+    A record's timestamp counts from the latest counted flash whose rise
+    lies at or before the peak, however far the engine lags and however many
+    flashes have reached the channel's input since. The flash that starts a
+    stream counts. A later flash counts if it rises at least 2,176 samples
+    (17 windows, 43.52 us at 50 MHz) after the last flash that counted, and
+    a flash that rises sooner does not restart the timestamps. Flashes that
+    rise at least 2,176 samples apart therefore all count (Atrium-PUD
+    Specification, section Timestamps).
 
 Order between channels
     Free. Only the order within a channel is defined (Link output).

@@ -508,17 +508,30 @@ record is built.
 Timestamps
 ----------
 
-Each channel keeps a 24-bit stream counter a = s mod 2^24 and the indices of
-the last two samples at which the flash bit rose, G_last and G_prev, both 0
-after reset (the first rise is at s = 0). For a peak at a = 128e + p
-(mod 2^24)::
+Each channel keeps a 24-bit stream counter a = s mod 2^24 and two flash
+marks, G_last and G_prev, both 0 after reset. A sample at which the flash bit
+rises is a counted rise if (a - G_last) mod 2^24 >= 2176, that is 17
+windows, and then moves the marks: G_prev takes G_last and G_last takes a.
+The rise that starts the stream is at a = 0 and leaves both marks at 0. For
+a peak at a = 128e + p (mod 2^24)::
 
     ts = a - G_last    if (a - G_last) mod 2^24 < 2^23
     ts = a - G_prev    otherwise                      (mod 2^24)
 
+The engine starts window e only while at most sample 128e + 1791 has been
+streamed, and builds its last record at most 577 core cycles later (eight
+passes and the carry sweep), in which at most 289 samples arrive. Two
+counted rises after a peak of window e would both lie in samples 128e + 1 to
+128e + 2079, less than 2,176 apart, so at most one is newer than the peak
+and ts counts from the latest counted rise at or before it, whatever the
+lag. Counting every rise would need up to 1,040 positions per channel
+instead of two marks, since the interface sets no spacing between flashes
+and the flash bit can rise at every second sample.
+
 Because the flash bit travels with the samples, all four channels give the
-same timestamp for a simultaneous pulse. The other record fields are given in
-the Atrium-PUD Interface, section Records.
+same timestamp for a simultaneous pulse as long as they count the same
+flashes. The other record fields are given in the Atrium-PUD Interface,
+section Records.
 
 
 Engine schedule
@@ -1310,7 +1323,8 @@ of release 1.2 (run r20).
      - 470 readbacks, 29 reads dropped
    * - ``stall``
      - engines waiting for credit, dropped windows, a commit whose tagged
-       window is dropped
+       window is dropped, records built 13 windows late after three short
+       flashes of which one counts
      - 744 records, 5 restarts after drops
    * - ``linkreset``
      - link transmitter reset with ``link_out_ready`` held low at each beat
@@ -1478,7 +1492,7 @@ flop misses that edge. The bench finds the end of the reset from its pins.
 When a soft reset and the MBIST hold combine, the later end counts. The
 model gives one record list for each first sample from one sample before the
 window to one after it, and their first records differ, because the
-timestamps count from the first sample until the next flash. The first
+timestamps count from the first sample until the next counted flash. The first
 record after the reset picks a list. Its first sample must lie in the
 window, every sample of the window must have a list, and the later records
 must follow the chosen list exactly. On the RTL every stream starts at the
