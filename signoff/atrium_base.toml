@@ -209,3 +209,9 @@ fails = "bench"
 name = "without_link_write_fix"
 patch = "tests/faults/without_link_write_fix.patch"
 fails = "bench"
+
+# the flash spacing of the timestamps taken back out
+[[fault]]
+name = "without_timestamp_fix"
+patch = "tests/faults/without_timestamp_fix.patch"
+fails = "bench"
