@@ -10,9 +10,9 @@ KIT_MODELS := $(KIT)/sg13g2_io/verilog/sg13g2_io.v \
 	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
 	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
-.PHONY: own-checks xcheck xcheck-rtl xcheck-netlist scan-shift clock-tree port-timing em top-metal2
+.PHONY: own-checks xcheck xcheck-rtl xcheck-netlist scan-shift clock-tree port-timing em droop top-metal2
 
-own-checks: xcheck scan-shift clock-tree port-timing em top-metal2 equiv-final gate-mbist bench-random-start record-count
+own-checks: xcheck scan-shift clock-tree port-timing em droop top-metal2 equiv-final gate-mbist bench-random-start record-count
 
 # $(call file_list,FILE,SOURCES) writes a simulator file list with the kit's models
 file_list = mkdir -p $(dir $(1)) && printf '%s\n' $(SIM_CELL_OPTIONS) $(2) $(KIT_MODELS) > $(1)
@@ -104,6 +104,18 @@ em: signoff/current_density.py signoff/supply_shapes.tcl $(EM_DESIGN) \
 		--shapes $(OWN_DIR)/supply_shapes.tsv --scale 1.25 --share 0.5 \
 		--current VDD=$(SIGNOFF_DIR)/ir/VDD.current.csv VSS=$(SIGNOFF_DIR)/ir/VSS.current.csv \
 		--report $(EM_REPORT)
+
+# supply droop of the workload's busiest cycle per core tile, from the sign-off
+# run's power and activity on the same layout; DROOP_OPTIONS passes e.g. --no-decap
+DROOP_REPORT ?= $(OWN_DIR)/droop.rpt
+DROOP_OPTIONS ?=
+DROOP_LEFS := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+
+droop: signoff/droop.py flow/settings.tcl $(LAYOUT_DEF) $(SIGNOFF_DIR)/power/instances.tsv \
+		$(SIGNOFF_DIR)/activity/activity.tcl $(SIGNOFF_DIR)/report.json
+	mkdir -p $(OWN_DIR)
+	python3 signoff/droop.py --signoff $(SIGNOFF_DIR) --def $(LAYOUT_DEF) --lef $(DROOP_LEFS) \
+		--settings flow/settings.tcl --report $(DROOP_REPORT) $(DROOP_OPTIONS)
 
 # TopMetal2 spacing beside wide lines, supply wiring and port pins included
 top-metal2: signoff/top_metal2.py flow/check_floorplan.py $(LAYOUT_DEF)
