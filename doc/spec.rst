@@ -941,7 +941,11 @@ this window. The power there is 110.5 mW at the typical corner, of which
 20.1 mW. The static drop is 0.344% on the worse rail against the 1.6%
 limit, 0.43% at 1.25 times that power against 2%, and the worst supply wire
 carries 0.446 of half its DC limit at 1.25 times that power (run record
-r18).
+r18). That wire is the shared ``VDD`` rail of the two top rows beside the
+``core_clk`` pad, where the clock roots draw 85 uA between two rail vias. The
+decap along the rail to the west makes it the better conductor, so the rail
+brings most of that current from six rail vias through its last bare stretch
+(run record r27).
 
 
 Decoupling
@@ -973,7 +977,58 @@ The final layout holds 89,750 decap cells on 1.049 mm\ :sup:`2` with
 sites stay for hold repair and fill (run record r18). The ECO stage placed
 383 hold buffers in the sites kept free. The sign-off analyses
 only static drop, which decap does not change, so the droop of a cycle is
-estimated here and not simulated.
+estimated (Supply droop) and not simulated.
+
+
+Supply droop
+------------
+
+The droop of a cycle may take at most 5% of VDD in any core tile. A supply
+droop slows the cells by about twice its share of the supply: between the
+kit's slow libraries at 1.08 V and 1.35 V the delay changes by 1.4 to 1.9
+times the relative change of the supply. A droop of 5% held for a whole
+8.696 ns cycle then costs at most 1.9 x 0.05 x 8.696 ns = 0.83 ns. With the
+0.43% of static drop at 1.25 times the flash-burst power (0.07 ns) this stays
+within the 1.011 ns of setup slack that the slow corner leaves in func mode.
+
+``make droop`` (``signoff/droop.py``) estimates the droop from the sign-off
+run's power and activity and the layout. The core is cut into 8 x 8 tiles of
+279.7 um, the pitch of the spare groups. The estimate takes these steps:
+
+* The mean charge of a cycle in a tile is the instances' internal and
+  switching power over the flash-burst window times the ``core_clk`` period,
+  divided by VDD.
+* The busiest cycle adds 3.6 standard deviations to that mean, which is one
+  cycle in the window's 6,773. An instance is taken to draw its charge in a
+  cycle with the chance that its output toggles, and an SRAM with the share
+  of time its ``A_MEN`` is high. A register's internal charge counts in every
+  cycle. Instances are taken to switch in groups of 16, the width of a
+  sample.
+* An SRAM draws its charge in a 20 um strip before its pin edge, where its
+  column periphery lies.
+* The capacitance of a tile is its decap (``decap_cells`` in
+  ``flow/settings.tcl``) and its quiet nodes: the load of each output that
+  does not toggle in the cycle, counted for the share of time it is high.
+  The load of a toggling output comes from its switching power, P = C V\
+  :sup:`2` D / 2, and that of a quiet output from the median of its cell
+  type. An SRAM is given the same capacitance per area as the cells
+  (0.217 fF/um\ :sup:`2`) where its charge is drawn.
+* The droop is the busiest cycle's charge over that capacitance.
+
+The estimate leaves out the package and grid inductance, and so every charge
+that the pads could deliver within the cycle. It also leaves out the timing of
+the charge within the cycle, the charge shared between neighbouring tiles,
+the cells' junction and well capacitance and the SRAMs' real capacitance.
+It is an upper bound for a tile with enough cells to average, and a coarse
+one.
+
+At release 1.2 (run record r27) the chip draws 0.726 nC in a mean cycle
+against 2.92 nF of decap and 0.78 nF of quiet nodes, 16% of VDD over the
+whole core. The 60 tiles with a load range from 0.7% to 69%, and 56 exceed
+the budget. The worst lie before the ``u_residual`` SRAMs of ``u_ch0`` and
+``u_ch3`` (50% to 69%), where each SRAM draws 43 pC an access and the tiles
+hold little decap. The tiles before those of ``u_ch1`` and ``u_ch2`` reach
+29% to 35%. The check fails.
 
 
 Test
