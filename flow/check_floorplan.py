@@ -102,6 +102,14 @@ class Layout:
             soft = "SOFT" in match.group(1)
             box = tuple(float(v) / self.units for v in match.groups()[1:])
             self.blockages.append((soft, box))
+        self.regions = {}
+        for match in re.finditer(r"^\s*- (\S+)((?: \( \S+ \S+ \) \( \S+ \S+ \))+)(.*?);", section(text, "REGIONS"),
+                                 re.M | re.S):
+            name, corners, rest = match.groups()
+            values = [float(v) / self.units for v in re.findall(r"-?\d+", corners)]
+            boxes = [tuple(values[i:i + 4]) for i in range(0, len(values), 4)]
+            fence = re.search(r"\+ TYPE (\w+)", rest)
+            self.regions[name] = {"boxes": boxes, "type": fence.group(1) if fence else None}
         self.pins = {}
         for match in re.finditer(r"^\s*- (\S+) \+ NET (\S+)(.*?);", section(text, "PINS"), re.M | re.S):
             name, net, rest = match.groups()
@@ -537,11 +545,89 @@ def check_spares(checks, layout, settings):
     checks.expect(not wrong_ties, "spare inputs are tied and outputs open", "%s" % sorted(set(wrong_ties))[:3])
 
 
+def check_capture_bands(checks, layout, settings):
+    """every adc_clk register and tree cell inside the capture bands, which hold it at the band density limit"""
+    region = layout.regions.get("capture_bands")
+    checks.expect(region is not None, "capture_bands region in the layout")
+    if region is None:
+        boxes = []
+    else:
+        boxes = region["boxes"]
+        checks.expect(region["type"] == "FENCE" and len(boxes) == 2,
+                      "capture_bands is a fence of two boxes", "%s, %d boxes" % (region["type"], len(boxes)))
+
+    loads = {}
+    outputs = {}
+    for net, pins in layout.nets.items():
+        for inst, pin in pins:
+            component = layout.components.get(inst)
+            if component is None:
+                continue
+            if layout.masters[component["master"]]["pins"].get(pin) == "OUTPUT":
+                outputs[(inst, pin)] = net
+            else:
+                loads.setdefault(net, []).append((inst, pin))
+    pad_net = outputs.get(("u_pad_adc_clk", "p2c"))
+    checks.expect(pad_net is not None, "adc_clk pad drives a net")
+
+    tree = set()
+    sinks = set()
+    frontier = [pad_net] if pad_net else []
+    seen = set()
+    while frontier:
+        net = frontier.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        for inst, pin in loads.get(net, []):
+            master = layout.components[inst]["master"]
+            follow = None
+            if re.match(r"sg13g2_(buf|inv|dlygate)", master):
+                follow = [p for p in layout.masters[master]["pins"] if layout.masters[master]["pins"][p] == "OUTPUT"]
+            elif re.match(r"sg13g2_mux2_", master) and pin == "A0":
+                follow = ["X"]
+            elif re.match(r"sg13g2_s?lgcp_", master) and pin == "CLK":
+                follow = ["GCLK"]
+            if follow is not None:
+                tree.add(inst)
+                frontier += [outputs[(inst, p)] for p in follow if (inst, p) in outputs]
+            elif pin in ("CLK", "GATE_N"):
+                sinks.add(inst)
+    checks.expect(len(sinks) > 0, "adc_clk registers traced from the pad", "%d registers" % len(sinks))
+
+    def inside(name):
+        box = layout.components[name].get("box")
+        if box is None:
+            return False
+        x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+        return any(b[0] <= x <= b[2] and b[1] <= y <= b[3] for b in boxes)
+
+    excepted = set(settings.get("capture_band_exceptions", []))
+    outside_sinks = sorted(name for name in sinks if name not in excepted and not inside(name))
+    outside_tree = sorted(name for name in tree if name not in excepted and not inside(name))
+    checks.expect(not outside_sinks, "every adc_clk register in the capture bands (%d registers, %d listed apart)"
+                  % (len(sinks), len(excepted & sinks)), "%d outside, e.g. %s" % (len(outside_sinks), outside_sinks[:3]))
+    checks.expect(not outside_tree, "every adc_clk tree cell in the capture bands (%d cells)" % len(tree),
+                  "%d outside, e.g. %s" % (len(outside_tree), outside_tree[:3]))
+
+    limit = settings["max_band_density"]
+    for box in boxes:
+        free = sum(area_in(row, box) for row in layout.rows)
+        used = sum(area_in(c["box"], box) for c in layout.components.values()
+                   if c["placed"] and layout.masters[c["master"]]["class"] in ("CORE", "CORE TIEHIGH", "CORE TIELOW",
+                                                                                "CORE ANTENNACELL"))
+        density = used / free if free else 1.0
+        checks.expect(density <= limit, "capture band (%.0f %.0f %.0f %.0f) density %.1f %% at most %.0f %%"
+                      % (box + (100 * density, 100 * limit)))
+
+
 def main():
     parser = argparse.ArgumentParser(description="holds a placed DEF and the flow settings to the floorplan and scan plan")
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--record", required=True)
+    parser.add_argument("--bands-only", action="store_true",
+                        help="only the capture bands, for a layout after the clock tree")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -550,9 +636,15 @@ def main():
     masters = read_lef_masters([
         os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef"),
         os.path.join(kit, "sg13g2_io", "lef", "sg13g2_io.lef"),
-        os.path.join(kit, "sg13g2_sram", "lef", settings["sram_master"] + ".lef")])
+        os.path.join(kit, "sg13g2_sram", "lef", settings["sram_master"] + ".lef"),
+        os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2", "lef", "bondpad_70x70.lef")])
     layout = Layout(args.def_path, masters)
     checks = Checks()
+
+    if args.bands_only:
+        check_capture_bands(checks, layout, settings)
+        print("floorplan: %d passed, %d failed" % (checks.passed, checks.failed))
+        return 1 if checks.failed else 0
 
     roles = sram_roles(layout, settings)
     check_utilization(checks, layout, settings, record)
@@ -564,6 +656,7 @@ def main():
     check_top_metal2(checks, layout)
     check_scan(checks, layout, settings)
     check_spares(checks, layout, settings)
+    check_capture_bands(checks, layout, settings)
 
     print("floorplan: %d passed, %d failed" % (checks.passed, checks.failed))
     return 1 if checks.failed else 0

@@ -20,6 +20,7 @@ read_db $out_dir/4_scan.odb
 read_sdc $sdc
 source $flow_dir/scan_paths.tcl
 source $flow_dir/rc.tcl
+source $flow_dir/bands.tcl
 
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layer_min-$signal_layer_max
@@ -279,6 +280,7 @@ foreach root_name [lsort -unique $roots] {
 
 estimate_parasitics -placement
 repair_design
+puts "bands: [join_bands] placed cells joined"
 detailed_placement
 
 # clock roots: each clock pad, or the clock mux behind it
@@ -312,6 +314,7 @@ dict for {clock pad} $clock_pads {
     dict set clock_roots $clock [clock_root $pad]
 }
 set core_root [dict get $clock_roots core_clk]
+set adc_branches [split_band_clock [dict get $clock_roots adc_clk]]
 
 # the SRAM clock pins and the test inputs of the clock muxes leave the core
 # tree while it is built, and get trees of their own afterwards
@@ -349,6 +352,16 @@ puts "cts: [dict size $heads] falling-edge branches held off their trees"
 
 clock_tree_synthesis -sink_clustering_size $fanout_limit -apply_ndr none
 set_propagated_clock [all_clocks]
+puts "bands: [pull_into_bands] adc_clk cells moved into the bands"
+
+# a band branch that the tree builder left whole is built with the groups below
+set band_nets {}
+foreach net $adc_branches {
+    if {[llength [$net getITerms]] > $fanout_limit + 1} {
+        lappend band_nets [$net getName]
+    }
+}
+puts "bands: [llength $band_nets] adc_clk branches left for the second tree build"
 
 # clock network below a root: its nets, and the pins that end it, with their
 # polarity and whether a clock gate lies on the way
@@ -470,10 +483,10 @@ foreach clock [dict keys $clock_roots] {
     puts "cts: $clock registers as built, [format_summary [latency_summary $latencies $clock register]]"
 }
 
-proc pins_arrival {pins} {
+proc pins_arrival {pins {property arrival_max_rise}} {
     set arrivals {}
     foreach iterm $pins {
-        lappend arrivals [get_property [sta_pin $iterm] arrival_max_rise]
+        lappend arrivals [get_property [sta_pin $iterm] $property]
     }
     return [mean $arrivals]
 }
@@ -519,8 +532,9 @@ dict for {head root} $heads {
     place_at $head [center [[driver_of $root] getInst]]
     lappend group_nets [[output_of $head] getNet]
 }
-clock_tree_synthesis -clk_nets $group_nets -sink_clustering_size $fanout_limit -apply_ndr none
+clock_tree_synthesis -clk_nets [concat $group_nets $band_nets] -sink_clustering_size $fanout_limit -apply_ndr none
 set_propagated_clock [all_clocks]
+puts "bands: [pull_into_bands] adc_clk cells moved into the bands"
 find_falling_pins
 estimate_parasitics -placement
 
@@ -616,6 +630,55 @@ if {[dict size $heads] > 0} {
     }
 }
 
+# One clock step serves the SRAMs and the scan test trees. In shift and
+# capture the test clock reaches the adc_clk and link_clk muxes from the
+# core clock pad, across the core, so their registers lie behind the core
+# registers. A delay at the root of the core register tree meets them and
+# adds as much to the SRAMs' advance. Stages go in while the adc_clk
+# registers in shift come nearer the core registers at both corners; the
+# link_clk test tree then follows by delay at its own root, below.
+proc shift_offsets {clock pins} {
+    set latencies [clock_latencies]
+    set inputs [lmap iterm $pins {[$iterm getInst] findITerm A0}]
+    set core [latency_summary $latencies core_clk register]
+    set own [latency_summary $latencies $clock register]
+    set slow [expr {[lindex $own 2] - [pins_arrival $inputs] + [pins_arrival $pins] - [lindex $core 2]}]
+    set fast [expr {[lindex $own 5] - [pins_arrival $inputs arrival_min_rise] \
+        + [pins_arrival $pins arrival_min_rise] - [lindex $core 5]}]
+    return [list $slow $fast]
+}
+
+set core_step_limit 12
+set group_buffers [lmap root [dict values $group_roots] {$root getName}]
+set core_stages 0
+if {[dict exists $groups adc_clk_test]} {
+    lassign [shift_offsets adc_clk [dict get $groups adc_clk_test]] slow_offset fast_offset
+    puts [format "cts: adc_clk registers in shift %+.3f ns slow, %+.3f ns fast from the core registers" \
+        $slow_offset $fast_offset]
+    set offset_cost [expr {max(abs($slow_offset), abs($fast_offset))}]
+    while {$core_stages < $core_step_limit} {
+        set loads {}
+        foreach iterm [$core_root getITerms] {
+            if {![$iterm isOutputSignal] && [[$iterm getInst] getName] ni $group_buffers} {
+                lappend loads $iterm
+            }
+        }
+        set delay [delay_loads $core_root $loads core_clk_step_[expr {$core_stages + 1}]]
+        estimate_parasitics -placement
+        lassign [shift_offsets adc_clk [dict get $groups adc_clk_test]] slow_offset fast_offset
+        set cost [expr {max(abs($slow_offset), abs($fast_offset))}]
+        if {$cost >= $offset_cost} {
+            undo_delay $delay
+            estimate_parasitics -placement
+            break
+        }
+        incr core_stages
+        set offset_cost $cost
+        puts [format "cts: core register tree behind %d delay buffers: adc_clk registers in shift %+.3f ns slow,\
+            %+.3f ns fast" $core_stages $slow_offset $fast_offset]
+    }
+}
+
 # The SRAM tree is mostly wire and the register tree mostly cells, so the
 # SRAM lead shrinks to a third at the fast corner. 0.9 ns at slow left 0.15 ns
 # at fast and some 1,800 hold buffers on the SRAM inputs; 1.3 ns leaves none
@@ -634,7 +697,7 @@ dict for {group pins} $groups {
     set root_net [[output_of [dict get $group_roots $group]] getNet]
     set stages 0
     set before [pins_arrival $pins]
-    while {$target - $before > 0.05 && $stages < 12} {
+    while {$target - $before > 0.05 && $stages < $core_step_limit + 12} {
         incr stages
         set loads [lsearch -all -inline -not -exact [$root_net getITerms] [driver_of $root_net]]
         set delay [delay_loads $root_net $loads ${group}_clock_delay_$stages]
@@ -678,6 +741,7 @@ foreach clock [dict keys $clock_roots] {
 foreach net $supply_nets {
     $net setDoNotTouch 1
 }
+puts "bands: [join_bands] placed cells joined"
 detailed_placement
 check_placement -verbose
 
@@ -729,6 +793,7 @@ report_scenes tree
 set hold_margin 0.05
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+puts "bands: [join_bands] placed cells joined"
 detailed_placement
 check_placement -verbose
 

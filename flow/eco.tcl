@@ -60,6 +60,8 @@ puts "eco: $fill_cells fill cells removed, [elapsed]"
 global_route -start_incremental
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 source $flow_dir/port_hold.tcl
+source $flow_dir/bands.tcl
+puts "bands: [join_bands] placed cells joined"
 detailed_placement
 check_placement -verbose
 
@@ -76,7 +78,8 @@ write_def $out_dir/eco.def
 
 extract_parasitics -ext_model_file $rcx_rules -for_timing
 report_scenes eco
-puts "eco: [llength [short_port_ends $port_hold_min]] input port endpoints under $port_hold_min ns after the route"
+puts "eco: [llength [short_port_ends $port_inputs $port_hold_min *]] input port endpoints under $port_hold_min ns,\
+    [llength [short_port_ends $adc_inputs $adc_port_margin func_*]] ADC endpoints under $adc_port_margin ns in func after the route"
 foreach scene $scenes {
     report_checks -path_delay min -scenes $scene -digits 3
 }

@@ -6,7 +6,7 @@ PNR_SDC ?= constraints/func.sdc
 PNR_SHIFT_SDC ?= constraints/shift.sdc
 PNR_CAPTURE_SDC ?= constraints/capture.sdc
 OPENROAD ?= openroad
-PNR_COMMON := flow/settings.tcl flow/libraries.tcl flow/supplies.tcl
+PNR_COMMON := flow/settings.tcl flow/libraries.tcl flow/supplies.tcl flow/bands.tcl
 
 # constraints of the stages that time every mode
 PNR_MODES = SDC=$(PNR_SDC) SHIFT_SDC=$(PNR_SHIFT_SDC) CAPTURE_SDC=$(PNR_CAPTURE_SDC)

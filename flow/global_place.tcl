@@ -103,10 +103,14 @@ foreach inst [$block getInsts] {
 }
 set_dont_touch [get_cells $scan_tails]
 
+source $flow_dir/bands.tcl
+create_bands
+
 global_placement -timing_driven -density $place_density
 source $flow_dir/spares.tcl
 
 # legalized, so that the placement check and the floorplan's keep-outs can judge it
+puts "bands: [join_bands] placed cells joined"
 detailed_placement
 
 # macros: fixed, inside the core, on the site and row grid, upright and apart

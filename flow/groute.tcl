@@ -80,6 +80,8 @@ global_connect
 foreach net $supply_nets {
     $net setDoNotTouch 1
 }
+source $flow_dir/bands.tcl
+puts "bands: [join_bands] placed cells joined"
 detailed_placement
 check_placement -verbose
 
@@ -98,6 +100,7 @@ if {$setup_slack < 0.0} {
     repair_timing -setup
 }
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+puts "bands: [join_bands] placed cells joined"
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

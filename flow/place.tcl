@@ -36,11 +36,15 @@ if {[llength $scan_tails] != $scan_chains} {
 }
 set_dont_touch [get_cells $scan_tails]
 
+source $flow_dir/bands.tcl
+create_bands
+
 global_placement -timing_driven -density $place_density
 source $flow_dir/spares.tcl
 
 estimate_parasitics -placement
 repair_design
+puts "bands: [join_bands] placed cells joined"
 detailed_placement
 check_placement -verbose
 

@@ -365,6 +365,8 @@ puts "scan: chain lengths $lengths, [expr {[tcl::mathfunc::max {*}$lengths] - [t
 
 estimate_parasitics -placement
 repair_design
+source $flow_dir/bands.tcl
+puts "bands: [join_bands] placed cells joined"
 detailed_placement
 check_placement -verbose
 

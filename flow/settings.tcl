@@ -11,8 +11,8 @@ set pad_width 80.0
 set bond_and_seal 140.0
 
 # floorplan: tiles and strips, in um from the core edges
-set west_band 60.0
-set south_band 60.0
+set west_band 70.0
+set south_band 70.0
 set north_strip 290.0
 set east_column 160.0
 set sram_column 785.0
@@ -102,6 +102,11 @@ set scan_chains 8
 set place_density 0.55
 set ocv_derate 0.05
 set max_band_density 0.60
+
+# ADC capture bands beside the west and south pads: their depth from the core
+# edge, up to the SRAM halos, and how far past the last ADC pad they reach
+set capture_band_depth 50.0
+set capture_band_reach 40.0
 set dont_use_cells {
     sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold
     sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_df* sg13g2_dl* sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*
@@ -130,3 +135,10 @@ set decap_hold_share 0.25
 # and the margin that the ECO stage repairs them to
 set port_hold_min 0.1
 set port_hold_margin 0.25
+
+# setup and hold that each ADC input group keeps in func and mbist
+set adc_port_margin 0.5
+
+# in shift and capture, the mean clock arrival of each tree's rising-edge
+# registers against the core_clk registers'
+set test_tree_offset_max 0.15

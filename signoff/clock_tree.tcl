@@ -159,10 +159,14 @@ read_sdc $::env(SDC)
 source $flow_dir/rc.tcl
 set_routing_layers -signal $signal_layer_min-$signal_layer_max
 set_propagated_clock [all_clocks]
-# a routed layout is extracted with the platform's one set of rules at both
-# corners, so the figures rank the trees rather than sign them off
+# The sign-off's extraction of the corner is read where it is given.
+# Otherwise a routed layout is extracted with the platform's one set of
+# rules at both corners, so the figures rank the trees rather than sign
+# them off.
 set core_pad_net [[[$block findInst u_pad_core_clk] findITerm p2c] getNet]
-if {[$core_pad_net getWire] ne "NULL"} {
+if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+    read_spef $::env(SPEF)
+} elseif {[$core_pad_net getWire] ne "NULL"} {
     extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 } else {
     estimate_parasitics -placement
@@ -226,6 +230,76 @@ foreach key [lsort [dict keys $arrivals]] {
     set mean [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$values]] / [llength $values]}]
     puts [format "clock tree: %-7s %-5s %-9s %-9s %6d %8.3f %8.3f %8.3f %8.3f" \
         $mode $corner $clock $kind [llength $values] $low $mean $high [expr {$high - $low}]]
+}
+
+# Mean arrival of each tree's rising-edge registers, SRAM pins and the
+# falling-edge branch left out. Each tree is traced from its own pad and a
+# clock mux ends the core tree, so the adc_clk and link_clk registers count
+# to their own trees also where the test clock drives them. In shift and
+# capture the three trees take one clock, and each keeps within
+# test_tree_offset_max of the core tree.
+proc tree_registers {pad through_mux} {
+    global block
+    set registers {}
+    set seen [dict create]
+    set frontier [list [list [[[$block findInst $pad] findITerm p2c] getNet] 0]]
+    while {[llength $frontier] > 0} {
+        lassign [lindex $frontier end] net inverted
+        set frontier [lrange $frontier 0 end-1]
+        foreach iterm [loads_of $net] {
+            set name [pin_name $iterm]
+            if {[dict exists $seen $name]} {
+                continue
+            }
+            dict set seen $name 1
+            set master [[[$iterm getInst] getMaster] getName]
+            if {[string match sg13g2_mux2_* $master] && !$through_mux} {
+                continue
+            }
+            set next [passes $iterm]
+            if {$next eq ""} {
+                if {!$inverted && ![[[$iterm getInst] getMaster] isBlock]} {
+                    lappend registers $name
+                }
+                continue
+            }
+            lassign $next next_net flip
+            lappend frontier [list $next_net [expr {$inverted ^ $flip}]]
+        }
+    }
+    return $registers
+}
+
+set tree_means [dict create]
+foreach {clock pad through} {core_clk u_pad_core_clk 0 adc_clk u_pad_adc_clk 1 link_clk u_pad_link_clk 1} {
+    set values {}
+    foreach name [tree_registers $pad $through] {
+        set pin [sta_pin $name]
+        if {$pin ne "" && [get_property $pin is_register_clock]} {
+            lappend values [get_property $pin arrival_max_rise]
+        }
+    }
+    if {[llength $values] > 0} {
+        dict set tree_means $clock [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$values]] / [llength $values]}]
+    }
+}
+if {[dict size $tree_means] != 3} {
+    incr faults
+    puts "clock tree: FAIL $mode $corner, rising-edge registers found on [dict size $tree_means] of the three trees"
+} else {
+    set core_mean [dict get $tree_means core_clk]
+    set text {}
+    foreach clock {adc_clk link_clk} {
+        set offset [expr {[dict get $tree_means $clock] - $core_mean}]
+        lappend text [format "%s %+.3f" $clock $offset]
+        if {$mode in {shift capture} && abs($offset) > $test_tree_offset_max} {
+            incr faults
+            puts [format "clock tree: FAIL %s %s %s registers %+.3f ns from the core_clk registers, over %.2f ns" \
+                $mode $corner $clock $offset $test_tree_offset_max]
+        }
+    }
+    puts [format "clock tree: %-7s %-5s rising-edge register means, core_clk %.3f ns, %s ns from it" \
+        $mode $corner $core_mean [join $text ", "]]
 }
 
 # slew at every tree pin against the clock-path limit of its clocks

@@ -46,16 +46,19 @@ scan-shift: tb/scan_shift_tb.sv signoff/scan_chains.py $(SCAN_NETLIST) $(SCAN_CH
 	@grep -h '^scan:' $(OWN_DIR)/scan/sim.log
 
 # clock trunks, then latency, skew and slew of each tree in every mode at
-# both corners, one router session each
+# both corners, one router session each, on the sign-off run's extraction
+# of the same layout
 CLOCK_DESIGN ?= $(LAYOUT_DEF)
 CLOCK_MODES := func mbist shift capture
+CLOCK_CORNERS := slow:slow_1p08V_125C fast:fast_1p32V_m40C
 
-clock-tree: signoff/clock_tree.tcl $(CLOCK_DESIGN)
+clock-tree: signoff/clock_tree.tcl $(CLOCK_DESIGN) $(foreach corner,$(CLOCK_CORNERS),$(SIGNOFF_DIR)/parasitics/$(word 2,$(subst :, ,$(corner))).spef)
 	@mkdir -p $(OWN_DIR)/clock; rm -f $(OWN_DIR)/clock/*.log; status=0; trunks=TRUNKS=1; \
 	for mode in $(CLOCK_MODES); do \
-		for corner in slow fast; do \
-			log=$(OWN_DIR)/clock/$$mode.$$corner.log; \
-			env $$trunks DESIGN=$(CLOCK_DESIGN) CORNER=$$corner MODE=$$mode SDC=constraints/$$mode.sdc \
+		for corner in $(CLOCK_CORNERS); do \
+			log=$(OWN_DIR)/clock/$$mode.$${corner%%:*}.log; \
+			env $$trunks DESIGN=$(CLOCK_DESIGN) CORNER=$${corner%%:*} MODE=$$mode SDC=constraints/$$mode.sdc \
+				SPEF=$(SIGNOFF_DIR)/parasitics/$${corner#*:}.spef \
 				$(PNR) signoff/clock_tree.tcl > $$log 2>&1 || status=1; \
 			grep -q '^clock slew:' $$log || { tail -5 $$log; status=1; }; \
 			trunks=; \
@@ -64,6 +67,7 @@ clock-tree: signoff/clock_tree.tcl $(CLOCK_DESIGN)
 	grep -h '^clock tree: \(FAIL \)\?trunk' $(OWN_DIR)/clock/*.log; \
 	printf 'clock tree: %-7s %-5s %-9s %-9s %6s %8s %8s %8s %8s\n' mode corner clock sinks pins min mean max skew; \
 	grep -h '^clock tree: [a-z]* *\(slow\|fast\)' $(OWN_DIR)/clock/*.log; \
+	grep -h '^clock tree: FAIL [a-z]* *\(slow\|fast\)' $(OWN_DIR)/clock/*.log; \
 	printf 'clock slew: %-7s %-5s %-9s %6s %8s %8s  %s\n' mode corner clock pins worst limit pin; \
 	grep -h '^clock slew:' $(OWN_DIR)/clock/*.log; \
 	exit $$status

@@ -57,11 +57,19 @@ foreach {group spec} $groups {
     lassign [worst $side $ports min] hold_ends hold
     set setup_text [expr {$setup eq "" ? "untimed" : [format %.3f $setup]}]
     set hold_text [expr {$hold eq "" ? "untimed" : [format %.3f $hold]}]
+    # the ADC inputs keep their window in both directions in the functional
+    # modes; in scan capture the tester's timing leaves less setup
+    set setup_floor 0.0
+    set group_hold_floor $hold_floor
+    if {[string match adc*_data $group] && $mode in {func mbist}} {
+        set setup_floor $adc_port_margin
+        set group_hold_floor $adc_port_margin
+    }
     set verdict ""
-    if {$setup ne "" && $setup < 0.0} {
+    if {$setup ne "" && $setup < $setup_floor} {
         set verdict "FAIL "
     }
-    if {$hold ne "" && $hold < $hold_floor} {
+    if {$hold ne "" && $hold < $group_hold_floor} {
         set verdict "FAIL "
     }
     if {$verdict ne ""} {
@@ -70,7 +78,8 @@ foreach {group spec} $groups {
     puts [format "port timing: %s%-7s %-4s %-14s setup %8s (%d ends) hold %8s (%d ends)" \
         $verdict $mode $corner $group $setup_text $setup_ends $hold_text $hold_ends]
 }
-puts "port timing: $mode $corner done, $faults groups under a hold of $hold_floor ns or a setup of 0"
+puts "port timing: $mode $corner done, $faults groups under a hold of $hold_floor ns or a setup of 0\
+    (ADC inputs in func and mbist: $adc_port_margin ns each)"
 if {$faults > 0} {
     exit 1
 }
