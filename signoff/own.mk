@@ -12,7 +12,7 @@ KIT_MODELS := $(KIT)/sg13g2_io/verilog/sg13g2_io.v \
 
 .PHONY: own-checks xcheck xcheck-rtl xcheck-netlist scan-shift clock-tree port-timing em droop top-metal2
 
-own-checks: xcheck scan-shift clock-tree port-timing em droop top-metal2 equiv-final gate-mbist bench-random-start record-count
+own-checks: xcheck scan-shift clock-tree port-timing em droop top-metal2 equiv-final gate-mbist bench-random-start record-count record-wait record-credit
 
 # $(call file_list,FILE,SOURCES) writes a simulator file list with the kit's models
 file_list = mkdir -p $(dir $(1)) && printf '%s\n' $(SIM_CELL_OPTIONS) $(2) $(KIT_MODELS) > $(1)
