@@ -194,6 +194,13 @@ patch = "tests/faults/record_count_wait_56.patch"
 command = "make record-count"
 says = "record count: FAIL at wait limit 56"
 
+# the arbiter's bound one below its least limit: a trace of a record left waiting
+[[fault]]
+name = "record_wait_4"
+patch = "tests/faults/record_wait_4.patch"
+command = "make record-wait"
+says = "record wait: FAIL at wait limit 4, channel"
+
 # each fix of FR-1 to FR-3 taken back out: the bench's cases of that fault fail
 [[fault]]
 name = "without_template_load_fix"
