@@ -372,10 +372,15 @@ not exist yet or has not passed.
      - minor
      - ``make record-count`` proves the count of found records at 0 or 1 for
        every depth (abc pdr) with a record taken within 54 cycles of its
-       offer, and finds a count of 2 at 55 and 56 cycles. The mutant stays
-       a survivor.
-     - own check ``record-count``, and the sign-off fault
-       ``record_count_wait_56``
+       offer, and finds a count of 2 at 55 and 56 cycles. The arbiter's side
+       of the 54 cycles is proved too, no longer only argued: ``make
+       record-wait`` proves every offered record taken or cleared within 54
+       cycles (the least limit is 5, and 4 fails with a legal trace), and
+       ``make record-credit`` proves the engine's credit rule that it needs.
+       The mutant stays a survivor.
+     - own checks ``record-count``, ``record-wait`` and ``record-credit``,
+       the sign-off faults ``record_count_wait_56`` and ``record_wait_4``,
+       r29
      - covered
    * - IR-11
      - Two reset cases were untested: ``flash_gate`` already high when a

@@ -1632,34 +1632,175 @@ exactly when every record is taken at most 54 cycles after the cycle in
 which it is first offered. The margin shrinks as the template grows, to 46
 cycles at T = 32 and 38 at T = 48.
 
-.. list-table:: Assumptions of the record count check
-   :header-rows: 1
-   :widths: 36 64
+``make record-wait`` proves this bound on the arbiter's side, and ``make
+record-credit`` proves the engine's credit rule that the bound rests on. Both
+take the limit from ``WAIT_LIMIT`` (54 by default), print one line that
+begins with ``record wait:`` or ``record credit:``, and fail on an error, a
+time-out after 300 s of any one sby run, or any other result.
 
-   * - Assumption
+``record-wait`` checks ``record_arbiter``, ``record_fifo``,
+``mbist_controller``, ``config_regs``, the core and four channel
+``reset_sync`` instances and four ``record_builder`` instances, wired as in
+``atrium_core`` and ``channel``. The ``channel_soft_reset`` flop and each
+channel's ``core_reset_in`` are copied from those modules. The property is
+that a record offered for ``WAIT_LIMIT`` cycles is taken in that cycle, where
+the wait counts from the cycle in which the builder first offered a record
+and goes on counting across a new find. A channel soft reset that clears the
+record ends its wait. Each channel's ``in_record_path`` is modelled by a
+counter ``credits``, updated as in ``subtraction_engine``. The proof is
+k-induction at depth 6 with smtbmc and z3, helped by the lemmas in the table
+below. At 54 it takes about 50 s. The least limit that holds is 5 (about
+60 s). It is proved as a lemma, so that induction at 54 closes. At 4
+the induction fails, and the target then runs a bounded check of 12 steps
+with the builder's no-overwrite rule, which finds a legal trace. Channel 0
+first offers its record in step 6. The grant, chosen a cycle ahead, serves
+channels 1, 2 and 3 in steps 7 to 9, and a SOFT_RESET clears channel 2's
+record as its grant arrives. In step 10 the grant reaches channel 0 in the
+first cycle of an MBIST hold, which stops the arbiter a cycle before the
+hold's soft reset clears the builder. The bound of 5 does not depend on the
+template length or on the spacing of finds.
+
+.. list-table:: Lemmas of the record wait check
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Lemma
+     - Statement
+   * - ``hold_state``, ``flush_state``, ``known_state``
+     - the hold is high outside IDLE, the flush only in RESTART, and the
+       controller's state is at most RESTART
+   * - ``counted_state``, ``bist_state``
+     - ``wait_count`` is at most 15 in ENTER, DRAIN and LEAVE, and
+       ``bist_en`` is high only from ENTER count 8 to DRAIN count 11
+   * - ``one_return``
+     - at most one credit return at a time
+   * - ``stored_bound``
+     - ``write_ptr - read_ptr`` is at most 512
+   * - ``records_credited``
+     - outside the hold, the records in the arbiter's register, the SRAM and
+       the read pipeline up to the stage, plus a credit return still in its
+       register, are at most the sum of the four ``credits``
+   * - ``credit_bound``
+     - each ``credits`` is at most 128
+   * - ``short_wait``
+     - the bound at a limit of 5
+
+All lemmas but ``credit_bound`` and ``short_wait`` are checked while the
+core reset is high. With the credit rule a
+waiting channel holds at most 127 credits and the others at most 128, so at
+most 511 records are in the path and the FIFO is not full. Outside the hold
+and the flush, ``ch_ready`` then depends only on the grant.
+
+``record-credit`` checks the engine and builder of ``record-count`` with the
+wait bound assumed, in two stages. abc pdr first proves five sequencing
+facts: ``in_engine`` is at most 1, ``rec_valid`` implies a nonzero
+``in_engine``, ``pass_number`` is below ``limit`` in PASS, ``deciding`` is
+high only in PASS, and ``limit`` lies from 1 to 8 (about 25 s). k-induction
+at depth 2 with smtbmc and z3 then assumes them and proves
+``committed_bound`` (``in_record_path`` plus ``in_engine`` plus the passes
+left in the window is at most 128) and with it ``credit_kept``: while the
+builder offers a record, ``in_record_path`` is below 128 (about 1 s). A
+cover with smtbmc and yices reaches a taken record in step 88 (about 30 s),
+which shows that the assumptions leave the engine free to find and hand over
+records.
+
+The two proofs assume each other, and hold together by induction over the
+cycles. ``record-wait`` gives the bound up to cycle t when the credit rule
+holds up to cycle t. ``record-credit`` gives the rule in cycle t from the
+bound before t, since the rule reads only registers: a trace that breaks it
+in cycle t can be given ``rec_ready`` in that cycle, which meets the bound
+and leaves the rule broken. ``record-wait`` counts the wait across a new
+find and the other two checks restart it there, so its bound implies the
+assumption of ``record-count`` and ``record-credit``.
+
+abc pdr did not finish ``record-wait`` in 300 s, nor the credit rule without
+the first stage, so both use k-induction with lemmas. The proofs use z3. The
+cover uses yices, since z3 took over 300 s for it. No sum in either cone is
+wider than 21 bits (11 bits in ``record-wait``). A change that brings a
+64-bit sum into a cone must move that run to z3.
+
+.. list-table:: Assumptions of the record count checks
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Check
+     - Assumption
      - Reason
-   * - both resets are asserted in the first cycle
+   * - ``record-count``, ``record-credit``
+     - both resets are asserted in the first cycle
      - the chip reset. Afterwards both are free, since a channel soft reset
        can come at any time
-   * - ``test_mode`` is low
+   * - ``record-credit``
+     - a low ``config_rst_n`` implies a low ``rst_n``
+     - the wiring of ``channel``, where the chip reset asserts the channel's
+       ``reset_sync`` at once through ``core_reset_in``
+   * - ``record-count``, ``record-credit``
+     - ``test_mode`` is low
      - functional mode. In the engine it only opens the clock gates of the
        carry ring and the template store
-   * - a record offered by the builder (``rec_valid``) is taken at most
+   * - ``record-count``, ``record-credit``
+     - a record offered by the builder (``rec_valid``) is taken at most
        ``WAIT_LIMIT`` cycles after it is first offered, 54 by default
-     - the arbiter grants the waiting channel within a few cycles in round
-       robin. The record FIFO cannot be full while a record waits, because
-       the 128 credits of each channel keep the four channels within its
-       512 entries. The MBIST hold stops the arbiter, but it also holds the
-       channel soft resets, which clear the builder a cycle later
-   * - the outputs of ``peak_finder`` are free in every cycle
+     - proved by ``record-wait``, with 49 cycles to spare
+   * - ``record-count``, ``record-credit``
+     - the outputs of ``peak_finder`` are free in every cycle, and so are
+       all other inputs of the engine and the builder
      - an over-approximation of the data path, so the proof holds for any
        samples. The carry ring, template store and lanes then lie outside
        the property's cone and are dropped, so their gated clocks need no
        model
+   * - ``record-credit``, second stage
+     - the five sequencing facts
+     - proved by abc pdr in the first stage
+   * - ``record-wait``
+     - ``rst_n`` is low in the first cycle and free afterwards
+     - the chip reset at power-up. A later chip reset can come at any time
+   * - ``record-wait``
+     - ``test_mode`` is low
+     - functional mode and MBIST (Atrium-PUD Interface, section Test and
+       MBIST pins)
+   * - ``record-wait``
+     - a channel's builder offers a record only while its ``credits`` is
+       below 128
+     - the credit rule, proved by ``record-credit`` as ``credit_kept``, with
+       ``credits`` read as ``in_record_path`` (below)
+   * - ``record-wait``
+     - finds and record fields, link operations, ``tx_ready``,
+       ``mbist_start``, ``fail_bits``, ``cfg_rdata`` and ``link_discards``
+       are free in every cycle, and so are the SRAM's read data and the
+       channel of each credit return
+     - over-approximations. Every pattern of SOFT_RESET writes, readbacks,
+       link back-pressure and MBIST starts is covered
+   * - ``record-wait``, trace search after a failed induction
+     - a find comes only while the builder is empty or hands its record over
+     - the builder's own rule ``record_not_lost``. It keeps the trace free of
+       overwrites. The proofs do not use it, so they also cover overwritten
+       records
 
-All other inputs of the engine and the builder are free in every cycle. The
-builder's own assertion that no record is overwritten uses a sequence
-implication that the formal front end does not read, so it is not checked
-here. ``make record-count WAIT_LIMIT=56`` finds a count of 2 in about
-15 s, and so does a limit of 55. The sign-off's faults check plants the
-limit of 56 as the default and expects this failure.
+That ``credits`` equals ``in_record_path`` is checked by reading only, and
+is not proved. Its update is copied from ``subtraction_engine``, and its
+inputs are wired as in ``channel`` and ``atrium_core``: the core reset, a
+clear on ``bist_en``, a step up on a taken record and a step down on that
+channel's ``credit_return``.
+
+The checks leave these out:
+
+* The builder's assertion that no record is overwritten uses a sequence
+  implication that the formal front end does not read, so no check proves
+  it.
+* ``test_mode`` high, which the Interface excludes. The soft resets then
+  leave the builder alone, so the MBIST hold would keep a record for the
+  whole test.
+* ``link_tx``, ``link_rx``, their asynchronous FIFOs and ``link_clk``.
+  Asynchronous resets follow sby's model, in which a reset clears a flop in
+  the cycle it asserts.
+* The channel number of the builders. All four in ``record-wait`` have
+  ``CHANNEL`` 0, which sets only data bits.
+* An overfill of the FIFO without the credit rule. The induction of
+  ``record-wait`` then fails on a lemma, which is no counterexample, and a
+  real overfill needs more than 512 records, too deep for a bounded check.
+
+``make record-count WAIT_LIMIT=56`` finds a count of 2 in about 15 s, and so
+does a limit of 55. ``make record-wait WAIT_LIMIT=4`` finds the trace above
+in about 4 s. The sign-off's faults check plants a default of 56 for
+``record-count`` and of 4 for ``record-wait``, and expects these failures.

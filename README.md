@@ -82,9 +82,10 @@ the fixes of 1.2 as patches; the testbench with the cases of FR-1 to FR-3;
 constraints for `func`, `mbist`, `shift` and `capture`; every layout stage
 from synthesis to the sealed and filled GDS; the metal-only change stage
 (netlist comparison, spare cell plan, route of the touched nets, comparison
-of the routed netlist); the own checks; the record count proof; the
-hand-over views of the base (`make views`) and of release 1.2 (`make
-eco-views`); CI; stages keyed on content; and release 1.2 itself (r23).
+of the routed netlist); the own checks; the record count proof and its
+arbiter side; the hand-over views of the base (`make views`) and of release
+1.2 (`make eco-views`); CI; stages keyed on content; and release 1.2 itself
+(r23).
 
 Open, or known and listed:
 
@@ -112,8 +113,11 @@ Open, or known and listed:
 - One mutant in control logic survives (bit 0 of `in_engine - 1` in the
   channel 3 engine). `make record-count` (and `make eco-record-count` on the
   patched engine) proves that the count it touches stays at 0 or 1 while
-  records are taken within 54 cycles of their offer; the arbiter's side of
-  that bound is argued, not proved.
+  records are taken within 54 cycles of their offer; `make record-wait`
+  proves the arbiter's side of that bound (the least limit is 5), given the
+  engine's credit rule that `make record-credit` proves. That the
+  harness's credit counter equals the engine's `in_record_path` is checked
+  by reading only (r29).
 - The routed SRAM clock advance is 0.67 ns at slow against the planned
   0.9 ns; hold at the SRAM inputs keeps 0.088 ns at fast.
 - The ADC capture flops of channels 1 and 3 are placed away from their pads,
@@ -144,9 +148,11 @@ which also says which tool runs each step.
 | `make eco-masks` | the GDS layers that the change alters |
 | `make eco-views` | the hand-over views of release 1.2 in `build/eco/views`, after `make signoff` |
 | `make eco-extra-drc` | the kit's extra DRC rules on the change's GDS, in `build/signoff-eco-extra` |
-| `make own-checks` | four-state reset check, scan shift, clock structure, port timing, current density, TopMetal2 spacing, equivalence of the routed netlist, MBIST on the routed netlist, reset runs from random starts, record count proof |
+| `make own-checks` | four-state reset check, scan shift, clock structure, port timing, current density, TopMetal2 spacing, equivalence of the routed netlist, MBIST on the routed netlist, reset runs from random starts, record count proof with its arbiter wait bound and credit rule |
 | `make port-timing` | setup and hold of every port group in each mode at both corners, on the sign-off's extraction |
 | `make record-count` | the proof that the engine's count of records found but not taken stays at 0 or 1 (`WAIT_LIMIT` in cycles, 54 by default) |
+| `make record-wait` | the proof that the arbiter takes or clears every offered record within `WAIT_LIMIT` cycles |
+| `make record-credit` | the proof that a channel's builder offers a record only while the engine holds fewer than 128 credits, at `WAIT_LIMIT` |
 | `make equiv-final` | equivalence of the routed netlist with the RTL |
 | `make gate-mbist`, `make mbist-fault` | MBIST and the SRAM fault run on the routed netlist, the fault run on the RTL |
 | `make views` | the hand-over views of the 1.1 base in `build/views`, after `make signoff-base` |
