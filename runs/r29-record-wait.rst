@@ -5,7 +5,7 @@ r29: record wait bound
 taken at 0 or 1 while every offered record is taken within 54 cycles. The
 arbiter's side of that bound was argued only. This run proves it with ``make
 record-wait`` and proves the engine's credit rule, which it needs, with ``make
-record-credit``. The formal files are those of commit cad5543, run on the RTL
+record-credit``. The formal files are those of commit 08d9ef7, run on the RTL
 of commit 4b9c315, which differs from release 1.2 by the REVISION register in
 ``config_regs`` and the flash spacing in ``channel``. At most three runs went
 at once.
