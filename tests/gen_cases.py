@@ -470,13 +470,16 @@ class Case:
         if channels:
             self.notes.append(('quiet', n, t + 60, channels))
 
-    def soft_reset(self, n, mask, cut_after=None, forced=False):
+    def soft_reset(self, n, mask, cut_after=None, forced=False, at=None):
         """cut_after: samples from the estimated execution to the end of the old stream in the model, later
         than the chip's by default, so that the model's records are a superset of the chip's;
-        forced: the reset lands near an engine switch, and the channels go on with one of engine_sets"""
+        forced: the reset lands near an engine switch, and the channels go on with one of engine_sets;
+        at: the reset executes ahead of this sample, where adc_clk is stopped"""
         op = self.write(n, am.TARGET_GLOBAL, am.GLOBAL_SOFT_RESET, mask)
         if cut_after is not None:
             op['cut_after'] = cut_after
+        if at is not None:
+            op['at'] = at
         op['forced'] = forced
         return op
 
@@ -509,6 +512,10 @@ class Case:
                 self._event(op['t'], op['action'])
             if 'soft_reset' in op:
                 op['cut'] = op['t'] + op.get('cut_after', EXEC_SPREAD + 16)
+                if 'at' in op:
+                    op['cut'] = op['at']
+                    self._soft_reset_events(op['n'], op['at'], op['soft_reset'], op['at'])
+                    continue
                 self._soft_reset_events(op['n'], op['t'], op['soft_reset'], op['cut'], op.get('forced', False))
 
     # bench controls
@@ -641,10 +648,22 @@ class Case:
         """a write that a pin reset cuts short or clears, so the model never sees it"""
         return self._send(n, am.packet_write(target, addr, data))
 
-    def halt(self, n, window, us):
-        """the adc clock stops after the rising edge that writes sample n - 3 into the sample fifos"""
-        self.control(n, OP_ADC_HALT, (window << 16) | us)
+    def halt(self, n, window, us, mbist=False):
+        """the adc clock stops after the rising edge that writes sample n - 3 into the sample fifos;
+        mbist: a test starts 9 us into the stop and ends within it"""
+        self.control(n, OP_ADC_HALT, (int(mbist) << 31) | (window << 16) | us)
         self.timeout_extra_us += us
+        if not mbist:
+            return
+
+        def test(chip):
+            for channel in chip.channels:
+                channel.soft_reset()
+                channel.segment += 1
+            chip.mbist_status = 0x4000
+        self._event(n - 2, test)
+        self.control(n + 1, OP_MBIST_WAIT, n + 600)
+        self.notes.append(('quiet', n - 2, n + 60, [0, 1, 2, 3]))
 
     def end(self, n):
         self.control(n, OP_END, self.end_wait_us)
@@ -1134,6 +1153,7 @@ def test_config():
     for k in range(18):
         case.read(w(47) + 34 + 12 * k, 3, am.ADDR_STATUS)
     case.read(w(49), 3, am.ADDR_REFUSED_WRITES)
+
     case.end(w(51))
     case.build()
     return case
@@ -1778,7 +1798,7 @@ def test_mbist_fault():
 
 
 def test_halt():
-    case = Case('halt', 8600, 111)
+    case = Case('halt', 9800, 111)
     case.ready(0, READY_HIGH)
     shaper = standard_shaper(0)
     template = make_template(case.shape, shaper)
@@ -1797,10 +1817,31 @@ def test_halt():
                 for _ in range(2):
                     case.pulse(c, window_start(rise, k) + case.rng.uniform(10, 115), case.rng.uniform(3000, 9000))
         case.halt(window_start(rise, 2) + LOOKAHEAD + 2, 1, 6)
-        if phase < 8:
-            release = case.pin_reset(2 * ((rise + 3 * WINDOW + 200) // 2), 200)
-    final_reads(case, rise + 3 * WINDOW + 100)
-    case.end(rise + 3 * WINDOW + 300)
+        release = case.pin_reset(2 * ((rise + 3 * WINDOW + 200) // 2), 200)
+
+    # channels 0 and 1 reset while the adc is stopped, then an MBIST test, with the flash high on every
+    # sample left in the sample fifos and a pulse among them: after the restart the channels wait for the
+    # next flash, which never comes, so WINDOW stays 0 and no record follows
+    case.configure(release + 4, am.TARGET_ALL, fields, template)
+    rise = release + 300
+    stop = window_start(rise, 2) + LOOKAHEAD + 2
+    case.flash_at(rise, stop - 2 - rise)
+    for k in range(3):
+        for c in range(4):
+            for _ in range(2):
+                case.pulse(c, window_start(rise, k) + case.rng.uniform(10, 115), case.rng.uniform(3000, 9000))
+    for c in range(4):
+        case.pulse(c, stop - 6.5, 6000)
+    case.idle(stop, 200)
+    case.soft_reset(stop, 0x3, at=stop - 2)
+    case.halt(stop, 1, 110, mbist=True)
+    t = stop + 5 * WINDOW
+    for c in range(4):
+        case.read(t, c, am.ADDR_WINDOW)
+        case.read(t + 8, c, am.ADDR_STATUS)
+        t += 16
+    final_reads(case, t)
+    case.end(t + 200)
     case.build()
     return case
 
