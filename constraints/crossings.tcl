@@ -28,3 +28,10 @@ set_false_path -hold -from $record_words -to [get_clocks link_clk]
 set discard_count [get_cells {u_core.u_link_tx.link_discards*}]
 set_max_delay 8.696 -ignore_clock_latency -from $discard_count -to [get_cells {u_core.u_link_tx.discards*}]
 set_false_path -hold -from $discard_count -to [get_cells {u_core.u_link_tx.discards*}]
+
+# channel soft resets, core_clk, asserting the adc_clk reset synchronizers;
+# the release comes from the synchronized copy, so removal is not checked
+set soft_resets [get_cells {u_core.channel_soft_reset*}]
+set adc_reset_pins [get_pins {u_core.u_ch*.u_adc_reset.stages*/RESET_B}]
+set_max_delay 8.696 -ignore_clock_latency -from $soft_resets -to $adc_reset_pins
+set_false_path -hold -from $soft_resets -to $adc_reset_pins

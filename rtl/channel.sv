@@ -58,7 +58,9 @@ module channel #(
     .q    (adc_soft_reset)
   );
 
-  assign adc_reset_in = adc_rst_n & ~(adc_soft_reset & ~test_mode);
+  // the soft reset also asserts the adc_clk side at once, so that it takes hold while adc_clk is
+  // stopped; the synchronized copy still times the release
+  assign adc_reset_in = adc_rst_n & ~((soft_reset | adc_soft_reset) & ~test_mode);
 
   reset_sync u_adc_reset (
     .clk      (adc_clk),

@@ -134,6 +134,12 @@ reason = "sample words are read only after the synchronized write pointer has pa
 
 # channel soft resets into adc_clk, and the overflow flag back
 [[crossing]]
+scheme = "reset"
+from = ["u_core.channel_soft_reset*"]
+to = ["u_core.u_ch*.u_adc_reset.stages*"]
+reason = "soft reset of each channel, asserted at once into its adc_clk reset synchronizer so that it also takes hold while adc_clk is stopped; the release waits for the synchronized copy and passes the synchronizer"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_core.channel_soft_reset*"]
 reason = "soft reset of each channel, from the configuration registers or the MBIST controller, into the channel's adc_clk side"
@@ -221,4 +227,10 @@ fails = "bench"
 [[fault]]
 name = "without_timestamp_fix"
 patch = "tests/faults/without_timestamp_fix.patch"
+fails = "bench"
+
+# the channel soft reset into a stopped adc_clk taken back out (FR-5)
+[[fault]]
+name = "without_adc_halt_reset_fix"
+patch = "tests/faults/without_adc_halt_reset_fix.patch"
 fails = "bench"
