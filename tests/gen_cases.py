@@ -50,6 +50,7 @@ OP_RATE_WINDOWS = 0x41
 OP_MBIST_ON_READ = 0x42
 OP_ANSWERED = 0x43
 OP_ADC_ALIGN = 0x44
+OP_WAIT_WINDOW = 0x45
 OP_MASK = 0x60
 
 CHECK_EXACT = 0
@@ -438,7 +439,7 @@ class Case:
         if commit:
             self.commit(n, target, tag)
 
-    def _soft_reset_events(self, n, t, data, cut, forced=False):
+    def _soft_reset_events(self, n, t, data, cut, forced=False, switched=False):
         channels = [c for c in range(4) if data >> c & 1]
 
         def registers(chip):
@@ -449,6 +450,12 @@ class Case:
                     ch.log[-1][3] = True
                 if forced:
                     self._force_set(ch)
+                # the chip's engine, unlike the model's, has switched, so the reset completes the shaper set
+                if switched and ch.engine_pending:
+                    ch.engine_active = ch._engine_set(ch.staged)
+                    ch.engine_pending = False
+                if ch.shaper_pending and not ch.engine_pending:
+                    ch.shaper_active = {name: ch.staged[name] for name in am.SHAPER_FIELDS}
                 ch.pending = False
                 ch.pending_tag = 0
                 ch.refused_writes = 0
@@ -470,17 +477,19 @@ class Case:
         if channels:
             self.notes.append(('quiet', n, t + 60, channels))
 
-    def soft_reset(self, n, mask, cut_after=None, forced=False, at=None):
+    def soft_reset(self, n, mask, cut_after=None, forced=False, at=None, switched=False):
         """cut_after: samples from the estimated execution to the end of the old stream in the model, later
         than the chip's by default, so that the model's records are a superset of the chip's;
         forced: the reset lands near an engine switch, and the channels go on with one of engine_sets;
-        at: the reset executes ahead of this sample, where adc_clk is stopped"""
+        at: the reset executes ahead of this sample, where a bench op holds it back or adc_clk is stopped;
+        switched: the chip's engine has switched to a pending set that the model's has not reached"""
         op = self.write(n, am.TARGET_GLOBAL, am.GLOBAL_SOFT_RESET, mask)
         if cut_after is not None:
             op['cut_after'] = cut_after
         if at is not None:
             op['at'] = at
         op['forced'] = forced
+        op['switched'] = switched
         return op
 
     def _force_set(self, ch):
@@ -514,7 +523,7 @@ class Case:
                 op['cut'] = op['t'] + op.get('cut_after', EXEC_SPREAD + 16)
                 if 'at' in op:
                     op['cut'] = op['at']
-                    self._soft_reset_events(op['n'], op['at'], op['soft_reset'], op['at'])
+                    self._soft_reset_events(op['n'], op['at'], op['soft_reset'], op['at'], switched=op['switched'])
                     continue
                 self._soft_reset_events(op['n'], op['t'], op['soft_reset'], op['cut'], op.get('forced', False))
 
@@ -664,6 +673,10 @@ class Case:
         self._event(n - 2, test)
         self.control(n + 1, OP_MBIST_WAIT, n + 600)
         self.notes.append(('quiet', n - 2, n + 60, [0, 1, 2, 3]))
+
+    def wait_window(self, n, c, window):
+        """the ops that follow wait until every record of that window of channel c has left the chip"""
+        self.control(n, OP_WAIT_WINDOW, (c << 16) | window)
 
     def end(self, n):
         self.control(n, OP_END, self.end_wait_us)
@@ -1078,7 +1091,7 @@ def test_overload():
 
 
 def test_config():
-    case = Case('config', 700 + 52 * WINDOW, 103)
+    case = Case('config', 700 + 66 * WINDOW, 103)
     case.lag_override[(0, 10)] = 14 * WINDOW
     preamble(case, pass_limits=(8, 4, 4, 4))
     rise = 700
@@ -1154,7 +1167,25 @@ def test_config():
         case.read(w(47) + 34 + 12 * k, 3, am.ADDR_STATUS)
     case.read(w(49), 3, am.ADDR_REFUSED_WRITES)
 
-    case.end(w(51))
+    # ch3: a new shaper set committed for window 54 while the writer is in window 55 and the engine still
+    # runs window 53. Once the last record of window 53 has left the chip, the engine has switched, and a
+    # soft reset lands before the writer starts window 56. The stream from the next flash must run with
+    # the whole new set.
+    shaper3 = standard_shaper(3, slow=25.0)
+    case.configure(w(50), 3, {k: v for k, v in shaper3.items() if k.startswith('s1')}, commit=False)
+    dense_window(case, 3, w(53), 9, 2500, 6000)
+    case.commit(w(55) + 18, 3, 54, behind=True)
+    case.lag_override[(3, 54)] = 16
+    case.wait_window(w(55) + 40, 3, 53)
+    case.soft_reset(w(55) + 40, 0x8, at=w(55) + 100, switched=True)
+    case.read(w(56) + 40, 3, am.ADDR_STATUS)
+    case.read(w(56) + 48, 3, am.ADDR_PENDING_TAG)
+    rise3 = w(58)
+    case.flash_at(rise3)
+    for k in range(4):
+        for _ in range(2):
+            case.pulse(3, window_start(rise3, k) + case.rng.uniform(5, 120), case.rng.uniform(3000, 9000))
+    case.end(window_start(rise3, 6))
     case.build()
     return case
 
