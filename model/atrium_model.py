@@ -277,6 +277,9 @@ class ChannelModel:
         return engine
 
     def soft_reset(self):
+        # a reset after the engine switch leaves the whole new set
+        if getattr(self, 'shaper_pending', False) and not self.engine_pending:
+            self.shaper_active = {name: self.staged[name] for name in SHAPER_FIELDS}
         self.streaming = False
         self.previous_flash = 0
         self.s = 0

@@ -169,27 +169,42 @@ module channel_config #(
   // stale tag still switches the shaper when the engine happens to switch first
   logic [15:0] refused_writes;
   logic        shaper_switch;
+  logic        shaper_complete;
 
   assign shaper_switch = window_start && shaper_pending && (signed'(16'(writer_window - pending_tag)) >= 16'sd0);
 
-  always_ff @(posedge clk or negedge channel_rst_n) begin
-    if (!channel_rst_n) begin
+  // The pending halves sit on the chip reset, and a channel reset clears them
+  // in its first cycle. A shaper half that an engine already switched has left
+  // behind completes in that cycle instead, so the reset leaves the whole new set.
+  assign shaper_complete = !channel_rst_n && shaper_pending && (!engine_pending || engine_switched);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       shaper_pending <= 1'b0;
       engine_pending <= 1'b0;
+    end else if (!channel_rst_n) begin
+      shaper_pending <= 1'b0;
+      engine_pending <= 1'b0;
+    end else if (cfg_commit && !pending) begin
+      shaper_pending <= 1'b1;
+      engine_pending <= 1'b1;
+    end else begin
+      if (shaper_switch) begin
+        shaper_pending <= 1'b0;
+      end
+      if (engine_switched) begin
+        engine_pending <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge channel_rst_n) begin
+    if (!channel_rst_n) begin
       pending_tag <= '0;
       refused_writes <= '0;
     end else begin
       if (cfg_commit && !pending) begin
-        shaper_pending <= 1'b1;
-        engine_pending <= 1'b1;
         pending_tag <= cfg_tag;
-      end else begin
-        if (shaper_switch) begin
-          shaper_pending <= 1'b0;
-        end
-        if (engine_switched) begin
-          engine_pending <= 1'b0;
-        end
       end
       if (refuse && (refused_writes != 16'hFFFF)) begin
         refused_writes <= refused_writes + 16'd1;
@@ -202,7 +217,7 @@ module channel_config #(
 
   clock_gate u_shaper_gate (
     .clk    (clk),
-    .en     (!rst_n || shaper_switch),
+    .en     (!rst_n || shaper_switch || shaper_complete),
     .test_en(test_mode),
     .gclk   (shaper_clk)
   );

@@ -234,3 +234,9 @@ fails = "bench"
 name = "without_adc_halt_reset_fix"
 patch = "tests/faults/without_adc_halt_reset_fix.patch"
 fails = "bench"
+
+# the shaper set completed by a channel reset after the engine switch taken back out (FR-6)
+[[fault]]
+name = "without_shaper_reset_fix"
+patch = "tests/faults/without_shaper_reset_fix.patch"
+fails = "bench"
