@@ -211,7 +211,8 @@ The FPGA configures the chip through byte packets on ``link_in_data``
 (Atrium-PUD Interface, sections Link input and Registers). A header byte
 holds the operation in bits 7:6 and the target in bits 5:3, so that the
 header is 64 x op + 8 x target. Readback records come back on the link
-output ahead of the next pulse record.
+output ahead of the pulse records still in the record FIFO, behind at most
+eight that have already reached the link transmitter.
 
 .. list-table:: Configuration sequence
    :header-rows: 1
@@ -238,6 +239,10 @@ output ahead of the next pulse record.
      - 0xA0, tag[15:8], tag[7:0]
    * - 4
      - Poll STATUS of each channel until bit 0 (commit pending) is clear.
+       While pulse records are expected, leave at least 160 ns (four
+       ``link_clk`` cycles) between reads, since each answer takes a pulse
+       record's place on the link. A commit made before the channel's
+       stream has started clears only once the first flash has started it.
      - 0x40 + 8 x channel, 0x60
 
 While a commit is pending, writes to the channel's staged registers are
@@ -519,7 +524,37 @@ release 1.2 parts.
        MBIST start. Otherwise treat a read that is unanswered after such a
        reset as lost and read again.
 
-Release 1.1 and release 1.2 parts differ only in these three faults. Both
+Releases 1.1 and 1.2 also have two faults that revision B (release 1.3)
+corrects (Atrium-PUD Design Review, rows FR-5 and FR-6).
+
+.. list-table:: Errata of releases 1.1 and 1.2
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Item
+     - Symptom at the pins
+     - Workaround
+   * - FR-5
+     - A channel SOFT_RESET, or an MBIST test, while ``adc_clk`` is stopped
+       does not reach the channel's capture and sample FIFO. The channel
+       then takes up to 15 samples from before the reset again, may start
+       a stream on one of them and send records of old pulses, and keeps
+       STATUS bit 2 until a reset with ``adc_clk`` running.
+     - Keep ``adc_clk`` running through a channel SOFT_RESET and an MBIST
+       test. Otherwise write SOFT_RESET for the channels again once
+       ``adc_clk`` runs, before the next flash.
+   * - FR-6
+     - A channel SOFT_RESET or an MBIST start that lands after the engine
+       switch of a commit whose tagged window the writer had already
+       started, and before the writer's next window, leaves the new engine
+       set with the old shaper set until the next commit. STATUS bit 0
+       reads 0 after the reset.
+     - As for FR-1: wait until STATUS bit 0 reads 0 before a channel
+       SOFT_RESET or an MBIST start, or commit the set again after the
+       reset.
+
+Release 1.1 and release 1.2 parts differ only in the three faults of the
+first table. Both
 read 0xA7D1 in ID, so the host cannot tell them apart by a register. From
 release 1.3 on, REVISION (global address 0x05) gives the revision; parts of
 releases 1.1 and 1.2 read 0x0000 there.

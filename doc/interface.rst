@@ -201,7 +201,10 @@ once.
 The core takes at most one sample every two core cycles from each channel's
 sample FIFO, which leaves room for an ``adc_clk`` up to 13% above its nominal
 rate. A sample that finds the FIFO full is lost and sets the overflow bit of
-the channel's STATUS register. Each sample reaches the channel two to three
+the channel's STATUS register. A lost sample is not replaced: each loss moves
+the later samples of the stream up by one place, so the windows and
+timestamps after it fall short of the time since the flash by the samples
+lost in between. Each sample reaches the channel two to three
 core cycles after it is written into the FIFO and needs no later write to get
 there, so the samples already in the FIFO are processed when ``adc_clk``
 stops.
@@ -288,7 +291,11 @@ set and engine set then switch to the staged values at that window, as
 defined in the Atrium-PUD Specification, section Configuration switch. The
 commit is pending until both sets have switched, and while it is pending
 writes to the channel's staged registers and further commits to the channel
-are refused and counted in REFUSED_WRITES. A read of a staged register returns the staged value. The
+are refused and counted in REFUSED_WRITES. The shaper set switches only at
+a window start of the channel's stream, so a commit made while the channel
+has no stream, after ``rst_n`` or its soft reset and before the next flash,
+stays pending, and writes and commits stay refused, until the stream
+starts. A read of a staged register returns the staged value. The
 staging and active sets are reset by ``rst_n`` only, to the values in the
 table.
 
@@ -611,7 +618,8 @@ four-beat framing holds through resets of the link transmitter.
 The records of one channel leave in the order they were found, window after
 window and pass after pass. Records of different channels are interleaved by
 a round robin and have no defined order between them. A readback record goes
-out ahead of the next pulse record.
+out ahead of the pulse records still in the record FIFO and after those
+already in the link transmitter (Contention and ordering).
 
 
 Test and MBIST pins
@@ -722,9 +730,22 @@ timestamps count from its first sample rather than from the flash rise. The
 channel counts flashes from its own stream start (Contention and ordering,
 Timestamps against newer flashes), so its timestamps can differ from those
 of the other channels until a flash that all of them count. Records it
-handed to the record path before the reset are still sent. A link transmitter
+handed to the record path before the reset are still sent. A record is
+handed over when the arbiter takes it from the channel's record builder, a
+few core cycles after it is found. A record still in the builder, and a
+DROPPED flag that no record has carried yet, are cleared by the soft reset
+and are not counted. The reset takes hold also while ``adc_clk`` is
+stopped. The capture and the sample FIFO then leave reset when ``adc_clk``
+runs again, and the channel takes no sample from before the reset. The
+MBIST hold acts on the channels in the same way.
+
+A link transmitter
 reset discards the records waiting in the link transmitter, at most eight,
-and counts them in LINK_DISCARDS (Contention and ordering). Records in the
+and counts them in LINK_DISCARDS (Contention and ordering). LINK_DISCARDS
+takes the new count when the reset has ended, so a read of it that executes
+while the reset lasts, as one sent right behind the SOFT_RESET write does,
+returns the count from before the reset although its answer leaves after
+it. A later read shows the records that the reset discarded. Records in the
 record FIFO and the readback holding register are kept and follow after the
 reset. This includes a readback that the holding register offers to the link
 transmitter in the core cycle in which the reset arrives.
@@ -770,8 +791,10 @@ Commits and soft resets
     whole old set. One that begins after the switch leaves the whole new
     engine set, with its template, TEMPLATE_OFFSET and phase gains, even
     when it begins in the 14 core cycles between the switch and their load.
-    A shaper set
-    that has already switched stays switched. A commit that reaches a
+    A shaper set that has not switched by then, as when the writer had
+    already started the tagged window at the commit, switches in the
+    reset's first cycle, so the channel leaves the reset with the whole new
+    set. A shaper set that has already switched stays switched. A commit that reaches a
     channel while it is in soft reset is ignored and not counted. Writes to
     staged registers during a soft reset are accepted.
 
@@ -784,7 +807,15 @@ Readback against a full record path
 
 Readback and pulse records
     At each record boundary the holding register goes first and the head of
-    the record FIFO second. The value in a readback record is the register's
+    the record FIFO second, into the link transmitter's FIFO. A readback
+    therefore leaves after the records already in that FIFO, at most eight,
+    and the record on the bus, and ahead of every record still in the
+    record FIFO. Each readback takes the place of one pulse record on the
+    link, so reads sent faster than one per 160 ns (four ``link_clk``
+    cycles), STATUS polls included, hold off the pulse records entirely.
+    Meanwhile each channel stops at 128 records in flight and then drops
+    windows, which are flagged DROPPED and counted in DROP_COUNT. The value
+    in a readback record is the register's
     value in the core cycle the read was executed, after any earlier
     operation from the link. A counter that steps in the same cycle shows the
     step in the next read.
@@ -859,7 +890,15 @@ Timestamps against newer flashes
     (17 windows, 43.52 us at 50 MHz) after the last flash that counted, and
     a flash that rises sooner does not restart the timestamps. Flashes that
     rise at least 2,176 samples apart therefore all count (Atrium-PUD
-    Specification, section Timestamps).
+    Specification, section Timestamps). The stream counter and the
+    timestamp are 24 bits wide and wrap every 2^24 samples (335.5 ms). A
+    peak 2^23 samples (167.8 ms) or more after the latest counted flash is
+    taken for one before it and counts from the counted flash before that,
+    modulo 2^24. The spacing is counted modulo 2^24 too, so a flash that
+    rises less than 2,176 samples after a multiple of 2^24 samples from the
+    last counted flash does not count. Where flashes can lie 167.8 ms or
+    more apart, as across a beam trip, the FPGA extends the timestamps from
+    its own record of the flashes.
 
 Order between channels
     Free. Only the order within a channel is defined (Link output).

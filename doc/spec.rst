@@ -386,9 +386,13 @@ bit 0 stays set until then.
 
 The active sets and ``template_switch`` are reset by ``rst_n`` alone. In the
 first cycle of a channel reset a set flag completes the load, so a channel
-reset after the switch leaves the whole new engine set. A channel reset
-before the switch clears the pending state, and the engine keeps the whole
-old set. The MBIST hold acts through the channel resets and has the same
+reset after the switch leaves the whole new engine set. The two pending
+halves are on the chip reset too, and a channel reset clears them in its
+first cycle. A shaper half still set there while the engine half has
+switched, or switches in that cycle, loads the shaper set instead of being
+dropped, so the reset leaves the whole new set also when the writer had
+started the tagged window at the commit. A channel reset before the switch
+clears the pending state, and the engine keeps the whole old set. The MBIST hold acts through the channel resets and has the same
 outcome. The load on a channel reset adds no flop to the engine, only a few
 gates a channel.
 
@@ -689,7 +693,8 @@ Interface, section Resets.
      - nothing
      - 200 ns
    * - channel soft reset
-     - capture (through a synchronizer into ``adc_clk``), sample FIFO,
+     - capture (asserted at once, released through a synchronizer into
+       ``adc_clk``), sample FIFO,
        restorer, section states, stream and window counters, engine, carry,
        record builder, STATUS bits 1 and 2, DROP_COUNT, REFUSED_WRITES,
        pending commit, PENDING_TAG
@@ -712,7 +717,12 @@ The lengths cover the synchronizers and handshakes that a reset must clear.
 slowest clock that a reset synchronizer and a partner-reset synchronizer
 need. 16 core cycles (139 ns) cover the channel reset's synchronizer into
 ``adc_clk`` (at most 60 ns) and the return of that side's state to the core
-side (at most 26 ns). The link transmitter keeps its request until the link
+side (at most 26 ns). The channel soft reset also asserts the ``adc_clk``
+side's reset synchronizer directly, so it takes hold while ``adc_clk`` is
+stopped, and that side leaves reset two ``adc_clk`` edges after the clock
+runs again. With the clock running the synchronized copy still holds the
+reset until it falls, so the release is timed as before. Test mode masks
+both paths. The link transmitter keeps its request until the link
 side has finished its reset sequence, because that reset waits for a record
 boundary.
 
