@@ -509,6 +509,129 @@ figure.
      - closed
 
 
+Functional read before the revision B freeze
+============================================
+
+Before the RTL of revision B was frozen, the units that the review after
+release 1.1 had not reached were read against the Atrium-PUD Interface, in
+four parts: the link receiver and configuration registers, the record path,
+the capture side, and the timebase with the fine time, MBIST collars and
+clock and reset cells. The reads were made on release 1.2. They covered in
+full ``link_rx``, ``config_regs``, ``channel_config``, ``channel``,
+``atrium_core``, ``atrium``, ``adc_capture``, ``sample_fifo``,
+``baseline_restorer``, ``async_fifo``, ``timebase``, ``fine_time_divider``,
+``peak_finder``, ``subtraction_engine``, ``record_builder``,
+``record_arbiter``, ``record_fifo``, ``link_tx``, ``mbist_controller``,
+``mbist_collar``, ``sram_512x64`` and the clock and reset cells. They
+covered in part ``channel_buffers`` (collars and SRAMs), and
+``template_store``, ``inverse_shaper`` and ``recursive_section`` where they
+take the configuration. ``engine_lane`` and ``carry_buffer`` were not read,
+nor ``metal_option``, added after release 1.2, nor ``formal/``. Rows FR-5
+and FR-6 are faults of the RTL, fixed for revision B; the other rows are
+behaviours that were safe but unstated, and the Atrium-PUD Interface now
+states them. Run r28 shows the two cases failing before their fixes and
+passing after.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 8 30 20 8
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - State
+   * - FR-5
+     - A channel soft reset, or an MBIST test, while ``adc_clk`` is stopped
+       reached the channel's ``adc_clk`` side only through a synchronizer
+       that saw no edge. The capture and the write side of the sample FIFO
+       kept their state while the core side was reset, and the core side
+       then read up to 15 samples from before the reset as a new stream,
+       with records of old pulses and STATUS bit 2 kept. Found by two reads.
+     - medium
+     - The soft reset also asserts the ``adc_clk`` reset synchronizer at
+       once, and the synchronized copy still times the release. One OR term
+       a channel, no flop; the crossing is listed under the reset scheme.
+       The fix with a core-side request flop and a drain (three flops a
+       channel) fails the crossings check.
+     - ``+test=halt`` (soft reset of two channels, then an MBIST test, with
+       ``adc_clk`` stopped: no record and WINDOW 0 after the restart),
+       fault ``without_adc_halt_reset_fix``, run r28
+     - open until the revision B sign-off
+   * - FR-6
+     - A channel soft reset or MBIST hold after the engine switch of a
+       commit whose tagged window the writer had already started, and
+       before the writer's next window, cleared the pending shaper switch.
+       The channel then ran the new engine set with the old shaper set until
+       the next commit, against the rule of row FR-1 that a reset after the
+       switch leaves the whole new set.
+     - medium
+     - The two pending flops are on the chip reset, and a channel reset
+       clears them in its first cycle, where a shaper half left behind by a
+       switched engine completes. A reset before the switch still clears
+       the whole commit. No flop is added.
+     - ``+test=config`` (channel 3, the reset timed at the pins by the last
+       record of the window before the tagged one), fault
+       ``without_shaper_reset_fix``, run r28
+     - open until the revision B sign-off
+   * - FR-7
+     - A read of LINK_DISCARDS right behind SOFT_RESET 0x10 returns the
+       count from before that reset, while its answer leaves after it.
+     - low
+     - The interface states it (Resets).
+     - port-level case of the read, outside the bench
+     - closed
+   * - FR-8
+     - A commit made before a channel's stream has started stays pending,
+       and writes stay refused, until the first flash.
+     - low
+     - The interface states it (Registers), and the integration notes'
+       STATUS poll mentions it.
+     - port-level case of the read, outside the bench
+     - closed
+   * - FR-9
+     - Reads sent faster than one per 160 ns, STATUS polls included, hold
+       off all pulse records, and the channels then drop windows.
+     - low
+     - The interface states it (Contention and ordering), and the
+       integration notes space the STATUS polls.
+     - unit-level case of the read
+     - closed
+   * - FR-10
+     - A readback goes out after the records already in the link
+       transmitter, up to eight, not ahead of the next pulse record.
+     - low
+     - The interface states it (Contention and ordering, Link output).
+     - reading only
+     - closed
+   * - FR-11
+     - A peak 2^23 samples or more after the latest counted flash counts
+       from the counted flash before it, and the counts wrap at 2^24; the
+       flash spacing is counted modulo 2^24 as well. Found by two reads.
+     - low
+     - The interface states it (Contention and ordering, Timestamps
+       against newer flashes).
+     - builder-level case and port-level case of the reads, outside the
+       bench
+     - closed
+   * - FR-12
+     - A record still in a channel's record builder, and a DROPPED flag not
+       yet carried by a record, are cleared by the channel's soft reset and
+       the MBIST hold without being counted.
+     - low
+     - The interface states it (Resets).
+     - reading only
+     - closed
+   * - FR-13
+     - A sample lost to a full sample FIFO moves the later samples of the
+       stream up, so windows and timestamps fall short by the samples lost.
+     - low
+     - The interface states it (ADC input).
+     - port-level case of the read, outside the bench
+     - closed
+
+
 Review of release 1.2
 =====================
 
