@@ -1,7 +1,7 @@
 r28: functional read before the revision B freeze
 =================================================
 
-Runs on branch ``read3``, four threads. Four reads of release 1.2 against
+Runs on commit 5a1c047, four threads. Four reads of release 1.2 against
 the Atrium-PUD Interface covered the units that the review after release
 1.1 had not reached: the link receiver and configuration registers, the
 record path, the capture side, and the timebase with the fine time, MBIST
@@ -124,10 +124,14 @@ Checks
    * - Check
      - Result
    * - ``--only design,bench``
-     - PASS, 17 of 17, twelve runs in 19 s
+     - PASS, 17 of 17, twelve runs in 18 s
    * - ``--only faults``
-     - PASS, 7 of 7, 136 s; ``without_adc_halt_reset_fix`` fails ``halt``
+     - PASS, 7 of 7, 134 s; ``without_adc_halt_reset_fix`` fails ``halt``
        and ``without_shaper_reset_fix`` fails ``config``
+   * - Verilator lint of ``atrium_core``, all warnings on, with cell stubs
+     - clean; a first form of the FR-6 fix that used ``channel_rst_n`` also
+       as a synchronous clear gave SYNCASYNCNET, and the clear now comes
+       through a port of its own
    * - ``make xcheck-rtl``
      - pass, control outputs known for 2,000 ns after reset release
    * - ``atrium_model.py --selftest``
