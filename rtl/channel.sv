@@ -198,6 +198,7 @@ module channel #(
     .clk             (clk),
     .rst_n           (rst_n),
     .channel_rst_n   (channel_rst_n),
+    .channel_reset   (!channel_rst_n),
     .test_mode       (test_mode),
     .cfg_wr          (cfg_wr),
     .cfg_addr        (cfg_addr),

@@ -4,6 +4,7 @@ module channel_config #(
   input  logic                            clk,
   input  logic                            rst_n,
   input  logic                            channel_rst_n,
+  input  logic                            channel_reset,
   input  logic                            test_mode,
 
   // configuration bus
@@ -173,16 +174,16 @@ module channel_config #(
 
   assign shaper_switch = window_start && shaper_pending && (signed'(16'(writer_window - pending_tag)) >= 16'sd0);
 
-  // The pending halves sit on the chip reset, and a channel reset clears them
-  // in its first cycle. A shaper half that an engine already switched has left
-  // behind completes in that cycle instead, so the reset leaves the whole new set.
-  assign shaper_complete = !channel_rst_n && shaper_pending && (!engine_pending || engine_switched);
+  // the pending halves sit on the chip reset and a channel reset clears them
+  // in its first cycle, where a shaper half left behind by a switched engine
+  // loads instead, so that the reset never leaves a new engine set half shaped
+  assign shaper_complete = channel_reset && shaper_pending && (!engine_pending || engine_switched);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       shaper_pending <= 1'b0;
       engine_pending <= 1'b0;
-    end else if (!channel_rst_n) begin
+    end else if (channel_reset) begin
       shaper_pending <= 1'b0;
       engine_pending <= 1'b0;
     end else if (cfg_commit && !pending) begin
