@@ -1,7 +1,7 @@
 r28: functional read before the revision B freeze
 =================================================
 
-Runs on commit 5a1c047, four threads. Four reads of release 1.2 against
+Runs on commit 8a49cef, four threads. Four reads of release 1.2 against
 the Atrium-PUD Interface covered the units that the review after release
 1.1 had not reached: the link receiver and configuration registers, the
 record path, the capture side, and the timebase with the fine time, MBIST

@@ -25,5 +25,5 @@ r24,9ce1a10,eco-equiv (release 1.2 change),,,,,,,,"the change proved in two step
 r25,b9e3083,rtl bench,,,,,,,,"switch sweep placed from the clock periods: soft resets (6 rounds) and MBIST starts (5 rounds) each reach offsets 1 to 14, where MBIST missed 6 and 8 (make sweep-offsets); mbist_done restart bound 18 core edges, or 4 after a later rise, where 40 cycles were allowed; twelve runs 602,440 core cycles, 12.4 s (was 619,049, 12.5 s); faults 4 of 4"
 r26,dc38e2e,rtl bench,,,,,,,,"a flash counts 2,176 samples after the last counted one, so a record built after any number of newer flashes counts from the latest counted flash at or before its peak; stall case failed on the previous RTL, 12 runs pass (14 s), faults 5 of 5"
 r27,903b8c2,droop and rail trace (r23 data),,,,,,,,"Metal1 0.446 on the top VDD rail by the core_clk pad: 85 uA of clock roots fed along the decap-lined rail (0.317 with the decap deleted); it stays. make droop fails on r23: 56 of 64 tiles over 5% of VDD, worst 69.0%"
-r28,5a1c047,rtl bench and synthesis,,,,,,81315,,"functional read: FR-5 (halt) and FR-6 (config) cases fail on the previous RTL and pass with their fixes; 12 runs pass (18 s), faults 7 of 7 (134 s), xcheck-rtl pass; crossings 23 of 23 on a DEF of the synthesized netlist, where the three-flop FR-5 fix fails; early sdc, constrained, exceptions pass"
+r28,8a49cef,rtl bench and synthesis,,,,,,81315,,"functional read: FR-5 (halt) and FR-6 (config) cases fail on the previous RTL and pass with their fixes; 12 runs pass (18 s), faults 7 of 7 (134 s), xcheck-rtl pass; crossings 23 of 23 on a DEF of the synthesized netlist, where the three-flop FR-5 fix fails; early sdc, constrained, exceptions pass"
 r29,08d9ef7,formal (arbiter wait bound),,,,,,,,"make record-wait proves every offered record taken or cleared within 54 cycles (49 s), least limit 5 (62 s), 4 fails with a legal trace at step 10 (4 s); make record-credit proves the credit rule it needs (56 s); record-count unchanged (13 s); faults 6 of 6 (101 s)"
