@@ -55,9 +55,24 @@ $(ECO_DIR)/edits.txt: $(ECO_DIR)/diff.json $(ECO_BASE_LAYOUT)/atrium.def $(ECO_B
 	python3 eco/plan.py --diff $< --synth $(ECO_BASE_SYNTH)/atrium.v --netlist $(ECO_BASE_LAYOUT)/atrium.v \
 		--def $(ECO_BASE_LAYOUT)/atrium.def --liberty $(SLOW_LIBS) --out $@ --report $(ECO_DIR)/spares.txt
 
-# the edits on the final database, and the route of the nets they touch
+# the edits on the final database, and the route of the nets they touch;
+# with ECO_STRAPS (bit=high or bit=low, for example 0=high) the change moves
+# metal option straps instead, on Via1 and Metal2 alone, with no router
 eco-layout: $(ECO_LAYOUT_DIR)/atrium.odb
 
+ifneq ($(ECO_STRAPS),)
+$(ECO_LAYOUT_DIR)/atrium.odb: $(ECO_BASE_LAYOUT)/atrium.odb $(ECO_SYNTH_DIR)/atrium.v \
+		$(call stamp,eco-layout,$(ECO_BASE_LAYOUT)/atrium.def eco/strap.tcl eco/compare_routed.py flow/metal_options.tcl \
+		$(PNR_COMMON),ECO_STRAPS=$(ECO_STRAPS))
+	mkdir -p $(ECO_LAYOUT_DIR)
+	BASE=$(ECO_BASE_LAYOUT)/atrium.odb STRAPS="$(ECO_STRAPS)" OUT=$(ECO_LAYOUT_DIR) \
+		$(PNR) eco/strap.tcl > $(ECO_LAYOUT_DIR)/eco.log 2>&1 || { tail -20 $(ECO_LAYOUT_DIR)/eco.log; exit 1; }
+	grep -h '^strap:' $(ECO_LAYOUT_DIR)/eco.log
+	python3 eco/compare_routed.py --synth $(ECO_SYNTH_DIR)/atrium.v --routed $(ECO_LAYOUT_DIR)/atrium.v \
+		--liberty $(SLOW_LIBS) | tee $(ECO_LAYOUT_DIR)/compare.log
+	@grep -q '^routed compare: PASS' $(ECO_LAYOUT_DIR)/compare.log \
+		|| { rm -f $@; echo "eco: the routed netlist differs from the patched synthesis"; exit 1; }
+else
 $(ECO_LAYOUT_DIR)/atrium.odb: THREADS = 8
 $(ECO_LAYOUT_DIR)/atrium.odb: $(ECO_DIR)/edits.txt $(ECO_BASE_LAYOUT)/atrium.odb \
 		$(call stamp,eco-layout,$(STAMP_DIR)/eco-plan.hash $(ECO_BASE_LAYOUT)/atrium.def eco/layout.tcl eco/compare_routed.py \
@@ -70,11 +85,13 @@ $(ECO_LAYOUT_DIR)/atrium.odb: $(ECO_DIR)/edits.txt $(ECO_BASE_LAYOUT)/atrium.odb
 		--spares $(ECO_DIR)/spares.txt --liberty $(SLOW_LIBS) | tee $(ECO_LAYOUT_DIR)/compare.log
 	@grep -q '^routed compare: PASS' $(ECO_LAYOUT_DIR)/compare.log \
 		|| { rm -f $@; echo "eco: the routed netlist differs from the patched synthesis"; exit 1; }
+endif
 
 $(ECO_LAYOUT_DIR)/atrium.def $(ECO_LAYOUT_DIR)/atrium.v: $(ECO_LAYOUT_DIR)/atrium.odb ;
 
-# the GDS as for the base: cells, seal ring and fill; the fill is drawn
-# again over the whole die and changes only around the new wires
+# the GDS as for the base: cells, seal ring and fill, with the base's
+# keep-outs; the fill is drawn again over the whole die and changes only
+# around the new wires
 eco-gds: $(ECO_LAYOUT_DIR)/atrium.gds
 
 $(ECO_LAYOUT_DIR)/merged.gds: $(ECO_LAYOUT_DIR)/atrium.def $(ECO_BASE_LAYOUT)/sealring.gds \
@@ -84,8 +101,9 @@ $(ECO_LAYOUT_DIR)/merged.gds: $(ECO_LAYOUT_DIR)/atrium.def $(ECO_BASE_LAYOUT)/se
 		> $(ECO_LAYOUT_DIR)/gds.log 2>&1 || { tail -20 $(ECO_LAYOUT_DIR)/gds.log; exit 1; }
 	grep -h '^gds:' $(ECO_LAYOUT_DIR)/gds.log
 
-$(ECO_LAYOUT_DIR)/atrium.gds: $(ECO_LAYOUT_DIR)/merged.gds $(call stamp,eco-filled-gds,$(STAMP_DIR)/eco-merged-gds.hash flow/fill.py)
-	$(PYTHON_EXE) flow/fill.py --gds $< --top atrium --threads 8 --out $@ \
+$(ECO_LAYOUT_DIR)/atrium.gds: $(ECO_LAYOUT_DIR)/merged.gds $(call stamp,eco-filled-gds,$(STAMP_DIR)/eco-merged-gds.hash \
+		$(ECO_BASE_LAYOUT)/fill_keep_out.txt flow/fill.py)
+	$(PYTHON_EXE) flow/fill.py --gds $< --top atrium --threads 8 --keep-out $(ECO_BASE_LAYOUT)/fill_keep_out.txt --out $@ \
 		> $(ECO_LAYOUT_DIR)/fill.log 2>&1 || { tail -20 $(ECO_LAYOUT_DIR)/fill.log; exit 1; }
 	grep -h '^fill:' $(ECO_LAYOUT_DIR)/fill.log
 

@@ -7,6 +7,7 @@ parser = argparse.ArgumentParser(description="Add density fill to the top cell o
 parser.add_argument("--gds", required=True)
 parser.add_argument("--top", required=True)
 parser.add_argument("--threads", type=int, default=8)
+parser.add_argument("--keep-out", help="boxes in um, one 'x0 y0 x1 y1' a line, that take no metal fill")
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
 
@@ -171,11 +172,23 @@ for position in range(box.left, box.right, um(SLOT[1])):
 for position in range(box.bottom, box.top, um(SLOT[1])):
     slots.insert(db.Box(box.left, position, box.right, position + um(SLOT[0])))
 
+# Boxes that take no metal fill: the metal options, whose straps may move
+# between two paths in a metal-only change, so that the fill is drawn alike
+# for either path.
+keep_out = db.Region()
+if args.keep_out:
+    for line in open(args.keep_out):
+        values = [float(value) for value in line.split()]
+        if len(values) != 4:
+            raise SystemExit(f"fill: unread keep-out line '{line.strip()}'")
+        keep_out.insert(db.Box(*[um(value) for value in values]))
+log(f"{keep_out.count()} keep-out boxes for metal fill")
+
 # Metal fill, flat into the top cell. Two parts of the fill area that meet
 # only at a corner can bring fill closer than MnFil.b allows; those parts
 # are dropped.
 for name, (layer, boxes, over_pads) in METALS.items():
-    blocked = bond_outlines if over_pads else bond_outlines + pad_outlines
+    blocked = (bond_outlines if over_pads else bond_outlines + pad_outlines) + keep_out
     area = allowed_area([(layer, 0), (layer, 2)], METAL_KEEP_OUT, blocked)
     index = layout.layer(layer, FILL_DATATYPE)
     size, space = SQUARE

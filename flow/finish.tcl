@@ -109,6 +109,15 @@ puts "finish: $renamed nets renamed apart from their instances"
 
 # views for sign-off and the own checks; the netlist leaves out cells
 # without function
+# the metal options' straps, and their boxes, which the fill leaves empty
+source $flow_dir/metal_options.tcl
+puts "finish: metal option straps [draw_straps]"
+set keep_out [open $out_dir/fill_keep_out.txt w]
+foreach box [strap_keep_outs] {
+    puts $keep_out [join [lmap value $box {format %.3f $value}] " "]
+}
+close $keep_out
+
 write_db $out_dir/atrium.odb
 write_def $out_dir/atrium.def
 write_verilog -remove_cells [list $bond_pad sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8] $out_dir/atrium.v

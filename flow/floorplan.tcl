@@ -194,7 +194,7 @@ foreach inst $srams {
 cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo
 
 # rows between back-to-back SRAMs stay empty, and their mouths are kept light
-set channel_y0 [expr {$core_y0 + [snap [expr {$lower_b + $sram_height}] $row_height]}]
+set channel_y0 [expr {$core_y0 + [snap $lower_b $row_height] + $sram_height}]
 set channel_y1 [expr {$core_y0 + [snap $upper_a $row_height]}]
 set mouths {}
 foreach column [list $west_band $right_column] {

@@ -6,7 +6,7 @@ PNR_SDC ?= constraints/func.sdc
 PNR_SHIFT_SDC ?= constraints/shift.sdc
 PNR_CAPTURE_SDC ?= constraints/capture.sdc
 OPENROAD ?= openroad
-PNR_COMMON := flow/settings.tcl flow/libraries.tcl flow/supplies.tcl flow/bands.tcl
+PNR_COMMON := flow/settings.tcl flow/libraries.tcl flow/supplies.tcl flow/bands.tcl flow/metal_options.tcl
 
 # constraints of the stages that time every mode
 PNR_MODES = SDC=$(PNR_SDC) SHIFT_SDC=$(PNR_SHIFT_SDC) CAPTURE_SDC=$(PNR_CAPTURE_SDC)
@@ -139,8 +139,11 @@ $(LAYOUT_DIR)/merged.gds: $(LAYOUT_DIR)/atrium.def $(LAYOUT_DIR)/sealring.gds \
 		> $(LAYOUT_DIR)/gds.log 2>&1 || { tail -20 $(LAYOUT_DIR)/gds.log; exit 1; }
 	grep -h '^gds:' $(LAYOUT_DIR)/gds.log
 
-$(LAYOUT_DIR)/atrium.gds: $(LAYOUT_DIR)/merged.gds $(call stamp,filled-gds,$(STAMP_DIR)/merged-gds.hash flow/fill.py)
-	$(PYTHON_EXE) flow/fill.py --gds $< --top atrium --threads 8 --out $@ \
+$(LAYOUT_DIR)/fill_keep_out.txt: $(LAYOUT_DIR)/atrium.odb ;
+
+$(LAYOUT_DIR)/atrium.gds: $(LAYOUT_DIR)/merged.gds $(LAYOUT_DIR)/fill_keep_out.txt \
+		$(call stamp,filled-gds,$(STAMP_DIR)/merged-gds.hash $(LAYOUT_DIR)/fill_keep_out.txt flow/fill.py)
+	$(PYTHON_EXE) flow/fill.py --gds $< --top atrium --threads 8 --keep-out $(LAYOUT_DIR)/fill_keep_out.txt --out $@ \
 		> $(LAYOUT_DIR)/fill.log 2>&1 || { tail -20 $(LAYOUT_DIR)/fill.log; exit 1; }
 	grep -h '^fill:' $(LAYOUT_DIR)/fill.log
 

@@ -38,6 +38,8 @@ set_dont_touch [get_cells $scan_tails]
 
 source $flow_dir/bands.tcl
 create_bands
+source $flow_dir/metal_options.tcl
+place_metal_options
 
 global_placement -timing_driven -density $place_density
 source $flow_dir/spares.tcl

@@ -112,6 +112,12 @@ set dont_use_cells {
     sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_df* sg13g2_dl* sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*
 }
 
+# metal options of the REVISION register: the first group's place in um from
+# the core's lower-left corner, in the north strip east of the record SRAM,
+# and the pitch of the groups along the row
+set metal_option_origin {1000.0 2180.0}
+set metal_option_pitch 20.0
+
 # spare cells: one group at each point of a grid over the core
 set spare_pitch 300.0
 set spare_mix {

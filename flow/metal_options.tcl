@@ -1,0 +1,196 @@
+# Metal options of the REVISION register. Each bit is a tie-high, a tie-low
+# and a buffer in one row, fixed in the north strip. The buffer's input is
+# joined to one tie by a strap of Via1 and Metal2 that this script draws,
+# not the router: the strap net is a special net from placement on, so the
+# router leaves it alone, and a Metal2 blockage keeps other wires off both
+# of the strap's possible paths. A metal-only change moves the strap to the
+# other tie with draw_strap, on Via1 and Metal2 alone. The fill stays out of
+# each group's box (strap_keep_outs), so that it is drawn alike for either
+# strap.
+
+set metal_option_pattern {^u_core\.u_config\.u_metal_([0-9]+)\.u_(high|buffer|low)$}
+
+proc metal_option_groups {} {
+    global metal_option_pattern
+    set block [ord::get_db_block]
+    set groups [dict create]
+    foreach inst [$block getInsts] {
+        if {[regexp $metal_option_pattern [$inst getName] -> bit role]} {
+            dict set groups $bit $role $inst
+        }
+    }
+    foreach bit [dict keys $groups] {
+        if {[dict size [dict get $groups $bit]] != 3} {
+            error "metal option $bit has [dict size [dict get $groups $bit]] of its three cells"
+        }
+    }
+    return $groups
+}
+
+# the centre of a via on a cell's pin, in the placed cell, from the pin's
+# offset within the cell
+proc strap_point {inst dx dy} {
+    set box [$inst getBBox]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    return [list [expr {[$box xMin] + round($dx * $dbu)}] [expr {[$box yMin] + round($dy * $dbu)}]]
+}
+
+# via centres on the tie outputs and the buffer input (cells placed upright)
+proc strap_points {group} {
+    return [dict create \
+        high [strap_point [dict get $group high] 1.4425 2.54] \
+        low [strap_point [dict get $group low] 1.44 0.86] \
+        buffer [strap_point [dict get $group buffer] 0.4825 2.095]]
+}
+
+# Metal2 rectangles of the strap from a tie to the buffer input: along the
+# tie's via row to the buffer's via column, then along that column. Both
+# paths stay west of the buffer's output pin, which the router must reach.
+proc strap_rects {points tie} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set half [expr {round(0.1 * $dbu)}]
+    lassign [dict get $points $tie] tx ty
+    lassign [dict get $points buffer] bx by
+    return [list \
+        [list [expr {min($tx, $bx) - $half}] [expr {$ty - $half}] [expr {max($tx, $bx) + $half}] [expr {$ty + $half}]] \
+        [list [expr {$bx - $half}] [expr {min($ty, $by) - $half}] [expr {$bx + $half}] [expr {max($ty, $by) + $half}]]]
+}
+
+# the strap of one bit, drawn on the net that the buffer input is on; the
+# other tie's net keeps no wire
+proc draw_strap {group} {
+    set tech [[ord::get_db] getTech]
+    set metal2 [$tech findLayer Metal2]
+    set points [strap_points $group]
+    set buffer_pin [[dict get $group buffer] findITerm A]
+    set strap_net [$buffer_pin getNet]
+    foreach tie {high low} {
+        set pin [[dict get $group $tie] findITerm [expr {$tie eq "high" ? "L_HI" : "L_LO"}]]
+        set net [$pin getNet]
+        if {$net eq "NULL"} {
+            error "metal option tie [[dict get $group $tie] getName] has no net"
+        }
+        $net destroySWires
+        $net setSpecial
+        $net setDoNotTouch 1
+        if {$net eq $strap_net} {
+            set drawn $tie
+        }
+    }
+    if {![info exists drawn]} {
+        error "buffer [[dict get $group buffer] getName] is on neither tie"
+    }
+    set swire [odb::dbSWire_create $strap_net ROUTED]
+    foreach rect [strap_rects $points $drawn] {
+        lassign $rect x0 y0 x1 y1
+        odb::dbSBox_create $swire $metal2 $x0 $y0 $x1 $y1 STRIPE
+    }
+    foreach {end via_name} [list $drawn Via1_YY buffer Via1_XX] {
+        lassign [dict get $points $end] x y
+        odb::dbSBox_create $swire [$tech findVia $via_name] $x $y STRIPE
+    }
+    foreach pin [list $buffer_pin [[dict get $group $drawn] findITerm [expr {$drawn eq "high" ? "L_HI" : "L_LO"}]]] {
+        $pin setSpecial
+    }
+    return $drawn
+}
+
+# the box of a group with its two strap paths, grown by margin um
+proc strap_box {group margin} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set points [strap_points $group]
+    set boxes [concat [strap_rects $points high] [strap_rects $points low]]
+    set x0 [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]]
+    set y0 [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]]
+    set x1 [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]]
+    set y1 [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]]
+    set grow [expr {round($margin * $dbu)}]
+    return [list [expr {$x0 - $grow}] [expr {$y0 - $grow}] [expr {$x1 + $grow}] [expr {$y1 + $grow}]]
+}
+
+# Fixed placement of the groups in one upright row of the north strip, and
+# a Metal2 blockage over both strap paths of each. The strap nets are
+# special from here on, so the router leaves them; their wires are drawn
+# once the layout is final (draw_straps), since the placement check fails a
+# cell under a special Metal2 wire.
+proc place_metal_options {} {
+    global metal_option_origin metal_option_pitch
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set core [$block getCoreArea]
+    lassign $metal_option_origin origin_x origin_y
+    set target_y [expr {[$core yMin] + round($origin_y * $dbu)}]
+    set row ""
+    foreach candidate [$block getRows] {
+        set box [$candidate getBBox]
+        if {[$candidate getOrient] eq "R0" && [$box yMin] >= $target_y && ($row eq "" || [$box yMin] < [[$row getBBox] yMin])} {
+            set row $candidate
+        }
+    }
+    if {$row eq ""} {
+        error "no upright row at or above y $origin_y um for the metal options"
+    }
+    set site [[$row getSite] getWidth]
+    set y [[$row getBBox] yMin]
+    set tech [[ord::get_db] getTech]
+    set metal2 [$tech findLayer Metal2]
+    set groups [metal_option_groups]
+    foreach bit [lsort -integer [dict keys $groups]] {
+        set group [dict get $groups $bit]
+        set x [expr {[$core xMin] + round(($origin_x + $bit * $metal_option_pitch) * $dbu)}]
+        set x [expr {[$core xMin] + (($x - [$core xMin]) / $site) * $site}]
+        foreach role {high low buffer} {
+            set inst [dict get $group $role]
+            $inst setOrient R0
+            $inst setLocation $x $y
+            $inst setPlacementStatus FIRM
+            $inst setDoNotTouch 1
+            incr x [[$inst getMaster] getWidth]
+        }
+        # the blockage leaves the buffer input's own span open, since the
+        # placement check fails a cell whose pin a blockage covers whole
+        set grow [expr {round(0.3 * $dbu)}]
+        set buffer_y [[[dict get $group buffer] getBBox] yMin]
+        set pin_y0 [expr {$buffer_y + round(1.93 * $dbu)}]
+        set pin_y1 [expr {$buffer_y + round(2.26 * $dbu)}]
+        foreach rect [concat [strap_rects [strap_points $group] high] [strap_rects [strap_points $group] low]] {
+            lassign $rect x0 y0 x1 y1
+            set x0 [expr {$x0 - $grow}]
+            set y0 [expr {$y0 - $grow}]
+            set x1 [expr {$x1 + $grow}]
+            set y1 [expr {$y1 + $grow}]
+            foreach {low high} [list $y0 [expr {min($y1, $pin_y0)}] [expr {max($y0, $pin_y1)}] $y1] {
+                if {$high > $low} {
+                    odb::dbObstruction_create $block $metal2 $x0 $low $x1 $high
+                }
+            }
+        }
+        foreach tie {high low} {
+            set net [[[dict get $group $tie] findITerm [expr {$tie eq "high" ? "L_HI" : "L_LO"}]] getNet]
+            $net setSpecial
+            $net setDoNotTouch 1
+        }
+        set left [[[dict get $group high] getBBox] xMin]
+        puts [format "metal options: bit %s at (%.2f, %.2f)" $bit [expr {$left / double($dbu)}] [expr {$y / double($dbu)}]]
+    }
+    return [dict size $groups]
+}
+
+# fill keep-outs in um, one box a group, 2 um round its strap paths
+proc strap_keep_outs {} {
+    set dbu [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    set boxes {}
+    dict for {bit group} [metal_option_groups] {
+        lappend boxes [lmap value [strap_box $group 2.0] {expr {$value / $dbu}}]
+    }
+    return $boxes
+}
+
+# the straps of every bit as the netlist has them, on the final layout
+proc draw_straps {} {
+    set drawn {}
+    dict for {bit group} [metal_option_groups] {
+        lappend drawn "$bit=[draw_strap $group]"
+    }
+    return $drawn
+}
