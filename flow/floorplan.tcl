@@ -50,7 +50,14 @@ set site_width 0.48
 set row_height 3.78
 set core_step 30.24
 set core_needed [expr {sqrt(($cell_area + $sram_area) / $core_utilization)}]
-set core_side [snap $core_needed $core_step]
+if {abs([snap $core_needed $core_step] - $core_side) > 0.01} {
+    puts "floorplan: the netlist alone would size the core at [format %.2f [snap $core_needed $core_step]] um;\
+        it stays at [format %.2f $core_side] um"
+}
+if {($cell_area + $sram_area) / ($core_side * $core_side) > $core_utilization + $core_utilization_slack} {
+    error "floorplan: [format %.0f $cell_area] um2 of cells fill the fixed core of [format %.2f $core_side] um past\
+        [format %.1f [expr {100 * ($core_utilization + $core_utilization_slack)}]] %"
+}
 set die_side [expr {ceil($core_side + 2 * ($core_to_pads + $pad_depth + $bond_and_seal))}]
 set core_x0 [snap [expr {($die_side - $core_side) / 2}] $site_width]
 set core_y0 [snap [expr {($die_side - $core_side) / 2}] $row_height]
@@ -59,8 +66,8 @@ set start_utilization [expr {($cell_area + $sram_area) / ($core_side * $core_sid
 puts "floorplan: standard cells $cell_count, [format %.0f $cell_area] um2"
 puts "floorplan: SRAMs 9 x [format %.2f $sram_width] x [format %.2f $sram_height] = [format %.0f $sram_area] um2"
 puts "floorplan: core side sqrt(([format %.0f $cell_area] + [format %.0f $sram_area]) / $core_utilization) =\
-    [format %.1f $core_needed] um, on a $core_step um step [format %.2f $core_side] um,\
-    utilization [format %.1f [expr {100 * $start_utilization}]] %"
+    [format %.1f $core_needed] um, held at [format %.2f $core_side] um, utilization\
+    [format %.1f [expr {100 * $start_utilization}]] %"
 puts "floorplan: die side [format %.2f $core_side] + 2 x ($core_to_pads + $pad_depth + $bond_and_seal) =\
     [format %.0f $die_side] um"
 
