@@ -22,7 +22,7 @@ import re
 import sys
 from collections import defaultdict
 
-BOUNDARY = re.compile(r'^(sg13g2_(s?df|dl|s?lgcp|IOPad)|RM_)')
+BOUNDARY = re.compile(r'^(sg13g2_(s?df|dl(?!ygate)|s?lgcp|IOPad)|RM_)')
 TRANSPARENT = re.compile(r'^sg13g2_buf_\d+$')
 WIDTH = 8192
 MASK = (1 << WIDTH) - 1
@@ -50,6 +50,9 @@ def liberty_cells(paths):
                 match = re.match(r'\s*function\s*:\s*"([^"]*)"', line)
                 if match and cell and pin:
                     text = match.group(1).replace('!', '~').replace('*', '&').replace('+', '|')
+                    # a constant holds in every one of a signature's bits
+                    if text.strip() == '1':
+                        text = str(MASK)
                     functions[(cell, pin)] = compile(text, cell, 'eval')
     return outputs, functions
 

@@ -32,8 +32,11 @@ foreach edit $::env(STRAPS) {
     foreach net [list $old_net $new_net] {
         $net setDoNotTouch 0
     }
+    set buffer [dict get $group buffer]
+    $buffer setDoNotTouch 0
     $buffer_pin disconnect
     $buffer_pin connect $new_net
+    $buffer setDoNotTouch 1
     set drawn [draw_strap $group]
     puts "strap: bit $bit from [$old_net getName] to [$new_net getName], drawn to the tie-$drawn"
 }
