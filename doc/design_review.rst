@@ -414,7 +414,7 @@ Functional review after release 1.1
 Release 1.1 was reviewed again for functional faults once it had been
 signed off as the mask base. Rows FR-1 to FR-3 are faults of the RTL, fixed
 in release 1.2 by a metal-only change (Atrium-PUD Specification, section
-Metal-only change of release 1.2). Row FR-4 corrects the Atrium-PUD
+Metal-only changes). Row FR-4 corrects the Atrium-PUD
 Interface and the reference model, and the RTL is unchanged. Severity is
 graded high, medium or low. Each row stays
 open until its bench run and the sign-off of the changed layout have
@@ -663,3 +663,94 @@ the change.
        the budgets are over 100 times the longest step.
      - ``make eco-equiv`` on the 1.2 change, 19 s and 7 s, run r24
      - closed
+
+
+Review of the release 1.3 plan
+==============================
+
+The plan of revision B, the next full-layer base, was read against the
+requirements, the plan of record, the 1.2 records and the flow before work
+began, by reading only and commonest cases first. Each row changed the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 8 30 20 8
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - State
+   * - PR-1
+     - With the fixes of FR-1 to FR-3 in the RTL, the change stage's
+       patches no longer apply, so CI's change step and ``make signoff``
+       would stop, and the change's configuration, whose frozen table and
+       91-net goal describe release 1.2, would still be signed off.
+     - high
+     - The 1.2 change leaves the main line with the commit that folds its
+       fixes in, and is built from its release commit. ``make signoff``
+       signs off this layout with ``signoff/atrium.toml``. The change
+       tooling takes its patch list (``ECO_PATCHES``) and base
+       (``ECO_BASE_LAYOUT``, ``ECO_BASE_SYNTH``) as settings, and each fix
+       taken back out is a fault of the main configuration.
+     - CI on the commit that folds the fixes in; faults check (each fix
+       taken out fails the bench)
+     - closed
+   * - PR-2
+     - A revision parameter leaves nothing to flip on metal: synthesis folds
+       it into the read logic, a tie swapped for the other kind changes the
+       front end, a net strapped to a rail fails LVS, and a route and fill
+       redone would change most metal masks.
+     - medium
+     - Each bit of the REVISION register's metal part is a kept group of a
+       tie-high, a tie-low and a buffer, its strap of Via1 and Metal2
+       drawn by the flow (not the router) on a special net, with a Metal2
+       blockage over both strap paths and a fill keep-out around the group;
+       ``ECO_STRAPS`` moves a strap with the same drawing and no router or
+       new fill.
+     - trial of the metal revision from 0 to 1 on the final layout, with
+       its mask listing, routed compare and equivalence
+     - open
+   * - PR-3
+     - A placement region is a fence to the detailed placer, so tree,
+       delay, hold and spare cells that later stages put in the ADC bands
+       would be pushed out, and the ``adc_clk`` synchronizer of
+       ``flash_gate`` in the north strip would keep the tree outside.
+     - medium
+     - One region of two boxes along the west and south edges holds every
+       ``adc_clk`` register, the sample FIFOs and the gates that feed only
+       them, the ``flash_gate`` synchronizer included. Before each
+       legalization the cells placed inside join it, and the ``adc_clk``
+       tree is split at its mux into a branch per band and pulled inside.
+       The floorplan check fails on an ``adc_clk`` register or tree cell
+       outside the bands or a band over 60%.
+     - floorplan check, which fails on the 1.2 layout (no region, 704
+       registers and 182 tree cells outside)
+     - open
+   * - PR-4
+     - Matching the test-mode trees was stated loosely, and no placement
+       shortens the test clock's way from the north-centre pad to the clock
+       muxes at the south-west corner.
+     - medium
+     - One clock step: delay at the root of the ``core_clk`` register tree
+       until the ``adc_clk`` registers in shift meet the core registers,
+       which also raises the SRAM advance, and the ``link_clk`` test root
+       delayed to follow. The bound is on the mean arrival of rising-edge
+       registers, SRAM pins and the falling-edge branch left out, within
+       0.15 ns at slow and fast, measured on the sign-off's extraction by
+       the clock-tree check, which fails over it.
+     - clock-tree check in shift and capture, sign-off hold in capture
+     - open
+   * - PR-5
+     - Centring the ADC window in ``func`` with added data delay takes the
+       same delay off the ADC setup in scan capture, where the tester
+       drives up to 20 ns into a 25 ns falling edge, so a 0.5 ns bound in
+       every mode would fail there.
+     - medium
+     - The 0.5 ns setup and hold bound on the ADC groups applies in
+       ``func`` and ``mbist`` only. The ADC setup in ``capture`` is
+       reported and kept positive at slow.
+     - port-timing check, which fails on the 1.2 layout (ADC hold 0.173 to
+       0.216 ns at slow); sign-off slack in capture
+     - open

@@ -564,7 +564,7 @@ Masks of release 1.2
 ====================
 
 Release 1.2 is a metal-only change of release 1.1 (Atrium-PUD
-Specification, section Metal-only change of release 1.2). It changes nine
+Specification, section Metal-only changes). It changes nine
 masks: Metal1 to Metal5 and Via1 to Via4, with the metal fill of Metal2 to
 Metal5. A layer-by-layer comparison of the two GDS files finds 13 of 55
 layers changed and no other (``make eco-masks``, run r20). The front-end

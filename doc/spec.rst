@@ -825,22 +825,24 @@ The regions are given in core coordinates with the origin at the lower left.
      - Place
      - Contents
    * - West and south bands
-     - 60 um deep along the west and south core edges
-     - capture registers and sample FIFOs beside their pads
+     - 70 um deep along the west and south core edges; the capture bands,
+       the outer 50 um up to the SRAM halos
+     - capture registers, sample FIFOs and the ``adc_clk`` tree beside their
+       pads (Capture bands, below)
    * - Left SRAM column
-     - x = 60 to 845 um
+     - x = 70 to 855 um
      - SRAM A and B of ``u_ch0`` (top) and ``u_ch1`` (bottom)
    * - Middle column
-     - x = 845 to 1,292.76 um
+     - x = 855 to 1,292.76 um
      - channel logic, half to each side
    * - Right SRAM column
      - x = 1,292.76 to 2,077.76 um
      - SRAM A and B of ``u_ch3`` (top) and ``u_ch2`` (bottom)
    * - Bottom tiles
-     - SRAM A at y = 60.0 um, SRAM B at y = 792.5 um
-     - SRAM A, a 541.2 um band, SRAM B
+     - SRAM A at y = 70.0 um, SRAM B at y = 797.5 um
+     - SRAM A, a 536.2 um band, SRAM B
    * - Top tiles
-     - SRAM A at y = 1,023.9 um, SRAM B at y = 1,756.4 um
+     - SRAM A at y = 1,028.9 um, SRAM B at y = 1,756.4 um
      - as the bottom tiles, with a 40 um routing channel below
    * - North strip
      - y = 1,947.76 to 2,237.76 um
@@ -851,10 +853,11 @@ The regions are given in core coordinates with the origin at the lower left.
      - x = 2,077.76 to 2,237.76 um
      - ``link_tx`` beside the output pads
 
-Each band is (2,237.76 - 60 - 290 - 40 - 4 x 191.34) / 2 = 541.2 um tall,
+Each band is (2,237.76 - 70 - 290 - 40 - 4 x 191.34) / 2 = 536.2 um tall,
 which is what the core side leaves after the south band, the north strip, the
 routing channel and four SRAM heights. With half of the middle column it is
-785 + 224 = 1,009 um wide, or 0.55 mm\ :sup:`2`. After placement the four
+785 + 219 = 1,004 um wide, or 0.54 mm\ :sup:`2`. Releases 1.0 to 1.2 had
+60 um port bands and 541.2 um channel bands. After placement the four
 channel bands hold 51.5% to 53.3% of their area against the limit of 60%, and
 the whole core 58.5% (run record r06). With the spare groups they hold 52.0%
 to 53.8%, and the core 58.9% (run record r18). The record SRAM lies under the slow
@@ -867,6 +870,42 @@ mouths.
 Global routing on Metal2 to Metal5 ends with no overflow. Usage is 16.1% and
 the tightest cell of the routing grid reaches 105% of what detailed routing
 can fill, in the middle column between the SRAM columns (run record r09).
+
+Capture bands
+-------------
+
+From revision B the ADC capture lies beside its pads in one placement
+region, ``capture_bands``, of two boxes: 50 um deep along the west edge up
+to 40 um past the last ``adc0_data`` pad, and along the south edge up to
+40 um past the last ``adc3_data`` pad. The region holds every register on
+the ``adc_clk`` tree (the capture flops, the write sides of the four sample
+FIFOs, the ``adc_clk`` reset synchronizers and the ``flash_gate``
+synchronizer), the clock mux and inverters of that tree, the read-side
+registers of the sample FIFOs, the gates whose outputs reach only these and
+the gates fed only by them, such as the FIFOs' read multiplexers. The
+channel's first register after its FIFO then carries each sample to the
+channel's tile, one stage for the long way of ``u_ch0`` and ``u_ch3``.
+No ``adc_clk`` register lies outside the bands, so none is listed apart.
+
+The detailed placer treats a region as a fence, which no cell outside it
+may enter. Every stage that inserts cells (scan stitching, the clock tree,
+timing repair, the port delays of the ECO stage, spare groups and decap)
+therefore adds the cells it placed inside the boxes to the region before
+each legalization. The ``adc_clk`` tree is split at its clock mux, at the
+corner of the two bands, into a west and a south branch, each built by the
+tree builder, and the falling-edge inverter is copied for the south band.
+The builder places its buffers at the middle of their loads and legalizes
+them as cells of no region, so each tree cell and register left outside is
+moved to the nearest place inside before it joins. Spare groups on the grid
+lines inside the bands carry ``adc_clk`` flops where they lie within
+200 um of the ADC registers (Spare cells).
+
+The floorplan check (``flow/check_floorplan.py``) holds the placed layout,
+and with ``--bands-only`` a layout after the clock tree, to this: the region
+is a fence of two boxes, every ``adc_clk`` register and tree cell traced
+from the pad lies inside, and each box holds its cells, spares, tree and
+repair cells at no more than 60% (fill and decap left out). On the 1.2
+layout it fails: no region, 704 registers and 182 tree cells outside.
 
 
 Clock distribution
@@ -1152,12 +1191,44 @@ the trees are built, because the tree builder stops on a dont_touch sink.
 Every spare is in the final netlist, in LVS and in the views.
 
 
-Metal-only change of release 1.2
-================================
+RTL freeze
+==========
 
-Release 1.2 corrects three faults of release 1.1 on its base layers
-(Atrium-PUD Design Review, rows FR-1 to FR-3). The changes to the RTL are
-those described under Configuration switch, Memories and MBIST and Resets.
+The RTL of revision B is frozen at commit 8a49cef. Release 1.1 froze it
+once before; that freeze was lifted for revision B for four reasons only:
+the fixes of FR-1 to FR-3, which release 1.2 had made on metal, the faults
+FR-5 and FR-6 of the functional read before this freeze, the timestamp rule
+after several newer flashes (Timestamps), and the REVISION register
+(Revision field). Each change names its reason in its commit and in the
+Atrium-PUD Design Review. From here on the RTL changes only by a patch of a
+metal-only change, or with a new row of that review and a new freeze.
+
+
+Metal-only changes
+==================
+
+A metal-only change is made on a final database by the change stage of
+``eco/``. ``ECO_PATCHES`` names its patches of the RTL, bench, cases, model
+and proofs, and ``ECO_BASE_LAYOUT`` and ``ECO_BASE_SYNTH`` its base (this
+checkout's layout and synthesis unless set). The patched copy is
+synthesized with the same script and compared with the base's netlist by
+simulation signatures. The gates of the difference are mapped onto spare
+cells of the base and routed alone, or, for the metal options, the straps
+are moved (Revision field). The routed netlist is compared with the patched
+synthesis (``eco/compare_routed.py``), the GDS is drawn with the base's
+seal ring and fill keep-outs, ``make eco-masks`` lists the layers that
+differ, and ``make eco-equiv`` proves the routed netlist equal to the
+patched RTL in two steps: the patched RTL against its own synthesis, with
+that synthesis's stages as hints, then that netlist against the routed one.
+A single proof of the patched RTL against the routed netlist left 1,079
+compare points open after the hints, since the routed netlist descends from
+the base's synthesis, and its time depended on the machine (Atrium-PUD
+Design Review, row RR-1; run r24).
+
+Release 1.2 was such a change on the 1.1 base. It corrected three faults of
+release 1.1 on its base layers (Atrium-PUD Design Review, rows FR-1 to
+FR-3), whose fixes are in the RTL from revision B on (Configuration switch,
+Memories and MBIST, Resets); release 1.2 is built from its release commit.
 In release 1.1 ``template_switch`` was cleared by the channel reset, the
 controller dropped a rise of ``mbist_start`` that came in LEAVE or RESTART,
 and the link FIFO took a record in the first cycle of the transmitter's soft
@@ -1219,6 +1290,30 @@ parameter in its patch of the RTL, and of the reference model's
 equivalence and LVS see the same ordinary cells in either state. Synthesis
 keeps each option's three cells as instantiated, and the layout must keep
 them unsized and unbuffered for the same reason.
+
+The layout places the four options before global placement, fixed and
+upright, in one row of the north strip from (1,000, 2,180) um in core
+coordinates, 20 um apart (``metal_option_origin``, ``metal_option_pitch``),
+each as ``u_high``, ``u_low``, ``u_buffer`` side by side. Both tie nets of
+an option are special nets from then on, so the router leaves them, and a
+Metal2 blockage 0.3 um round each of the two strap paths keeps other wires
+off the path that is not drawn too; it leaves the buffer input's own span
+open, since the placement check fails a cell whose pin a blockage covers
+whole. A strap runs from a Via1 on the tie's output (``Via1_YY``) along
+Metal2, 0.2 um wide, in the tie's via row to the buffer input's column and
+then along it to a Via1 on the input (``Via1_XX``), west of the buffer's
+output pin. The final stage draws the straps as the netlist has them
+(``draw_straps`` in ``flow/metal_options.tcl``), after every placement,
+because the placement check also fails a cell under a special Metal2 wire.
+It writes each option's box, 2 um round both paths, to
+``build/layout/fill_keep_out.txt``, and the metal fill leaves these boxes
+empty, so the fill is the same for either strap.
+
+A metal-only change of the revision sets ``ECO_STRAPS`` (for example
+``0=high``) with its patch of the RTL and model in ``ECO_PATCHES``. The
+change stage then moves each named buffer input to the other tie's net and
+draws its strap again with the same procedure, on Via1 and Metal2 alone,
+without the router and with the base's fill keep-outs.
 
 
 Timing budgets
