@@ -1302,12 +1302,15 @@ open, since the placement check fails a cell whose pin a blockage covers
 whole. A strap runs from a Via1 on the tie's output (``Via1_YY``) along
 Metal2, 0.2 um wide, in the tie's via row to the buffer input's column and
 then along it to a Via1 on the input (``Via1_XX``), west of the buffer's
-output pin. The final stage draws the straps as the netlist has them
-(``draw_straps`` in ``flow/metal_options.tcl``), after every placement,
-because the placement check also fails a cell under a special Metal2 wire.
-It writes each option's box, 2 um round both paths, to
-``build/layout/fill_keep_out.txt``, and the metal fill leaves these boxes
-empty, so the fill is the same for either strap.
+output pin, with every point on the 5 nm drawing grid. The final stage
+(``draw_straps`` in ``flow/metal_options.tcl``) removes the blockages, since
+no router runs after it and the router's checker reads a wire on a blockage
+as a short, and draws the straps as the netlist has them, as ordinary wires
+of the tie nets, which become ordinary nets: the placement check fails a
+cell under a special Metal2 wire, and the extraction reads ordinary wires
+only. It writes each option's box, 2 um round both paths and widened to a
+0.1 um grid, to ``build/layout/fill_keep_out.txt``, and the metal fill
+leaves these boxes empty, so the fill is the same for either strap.
 
 A metal-only change of the revision sets ``ECO_STRAPS`` (for example
 ``0=high``) with its patch of the RTL and model in ``ECO_PATCHES``. The

@@ -35,12 +35,13 @@ proc strap_point {inst dx dy} {
     return [list [expr {[$box xMin] + round($dx * $dbu)}] [expr {[$box yMin] + round($dy * $dbu)}]]
 }
 
-# via centres on the tie outputs and the buffer input (cells placed upright)
+# via centres on the tie outputs and the buffer input (cells placed upright),
+# on the 5 nm manufacturing grid and with each via's Metal1 inside its pin
 proc strap_points {group} {
     return [dict create \
-        high [strap_point [dict get $group high] 1.4425 2.54] \
+        high [strap_point [dict get $group high] 1.44 2.54] \
         low [strap_point [dict get $group low] 1.44 0.86] \
-        buffer [strap_point [dict get $group buffer] 0.4825 2.095]]
+        buffer [strap_point [dict get $group buffer] 0.48 2.095]]
 }
 
 # Metal2 rectangles of the strap from a tie to the buffer input: along the
@@ -56,11 +57,13 @@ proc strap_rects {points tie} {
         [list [expr {$bx - $half}] [expr {min($ty, $by) - $half}] [expr {$bx + $half}] [expr {max($ty, $by) + $half}]]]
 }
 
-# the strap of one bit, drawn on the net that the buffer input is on; the
-# other tie's net keeps no wire
+# The strap of one bit, drawn on the net that the buffer input is on, as an
+# ordinary wire of that net: from a Via1 on the tie's output along Metal2 to
+# a Via1 on the buffer input. Both tie nets become ordinary nets here, and
+# the other tie's net keeps no wire. The placement check fails a cell under
+# a special Metal2 wire, and extraction reads ordinary wires only.
 proc draw_strap {group} {
     set tech [[ord::get_db] getTech]
-    set metal2 [$tech findLayer Metal2]
     set points [strap_points $group]
     set buffer_pin [[dict get $group buffer] findITerm A]
     set strap_net [$buffer_pin getNet]
@@ -71,7 +74,10 @@ proc draw_strap {group} {
             error "metal option tie [[dict get $group $tie] getName] has no net"
         }
         $net destroySWires
-        $net setSpecial
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        $net clearSpecial
         $net setDoNotTouch 1
         if {$net eq $strap_net} {
             set drawn $tie
@@ -80,18 +86,18 @@ proc draw_strap {group} {
     if {![info exists drawn]} {
         error "buffer [[dict get $group buffer] getName] is on neither tie"
     }
-    set swire [odb::dbSWire_create $strap_net ROUTED]
-    foreach rect [strap_rects $points $drawn] {
-        lassign $rect x0 y0 x1 y1
-        odb::dbSBox_create $swire $metal2 $x0 $y0 $x1 $y1 STRIPE
-    }
-    foreach {end via_name} [list $drawn Via1_YY buffer Via1_XX] {
-        lassign [dict get $points $end] x y
-        odb::dbSBox_create $swire [$tech findVia $via_name] $x $y STRIPE
-    }
-    foreach pin [list $buffer_pin [[dict get $group $drawn] findITerm [expr {$drawn eq "high" ? "L_HI" : "L_LO"}]]] {
-        $pin setSpecial
-    }
+    lassign [dict get $points $drawn] tx ty
+    lassign [dict get $points buffer] bx by
+    set wire [odb::dbWire_create $strap_net]
+    set encoder [odb::dbWireEncoder]
+    $encoder begin $wire
+    $encoder newPath [$tech findLayer Metal1] ROUTED
+    $encoder addPoint $tx $ty
+    $encoder addTechVia [$tech findVia Via1_YY]
+    $encoder addPoint $bx $ty
+    $encoder addPoint $bx $by
+    $encoder addTechVia [$tech findVia Via1_XX]
+    $encoder end
     return $drawn
 }
 
@@ -109,10 +115,9 @@ proc strap_box {group margin} {
 }
 
 # Fixed placement of the groups in one upright row of the north strip, and
-# a Metal2 blockage over both strap paths of each. The strap nets are
-# special from here on, so the router leaves them; their wires are drawn
-# once the layout is final (draw_straps), since the placement check fails a
-# cell under a special Metal2 wire.
+# a Metal2 blockage over both strap paths of each. The tie nets are special
+# from here on, so the router leaves them, and the straps are drawn once
+# the layout is final (draw_straps).
 proc place_metal_options {} {
     global metal_option_origin metal_option_pitch
     set block [ord::get_db_block]
@@ -176,18 +181,40 @@ proc place_metal_options {} {
     return [dict size $groups]
 }
 
-# fill keep-outs in um, one box a group, 2 um round its strap paths
+# fill keep-outs in um, one box a group, 2 um round its strap paths and
+# widened to a 0.1 um grid, so that the fill cut at its edges stays on the
+# 5 nm drawing grid
 proc strap_keep_outs {} {
     set dbu [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
     set boxes {}
     dict for {bit group} [metal_option_groups] {
-        lappend boxes [lmap value [strap_box $group 2.0] {expr {$value / $dbu}}]
+        lassign [strap_box $group 2.0] x0 y0 x1 y1
+        lappend boxes [list [expr {floor($x0 / $dbu * 10) / 10.0}] [expr {floor($y0 / $dbu * 10) / 10.0}] \
+            [expr {ceil($x1 / $dbu * 10) / 10.0}] [expr {ceil($y1 / $dbu * 10) / 10.0}]]
     }
     return $boxes
 }
 
-# the straps of every bit as the netlist has them, on the final layout
+# The straps of every bit as the netlist has them, on the final layout. The
+# Metal2 blockages go first: no router runs after this, and the router's
+# checker takes a wire on a blockage for a short.
 proc draw_straps {} {
+    set block [ord::get_db_block]
+    set removed 0
+    foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        if {[[$box getTechLayer] getName] ne "Metal2"} {
+            continue
+        }
+        dict for {bit group} [metal_option_groups] {
+            lassign [strap_box $group 1.0] x0 y0 x1 y1
+            if {[$box xMin] >= $x0 && [$box yMin] >= $y0 && [$box xMax] <= $x1 && [$box yMax] <= $y1} {
+                odb::dbObstruction_destroy $obstruction
+                incr removed
+                break
+            }
+        }
+    }
     set drawn {}
     dict for {bit group} [metal_option_groups] {
         lappend drawn "$bit=[draw_strap $group]"
