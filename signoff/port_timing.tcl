@@ -16,8 +16,13 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+# the sign-off's 5% OCV
+set_timing_derate -late [expr {1.0 + $ocv_derate}]
+set_timing_derate -early [expr {1.0 - $ocv_derate}]
 set mode $::env(MODE)
 set hold_floor $port_hold_min
+# every SRAM input keeps this much hold, in every mode at both corners
+set sram_hold_min 0.1
 
 # port groups, inputs by the paths that start at them, outputs by those
 # that end at them
@@ -31,12 +36,18 @@ set groups {
     link_out {to {link_out_valid link_out_data[*]}}
     mbist_status {to {mbist_done mbist_fail}}
     async_in {from {rst_n flash_gate mbist_start}}
+    sram_inputs {to @sram}
 }
 
 proc worst {side ports kind} {
     set worst ""
     set ends 0
-    foreach path [find_timing_paths -$side [get_ports $ports] -path_delay $kind \
+    if {$ports eq "@sram"} {
+        set objects [get_pins -of_objects [get_cells -filter "ref_name == $::sram_master"] -filter "direction == input"]
+    } else {
+        set objects [get_ports $ports]
+    }
+    foreach path [find_timing_paths -$side $objects -path_delay $kind \
             -group_path_count 100000 -endpoint_path_count 1] {
         set slack [get_property $path slack]
         if {$slack eq "" || ![string is double -strict $slack]} {
@@ -61,6 +72,9 @@ foreach {group spec} $groups {
     # modes; in scan capture the tester's timing leaves less setup
     set setup_floor 0.0
     set group_hold_floor $hold_floor
+    if {$group eq "sram_inputs"} {
+        set group_hold_floor $sram_hold_min
+    }
     if {[string match adc*_data $group] && $mode in {func mbist}} {
         set setup_floor $adc_port_margin
         set group_hold_floor $adc_port_margin
