@@ -399,9 +399,14 @@ not exist yet or has not passed.
        the 2.8 ns capture clock of IR-9 and keeps the ``adc_clk`` test tree
        0.39 ns behind ``core_clk`` in scan shift and capture.
      - minor
-     - None in this release. Every bound passes: port skew 0.45 ns against
-       1.5 ns in test mode, and hold between trees in capture.
-     - sign-off clocks and slack in capture, own check ``port-timing``
+     - None in releases 1.1 and 1.2, where every bound passes: port skew
+       0.45 ns against 1.5 ns in test mode, and hold between trees in
+       capture. Revision B places the capture in bands beside the pads and
+       takes one clock step (rows PR-3 and PR-4); on its first layout every
+       ``adc_clk`` register is in the bands, and the test trees lie -0.335
+       and +0.158 ns from the core registers at slow (run r30).
+     - sign-off clocks and slack in capture, own checks ``port-timing``,
+       ``clock-tree`` and the floorplan check
      - open
 
 The surviving mutants and the weaknesses that no kept test reaches are listed

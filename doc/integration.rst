@@ -560,6 +560,44 @@ release 1.3 on, REVISION (global address 0x05) gives the revision; parts of
 releases 1.1 and 1.2 read 0x0000 there.
 
 
+What a host sees on revision B
+==============================
+
+Revision B (release 1.3) is a new full-layer base with the fixes in the
+RTL. A host tells its parts from those of releases 1.1 and 1.2 by REVISION
+(global address 0x05): 0x0200 plus the metal revision in bits 3:0 on
+revision B, 0x0000 on the older parts. ID reads 0xA7D1 on all of them.
+
+.. list-table:: Differences at the pins and registers
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Revision B
+   * - Errata FR-1 to FR-3, FR-5 and FR-6
+     - Corrected. The workarounds above are not needed, and they still run
+       unchanged.
+   * - Timestamps after newer flashes
+     - A record counts from the latest counted flash at or before its
+       peak, whatever the number of newer flashes and the engine's lag. A
+       flash rise counts only 2,176 samples (43.52 us) or more after the
+       last counted one (Atrium-PUD Interface, section Timestamps). Older
+       parts count every rise, and a record built after two or more newer
+       flashes counts from the second newest.
+   * - ``mbist_done`` after a restart
+     - Falls within 18 core cycles of its own rise for a start held from
+       LEAVE, or 4 core cycles after a later rise of ``mbist_start``.
+   * - A channel reset with ``adc_clk`` stopped
+     - Takes hold at once; the channel takes no sample from before it.
+   * - REVISION
+     - New register, read only (Atrium-PUD Interface, Global registers).
+
+The ADC capture registers lie beside their pads, and each ADC input group
+keeps at least 0.5 ns of setup and of hold in ``func`` and ``mbist`` at both
+corners (0.62 ns of hold at slow on the first layout, run r30); the board
+timing at the pins is unchanged.
+
+
 Masks of release 1.2
 ====================
 

@@ -929,34 +929,78 @@ check is run around it. Where a neighbouring pin leaves no room (the
 the trunk), the wire stays narrow only within 0.8 um of the pin's shape. The
 own clock-tree check allows a narrow piece only within 1 um of a pin.
 
-The ``core_clk`` tree was planned to clock the SRAMs about 0.9 ns ahead of
-the registers at the slow corner. On the routed layout the SRAM clock pins
-arrive at 1.20 ns on average against 1.87 ns for the registers at slow, an
-advance of 0.67 ns, and at 0.51 ns against 0.80 ns at fast, an advance of
-0.29 ns (own clock-tree check). With the sign-off's extraction and
-libraries this leaves a hold margin of 0.088 ns at the SRAM inputs at fast
-and 0.29 ns at slow (run record r18). The advance was 0.75 ns in release
-1.0. The ``core_clk`` registers now arrive earlier, and the SRAM tree has no
-delay at its root left to remove.
-The clock-tree stage's estimate from placement was an advance of 1.24 ns at
-slow. The SRAM tree is mostly wire and the register tree mostly cells, so
-the lead shrinks to less than half at the fast corner. An estimated advance
-of 0.85 ns at slow left about 1,900 hold buffers on the SRAM inputs, which
-is why the stage aims higher (run record r09).
+The SRAMs are clocked ahead of the registers. The advance A that their
+paths need follows from the kit's data at each corner:
 
-In test mode the root muxes put the ``adc_clk`` and ``link_clk`` trees
-behind ``core_clk``. Their test inputs are fed from the ``core_clk`` pad by
-trees of their own, delayed at the root so that the mean arrival of each
-tree's registers matches that of the ``core_clk`` registers. The
-``link_clk`` registers lie within 0.02 ns of the ``core_clk`` mean. The
-``adc_clk`` registers lie 0.39 ns after it at slow, because the functional
-``adc_clk`` tree, with its spare flops and six delay buffers ahead of the
-rising-edge branch, is longer than the whole ``core_clk`` insertion less
-the test tree's own minimum (release 1.0: within 0.035 ns). The difference
-between a launching and a capturing register of different trees is covered
-by hold buffers, and capture passes at 0.081 ns of hold at fast (run record
-r18).
+.. list-table:: SRAM clock advance
+   :header-rows: 1
+   :widths: 30 70
 
+   * - Path
+     - Bound on A
+   * - Read, ``A_DOUT`` to its register
+     - 8.696 - 0.26 - 6.9 (derated access) - 0.3 (setup and wire) + A >= 0,
+       so any A >= 0 serves, and a larger A leaves more.
+   * - Inputs, hold
+     - The inputs need 0.85 ns to 1.0 ns of hold at slow against about
+       0.35 ns of clock to output, and about 0.2 ns more than the clock to
+       output at fast. With 0.1 ns kept, A >= 0.75 ns at slow and
+       A >= 0.3 ns at fast.
+   * - Inputs, setup
+     - 8.696 - 0.26 - A - 0.4 (clock to output) - 1.5 (address and data
+       logic and wire) - 0.3 (SRAM setup) >= 0, so A <= 6.2 ns.
+
+The advance is therefore set between about 0.75 ns and 6 ns at slow, and
+the clock-tree stage aims at 1.3 ns, which the tree's wire leaves at about
+0.5 ns at fast. Every SRAM input keeps 0.1 ns of hold at both corners in
+every mode (``make port-timing``, group ``sram_inputs``).
+
+One clock step serves the SRAM advance and the scan test trees. In test
+mode the root muxes put the ``adc_clk`` and ``link_clk`` trees behind
+``core_clk``; their test inputs are fed from the ``core_clk`` pad by trees
+of their own. The test clock reaches the muxes at the south-west and
+north-east corners from the north-centre pad, and the ``adc_clk`` tree,
+along the capture bands, is longer than the core tree less that way, so in
+shift and capture the ``adc_clk`` registers lay behind the ``core_clk``
+registers. The clock-tree stage therefore adds delay buffers at the root of
+the ``core_clk`` register tree, ahead of every register and clock gate but
+not of the SRAM and test roots, while the mean arrival of the ``adc_clk``
+registers in shift comes nearer that of the ``core_clk`` registers at both
+corners (10 stages in run r30). The same delay raises the SRAM advance,
+which the SRAM root then takes back down to its aim, and the ``link_clk``
+test root is delayed to follow. The bound is on the mean arrival of each
+tree's rising-edge registers, SRAM pins and the falling-edge branch left
+out: within 0.15 ns of the ``core_clk`` registers' at slow and fast, with
+the sign-off's extraction, checked by ``make clock-tree``.
+
+.. list-table:: Clock figures, own clock-tree and port checks on the sign-off's extraction
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Release 1.2 (r23 layout)
+     - Revision B prototype (r30)
+   * - SRAM advance at slow, fast
+     - 1.090, 0.430 ns
+     - 1.386, 0.629 ns
+   * - Hold at the SRAM inputs at fast, slow (func, 5% OCV)
+     - 0.049, 0.237 ns
+     - 0.164, 0.295 ns
+   * - ``adc_clk`` registers in shift from the ``core_clk`` registers, slow and fast
+     - +0.403, +0.214 ns
+     - -0.335, -0.070 ns
+   * - ``link_clk`` registers in shift, slow and fast
+     - +0.046, +0.006 ns
+     - +0.158, +0.042 ns
+
+On the prototype the step fell short of the bound at slow. The clock-tree
+stage judges the step on the placement's wire estimate, which read the
+``adc_clk`` registers in shift 0.2 ns later against the core registers than
+the sign-off's extraction of the routed layout did. The release 1.2 figures
+of the SRAM advance, 0.67 ns at slow and 0.29 ns at fast in its documents,
+came from the check's own extraction with the platform's rules; the
+sign-off's extraction reads 1.09 ns and 0.43 ns on the same layout, and the
+check now reads the sign-off's.
 
 Power
 =====
