@@ -58,6 +58,7 @@ foreach net $supply_nets {
 }
 puts "eco: $fill_cells fill cells removed, [elapsed]"
 global_route -start_incremental
+source $flow_dir/clock_trim.tcl
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 source $flow_dir/port_hold.tcl
 source $flow_dir/bands.tcl

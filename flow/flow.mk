@@ -97,7 +97,7 @@ $(PNR_DIR)/route.def: $(PNR_DIR)/7_route.odb ;
 # extraction needs
 $(PNR_DIR)/8_eco.odb: THREADS = 8
 $(PNR_DIR)/8_eco.odb: $(PNR_DIR)/7_route.odb $(call stamp,eco,$(STAMP_DIR)/route.hash \
-		flow/eco.tcl flow/port_hold.tcl flow/detail_route.tcl flow/trunk_wires.tcl flow/route_layers.tcl flow/modes.tcl flow/scan_paths.tcl flow/rc.tcl \
+		flow/eco.tcl flow/clock_trim.tcl flow/port_hold.tcl flow/detail_route.tcl flow/trunk_wires.tcl flow/route_layers.tcl flow/modes.tcl flow/scan_paths.tcl flow/rc.tcl \
 		$(PNR_COMMON) $(PNR_MODE_FILES),$(PNR_MODES))
 	$(PNR_MODES) $(PNR) flow/eco.tcl > $(PNR_DIR)/eco.log 2>&1 \
 		|| { tail -20 $(PNR_DIR)/eco.log; exit 1; }
