@@ -745,7 +745,9 @@ began, by reading only and commonest cases first. Each row changed the plan.
        registers, SRAM pins and the falling-edge branch left out, within
        0.15 ns at slow and fast, measured on the sign-off's extraction by
        the clock-tree check, which fails over it.
-     - clock-tree check in shift and capture, sign-off hold in capture
+     - clock-tree check in shift and capture, sign-off hold in capture;
+       missed at slow on the first layout (run r30), met after the ECO
+       stage's trim on its copy (run r32)
      - open
    * - PR-5
      - Centring the ADC window in ``func`` with added data delay takes the

@@ -993,10 +993,30 @@ the sign-off's extraction, checked by ``make clock-tree``.
      - +0.046, +0.006 ns
      - +0.158, +0.042 ns
 
-On the prototype the step fell short of the bound at slow. The clock-tree
-stage judges the step on the placement's wire estimate, which read the
-``adc_clk`` registers in shift 0.2 ns later against the core registers than
-the sign-off's extraction of the routed layout did. The release 1.2 figures
+The clock-tree stage judges the step on the placement's wire estimate,
+which read the ``adc_clk`` registers in shift 0.2 ns later against the core
+registers than the sign-off's extraction of the routed layout did (run r30).
+The ECO stage therefore trims the test roots on the routed, extracted
+layout (``flow/clock_trim.tcl``): it adds delay buffers at the ``adc_clk``
+test root, or takes buffers out of a root's delay chain, until each test
+tree's registers in shift lie nearest the core registers at slow, by steps
+of 0.195 ns (``adc_clk``) and 0.132 ns (``link_clk``) a buffer, measured
+on r30's layout. The buffer next to a root drives the test tree's long
+first net, so a step is larger than a buffer's delay into a like load. On
+r30's layout the trim brought both trees within the bound (run r32):
+
+.. list-table:: Test trees after the trim (run r32)
+   :header-rows: 1
+   :widths: 46 54
+
+   * - Figure
+     - Value
+   * - ``adc_clk`` registers in shift, slow / fast
+     - +0.124 / +0.090 ns
+   * - ``link_clk`` registers in shift, slow / fast
+     - -0.106 / -0.068 ns
+   * - Hold in capture at fast (sign-off)
+     - +0.069 ns The release 1.2 figures
 of the SRAM advance, 0.67 ns at slow and 0.29 ns at fast in its documents,
 came from the check's own extraction with the platform's rules; the
 sign-off's extraction reads 1.09 ns and 0.43 ns on the same layout, and the

@@ -10,11 +10,11 @@ the routed layout with its extraction, now trims the test roots
 register mean in shift at slow and adds delay buffers at the root, or takes
 some of its delay chain out, to bring it nearest the core registers.
 
-The trim ran on a copy of r30's build from the ECO stage on (commit
-c926445 with ``flow/clock_trim.tcl`` in the ECO stage, as committed after
-this run), then the sign-off's ``parasitics`` and ``slack`` checks and the
-own ``clock-tree`` and ``port-timing`` checks. The GDS was not drawn and
-the other checks were not run.
+The trim ran on a copy of r30's build from the ECO stage on, with the flow
+of commit 5766cde, which committed the trim after this run, then the
+sign-off's ``parasitics`` and ``slack`` checks and the own ``clock-tree``
+and ``port-timing`` checks. The GDS was not drawn and the other checks were
+not run.
 
 A first try assumed 0.1155 ns a buffer, the delay of a buffer into a like
 load, and added three buffers at the ``adc_clk`` test root: the registers

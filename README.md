@@ -53,7 +53,7 @@ compares them with r23.
 | Hold of every other port path, each mode at slow and fast | at least 0.1 ns | pass | pass |
 | Hold at every SRAM input, each mode at slow and fast | at least 0.1 ns | 0.164 ns (func, fast) | 0.049 ns (func, fast) |
 | SRAM clock advance at slow / fast (sign-off's extraction) | 0.75 to 6 ns at slow | 1.386 / 0.629 ns | 1.090 / 0.430 ns |
-| Test trees in shift and capture, rising-edge register means against `core_clk` | within 0.15 ns at slow and fast | **missed**: `adc_clk` -0.335 / -0.070 ns, `link_clk` +0.158 / +0.042 ns | `adc_clk` +0.403 / +0.214 ns |
+| Test trees in shift and capture, rising-edge register means against `core_clk` | within 0.15 ns at slow and fast | **missed** on r30: `adc_clk` -0.335 / -0.070 ns, `link_clk` +0.158 / +0.042 ns; after the ECO stage's trim (r32, commit 5766cde): +0.124 / +0.090 and -0.106 / -0.068 ns | `adc_clk` +0.403 / +0.214 ns |
 | Every `adc_clk` register and tree cell in the capture bands, bands at most 60% | all, 60% | all 715 registers and every tree cell; 44.8% and 46.9% | 704 registers and 182 tree cells outside |
 | Port skew at port registers | 0.5 / 0.6 / 1.2 ns, 1.5 ns in test modes | 0.439 ns worst | 0.434 ns |
 | Static IR drop per rail at flash-burst power | 1.6% | 0.353% (111.47 mW) | 0.344% (110.55 mW) |
@@ -79,18 +79,22 @@ not reached, with FR-5 and FR-6 fixed and the interface completed (r28);
 the arbiter's side of the record wait bound proved (r29); the REVISION
 register with its metal options; the RTL freeze of revision B; the capture
 bands, the held core side, the ADC window and the SRAM advance on the first
-layout (r30); and the change tooling for later metal-only changes, with its
-strap edit shown on that layout (r31).
+layout (r30); the trim of the scan test trees (r32); and the change tooling
+for later metal-only changes, with its strap edit shown on that layout
+(r31).
 
 Open, or known and listed:
 
 - Revision B is not signed off. Its release run, with the record taken
   again on its final layout, the kit's extra DRC rules, the hand-over views
   and the run record against r23, comes in a session of its own.
-- The scan test trees miss their 0.15 ns bound at slow on r30 (`adc_clk`
+- The scan test trees missed their 0.15 ns bound at slow on r30 (`adc_clk`
   -0.335 ns, `link_clk` +0.158 ns): the clock step is judged on the
-  placement's wire estimate. The ECO stage's trim on the extracted layout
-  is the fix under trial (r32).
+  placement's wire estimate. The ECO stage now trims them on the extracted
+  layout; on a copy of r30's layout both trees came within the bound
+  (+0.124 and -0.106 ns at slow, r32), with the sign-off's parasitics and
+  slack checks only, and its steps were measured on that layout. A whole
+  run with the trim has not been made.
 - The droop estimate (`make droop`) fails its 5% budget in 58 of 64 tiles.
   Under its method the workload's mean cycle alone draws 16% of VDD from
   the core's decap and quiet nodes; the method and the budget are to be
