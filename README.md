@@ -10,7 +10,10 @@ amplitude, fine time, flags) on a 16-bit valid/ready link; configuration
 arrives on an 8-bit link input. It is built flat in IHP SG13G2 at a 115 MHz
 core clock, with nine 512x64 SRAMs, 85 pads, full scan and memory BIST.
 
-<img src="doc/images/atrium_routed.png" width="360" alt="routed chip">
+<img src="doc/images/atrium_revision_b.png" width="360" alt="routed chip, revision B">
+
+The picture shows revision B's routed layout after the test-tree trim
+(run r32); release 1.2's is [doc/images/atrium_routed.png](doc/images/atrium_routed.png).
 
 ## Releases
 
