@@ -116,8 +116,8 @@ Own checks
 
 The floorplan check passes on the placed layout (102 checks) and, with
 ``--bands-only``, on the final one: every one of the 715 ``adc_clk``
-registers and of the tree's cells lies in the capture bands, whose boxes
-hold 44.8% and 46.9% of their rows.
+registers and of the tree's 296 cells lies in the capture bands, whose
+boxes hold 47.6% (west) and 46.0% (south) of their rows.
 
 Causes and next steps
 ---------------------

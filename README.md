@@ -57,7 +57,7 @@ compares them with r23.
 | Hold at every SRAM input, each mode at slow and fast | at least 0.1 ns | 0.164 ns (func, fast) | 0.049 ns (func, fast) |
 | SRAM clock advance at slow / fast (sign-off's extraction) | 0.75 to 6 ns at slow | 1.386 / 0.629 ns | 1.090 / 0.430 ns |
 | Test trees in shift and capture, rising-edge register means against `core_clk` | within 0.15 ns at slow and fast | **missed** on r30: `adc_clk` -0.335 / -0.070 ns, `link_clk` +0.158 / +0.042 ns; after the ECO stage's trim (r32, commit 5766cde): +0.124 / +0.090 and -0.106 / -0.068 ns | `adc_clk` +0.403 / +0.214 ns |
-| Every `adc_clk` register and tree cell in the capture bands, bands at most 60% | all, 60% | all 715 registers and every tree cell; 44.8% and 46.9% | 704 registers and 182 tree cells outside |
+| Every `adc_clk` register and tree cell in the capture bands, bands at most 60% | all, 60% | all 715 registers and 296 tree cells; 47.6% and 46.0% | 704 registers and 182 tree cells outside |
 | Port skew at port registers | 0.5 / 0.6 / 1.2 ns, 1.5 ns in test modes | 0.439 ns worst | 0.434 ns |
 | Static IR drop per rail at flash-burst power | 1.6% | 0.353% (111.47 mW) | 0.344% (110.55 mW) |
 | Supply current density at 1.25 times flash-burst power | under 50% of the LEF DC limit | 0.590 of the half | 0.446 of the half |
