@@ -699,8 +699,9 @@ began, by reading only and commonest cases first. Each row changed the plan.
        tooling takes its patch list (``ECO_PATCHES``) and base
        (``ECO_BASE_LAYOUT``, ``ECO_BASE_SYNTH``) as settings, and each fix
        taken back out is a fault of the main configuration.
-     - CI on the commit that folds the fixes in; faults check (each fix
-       taken out fails the bench)
+     - CI on later commits of the same line (6 of 6 steps, commits
+       d15305c and 7169567); faults check, each fix taken out failing the
+       bench (8 of 8 faults, run r30)
      - closed
    * - PR-2
      - A revision parameter leaves nothing to flip on metal: synthesis folds

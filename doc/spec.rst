@@ -793,6 +793,10 @@ at 1,166. The standard cells cover 1.31 mm\ :sup:`2`.
 template store, its staging registers and the carry buffer, and going from 32
 to 16 saved 4,204 cells. The chip is built at 16, the lowest accepted value.
 
+Revision B synthesizes to 81,286 cells and 1.31 mm\ :sup:`2` (run r30), 224
+cells more than the first synthesis for the fixes, the REVISION register and
+its metal options. The core side stays as first derived (Floorplan).
+
 
 Floorplan
 =========
