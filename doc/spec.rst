@@ -1435,15 +1435,31 @@ uncertainty and 5% OCV derates.
        1.2 ns on ``link_clk``.
 
 Every port path keeps at least 0.1 ns of hold in every mode at both
-corners. The rising-edge ADC capture clock arrives about 2.8 ns after the
-``adc_clk`` pin at slow, behind the delay that matches its branch to the
-slower falling edge of the pad, against a minimum input delay of 1.0 ns,
-so each ADC input needs about 1.8 ns of hold delay. The common hold repair
-stops at a margin that the sign-off's extraction reads about 0.05 ns thinner
-at slow. The ECO stage therefore puts buffers ahead of every input-port
-endpoint until it keeps 0.25 ns in the flow's extraction, and
-``make port-timing`` measures every port group on the sign-off's extraction
-and fails under 0.1 ns. No input delay or uncertainty was changed.
+corners, and each ADC input group at least 0.5 ns of setup and of hold in
+``func`` and ``mbist``. For an ADC input let X be the data path's delay
+from the pin less the capture clock's insertion from the ``adc_clk`` pin.
+Data launched by one edge is captured by the opposite edge 10 ns later and
+changes 1.0 ns to 4.5 ns after its own edge, so with the 0.6 ns setup and
+0.05 ns hold uncertainty and the flop's setup and hold times t_s and t_h::
+
+   setup slack = 10 - 0.6 - t_s - 4.5 - X = 4.9 - t_s - X
+   hold slack  = 1.0 - 0.05 - t_h + X    = 0.95 - t_h + X
+
+Both keep 0.5 ns when t_h - 0.45 <= X <= 4.4 - t_s, a window about 4 ns
+wide at every corner. The capture clock arrives about 2.6 ns after the pin
+at slow, far more than the pad and the short wire in the capture bands, so
+X starts near its lower bound and the hold side binds. The ECO stage puts
+delay cells ahead of each capture flop, sized to the shortfall
+(``sg13g2_dlygate4sd3_1`` for over 0.6 ns, ``sg13g2_dlygate4sd1_1`` for
+over 0.3 ns, else ``sg13g2_buf_1``), until every ADC endpoint keeps
+0.65 ns of hold in ``func`` in the flow's extraction, and every other input
+port endpoint 0.25 ns in every mode; the 0.15 ns over the limits covers the
+sign-off's heavier extraction. The same delay comes off the ADC setup in
+scan capture, where the tester drives the inputs up to 20 ns into the 25 ns
+falling edge, so that setup is only reported and kept positive at slow.
+``make port-timing`` measures every port group on the sign-off's
+extraction, with its 5% OCV, and fails under these limits. No input delay
+or uncertainty was changed.
 
 On the routed layout with extracted parasitics, the worst setup slack is
 1.011 ns at slow in ``func`` and ``mbist`` and 2.684 ns in ``shift`` and
