@@ -41,33 +41,33 @@ RTL freeze).
 Release 1.2's figures come from its release run r23 (commit 20a7212) and
 stay the figures of the latest release; the release record
 [runs/r23-release.rst](runs/r23-release.rst) has the table. Revision B has
-not had its release run. Its first layout, run r30 on commit 8569af4
-(`make signoff` in a build folder, not a clean checkout), gives the figures
-below; [runs/r30-revision-b-prototype.rst](runs/r30-revision-b-prototype.rst)
-compares them with r23.
+not had its release run. Its figures below come from run r33, `make
+signoff` on commit 9ecf22b in a build folder (not a clean checkout), after
+its first layout r30; [runs/r33-revision-b-trimmed.rst](runs/r33-revision-b-trimmed.rst)
+compares r23, r30 and r33.
 
-| Target | Limit | Revision B, r30 | Release 1.2, r23 |
+| Target | Limit | Revision B, r33 | Release 1.2, r23 |
 |---|---|---|---|
 | Sign-off command verdict | SIGNOFF PASS | SIGNOFF FAIL: 30 checks pass, the record check fails against release 1.1's record (3 of 20 items) | SIGNOFF PASS, 32 checks |
-| Setup at slow with 5% OCV, func and mbist / shift and capture | 0 ns | +1.111 / +2.731 ns | +1.011 / +2.684 ns |
-| Hold at slow and fast, worst over all modes | 0 ns | +0.082 ns (shift and capture, fast) | +0.081 ns |
+| Setup at slow with 5% OCV, func and mbist / shift and capture | 0 ns | +1.111 / +3.074 ns | +1.011 / +2.684 ns |
+| Hold at slow and fast, worst over all modes | 0 ns | +0.069 ns (capture, fast) | +0.081 ns |
 | ADC inputs in func and mbist, setup and hold at slow and fast | at least 0.5 ns each | setup 3.401 ns, hold 0.622 ns (worst group and corner) | hold 0.173 ns |
-| ADC setup in capture at slow | above 0 ns | 2.674 ns | 2.684 ns |
+| ADC setup in capture at slow | above 0 ns | 3.017 ns | 2.684 ns |
 | Hold of every other port path, each mode at slow and fast | at least 0.1 ns | pass | pass |
 | Hold at every SRAM input, each mode at slow and fast | at least 0.1 ns | 0.164 ns (func, fast) | 0.049 ns (func, fast) |
-| SRAM clock advance at slow / fast (sign-off's extraction) | 0.75 to 6 ns at slow | 1.386 / 0.629 ns | 1.090 / 0.430 ns |
-| Test trees in shift and capture, rising-edge register means against `core_clk` | within 0.15 ns at slow and fast | **missed** on r30: `adc_clk` -0.335 / -0.070 ns, `link_clk` +0.158 / +0.042 ns; after the ECO stage's trim (r32, commit 5766cde): +0.124 / +0.090 and -0.106 / -0.068 ns | `adc_clk` +0.403 / +0.214 ns |
+| SRAM clock advance at slow / fast (sign-off's extraction) | 0.75 to 6 ns at slow | 1.388 / 0.630 ns | 1.090 / 0.430 ns |
+| Test trees in shift and capture, rising-edge register means against `core_clk` | within 0.15 ns at slow and fast | `adc_clk` +0.124 / +0.090 ns, `link_clk` -0.106 / -0.068 ns (r30, before the ECO stage's trim: -0.335 / -0.070 and +0.158 / +0.042 ns) | `adc_clk` +0.403 / +0.214 ns |
 | Every `adc_clk` register and tree cell in the capture bands, bands at most 60% | all, 60% | all 715 registers and 296 tree cells; 47.6% and 46.0% | 704 registers and 182 tree cells outside |
-| Port skew at port registers | 0.5 / 0.6 / 1.2 ns, 1.5 ns in test modes | 0.439 ns worst | 0.434 ns |
-| Static IR drop per rail at flash-burst power | 1.6% | 0.353% (111.47 mW) | 0.344% (110.55 mW) |
+| Port skew at port registers | 0.5 / 0.6 / 1.2 ns, 1.5 ns in test modes | 0.317 ns worst | 0.434 ns |
+| Static IR drop per rail at flash-burst power | 1.6% | 0.353% (111.48 mW) | 0.344% (110.55 mW) |
 | Supply current density at 1.25 times flash-burst power | under 50% of the LEF DC limit | 0.590 of the half | 0.446 of the half |
 | Supply droop within a cycle (own estimate) | 5% of VDD in every tile | **missed**: 58 of 64 tiles over, worst 69.3% | 69% (same method, r27) |
 | DRC (main and density rules) and LVS of the sealed, filled GDS | clean | clean | clean |
-| Equivalence of the routed netlist with the RTL | proved | proved, 19 s | proved (two steps, r24) |
+| Equivalence of the routed netlist with the RTL | proved | proved, 17 s | proved (two steps, r24) |
 | Testbench: twelve runs, the SRAM fault run, planted faults | all pass, each fault caught | all pass; 8 of 8 faults caught | all pass; 4 of 4 |
 | Mutants: all / control logic | 26 of 30 / 14 of 20 | 100% / 95% | 100% / 95% |
 | Coverage: lines / branches | 90% / 90% | 99.7% / 98.9% | 99.7% / 98.8% |
-| Cells | about 81,000 planned, 162,000 ceiling | 81,286 synthesized, 101,852 placed | 80,813 synthesized |
+| Cells | about 81,000 planned, 162,000 ceiling | 81,286 synthesized, 101,858 placed | 80,813 synthesized |
 | Die area (outline goal) | at most 9.01 mm2 | 8.988 mm2, core held at 2,237.76 um | 8.988 mm2 |
 | CI on a clean clone (`.ci/run`) | about 20 min | 6 passed in 5 min 24 s (commit 7169567) | 7 passed in 7 min 28 s |
 
@@ -82,7 +82,7 @@ not reached, with FR-5 and FR-6 fixed and the interface completed (r28);
 the arbiter's side of the record wait bound proved (r29); the REVISION
 register with its metal options; the RTL freeze of revision B; the capture
 bands, the held core side, the ADC window and the SRAM advance on the first
-layout (r30); the trim of the scan test trees (r32); and the change tooling
+layout (r30); the trim of the scan test trees (r32, r33); and the change tooling
 for later metal-only changes, with its strap edit shown on that layout
 (r31).
 
@@ -91,13 +91,11 @@ Open, or known and listed:
 - Revision B is not signed off. Its release run, with the record taken
   again on its final layout, the kit's extra DRC rules, the hand-over views
   and the run record against r23, comes in a session of its own.
-- The scan test trees missed their 0.15 ns bound at slow on r30 (`adc_clk`
-  -0.335 ns, `link_clk` +0.158 ns): the clock step is judged on the
-  placement's wire estimate. The ECO stage now trims them on the extracted
-  layout; on a copy of r30's layout both trees came within the bound
-  (+0.124 and -0.106 ns at slow, r32), with the sign-off's parasitics and
-  slack checks only, and its steps were measured on that layout. A whole
-  run with the trim has not been made.
+- The scan test trees missed their 0.15 ns bound at slow on r30: the clock
+  step is judged on the placement's wire estimate. The ECO stage now trims
+  them on the extracted layout, which brought them within it (r32, r33),
+  but with steps a buffer measured on this layout, and the `adc_clk` tree
+  keeps only 0.026 ns to the bound at slow.
 - The droop estimate (`make droop`) fails its 5% budget in 58 of 64 tiles.
   Under its method the workload's mean cycle alone draws 16% of VDD from
   the core's decap and quiet nodes; the method and the budget are to be
