@@ -732,8 +732,10 @@ began, by reading only and commonest cases first. Each row changed the plan.
        The floorplan check fails on an ``adc_clk`` register or tree cell
        outside the bands or a band over 60%.
      - floorplan check, which fails on the 1.2 layout (no region, 704
-       registers and 182 tree cells outside)
-     - open
+       registers and 182 tree cells outside) and passes on revision B's
+       layout (715 registers and 296 tree cells inside, bands at 47.6% and
+       46.0%, run r33)
+     - closed
    * - PR-4
      - Matching the test-mode trees was stated loosely, and no placement
        shortens the test clock's way from the north-centre pad to the clock
@@ -747,9 +749,10 @@ began, by reading only and commonest cases first. Each row changed the plan.
        0.15 ns at slow and fast, measured on the sign-off's extraction by
        the clock-tree check, which fails over it.
      - clock-tree check in shift and capture, sign-off hold in capture;
-       missed at slow on the first layout (run r30), met after the ECO
-       stage's trim on its copy (run r32)
-     - open
+       missed at slow on the first layout (run r30), met with the ECO
+       stage's trim (+0.124 and -0.106 ns at slow, capture hold +0.069 ns,
+       runs r32 and r33)
+     - closed
    * - PR-5
      - Centring the ADC window in ``func`` with added data delay takes the
        same delay off the ADC setup in scan capture, where the tester
@@ -760,5 +763,7 @@ began, by reading only and commonest cases first. Each row changed the plan.
        ``func`` and ``mbist`` only. The ADC setup in ``capture`` is
        reported and kept positive at slow.
      - port-timing check, which fails on the 1.2 layout (ADC hold 0.173 to
-       0.216 ns at slow); sign-off slack in capture
-     - open
+       0.216 ns at slow) and passes on revision B's (hold 0.622 ns and
+       setup 3.401 ns at slow, ADC setup in capture 3.017 ns, run r33);
+       sign-off slack in capture
+     - closed
