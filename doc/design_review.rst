@@ -402,9 +402,10 @@ not exist yet or has not passed.
      - None in releases 1.1 and 1.2, where every bound passes: port skew
        0.45 ns against 1.5 ns in test mode, and hold between trees in
        capture. Revision B places the capture in bands beside the pads and
-       takes one clock step (rows PR-3 and PR-4); on its first layout every
-       ``adc_clk`` register is in the bands, and the test trees lie -0.335
-       and +0.158 ns from the core registers at slow (run r30).
+       takes one clock step with a trim of the test roots (rows PR-3 and
+       PR-4); every ``adc_clk`` register is in the bands, and the test
+       trees lie +0.124 and -0.106 ns from the core registers at slow (run
+       r33). The row closes with revision B's release run.
      - sign-off clocks and slack in capture, own checks ``port-timing``,
        ``clock-tree`` and the floorplan check
      - open
