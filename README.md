@@ -100,7 +100,10 @@ Open, or known and listed:
   Under its method the workload's mean cycle alone draws 16% of VDD from
   the core's decap and quiet nodes; the method and the budget are to be
   revisited before the release run, and no dynamic analysis of the grid
-  was made (r27, r30).
+  was made (r27, r33).
+- The worst supply current density moved from the Metal1 rail by the
+  `core_clk` pad (0.446 of half the limit, traced in r27 and left as it is)
+  to a VSS rail in the south capture band, 0.590 of half the limit (r33).
 - The trial of the metal revision runs on r30's layout, not yet on the
   final database of revision B (r31).
 - The routed netlist comparison of the change tooling reaches the REVISION
