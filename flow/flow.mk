@@ -122,7 +122,10 @@ $(LAYOUT_DIR)/atrium.odb: $(ROUTED_DB) $(call stamp,finish,$(STAMP_DIR)/eco.hash
 	DESIGN=$(ROUTED_DB) $(PNR) flow/finish.tcl > $(PNR_DIR)/finish.log 2>&1 \
 		|| { tail -20 $(PNR_DIR)/finish.log; exit 1; }
 	grep -h '^finish:' $(PNR_DIR)/finish.log
+	touch $(LAYOUT_DIR)/fill_keep_out.txt
 
+# the finish stage writes the fill keep-outs before the database; the touch
+# above dates them after it, so that a later make doesn't draw the fill again
 $(LAYOUT_DIR)/atrium.def $(LAYOUT_DIR)/atrium.v: $(LAYOUT_DIR)/atrium.odb ;
 
 # the seal ring fills the die, whose size the DEF gives
