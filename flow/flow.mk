@@ -162,9 +162,12 @@ signoff/sources.toml: $(LAYOUT_DIR)/atrium.odb $(call stamp,power-sources,$(STAM
 # not start the sign-off run.
 OWN_CHECKS = $(MAKE) -k own-checks
 
+# SIGNOFF_FLAGS passes --release or --record to the sign-off command
+SIGNOFF_FLAGS ?=
+
 signoff: layout signoff/sources.toml
 	status=0; \
-	signoff run signoff/atrium.toml --out $(SIGNOFF_DIR) -j 8 || status=1; \
+	signoff run signoff/atrium.toml --out $(SIGNOFF_DIR) -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	$(OWN_CHECKS) || status=1; \
 	exit $$status
 
