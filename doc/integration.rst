@@ -52,9 +52,22 @@ supply pad must be bonded, because the drop analysis feeds the core grid at
 all twelve core supply pads. The supply current at flash burst is given
 under Figures.
 
-The core rows carry 89,750 decap cells of 2.92 nF between VDD and VSS
-(Atrium-PUD Specification, section Power). They add about 0.07 mW of
-leakage at the typical corner and no load to any signal.
+The core rows carry 88,765 decap cells of 2.89 nF between VDD and VSS on
+revision B (89,750 cells of 2.92 nF on revision A; Atrium-PUD
+Specification, section Decoupling; run records r33 and r18). They add about
+0.07 mW of leakage at the typical corner and no load to any signal.
+
+The chip does not hold its own supply within a cycle. At flash burst the
+core draws 0.73 nC in a mean ``core_clk`` cycle and about 0.75 nC in the
+busiest one, against 3.68 nF of decap and non-switching nodes on the chip:
+drawn from that capacitance alone, one cycle would take about 17% of VDD,
+and even rows filled with decap alone would leave 6.7%. To keep the droop
+within the specification's 5% budget (Atrium-PUD Specification, section
+Supply droop), the package and the board must deliver about 71% of a busy
+cycle's charge, some 0.53 nC, through the core supply pads within the same
+8.7 ns cycle. This is an estimate of the chip's side only (run record
+r34); no package or board was analysed, and the core supply's path from
+the board's decoupling to the pads must be designed for it.
 
 
 Power-up and reset

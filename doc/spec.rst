@@ -1106,7 +1106,8 @@ kit's slow libraries at 1.08 V and 1.35 V the delay changes by 1.4 to 1.9
 times the relative change of the supply. A droop of 5% held for a whole
 8.696 ns cycle then costs at most 1.9 x 0.05 x 8.696 ns = 0.83 ns. With the
 0.43% of static drop at 1.25 times the flash-burst power (0.07 ns) this stays
-within the 1.011 ns of setup slack that the slow corner leaves in func mode.
+within the 1.011 ns of setup slack that the slow corner left in func mode on
+revision A (run record r18), and within the 1.111 ns of revision B (r33).
 
 ``make droop`` (``signoff/droop.py``) estimates the droop from the sign-off
 run's power and activity and the layout. The core is cut into 8 x 8 tiles of
@@ -1145,7 +1146,30 @@ whole core. The 60 tiles with a load range from 0.7% to 69%, and 56 exceed
 the budget. The worst lie before the ``u_residual`` SRAMs of ``u_ch0`` and
 ``u_ch3`` (50% to 69%), where each SRAM draws 43 pC an access and the tiles
 hold little decap. The tiles before those of ``u_ch1`` and ``u_ch2`` reach
-29% to 35%. The check fails.
+29% to 35%.
+
+Revision B (run record r34, on the layout and sign-off run of r33) draws
+0.733 nC in a mean cycle against 2.89 nF of decap and 0.80 nF of quiet
+nodes; 58 of 64 tiles exceed the budget, worst 69.3%. The report adds
+three figures that no placement of decap changes:
+
+* the whole core taken as one tile, as if the grid shared every tile's
+  charge at once: 0.751 nC in the busiest cycle against 3.68 nF, 17.0%;
+* every fill site of the final layout (0.554 mm\ :sup:`2`) taken by
+  ``sg13g2_decap_8`` as well, and the hold reserve with it: 5.25 nF, 11.9%;
+* every row site decap and no logic at all (3.29 mm\ :sup:`2`): 9.30 nF,
+  6.7%.
+
+The budget would need 12.5 nF on the chip, more than the core's rows can
+hold in the fixed outline of 2,998 um (section Floorplan). Under this
+estimate, which lets the pads deliver no more than the mean current within
+a cycle, no layout of this design within the outline meets 5%: the budget
+is met only where the package and board deliver about 71% of a busy cycle's
+charge through the pads within the same cycle, and the integration notes
+state that as the chip's need (Atrium-PUD Integration, section Supplies).
+The check fails and stays in ``make own-checks`` as a listed miss. With the
+charges scaled by 0.05 (``DROOP_OPTIONS=--charge-scale 0.05``) it passes,
+worst 3.46%, so the pass path of the script is seen too.
 
 
 Test

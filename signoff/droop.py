@@ -20,6 +20,7 @@ parser.add_argument("--enable-pin", default="A_MEN", help="a macro's access enab
 parser.add_argument("--periphery", type=float, default=20.0, help="depth in um before a macro's pin edge that carries its charge")
 parser.add_argument("--charge-scale", type=float, default=1.0, help="factor on the switched charge")
 parser.add_argument("--no-decap", action="store_true", help="leave the decap cells out")
+parser.add_argument("--fill-prefix", default="sg13g2_fill_", help="name prefix of the fill cells, whose sites decap could take")
 parser.add_argument("--report", required=True, type=Path)
 args = parser.parse_args()
 
@@ -202,6 +203,7 @@ missing = []
 macros = []
 cell_area = 0.0
 cell_quiet = 0.0
+fill_area = 0.0
 for name, master, x, y, orient in placed:
     inside = core[0] <= x < core[2] and core[1] <= y < core[3]
     if master not in sizes:
@@ -214,6 +216,8 @@ for name, master, x, y, orient in placed:
     if orient in ("E", "W", "FE", "FW"):
         width, height = height, width
     parts = shares(x, y, width, height)
+    if master.startswith(args.fill_prefix) and inside:
+        fill_area += width * height
 
     # A macro's column periphery along its pin edge draws the access current, and the
     # nearest capacitance on the grid is in the rows before that edge.
@@ -284,6 +288,19 @@ for tile in tiles:
 total_mean = sum(mean.values())
 total_busiest = sum(result[2] for result in results)
 total_capacitance = sum(decap.values()) + sum(quiet.values())
+
+# The whole core as one tile, as if the grid shared every tile's charge: no
+# spread of decap over the tiles does better. Then every fill site taken by
+# decap of the densest kind, and what the budget would need.
+core_busiest = total_mean + tail * math.sqrt(args.group * sum(variance.values()))
+core_droop = core_busiest / total_capacitance / vdd * 100.0 if total_capacitance > 0 else math.inf
+densest = max((decap_farads[name] / (sizes[name][0] * sizes[name][1]) for name in decap_farads if name in sizes), default=0.0)
+full_capacitance = total_capacitance + fill_area * densest
+full_droop = core_busiest / full_capacitance / vdd * 100.0 if full_capacitance > 0 else math.inf
+row_area = sum(width / dbu * sites[site] for site, _, _, width in rows)
+rows_droop = core_busiest / (row_area * densest) / vdd * 100.0 if densest > 0 else math.inf
+needed = core_busiest / (args.budget / 100.0 * vdd)
+pad_share = max(0.0, 1.0 - total_capacitance / needed) * 100.0
 lines = [
     f"written by signoff/droop.py from {args.signoff} and {args.def_file}",
     f"supply {vdd:g} V, core_clk {period * 1e9:.3f} ns, window {window_ns / 1e3:.1f} us = {cycles:.0f} cycles, tail {tail:.2f} sigma, groups of {args.group}",
@@ -297,6 +314,14 @@ lines = [
 for droop, (i, j), busiest, average, decap_farads_tile, quiet_farads, decaps, count in results:
     lines.append(f"{i},{j:<5} {core[0] + i * tile_width:>8.1f} {core[1] + j * tile_height:>8.1f} {count:>7} {decaps:>6} "
                  f"{average * 1e12:>8.2f} {busiest * 1e12:>8.2f} {decap_farads_tile * 1e12:>9.1f} {quiet_farads * 1e12:>9.1f} {droop:>8.2f}")
+lines.append(f"whole core as one tile: busiest cycle {core_busiest * 1e9:.3f} nC against {total_capacitance * 1e9:.3f} nF, "
+             f"droop {core_droop:.2f}% of VDD")
+lines.append(f"every fill site decap ({fill_area / 1e6:.3f} mm2 at {densest * 1e15:.2f} fF/um2): "
+             f"{full_capacitance * 1e9:.3f} nF, droop {full_droop:.2f}% of VDD")
+lines.append(f"every row site decap and no logic ({row_area / 1e6:.3f} mm2): {row_area * densest * 1e9:.3f} nF, "
+             f"droop {rows_droop:.2f}% of VDD")
+lines.append(f"the budget needs {needed * 1e9:.3f} nF on the chip, or the pads to deliver {pad_share:.0f}% "
+             f"of the busiest cycle's charge within the cycle")
 ranked = sorted(results, reverse=True)
 lines.append("worst ten: " + ", ".join(f"{i},{j} {droop:.2f}%" for droop, (i, j), *_ in ranked[:10]))
 over = [result for result in results if result[0] > args.budget]
