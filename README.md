@@ -44,11 +44,13 @@ stay the figures of the latest release; the release record
 not had its release run. Its figures below come from run r33, `make
 signoff` on commit 9ecf22b in a build folder (not a clean checkout), after
 its first layout r30; [runs/r33-revision-b-trimmed.rst](runs/r33-revision-b-trimmed.rst)
-compares r23, r30 and r33.
+compares r23, r30 and r33. Run r34 took the sign-off's record on that same
+layout (commit 8c000db, SIGNOFF PASS, figures equal to r33's), and run r35
+made the trial of the metal revision on it.
 
 | Target | Limit | Revision B, r33 | Release 1.2, r23 |
 |---|---|---|---|
-| Sign-off command verdict | SIGNOFF PASS | SIGNOFF FAIL: 30 checks pass, the record check fails against release 1.1's record (3 of 20 items) | SIGNOFF PASS, 32 checks |
+| Sign-off command verdict | SIGNOFF PASS | SIGNOFF FAIL in r33: 30 checks pass, the record check fails against release 1.1's record (3 of 20 items); SIGNOFF PASS in r34 with `--record` on the same layout (30 checks, record written) | SIGNOFF PASS, 32 checks |
 | Setup at slow with 5% OCV, func and mbist / shift and capture | 0 ns | +1.111 / +3.074 ns | +1.011 / +2.684 ns |
 | Hold at slow and fast, worst over all modes | 0 ns | +0.069 ns (capture, fast) | +0.081 ns |
 | ADC inputs in func and mbist, setup and hold at slow and fast | at least 0.5 ns each | setup 3.401 ns, hold 0.622 ns (worst group and corner) | hold 0.173 ns |
@@ -61,7 +63,7 @@ compares r23, r30 and r33.
 | Port skew at port registers | 0.5 / 0.6 / 1.2 ns, 1.5 ns in test modes | 0.317 ns worst | 0.434 ns |
 | Static IR drop per rail at flash-burst power | 1.6% | 0.353% (111.48 mW) | 0.344% (110.55 mW) |
 | Supply current density at 1.25 times flash-burst power | under 50% of the LEF DC limit | 0.590 of the half | 0.446 of the half |
-| Supply droop within a cycle (own estimate) | 5% of VDD in every tile | **missed**: 58 of 64 tiles over, worst 69.3% | 69% (same method, r27) |
+| Supply droop within a cycle (own estimate) | 5% of VDD in every tile | **missed**: 58 of 64 tiles over, worst 69.3%; whole core 17.0%, rows all decap 6.7% (r34) | 69% (same method, r27) |
 | DRC (main and density rules) and LVS of the sealed, filled GDS | clean | clean | clean |
 | Equivalence of the routed netlist with the RTL | proved | proved, 17 s | proved (two steps, r24) |
 | Testbench: twelve runs, the SRAM fault run, planted faults | all pass, each fault caught | all pass; 8 of 8 faults caught | all pass; 4 of 4 |
@@ -82,30 +84,38 @@ not reached, with FR-5 and FR-6 fixed and the interface completed (r28);
 the arbiter's side of the record wait bound proved (r29); the REVISION
 register with its metal options; the RTL freeze of revision B; the capture
 bands, the held core side, the ADC window and the SRAM advance on the first
-layout (r30); the trim of the scan test trees (r32, r33); and the change tooling
-for later metal-only changes, with its strap edit shown on that layout
-(r31).
+layout (r30); the trim of the scan test trees (r32, r33); the change tooling
+for later metal-only changes, with its strap edit shown on the first layout
+(r31) and on the final database (r35: Via1 and Metal2 alone, 2 of 55
+layers, proof 14 s and 8 s, the unmoved layout not equivalent); and the
+sign-off's record taken on the final layout (r34).
 
 Open, or known and listed:
 
-- Revision B is not signed off. Its release run, with the record taken
-  again on its final layout, the kit's extra DRC rules, the hand-over views
-  and the run record against r23, comes in a session of its own.
+- Revision B is not signed off. Its release run (`make signoff
+  SIGNOFF_FLAGS=--release` in a clean checkout, alone on the machine), the
+  kit's extra DRC rules on its GDS, the hand-over views and the run record
+  against r23 come in a session of their own.
 - The scan test trees missed their 0.15 ns bound at slow on r30: the clock
   step is judged on the placement's wire estimate. The ECO stage now trims
   them on the extracted layout, which brought them within it (r32, r33),
   but with steps a buffer measured on this layout, and the `adc_clk` tree
   keeps only 0.026 ns to the bound at slow.
-- The droop estimate (`make droop`) fails its 5% budget in 58 of 64 tiles.
-  Under its method the workload's mean cycle alone draws 16% of VDD from
-  the core's decap and quiet nodes; the method and the budget are to be
-  revisited before the release run, and no dynamic analysis of the grid
-  was made (r27, r33).
+- The droop estimate (`make droop`) fails its 5% budget in 58 of 64 tiles,
+  worst 69.3%, and cannot pass on any layout in the fixed outline: its
+  method lets the pads deliver only the mean current within a cycle, and
+  even with every row site of the core turned into decap and no logic the
+  busiest cycle would take 6.7% of VDD (17.0% with the decap as built). The
+  budget is met only if the package and board deliver about 71% of a busy
+  cycle's charge within the cycle; the integration notes state that need.
+  The check stays in `make own-checks` and fails there, so `make signoff`
+  exits 1 while SIGNOFF PASS stands. No dynamic analysis of the grid or
+  package model was made (r27, r34).
 - The worst supply current density moved from the Metal1 rail by the
   `core_clk` pad (0.446 of half the limit, traced in r27 and left as it is)
   to a VSS rail in the south capture band, 0.590 of half the limit (r33).
-- The trial of the metal revision runs on r30's layout, not yet on the
-  final database of revision B (r31).
+- The trial's GDS (r35) was not run through DRC, LVS or timing; a trial is
+  not signed off.
 - The routed netlist comparison of the change tooling reaches the REVISION
   bits with random signatures only rarely: it passed the trial both before
   and after the strap moved, and only the equivalence proof tells them
