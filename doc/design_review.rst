@@ -712,13 +712,17 @@ began, by reading only and commonest cases first. Each row changed the plan.
      - medium
      - Each bit of the REVISION register's metal part is a kept group of a
        tie-high, a tie-low and a buffer, its strap of Via1 and Metal2
-       drawn by the flow (not the router) on a special net, with a Metal2
-       blockage over both strap paths and a fill keep-out around the group;
-       ``ECO_STRAPS`` moves a strap with the same drawing and no router or
-       new fill.
-     - trial of the metal revision from 0 to 1 on the final layout, with
-       its mask listing, routed compare and equivalence
-     - open
+       drawn by the flow's final stage (not the router) as an ordinary
+       wire, with a Metal2 blockage over both strap paths until then and a
+       fill keep-out around the group; ``ECO_STRAPS`` moves a strap with the
+       same drawing and no router or new fill.
+     - trial of the metal revision from 0 to 1 on the final database (run
+       r35): only Via1 and Metal2 change (2 of 55 layers), routed compare
+       passes, the patched RTL is proved equal to the routed netlist in
+       14 s and 8 s, and the unmoved layout is NOT EQUIVALENT; the
+       sign-off's LVS, scan and equivalence pass with the groups as
+       ordinary cells (run r34)
+     - closed
    * - PR-3
      - A placement region is a fence to the detailed placer, so tree,
        delay, hold and spare cells that later stages put in the ADC bands
