@@ -1827,13 +1827,16 @@ only with ``test_mode`` high during an MBIST test, which the Atrium-PUD
 Interface rules out.
 
 ``make record-count`` proves the bound. It checks ``subtraction_engine`` and
-``record_builder`` on one channel reset, connected as in ``channel``, at the
-``TEMPLATE_LENGTH`` of ``atrium_core``. The property is that ``in_engine``
+``record_builder`` on one channel reset, connected as in ``channel`` except
+for the engine's ``channel_reset``, which is left open because it feeds only
+the template load, at the ``TEMPLATE_LENGTH`` of ``atrium_core``. The property is that ``in_engine``
 holds 0 or 1 in every cycle. The abc pdr engine of sby proves it for every
 depth in about 15 s, and the target prints one line that begins with
 ``record count:``. A counterexample is replayed with z3 and written to
 ``build/formal/record_count_wait<limit>/engine_0/trace.vcd``. An error, a
-time-out after 300 s or any other result fails the target.
+time-out after 300 s or any other result fails the target. The planted
+fault ``record_count_wait_56`` counts as caught only on a trace with a count
+of 2, not on any other failure of the target.
 
 A find (``deciding`` with a valid peak) is made in step 0 of a pass, and a
 pass takes 70 cycles, so two finds are at least 70 cycles apart. The record

@@ -193,12 +193,13 @@ hold = { scan_en = 0, test_mode = 0 }
 stage = "layout"
 reason = "scan flops and chains are added by the layout flow, and compare in functional mode"
 
-# the record count check with an offered record left waiting 56 cycles
+# the record count check with an offered record left waiting 56 cycles: a
+# trace with two records in the engine, not any failure of the proof's run
 [[fault]]
 name = "record_count_wait_56"
 patch = "tests/faults/record_count_wait_56.patch"
 command = "make record-count"
-says = "record count: FAIL at wait limit 56"
+says = "record count: FAIL at wait limit 56, count of 2"
 
 # the arbiter's bound one below its least limit: a trace of a record left waiting
 [[fault]]
