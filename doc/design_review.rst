@@ -532,7 +532,11 @@ full ``link_rx``, ``config_regs``, ``channel_config``, ``channel``,
 covered in part ``channel_buffers`` (collars and SRAMs), and
 ``template_store``, ``inverse_shaper`` and ``recursive_section`` where they
 take the configuration. ``engine_lane`` and ``carry_buffer`` were not read,
-nor ``metal_option``, added after release 1.2, nor ``formal/``. Rows FR-5
+nor ``metal_option``, added after release 1.2, nor ``formal/``. After the
+freeze, those three units were read by the engineers who integrated revision
+B, with no finding, and the proof harnesses of ``formal/`` by a fresh
+reader, who found them sound as documented and the planted fault of the
+record count check too loose (fixed); run r36 lists both reads. Rows FR-5
 and FR-6 are faults of the RTL, fixed for revision B; the other rows are
 behaviours that were safe but unstated, and the Atrium-PUD Interface now
 states them. Run r28 shows the two cases failing before their fixes and

@@ -128,15 +128,19 @@ Open, or known and listed:
   one, a rule the host must share (Atrium-PUD Interface, section
   Timestamps); the bound of 128e + 2079 samples behind it comes from the
   schedule, not from simulation (r26).
-- The functional read did not reach `engine_lane`, `carry_buffer`,
-  `metal_option` or the proofs, and seven of its findings rest on the
-  reads' own cases and reading rather than on the bench (r28).
+- Seven findings of the functional read rest on the reads' own cases and
+  reading rather than on the bench (r28). `engine_lane`, `carry_buffer`
+  and `metal_option`, which it did not reach, were read later by the
+  engineers who integrated revision B, not by a fresh reader, with no
+  finding and no case (r36).
 - One mutant in control logic survives (bit 0 of `in_engine - 1` in the
   channel 3 engine). `make record-count` proves the count it touches stays
   at 0 or 1 while records are taken within 54 cycles, and `make
   record-wait` and `make record-credit` prove that bound (least limit 5);
   that the harness's credit counter equals the engine's `in_record_path`
-  is checked by reading only (r29).
+  is checked by reading only (r29, read again in r36), and the credit
+  proof's only cover is one take, which reaches neither a full credit count
+  nor a window held back (r36).
 - The kit's extra DRC rules run on their own, 96 minutes or so with `-j 8`
   (`signoff/extra/atrium.toml` with `--only drc`); they have not run on
   revision B. The 987 Pad.fR markers where the kit's bond pad meets its
