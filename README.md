@@ -160,7 +160,7 @@ which also says which tool runs each step.
 | `make synth`, `make cells` | synthesis and cells by unit |
 | `make place` | floorplan, power grid, scan swap, capture bands, metal options, placement and spare groups, with pictures and the floorplan check |
 | `make layout` | every stage to the sealed and filled GDS |
-| `make signoff` | the layout, the sign-off command with `signoff/atrium.toml` and the own checks |
+| `make signoff` | the layout, the sign-off command with `signoff/atrium.toml` and the own checks; `SIGNOFF_FLAGS=--release` (every check, nothing open) or `--record` is passed to the sign-off command |
 | `make own-checks` | four-state reset check, scan shift, clock trees and test-tree offsets, port timing with the ADC window and SRAM inputs, current density, droop estimate, TopMetal2 spacing, equivalence of the routed netlist, MBIST on the routed netlist, reset runs from random starts, record count proof with its arbiter wait bound and credit rule |
 | `make port-timing`, `make clock-tree` | port and SRAM-input setup and hold, and the clock trees, in each mode at both corners on the sign-off's extraction |
 | `make droop` | the supply droop estimate per core tile |
