@@ -141,10 +141,11 @@ Open, or known and listed:
   is checked by reading only (r29, read again in r36), and the credit
   proof's only cover is one take, which reaches neither a full credit count
   nor a window held back (r36).
-- The kit's extra DRC rules run on their own, 96 minutes or so with `-j 8`
-  (`signoff/extra/atrium.toml` with `--only drc`); they have not run on
-  revision B. The 987 Pad.fR markers where the kit's bond pad meets its
-  I/O cell are noted by the sign-off command and not counted.
+- The kit's extra DRC rules run on their own, 98 minutes with `-j 8`
+  (`signoff/extra/atrium.toml` with `--only drc`). They passed on revision
+  B's GDS of r33 (r37) but have not yet run on a release build. The 987
+  Pad.fR markers where the kit's bond pad meets its I/O cell are noted by
+  the sign-off command and not counted.
 - PEAK_THRESHOLD must lie above about 5% of the largest pulse, since
   quarter-phase templates leave up to 4.7% residue (r01).
 
