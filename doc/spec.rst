@@ -1189,10 +1189,11 @@ enable on ``test_mode``, and the reset synchronizers are bypassed.
 * No chain ends on the first stage of a synchronizer.
 * ``scan_en`` is distributed by a buffer tree.
 
-The chains hold 1,754 or 1,755 flops each, the 128 spare flops among them,
-with nine lockup latches (``sg13g2_dllrq_1``, reset tied inactive), named
-``scan_lockup_*`` (run record r18). Chains 2 to 7 begin with falling-edge
-capture flops. The first stage of every synchronizer is stitched directly
+The chains hold 1,754 or 1,755 flops each, the 128 spare flops among them.
+Revision B has six lockup latches (``sg13g2_dllrq_1``, reset tied inactive),
+named ``scan_lockup_*``, and its chains 3 to 7 begin with falling-edge
+capture flops (run record r38). Revision A had nine, and falling-edge flops
+at the head of chains 2 to 7 (run record r18). The first stage of every synchronizer is stitched directly
 ahead of its second stage. The chain order is written to
 ``build/pnr/scan_chains.txt``. A scan shift
 simulation through all eight chains on the routed netlist (``make
