@@ -35,3 +35,4 @@ r34,8c000db,record on r33's layout (signoff --record),1.111,0.000,0.069,0,0,1018
 r35,4706b1b,metal-only trial on the final database (REVISION bit 0 to 1),,,,,,,,"strap moved on Via1 and Metal2 alone: 2 of 55 GDS layers changed; routed compare PASS; patched RTL proved equal to the routed netlist in 14 s and 8 s; the unmoved layout not equivalent (55 s); not released, not signed off"
 r36,a411bd9,"read of engine_lane, carry_buffer, metal_option and the proof harnesses",,,,,,,,"no RTL finding; harnesses sound as documented; record_count_wait_56 fault matched any failure, fixed in eb1f656"
 r37,a411bd9,kit extra DRC rules on r33 GDS (--only drc),,,,,0,,,"PASS: 863 rules and density, 0 violations; 987 Pad.fR markers in the kit pad cells noted, not counted; 98 min on 8 threads"
+r38,6decfd7,"rehearsal: make signoff SIGNOFF_FLAGS=--release in a clean clone",1.111,0.000,0.069,0,0,101858,1699077,"SIGNOFF PASS with --release, 31 checks, record 20 of 20; netlists and DEF byte-identical to r33, GDS the same layout; own checks pass but droop; make views 2 min; pin map found stale and regenerated; 50.5 min"

@@ -45,12 +45,16 @@ not had its release run. Its figures below come from run r33, `make
 signoff` on commit 9ecf22b in a build folder (not a clean checkout), after
 its first layout r30; [runs/r33-revision-b-trimmed.rst](runs/r33-revision-b-trimmed.rst)
 compares r23, r30 and r33. Run r34 took the sign-off's record on that same
-layout (commit 8c000db, SIGNOFF PASS, figures equal to r33's), and run r35
-made the trial of the metal revision on it.
+layout (commit 8c000db, SIGNOFF PASS, figures equal to r33's), run r35
+made the trial of the metal revision on it, and run r37 ran the kit's extra
+DRC rules on its GDS (PASS). A rehearsal of the release run, r38 (`make
+signoff SIGNOFF_FLAGS=--release` in a clean clone of commit 6decfd7, 50.5
+minutes), gave SIGNOFF PASS with 31 checks, the record check among them,
+and rebuilt the same netlists, DEF and GDS layout as r33.
 
 | Target | Limit | Revision B, r33 | Release 1.2, r23 |
 |---|---|---|---|
-| Sign-off command verdict | SIGNOFF PASS | SIGNOFF FAIL in r33: 30 checks pass, the record check fails against release 1.1's record (3 of 20 items); SIGNOFF PASS in r34 with `--record` on the same layout (30 checks, record written) | SIGNOFF PASS, 32 checks |
+| Sign-off command verdict | SIGNOFF PASS | SIGNOFF FAIL in r33: 30 checks pass, the record check fails against release 1.1's record (3 of 20 items); SIGNOFF PASS in r34 with `--record` on the same layout (30 checks, record written) and in the rehearsal r38 with `--release` (31 checks, record 20 of 20) | SIGNOFF PASS, 32 checks |
 | Setup at slow with 5% OCV, func and mbist / shift and capture | 0 ns | +1.111 / +3.074 ns | +1.011 / +2.684 ns |
 | Hold at slow and fast, worst over all modes | 0 ns | +0.069 ns (capture, fast) | +0.081 ns |
 | ADC inputs in func and mbist, setup and hold at slow and fast | at least 0.5 ns each | setup 3.401 ns, hold 0.622 ns (worst group and corner) | hold 0.173 ns |
