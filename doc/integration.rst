@@ -440,12 +440,12 @@ up to date after each release run.
 Views
 =====
 
-``make eco-views`` writes the views below for release 1.2 into
-``build/eco/views``, from the change's layout and its sign-off's extraction
-(``build/signoff-eco``); ``make views`` writes those of the 1.1 base into
-``build/views`` from the base's layout and sign-off (``SIGNOFF_DIR``, by
-default ``build/signoff``). It fails unless the sign-off judged exactly this DEF and
-GDS, and when a view is empty or its tool reports an error.
+``make views`` writes the views below into ``build/views``, from the final
+layout and its sign-off's extraction (``SIGNOFF_DIR``, by default
+``build/signoff``). It fails unless the sign-off judged exactly this DEF and
+GDS, and when a view is empty or its tool reports an error. The views of
+release 1.2 are written by ``make eco-views`` at its commit, 20a7212, into
+``build/eco/views``.
 ``manifest.txt`` beside them gives each file's size and checksum and tells
 which mode SDCs the sign-off read. ``make pin-map`` regenerates the
 Atrium-PUD Pin Map from the same layout.
