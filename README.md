@@ -75,7 +75,7 @@ and rebuilt the same netlists, DEF and GDS layout as r33.
 | Coverage: lines / branches | 90% / 90% | 99.7% / 98.9% | 99.7% / 98.8% |
 | Cells | about 81,000 planned, 162,000 ceiling | 81,286 synthesized, 101,858 placed | 80,813 synthesized |
 | Die area (outline goal) | at most 9.01 mm2 | 8.988 mm2, core held at 2,237.76 um | 8.988 mm2 |
-| CI on a clean clone (`.ci/run`) | about 20 min | 6 passed in 5 min 24 s (commit 7169567) | 7 passed in 7 min 28 s |
+| CI on a clean clone (`.ci/run`) | about 20 min | 6 passed in 5 min 17 s (commit b27eb21, empty HOME under env -i) | 7 passed in 7 min 28 s |
 
 ## What is closed and what is open
 
