@@ -91,8 +91,12 @@ bands, the held core side, the ADC window and the SRAM advance on the first
 layout (r30); the trim of the scan test trees (r32, r33); the change tooling
 for later metal-only changes, with its strap edit shown on the first layout
 (r31) and on the final database (r35: Via1 and Metal2 alone, 2 of 55
-layers, proof 14 s and 8 s, the unmoved layout not equivalent); and the
-sign-off's record taken on the final layout (r34).
+layers, proof 14 s and 8 s, the unmoved layout not equivalent); the
+sign-off's record taken on the final layout (r34); the kit's extra DRC
+rules on its GDS (r37); a read of the proof harnesses, which tightened one
+planted fault (r36); and a rehearsal of the release run from a clean clone
+with `--release`, which rebuilt the same layout and corrected the stale
+pin map (r38).
 
 Open, or known and listed:
 
