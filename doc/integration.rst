@@ -605,6 +605,11 @@ revision B, 0x0000 on the older parts. ID reads 0xA7D1 on all of them.
      - Takes hold at once; the channel takes no sample from before it.
    * - REVISION
      - New register, read only (Atrium-PUD Interface, Global registers).
+   * - Scan chains (tester)
+     - Eight chains of 1,754 or 1,755 flops as before, but each chain's
+       length, order and lockup latches are revision B's own: six lockup
+       latches in place of nine (Atrium-PUD Pin Map). Test patterns must
+       be generated for revision B.
 
 The ADC capture registers lie beside their pads, and each ADC input group
 keeps at least 0.5 ns of setup and of hold in ``func`` and ``mbist`` at both
