@@ -1816,9 +1816,17 @@ already started the tagged window.
 Mutants
 -------
 
-The sign-off's mutants check counts the SRAM fault run as an extra bench.
-With it 30 of 30 mutants over all modules and 19 of 20 in control logic are
-caught (the bench alone catches 29 of 30). The survivor in control logic
+The sign-off's mutants check counts the SRAM fault run as an extra bench,
+except in a release run. With it 30 of 30 mutants over all modules and 19
+of 20 in control logic are caught. The bench alone catches 29 of 30, as a
+release run counts them (run record r38). Its survivor inverts
+``valid_bus`` in the MBIST collar of channel 0's SRAM A, which moves that
+SRAM's test accesses and read checks from the operation cycles to the idle
+ones. On a fault-free SRAM model the test still passes, and the functional
+path does not use the collar, so no run at the pins can see it. Only a
+stuck read bit, which the SRAM fault run holds through a model bound into
+the design, shows it, and ``design.json``'s bench may not reach into the
+design. The survivor in control logic
 forces bit 0 of ``in_engine - 1`` to 0 in the subtraction engine of channel
 3. ``in_engine`` counts the records found but not yet taken by the arbiter,
 and the mutant changes it only when a record is taken while the count holds

@@ -71,7 +71,7 @@ and rebuilt the same netlists, DEF and GDS layout as r33.
 | DRC (main and density rules) and LVS of the sealed, filled GDS | clean | clean | clean |
 | Equivalence of the routed netlist with the RTL | proved | proved, 17 s | proved (two steps, r24) |
 | Testbench: twelve runs, the SRAM fault run, planted faults | all pass, each fault caught | all pass; 8 of 8 faults caught | all pass; 4 of 4 |
-| Mutants: all / control logic | 26 of 30 / 14 of 20 | 100% / 95% | 100% / 95% |
+| Mutants: all / control logic | 26 of 30 / 14 of 20 | 100% / 95% (96.7% / 95% in the rehearsal r38, whose `--release` leaves out the SRAM fault run) | 100% / 95% |
 | Coverage: lines / branches | 90% / 90% | 99.7% / 98.9% | 99.7% / 98.8% |
 | Cells | about 81,000 planned, 162,000 ceiling | 81,286 synthesized, 101,858 placed | 80,813 synthesized |
 | Die area (outline goal) | at most 9.01 mm2 | 8.988 mm2, core held at 2,237.76 um | 8.988 mm2 |
@@ -141,6 +141,11 @@ Open, or known and listed:
   and `metal_option`, which it did not reach, were read later by the
   engineers who integrated revision B, not by a fresh reader, with no
   finding and no case (r36).
+- At a release the sign-off leaves out the SRAM fault run, an extra bench,
+  and one mutant over all modules then survives (r38): `valid_bus`
+  inverted in channel 0's SRAM A collar narrows MBIST on a fault-free SRAM
+  only, which no run at the pins can see (Atrium-PUD Specification,
+  section Mutants). The check's bar, 26 of 30, is met with 29.
 - One mutant in control logic survives (bit 0 of `in_engine - 1` in the
   channel 3 engine). `make record-count` proves the count it touches stays
   at 0 or 1 while records are taken within 54 cycles, and `make
