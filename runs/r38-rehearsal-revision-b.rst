@@ -28,8 +28,16 @@ nothing open::
    SIGNOFF PASS atrium: 31 passed; not applicable: frozen, rebuilt, levels
 
 The lock check passed, and the record check compared all 20 figures with
-the record of r34. Release bars raised nothing that the ordinary run had
-not.
+the record of r34. One figure moved with ``--release``: the mutants check
+counts no extra bench at a release, so the SRAM fault run no longer counts,
+and the mutant that only it catches survives::
+
+   PASS  mutants      2 of 2 items passed
+           all: 96.667 % (at least 85), 29 of 30 caught
+           survivor 10 (all): rtl/mbist_collar.sv:34: u_core.u_ch0.u_buffers.u_deconv_bist.valid_bus inverted
+
+r33 and r34 caught it with ``test=mbist_fault``. The specification
+(section Mutants) gives the reason no run at the pins can catch it.
 
 Same layout as r33
 ------------------
