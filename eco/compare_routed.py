@@ -1,17 +1,23 @@
 #!/usr/bin/env python3
 """Compares the routed netlist of the change with the patched RTL's
 synthesized netlist by simulation signatures, at every input pin of the
-registers, memories, pads and clock gates that both have. It runs in
+registers, memories, pads, clock gates and metal option buffers that both
+have. It runs in
 seconds after the layout stage, ahead of the equivalence proof, which it
 does not replace."""
 import argparse
 import random
+import re
 import sys
 
 from netlist_diff import Netlist, liberty_cells
 
 # scan pins exist only in the routed netlist
 SKIPPED = {'SCD', 'SCE'}
+
+# a metal option's strap reaches a register only through the read of one
+# address, which random signatures seldom select, so its buffer is compared too
+METAL_OPTION = re.compile(r'\.u_metal_\d+\.u_buffer$')
 
 
 def main():
@@ -47,7 +53,7 @@ def main():
         values['port:' + port] = 0
         values['cell:u_pad_%s/p2c' % port] = 0
 
-    cells = sorted(n for n in synth.cells if synth.is_boundary(n))
+    cells = sorted(n for n in synth.cells if synth.is_boundary(n) or METAL_OPTION.search(n))
     missing = [n for n in cells if n not in routed.cells]
     compared = 0
     differ = []
