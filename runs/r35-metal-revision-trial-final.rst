@@ -60,6 +60,14 @@ Not done
 - The trial's GDS was not run through the sign-off's DRC or LVS, nor its
   timing: the trial is not signed off. A later change that is released
   gets its own sign-off configuration.
-- The routed netlist comparison passes the unmoved layout as well, since
-  its random signatures reach a REVISION bit only through the read of
-  address 0x05 (r31); the proof is the check that tells them apart.
+- In this run the routed netlist comparison passed the unmoved layout as
+  well, since its random signatures reach a REVISION bit only through the
+  read of address 0x05 (r31). From commit c3fa050 it also compares the inputs
+  of the metal option buffers; run by hand on this trial's netlists it
+  gives::
+
+     routed compare: PASS, 44652 pins compared, 0 differ, 0 cells missing from the routed netlist      (the trial's layout)
+     routed compare: differs u_core.u_config.u_metal_0.u_buffer/A
+     routed compare: FAIL, 44652 pins compared, 1 differ, 0 cells missing from the routed netlist      (the unmoved layout)
+
+  and it passes the base's own synthesis against its routed netlist.

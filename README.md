@@ -124,10 +124,6 @@ Open, or known and listed:
   to a VSS rail in the south capture band, 0.590 of half the limit (r33).
 - The trial's GDS (r35) was not run through DRC, LVS or timing; a trial is
   not signed off.
-- The routed netlist comparison of the change tooling reaches the REVISION
-  bits with random signatures only rarely: it passed the trial both before
-  and after the strap moved, and only the equivalence proof tells them
-  apart (r31).
 - The FR-3 case as first stated cannot fail on the 1.1 RTL; it is shown
   through the MBIST hold (r19). The FR-1 sweeps reach every offset only at
   the bench's clock periods, and `make sweep-offsets` is not part of CI or
