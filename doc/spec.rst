@@ -1020,7 +1020,9 @@ r30's layout the trim brought both trees within the bound (run r32):
    * - ``link_clk`` registers in shift, slow / fast
      - -0.106 / -0.068 ns
    * - Hold in capture at fast (sign-off)
-     - +0.069 ns The release 1.2 figures
+     - +0.069 ns
+
+The release 1.2 figures
 of the SRAM advance, 0.67 ns at slow and 0.29 ns at fast in its documents,
 came from the check's own extraction with the platform's rules; the
 sign-off's extraction reads 1.09 ns and 0.43 ns on the same layout, and the
@@ -1267,16 +1269,21 @@ clock trees are built, their scan enable on the ``scan_en`` net and their
 scan input left open for the chain stitcher. Their clock follows the band:
 ``adc_clk`` in the west and south port bands, ``link_clk`` in the
 north-east corner, and ``core_clk`` elsewhere, with one ``core_clk`` and
-one ``link_clk`` flop in the group beside ``link_rx`` at the east end of
+one ``link_clk`` flop in each group beside ``link_rx`` at the east end of
 the north strip. A group gets its band's ``adc_clk`` or ``link_clk`` only
-within 200 um of that clock's registers. The capture flops of channel 1 lie
-in the middle column (Atrium-PUD Design Review, row IR-12), so the groups
-in the lower half of the west band have ``core_clk`` flops. The ``link_tx`` and
-``link_rx`` registers are placed in the north-east corner rather than down
-the east column, and spare ``link_clk`` flops along the whole east column
-stretched that tree by 0.43 ns at slow in a trial layout (run record r16),
-which worsens the hold of every link input. The chip therefore has 113
-spare ``core_clk`` flops, 12 ``adc_clk`` flops and 3 ``link_clk`` flops.
+within 200 um of that clock's registers. The ``link_tx`` and ``link_rx``
+registers are placed in the north-east corner rather than down the east
+column, and spare ``link_clk`` flops along the whole east column stretched
+that tree by 0.43 ns at slow in a trial layout (run record r16), which
+worsens the hold of every link input. Revision B has the capture registers
+of all four channels in the capture bands, so each of the 13 groups on the
+bands' grid lines (groups 0 to 6 in the south band, 8, 16, 24, 32, 40 and
+48 in the west band) holds two ``adc_clk`` flops, and groups 55 and 63 by
+``link_rx`` hold one ``link_clk`` flop each: 100 spare ``core_clk`` flops,
+26 ``adc_clk`` flops and 2 ``link_clk`` flops (run record r39). Revision A
+had 113, 12 and 3, because the capture flops of channel 1 lay in the
+middle column (Atrium-PUD Design Review, row IR-12) and the groups in the
+lower half of the west band had ``core_clk`` flops.
 
 The gates and ties are dont_touch from their creation, so that no repair
 resizes, removes or buffers them. The flops are made dont_touch only once
@@ -1819,7 +1826,7 @@ Mutants
 The sign-off's mutants check counts the SRAM fault run as an extra bench,
 except in a release run. With it 30 of 30 mutants over all modules and 19
 of 20 in control logic are caught. The bench alone catches 29 of 30, as a
-release run counts them (run record r38). Its survivor inverts
+release run counts them (run records r38 and r39). Its survivor inverts
 ``valid_bus`` in the MBIST collar of channel 0's SRAM A, which moves that
 SRAM's test accesses and read checks from the operation cycles to the idle
 ones. On a fault-free SRAM model the test still passes, and the functional
