@@ -405,10 +405,10 @@ not exist yet or has not passed.
        takes one clock step with a trim of the test roots (rows PR-3 and
        PR-4); every ``adc_clk`` register is in the bands, and the test
        trees lie +0.124 and -0.106 ns from the core registers at slow (run
-       r33). The row closes with revision B's release run.
+       r33), as in the release run of revision B (run r39).
      - sign-off clocks and slack in capture, own checks ``port-timing``,
        ``clock-tree`` and the floorplan check
-     - open
+     - closed (r39)
 
 The surviving mutants and the weaknesses that no kept test reaches are listed
 in the README.
@@ -568,7 +568,8 @@ passing after.
      - ``+test=halt`` (soft reset of two channels, then an MBIST test, with
        ``adc_clk`` stopped: no record and WINDOW 0 after the restart),
        fault ``without_adc_halt_reset_fix``, run r28
-     - open until the revision B sign-off
+     - closed: the case passes and the fault is caught in the release run
+       of revision B, SIGNOFF PASS with ``--release`` (r39)
    * - FR-6
      - A channel soft reset or MBIST hold after the engine switch of a
        commit whose tagged window the writer had already started, and
@@ -584,7 +585,8 @@ passing after.
      - ``+test=config`` (channel 3, the reset timed at the pins by the last
        record of the window before the tagged one), fault
        ``without_shaper_reset_fix``, run r28
-     - open until the revision B sign-off
+     - closed: the case passes and the fault is caught in the release run
+       of revision B, SIGNOFF PASS with ``--release`` (r39)
    * - FR-7
      - A read of LINK_DISCARDS right behind SOFT_RESET 0x10 returns the
        count from before that reset, while its answer leaves after it.

@@ -65,9 +65,9 @@ and even rows filled with decap alone would leave 6.7%. To keep the droop
 within the specification's 5% budget (Atrium-PUD Specification, section
 Supply droop), the package and the board must deliver about 71% of a busy
 cycle's charge, some 0.53 nC, through the core supply pads within the same
-8.7 ns cycle. This is an estimate of the chip's side only (run record
-r34); no package or board was analysed, and the core supply's path from
-the board's decoupling to the pads must be designed for it.
+8.7 ns cycle. This is an estimate of the chip's side only (run records
+r34 and r39); no package or board was analysed, and the core supply's path
+from the board's decoupling to the pads must be designed for it.
 
 
 Power-up and reset
@@ -396,46 +396,62 @@ up to date after each release run.
      - Run
    * - Power at flash burst, typical corner (workload window 39.6 us to
        98.5 us)
-     - 110.5 mW
-     - r23
+     - 111.5 mW
+     - r39
    * - Of it in the core and in the pads
-     - 100.3 mW and 10.2 mW
-     - r23
-   * - Core supply current at flash burst (100.3 mW at 1.20 V)
-     - 83.6 mA
-     - r23
+     - 101.3 mW and 10.2 mW
+     - r39
+   * - Core supply current at flash burst (101.3 mW at 1.20 V)
+     - 84.4 mA
+     - r39
    * - Static IR drop on the worse rail at flash burst, and at 1.25 times it
-     - 0.344% (limit 1.6%), 0.43% (limit 2%)
-     - r23
+     - 0.353% (limit 1.6%), 0.44% (limit 2%)
+     - r39
    * - Supply current density at 1.25 times flash-burst power
-     - 0.446 of half the LEF DC limit (Metal1)
-     - r23
+     - 0.590 of half the LEF DC limit (Metal1, VSS in the south capture
+       band)
+     - r39
+   * - Supply droop within a cycle (estimate of the chip's side, see
+       Supplies)
+     - 17.0% of VDD over the whole core, worst tile 69.3%, against a budget
+       of 5%: missed
+     - r39
    * - Setup slack at slow, func and mbist, shift and capture
-     - +1.011 and +2.684 ns
-     - r23
+     - +1.111 and +3.074 ns
+     - r39
    * - Hold slack, worst over modes and corners
-     - +0.081 ns (shift and capture, fast)
-     - r23
-   * - Hold slack of the port paths, worst
-     - +0.173 ns (func, slow, ``adc3_data``)
-     - r23
+     - +0.069 ns (shift and capture, fast)
+     - r39
+   * - ADC inputs in func and mbist, worst group, at slow and fast
+     - setup 3.401 ns, hold 0.622 ns (``adc3_data`` and ``adc0_data``,
+       slow)
+     - r39
+   * - ADC setup in capture at slow, worst group
+     - 3.017 ns (``adc3_data``)
+     - r39
+   * - Hold slack of the other port paths, worst
+     - +0.220 ns (func and mbist, fast, ``link_out_ready``)
+     - r39
    * - Port skew at the port registers, functional and test modes
-     - 0.065 ns and 0.434 ns
-     - r23
+     - 0.267 ns (``adc_clk``) and 0.317 ns
+     - r39
+   * - ``adc_clk`` insertion at the port registers in func, slow and fast
+     - 2.564 ns and 1.079 ns
+     - r39
    * - Scan chains
-     - 8, of 1,754 or 1,755 flops
-     - r23
+     - 8, of 1,754 or 1,755 flops, six lockup latches
+     - r39
    * - Spare cells and decap
-     - 64 groups of 1,664 cells, 1,638 left after the change of 1.2;
-       89,750 decap cells of 2.92 nF
-     - r23
-   * - Sign-off verdict of release 1.2
-     - SIGNOFF PASS in func, mbist, shift and capture, every own check
-       passing
-     - r23
+     - 64 groups of 1,664 cells, all free, with 100 ``core_clk``, 26
+       ``adc_clk`` and 2 ``link_clk`` flops; 88,765 decap cells of 2.89 nF
+     - r39
+   * - Sign-off verdict of release 1.3
+     - SIGNOFF PASS with ``--release`` in func, mbist, shift and capture;
+       every own check passing but the droop estimate
+     - r39
    * - DRC with the kit's extra rules, run on their own
-     - clean on the GDS of release 1.2, 863 rules
-     - r23
+     - clean on the GDS of release 1.3, 863 rules
+     - r39
 
 Views
 =====
@@ -444,8 +460,9 @@ Views
 layout and its sign-off's extraction (``SIGNOFF_DIR``, by default
 ``build/signoff``). It fails unless the sign-off judged exactly this DEF and
 GDS, and when a view is empty or its tool reports an error. The views of
-release 1.2 are written by ``make eco-views`` at its commit, 20a7212, into
-``build/eco/views``.
+release 1.3 were written this way after its release run at commit 29a83dd
+(run record r39); those of release 1.2 are written by ``make eco-views`` at
+its commit, 20a7212, into ``build/eco/views``.
 ``manifest.txt`` beside them gives each file's size and checksum and tells
 which mode SDCs the sign-off read. ``make pin-map`` regenerates the
 Atrium-PUD Pin Map from the same layout.

@@ -12,8 +12,8 @@ core clock, with nine 512x64 SRAMs, 85 pads, full scan and memory BIST.
 
 <img src="doc/images/atrium_revision_b.png" width="360" alt="routed chip, revision B">
 
-The picture shows revision B's routed layout after the test-tree trim
-(run r32); release 1.2's is [doc/images/atrium_routed.png](doc/images/atrium_routed.png).
+The picture shows revision B's routed layout, release 1.3 (run r39);
+release 1.2's is [doc/images/atrium_routed.png](doc/images/atrium_routed.png).
 
 ## Releases
 
@@ -22,7 +22,7 @@ The picture shows revision B's routed layout after the test-tree trim
 | 1.0 | first full-layer tapeout | commit a5bac33, `make signoff` | signed off (r15) |
 | 1.1 | mask base with spare cells and decap | commit ec56e59, `make signoff` | signed off (r18) |
 | 1.2 | metal-only change of 1.1 fixing FR-1 to FR-3 | commit 20a7212, `make signoff` (builds the 1.1 base and the change) | signed off and released (r23); change proved again in two steps (r24) |
-| 1.3 | revision B, a new full-layer base | this checkout, `make signoff` | in progress, not signed off |
+| 1.3 | revision B, a new full-layer base | commit 29a83dd, `make signoff SIGNOFF_FLAGS=--release` | released (r39): SIGNOFF PASS with `--release`, every own check passing but the droop estimate, which is listed; not fully signed off by the project's rule |
 
 Revision B puts the fixes of FR-1 to FR-3 into the RTL, fixes two faults
 that a functional read of the remaining units found (FR-5, a channel reset
@@ -38,44 +38,41 @@ RTL freeze).
 
 ## Targets and results
 
-Release 1.2's figures come from its release run r23 (commit 20a7212) and
-stay the figures of the latest release; the release record
-[runs/r23-release.rst](runs/r23-release.rst) has the table. Revision B has
-not had its release run. Its figures below come from run r33, `make
-signoff` on commit 9ecf22b in a build folder (not a clean checkout), after
-its first layout r30; [runs/r33-revision-b-trimmed.rst](runs/r33-revision-b-trimmed.rst)
-compares r23, r30 and r33. Run r34 took the sign-off's record on that same
-layout (commit 8c000db, SIGNOFF PASS, figures equal to r33's), run r35
-made the trial of the metal revision on it, and run r37 ran the kit's extra
-DRC rules on its GDS (PASS). A rehearsal of the release run, r38 (`make
-signoff SIGNOFF_FLAGS=--release` in a clean clone of commit 6decfd7, 50.5
-minutes), gave SIGNOFF PASS with 31 checks, the record check among them,
-and rebuilt the same netlists, DEF and GDS layout as r33.
+The figures of release 1.3 come from its release run r39: `make signoff
+SIGNOFF_FLAGS=--release` in a clean clone of commit 29a83dd, alone on the
+machine, 55 minutes, then the kit's extra DRC rules on its GDS, the views
+and CI; [runs/r39-release.rst](runs/r39-release.rst) has the table against
+release 1.2's release run r23 (commit 20a7212), per mode and corner. The
+release build is byte for byte the layout of r33 (netlists and DEF; the GDS
+the same layout), on which run r34 took the sign-off's record and run r35
+made the trial of the metal revision.
 
-| Target | Limit | Revision B, r33 | Release 1.2, r23 |
+| Target | Limit | Release 1.3, r39 | Release 1.2, r23 |
 |---|---|---|---|
-| Sign-off command verdict | SIGNOFF PASS | SIGNOFF FAIL in r33: 30 checks pass, the record check fails against release 1.1's record (3 of 20 items); SIGNOFF PASS in r34 with `--record` on the same layout (30 checks, record written) and in the rehearsal r38 with `--release` (31 checks, record 20 of 20) | SIGNOFF PASS, 32 checks |
+| Sign-off command verdict | SIGNOFF PASS | SIGNOFF PASS with `--release`, 31 checks, record 20 of 20 | SIGNOFF PASS, 32 checks |
+| Own checks | all pass | all pass but the droop estimate (listed in `signoff/pending`) | all pass |
 | Setup at slow with 5% OCV, func and mbist / shift and capture | 0 ns | +1.111 / +3.074 ns | +1.011 / +2.684 ns |
-| Hold at slow and fast, worst over all modes | 0 ns | +0.069 ns (capture, fast) | +0.081 ns |
+| Hold at slow and fast, worst over all modes | 0 ns | +0.069 ns (shift and capture, fast) | +0.081 ns |
 | ADC inputs in func and mbist, setup and hold at slow and fast | at least 0.5 ns each | setup 3.401 ns, hold 0.622 ns (worst group and corner) | hold 0.173 ns |
-| ADC setup in capture at slow | above 0 ns | 3.017 ns | 2.684 ns |
+| ADC setup in capture at slow | above 0 ns | 3.017 ns | 2.658 ns (own check; the sign-off's worst setup in capture, 2.684 ns, is the figure earlier records gave) |
 | Hold of every other port path, each mode at slow and fast | at least 0.1 ns | pass | pass |
 | Hold at every SRAM input, each mode at slow and fast | at least 0.1 ns | 0.164 ns (func, fast) | 0.049 ns (func, fast) |
 | SRAM clock advance at slow / fast (sign-off's extraction) | 0.75 to 6 ns at slow | 1.388 / 0.630 ns | 1.090 / 0.430 ns |
-| Test trees in shift and capture, rising-edge register means against `core_clk` | within 0.15 ns at slow and fast | `adc_clk` +0.124 / +0.090 ns, `link_clk` -0.106 / -0.068 ns (r30, before the ECO stage's trim: -0.335 / -0.070 and +0.158 / +0.042 ns) | `adc_clk` +0.403 / +0.214 ns |
+| Test trees in shift and capture, rising-edge register means against `core_clk` | within 0.15 ns at slow and fast | `adc_clk` +0.124 / +0.090 ns, `link_clk` -0.106 / -0.068 ns | `adc_clk` +0.403 / +0.214 ns |
 | Every `adc_clk` register and tree cell in the capture bands, bands at most 60% | all, 60% | all 715 registers and 296 tree cells; 47.6% and 46.0% | 704 registers and 182 tree cells outside |
-| Port skew at port registers | 0.5 / 0.6 / 1.2 ns, 1.5 ns in test modes | 0.317 ns worst | 0.434 ns |
+| Port skew at port registers | 0.5 / 0.6 / 1.2 ns, 1.5 ns in test modes | 0.267 ns (`adc_clk`), 0.317 ns in test modes | 0.065 ns, 0.434 ns in test modes |
 | Static IR drop per rail at flash-burst power | 1.6% | 0.353% (111.48 mW) | 0.344% (110.55 mW) |
 | Supply current density at 1.25 times flash-burst power | under 50% of the LEF DC limit | 0.590 of the half | 0.446 of the half |
-| Supply droop within a cycle (own estimate) | 5% of VDD in every tile | **missed**: 58 of 64 tiles over, worst 69.3%; whole core 17.0%, rows all decap 6.7% (r34) | 69% (same method, r27) |
+| Supply droop within a cycle (own estimate) | 5% of VDD in every tile | **missed**: 58 of 64 tiles over, worst 69.3%; whole core 17.0%, rows all decap 6.7% | 69% (same method, r27) |
 | DRC (main and density rules) and LVS of the sealed, filled GDS | clean | clean | clean |
-| Equivalence of the routed netlist with the RTL | proved | proved, 17 s | proved (two steps, r24) |
-| Testbench: twelve runs, the SRAM fault run, planted faults | all pass, each fault caught | all pass; 8 of 8 faults caught | all pass; 4 of 4 |
-| Mutants: all / control logic | 26 of 30 / 14 of 20 | 100% / 95% (96.7% / 95% in the rehearsal r38, whose `--release` leaves out the SRAM fault run) | 100% / 95% |
-| Coverage: lines / branches | 90% / 90% | 99.7% / 98.9% | 99.7% / 98.8% |
+| DRC with the kit's extra rules, run on their own | clean | clean, 863 rules, on the release GDS | clean |
+| Equivalence of the routed netlist with the RTL | proved | proved, 15 s | proved (two steps, r24) |
+| Testbench: twelve runs and the planted faults | all pass, each fault caught | all pass; 8 of 8 faults caught | all pass; 4 of 4 |
+| Mutants: all / control logic | 26 of 30 / 14 of 20 | 96.7% / 95% (29 of 30, 19 of 20; at a release the SRAM fault run does not count) | 100% / 95% |
+| Coverage: lines / branches | 90% / 90% | 99.5% / 98.7% | 99.7% / 98.8% |
 | Cells | about 81,000 planned, 162,000 ceiling | 81,286 synthesized, 101,858 placed | 80,813 synthesized |
 | Die area (outline goal) | at most 9.01 mm2 | 8.988 mm2, core held at 2,237.76 um | 8.988 mm2 |
-| CI on a clean clone (`.ci/run`) | about 20 min | 6 passed in 5 min 17 s (commit b27eb21, empty HOME under env -i) | 7 passed in 7 min 28 s |
+| CI on a clean clone (`.ci/run`) | about 20 min | 6 passed in 5 min 7 s (commit 29a83dd, empty HOME under env -i) | 7 passed in 7 min 28 s |
 
 ## What is closed and what is open
 
@@ -94,16 +91,19 @@ for later metal-only changes, with its strap edit shown on the first layout
 layers, proof 14 s and 8 s, the unmoved layout not equivalent); the
 sign-off's record taken on the final layout (r34); the kit's extra DRC
 rules on its GDS (r37); a read of the proof harnesses, which tightened one
-planted fault (r36); and a rehearsal of the release run from a clean clone
+planted fault (r36); a rehearsal of the release run from a clean clone
 with `--release`, which rebuilt the same layout and corrected the stale
-pin map (r38).
+pin map (r38); and the release run of 1.3 (r39): SIGNOFF PASS with
+`--release` on a clean clone, the kit's extra DRC rules on the release GDS,
+the hand-over views and the pin map.
 
 Open, or known and listed:
 
-- Revision B is not signed off. Its release run (`make signoff
-  SIGNOFF_FLAGS=--release` in a clean checkout, alone on the machine), the
-  kit's extra DRC rules on its GDS, the hand-over views and the run record
-  against r23 come in a session of their own.
+- Release 1.3 is not fully signed off: the sign-off command gives SIGNOFF
+  PASS with `--release`, but one own check, the droop estimate below,
+  fails, and the project signs a design off only when every own check
+  passes. The miss stands in `signoff/pending` (row `supply_droop`), and
+  `make signoff` exits 2 on it (r39).
 - The scan test trees missed their 0.15 ns bound at slow on r30: the clock
   step is judged on the placement's wire estimate. The ECO stage now trims
   them on the extracted layout, which brought them within it (r32, r33),
@@ -117,11 +117,12 @@ Open, or known and listed:
   budget is met only if the package and board deliver about 71% of a busy
   cycle's charge within the cycle; the integration notes state that need.
   The check stays in `make own-checks` and fails there, so `make signoff`
-  exits 1 while SIGNOFF PASS stands. No dynamic analysis of the grid or
-  package model was made (r27, r34).
+  exits 2 while SIGNOFF PASS stands. No dynamic analysis of the grid or
+  package model was made (r27, r34, r39).
 - The worst supply current density moved from the Metal1 rail by the
   `core_clk` pad (0.446 of half the limit, traced in r27 and left as it is)
-  to a VSS rail in the south capture band, 0.590 of half the limit (r33).
+  to a VSS rail in the south capture band, 0.590 of half the limit (r33,
+  r39).
 - The trial's GDS (r35) was not run through DRC, LVS or timing; a trial is
   not signed off.
 - The FR-3 case as first stated cannot fail on the 1.1 RTL; it is shown
@@ -138,7 +139,7 @@ Open, or known and listed:
   engineers who integrated revision B, not by a fresh reader, with no
   finding and no case (r36).
 - At a release the sign-off leaves out the SRAM fault run, an extra bench,
-  and one mutant over all modules then survives (r38): `valid_bus`
+  and one mutant over all modules then survives (r38, r39): `valid_bus`
   inverted in channel 0's SRAM A collar narrows MBIST on a fault-free SRAM
   only, which no run at the pins can see (Atrium-PUD Specification,
   section Mutants). The check's bar, 26 of 30, is met with 29.
@@ -150,11 +151,11 @@ Open, or known and listed:
   is checked by reading only (r29, read again in r36), and the credit
   proof's only cover is one take, which reaches neither a full credit count
   nor a window held back (r36).
-- The kit's extra DRC rules run on their own, 98 minutes with `-j 8`
-  (`signoff/extra/atrium.toml` with `--only drc`). They passed on revision
-  B's GDS of r33 (r37) but have not yet run on a release build. The 987
-  Pad.fR markers where the kit's bond pad meets its I/O cell are noted by
-  the sign-off command and not counted.
+- The kit's extra DRC rules are left out of a release run of the sign-off
+  command and run on their own, about 91 minutes with `-j 8`
+  (`signoff/extra/atrium.toml` with `--only drc`); they passed on the
+  release GDS (r39). The 987 Pad.fR markers where the kit's bond pad meets
+  its I/O cell are noted by the sign-off command and not counted.
 - PEAK_THRESHOLD must lie above about 5% of the largest pulse, since
   quarter-phase templates leave up to 4.7% residue (r01).
 
@@ -184,8 +185,9 @@ which also says which tool runs each step.
 | `python3 model/atrium_model.py --selftest` | the reference model's own checks |
 | `python3 tests/gen_cases.py` | regenerates the bench's cases in tests/cases from the model |
 
-`make views` writes these into `build/views`; the manifest of release 1.2's
-views (r23) is in [runs/r23-views-manifest.txt](runs/r23-views-manifest.txt):
+`make views` writes these into `build/views`; the manifest of release 1.3's
+views (r39) is in [runs/r39-views-manifest.txt](runs/r39-views-manifest.txt),
+and release 1.2's (r23) in [runs/r23-views-manifest.txt](runs/r23-views-manifest.txt):
 
 | View | Contents |
 |---|---|
