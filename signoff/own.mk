@@ -10,9 +10,9 @@ KIT_MODELS := $(KIT)/sg13g2_io/verilog/sg13g2_io.v \
 	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
 	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
-.PHONY: own-checks xcheck xcheck-rtl xcheck-netlist scan-shift clock-tree port-timing em droop top-metal2
+.PHONY: own-checks xcheck xcheck-rtl xcheck-netlist scan-shift clock-gating clock-tree port-timing em droop top-metal2
 
-own-checks: xcheck scan-shift clock-tree port-timing em droop top-metal2 equiv-final gate-mbist bench-random-start record-count record-wait record-credit
+own-checks: xcheck scan-shift clock-gating clock-tree port-timing em droop top-metal2 equiv-final gate-mbist bench-random-start record-count record-wait record-credit
 
 # $(call file_list,FILE,SOURCES) writes a simulator file list with the kit's models
 file_list = mkdir -p $(dir $(1)) && printf '%s\n' $(SIM_CELL_OPTIONS) $(2) $(KIT_MODELS) > $(1)
@@ -44,6 +44,15 @@ scan-shift: tb/scan_shift_tb.sv signoff/scan_chains.py $(SCAN_NETLIST) $(SCAN_CH
 	cat $(OWN_DIR)/scan/latency.f >> $(OWN_DIR)/scan/files.f
 	$(call simulate,$(OWN_DIR)/scan/files.f,scan_shift_tb,1,$(OWN_DIR)/scan/sim.log)
 	@grep -h '^scan:' $(OWN_DIR)/scan/sim.log
+
+# flops behind a clock gate in the synthesized netlist; every bank without
+# one stands in the specification's table with its flops and reason
+CLOCK_GATING_NETLIST ?= $(SYNTH_DIR)/atrium.v
+
+clock-gating: signoff/clock_gating.py doc/spec.rst $(CLOCK_GATING_NETLIST)
+	mkdir -p $(OWN_DIR)
+	python3 signoff/clock_gating.py --netlist $(CLOCK_GATING_NETLIST) --spec doc/spec.rst \
+		--report $(OWN_DIR)/clock_gating.rpt
 
 # clock trunks, then latency, skew and slew of each tree in every mode at
 # both corners, one router session each, on the sign-off run's extraction
