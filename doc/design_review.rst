@@ -778,3 +778,151 @@ began, by reading only and commonest cases first. Each row changed the plan.
        setup 3.401 ns at slow, ADC setup in capture 3.017 ns, run r33);
        sign-off slack in capture
      - closed
+
+
+Review of release 1.3
+=====================
+
+``make signoff SIGNOFF_FLAGS=--release`` was run once from a clean checkout
+of the README's commit on a machine other than the release run's. It gave
+SIGNOFF PASS with ``--release`` and the release figures in 96 minutes, and
+every own check passed but the listed droop estimate. The sign-off's
+per-instance power table and the synthesized netlist of that build were
+read as well. Revision C (release 1.4) takes up every row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 8 30 20 8
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - State
+   * - R13-1
+     - The requirements ask for clock gating throughout, but 4,624 of
+       13,906 flops (33%) sit behind a clock gate and 8,222 hang on the
+       ``core_clk`` root directly: the shapers, most of the engines, the
+       MBIST collars, the link and sample FIFO words, the restorers, the
+       record builders and the stream registers. Registers draw 46.7 mW of
+       the 111.48 mW.
+     - medium
+     - Revision C gates every bank by its use, with the reset, flush and
+       clear terms in each enable, and lists the rest with a reason.
+     - ``make clock-gating`` on the synthesized netlist; power table of
+       the release 1.4 record
+     - open
+   * - R13-2
+     - The sign-off's power takes the SRAM pins' duties as independent, so
+       the access condition of a state-dependent clock-pin power is
+       credited at about 0.05 where it holds in about 0.23 of the cycles.
+       Counted jointly the SRAMs draw about 35 mW, not 20.2 mW, and drop
+       and current density are judged at about 13% too little current.
+     - medium
+     - A project script computes the SRAM energy from joint access counts
+       of the workload and gives the corrected flash-burst power beside
+       the sign-off's, with drop and current density at both powers.
+     - power report of revision B (run r40) and of the release 1.4 record
+     - open
+   * - R13-3
+     - The test-tree trim moves in ``buf_4`` steps of 0.195 ns and
+       0.132 ns, measured on one layout, against a bound of 0.15 ns; the
+       ``adc_clk`` offset keeps 0.026 ns at slow, and any change of the tree
+       can move it past the bound.
+     - medium
+     - A finer trim element, or a step derived on each build, so that each
+       offset keeps at least 0.05 ns to the bound at slow and fast.
+     - clock-tree check of the release 1.4 record
+     - open
+   * - R13-4
+     - The specification puts the falling-edge capture branch within
+       0.05 ns of the ``adc_clk`` mean, but r39 gives a port skew of
+       0.267 ns (0.055 ns in r23), with a falling-edge capture flop of
+       channel 3 latest at 2.831 ns against a mean of 2.564 ns. The cause
+       was not traced.
+     - low
+     - Trace it, then fix the branch or correct the document.
+     - port skew of the release 1.4 record
+     - open
+   * - R13-5
+     - The droop estimate's worst tiles (50% to 69%) lie before the SRAM
+       pin edges, where the SRAMs draw their charge and little decap
+       stands, against 17% over the whole core.
+     - low
+     - Decap in the strips before the SRAM pin edges and beside the
+       busiest banks, within the share kept for hold repair. The budget is
+       not re-derived, and the miss stays listed.
+     - droop report's worst tile and whole core before and after
+     - open
+
+
+Review of the release 1.4 plan
+==============================
+
+The plan of revision C was read against the requirements, the plan of
+record, the release 1.3 record, the RTL and the sign-off's power table and
+activity, by reading only and commonest cases first. Each row changed the
+plan before work began.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 8 30 20 8
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - State
+   * - P14-1
+     - A bank gated on its load enable alone is not cleared by a reset or
+       a flush. From a random start in which a reset synchronizer starts
+       low, ``rst_n`` is low from time zero and never falls, so the
+       asynchronous reset acts only at a clock edge; the record FIFO's
+       pointer flush at the end of MBIST, the FR-1 load in the first cycle
+       of a channel reset and every synchronous clear also need one. Gated
+       on its writes and reads alone, the record FIFO keeps unequal
+       pointers after an MBIST started in mid-traffic, and MBIST data
+       leaves as records.
+     - serious
+     - Every gate opens while its reset is active and on every flush,
+       clear, load and completion term of its bank.
+     - random-start reset runs and the MBIST cases on the gated RTL and on
+       the routed netlist
+     - open
+   * - P14-2
+     - Gating only the banks that have a load enable today saves about 14
+       to 17 mW against the 16.8 mW needed: the 1,717 ungated flops without
+       an enable draw 8.35 mW, and 840 of the buffers' ungated flops are
+       MBIST collar registers that are idle outside MBIST.
+     - medium
+     - Gate by use rather than by today's enable (the collars on BIST
+       activity, the read check's registers on its reads), and size the
+       saving bank by bank in the specification before the RTL work.
+     - the specification's gating plan; power table of the release 1.4
+       record
+     - open
+   * - P14-3
+     - The sign-off's SRAM power does not measure access energy (R13-2),
+       so SRAM work judged on it would credit fewer accesses at a fraction
+       of their energy.
+     - medium
+     - SRAM work is judged on accesses per window and on the energy from
+       joint counts; the power goal stays on the sign-off's figure, with
+       the corrected figure beside it before and after.
+     - power report of revision B (run r40) and of the release 1.4 record
+     - open
+   * - P14-4
+     - Cases that the gating needs cannot join the locked bench, which has
+       the twelve runs of ``design.json``; an extra bench counts for
+       mutants and coverage in CI but not under ``--release``, where r39
+       already lost one mutant this way.
+     - low
+     - Only the locked runs count at the release. Gating cases go into an
+       extra bench that counts in CI, and a mutant that survives at the
+       release is listed with its reason.
+     - mutants at the release 1.4 run
+     - open
+
+The link FIFO's storage is 512 flops (2.21 mW); 550 is the whole FIFO.
