@@ -44,3 +44,6 @@ include formal/formal.mk
 
 # metal-only changes on a final database
 include eco/eco.mk
+
+# flash-burst power report
+include signoff/power.mk
