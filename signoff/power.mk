@@ -29,3 +29,18 @@ $(POWER_COUNTS): $(POWER_PROBE) tb/atrium_tb.sv $(RTL)
 	@$(call bench_passed,$(POWER_DIR)/workload.log)
 	@grep -h '^FIGURE burst\|^power probe:' $(POWER_DIR)/workload.log
 	@test -f $@ || { echo "power activity: FAIL the run wrote no $@"; exit 1; }
+
+# the report; it fails on an input that it cannot read whole or that leaves
+# an instance, a bank or an SRAM out
+POWER_REPORT := $(POWER_DIR)/power.txt
+
+.PHONY: power-report
+
+power-report: $(POWER_REPORT)
+
+$(POWER_REPORT): signoff/power_report.py signoff/gate_netlist.py signoff/liberty.py $(POWER_COUNTS)
+	rm -f $@
+	python3 signoff/power_report.py --signoff $(SIGNOFF_DIR) --netlist $(LAYOUT_DIR)/atrium.v \
+		--def $(LAYOUT_DIR)/atrium.def --lib $(POWER_LIBS) --counts $(POWER_COUNTS) --report $@.part \
+		--powers $(POWER_DIR)/powers.tsv --banks $(POWER_DIR)/banks.txt
+	mv $@.part $@
