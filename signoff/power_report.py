@@ -235,7 +235,8 @@ def main():
     parser.add_argument("--lib", nargs="+", required=True, help="typical Liberty of every cell, SRAM last")
     parser.add_argument("--counts", required=True, help="counts of the power probe")
     parser.add_argument("--report", required=True)
-    parser.add_argument("--powers", required=True, help="per-instance power with the SRAMs corrected, for the grid")
+    parser.add_argument("--powers", nargs=2, required=True, metavar=("SIGNOFF", "CORRECTED"),
+                        help="per-instance core power for the grid, as signed off and with the SRAMs corrected")
     parser.add_argument("--banks", required=True, help="table of the register banks")
     args = parser.parse_args()
 
@@ -569,20 +570,21 @@ def main():
     lines.append(f"core power (without the pad ring): sign-off {core * 1e3:.3f} mW, "
                  f"corrected {(core - signoff_sram + corrected_sram) * 1e3:.3f} mW")
 
-    # grid powers: the core's instances, the SRAMs replaced
+    # grid powers: the core's instances, as signed off and with the SRAMs replaced
     corrected_by_name = {row["name"]: row["corrected"] for row in sram_rows}
     clamped = 0
-    with open(args.powers, "w") as out:
-        for name, row in table.items():
-            if kind[name] in PAD_RING_KINDS:
-                continue
-            watts = corrected_by_name.get(name, row[4])
-            if watts < 0:
-                clamped += 1
-                watts = 0.0
-            out.write(f"{name}\t{watts:.6e}\n")
+    for path, replaced in zip(args.powers, ({}, corrected_by_name)):
+        with open(path, "w") as out:
+            for name, row in table.items():
+                if kind[name] in PAD_RING_KINDS:
+                    continue
+                watts = replaced.get(name, row[4])
+                if watts < 0:
+                    clamped += 1
+                    watts = 0.0
+                out.write(f"{name}\t{watts:.6e}\n")
     lines.append(f"grid powers: {sum(1 for name in table if kind[name] not in PAD_RING_KINDS)} core instances "
-                 f"in {args.powers}, {clamped} negative powers taken as 0")
+                 f"in {' and '.join(args.powers)}, {clamped // 2} negative powers taken as 0")
 
     with open(args.banks, "w") as out:
         out.write(f"{'bank':<56} {'flops':>5} {'clock':<30} {'gate':<4} {'load':>6} {'uW':>9} {'uW/flop':>7}\n")
