@@ -41,6 +41,8 @@ $(POWER_REPORT): signoff/power_report.py signoff/gate_netlist.py signoff/liberty
 		--powers $(POWER_DIR)/powers-signoff.tsv $(POWER_DIR)/powers-corrected.tsv --banks $(POWER_DIR)/banks.txt
 	mv $@.part $@
 
+$(POWER_DIR)/powers-%.tsv: $(POWER_REPORT) ;
+
 # static drop and current density of each rail, at the sign-off's power and
 # at the corrected one, fed at the sign-off's points (signoff/sources.toml).
 # OpenROAD solves the grid from the DEF: the router's own solver joins each
@@ -51,7 +53,7 @@ POWER_CASES := signoff corrected
 POWER_SUPPLY_V := 1.2
 
 define power_grid_rule
-$(POWER_DIR)/grid-$(1)/$(2).done: $(POWER_REPORT) signoff/power_grid.tcl
+$(POWER_DIR)/grid-$(1)/$(2).done: $(POWER_DIR)/powers-$(1).tsv signoff/power_grid.tcl
 	mkdir -p $$(@D)
 	rm -f $$@
 	DESIGN=$(LAYOUT_DIR)/atrium.def LEFS='$(LAYOUT_LEFS)' NET=$(2) VOLTS=$(POWER_SUPPLY_V) \

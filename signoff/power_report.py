@@ -364,7 +364,7 @@ def main():
             unit[name] = NO_RTL_UNITS[0]
         elif label in UNOWNED_KINDS:
             unit[name] = NO_RTL_UNITS[1]
-        elif label == "spare cells":
+        elif label == "spare cells" or name.startswith("spare_"):
             unit[name] = NO_RTL_UNITS[2]
         else:
             owner = unit_of(name)
@@ -543,6 +543,14 @@ def main():
         slope = sum(count * (x - mean_x) * (y - mean_y) for x, y, count in points) / spread if spread else 0.0
         lines.append(f"gated flop power against load share, fitted over {len(points)} banks: "
                      f"{(mean_y - slope * mean_x) * 1e6:.2f} uW + {slope * 1e6:.2f} uW x share")
+    lines.append("ungated register flops by the load share of their bank")
+    lines.append(f"{'load share':<16} {'banks':>6} {'flops':>6} {'mW':>8}")
+    bands = ((0.0, 0.01), (0.01, 0.1), (0.1, 0.5), (0.5, 1.01))
+    for low, high in bands:
+        members = [bank for bank in banks if not banks[bank]["gated"] and low <= banks[bank]["share"] < high]
+        lines.append(f"{f'{low:g} to {min(high, 1.0):g}':<16} {len(members):>6} "
+                     f"{sum(banks[bank]['flops'] for bank in members):>6} "
+                     f"{sum(banks[bank]['power'] for bank in members) * 1e3:>8.3f}")
     lines.append("")
 
     # SRAMs
@@ -574,15 +582,19 @@ def main():
     corrected_by_name = {row["name"]: row["corrected"] for row in sram_rows}
     clamped = 0
     for path, replaced in zip(args.powers, ({}, corrected_by_name)):
-        with open(path, "w") as out:
-            for name, row in table.items():
-                if kind[name] in PAD_RING_KINDS:
-                    continue
-                watts = replaced.get(name, row[4])
-                if watts < 0:
-                    clamped += 1
-                    watts = 0.0
-                out.write(f"{name}\t{watts:.6e}\n")
+        text = []
+        for name, row in table.items():
+            if kind[name] in PAD_RING_KINDS:
+                continue
+            watts = replaced.get(name, row[4])
+            if watts < 0:
+                clamped += 1
+                watts = 0.0
+            text.append(f"{name}\t{watts:.6e}\n")
+        # an unchanged file keeps its date, so that the grid is not solved again
+        text = "".join(text)
+        if not Path(path).exists() or Path(path).read_text() != text:
+            Path(path).write_text(text)
     lines.append(f"grid powers: {sum(1 for name in table if kind[name] not in PAD_RING_KINDS)} core instances "
                  f"in {' and '.join(args.powers)}, {clamped // 2} negative powers taken as 0")
 
