@@ -1173,6 +1173,291 @@ The check fails and stays in ``make own-checks`` as a listed miss. With the
 charges scaled by 0.05 (``DROOP_OPTIONS=--charge-scale 0.05``) it passes,
 worst 3.46%, so the pass path of the script is seen too.
 
+Power by unit and kind
+----------------------
+
+At flash burst the registers and their clock tree draw 68 mW, two thirds of
+the core's power as signed off, and the SRAMs draw 36 mW once their accesses
+are counted together. The figures of this section are those of the release
+layout of revision B (run record r40), split from the sign-off run's
+per-instance power at the typical corner over the workload's power window.
+
+``make power-report`` produces them in three steps, with ``SIGNOFF_DIR``,
+``LAYOUT_DIR`` and ``SYNTH_DIR`` naming the build:
+
+* The workload run of the testbench is repeated with a probe bound into
+  ``atrium`` (``tests/bench/power_probe.sv``, written from the synthesized
+  netlist by ``tests/bench/power_probe.py``). Over the testbench's own
+  window, from ``burst_start`` to ``burst_end``, it counts the clock edges at
+  which each register bank changes its value, the edges at which each
+  ``clock_gate`` has ``en`` high, and the state of ``A_MEN``, ``A_WEN`` and
+  ``A_REN`` at every clock edge of each SRAM. A bank is a register of the
+  RTL, named as synthesis names its flops, and its load share is its count
+  over the edges of its clock root in the window.
+* ``signoff/power_report.py`` places every instance of the sign-off's table
+  in one unit and one kind. A hierarchical name gives the unit. A cell added
+  by synthesis or the layout goes to the unit whose cells it feeds, nearest
+  first, and otherwise to the unit that feeds it. A register counts as gated
+  when its clock pin leads back through buffers and inverters to a clock
+  gate. The script fails on an input that it cannot read whole and on an
+  instance, bank or SRAM that one input leaves out.
+* ``signoff/power_grid.tcl`` solves each rail at the sign-off's instance
+  powers and again with the SRAMs corrected, fed at the points of
+  ``signoff/sources.toml``, and ``signoff/current_density.py`` judges each
+  solution with the command line of ``make em``. OpenROAD solves the grid
+  from the DEF, because the router's own solver joins the cells to the grid
+  at the rail vias and leaves the Metal1 rails without current. At the
+  sign-off's power the script reproduces the sign-off's solution within
+  0.01 mV and the same worst wire.
+
+The SRAM's typical Liberty charges ``A_CLK`` by state, with one
+``internal_power`` group for each combination of ``A_MEN``, ``A_WEN`` and
+``A_REN``. A write costs 80.0 pJ, a read 68.9 pJ, both together 91.4 pJ, and
+a state with ``A_MEN`` low at most 2.13 pJ. The sign-off's power analysis
+takes the duty of each pin alone. For SRAM A (``A_MEN`` 0.231, ``A_REN``
+0.122, ``A_WEN`` 0.109) it finds an access on 5% of the edges, where the
+testbench makes one on 23.1%. The report prices each clock pin from the
+counted states and replaces the clock-pin part of the sign-off's row with
+that figure. The clock-pin part is recomputed from the sign-off's own
+duties (19.13 of the nine SRAMs' 20.15 mW), and the other pins, the
+switching power and the leakage stay as signed off.
+
+.. list-table:: Flash-burst power by kind, revision B
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Kind
+     - Instances
+     - mW
+     - Share
+   * - Registers without a clock gate
+     - 9,282
+     - 42.83
+     - 38.4%
+   * - Registers behind a clock gate
+     - 4,624
+     - 3.32
+     - 3.0%
+   * - Clock tree (buffers, inverters, clock muxes)
+     - 2,632
+     - 21.48
+     - 19.3%
+   * - Clock gates
+     - 145
+     - 0.31
+     - 0.3%
+   * - Other logic, lockup latches and ties
+     - 80,504
+     - 12.57
+     - 11.3%
+   * - SRAMs, as signed off
+     - 9
+     - 20.15
+     - 18.1%
+   * - Pads
+     - 85
+     - 10.19
+     - 9.1%
+   * - Spare cells
+     - 1,152
+     - 0.56
+     - 0.5%
+   * - Decap, fill, antenna diodes, pad ring
+     - 214,614
+     - 0.06
+     - 0.1%
+   * - Chip, as signed off
+     - 313,047
+     - 111.48
+     - 100%
+   * - Chip, SRAMs counted jointly
+     -
+     - 127.48
+     -
+
+.. list-table:: Flash-burst power by unit in mW, the four channels added up
+   :header-rows: 1
+   :widths: 34 13 13 13 13 14
+
+   * - Unit
+     - Total
+     - Registers
+     - Clock tree
+     - Logic and gates
+     - SRAMs
+   * - ``u_ch*.u_buffers``
+     - 32.59 (47.78)
+     - 7.84
+     - 3.91
+     - 0.82
+     - 20.02 (35.21)
+   * - ``u_ch*.u_engine``
+     - 23.67
+     - 15.21
+     - 6.12
+     - 2.34
+     - 0
+   * - ``u_ch*.u_shaper``
+     - 20.14
+     - 9.40
+     - 3.21
+     - 7.53
+     - 0
+   * - ``u_ch*.u_fifo``
+     - 3.92
+     - 1.56
+     - 1.96
+     - 0.40
+     - 0
+   * - ``u_link_tx``
+     - 3.62
+     - 2.48
+     - 1.07
+     - 0.07
+     - 0
+   * - ``u_ch*.u_config``
+     - 3.37
+     - 1.69
+     - 1.48
+     - 0.20
+     - 0
+   * - ``u_ch*`` outside its units
+     - 2.88
+     - 1.82
+     - 0.68
+     - 0.38
+     - 0
+   * - ``u_ch*.u_restorer``
+     - 2.12
+     - 1.32
+     - 0.43
+     - 0.36
+     - 0
+   * - ``u_records``
+     - 1.91 (2.73)
+     - 1.24
+     - 0.51
+     - 0.04
+     - 0.12 (0.95)
+   * - ``u_ch*.u_capture``
+     - 1.57
+     - 0.34
+     - 0.55
+     - 0.67
+     - 0
+   * - ``u_ch*.u_records``
+     - 1.53
+     - 1.12
+     - 0.39
+     - 0.02
+     - 0
+   * - ``u_config``
+     - 1.25
+     - 0.94
+     - 0.31
+     - 0.00
+     - 0
+   * - ``u_link_rx``
+     - 0.74
+     - 0.44
+     - 0.28
+     - 0.02
+     - 0
+   * - ``u_arbiter``
+     - 0.48
+     - 0.30
+     - 0.16
+     - 0.02
+     - 0
+   * - ``u_mbist``
+     - 0.35
+     - 0.27
+     - 0.08
+     - 0.00
+     - 0
+   * - Clock muxes, reset synchronizers, ``u_timebase``, ``u_core`` itself
+     - 0.50
+     - 0.16
+     - 0.33
+     - 0.01
+     - 0
+
+Units are those under ``u_core``, and the figures in parentheses count the
+SRAMs jointly. The pads (10.19 mW), the spare cells (0.56 mW) and the decap
+(0.06 mW) belong to no unit. Of the 13,906 register flops 33.3% sit behind a
+clock gate. An ungated flop draws 4.61 uW on average and a gated one 0.72
+uW, which a fit over the 181 gated banks gives as 0.20 uW plus 7.43 uW times
+the bank's load share. Ungated banks that load on fewer than 1% of their
+edges hold 4,322 flops and draw 19.3 mW, and their clock pins draw most of
+it. A bank that is written one word at a time, such as the sample FIFO's
+``slots``, changes at nearly every edge, so its load share overstates that
+of each flop.
+
+.. list-table:: SRAM power at flash burst, over 6,772 core edges
+   :header-rows: 1
+   :widths: 34 13 13 20 20
+
+   * - SRAM
+     - Writes
+     - Reads
+     - Signed off (mW)
+     - Counted jointly (mW)
+   * - ``u_deconv``, each channel
+     - 736
+     - 828
+     - 0.49
+     - 2.02
+   * - ``u_residual``, each channel
+     - 2,944
+     - 2,209
+     - 4.51
+     - 6.79
+   * - ``u_records.u_fifo_ram``
+     - 368
+     - 367
+     - 0.12
+     - 0.95
+   * - All nine
+     -
+     -
+     - 20.15
+     - 36.15
+
+.. list-table:: Static drop and supply current density at both powers
+   :header-rows: 1
+   :widths: 28 12 12 12 12 12 12
+
+   * - Power
+     - Core (mW)
+     - VDD (mV)
+     - VSS (mV)
+     - Worst
+     - At 1.25 x
+     - Density
+   * - As signed off
+     - 101.28
+     - 4.229
+     - 4.202
+     - 0.352%
+     - 0.441%
+     - 0.590
+   * - SRAMs counted jointly
+     - 117.29
+     - 4.740
+     - 4.615
+     - 0.395%
+     - 0.494%
+     - 0.607
+
+The density is that of the worst supply wire at 1.25 times the power as a
+share of half the technology LEF's DC limit. Both powers meet the limits of
+this section (2% of drop and 1.0 of density at 1.25 times the power). The
+worst wire is the ``VSS`` Metal1 rail at (2236, 427), below SRAM A of
+``u_ch2``, at both powers. The SRAMs draw their current through their
+Metal4 pins and the Metal5 straps and not through the rails, so the density
+rises by 3% where the drop rises by 12%. The droop estimate of section
+Supply droop still takes the SRAMs' signed-off power.
+
 
 Test
 ====

@@ -38,7 +38,8 @@ $(POWER_REPORT): signoff/power_report.py signoff/gate_netlist.py signoff/liberty
 	rm -f $@
 	python3 signoff/power_report.py --signoff $(SIGNOFF_DIR) --netlist $(LAYOUT_DIR)/atrium.v \
 		--def $(LAYOUT_DIR)/atrium.def --lib $(POWER_LIBS) --counts $(POWER_COUNTS) --report $@.part \
-		--powers $(POWER_DIR)/powers-signoff.tsv $(POWER_DIR)/powers-corrected.tsv --banks $(POWER_DIR)/banks.txt
+		--powers $(POWER_DIR)/powers-signoff.tsv $(POWER_DIR)/powers-corrected.tsv --banks $(POWER_DIR)/banks.txt \
+		--instances $(POWER_DIR)/instances.tsv
 	mv $@.part $@
 
 $(POWER_DIR)/powers-%.tsv: $(POWER_REPORT) ;

@@ -238,6 +238,7 @@ def main():
     parser.add_argument("--powers", nargs=2, required=True, metavar=("SIGNOFF", "CORRECTED"),
                         help="per-instance core power for the grid, as signed off and with the SRAMs corrected")
     parser.add_argument("--banks", required=True, help="table of the register banks")
+    parser.add_argument("--instances", required=True, help="unit, kind and power of every instance")
     args = parser.parse_args()
 
     signoff = Path(args.signoff)
@@ -597,6 +598,12 @@ def main():
             Path(path).write_text(text)
     lines.append(f"grid powers: {sum(1 for name in table if kind[name] not in PAD_RING_KINDS)} core instances "
                  f"in {' and '.join(args.powers)}, {clamped // 2} negative powers taken as 0")
+
+    with open(args.instances, "w") as out:
+        out.write("instance\tcell\tunit\tkind\tsignoff_w\tcorrected_w\n")
+        for name, row in table.items():
+            out.write(f"{name}\t{row[0]}\t{unit[name]}\t{kind[name]}\t{row[4]:.6e}\t"
+                      f"{corrected_by_name.get(name, row[4]):.6e}\n")
 
     with open(args.banks, "w") as out:
         out.write(f"{'bank':<56} {'flops':>5} {'clock':<30} {'gate':<4} {'load':>6} {'uW':>9} {'uW/flop':>7}\n")
