@@ -175,6 +175,7 @@ which also says which tool runs each step.
 | `make own-checks` | four-state reset check, scan shift, clock trees and test-tree offsets, port timing with the ADC window and SRAM inputs, current density, droop estimate, TopMetal2 spacing, equivalence of the routed netlist, MBIST on the routed netlist, reset runs from random starts, record count proof with its arbiter wait bound and credit rule |
 | `make port-timing`, `make clock-tree` | port and SRAM-input setup and hold, and the clock trees, in each mode at both corners on the sign-off's extraction |
 | `make droop` | the supply droop estimate per core tile |
+| `make power-report` | flash-burst power by unit and kind with the SRAMs counted by access state, and drop and current density at that power, in `build/power/results.txt`; `SIGNOFF_DIR`, `LAYOUT_DIR` and `SYNTH_DIR` name another build, and `make power-probe` writes the bench probe again after the registers change |
 | `make record-count`, `make record-wait`, `make record-credit` | the record count proof (`WAIT_LIMIT` in cycles, 54 by default), the arbiter's wait bound and the engine's credit rule |
 | `make sweep-offsets` | the engine switch offsets that the reset sweeps reach, from a probe beside the bench |
 | `make eco-layout`, `make eco-gds`, `make eco-masks`, `make eco-equiv` | a metal-only change on this checkout's final layout: `ECO_PATCHES` names its patches, `ECO_BASE_LAYOUT` and `ECO_BASE_SYNTH` another base, `ECO_STRAPS` (such as `0=high`) moves metal option straps; the GDS layers it alters and the two-step proof of its routed netlist |
