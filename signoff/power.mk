@@ -10,6 +10,13 @@ POWER_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 POWER_PROBE := tests/bench/power_probe.sv
 POWER_COUNTS := $(POWER_DIR)/counts.tsv
 
+# a stamp of the other build's files and folders, so that a new build or
+# another one reruns what reads them
+POWER_INPUTS := $(call stamp,power-inputs,$(SIGNOFF_DIR)/power/instances.tsv $(SIGNOFF_DIR)/report.json \
+	$(SIGNOFF_DIR)/activity/activity.tcl $(SIGNOFF_DIR)/ir/VDD.current.csv $(SIGNOFF_DIR)/ir/VSS.current.csv \
+	$(SIGNOFF_DIR)/ir/VDD.log $(SIGNOFF_DIR)/ir/VSS.log $(LAYOUT_DIR)/atrium.v $(LAYOUT_DIR)/atrium.def \
+	$(LAYOUT_DIR)/atrium.odb signoff/sources.toml,SIGNOFF_DIR=$(SIGNOFF_DIR) LAYOUT_DIR=$(LAYOUT_DIR))
+
 .PHONY: power-probe power-activity
 
 # the probe is written from the synthesized netlist's register names; a
@@ -34,7 +41,7 @@ $(POWER_COUNTS): $(POWER_PROBE) tb/atrium_tb.sv $(RTL)
 # an instance, a bank or an SRAM out
 POWER_REPORT := $(POWER_DIR)/power.txt
 
-$(POWER_REPORT): signoff/power_report.py signoff/gate_netlist.py signoff/liberty.py $(POWER_COUNTS)
+$(POWER_REPORT): signoff/power_report.py signoff/gate_netlist.py signoff/liberty.py $(POWER_COUNTS) $(POWER_INPUTS)
 	rm -f $@
 	python3 signoff/power_report.py --signoff $(SIGNOFF_DIR) --netlist $(LAYOUT_DIR)/atrium.v \
 		--def $(LAYOUT_DIR)/atrium.def --lib $(POWER_LIBS) --counts $(POWER_COUNTS) --report $@.part \
@@ -51,10 +58,11 @@ $(POWER_DIR)/powers-%.tsv: $(POWER_REPORT) ;
 # current, where the sign-off's solution has its densest current.
 POWER_RAILS := VDD VSS
 POWER_CASES := signoff corrected
+# VDD of the typical corner
 POWER_SUPPLY_V := 1.2
 
 define power_grid_rule
-$(POWER_DIR)/grid-$(1)/$(2).done: $(POWER_DIR)/powers-$(1).tsv signoff/power_grid.tcl
+$(POWER_DIR)/grid-$(1)/$(2).done: $(POWER_DIR)/powers-$(1).tsv signoff/power_grid.tcl $(POWER_INPUTS)
 	mkdir -p $$(@D)
 	rm -f $$@
 	DESIGN=$(LAYOUT_DIR)/atrium.def LEFS='$(LAYOUT_LEFS)' NET=$(2) VOLTS=$(POWER_SUPPLY_V) \
@@ -78,7 +86,7 @@ power_em = python3 signoff/current_density.py --lef $(KIT)/sg13g2_stdcell/lef/sg
 	--shapes $(POWER_EM_SHAPES) --scale 1.25 --share 0.5 --current VDD=$(1)/VDD.current.csv VSS=$(1)/VSS.current.csv \
 	--report $(2) > $(2).log 2>&1; test -s $(2) || { tail -5 $(2).log; exit 1; }
 
-$(POWER_EM_SHAPES): signoff/supply_shapes.tcl
+$(POWER_EM_SHAPES): signoff/supply_shapes.tcl $(POWER_INPUTS)
 	mkdir -p $(@D)
 	DESIGN=$(LAYOUT_DIR)/atrium.odb OUT=$@ NETS="VDD VSS" $(PNR) signoff/supply_shapes.tcl > $(POWER_DIR)/supply_shapes.log 2>&1 \
 		|| { tail -5 $(POWER_DIR)/supply_shapes.log; rm -f $@; exit 1; }
@@ -88,7 +96,7 @@ $(POWER_DIR)/em-%.rpt: $(POWER_DIR)/grid-%/VDD.done $(POWER_DIR)/grid-%/VSS.done
 	$(call power_em,$(POWER_DIR)/grid-$*,$@)
 
 # the sign-off's own solution, for the comparison
-$(POWER_DIR)/em-signoff-run.rpt: $(POWER_EM_SHAPES) signoff/current_density.py
+$(POWER_DIR)/em-signoff-run.rpt: $(POWER_EM_SHAPES) signoff/current_density.py $(POWER_INPUTS)
 	rm -f $@
 	$(call power_em,$(SIGNOFF_DIR)/ir,$@)
 
