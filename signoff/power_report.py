@@ -465,6 +465,12 @@ def main():
         entry["share"] = counted["changes"] / root_edges
         entry["clock"] = counted["root"][0] + (" fall" if counted["root"][1] == "fall" else "")
         entry["gate"] = counted["gate"]
+        entry["enabled"] = None
+        if counted["gate"] is not None:
+            gate = counts["gates"].get(counted["gate"])
+            if not gate or not gate["edges"]:
+                fail(f"bank {bank}: its clock gate {counted['gate']} has no counts")
+            entry["enabled"] = gate["enabled"] / gate["edges"]
         if entry["gated"] not in (0, entry["flops"]):
             fail(f"bank {bank}: {entry['gated']} of {entry['flops']} flops behind a clock gate")
         if (entry["gated"] > 0) != (counted["gate"] is not None):
@@ -606,9 +612,11 @@ def main():
                       f"{corrected_by_name.get(name, row[4]):.6e}\n")
 
     with open(args.banks, "w") as out:
-        out.write(f"{'bank':<56} {'flops':>5} {'clock':<30} {'gate':<4} {'load':>6} {'uW':>9} {'uW/flop':>7}\n")
+        out.write(f"{'bank':<56} {'flops':>5} {'clock':<30} {'gated':>6} {'load':>6} {'uW':>9} {'uW/flop':>7}\n")
         for bank, entry in sorted(banks.items(), key=lambda item: -item[1]["power"]):
-            out.write(f"{bank:<56} {entry['flops']:>5} {entry['clock']:<30} {'yes' if entry['gated'] else 'no':<4} "
+            # a gated bank shows the share of edges at which its gate is enabled
+            gated = f"{entry['enabled']:.3f}" if entry["gated"] else "no"
+            out.write(f"{bank:<56} {entry['flops']:>5} {entry['clock']:<30} {gated:>6} "
                       f"{entry['share']:>6.3f} {entry['power'] * 1e6:>9.2f} "
                       f"{entry['power'] / entry['flops'] * 1e6:>7.2f}\n")
     lines.append(f"banks: {len(banks)} in {args.banks}")
