@@ -923,7 +923,8 @@ south end of the west side. ``link_clk`` serves the north-east corner and
 the east column. The falling-edge ADC capture branch is tapped earlier than
 the rising-edge one to stay within the port-skew bound. It lies within
 0.05 ns of the ``adc_clk`` mean at both corners. Registers that share an
-enable are gated by ``clock_gate``, whose test enable is ``test_mode``.
+enable are gated by ``clock_gate``, whose test enable is ``scan_en``
+(Clock gating).
 
 The router narrows a wire with a non-default rule to the minimum width for
 about the last micron before each pin. After detailed routing, every such
@@ -1027,6 +1028,214 @@ of the SRAM advance, 0.67 ns at slow and 0.29 ns at fast in its documents,
 came from the check's own extraction with the platform's rules; the
 sign-off's extraction reads 1.09 ns and 0.43 ns on the same layout, and the
 check now reads the sign-off's.
+
+Clock gating
+============
+
+Revision C clocks every register bank that does not load in every cycle
+through a clock gate. The gates are instances of ``clock_gate``, a wrapper
+of the kit's latch-based gate with a test enable (``sg13g2_slgcp_1``), in
+the RTL, and synthesis infers none. A bank's gate opens in the cycles in
+which the bank is used, not only where it loads today: a shaper stage on
+its sample strobe, a FIFO word on its own write, an MBIST collar's
+registers on BIST activity and a read check's registers on its reads.
+
+Every gate also opens while the reset of its bank is active, and on every
+flush, clear, load and completion term of the bank. Two cases make this
+necessary (Atrium-PUD Design Review, row P14-1). When a reset synchronizer
+starts low, its reset is low from time zero and never falls, so an
+asynchronous reset takes effect in simulation only at a clock edge. A
+synchronous clear, such as the record FIFO's pointer flush at the end of
+MBIST or the FR-1 load in the first cycle of a channel reset, needs a clock
+edge as well. Where a gate's enable is wider than its bank's load
+condition, the bank keeps its own load condition, so every register takes
+exactly the values it took without the gate.
+
+The test enable of every gate is ``scan_en``. In shift every gate is open,
+so the chains shift through every flop. In capture ``scan_en`` is low and
+each gate follows its functional enable, so the enable logic is exercised
+and a fault in it is seen by the capture. A gate held open by
+``test_mode`` would leave that logic unexercised in capture.
+
+A bank without a gate must load in every cycle or nearly so, be a
+synchronizer stage, or be too narrow to pay for a gate. Each such bank
+stands in the table below with its reason, and ``make clock-gating``
+fails on a bank of the synthesized netlist that has no gate and no row,
+or on a row whose flop count differs.
+
+Plan
+----
+
+The plan sizes the saving bank by bank from the power report of revision
+B (run record r40): the sign-off's per-instance power at flash burst,
+111.48 mW, with each bank's load share from the workload, the share of
+its clock's edges in the flash-burst window at which its value changes.
+On revision B an ungated flop draws 4.61 uW on average, and a gated flop
+0.2 uW plus 7.43 uW times its load share (fitted over its 181 gated
+banks). A flop moved behind a gate is estimated at that figure, with the
+gate opening exactly where the bank changes, and the leaf buffers that
+clock it, about 0.95 uW a flop on revision B, are taken to run only in
+those cycles. A new gate draws about 2.2 uW. The estimate is optimistic
+where a bank's gate must open in more cycles than those in which it
+changes.
+
+.. list-table:: Saving planned by unit (channels together), from run r40
+   :header-rows: 1
+   :widths: 40 12 14 12 12
+
+   * - Unit
+     - Flops to gate
+     - Power now (mW)
+     - Load share
+     - Saving (mW)
+   * - engines (``u_engine``)
+     - 2,448
+     - 11.39
+     - 0.050
+     - 12.2
+   * - shapers (``u_shaper``)
+     - 1,444
+     - 7.44
+     - 0.222
+     - 5.8
+   * - buffers and MBIST collars (``u_buffers``)
+     - 884
+     - 4.23
+     - 0.169
+     - 3.6
+   * - link transmitter (``u_link_tx``)
+     - 569
+     - 2.38
+     - 0.011
+     - 2.8
+   * - channel configuration (``u_config`` of each channel)
+     - 328
+     - 1.62
+     - 0.000
+     - 1.9
+   * - stream and flash registers of each channel
+     - 344
+     - 1.71
+     - 0.191
+     - 1.4
+   * - record builders (``u_records`` of each channel)
+     - 256
+     - 1.10
+     - 0.014
+     - 1.3
+   * - record FIFO (``u_records``)
+     - 243
+     - 1.07
+     - 0.055
+     - 1.1
+   * - configuration registers (``u_config``)
+     - 187
+     - 0.92
+     - 0.000
+     - 1.1
+   * - restorers (``u_restorer``)
+     - 240
+     - 1.26
+     - 0.273
+     - 0.9
+   * - link receiver (``u_link_rx``)
+     - 300
+     - 0.36
+     - 0.000
+     - 0.6
+   * - sample FIFO words (``u_fifo.slots``, ``adc_clk``)
+     - 480
+     - 0.93
+     - 0.125
+     - 0.9
+   * - arbiter, MBIST controller, sample FIFO pointers, capture control
+     - 152
+     - 0.70
+     - 0.115
+     - 0.7
+   * - all
+     - 7,875
+     - 35.1
+     -
+     - 34.2
+
+The sample FIFO words appear in the report as one bank of eight words a
+channel, which loads at every ``adc_clk`` edge; each word alone loads once
+in eight and is gated on its own write, at 0.435 times the cost of a
+``core_clk`` flop. The largest savings by bank:
+
+.. list-table:: Largest planned savings by bank (channels together), from run r40
+   :header-rows: 1
+   :widths: 52 12 12 12
+
+   * - Bank
+     - Flops
+     - Load share
+     - Saving (mW)
+   * - ``u_link_tx.u_fifo.storage``
+     - 512
+     - 0.007
+     - 2.56
+   * - ``u_ch*.u_engine.gains``
+     - 256
+     - 0.000
+     - 1.46
+   * - ``u_ch*.u_engine.lookahead``
+     - 256
+     - 0.007
+     - 1.29
+   * - ``u_ch*.u_records.rec_data``
+     - 256
+     - 0.014
+     - 1.27
+   * - ``u_ch*.u_engine.u_peak.lookahead_best``
+     - 228
+     - 0.004
+     - 1.18
+   * - ``u_ch*.u_buffers.u_deconv_bist.dout_q``
+     - 256
+     - 0.115
+     - 1.13
+   * - ``u_ch*.u_engine.u_peak.best``
+     - 228
+     - 0.041
+     - 1.07
+   * - ``u_ch*.u_shaper.second_set_used``, ``second_set_taken``
+     - 336
+     - 0.000
+     - 1.92
+   * - ``u_ch*.u_buffers.u_residual_bist.dout_q``
+     - 256
+     - 0.326
+     - 0.78
+   * - ``u_ch*.u_shaper.u_section1.remainder``
+     - 96
+     - 0.000
+     - 0.56
+   * - ``u_ch*.flash_last``, ``flash_previous``
+     - 192
+     - 0.000
+     - 1.10
+   * - ``u_ch*.u_restorer.baseline``
+     - 88
+     - 0.000
+     - 0.51
+   * - ``u_ch*.u_engine.u_lane_high.product``
+     - 104
+     - 0.131
+     - 0.50
+   * - ``u_link_rx.u_op_fifo.storage``
+     - 232
+     - 0.000
+     - 0.43
+
+These banks give 15.8 mW of the 34.2 mW, and the other banks the rest. The
+goal of revision C is a flash-burst power at least 15% below release 1.3's
+111.48 mW, at most 94.7 mW at the typical corner on the same window, a
+saving of 16.8 mW. The plan leaves room for gates that must open more
+often than their banks change and for the clock tree that the gates
+reshape.
+
 
 Power
 =====
@@ -1467,7 +1676,8 @@ location. Chain k enters on ``link_in_data[k]`` and leaves on
 ``link_out_data[k]`` (Atrium-PUD Interface, section Test and MBIST pins).
 The shift clock is ``core_clk`` at 20 MHz, and the clock muxes put the
 ``adc_clk`` and ``link_clk`` domains onto it. Clock gates have their test
-enable on ``test_mode``, and the reset synchronizers are bypassed.
+enable on ``scan_en``, so every gate is open in shift and follows its
+functional enable in capture, and the reset synchronizers are bypassed.
 
 * Where a chain passes from one clock tree to another it gets a lockup latch,
   except in front of a falling-edge flop, where the half cycle covers the

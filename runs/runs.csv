@@ -37,3 +37,4 @@ r36,a411bd9,"read of engine_lane, carry_buffer, metal_option and the proof harne
 r37,a411bd9,kit extra DRC rules on r33 GDS (--only drc),,,,,0,,,"PASS: 863 rules and density, 0 violations; 987 Pad.fR markers in the kit pad cells noted, not counted; 98 min on 8 threads"
 r38,6decfd7,"rehearsal: make signoff SIGNOFF_FLAGS=--release in a clean clone",1.111,0.000,0.069,0,0,101858,1699077,"SIGNOFF PASS with --release, 31 checks, record 20 of 20; netlists and DEF byte-identical to r33, GDS the same layout; own checks pass but droop; make views 2 min; pin map found stale and regenerated; 50.5 min"
 r39,29a83dd,"release 1.3: make signoff SIGNOFF_FLAGS=--release in a clean clone",1.111,0.000,0.069,0,0,101858,1699077,"SIGNOFF PASS with --release, 31 checks, record 20 of 20; netlists and DEF byte-identical to r33 and r38, GDS the same layout; every own check passes but droop (58 of 64 tiles, worst 69.3%, listed as supply_droop); extra DRC rules clean on the release GDS (863 rules, 91 min); views 96 s; pin map unchanged; CI 6 passed in 5 min 7 s; 55 min"
+r40,2638db8,"power report of the revision B release layout (make power-report)",,,,,,,,"111.476 mW as signed off, 127.483 mW with the SRAMs counted jointly (36.154 mW); registers 42.8 mW ungated, 3.3 mW gated, clock tree 21.5 mW; 33.3% of flops gated; drop 0.395%, density 0.607 at the corrected power; 12.8 min"
