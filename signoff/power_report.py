@@ -325,7 +325,22 @@ def main():
                 stages, _, _, _ = gate_netlist.trace_clock(netlist, driven, functions, source, pin)
                 clock_tree.update(stages)
 
+    counts = read_counts(args.counts)
     flop_name = re.compile(r"^(.*?)(?:\[(\d+)\])?\$_[A-Za-z0-9_]*_$")
+
+    # a register that the probe split by clock is counted as banks REGISTER[HIGH:LOW]
+    split_banks = collections.defaultdict(list)
+    for counted in counts["banks"]:
+        match = re.fullmatch(r"(.*)\[(\d+):(\d+)\]", counted)
+        if match and match.group(1) not in counts["banks"]:
+            split_banks[match.group(1)].append((int(match.group(3)), int(match.group(2)), counted))
+
+    def split_bank(register, bit):
+        for low, high, counted in split_banks.get(register, []):
+            if low <= bit <= high:
+                return counted
+        return register
+
     bank_of = {}
     for name, row in table.items():
         cell = row[0]
@@ -346,7 +361,7 @@ def main():
             match = flop_name.match(name)
             if not match:
                 fail(f"register {name} has no register name")
-            bank_of[name] = match.group(1)
+            bank_of[name] = split_bank(match.group(1), int(match.group(2) or 0))
             kind[name] = "gated registers" if name in gate_of else "ungated registers"
         elif cell in cells and cells[cell].children("latch"):
             kind[name] = "latches"
@@ -403,7 +418,6 @@ def main():
         unit.setdefault(name, "unattributed")
 
     # the SRAMs from their counted states
-    counts = read_counts(args.counts)
     window_s = (counts["window"][1] - counts["window"][0]) * 1e-9
     unit_pj = energy_unit_pj(sram_library)
     energies = {side: clock_pin_energies(sram_cell, pin, side, unit_pj)

@@ -54,8 +54,10 @@ def main():
             return rtl_name(source) + "." + source_pin, inverted, source
         return rtl_name(source) + "." + source_pin, inverted, None
 
-    # register banks
-    banks = {}
+    # register banks; a register whose bits sit on several clocks, such as
+    # FIFO words behind a gate each, is split into a bank for each clock and
+    # run of bits, named REGISTER[HIGH:LOW]
+    found = {}
     for name, (cell, pins) in netlist.instances.items():
         if cell not in cells or not cells[cell].children("ff"):
             continue
@@ -63,13 +65,24 @@ def main():
         if not match:
             raise SystemExit(f"power probe: FAIL flop {name} has no register name")
         bank, bit = match.group(1), int(match.group(2) or 0)
-        clock, inverted, gate = clock_of(name, "CLK")
-        entry = banks.setdefault(bank, {"bits": set(), "clocks": set()})
-        entry["bits"].add(bit)
-        entry["clocks"].add((clock, inverted, gate))
-    for bank, entry in banks.items():
-        if len(entry["clocks"]) != 1:
-            raise SystemExit(f"power probe: FAIL bank {bank} has flops on {len(entry['clocks'])} clocks")
+        clock = clock_of(name, "CLK")
+        found.setdefault(bank, {}).setdefault(clock, set()).add(bit)
+    banks = {}
+    for bank, by_clock in found.items():
+        width = max(max(bits) for bits in by_clock.values()) + 1
+        if len(by_clock) == 1:
+            clock, bits = next(iter(by_clock.items()))
+            banks[bank] = {"register": bank, "bits": bits, "clocks": {clock}, "width": width, "low": 0, "high": width - 1}
+            continue
+        for clock, bits in by_clock.items():
+            ordered = sorted(bits)
+            start = 0
+            for index in range(1, len(ordered) + 1):
+                if index == len(ordered) or ordered[index] != ordered[index - 1] + 1:
+                    low, high = ordered[start], ordered[index - 1]
+                    banks[f"{bank}[{high}:{low}]"] = {"register": bank, "bits": set(range(low, high + 1)),
+                                                     "clocks": {clock}, "width": width, "low": low, "high": high}
+                    start = index
 
     # clock gates and the roots behind them
     gates = {}
@@ -125,16 +138,19 @@ def main():
 
     lines += ["", "  // register banks, compared with their value at the previous edge of their own clock"]
     for index, bank in enumerate(bank_names):
-        width = max(banks[bank]["bits"]) + 1
-        clock, inverted, gate = next(iter(banks[bank]["clocks"]))
+        entry = banks[bank]
+        clock, inverted, gate = next(iter(entry["clocks"]))
         edge = "negedge" if inverted else "posedge"
-        lines += [f"  logic [{width - 1}:0] last_{index};",
+        bits = f"[{entry['high']}:{entry['low']}]"
+        lines += [f"  logic [{entry['width'] - 1}:0] now_{index};",
+                  f"  logic [{entry['high'] - entry['low']}:0] last_{index};",
                   f"  always @({edge} {clock}) begin",
+                  f"    now_{index} = {entry['width']}'({rtl_name(entry['register'])});",
                   f"    if (open_window()) begin",
                   f"      bank_edges[{index}]++;",
-                  f"      if ({width}'({rtl_name(bank)}) !== last_{index}) bank_changes[{index}]++;",
+                  f"      if (now_{index}{bits} !== last_{index}) bank_changes[{index}]++;",
                   f"    end",
-                  f"    last_{index} = {width}'({rtl_name(bank)});",
+                  f"    last_{index} = now_{index}{bits};",
                   f"  end"]
 
     lines += ["", "  // clock gates, with the enable that the gate's latch holds at the edge"]
