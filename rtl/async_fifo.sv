@@ -4,6 +4,7 @@ module async_fifo #(
 ) (
   input  logic                     wr_clk,
   input  logic                     wr_rst_n,
+  input  logic                     scan_en,
   input  logic                     wr_clear,
   input  logic                     wr_valid,
   input  logic [WIDTH-1:0]         wr_data,

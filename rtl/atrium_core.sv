@@ -75,6 +75,7 @@ module atrium_core #(
   timebase u_timebase (
     .adc_clk    (adc_clk_root),
     .adc_rst_n  (adc_rst_n),
+    .scan_en    (scan_en),
     .flash_gate (flash_gate),
     .adc_flash  (adc_flash)
   );
@@ -90,6 +91,7 @@ module atrium_core #(
   link_rx u_link_rx (
     .link_clk   (link_clk_root),
     .link_rst_n (link_rst_n),
+    .scan_en    (scan_en),
     .in_valid   (link_in_valid),
     .in_data    (link_in_data),
     .clk        (core_clk),
@@ -122,6 +124,7 @@ module atrium_core #(
   ) u_config (
     .clk            (core_clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .op_valid       (op_valid),
     .op_ready       (op_ready),
     .op_kind        (op_kind),
@@ -159,6 +162,7 @@ module atrium_core #(
   mbist_controller u_mbist (
     .clk           (core_clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .start         (mbist_start),
     .bist_en       (bist_en),
     .bist_op_valid (bist_op_valid),
@@ -198,6 +202,7 @@ module atrium_core #(
   ) u_ch0 (
     .adc_clk       (adc_clk_root),
     .adc_rst_n     (adc_rst_n),
+    .scan_en       (scan_en),
     .adc_pins      (adc0_data),
     .adc_flash     (adc_flash),
     .clk           (core_clk),
@@ -232,6 +237,7 @@ module atrium_core #(
   ) u_ch1 (
     .adc_clk       (adc_clk_root),
     .adc_rst_n     (adc_rst_n),
+    .scan_en       (scan_en),
     .adc_pins      (adc1_data),
     .adc_flash     (adc_flash),
     .clk           (core_clk),
@@ -266,6 +272,7 @@ module atrium_core #(
   ) u_ch2 (
     .adc_clk       (adc_clk_root),
     .adc_rst_n     (adc_rst_n),
+    .scan_en       (scan_en),
     .adc_pins      (adc2_data),
     .adc_flash     (adc_flash),
     .clk           (core_clk),
@@ -300,6 +307,7 @@ module atrium_core #(
   ) u_ch3 (
     .adc_clk       (adc_clk_root),
     .adc_rst_n     (adc_rst_n),
+    .scan_en       (scan_en),
     .adc_pins      (adc3_data),
     .adc_flash     (adc_flash),
     .clk           (core_clk),
@@ -342,6 +350,7 @@ module atrium_core #(
   record_arbiter u_arbiter (
     .clk            (core_clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .hold           (mbist_hold),
     .flush          (mbist_flush),
     .ch_valid       (rec_valid),
@@ -364,7 +373,7 @@ module atrium_core #(
   record_fifo u_records (
     .clk           (core_clk),
     .rst_n         (core_rst_n),
-    .test_mode     (test_mode),
+    .scan_en       (scan_en),
     .hold          (mbist_hold),
     .flush         (mbist_flush),
     .in_valid      (fifo_in_valid),
@@ -393,6 +402,7 @@ module atrium_core #(
   link_tx u_link_tx (
     .clk        (core_clk),
     .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
     .soft_reset (link_soft_reset),
     .in_valid   (tx_valid),
     .in_data    (tx_data),
@@ -406,10 +416,8 @@ module atrium_core #(
   );
 
   // scan chain tails, reconnected by the stitcher
-  logic       scan_enable_unused;
   logic [7:0] scan_in_unused;
 
-  assign scan_enable_unused = scan_en;
   assign scan_in_unused = scan_in;
 
   sg13g2_buf_1 u_scan_tail_0 (.A(1'b0), .X(scan_out[0]));

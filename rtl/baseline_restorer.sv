@@ -1,6 +1,7 @@
 module baseline_restorer (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               in_valid,
   input  logic               in_first,
   input  logic [13:0]        in_x,

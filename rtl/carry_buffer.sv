@@ -3,7 +3,7 @@ module carry_buffer #(
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
-  input  logic                     test_mode,
+  input  logic                     scan_en,
   input  logic                     step,
   input  logic signed [15:0]       tail_low,
   input  logic signed [15:0]       tail_high,
@@ -20,7 +20,7 @@ module carry_buffer #(
   clock_gate u_ring_gate (
     .clk    (clk),
     .en     (!rst_n || step),
-    .test_en(test_mode),
+    .test_en(scan_en),
     .gclk   (ring_clk)
   );
 

@@ -4,6 +4,7 @@ module channel #(
 ) (
   input  logic        adc_clk,
   input  logic        adc_rst_n,
+  input  logic        scan_en,
   input  logic [6:0]  adc_pins,
   input  logic        adc_flash,
   input  logic        clk,
@@ -79,6 +80,7 @@ module channel #(
   adc_capture u_capture (
     .adc_clk     (adc_clk),
     .rst_n       (adc_channel_rst_n),
+    .scan_en     (scan_en),
     .pins        (adc_pins),
     .flash       (adc_flash),
     .sample_valid(capture_valid),
@@ -88,6 +90,7 @@ module channel #(
   sample_fifo u_fifo (
     .wr_clk  (adc_clk),
     .wr_rst_n(adc_channel_rst_n),
+    .scan_en (scan_en),
     .wr_en   (capture_valid),
     .wr_data (capture_sample),
     .overflow(fifo_overflow),
@@ -197,9 +200,9 @@ module channel #(
   ) u_config (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .channel_rst_n   (channel_rst_n),
     .channel_reset   (!channel_rst_n),
-    .test_mode       (test_mode),
     .cfg_wr          (cfg_wr),
     .cfg_addr        (cfg_addr),
     .cfg_wdata       (cfg_wdata),
@@ -243,6 +246,7 @@ module channel #(
   baseline_restorer u_restorer (
     .clk      (clk),
     .rst_n    (channel_rst_n),
+    .scan_en  (scan_en),
     .in_valid (stream_valid),
     .in_first (stream_first),
     .in_x     (stream_x),
@@ -255,6 +259,7 @@ module channel #(
   inverse_shaper u_shaper (
     .clk          (clk),
     .rst_n        (channel_rst_n),
+    .scan_en      (scan_en),
     .in_valid     (restored_valid),
     .in_x         (restored),
     .s1_zero_c    (s1_zero_c),
@@ -285,8 +290,8 @@ module channel #(
   channel_buffers u_buffers (
     .clk              (clk),
     .rst_n            (channel_rst_n),
+    .scan_en          (scan_en),
     .bist_rst_n       (rst_n),
-    .test_mode        (test_mode),
     .in_valid         (shaped_valid),
     .in_sample        (shaped),
     .in_saturated     (shaped_saturated),
@@ -326,9 +331,9 @@ module channel #(
   ) u_engine (
     .clk              (clk),
     .rst_n            (channel_rst_n),
+    .scan_en          (scan_en),
     .config_rst_n     (rst_n),
     .channel_reset    (!core_reset_in),
-    .test_mode        (test_mode),
     .a_read           (a_read),
     .a_addr           (a_addr),
     .a_rdata          (a_rdata),
@@ -369,6 +374,7 @@ module channel #(
   ) u_records (
     .clk           (clk),
     .rst_n         (channel_rst_n),
+    .scan_en       (scan_en),
     .found         (found),
     .found_window  (found_window),
     .found_index   (found_index),

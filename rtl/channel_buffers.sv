@@ -1,8 +1,8 @@
 module channel_buffers (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               bist_rst_n,
-  input  logic               test_mode,
 
   // shaper output stream
   input  logic               in_valid,
@@ -60,7 +60,7 @@ module channel_buffers (
     clock_gate u_stage_gate (
       .clk    (clk),
       .en     (in_valid && (input_index[1:0] == 2'(n))),
-      .test_en(test_mode),
+      .test_en(scan_en),
       .gclk   (stage_clk[n])
     );
 
@@ -87,7 +87,7 @@ module channel_buffers (
   clock_gate u_word_gate (
     .clk    (clk),
     .en     (word_done),
-    .test_en(test_mode),
+    .test_en(scan_en),
     .gclk   (word_clk)
   );
 
@@ -141,7 +141,7 @@ module channel_buffers (
   clock_gate u_residual_data_gate (
     .clk    (clk),
     .en     (b_write),
-    .test_en(test_mode),
+    .test_en(scan_en),
     .gclk   (b_data_clk)
   );
 
@@ -186,14 +186,14 @@ module channel_buffers (
   clock_gate u_deconv_read_gate (
     .clk    (clk),
     .en     (a_capture),
-    .test_en(test_mode),
+    .test_en(scan_en),
     .gclk   (a_read_clk)
   );
 
   clock_gate u_residual_read_gate (
     .clk    (clk),
     .en     (b_capture),
-    .test_en(test_mode),
+    .test_en(scan_en),
     .gclk   (b_read_clk)
   );
 
@@ -218,6 +218,7 @@ module channel_buffers (
   mbist_collar u_deconv_bist (
     .clk           (clk),
     .rst_n         (bist_rst_n),
+    .scan_en       (scan_en),
     .bist_en       (bist_en),
     .bist_op_valid (bist_op_valid),
     .bist_op_write (bist_op_write),
@@ -265,6 +266,7 @@ module channel_buffers (
   mbist_collar u_residual_bist (
     .clk           (clk),
     .rst_n         (bist_rst_n),
+    .scan_en       (scan_en),
     .bist_en       (bist_en),
     .bist_op_valid (bist_op_valid),
     .bist_op_write (bist_op_write),

@@ -3,9 +3,9 @@ module channel_config #(
 ) (
   input  logic                            clk,
   input  logic                            rst_n,
+  input  logic                            scan_en,
   input  logic                            channel_rst_n,
   input  logic                            channel_reset,
-  input  logic                            test_mode,
 
   // configuration bus
   input  logic                            cfg_wr,
@@ -84,7 +84,7 @@ module channel_config #(
     clock_gate u_gate (
       .clk    (clk),
       .en     (!rst_n || (accept && (cfg_addr == WIDE_ADDRESS[n]))),
-      .test_en(test_mode),
+      .test_en(scan_en),
       .gclk   (wide_clk)
     );
 
@@ -151,7 +151,7 @@ module channel_config #(
     clock_gate u_gate (
       .clk    (clk),
       .en     (!rst_n || (accept && template_address && (template_index == 8'(j)))),
-      .test_en(test_mode),
+      .test_en(scan_en),
       .gclk   (template_clk)
     );
 
@@ -219,7 +219,7 @@ module channel_config #(
   clock_gate u_shaper_gate (
     .clk    (clk),
     .en     (!rst_n || shaper_switch || shaper_complete),
-    .test_en(test_mode),
+    .test_en(scan_en),
     .gclk   (shaper_clk)
   );
 

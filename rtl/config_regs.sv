@@ -3,6 +3,7 @@ module config_regs #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   // operations from the link receiver
   input  logic             op_valid,

@@ -1,6 +1,7 @@
 module engine_lane (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               enable,
   input  logic               load_factor,
   input  logic [7:0]         factor,

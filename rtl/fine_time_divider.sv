@@ -1,6 +1,7 @@
 module fine_time_divider (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
   input  logic              start,
   input  logic [16:0]       magnitude,
   input  logic [17:0]       divisor,

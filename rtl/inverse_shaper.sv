@@ -1,6 +1,7 @@
 module inverse_shaper (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               in_valid,
   input  logic signed [15:0] in_x,
   input  logic [15:0]        s1_zero_c,
@@ -24,6 +25,7 @@ module inverse_shaper (
   recursive_section u_section1 (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .in_valid     (in_valid),
     .in_x         (in_x),
     .zero_c       (s1_zero_c),
@@ -63,6 +65,7 @@ module inverse_shaper (
   recursive_section u_section2 (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .in_valid     (first_valid),
     .in_x         (first_y),
     .zero_c       (second_set_used[41:26]),

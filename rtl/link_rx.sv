@@ -1,6 +1,7 @@
 module link_rx (
   input  logic        link_clk,
   input  logic        link_rst_n,
+  input  logic        scan_en,
   input  logic        in_valid,
   input  logic [7:0]  in_data,
 
@@ -105,6 +106,7 @@ module link_rx (
   ) u_op_fifo (
     .wr_clk           (link_clk),
     .wr_rst_n         (link_rst_n),
+    .scan_en          (scan_en),
     .wr_clear         (1'b0),
     .wr_valid         (emit_valid),
     .wr_data          (emit_op),

@@ -1,6 +1,7 @@
 module link_tx (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        soft_reset,
   input  logic        in_valid,
   input  logic [63:0] in_data,
@@ -109,6 +110,7 @@ module link_tx (
   ) u_fifo (
     .wr_clk           (clk),
     .wr_rst_n         (rst_n),
+    .scan_en          (scan_en),
     .wr_clear         (write_clear),
     .wr_valid         (in_valid && write_open),
     .wr_data          (in_data),

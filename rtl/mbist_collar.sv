@@ -1,6 +1,7 @@
 module mbist_collar (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        bist_en,
   input  logic        bist_op_valid,
   input  logic        bist_op_write,

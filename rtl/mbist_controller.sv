@@ -1,6 +1,7 @@
 module mbist_controller (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       scan_en,
   input  logic       start,
 
   // broadcast bus to the collars

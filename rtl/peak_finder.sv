@@ -1,6 +1,7 @@
 module peak_finder (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               step,
   input  logic               first,
   input  logic [5:0]         pair,

@@ -1,6 +1,7 @@
 module record_arbiter (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             hold,
   input  logic             flush,
 

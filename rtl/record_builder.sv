@@ -3,6 +3,7 @@ module record_builder #(
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               found,
   input  logic [16:0]        found_window,
   input  logic [7:0]         found_index,

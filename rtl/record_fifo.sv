@@ -1,7 +1,7 @@
 module record_fifo (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        hold,
   input  logic        flush,
 
@@ -102,6 +102,7 @@ module record_fifo (
   mbist_collar u_collar (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .bist_en        (bist_en),
     .bist_op_valid  (bist_op_valid),
     .bist_op_write  (bist_op_write),
@@ -146,7 +147,7 @@ module record_fifo (
   clock_gate u_stage_gate (
     .clk     (clk),
     .en      (dout_pending),
-    .test_en (test_mode),
+    .test_en(scan_en),
     .gclk    (stage_clk)
   );
 

@@ -1,6 +1,7 @@
 module recursive_section (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               in_valid,
   input  logic signed [15:0] in_x,
   input  logic [15:0]        zero_c,

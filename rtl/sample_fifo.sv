@@ -1,6 +1,7 @@
 module sample_fifo (
   input  logic        wr_clk,
   input  logic        wr_rst_n,
+  input  logic        scan_en,
   input  logic        wr_en,
   input  logic [14:0] wr_data,
   output logic        overflow,

@@ -3,9 +3,9 @@ module subtraction_engine #(
 ) (
   input  logic                            clk,
   input  logic                            rst_n,
+  input  logic                            scan_en,
   input  logic                            config_rst_n,
   input  logic                            channel_reset,
-  input  logic                            test_mode,
 
   // buffer ports, registered by channel_buffers
   output logic                            a_read,
@@ -476,7 +476,7 @@ module subtraction_engine #(
   ) u_template (
     .clk       (clk),
     .rst_n     (config_rst_n),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .load      (template_load),
     .staged    (staged_template),
     .pair_index(pair_index),
@@ -502,6 +502,7 @@ module subtraction_engine #(
   engine_lane u_lane_low (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .enable       (use_template),
     .load_factor  (record_found),
     .factor       (gain[7:0]),
@@ -516,6 +517,7 @@ module subtraction_engine #(
   engine_lane u_lane_high (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .enable       (use_template),
     .load_factor  (record_found),
     .factor       (gain[15:8]),
@@ -563,7 +565,7 @@ module subtraction_engine #(
   ) u_carry (
     .clk      (clk),
     .rst_n    (rst_n),
-    .test_mode(test_mode),
+    .scan_en  (scan_en),
     .step     (ring_step),
     .tail_low (first_pass ? 16'sd0 : ring_low),
     .tail_high(first_pass ? 16'sd0 : ring_high),
@@ -674,6 +676,7 @@ module subtraction_engine #(
   peak_finder u_peak (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .step           (search_step),
     .first          (search_pair == 7'd0),
     .pair           (search_pair[5:0]),
@@ -749,6 +752,7 @@ module subtraction_engine #(
   fine_time_divider u_divider (
     .clk      (clk),
     .rst_n    (rst_n),
+    .scan_en  (scan_en),
     .start    (record_found),
     .magnitude(slope_magnitude),
     .divisor  (curvature[17:0]),

@@ -3,7 +3,7 @@ module template_store #(
 ) (
   input  logic                            clk,
   input  logic                            rst_n,
-  input  logic                            test_mode,
+  input  logic                            scan_en,
   input  logic                            load,
   input  logic [TEMPLATE_LENGTH-1:0][7:0] staged,
   input  logic signed [9:0]               pair_index,
@@ -20,7 +20,7 @@ module template_store #(
   clock_gate u_store_gate (
     .clk    (clk),
     .en     (!rst_n || load),
-    .test_en(test_mode),
+    .test_en(scan_en),
     .gclk   (store_clk)
   );
 
