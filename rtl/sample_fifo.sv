@@ -82,9 +82,19 @@ module sample_fifo (
     end
   end
 
-  always_ff @(posedge wr_clk) begin
-    if (push) begin
-      slots[wr_bin[2:0]] <= wr_data;
+  // one gate per word, open only for its own write
+  for (genvar n = 0; n < 8; n++) begin : g_slot
+    logic slot_clk;
+
+    clock_gate u_slot_gate (
+      .clk    (wr_clk),
+      .en     (push && (wr_bin[2:0] == 3'(n))),
+      .test_en(scan_en),
+      .gclk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      slots[n] <= wr_data;
     end
   end
 
@@ -115,20 +125,35 @@ module sample_fifo (
   assign rd_bin_next = rd_bin + 4'd1;
   assign rd_data = slots[rd_bin[2:0]];
 
-  always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+  // read pointer, clocked on a pop, a park or a reset
+  logic pointer_clk;
+
+  clock_gate u_pointer_gate (
+    .clk    (rd_clk),
+    .en     (!rd_rst_n || !wr_alive || pop),
+    .test_en(scan_en),
+    .gclk   (pointer_clk)
+  );
+
+  always_ff @(posedge pointer_clk or negedge rd_rst_n) begin
     if (!rd_rst_n) begin
       rd_bin <= '0;
       rd_gray <= '0;
-      spacing <= 1'b0;
     end else if (!wr_alive) begin
       rd_bin <= '0;
       rd_gray <= '0;
+    end else if (pop) begin
+      rd_bin <= rd_bin_next;
+      rd_gray <= rd_bin_next ^ (rd_bin_next >> 1);
+    end
+  end
+
+  always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+    if (!rd_rst_n) begin
+      spacing <= 1'b0;
+    end else if (!wr_alive) begin
       spacing <= 1'b0;
     end else begin
-      if (pop) begin
-        rd_bin <= rd_bin_next;
-        rd_gray <= rd_bin_next ^ (rd_bin_next >> 1);
-      end
       spacing <= pop;
     end
   end
