@@ -34,25 +34,47 @@ module baseline_restorer (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
-      out_y <= '0;
-      step_q <= '0;
       track_q <= 1'b0;
     end else begin
       out_valid <= in_valid;
       track_q <= in_valid & track;
-      if (in_valid) begin
-        out_y <= restored;
-        step_q <= step;
-      end
+    end
+  end
+
+  // output and step, clocked on each sample
+  logic sample_clk;
+
+  clock_gate u_sample_gate (
+    .clk    (clk),
+    .en     (!rst_n || in_valid),
+    .test_en(scan_en),
+    .gclk   (sample_clk)
+  );
+
+  always_ff @(posedge sample_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_y <= '0;
+      step_q <= '0;
+    end else if (in_valid) begin
+      out_y <= restored;
+      step_q <= step;
     end
   end
 
   // tracking update, a cycle after the sample
   logic [21:0] baseline_next;
+  logic        baseline_clk;
 
   assign baseline_next = 22'(signed'({1'b0, baseline}) + step_q);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_baseline_gate (
+    .clk    (clk),
+    .en     (!rst_n || track_q),
+    .test_en(scan_en),
+    .gclk   (baseline_clk)
+  );
+
+  always_ff @(posedge baseline_clk or negedge rst_n) begin
     if (!rst_n) begin
       baseline <= '0;
     end else if (track_q) begin

@@ -125,6 +125,8 @@ module channel #(
   logic        streaming;
   logic        flash_rise;
   logic        streamed;
+  logic [6:0]  stream_position;
+  logic [16:0] stream_window;
   logic [23:0] stream_index;
   logic [23:0] flash_last;
   logic [23:0] flash_previous;
@@ -134,6 +136,7 @@ module channel #(
   logic        stream_first;
   logic [13:0] stream_x;
   logic        window_start;
+  logic        window_end;
 
   // a rise moves the flash marks only 17 windows after the last one that
   // did: a record of window e is built before sample 128e + 2080 reaches
@@ -142,33 +145,83 @@ module channel #(
   assign since_flash = stream_index - flash_last;
   assign flash_counted = flash_rise && (since_flash >= FLASH_SPACING);
   assign streamed = fifo_valid & (streaming | flash_rise);
-  assign window_start = streamed && (stream_index[6:0] == 7'd0);
+  assign stream_index = {stream_window, stream_position};
+  assign window_start = streamed && (stream_position == 7'd0);
+  assign window_end = stream_position == 7'd127;
 
   always_ff @(posedge clk or negedge channel_rst_n) begin
     if (!channel_rst_n) begin
-      previous_flash <= 1'b0;
-      streaming <= 1'b0;
-      stream_index <= '0;
-      flash_last <= '0;
-      flash_previous <= '0;
       stream_valid <= 1'b0;
       stream_first <= 1'b0;
-      stream_x <= '0;
     end else begin
       stream_valid <= streamed;
       stream_first <= streamed && !streaming;
+    end
+  end
+
+  // sample and its position, clocked on each popped sample
+  logic stream_clk;
+
+  clock_gate u_stream_gate (
+    .clk    (clk),
+    .en     (!channel_rst_n || fifo_valid),
+    .test_en(scan_en),
+    .gclk   (stream_clk)
+  );
+
+  always_ff @(posedge stream_clk or negedge channel_rst_n) begin
+    if (!channel_rst_n) begin
+      previous_flash <= 1'b0;
+      streaming <= 1'b0;
+      stream_position <= '0;
+      stream_x <= '0;
+    end else begin
       if (fifo_valid) begin
         previous_flash <= fifo_sample[14];
       end
       if (streamed) begin
         streaming <= 1'b1;
-        stream_index <= stream_index + 24'd1;
+        stream_position <= stream_position + 7'd1;
         stream_x <= fifo_sample[13:0];
-        if (flash_counted) begin
-          flash_previous <= flash_last;
-          flash_last <= stream_index;
-        end
       end
+    end
+  end
+
+  // window count, clocked on the last sample of a window
+  logic window_clk;
+
+  clock_gate u_window_gate (
+    .clk    (clk),
+    .en     (!channel_rst_n || (fifo_valid && window_end)),
+    .test_en(scan_en),
+    .gclk   (window_clk)
+  );
+
+  always_ff @(posedge window_clk or negedge channel_rst_n) begin
+    if (!channel_rst_n) begin
+      stream_window <= '0;
+    end else if (streamed && window_end) begin
+      stream_window <= stream_window + 17'd1;
+    end
+  end
+
+  // flash marks, clocked on a flash rise
+  logic flash_clk;
+
+  clock_gate u_flash_gate (
+    .clk    (clk),
+    .en     (!channel_rst_n || (fifo_valid && flash_rise)),
+    .test_en(scan_en),
+    .gclk   (flash_clk)
+  );
+
+  always_ff @(posedge flash_clk or negedge channel_rst_n) begin
+    if (!channel_rst_n) begin
+      flash_last <= '0;
+      flash_previous <= '0;
+    end else if (streamed && flash_counted) begin
+      flash_previous <= flash_last;
+      flash_last <= stream_index;
     end
   end
 
