@@ -4,11 +4,13 @@ module baseline_restorer (
   input  logic               scan_en,
   input  logic               in_valid,
   input  logic               in_first,
+  input  logic               in_window_first,
   input  logic [13:0]        in_x,
   input  logic [13:0]        threshold,
   input  logic [3:0]         shift,
   output logic               out_valid,
-  output logic signed [15:0] out_y
+  output logic signed [15:0] out_y,
+  output logic               out_window_first
 );
 
   // baseline, Q14.8
@@ -54,9 +56,11 @@ module baseline_restorer (
   always_ff @(posedge sample_clk or negedge rst_n) begin
     if (!rst_n) begin
       out_y <= '0;
+      out_window_first <= 1'b0;
       step_q <= '0;
     end else if (in_valid) begin
       out_y <= restored;
+      out_window_first <= in_window_first;
       step_q <= step;
     end
   end

@@ -134,6 +134,7 @@ module channel #(
   logic        flash_counted;
   logic        stream_valid;
   logic        stream_first;
+  logic        stream_window_first;
   logic [13:0] stream_x;
   logic        window_start;
   logic        window_end;
@@ -174,6 +175,7 @@ module channel #(
       previous_flash <= 1'b0;
       streaming <= 1'b0;
       stream_position <= '0;
+      stream_window_first <= 1'b0;
       stream_x <= '0;
     end else begin
       if (fifo_valid) begin
@@ -182,6 +184,7 @@ module channel #(
       if (streamed) begin
         streaming <= 1'b1;
         stream_position <= stream_position + 7'd1;
+        stream_window_first <= window_start;
         stream_x <= fifo_sample[13:0];
       end
     end
@@ -292,40 +295,44 @@ module channel #(
   // baseline restorer and inverse shaper
   logic               restored_valid;
   logic signed [15:0] restored;
+  logic               restored_window_first;
   logic               shaped_valid;
   logic signed [15:0] shaped;
   logic               shaped_saturated;
 
   baseline_restorer u_restorer (
-    .clk      (clk),
-    .rst_n    (channel_rst_n),
-    .scan_en  (scan_en),
-    .in_valid (stream_valid),
-    .in_first (stream_first),
-    .in_x     (stream_x),
-    .threshold(blr_threshold),
-    .shift    (blr_shift),
-    .out_valid(restored_valid),
-    .out_y    (restored)
+    .clk             (clk),
+    .rst_n           (channel_rst_n),
+    .scan_en         (scan_en),
+    .in_valid        (stream_valid),
+    .in_first        (stream_first),
+    .in_window_first (stream_window_first),
+    .in_x            (stream_x),
+    .threshold       (blr_threshold),
+    .shift           (blr_shift),
+    .out_valid       (restored_valid),
+    .out_y           (restored),
+    .out_window_first(restored_window_first)
   );
 
   inverse_shaper u_shaper (
-    .clk          (clk),
-    .rst_n        (channel_rst_n),
-    .scan_en      (scan_en),
-    .in_valid     (restored_valid),
-    .in_x         (restored),
-    .s1_zero_c    (s1_zero_c),
-    .s1_zero_k    (s1_zero_k),
-    .s1_pole_c    (s1_pole_c),
-    .s1_pole_k    (s1_pole_k),
-    .s2_zero_c    (s2_zero_c),
-    .s2_zero_k    (s2_zero_k),
-    .s2_pole_c    (s2_pole_c),
-    .s2_pole_k    (s2_pole_k),
-    .out_valid    (shaped_valid),
-    .out_y        (shaped),
-    .out_saturated(shaped_saturated)
+    .clk            (clk),
+    .rst_n          (channel_rst_n),
+    .scan_en        (scan_en),
+    .in_valid       (restored_valid),
+    .in_window_first(restored_window_first),
+    .in_x           (restored),
+    .s1_zero_c      (s1_zero_c),
+    .s1_zero_k      (s1_zero_k),
+    .s1_pole_c      (s1_pole_c),
+    .s1_pole_k      (s1_pole_k),
+    .s2_zero_c      (s2_zero_c),
+    .s2_zero_k      (s2_zero_k),
+    .s2_pole_c      (s2_pole_c),
+    .s2_pole_k      (s2_pole_k),
+    .out_valid      (shaped_valid),
+    .out_y          (shaped),
+    .out_saturated  (shaped_saturated)
   );
 
   // buffers

@@ -5,66 +5,69 @@ module recursive_section (
   input  logic               in_valid,
   input  logic signed [15:0] in_x,
   input  logic [15:0]        zero_c,
-  input  logic [4:0]         zero_k,
-  input  logic [15:0]        pole_c,
-  input  logic [4:0]         pole_k,
+  input  logic [4:0]         set_zero_k,
+  input  logic [15:0]        set_pole_c,
+  input  logic [4:0]         set_pole_k,
   output logic               out_valid,
   output logic signed [15:0] out_y,
   output logic               out_saturated
 );
 
-  // out_y also holds the previous output, and latest_x becomes the previous
-  // input when the next sample arrives
-  logic signed [15:0] latest_x;
-  logic        [23:0] remainder;
-
-  logic               stage1;
-  logic               stage2;
-  logic signed [16:0] difference_q;
-  logic        [15:0] pole_c_q;
-  logic        [4:0]  zero_k_q;
-  logic        [4:0]  pole_k_q;
-
-  // shift codes above 24 act as 24
-  logic [4:0] zero_k_limited;
-  logic [4:0] pole_k_limited;
-
-  assign zero_k_limited = (zero_k > 5'd24) ? 5'd24 : zero_k;
-  assign pole_k_limited = (pole_k > 5'd24) ? 5'd24 : pole_k;
-
-  // the zero term takes the multiplier in the input cycle and the pole term in the next
-  logic signed [16:0] coefficient;
-  logic signed [15:0] operand;
-  logic signed [31:0] product;
-  logic signed [31:0] product_q;
-
-  assign coefficient = stage1 ? signed'({1'b0, pole_c_q}) : signed'({1'b0, zero_c});
-  assign operand = stage1 ? out_y : latest_x;
-  assign product = coefficient * operand;
+  // zero_c is taken in the input cycle, and the shaper holds the rest of the
+  // sample's set from the next cycle on, its shifts already limited to 24
+  logic stage1;
+  logic stage2;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage1 <= 1'b0;
       stage2 <= 1'b0;
-      latest_x <= '0;
-      difference_q <= '0;
-      pole_c_q <= '0;
-      zero_k_q <= '0;
-      pole_k_q <= '0;
-      product_q <= '0;
     end else begin
       stage1 <= in_valid;
       stage2 <= stage1;
-      if (in_valid) begin
-        latest_x <= in_x;
-        difference_q <= 17'(in_x) - 17'(latest_x);
-        pole_c_q <= pole_c;
-        zero_k_q <= zero_k_limited;
-        pole_k_q <= pole_k_limited;
-      end
-      if (in_valid || stage1) begin
-        product_q <= product;
-      end
+    end
+  end
+
+  // out_y also holds the previous output, and latest_x becomes the previous
+  // input when the next sample arrives
+  logic signed [15:0] latest_x;
+  logic signed [16:0] difference_q;
+  logic               input_clk;
+
+  clock_gate u_input_gate (
+    .clk    (clk),
+    .en     (!rst_n || in_valid),
+    .test_en(scan_en),
+    .gclk   (input_clk)
+  );
+
+  always_ff @(posedge input_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      latest_x <= '0;
+      difference_q <= '0;
+    end else if (in_valid) begin
+      latest_x <= in_x;
+      difference_q <= 17'(in_x) - 17'(latest_x);
+    end
+  end
+
+  // the zero term takes the multiplier in the input cycle and the pole term
+  // in the next; the product register loads in both, most cycles, so it has
+  // no gate
+  logic signed [16:0] coefficient;
+  logic signed [15:0] operand;
+  logic signed [31:0] product;
+  logic signed [31:0] product_q;
+
+  assign coefficient = stage1 ? signed'({1'b0, set_pole_c}) : signed'({1'b0, zero_c});
+  assign operand = stage1 ? out_y : latest_x;
+  assign product = coefficient * operand;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product_q <= '0;
+    end else if (in_valid || stage1) begin
+      product_q <= product;
     end
   end
 
@@ -72,11 +75,19 @@ module recursive_section (
   logic signed [32:0] zero_shifted;
   logic signed [33:0] level;
   logic signed [33:0] level_q;
+  logic               level_clk;
 
-  assign zero_shifted = signed'({product_q, 1'b0}) >>> zero_k_q;
+  assign zero_shifted = signed'({product_q, 1'b0}) >>> set_zero_k;
   assign level = 34'(out_y) + 34'(difference_q) + 34'(signed'(zero_shifted[32:1])) + 34'({1'b0, zero_shifted[0]});
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_level_gate (
+    .clk    (clk),
+    .en     (!rst_n || stage1),
+    .test_en(scan_en),
+    .gclk   (level_clk)
+  );
+
+  always_ff @(posedge level_clk or negedge rst_n) begin
     if (!rst_n) begin
       level_q <= '0;
     end else if (stage1) begin
@@ -85,6 +96,7 @@ module recursive_section (
   end
 
   // pole step with the remainder carried to the next sample
+  logic        [23:0] remainder;
   logic signed [32:0] pole_error;
   logic signed [32:0] pole_step;
   logic        [23:0] remainder_mask;
@@ -94,8 +106,8 @@ module recursive_section (
   logic signed [15:0] y_next;
 
   assign pole_error = 33'(signed'({1'b0, remainder})) - 33'(product_q);
-  assign pole_step = pole_error >>> pole_k_q;
-  assign remainder_mask = ~(24'hffffff << pole_k_q);
+  assign pole_step = pole_error >>> set_pole_k;
+  assign remainder_mask = ~(24'hffffff << set_pole_k);
   assign total = 35'(level_q) + 35'(pole_step);
   assign too_high = ~total[34] & (total[33:15] != '0);
   assign too_low = total[34] & (total[33:15] != '1);
@@ -113,16 +125,30 @@ module recursive_section (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
+    end else begin
+      out_valid <= stage2;
+    end
+  end
+
+  // output, saturation and remainder, clocked on the output cycle
+  logic output_clk;
+
+  clock_gate u_output_gate (
+    .clk    (clk),
+    .en     (!rst_n || stage2),
+    .test_en(scan_en),
+    .gclk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk or negedge rst_n) begin
+    if (!rst_n) begin
       out_y <= '0;
       out_saturated <= 1'b0;
       remainder <= '0;
-    end else begin
-      out_valid <= stage2;
-      if (stage2) begin
-        out_y <= y_next;
-        out_saturated <= too_high | too_low;
-        remainder <= pole_error[23:0] & remainder_mask;
-      end
+    end else if (stage2) begin
+      out_y <= y_next;
+      out_saturated <= too_high | too_low;
+      remainder <= pole_error[23:0] & remainder_mask;
     end
   end
 
