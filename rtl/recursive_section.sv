@@ -34,6 +34,19 @@ module recursive_section (
   logic signed [16:0] difference_q;
   logic               input_clk;
 
+  // the zero term takes the multiplier in the input cycle and the pole term
+  // in the next; each product has a register of its own, so that the level
+  // sum and the pole step see only the product they take
+  logic signed [16:0] coefficient;
+  logic signed [15:0] operand;
+  logic signed [31:0] product;
+  logic signed [31:0] zero_product;
+  logic signed [31:0] pole_product;
+
+  assign coefficient = stage1 ? signed'({1'b0, set_pole_c}) : signed'({1'b0, zero_c});
+  assign operand = stage1 ? out_y : latest_x;
+  assign product = coefficient * operand;
+
   clock_gate u_input_gate (
     .clk    (clk),
     .en     (!rst_n || in_valid),
@@ -45,29 +58,11 @@ module recursive_section (
     if (!rst_n) begin
       latest_x <= '0;
       difference_q <= '0;
+      zero_product <= '0;
     end else if (in_valid) begin
       latest_x <= in_x;
       difference_q <= 17'(in_x) - 17'(latest_x);
-    end
-  end
-
-  // the zero term takes the multiplier in the input cycle and the pole term
-  // in the next; the product register loads in both, most cycles, so it has
-  // no gate
-  logic signed [16:0] coefficient;
-  logic signed [15:0] operand;
-  logic signed [31:0] product;
-  logic signed [31:0] product_q;
-
-  assign coefficient = stage1 ? signed'({1'b0, set_pole_c}) : signed'({1'b0, zero_c});
-  assign operand = stage1 ? out_y : latest_x;
-  assign product = coefficient * operand;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      product_q <= '0;
-    end else if (in_valid || stage1) begin
-      product_q <= product;
+      zero_product <= product;
     end
   end
 
@@ -77,7 +72,7 @@ module recursive_section (
   logic signed [33:0] level_q;
   logic               level_clk;
 
-  assign zero_shifted = signed'({product_q, 1'b0}) >>> set_zero_k;
+  assign zero_shifted = signed'({zero_product, 1'b0}) >>> set_zero_k;
   assign level = 34'(out_y) + 34'(difference_q) + 34'(signed'(zero_shifted[32:1])) + 34'({1'b0, zero_shifted[0]});
 
   clock_gate u_level_gate (
@@ -90,8 +85,10 @@ module recursive_section (
   always_ff @(posedge level_clk or negedge rst_n) begin
     if (!rst_n) begin
       level_q <= '0;
+      pole_product <= '0;
     end else if (stage1) begin
       level_q <= level;
+      pole_product <= product;
     end
   end
 
@@ -105,7 +102,7 @@ module recursive_section (
   logic               too_low;
   logic signed [15:0] y_next;
 
-  assign pole_error = 33'(signed'({1'b0, remainder})) - 33'(product_q);
+  assign pole_error = 33'(signed'({1'b0, remainder})) - 33'(pole_product);
   assign pole_step = pole_error >>> set_pole_k;
   assign remainder_mask = ~(24'hffffff << set_pole_k);
   assign total = 35'(level_q) + 35'(pole_step);
