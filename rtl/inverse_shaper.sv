@@ -23,9 +23,9 @@ module inverse_shaper (
     return (code > 5'd24) ? 5'd24 : code;
   endfunction
 
-  // the set changes only at the first sample of a window, so the set
-  // registers load with that sample alone; the second set follows it into
-  // the second section three cycles later
+  // the active set changes only at the first sample of a window or while the
+  // channel is in reset, so the set registers load with that sample alone; a
+  // set switched at any other time would reach the sections a window late
   logic        set_taken;
   logic [2:0]  window_flight;
   logic [25:0] first_set;
