@@ -34,7 +34,6 @@ module async_fifo #(
     return value;
   endfunction
 
-  logic [WIDTH-1:0] storage [DEPTH];
   logic [ADDR_BITS:0] wr_ptr;
   logic [ADDR_BITS:0] wr_gray;
   logic [ADDR_BITS:0] rd_gray_at_wr;
@@ -81,7 +80,16 @@ module async_fifo #(
   assign wr_ready = wr_alive && rd_alive_at_wr && !wr_clear && !wr_full;
   assign wr_push = wr_valid && wr_ready;
 
-  always_ff @(posedge wr_clk or negedge wr_rst_n) begin
+  logic wr_pointer_clk;
+
+  clock_gate u_write_gate (
+    .clk    (wr_clk),
+    .en     (!wr_rst_n || wr_clear || wr_push),
+    .test_en(scan_en),
+    .gclk   (wr_pointer_clk)
+  );
+
+  always_ff @(posedge wr_pointer_clk or negedge wr_rst_n) begin
     if (!wr_rst_n) begin
       wr_ptr <= '0;
       wr_gray <= '0;
@@ -94,10 +102,25 @@ module async_fifo #(
     end
   end
 
-  always_ff @(posedge wr_clk) begin
-    if (wr_push) begin
-      storage[wr_ptr[ADDR_BITS-1:0]] <= wr_data;
+  // words, a gate each; the block keeps the name storage for the crossing list
+  logic [DEPTH-1:0][WIDTH-1:0] words;
+
+  for (genvar n = 0; n < DEPTH; n++) begin : storage
+    logic             word_clk;
+    logic [WIDTH-1:0] word;
+
+    clock_gate u_gate (
+      .clk    (wr_clk),
+      .en     (wr_push && (wr_ptr[ADDR_BITS-1:0] == ADDR_BITS'(n))),
+      .test_en(scan_en),
+      .gclk   (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      word <= wr_data;
     end
+
+    assign words[n] = word;
   end
 
   // read side
@@ -130,10 +153,19 @@ module async_fifo #(
 
   assign rd_empty = (rd_gray == wr_gray_at_rd);
   assign rd_valid = rd_alive && wr_alive_at_rd && !rd_clear && !rd_empty;
-  assign rd_data = storage[rd_ptr[ADDR_BITS-1:0]];
+  assign rd_data = words[rd_ptr[ADDR_BITS-1:0]];
   assign rd_count = from_gray(wr_gray_at_rd) - rd_ptr;
 
-  always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+  logic rd_pointer_clk;
+
+  clock_gate u_read_gate (
+    .clk    (rd_clk),
+    .en     (!rd_rst_n || rd_clear || (rd_pop && rd_valid)),
+    .test_en(scan_en),
+    .gclk   (rd_pointer_clk)
+  );
+
+  always_ff @(posedge rd_pointer_clk or negedge rd_rst_n) begin
     if (!rd_rst_n) begin
       rd_ptr <= '0;
       rd_gray <= '0;
