@@ -65,7 +65,17 @@ module link_tx (
     .q     (reset_ack_at_core)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // reset sequence, writing side
+  logic control_clk;
+
+  clock_gate u_control_gate (
+    .clk    (clk),
+    .en     (!rst_n || soft_reset || (write_state != WRITE_RUN)),
+    .test_en(scan_en),
+    .gclk   (control_clk)
+  );
+
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_state <= WRITE_RUN;
       reset_request <= 1'b0;
@@ -143,7 +153,17 @@ module link_tx (
   assign head_pop = load && (next_beat == 2'd3);
   assign read_clear = reset_ack;
 
-  always_ff @(posedge link_clk or negedge link_rst_n) begin
+  // reset sequence, reading side
+  logic link_control_clk;
+
+  clock_gate u_link_control_gate (
+    .clk    (link_clk),
+    .en     (!link_rst_n || reset_request_at_link || (read_state != READ_RUN)),
+    .test_en(scan_en),
+    .gclk   (link_control_clk)
+  );
+
+  always_ff @(posedge link_control_clk or negedge link_rst_n) begin
     if (!link_rst_n) begin
       read_state <= READ_RUN;
       reset_ack <= 1'b0;
