@@ -40,57 +40,87 @@ module link_rx (
   logic [2:0]  target;
   logic [7:0]  addr;
   logic [7:0]  data_high;
+  logic        emit;
   logic        emit_valid;
   logic [28:0] emit_op;
+  logic        decode_clk;
+  logic        emit_clk;
 
-  always_ff @(posedge link_clk or negedge link_rst_n) begin
+  assign emit = byte_valid && ((position == 2'd3) || ((position == 2'd1) && (kind == KIND_READ))
+                               || ((position == 2'd2) && (kind == KIND_COMMIT)));
+
+  clock_gate u_decode_gate (
+    .clk    (link_clk),
+    .en     (!link_rst_n || byte_valid),
+    .test_en(scan_en),
+    .gclk   (decode_clk)
+  );
+
+  always_ff @(posedge decode_clk or negedge link_rst_n) begin
     if (!link_rst_n) begin
       position <= '0;
       kind <= '0;
       target <= '0;
       addr <= '0;
       data_high <= '0;
-      emit_valid <= 1'b0;
-      emit_op <= '0;
-    end else begin
-      emit_valid <= 1'b0;
-      if (byte_valid) begin
-        case (position)
-          2'd0: begin
-            kind <= byte_data[7:6];
-            target <= byte_data[5:3];
-            if (byte_data[7:6] != KIND_NOP) begin
-              position <= 2'd1;
-            end
+    end else if (byte_valid) begin
+      case (position)
+        2'd0: begin
+          kind <= byte_data[7:6];
+          target <= byte_data[5:3];
+          if (byte_data[7:6] != KIND_NOP) begin
+            position <= 2'd1;
           end
-          2'd1: begin
-            if (kind == KIND_READ) begin
-              emit_valid <= 1'b1;
-              emit_op <= {kind, target, byte_data, 16'h0000};
-              position <= 2'd0;
-            end else begin
-              position <= 2'd2;
-            end
-            addr <= byte_data;
-            data_high <= byte_data;
-          end
-          2'd2: begin
-            if (kind == KIND_COMMIT) begin
-              emit_valid <= 1'b1;
-              emit_op <= {kind, target, 8'h00, data_high, byte_data};
-              position <= 2'd0;
-            end else begin
-              position <= 2'd3;
-            end
-            data_high <= byte_data;
-          end
-          default: begin
-            emit_valid <= 1'b1;
-            emit_op <= {KIND_WRITE, target, addr, data_high, byte_data};
+        end
+        2'd1: begin
+          if (kind == KIND_READ) begin
             position <= 2'd0;
+          end else begin
+            position <= 2'd2;
           end
-        endcase
-      end
+          addr <= byte_data;
+          data_high <= byte_data;
+        end
+        2'd2: begin
+          if (kind == KIND_COMMIT) begin
+            position <= 2'd0;
+          end else begin
+            position <= 2'd3;
+          end
+          data_high <= byte_data;
+        end
+        default: begin
+          position <= 2'd0;
+        end
+      endcase
+    end
+  end
+
+  // whole operations
+  always_ff @(posedge link_clk or negedge link_rst_n) begin
+    if (!link_rst_n) begin
+      emit_valid <= 1'b0;
+    end else begin
+      emit_valid <= emit;
+    end
+  end
+
+  clock_gate u_emit_gate (
+    .clk    (link_clk),
+    .en     (!link_rst_n || emit),
+    .test_en(scan_en),
+    .gclk   (emit_clk)
+  );
+
+  always_ff @(posedge emit_clk or negedge link_rst_n) begin
+    if (!link_rst_n) begin
+      emit_op <= '0;
+    end else if (emit) begin
+      case (position)
+        2'd1:    emit_op <= {kind, target, byte_data, 16'h0000};
+        2'd2:    emit_op <= {kind, target, 8'h00, data_high, byte_data};
+        default: emit_op <= {KIND_WRITE, target, addr, data_high, byte_data};
+      endcase
     end
   end
 
