@@ -65,7 +65,6 @@ module record_arbiter (
       grant <= 2'd0;
       grant_valid <= 1'b0;
       fifo_in_valid <= 1'b0;
-      fifo_in_data <= '0;
     end else if (flush) begin
       grant <= 2'd0;
       grant_valid <= 1'b0;
@@ -77,10 +76,27 @@ module record_arbiter (
       end
       if (take) begin
         fifo_in_valid <= 1'b1;
-        fifo_in_data <= ch_data[grant];
       end else if (fifo_in_ready) begin
         fifo_in_valid <= 1'b0;
       end
+    end
+  end
+
+  // record register
+  logic record_clk;
+
+  clock_gate u_record_gate (
+    .clk    (clk),
+    .en     (!rst_n || take),
+    .test_en(scan_en),
+    .gclk   (record_clk)
+  );
+
+  always_ff @(posedge record_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fifo_in_data <= '0;
+    end else if (take) begin
+      fifo_in_data <= ch_data[grant];
     end
   end
 

@@ -38,12 +38,27 @@ module record_builder #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rec_valid <= 1'b0;
-      rec_data <= '0;
     end else if (found) begin
       rec_valid <= 1'b1;
-      rec_data <= {2'(CHANNEL), 2'b00, timestamp, amplitude, fine_time, flags, pass_number, phase_code, 2'b00};
     end else if (rec_ready) begin
       rec_valid <= 1'b0;
+    end
+  end
+
+  logic record_clk;
+
+  clock_gate u_record_gate (
+    .clk    (clk),
+    .en     (!rst_n || found),
+    .test_en(scan_en),
+    .gclk   (record_clk)
+  );
+
+  always_ff @(posedge record_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rec_data <= '0;
+    end else if (found) begin
+      rec_data <= {2'(CHANNEL), 2'b00, timestamp, amplitude, fine_time, flags, pass_number, phase_code, 2'b00};
     end
   end
 
