@@ -120,7 +120,16 @@ module channel_config #(
   logic [4:0] staged_s2_zero_k;
   logic [4:0] staged_s2_pole_k;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic narrow_clk;
+
+  clock_gate u_narrow_gate (
+    .clk    (clk),
+    .en     (!rst_n || accept),
+    .test_en(scan_en),
+    .gclk   (narrow_clk)
+  );
+
+  always_ff @(posedge narrow_clk or negedge rst_n) begin
     if (!rst_n) begin
       staged_blr_shift <= 4'd6;
       staged_s1_zero_k <= '0;
@@ -199,7 +208,16 @@ module channel_config #(
     end
   end
 
-  always_ff @(posedge clk or negedge channel_rst_n) begin
+  logic status_clk;
+
+  clock_gate u_status_gate (
+    .clk    (clk),
+    .en     (!channel_rst_n || cfg_commit || refuse),
+    .test_en(scan_en),
+    .gclk   (status_clk)
+  );
+
+  always_ff @(posedge status_clk or negedge channel_rst_n) begin
     if (!channel_rst_n) begin
       pending_tag <= '0;
       refused_writes <= '0;
@@ -290,10 +308,20 @@ module channel_config #(
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // the read address leaves 0x00 to 0x7F only for a read, and rests at 0x80 otherwise
+  logic read_clk;
+
+  clock_gate u_read_gate (
+    .clk    (clk),
+    .en     (!rst_n || !cfg_raddr[7]),
+    .test_en(scan_en),
+    .gclk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_rdata <= '0;
-    end else begin
+    end else if (!cfg_raddr[7]) begin
       cfg_rdata <= read_value;
     end
   end

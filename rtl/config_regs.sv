@@ -47,6 +47,7 @@ module config_regs #(
   localparam logic [7:0] ADDR_LINK_DISCARDS = 8'h03;
   localparam logic [7:0] ADDR_MBIST_STATUS  = 8'h04;
   localparam logic [7:0] ADDR_REVISION      = 8'h05;
+  localparam logic [7:0] ADDR_PARKED        = 8'h80;
 
   assign op_ready = 1'b1;
 
@@ -75,37 +76,74 @@ module config_regs #(
   assign read_drop = do_read && read_busy;
 
   // broadcast bus
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic strobe_clk;
+  logic write_clk;
+  logic commit_clk;
+
+  clock_gate u_strobe_gate (
+    .clk    (clk),
+    .en     (!rst_n || op_valid || (|cfg_wr) || (|cfg_commit)),
+    .test_en(scan_en),
+    .gclk   (strobe_clk)
+  );
+
+  always_ff @(posedge strobe_clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_wr <= '0;
       cfg_commit <= '0;
-      cfg_addr <= '0;
-      cfg_wdata <= '0;
-      cfg_tag <= '0;
-      cfg_raddr <= '0;
     end else begin
       cfg_wr <= do_write ? channel_select : 4'b0000;
       cfg_commit <= do_commit ? channel_select : 4'b0000;
-      if (do_write) begin
-        cfg_addr <= op_addr;
-        cfg_wdata <= op_data;
-      end
-      if (do_commit) begin
-        cfg_tag <= op_data;
-      end
-      if (read_accept) begin
-        cfg_raddr <= op_addr;
-      end
+    end
+  end
+
+  clock_gate u_write_gate (
+    .clk    (clk),
+    .en     (!rst_n || do_write),
+    .test_en(scan_en),
+    .gclk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_addr <= '0;
+      cfg_wdata <= '0;
+    end else if (do_write) begin
+      cfg_addr <= op_addr;
+      cfg_wdata <= op_data;
+    end
+  end
+
+  clock_gate u_commit_gate (
+    .clk    (clk),
+    .en     (!rst_n || do_commit),
+    .test_en(scan_en),
+    .gclk   (commit_clk)
+  );
+
+  always_ff @(posedge commit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_tag <= '0;
+    end else if (do_commit) begin
+      cfg_tag <= op_data;
     end
   end
 
   // soft resets, 16 cycles each
-  logic       soft_reset_write;
+  logic            soft_reset_write;
   logic [4:0][3:0] soft_reset_count;
+  logic            soft_reset_clk;
 
   assign soft_reset_write = do_write && is_global && (op_addr == ADDR_SOFT_RESET);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_soft_reset_gate (
+    .clk    (clk),
+    .en     (!rst_n || soft_reset_write || (|soft_reset)),
+    .test_en(scan_en),
+    .gclk   (soft_reset_clk)
+  );
+
+  always_ff @(posedge soft_reset_clk or negedge rst_n) begin
     if (!rst_n) begin
       soft_reset <= '0;
       soft_reset_count <= '0;
@@ -125,17 +163,6 @@ module config_regs #(
     end
   end
 
-  // read drops
-  logic [15:0] read_drops;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      read_drops <= '0;
-    end else if (read_drop && (read_drops != 16'hFFFF)) begin
-      read_drops <= read_drops + 16'd1;
-    end
-  end
-
   // metal revision
   logic [3:0] metal_revision;
 
@@ -144,20 +171,32 @@ module config_regs #(
   metal_option #(.VALUE(METAL_REVISION[2])) u_metal_2 (.value(metal_revision[2]));
   metal_option #(.VALUE(METAL_REVISION[3])) u_metal_3 (.value(metal_revision[3]));
 
-  // read pipeline
+  // read pipeline; between reads cfg_raddr rests on 0x80, where every channel
+  // reads 0, so that the channels' read multiplexers stay still and their
+  // read registers are clocked only for a read
+  logic        read_clk;
   logic        read_address_stage;
   logic        read_data_stage;
   logic        read_global;
   logic [1:0]  read_channel;
   logic [7:0]  read_addr;
   logic [15:0] global_rdata;
+  logic [15:0] read_drops;
 
   assign read_busy = readback_valid || read_address_stage || read_data_stage;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_read_gate (
+    .clk    (clk),
+    .en     (!rst_n || do_read || read_address_stage || read_data_stage),
+    .test_en(scan_en),
+    .gclk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_address_stage <= 1'b0;
       read_data_stage <= 1'b0;
+      cfg_raddr <= ADDR_PARKED;
       read_global <= 1'b0;
       read_channel <= '0;
       read_addr <= '0;
@@ -165,6 +204,7 @@ module config_regs #(
     end else begin
       read_address_stage <= read_accept;
       read_data_stage <= read_address_stage;
+      cfg_raddr <= read_accept ? op_addr : ADDR_PARKED;
       if (read_accept) begin
         read_global <= is_global;
         read_channel <= is_all ? 2'd0 : op_target[1:0];
@@ -181,22 +221,46 @@ module config_regs #(
     end
   end
 
-  // holding register
+  // read drops
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_drops <= '0;
+    end else if (read_drop && (read_drops != 16'hFFFF)) begin
+      read_drops <= read_drops + 16'd1;
+    end
+  end
+
+  // holding register; an address from 0x80 up reads 0 on every target, and
+  // global_rdata holds that 0 while the channels keep their last value
   logic [15:0] read_value;
   logic [2:0]  read_target_field;
+  logic        readback_clk;
 
-  assign read_value = read_global ? global_rdata : cfg_rdata[read_channel];
+  assign read_value = (read_global || read_addr[7]) ? global_rdata : cfg_rdata[read_channel];
   assign read_target_field = read_global ? TARGET_GLOBAL : {1'b0, read_channel};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       readback_valid <= 1'b0;
-      readback_data <= '0;
     end else if (read_data_stage) begin
       readback_valid <= 1'b1;
-      readback_data <= {read_global ? 2'd0 : read_channel, 2'd1, read_target_field, 1'b0, read_addr, 32'h0, read_value};
     end else if (readback_ready) begin
       readback_valid <= 1'b0;
+    end
+  end
+
+  clock_gate u_readback_gate (
+    .clk    (clk),
+    .en     (!rst_n || read_data_stage),
+    .test_en(scan_en),
+    .gclk   (readback_clk)
+  );
+
+  always_ff @(posedge readback_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      readback_data <= '0;
+    end else if (read_data_stage) begin
+      readback_data <= {read_global ? 2'd0 : read_channel, 2'd1, read_target_field, 1'b0, read_addr, 32'h0, read_value};
     end
   end
 
