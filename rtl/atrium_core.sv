@@ -187,8 +187,17 @@ module atrium_core #(
   logic [3:0]       rec_ready;
   logic [3:0]       credit_return;
 
-  // the channels reset themselves asynchronously from this, so it leaves a flop rather than a gate
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  // the channels reset themselves asynchronously from this, so it comes straight from a flop
+  logic soft_reset_clk;
+
+  clock_gate u_soft_reset_gate (
+    .clk    (core_clk),
+    .en     (!core_rst_n || (|cfg_soft_reset[3:0]) || mbist_hold || (|channel_soft_reset)),
+    .test_en(scan_en),
+    .gclk   (soft_reset_clk)
+  );
+
+  always_ff @(posedge soft_reset_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       channel_soft_reset <= '0;
     end else begin
