@@ -2153,6 +2153,17 @@ goes unseen, and this run finds it. ``make mbist-fault`` runs it on the RTL.
 ``make gate-mbist`` runs ``mbist`` and ``mbist_fault`` on the routed
 netlist, in 24 s with ``-j2``. Both pass on the current netlist.
 
+The runs with ``+gates_open`` need ``tests/bench/gates_open.sv`` beside the
+bench. It is bound into every clock gate cell, finds its gate from its path,
+which the RTL and a flat netlist share, and holds open the 32 gates of the
+record and configuration paths whose banks keep their own load condition,
+so that those banks are clocked in every cycle. ``random``, ``config``,
+``readback``, ``linkreset``, ``resets`` and ``mbist`` must then pass as they
+do with working gates, and a run fails if any listed gate is missing. With
+the load condition of the link receiver's packet decoder removed, ``random``
+still passes and its run with ``+gates_open`` fails. The runs are extra
+benches of the sign-off, counted for coverage and mutants.
+
 Resets
 ------
 

@@ -41,6 +41,13 @@ top = "atrium_tb"
 files = ["tb/atrium_tb.sv", "tb/sram_fault.sv"]
 plusargs = ["+test=mbist_fault"]
 
+# the record and configuration paths with their clock gates held open by a
+# bound module: every gated bank there must still load on its own condition
+[[extra_bench]]
+top = "atrium_tb"
+files = ["tb/atrium_tb.sv", "tests/bench/gates_open.sv"]
+plusargs = ["+test=random +gates_open", "+test=config +gates_open", "+test=readback +gates_open", "+test=linkreset +gates_open", "+test=resets +gates_open", "+test=mbist +gates_open"]
+
 # modes
 [[mode]]
 name = "func"
