@@ -602,6 +602,10 @@ into ``core_clk``. ``config_regs`` executes one operation per core cycle. A
 write goes onto the broadcast write bus, with a qualified write strobe per
 channel. A read loads the readback holding register if it is empty, and is
 otherwise dropped and counted. A commit goes to the channels it targets.
+Between reads the channels' read address rests at 0x80, which every channel
+reads as 0, so their read multiplexers stay still and their read registers
+are clocked only for a read. A read from 0x80 up takes its 0 from the
+global read register.
 
 
 Memories and MBIST
