@@ -32,8 +32,39 @@ module engine_lane (
     endcase
   end
 
-  // the gain factor borrows the multiplier in the fill cycles
+  // both stages are clocked only while they hold or take a nonzero value;
+  // a weight of 0 leaves a product of 0 one cycle later
+  logic weight_live;
+  logic product_live;
+  logic weight_clk;
+  logic product_clk;
+
+  assign weight_live = weight_q != '0;
+
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product_live <= 1'b0;
+    end else begin
+      product_live <= weight_live;
+    end
+  end
+
+  clock_gate u_weight_gate (
+    .clk    (clk),
+    .en     (!rst_n || load_factor || enable || weight_live),
+    .test_en(scan_en),
+    .gclk   (weight_clk)
+  );
+
+  clock_gate u_product_gate (
+    .clk    (clk),
+    .en     (!rst_n || weight_live || product_live),
+    .test_en(scan_en),
+    .gclk   (product_clk)
+  );
+
+  // the gain factor borrows the multiplier in the fill cycles
+  always_ff @(posedge weight_clk or negedge rst_n) begin
     if (!rst_n) begin
       weight_q <= '0;
     end else if (load_factor) begin
@@ -44,7 +75,7 @@ module engine_lane (
   end
 
   // amplitude times weight, rounded in the next stage
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge product_clk or negedge rst_n) begin
     if (!rst_n) begin
       product <= '0;
     end else begin

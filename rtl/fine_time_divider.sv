@@ -26,7 +26,17 @@ module fine_time_divider (
   assign difference = shifted - {1'b0, divisor_q};
   assign fits = ~difference[18];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // clocked from the start to the last quotient bit
+  logic divide_clk;
+
+  clock_gate u_divide_gate (
+    .clk    (clk),
+    .en     (!rst_n || start || busy),
+    .test_en(scan_en),
+    .gclk   (divide_clk)
+  );
+
+  always_ff @(posedge divide_clk or negedge rst_n) begin
     if (!rst_n) begin
       remainder <= '0;
       quotient <= '0;

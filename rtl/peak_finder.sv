@@ -12,6 +12,7 @@ module peak_finder (
   input  logic [1:0]         claimed_start,
   input  logic               lookahead_ready,
   input  logic               finish,
+  input  logic               finish_clk,
   input  logic [3:0][15:0]   lookahead,
   output logic               peak_valid,
   output logic [7:0]         peak_index,
@@ -78,15 +79,33 @@ module peak_finder (
       previous_high <= '0;
       previous_rise <= 1'b0;
       previous_above <= 1'b0;
-      best <= '0;
     end else if (step) begin
       previous_low <= sample_low;
       previous_high <= sample_high;
       previous_rise <= odd_rise;
       previous_above <= high_above;
-      if (first || (step_winner.valid && (!best.valid || step_winner.value > best.value))) begin
-        best <= step_winner;
-      end
+    end
+  end
+
+  // the best so far is clocked only on a step with a candidate; the value
+  // compare stays out of the enable to keep the gate's path short
+  logic best_update;
+  logic best_clk;
+
+  assign best_update = step && (first || (step_winner.valid && (!best.valid || step_winner.value > best.value)));
+
+  clock_gate u_best_gate (
+    .clk    (clk),
+    .en     (!rst_n || (step && (first || step_winner.valid))),
+    .test_en(scan_en),
+    .gclk   (best_clk)
+  );
+
+  always_ff @(posedge best_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      best <= '0;
+    end else if (best_update) begin
+      best <= step_winner;
     end
   end
 
@@ -112,7 +131,16 @@ module peak_finder (
     candidate_130.right = lookahead[3];
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic lookahead_clk;
+
+  clock_gate u_lookahead_gate (
+    .clk    (clk),
+    .en     (!rst_n || lookahead_ready),
+    .test_en(scan_en),
+    .gclk   (lookahead_clk)
+  );
+
+  always_ff @(posedge lookahead_clk or negedge rst_n) begin
     if (!rst_n) begin
       lookahead_best <= '0;
       first_rise <= 1'b0;
@@ -156,7 +184,8 @@ module peak_finder (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // finish_clk runs in the finishing step, from the engine's gate
+  always_ff @(posedge finish_clk or negedge rst_n) begin
     if (!rst_n) begin
       peak_valid <= 1'b0;
       peak_index <= '0;

@@ -54,6 +54,7 @@ module subtraction_engine #(
   localparam int T = TEMPLATE_LENGTH;
   localparam int CARRY_WORDS = ((T + 4) / 2) * 2;
   localparam int RING_STEPS = CARRY_WORDS / 2;
+  localparam int PAIRS = (T + 1) / 2;
   localparam logic [5:0] LAST_OFFSET = 6'(T - 1);
   localparam logic signed [9:0] LAST_INDEX = 10'(T);
   localparam logic [6:0] LANE_START = 7'd4;
@@ -175,10 +176,40 @@ module subtraction_engine #(
   assign ring_first = delayed ? 7'd4 : 7'd3;
   assign ring_done = 7'(ring_first + 7'(RING_STEPS));
 
+  logic sweeping;
+  logic sweep_begin;
+  logic search_finish;
+  logic step_wrap;
+  logic window_clk;
+
+  assign sweeping = (mode == PASS) || (mode == SWEEP);
+  assign sweep_begin = sweeping && (step == 7'd0);
+  assign search_finish = (mode == PASS) && (step == FINISH);
+  assign step_wrap = ((mode == PASS) && ((step == FINISH) || window_end)) || ((mode == SWEEP) && (step == ring_done));
+
+  // step counts in every cycle of a pass or sweep
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      mode <= IDLE;
       step <= '0;
+    end else if ((mode == IDLE) || step_wrap) begin
+      step <= '0;
+    end else if (sweeping) begin
+      step <= step + 7'd1;
+    end
+  end
+
+  // the rest of the sequencing and the window state change only outside a
+  // pass, in its last step and in the decision after it
+  clock_gate u_window_gate (
+    .clk    (clk),
+    .en     (!rst_n || (mode != PASS) || deciding || search_finish),
+    .test_en(scan_en),
+    .gclk   (window_clk)
+  );
+
+  always_ff @(posedge window_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mode <= IDLE;
       pass_number <= '0;
       first_pass <= 1'b0;
       deciding <= 1'b0;
@@ -186,7 +217,6 @@ module subtraction_engine #(
     end else begin
       case (mode)
         IDLE: begin
-          step <= '0;
           if (start_window) begin
             mode <= PASS;
             pass_number <= '0;
@@ -200,26 +230,19 @@ module subtraction_engine #(
         PASS: begin
           deciding <= 1'b0;
           if (step == FINISH) begin
-            step <= '0;
             deciding <= 1'b1;
             first_pass <= 1'b0;
-          end else begin
-            step <= step + 7'd1;
           end
           if (go_on) begin
             pass_number <= pass_number + 3'd1;
             sweep_peak <= 1'b1;
           end else if (window_end) begin
             mode <= IDLE;
-            step <= '0;
           end
         end
         SWEEP: begin
           if (step == ring_done) begin
             mode <= IDLE;
-            step <= '0;
-          end else begin
-            step <= step + 7'd1;
           end
         end
         default: begin
@@ -229,34 +252,25 @@ module subtraction_engine #(
     end
   end
 
-  logic sweeping;
-  logic sweep_begin;
-
-  assign sweeping = (mode == PASS) || (mode == SWEEP);
-  assign sweep_begin = sweeping && (step == 7'd0);
-
   // window bookkeeping
   logic [1:0] claim;
 
   assign claim = peak_index[1:0] + 2'd1;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge window_clk or negedge rst_n) begin
     if (!rst_n) begin
       next_window <= '0;
       claimed_start <= '0;
       claimed_next <= '0;
       left <= '0;
       carry_pending <= 1'b0;
-      carry_cleared <= 1'b1;
       dropped <= 1'b0;
       drop_count <= '0;
-      in_engine <= '0;
     end else begin
       if (drop_window) begin
         next_window <= next_window + 17'd1;
         claimed_start <= '0;
         left <= '0;
-        carry_cleared <= 1'b1;
         dropped <= 1'b1;
         if (drop_count != 16'hFFFF) begin
           drop_count <= drop_count + 16'd1;
@@ -270,10 +284,6 @@ module subtraction_engine #(
 
       if ((mode == SWEEP) && (step == ring_done)) begin
         carry_pending <= 1'b0;
-      end
-
-      if (first_pass && (step == ring_done)) begin
-        carry_cleared <= 1'b0;
       end
 
       if (record_found) begin
@@ -293,6 +303,21 @@ module subtraction_engine #(
           claimed_start <= claimed_next;
         end
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      carry_cleared <= 1'b1;
+      in_engine <= '0;
+    end else begin
+      if (drop_window) begin
+        carry_cleared <= 1'b1;
+      end
+
+      if (first_pass && (step == ring_done)) begin
+        carry_cleared <= 1'b0;
+      end
 
       case ({record_found, record_taken})
         2'b10: in_engine <= in_engine + 2'd1;
@@ -304,7 +329,16 @@ module subtraction_engine #(
 
   // records already handed to the record path keep their credits across a
   // channel soft reset, as they still return them when they leave the fifo
-  always_ff @(posedge clk or negedge config_rst_n) begin
+  logic credit_clk;
+
+  clock_gate u_credit_gate (
+    .clk    (clk),
+    .en     (!config_rst_n || credit_clear || record_taken || credit_return),
+    .test_en(scan_en),
+    .gclk   (credit_clk)
+  );
+
+  always_ff @(posedge credit_clk or negedge config_rst_n) begin
     if (!config_rst_n) begin
       in_record_path <= '0;
     end else if (credit_clear) begin
@@ -319,8 +353,19 @@ module subtraction_engine #(
   end
 
   // active set switch; template, offset and gains follow once pass 1 has
-  // carried the previous window's last peak, which still uses the old ones
-  always_ff @(posedge clk or negedge config_rst_n) begin
+  // carried the previous window's last peak, which still uses the old ones.
+  // The whole set shares one gate, open while a commit waits for an idle
+  // engine and until the template load has completed
+  logic set_clk;
+
+  clock_gate u_set_gate (
+    .clk    (clk),
+    .en     (!config_rst_n || (pending && (mode == IDLE)) || template_switch),
+    .test_en(scan_en),
+    .gclk   (set_clk)
+  );
+
+  always_ff @(posedge set_clk or negedge config_rst_n) begin
     if (!config_rst_n) begin
       threshold <= 16'sh0200;
       limit <= 4'd4;
@@ -341,7 +386,7 @@ module subtraction_engine #(
   // the flag sits on the chip reset, and a channel reset completes a load in
   // its first cycle, so that the set switched at the window start never
   // stays half loaded
-  always_ff @(posedge clk or negedge config_rst_n) begin
+  always_ff @(posedge set_clk or negedge config_rst_n) begin
     if (!config_rst_n) begin
       template_switch <= 1'b0;
     end else if (start_window && switch_now) begin
@@ -384,10 +429,36 @@ module subtraction_engine #(
     phase = slope_negative ? -signed'({1'b0, phase_magnitude}) : signed'({1'b0, phase_magnitude});
   end
 
-  logic signed [2:0] phase_q;
-  logic [2:0]        weight_now;
+  // template scale S = P * gain of the phase; the two lane multipliers are
+  // idle in the cycle after a decision and take one byte of the gain each
+  logic signed [2:0]  phase_q;
+  logic [2:0]         weight_now;
+  logic [1:0]         gain_stage;
+  logic               gain_bypass;
+  logic [15:0]        gain;
+  logic signed [25:0] product_low;
+  logic signed [25:0] product_high;
+  logic signed [16:0] gain_scaled;
+  logic signed [15:0] scale;
+  logic signed [15:0] lane_amplitude;
+  logic               gain_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // gains are held in the order of phases -2, -1, +1, +2
+  assign gain = gains[{!slope_negative, slope_negative ? (phase_magnitude == 2'd1) : (phase_magnitude == 2'd2)}];
+  assign lane_amplitude = gain_stage[0] ? peak_value : scale;
+
+  // P * G / 2^15 stays within 17 bits because G is below 2
+  assign gain_scaled = 17'(((34'(product_high) <<< 8) + 34'(product_low) + 34'sd16384) >>> 15);
+
+  // decision and the two cycles after it
+  clock_gate u_gain_gate (
+    .clk    (clk),
+    .en     (!rst_n || record_found || (gain_stage != 2'b00)),
+    .test_en(scan_en),
+    .gclk   (gain_clk)
+  );
+
+  always_ff @(posedge gain_clk or negedge rst_n) begin
     if (!rst_n) begin
       phase_q <= '0;
       weight_now <= '0;
@@ -397,25 +468,7 @@ module subtraction_engine #(
     end
   end
 
-  // template scale S = P * gain of the phase; the two lane multipliers are
-  // idle in the cycle after a decision and take one byte of the gain each
-  logic [1:0]         gain_stage;
-  logic               gain_bypass;
-  logic [15:0]        gain;
-  logic signed [25:0] product_low;
-  logic signed [25:0] product_high;
-  logic signed [16:0] gain_scaled;
-  logic signed [15:0] scale;
-  logic signed [15:0] lane_amplitude;
-
-  // gains are held in the order of phases -2, -1, +1, +2
-  assign gain = gains[{!slope_negative, slope_negative ? (phase_magnitude == 2'd1) : (phase_magnitude == 2'd2)}];
-  assign lane_amplitude = gain_stage[0] ? peak_value : scale;
-
-  // P * G / 2^15 stays within 17 bits because G is below 2
-  assign gain_scaled = 17'(((34'(product_high) <<< 8) + 34'(product_low) + 34'sd16384) >>> 15);
-
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gain_clk or negedge rst_n) begin
     if (!rst_n) begin
       gain_stage <= '0;
       gain_bypass <= 1'b1;
@@ -467,16 +520,21 @@ module subtraction_engine #(
   logic [7:0]         sample_now;
   logic [7:0]         sample_after;
   logic [1:0]         region_delay;
+  logic               template_near;
+  logic               lane_enable;
 
   assign carry_region = position <= LAST_INDEX;
   assign pair_index = carry_region ? (pair_position >>> 1) : ((pair_position >>> 1) - 10'sd64);
 
+  // outside these pairs both template words are 0, and so is the weight
+  assign template_near = (pair_index >= -10'sd1) && (pair_index < signed'(10'(PAIRS)));
+  assign lane_enable = use_template && template_near;
+
   template_store #(
     .TEMPLATE_LENGTH(T)
   ) u_template (
-    .clk       (clk),
+    .clk       (set_clk),
     .rst_n     (config_rst_n),
-    .scan_en   (scan_en),
     .load      (template_load),
     .staged    (staged_template),
     .pair_index(pair_index),
@@ -503,7 +561,7 @@ module subtraction_engine #(
     .clk          (clk),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
-    .enable       (use_template),
+    .enable       (lane_enable),
     .load_factor  (record_found),
     .factor       (gain[7:0]),
     .sample_now   (sample_now),
@@ -518,7 +576,7 @@ module subtraction_engine #(
     .clk          (clk),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
-    .enable       (use_template),
+    .enable       (lane_enable),
     .load_factor  (record_found),
     .factor       (gain[15:8]),
     .sample_now   (sample_after),
@@ -573,8 +631,18 @@ module subtraction_engine #(
     .head_high(head_high)
   );
 
-  // pass 1 takes the consumed carry a cycle later from these registers
-  always_ff @(posedge clk or negedge rst_n) begin
+  // pass 1 takes the consumed carry a cycle later from these registers,
+  // which hold 0 once the ring steps are over
+  logic subtract_clk;
+
+  clock_gate u_subtract_gate (
+    .clk    (clk),
+    .en     (!rst_n || (first_pass && (step <= ring_done))),
+    .test_en(scan_en),
+    .gclk   (subtract_clk)
+  );
+
+  always_ff @(posedge subtract_clk or negedge rst_n) begin
     if (!rst_n) begin
       subtract_low <= '0;
       subtract_high <= '0;
@@ -614,26 +682,36 @@ module subtraction_engine #(
     if (!rst_n) begin
       residual_low <= '0;
       residual_high <= '0;
+    end else if (lane_active) begin
+      residual_low <= saturate(difference_low);
+      residual_high <= saturate(difference_high);
+    end
+  end
+
+  // even pair of a word, held for its write
+  logic even_clk;
+
+  clock_gate u_even_gate (
+    .clk    (clk),
+    .en     (!rst_n || ((mode == PASS) && lane_pair[0])),
+    .test_en(scan_en),
+    .gclk   (even_clk)
+  );
+
+  always_ff @(posedge even_clk or negedge rst_n) begin
+    if (!rst_n) begin
       residual_even <= '0;
-    end else if (mode == PASS) begin
-      if (lane_active) begin
-        residual_low <= saturate(difference_low);
-        residual_high <= saturate(difference_high);
-      end
-      if (lane_pair[0]) begin
-        residual_even <= {residual_high, residual_low};
-      end
+    end else if ((mode == PASS) && lane_pair[0]) begin
+      residual_even <= {residual_high, residual_low};
     end
   end
 
   // search steps follow the lanes by one cycle
   logic [6:0] search_pair;
   logic       search_step;
-  logic       search_finish;
 
   assign search_pair = lane_pair - 7'd1;
   assign search_step = (mode == PASS) && (step > LANE_START) && (search_pair < 7'd64);
-  assign search_finish = (mode == PASS) && (step == FINISH);
 
   // look-ahead word, reduced in a later pass by carry words 0..3 as the first
   // two ring steps produce them (pass 1 has consumed its carry)
@@ -657,21 +735,47 @@ module subtraction_engine #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      lookahead <= '0;
       lookahead_ready <= 1'b0;
     end else begin
       lookahead_ready <= (mode == PASS) && (step == 7'd6);
-      if ((mode == PASS) && (step == (first_pass ? 7'd2 : 7'd3))) begin
-        lookahead <= a_rdata;
-      end else if (lookahead_update) begin
-        if (lookahead_upper) begin
-          lookahead[3:2] <= {saturate(reduced_high), saturate(reduced_low)};
-        end else begin
-          lookahead[1:0] <= {saturate(reduced_high), saturate(reduced_low)};
-        end
+    end
+  end
+
+  logic lookahead_take;
+  logic lookahead_clk;
+
+  assign lookahead_take = (mode == PASS) && (step == (first_pass ? 7'd2 : 7'd3));
+
+  clock_gate u_lookahead_gate (
+    .clk    (clk),
+    .en     (!rst_n || lookahead_take || lookahead_update),
+    .test_en(scan_en),
+    .gclk   (lookahead_clk)
+  );
+
+  always_ff @(posedge lookahead_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lookahead <= '0;
+    end else if (lookahead_take) begin
+      lookahead <= a_rdata;
+    end else if (lookahead_update) begin
+      if (lookahead_upper) begin
+        lookahead[3:2] <= {saturate(reduced_high), saturate(reduced_low)};
+      end else begin
+        lookahead[1:0] <= {saturate(reduced_high), saturate(reduced_low)};
       end
     end
   end
+
+  // last step of a pass, also the clock of the peak finder's result
+  logic finish_clk;
+
+  clock_gate u_finish_gate (
+    .clk    (clk),
+    .en     (!rst_n || search_finish),
+    .test_en(scan_en),
+    .gclk   (finish_clk)
+  );
 
   peak_finder u_peak (
     .clk            (clk),
@@ -687,6 +791,7 @@ module subtraction_engine #(
     .claimed_start  (claimed_start),
     .lookahead_ready(lookahead_ready),
     .finish         (search_finish),
+    .finish_clk     (finish_clk),
     .lookahead      (lookahead),
     .peak_valid     (peak_valid),
     .peak_index     (peak_index),
@@ -767,7 +872,7 @@ module subtraction_engine #(
   logic        found_saturated;
   logic        found_dropped;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge finish_clk or negedge rst_n) begin
     if (!rst_n) begin
       found_window <= '0;
       found_pass <= '0;

@@ -3,7 +3,6 @@ module template_store #(
 ) (
   input  logic                            clk,
   input  logic                            rst_n,
-  input  logic                            scan_en,
   input  logic                            load,
   input  logic [TEMPLATE_LENGTH-1:0][7:0] staged,
   input  logic signed [9:0]               pair_index,
@@ -13,21 +12,13 @@ module template_store #(
 
   localparam int PAIRS = (TEMPLATE_LENGTH + 1) / 2;
 
-  // active template; the gate also opens in reset so the registers clear
-  logic                            store_clk;
+  // active template, on the engine set's gated clock
   logic [TEMPLATE_LENGTH-1:0][7:0] active;
 
-  clock_gate u_store_gate (
-    .clk    (clk),
-    .en     (!rst_n || load),
-    .test_en(scan_en),
-    .gclk   (store_clk)
-  );
-
-  always_ff @(posedge store_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       active <= '0;
-    end else begin
+    end else if (load) begin
       active <= staged;
     end
   end
