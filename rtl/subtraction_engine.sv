@@ -491,10 +491,14 @@ module subtraction_engine #(
   logic              use_template;
   logic [6:0]        read_pair;
   logic              reading;
+  logic              template_used;
 
+  // pass 1 and a sweep use the template only for the carry, so the sweep
+  // stops there after the ring steps and leaves the lanes at rest
   assign carry_position = 10'sd128 - signed'({2'b00, peak_index}) + signed'({4'd0, offset});
   assign read_pair = step - (delayed ? 7'd2 : 7'd1);
-  assign reading = sweeping && (step >= (delayed ? 7'd2 : 7'd1)) && (read_pair < 7'd64);
+  assign template_used = delayed || (step < ring_done);
+  assign reading = sweeping && (step >= (delayed ? 7'd2 : 7'd1)) && (read_pair < 7'd64) && template_used;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -528,7 +532,7 @@ module subtraction_engine #(
 
   // outside these pairs both template words are 0, and so is the weight
   assign template_near = (pair_index >= -10'sd1) && (pair_index < signed'(10'(PAIRS)));
-  assign lane_enable = use_template && template_near;
+  assign lane_enable = use_template && template_near && template_used;
 
   template_store #(
     .TEMPLATE_LENGTH(T)
@@ -688,12 +692,16 @@ module subtraction_engine #(
     end
   end
 
-  // even pair of a word, held for its write
+  // even pair of a word, held for its write; the last pass of a window
+  // writes nothing, since no pass reads its residual
+  logic even_take;
   logic even_clk;
+
+  assign even_take = lane_active && lane_pair[0] && !last_pass;
 
   clock_gate u_even_gate (
     .clk    (clk),
-    .en     (!rst_n || ((mode == PASS) && lane_pair[0])),
+    .en     (!rst_n || even_take),
     .test_en(scan_en),
     .gclk   (even_clk)
   );
@@ -701,7 +709,7 @@ module subtraction_engine #(
   always_ff @(posedge even_clk or negedge rst_n) begin
     if (!rst_n) begin
       residual_even <= '0;
-    end else if ((mode == PASS) && lane_pair[0]) begin
+    end else if (even_take) begin
       residual_even <= {residual_high, residual_low};
     end
   end
@@ -849,7 +857,7 @@ module subtraction_engine #(
   end
 
   assign b_read = (mode == PASS) && !first_pass && step[0] && (step < 7'd64);
-  assign b_write = write_slot;
+  assign b_write = write_slot && !last_pass;
   assign b_addr = b_write ? {next_window[3:0], write_word} : {next_window[3:0], read_word};
   assign b_wdata = {residual_high, residual_low, residual_even};
 
