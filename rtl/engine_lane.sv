@@ -3,6 +3,7 @@ module engine_lane (
   input  logic               rst_n,
   input  logic               scan_en,
   input  logic               enable,
+  input  logic               in_template,
   input  logic               load_factor,
   input  logic [7:0]         factor,
   input  logic [7:0]         sample_now,
@@ -33,7 +34,8 @@ module engine_lane (
   end
 
   // both stages are clocked only while they hold or take a nonzero value;
-  // a weight of 0 leaves a product of 0 one cycle later
+  // outside the template the weight is 0, and a weight of 0 leaves a
+  // product of 0 one cycle later
   logic weight_live;
   logic product_live;
   logic weight_clk;
@@ -51,7 +53,7 @@ module engine_lane (
 
   clock_gate u_weight_gate (
     .clk    (clk),
-    .en     (!rst_n || load_factor || enable || weight_live),
+    .en     (!rst_n || load_factor || (enable && in_template) || weight_live),
     .test_en(scan_en),
     .gclk   (weight_clk)
   );

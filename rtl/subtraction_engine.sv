@@ -352,10 +352,8 @@ module subtraction_engine #(
     end
   end
 
-  // active set switch; template, offset and gains follow once pass 1 has
-  // carried the previous window's last peak, which still uses the old ones.
-  // The whole set shares one gate, open while a commit waits for an idle
-  // engine and until the template load has completed
+  // one gate for the whole engine set, open while a commit waits for an
+  // idle engine and until the template load is done
   logic set_clk;
 
   clock_gate u_set_gate (
@@ -365,6 +363,8 @@ module subtraction_engine #(
     .gclk   (set_clk)
   );
 
+  // active set switch; template, offset and gains follow once pass 1 has
+  // carried the previous window's last peak, which still uses the old ones
   always_ff @(posedge set_clk or negedge config_rst_n) begin
     if (!config_rst_n) begin
       threshold <= 16'sh0200;
@@ -530,9 +530,9 @@ module subtraction_engine #(
   assign carry_region = position <= LAST_INDEX;
   assign pair_index = carry_region ? (pair_position >>> 1) : ((pair_position >>> 1) - 10'sd64);
 
-  // outside these pairs both template words are 0, and so is the weight
+  // outside these pairs both template words are 0
   assign template_near = (pair_index >= -10'sd1) && (pair_index < signed'(10'(PAIRS)));
-  assign lane_enable = use_template && template_near && template_used;
+  assign lane_enable = use_template && template_used;
 
   template_store #(
     .TEMPLATE_LENGTH(T)
@@ -566,6 +566,7 @@ module subtraction_engine #(
     .rst_n        (rst_n),
     .scan_en      (scan_en),
     .enable       (lane_enable),
+    .in_template  (template_near),
     .load_factor  (record_found),
     .factor       (gain[7:0]),
     .sample_now   (sample_now),
@@ -581,6 +582,7 @@ module subtraction_engine #(
     .rst_n        (rst_n),
     .scan_en      (scan_en),
     .enable       (lane_enable),
+    .in_template  (template_near),
     .load_factor  (record_found),
     .factor       (gain[15:8]),
     .sample_now   (sample_after),
