@@ -198,11 +198,11 @@ module subtraction_engine #(
     end
   end
 
-  // the rest of the sequencing and the window state change only outside a
-  // pass, in its last step and in the decision after it
+  // the rest of the sequencing and the window state change only while
+  // idle, in the last step of a pass or sweep and in a pass's decision
   clock_gate u_window_gate (
     .clk    (clk),
-    .en     (!rst_n || (mode != PASS) || deciding || search_finish),
+    .en     (!rst_n || !sweeping || step_wrap || deciding),
     .test_en(scan_en),
     .gclk   (window_clk)
   );
