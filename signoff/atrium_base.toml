@@ -48,6 +48,13 @@ top = "atrium_tb"
 files = ["tb/atrium_tb.sv", "tests/bench/gates_open.sv"]
 plusargs = ["+test=random +gates_open", "+test=config +gates_open", "+test=readback +gates_open", "+test=linkreset +gates_open", "+test=resets +gates_open", "+test=mbist +gates_open"]
 
+# the engines' gated banks start away from their reset values while rst_n is
+# low from time zero, so a gate that stays shut in reset fails the run
+[[extra_bench]]
+top = "atrium_tb"
+files = ["tb/atrium_tb.sv", "tests/bench/engine_start.sv"]
+plusargs = ["+test=readback"]
+
 # modes
 [[mode]]
 name = "func"
