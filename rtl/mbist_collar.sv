@@ -22,6 +22,20 @@ module mbist_collar (
   output logic        fail
 );
 
+  // collar clock, from the clear or the rise of bist_en until the guard has
+  // fallen after the test. It opens on bist_en straight from the bus, so the
+  // guard still rises in the same cycle as the bus register.
+  logic bist_clk;
+  logic func_block;
+  logic clear_bus;
+
+  clock_gate u_bist_gate (
+    .clk    (clk),
+    .en     (!rst_n || bist_en || bist_clear || func_block || clear_bus),
+    .test_en(scan_en),
+    .gclk   (bist_clk)
+  );
+
   // broadcast bus register
   logic       mode_bus;
   logic       valid_bus;
@@ -30,9 +44,8 @@ module mbist_collar (
   logic [8:0] addr_bus;
   logic       one_bus;
   logic       checker_bus;
-  logic       clear_bus;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge bist_clk or negedge rst_n) begin
     if (!rst_n) begin
       mode_bus <= 1'b0;
       valid_bus <= 1'b0;
@@ -57,11 +70,10 @@ module mbist_collar (
   // sram pin registers
   // A_BIST_EN lags the bus register by a cycle, so every change is known a
   // cycle ahead and both enables are dropped around it straight from flops
-  logic func_block;
   logic one_pin;
   logic checker_pin;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge bist_clk or negedge rst_n) begin
     if (!rst_n) begin
       sram_bist_en <= 1'b0;
       func_block <= 1'b0;
@@ -102,31 +114,46 @@ module mbist_collar (
   logic       checker_cmp;
   logic       odd_data;
   logic       odd_cmp;
+  logic       check_clk;
   logic [63:0] dout_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge bist_clk or negedge rst_n) begin
     if (!rst_n) begin
       check_data <= 1'b0;
       check_cmp <= 1'b0;
       one_data <= 1'b0;
-      one_cmp <= 1'b0;
       checker_data <= 1'b0;
-      checker_cmp <= 1'b0;
       odd_data <= 1'b0;
-      odd_cmp <= 1'b0;
     end else begin
       check_data <= sram_bist_men & sram_bist_ren & ~sram_bist_wen;
       check_cmp <= check_data;
       one_data <= one_pin;
-      one_cmp <= one_data;
       checker_data <= checker_pin;
-      checker_cmp <= checker_data;
       odd_data <= sram_bist_addr[0];
+    end
+  end
+
+  // compare stage, clocked in the cycle after a read
+  clock_gate u_check_gate (
+    .clk    (clk),
+    .en     (!rst_n || check_data),
+    .test_en(scan_en),
+    .gclk   (check_clk)
+  );
+
+  always_ff @(posedge check_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      one_cmp <= 1'b0;
+      checker_cmp <= 1'b0;
+      odd_cmp <= 1'b0;
+    end else begin
+      one_cmp <= one_data;
+      checker_cmp <= checker_data;
       odd_cmp <= odd_data;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge check_clk) begin
     dout_q <= sram_dout;
   end
 
@@ -138,7 +165,7 @@ module mbist_collar (
   assign expected_odd = one_cmp ^ (checker_cmp & odd_cmp);
   assign expected = {32{expected_odd, expected_even}};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge bist_clk or negedge rst_n) begin
     if (!rst_n) begin
       fail <= 1'b0;
     end else if (clear_bus) begin

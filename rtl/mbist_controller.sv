@@ -79,7 +79,17 @@ module mbist_controller (
 
   assign start_request = start_rise || start_held;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // controller clock, stopped in IDLE until a start
+  logic run_clk;
+
+  clock_gate u_run_gate (
+    .clk    (clk),
+    .en     (!rst_n || start_request || (state != IDLE)),
+    .test_en(scan_en),
+    .gclk   (run_clk)
+  );
+
+  always_ff @(posedge run_clk or negedge rst_n) begin
     if (!rst_n) begin
       start_held <= 1'b0;
     end else begin
@@ -93,7 +103,7 @@ module mbist_controller (
   assign last_addr = descending ? (addr == 9'd0) : (addr == 9'd511);
   assign element_end = last_addr && (single_op || second_op);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge run_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
       wait_count <= '0;
@@ -204,7 +214,7 @@ module mbist_controller (
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge run_clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_op_valid <= 1'b0;
       bist_op_write <= 1'b0;
