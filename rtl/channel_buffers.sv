@@ -33,15 +33,38 @@ module channel_buffers (
   output logic [1:0]         bist_fail
 );
 
-  // stream position and per-window saturation
+  // stream position and per-window saturation; a window's flag takes a
+  // sample only at the window's start or when the sample clipped
   logic [10:0] input_index;
+  logic        index_clk;
+  logic        saturation_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_index_gate (
+    .clk    (clk),
+    .en     (!rst_n || in_valid),
+    .test_en(scan_en),
+    .gclk   (index_clk)
+  );
+
+  always_ff @(posedge index_clk or negedge rst_n) begin
     if (!rst_n) begin
       input_index <= '0;
-      saturated_windows <= '0;
     end else if (in_valid) begin
       input_index <= input_index + 11'd1;
+    end
+  end
+
+  clock_gate u_saturation_gate (
+    .clk    (clk),
+    .en     (!rst_n || (in_valid && ((input_index[6:0] == 7'd0) || in_saturated))),
+    .test_en(scan_en),
+    .gclk   (saturation_clk)
+  );
+
+  always_ff @(posedge saturation_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      saturated_windows <= '0;
+    end else if (in_valid) begin
       if (input_index[6:0] == 7'd0) begin
         saturated_windows[input_index[10:7]] <= in_saturated;
       end else if (in_saturated) begin
@@ -75,6 +98,8 @@ module channel_buffers (
   // the engine leaves a cycle free
   logic        word_done;
   logic        word_clk;
+  logic        count_clk;
+  logic        a_address_clk;
   logic        write_pending;
   logic        a_men;
   logic        a_wen;
@@ -98,22 +123,18 @@ module channel_buffers (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pending <= 1'b0;
-      words_written <= '0;
       a_men <= 1'b0;
       a_wen <= 1'b0;
       a_ren <= 1'b0;
-      a_pin_addr <= '0;
     end else begin
       if (a_read) begin
         a_men <= 1'b1;
         a_wen <= 1'b0;
         a_ren <= 1'b1;
-        a_pin_addr <= a_addr;
       end else if (write_pending) begin
         a_men <= 1'b1;
         a_wen <= 1'b1;
         a_ren <= 1'b0;
-        a_pin_addr <= words_written[8:0];
       end else begin
         a_men <= 1'b0;
         a_wen <= 1'b0;
@@ -124,9 +145,40 @@ module channel_buffers (
       end else if (!a_read) begin
         write_pending <= 1'b0;
       end
-      if (write_pending && !a_read) begin
-        words_written <= words_written + 21'd1;
-      end
+    end
+  end
+
+  // the count's own enable waits for the engine's read request, which comes
+  // late in the cycle, so its gate opens on the pending word alone
+  clock_gate u_count_gate (
+    .clk    (clk),
+    .en     (!rst_n || write_pending),
+    .test_en(scan_en),
+    .gclk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      words_written <= '0;
+    end else if (write_pending && !a_read) begin
+      words_written <= words_written + 21'd1;
+    end
+  end
+
+  clock_gate u_deconv_address_gate (
+    .clk    (clk),
+    .en     (!rst_n || a_read || write_pending),
+    .test_en(scan_en),
+    .gclk   (a_address_clk)
+  );
+
+  always_ff @(posedge a_address_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      a_pin_addr <= '0;
+    end else if (a_read) begin
+      a_pin_addr <= a_addr;
+    end else if (write_pending) begin
+      a_pin_addr <= words_written[8:0];
     end
   end
 
