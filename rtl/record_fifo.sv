@@ -48,45 +48,77 @@ module record_fifo (
   assign do_write = in_valid && in_ready;
   assign do_read = !hold && !empty && !do_write && (in_flight < 3'd2);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      write_ptr <= '0;
-      read_ptr <= '0;
-    end else if (flush) begin
-      write_ptr <= '0;
-      read_ptr <= '0;
-    end else begin
-      if (do_write) begin
-        write_ptr <= write_ptr + 10'd1;
-      end
-      if (do_read) begin
-        read_ptr <= read_ptr + 10'd1;
-      end
-    end
-  end
-
-  // sram requests leave from registers
+  // the flush after MBIST must reach both pointers, which the hold may have
+  // left unequal, or the test's data would leave as records
+  logic        write_clk;
+  logic        access_clk;
   logic        sram_request;
   logic        sram_write;
   logic [8:0]  sram_addr;
   logic [63:0] sram_din;
   logic [63:0] sram_dout;
 
+  clock_gate u_write_gate (
+    .clk    (clk),
+    .en     (!rst_n || flush || do_write),
+    .test_en(scan_en),
+    .gclk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_ptr <= '0;
+    end else if (flush) begin
+      write_ptr <= '0;
+    end else if (do_write) begin
+      write_ptr <= write_ptr + 10'd1;
+    end
+  end
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sram_din <= '0;
+    end else if (do_write) begin
+      sram_din <= in_data;
+    end
+  end
+
+  // the address is taken only for an access
+  clock_gate u_access_gate (
+    .clk    (clk),
+    .en     (!rst_n || flush || do_read || do_write),
+    .test_en(scan_en),
+    .gclk   (access_clk)
+  );
+
+  always_ff @(posedge access_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_ptr <= '0;
+    end else if (flush) begin
+      read_ptr <= '0;
+    end else if (do_read) begin
+      read_ptr <= read_ptr + 10'd1;
+    end
+  end
+
+  always_ff @(posedge access_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sram_addr <= '0;
+    end else if (do_read || do_write) begin
+      sram_addr <= do_read ? read_ptr[8:0] : write_ptr[8:0];
+    end
+  end
+
+  // sram requests leave from registers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sram_request <= 1'b0;
       sram_write <= 1'b0;
       request_read <= 1'b0;
-      sram_addr <= '0;
-      sram_din <= '0;
     end else begin
       sram_request <= (do_read || do_write) && !flush;
       sram_write <= do_write && !flush;
       request_read <= do_read && !flush;
-      sram_addr <= do_read ? read_ptr[8:0] : write_ptr[8:0];
-      if (do_write) begin
-        sram_din <= in_data;
-      end
     end
   end
 
@@ -163,7 +195,6 @@ module record_fifo (
       dout_pending <= 1'b0;
       stage_valid <= 1'b0;
       out_valid <= 1'b0;
-      out_data <= '0;
       credit_return <= '0;
     end else if (flush) begin
       dout_pending <= 1'b0;
@@ -179,11 +210,28 @@ module record_fifo (
       end
       if (stage_move) begin
         out_valid <= 1'b1;
-        out_data <= stage_data;
       end else if (out_pop) begin
         out_valid <= 1'b0;
       end
       credit_return <= {4{stage_move}} & (4'b0001 << stage_data[63:62]);
+    end
+  end
+
+  // output register
+  logic out_clk;
+
+  clock_gate u_out_gate (
+    .clk    (clk),
+    .en     (!rst_n || stage_move),
+    .test_en(scan_en),
+    .gclk   (out_clk)
+  );
+
+  always_ff @(posedge out_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_data <= '0;
+    end else if (stage_move && !flush) begin
+      out_data <= stage_data;
     end
   end
 
