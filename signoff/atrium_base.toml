@@ -55,6 +55,14 @@ top = "atrium_tb"
 files = ["tb/atrium_tb.sv", "tests/bench/engine_start.sv"]
 plusargs = ["+test=readback"]
 
+# clock gate activity in the workload: the MBIST logic keeps its clocks
+# stopped with no test, and the other gates of the SRAM buffers and the
+# record FIFO run in at most 0.55 of the flash burst's core cycles
+[[extra_bench]]
+top = "atrium_tb"
+files = ["tb/atrium_tb.sv", "tests/bench/clock_activity.sv"]
+plusargs = ["+test=workload"]
+
 # modes
 [[mode]]
 name = "func"
