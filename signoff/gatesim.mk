@@ -5,7 +5,7 @@ GATESIM_DIR ?= $(OWN_DIR)/gatesim
 GATE_NETLIST ?= build/layout/atrium.v
 FAULT_BENCH := tb/atrium_tb.sv tb/sram_fault.sv
 
-.PHONY: mbist-fault gate-mbist gate-mbist-pass gate-mbist-fault bench-random-start
+.PHONY: mbist-fault gate-mbist gate-mbist-pass gate-mbist-fault bench-random-start sram-accesses
 
 # $(call bench_passed,LOG) fails unless the bench ended its run with BENCH PASS
 bench_passed = grep -q '^BENCH PASS$$' $(1) && ! grep -q '^BENCH FAIL$$' $(1) \
@@ -56,3 +56,14 @@ bench-random-start:
 		done; \
 	done; \
 	exit $$status
+
+# functional accesses of each SRAM over the workload's flash burst, counted
+# by a model bound beside the bench; all nine must report
+sram-accesses:
+	$(call file_list,$(GATESIM_DIR)/sram-accesses.f,tb/atrium_tb.sv tests/bench/sram_accesses.sv $(RTL))
+	printf '%s\n' +test=workload >> $(GATESIM_DIR)/sram-accesses.f
+	$(call simulate,$(GATESIM_DIR)/sram-accesses.f,atrium_tb,1,$(GATESIM_DIR)/sram-accesses.log)
+	@$(call bench_passed,$(GATESIM_DIR)/sram-accesses.log)
+	@count=$$(grep -c '^sram accesses' $(GATESIM_DIR)/sram-accesses.log); \
+		grep -h '^sram accesses' $(GATESIM_DIR)/sram-accesses.log; \
+		test "$$count" -eq 9 || { echo "sram-accesses: $$count of 9 SRAMs reported"; exit 1; }
