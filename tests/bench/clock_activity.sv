@@ -6,10 +6,14 @@
 // or controller must keep its clock stopped from the release of rst_n until
 // mbist_start rises. A gate of the SRAM buffers or the record FIFO may run in
 // at most 0.55 of the core cycles of the workload's flash burst, above which
-// a gate costs more than it saves. Other gates are not checked.
+// a gate costs more than it saves. A gate in front of registers with a reset
+// must pass a clock edge while rst_n is low, since from a start in which a
+// reset synchronizer is low the reset acts only at an edge. Other gates are
+// not checked.
 package clock_activity_count;
   int idle_gates = 0;
   int duty_gates = 0;
+  int reset_gates = 0;
 endpackage
 
 module clock_activity (
@@ -24,6 +28,7 @@ module clock_activity (
 
   bit idle_gate = 1'b0;
   bit duty_gate = 1'b0;
+  bit reset_gate = 1'b0;
 
   function automatic bit contains(string text, string part);
     for (int i = 0; i + part.len() <= text.len(); i++)
@@ -34,13 +39,41 @@ module clock_activity (
 
   initial begin
     string path;
+    bit mine;
     path = $sformatf("%m");
-    idle_gate = contains(path, "u_bist_gate") || contains(path, "u_check_gate") || contains(path, "u_run_gate");
-    duty_gate = !idle_gate && (contains(path, "u_buffers.") || contains(path, "u_core.u_records."));
+    mine = contains(path, "u_buffers.") || contains(path, "u_core.u_records.") || contains(path, "u_core.u_mbist.");
+    idle_gate = mine && (contains(path, "u_bist_gate") || contains(path, "u_check_gate") || contains(path, "u_run_gate"));
+    duty_gate = mine && !idle_gate;
+    reset_gate = mine && (idle_gate || contains(path, "u_index_gate") || contains(path, "u_saturation_gate")
+      || contains(path, "u_count_gate") || contains(path, "u_deconv_address_gate") || contains(path, "u_write_gate")
+      || contains(path, "u_access_gate") || contains(path, "u_out_gate"));
     if (idle_gate)
       clock_activity_count::idle_gates++;
     if (duty_gate)
       clock_activity_count::duty_gates++;
+    if (reset_gate)
+      clock_activity_count::reset_gates++;
+  end
+
+  // during the reset, counting only edges from a known low, since a clock
+  // unknown at the start acts as a reset edge in simulation but not in silicon
+  int reset_edges = 0;
+  logic last_gclk = 1'bx;
+
+  always @(negedge atrium_tb.rst_n)
+    reset_edges = 0;
+
+  always @(gclk) begin
+    if (last_gclk === 1'b0 && gclk === 1'b1 && !atrium_tb.rst_n)
+      reset_edges++;
+    last_gclk = gclk;
+  end
+
+  always @(posedge atrium_tb.rst_n) begin
+    if (clock_activity_count::reset_gates == 0)
+      atrium_tb.fail($sformatf("%m: no gate in front of reset registers found"));
+    else if (reset_gate && reset_edges == 0)
+      atrium_tb.fail($sformatf("%m: clock stopped through the whole reset"));
   end
 
   // without a test
