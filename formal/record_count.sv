@@ -42,7 +42,7 @@ module record_count #(
     .clk              (clk),
     .rst_n            (rst_n),
     .config_rst_n     (config_rst_n),
-    .test_mode        (1'b0),
+    .scan_en          (1'b0),
     .a_read           (),
     .a_addr           (),
     .a_rdata          (a_rdata),
@@ -81,6 +81,7 @@ module record_count #(
   record_builder u_records (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (1'b0),
     .found         (found),
     .found_window  (found_window),
     .found_index   (found_index),

@@ -45,7 +45,7 @@ module record_credit #(
     .rst_n            (rst_n),
     .config_rst_n     (config_rst_n),
     .channel_reset    (channel_reset),
-    .test_mode        (1'b0),
+    .scan_en          (1'b0),
     .a_read           (),
     .a_addr           (),
     .a_rdata          (a_rdata),
@@ -84,6 +84,7 @@ module record_credit #(
   record_builder u_records (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (1'b0),
     .found         (found),
     .found_window  (found_window),
     .found_index   (found_index),

@@ -59,6 +59,7 @@ module record_wait #(
   mbist_controller u_mbist (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (1'b0),
     .start         (mbist_start),
     .bist_en       (bist_en),
     .bist_op_valid (bist_op_valid),
@@ -92,6 +93,7 @@ module record_wait #(
   config_regs u_config (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (1'b0),
     .op_valid       (op_valid),
     .op_ready       (op_ready),
     .op_kind        (op_kind),
@@ -145,6 +147,7 @@ module record_wait #(
     record_builder u_records (
       .clk            (clk),
       .rst_n          (channel_rst_n[i]),
+      .scan_en        (1'b0),
       .found          (found[i]),
       .found_window   (found_window[i]),
       .found_index    (found_index[i]),
@@ -176,6 +179,7 @@ module record_wait #(
   record_arbiter u_arbiter (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (1'b0),
     .hold           (mbist_hold),
     .flush          (mbist_flush),
     .ch_valid       (rec_valid),
@@ -198,7 +202,7 @@ module record_wait #(
   record_fifo u_records (
     .clk           (clk),
     .rst_n         (core_rst_n),
-    .test_mode     (test_mode),
+    .scan_en       (1'b0),
     .hold          (mbist_hold),
     .flush         (mbist_flush),
     .in_valid      (fifo_in_valid),
