@@ -1067,6 +1067,247 @@ stands in the table below with its reason, and ``make clock-gating``
 fails on a bank of the synthesized netlist that has no gate and no row,
 or on a row whose flop count differs.
 
+.. list-table:: Registers without a clock gate
+   :header-rows: 1
+   :widths: 44 8 12 36
+
+   * - Bank
+     - Flops
+     - Class
+     - Reason
+   * - ``u_core.u_*_rst.stages``
+     - 6
+     - synchronizer
+     - reset synchronizer of each clock root
+   * - ``u_core.u_ch*.u_*_reset.stages``
+     - 16
+     - synchronizer
+     - channel reset synchronizers of ``core_clk`` and ``adc_clk``
+   * - ``u_core.u_ch*.u_soft_reset_sync.*``
+     - 8
+     - synchronizer
+     - soft reset into ``adc_clk``
+   * - ``u_core.u_ch*.u_overflow_sync.*``
+     - 8
+     - synchronizer
+     - FIFO overflow flag into ``core_clk``
+   * - ``u_core.u_ch*.u_fifo.u_*.*``
+     - 80
+     - synchronizer
+     - sample FIFO pointer and running flag synchronizers
+   * - ``u_core.u_link_rx.u_op_fifo.u_*_sync.*``
+     - 20
+     - synchronizer
+     - operation FIFO pointer and running flag synchronizers
+   * - ``u_core.u_link_tx.u_fifo.u_*_sync.*``
+     - 20
+     - synchronizer
+     - record FIFO pointer and running flag synchronizers
+   * - ``u_core.u_link_tx.u_ack_sync.*``
+     - 2
+     - synchronizer
+     - soft reset acknowledge into ``core_clk``
+   * - ``u_core.u_link_tx.u_request_sync.*``
+     - 2
+     - synchronizer
+     - soft reset request into ``link_clk``
+   * - ``u_core.u_mbist.u_start_sync.*``
+     - 2
+     - synchronizer
+     - ``mbist_start`` pin
+   * - ``u_core.u_timebase.u_flash_sync.*``
+     - 2
+     - synchronizer
+     - ``flash_gate`` pin
+   * - ``u_core.u_ch*.u_capture.*_rise``
+     - 60
+     - every cycle
+     - capture of each ``adc_clk`` edge, and the flash bit
+   * - ``u_core.u_ch*.u_capture.high_fall``
+     - 28
+     - every cycle
+     - falling-edge capture of each sample
+   * - ``u_core.u_ch*.u_capture.started``
+     - 12
+     - narrow
+     - three flops a channel
+   * - ``u_core.u_ch*.u_fifo.wr_*``
+     - 36
+     - every cycle
+     - write pointer, one push each ``adc_clk`` cycle
+   * - ``u_core.u_ch*.u_fifo.overflow``
+     - 4
+     - narrow
+     - one flop a channel
+   * - ``u_core.u_ch*.u_fifo.spacing``
+     - 4
+     - narrow
+     - one flop a channel
+   * - ``u_core.u_ch*.u_fifo.rd_running``
+     - 4
+     - narrow
+     - one flop a channel
+   * - ``u_core.u_ch*.stream_*``
+     - 8
+     - narrow
+     - sample strobes, one flop each a channel
+   * - ``u_core.u_ch*.overflow_seen``
+     - 4
+     - narrow
+     - one flop a channel
+   * - ``u_core.u_ch*.u_restorer.*``
+     - 8
+     - narrow
+     - output strobe and tracking flag, one flop each
+   * - ``u_core.u_ch*.u_shaper.window_flight``
+     - 12
+     - every cycle
+     - window flag pipeline, three flops
+   * - ``u_core.u_ch*.u_shaper.saturated_delay``
+     - 12
+     - every cycle
+     - saturation flag pipeline, three flops
+   * - ``u_core.u_ch*.u_shaper.u_section*``
+     - 24
+     - narrow
+     - stage strobes of each section, one flop each
+   * - ``u_core.u_ch*.u_buffers.b_pin_addr``
+     - 36
+     - most cycles
+     - SRAM B address, loads in 0.76 of the cycles
+   * - ``u_core.u_ch*.u_buffers.?_?en``
+     - 24
+     - narrow
+     - SRAM enable strobes, one flop each
+   * - ``u_core.u_ch*.u_buffers.?_capture``
+     - 8
+     - narrow
+     - read capture strobes, the read gates' own enables
+   * - ``u_core.u_ch*.u_buffers.write_pending``
+     - 4
+     - narrow
+     - one flop a channel
+   * - ``u_core.u_ch*.u_engine.step``
+     - 28
+     - every cycle
+     - pass step counter, running in 0.99 of the cycles
+   * - ``u_core.u_ch*.u_engine.residual_*``
+     - 128
+     - most cycles
+     - residual words, loaded in 0.87 of the cycles
+   * - ``u_core.u_ch*.u_engine.u_peak.previous_high``
+     - 64
+     - most cycles
+     - search history, loaded in 0.87 of the cycles
+   * - ``u_core.u_ch*.u_engine.u_peak.previous_low``
+     - 64
+     - most cycles
+     - search history, loaded in 0.87 of the cycles
+   * - ``u_core.u_ch*.u_engine.u_peak.previous_*e``
+     - 8
+     - narrow
+     - search flags, one flop each
+   * - ``u_core.u_ch*.u_engine.*position``
+     - 80
+     - most cycles
+     - template positions, loaded in 0.73 of the cycles
+   * - ``u_core.u_ch*.u_engine.region_delay``
+     - 8
+     - every cycle
+     - two-flop delay of the pass region
+   * - ``u_core.u_ch*.u_engine.*_saturated``
+     - 8
+     - narrow
+     - saturation flags, one flop each
+   * - ``u_core.u_ch*.u_engine.use_template``
+     - 4
+     - narrow
+     - one flop a channel
+   * - ``u_core.u_ch*.u_engine.record_valid``
+     - 4
+     - narrow
+     - one flop a channel
+   * - ``u_core.u_ch*.u_engine.lookahead_ready``
+     - 4
+     - narrow
+     - one flop a channel
+   * - ``u_core.u_ch*.u_engine.carry_cleared``
+     - 4
+     - narrow
+     - one flop a channel
+   * - ``u_core.u_ch*.u_engine.in_engine``
+     - 8
+     - narrow
+     - two flops a channel on the channel reset, where no shared gate is
+   * - ``u_core.u_ch*.u_engine.u_lane_*.product_live``
+     - 8
+     - narrow
+     - the product gate's own history, one flop a lane
+   * - ``u_core.u_ch*.u_config.*_pending``
+     - 8
+     - narrow
+     - switch flags, one flop each
+   * - ``u_core.u_ch*.u_records.rec_valid``
+     - 4
+     - narrow
+     - one flop a channel
+   * - ``u_core.u_config.readback_valid``
+     - 1
+     - narrow
+     - one flop
+   * - ``u_core.u_arbiter.*``
+     - 4
+     - narrow
+     - grant and output flags, four flops in all
+   * - ``u_core.u_records.credit_return``
+     - 4
+     - every cycle
+     - credit pulses, loaded each cycle
+   * - ``u_core.u_records.*_valid``
+     - 2
+     - narrow
+     - valid flags of the record FIFO, one flop each
+   * - ``u_core.u_records.sram_*``
+     - 2
+     - narrow
+     - SRAM request flags of the record FIFO, one flop each
+   * - ``u_core.u_records.request_read``
+     - 1
+     - narrow
+     - one flop
+   * - ``u_core.u_records.dout_pending``
+     - 1
+     - narrow
+     - one flop
+   * - ``u_core.u_link_rx.byte_data``
+     - 8
+     - every cycle
+     - link input register, samples the pins each ``link_clk`` cycle
+   * - ``u_core.u_link_rx.*_valid``
+     - 2
+     - narrow
+     - byte and operation strobes, one flop each
+   * - ``u_core.u_link_rx.u_op_fifo.*_alive``
+     - 2
+     - narrow
+     - running flag, one flop each side
+   * - ``u_core.u_link_tx.out_*``
+     - 17
+     - every cycle
+     - link output register and valid, loaded each ``link_clk`` cycle while the link streams
+   * - ``u_core.u_link_tx.next_beat``
+     - 2
+     - every cycle
+     - beat counter of the streaming link
+   * - ``u_core.u_link_tx.u_fifo.*_alive``
+     - 2
+     - narrow
+     - running flag, one flop each side
+   * - ``u_core.u_mbist.start_previous``
+     - 1
+     - every cycle
+     - edge detector behind the start synchronizer
+
 Plan
 ----
 
