@@ -272,8 +272,9 @@ enters on ``link_in_data[k]`` and leaves on ``link_out_data[k]``. The
 Atrium-PUD Pin Map gives each chain's length as traced in the final layout,
 and the longest sets the number of shift cycles. In test mode the clock
 muxes put the ``adc_clk`` and ``link_clk`` domains onto ``core_clk``, the
-clock gates are enabled by their test input, and ``rst_n`` reaches every
-flop directly, past the synchronizers.
+clock gates are open while ``scan_en`` is high and follow their functional
+enables in capture, and ``rst_n`` reaches every flop directly, past the
+synchronizers.
 
 .. list-table:: Scan procedure
    :header-rows: 1
@@ -632,6 +633,33 @@ The ADC capture registers lie beside their pads, and each ADC input group
 keeps at least 0.5 ns of setup and of hold in ``func`` and ``mbist`` at both
 corners (0.62 ns of hold at slow on the first layout, run r30); the board
 timing at the pins is unchanged.
+
+
+What a host sees on revision C
+==============================
+
+Revision C (release 1.4) is a new full-layer base with the function, pins,
+modes and timing at the pins of revision B. Most of its registers are
+clocked through clock gates, which lowers the flash-burst power (Atrium-PUD
+Specification, section Clock gating). REVISION reads 0x0300 plus the metal
+revision in bits 3:0.
+
+.. list-table:: Differences at the pins and registers
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Revision C
+   * - REVISION
+     - 0x0300 plus the metal revision, against 0x0200 on revision B.
+   * - Registers and records
+     - As on revision B.
+   * - Scan chains (tester)
+     - Eight chains as before, with revision C's own lengths, order and
+       lockup latches (Atrium-PUD Pin Map). In capture a register takes
+       a new value only where its clock gate opens, and the gates follow
+       the captured state, so test patterns must be generated for
+       revision C with its gates' enables modelled.
 
 
 Masks of release 1.2

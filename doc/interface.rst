@@ -523,7 +523,7 @@ contribution and carry), and a lower threshold records it as a second pulse.
      - REVISION
      - read
      - 15:8, 3:0
-     - 0x0200
+     - 0x0300
      - bits 15:8 base revision, bits 3:0 metal revision
 
 The MBIST_STATUS fail bits are numbered 0 for channel 0 SRAM A, 1 for channel
@@ -533,9 +533,9 @@ and 8 for the record FIFO. READ_DROPS and LINK_DISCARDS are cleared by
 core cycles (Resets, below). Counters saturate at 0xFFFF.
 
 REVISION tells the revision of a part. Bits 15:8 give the base layers,
-0x02 for revision B of release 1.3, and bits 3:0 the metal layers, 0 as
-revision B was taped out. A later metal-only change sets bits 3:0 and leaves
-bits 15:8. Bits 7:4 read 0. Parts of releases 1.1 and 1.2 have no REVISION
+0x03 for revision C of release 1.4 and 0x02 for revision B of release 1.3,
+and bits 3:0 the metal layers, 0 as each revision was taped out. A later
+metal-only change sets bits 3:0 and leaves bits 15:8. Bits 7:4 read 0. Parts of releases 1.1 and 1.2 have no REVISION
 register and read 0x0000 at address 0x05, as at any unlisted address, so a
 base revision of 0 marks a part of either release.
 
@@ -663,8 +663,10 @@ Test and MBIST pins
      - functional input
 
 In test mode the clock muxes at the roots of the ``adc_clk`` and ``link_clk``
-domains select ``core_clk``, and the clock gates are enabled by their test
-input. The eight chains are balanced in length. The other outputs carry the
+domains select ``core_clk``. While ``scan_en`` is high every clock gate is
+open. In capture, with ``scan_en`` low, each gate follows its functional
+enable, so a register captures only where its gate opens. The eight chains
+are balanced in length. The other outputs carry the
 state of the logic and have no meaning in test mode.
 
 The memory BIST runs with ``test_mode`` low. ``mbist_start`` must stay low

@@ -11,7 +11,7 @@ DROP_LAG = 14
 FLASH_SPACING = 17 * WINDOW_SAMPLES
 CREDIT_LIMIT = 128
 CHIP_ID = 0xA7D1
-BASE_REVISION = 0x02
+BASE_REVISION = 0x03
 METAL_REVISION = 0x0
 REVISION = BASE_REVISION << 8 | METAL_REVISION
 
@@ -931,7 +931,7 @@ def check_registers_and_packets():
     identity, broadcast, revision = chip.readbacks
     if identity != pack_readback(7, GLOBAL_ID, CHIP_ID) or unpack_record(identity)['data'] != CHIP_ID:
         failures.append('id readback %x' % identity)
-    if revision != pack_readback(7, GLOBAL_REVISION, 0x0200 | METAL_REVISION):
+    if revision != pack_readback(7, GLOBAL_REVISION, REVISION):
         failures.append('revision readback %x' % revision)
     if broadcast != (1 << 60) | (0x0A << 48) | 0x1234:
         failures.append('target 4 read %x' % broadcast)

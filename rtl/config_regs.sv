@@ -39,7 +39,7 @@ module config_regs #(
   localparam logic [2:0]  TARGET_ALL    = 3'd4;
   localparam logic [2:0]  TARGET_GLOBAL = 3'd7;
   localparam logic [15:0] CHIP_ID = 16'hA7D1;
-  localparam logic [7:0]  BASE_REVISION = 8'h02;
+  localparam logic [7:0]  BASE_REVISION = 8'h03;
 
   localparam logic [7:0] ADDR_ID            = 8'h00;
   localparam logic [7:0] ADDR_SOFT_RESET    = 8'h01;
