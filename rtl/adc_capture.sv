@@ -1,7 +1,6 @@
 module adc_capture (
   input  logic        adc_clk,
   input  logic        rst_n,
-  input  logic        scan_en,
   input  logic [6:0]  pins,
   input  logic        flash,
   output logic        sample_valid,

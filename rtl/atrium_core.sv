@@ -75,7 +75,6 @@ module atrium_core #(
   timebase u_timebase (
     .adc_clk    (adc_clk_root),
     .adc_rst_n  (adc_rst_n),
-    .scan_en    (scan_en),
     .flash_gate (flash_gate),
     .adc_flash  (adc_flash)
   );

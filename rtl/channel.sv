@@ -80,7 +80,6 @@ module channel #(
   adc_capture u_capture (
     .adc_clk     (adc_clk),
     .rst_n       (adc_channel_rst_n),
-    .scan_en     (scan_en),
     .pins        (adc_pins),
     .flash       (adc_flash),
     .sample_valid(capture_valid),

@@ -1,7 +1,6 @@
 module timebase (
   input  logic adc_clk,
   input  logic adc_rst_n,
-  input  logic scan_en,
   input  logic flash_gate,
   output logic adc_flash
 );
