@@ -15,7 +15,14 @@ module reset_sync (
     end
   end
 
-  // scan needs the tester to own every reset, so test mode takes the pad directly
-  assign rst_n_out = test_mode ? rst_n : stages[1];
+  // scan needs the tester to own every reset, so test mode takes the pad
+  // directly; the bypass is a cell of its own, so that synthesis cannot merge
+  // it into the clock gates' enables, where case analysis could not close it
+  sg13g2_mux2_1 u_bypass (
+    .A0(stages[1]),
+    .A1(rst_n),
+    .S (test_mode),
+    .X (rst_n_out)
+  );
 
 endmodule
