@@ -57,11 +57,11 @@ foreach net $supply_nets {
     $net setDoNotTouch 1
 }
 puts "eco: $fill_cells fill cells removed, [elapsed]"
+source $flow_dir/bands.tcl
 global_route -start_incremental
 source $flow_dir/clock_trim.tcl
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 source $flow_dir/port_hold.tcl
-source $flow_dir/bands.tcl
 puts "bands: [join_bands] placed cells joined"
 detailed_placement
 check_placement -verbose

@@ -101,7 +101,7 @@ $(PNR_DIR)/8_eco.odb: $(PNR_DIR)/7_route.odb $(call stamp,eco,$(STAMP_DIR)/route
 		$(PNR_COMMON) $(PNR_MODE_FILES),$(PNR_MODES))
 	$(PNR_MODES) $(PNR) flow/eco.tcl > $(PNR_DIR)/eco.log 2>&1 \
 		|| { tail -20 $(PNR_DIR)/eco.log; exit 1; }
-	grep -h '^eco: \|^timing eco' $(PNR_DIR)/eco.log
+	grep -h '^eco: \|^clock trim: \|^timing eco' $(PNR_DIR)/eco.log
 
 # final database, DEF and netlist with the bond pads, then the GDS: the
 # cells' layouts streamed in, the kit's seal ring around the die, and fill
