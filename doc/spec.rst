@@ -924,11 +924,14 @@ the first buffer level, then a balanced tree. ``core_clk`` enters at the
 middle of the north strip and spreads as an H over the four tiles and the
 strip. ``adc_clk`` runs along the west and south bands from its pad at the
 south end of the west side. ``link_clk`` serves the north-east corner and
-the east column. The falling-edge ADC capture branch is tapped earlier than
-the rising-edge one to stay within the port-skew bound. It lies within
-0.05 ns of the ``adc_clk`` mean at both corners. Registers that share an
-enable are gated by ``clock_gate``, whose test enable is ``scan_en``
-(Clock gating).
+the east column. The falling-edge ADC capture branch is tapped at the clock
+mux, ahead of the delay buffers of the rising-edge tree, because the input
+pad falls later than it rises (Timing budgets). The ECO stage sets the
+branch of each band against the mean of all ``adc_clk`` registers on the
+routed layout (below). The branch's registers then lie within 0.05 ns of
+that mean on average at both corners, and none lies more than 0.075 ns from
+it. Registers that share an enable are gated by ``clock_gate``, whose test
+enable is ``scan_en`` (Clock gating).
 
 The router narrows a wire with a non-default rule to the minimum width for
 about the last micron before each pin. After detailed routing, every such
@@ -1004,28 +1007,63 @@ the sign-off's extraction, checked by ``make clock-tree``.
 
 The clock-tree stage judges the step on the placement's wire estimate,
 which read the ``adc_clk`` registers in shift 0.2 ns later against the core
-registers than the sign-off's extraction of the routed layout did (run r30).
-The ECO stage therefore trims the test roots on the routed, extracted
-layout (``flow/clock_trim.tcl``): it adds delay buffers at the ``adc_clk``
-test root, or takes buffers out of a root's delay chain, until each test
-tree's registers in shift lie nearest the core registers at slow, by steps
-of 0.195 ns (``adc_clk``) and 0.132 ns (``link_clk``) a buffer, measured
-on r30's layout. The buffer next to a root drives the test tree's long
-first net, so a step is larger than a buffer's delay into a like load. On
-r30's layout the trim brought both trees within the bound (run r32):
+registers than the sign-off's extraction of the routed layout did (run
+r30). It balances the falling-edge branch on the same estimate. On the
+release 1.3 layout the south band's branch, whose first buffer the tree
+builder had placed in the west band, lay about 0.17 ns later at slow
+against the rising-edge registers on the extraction than on the estimate.
+Its last register set the ``adc_clk`` port skew of 0.267 ns, against 0.055
+ns in release 1.2.
 
-.. list-table:: Test trees after the trim (run r32)
+The ECO stage therefore trims both on the routed, extracted layout
+(``flow/clock_trim.tcl``). It times the slow corner with 12% more
+capacitance and the fast corner with 12% less than the kit's rules give, as
+the sign-off's corners do, and judges every offset at both. Each test root
+first gains delay buffers, or loses buffers of its delay chain, by a step
+that is measured on the same layout as the delay of a chain buffer into a
+like one (0.131 ns at slow and 0.055 ns at fast on revision B). Once the new
+wires are routed and extracted, the buffer that drives the test tree's first
+net (``sg13g2_buf_2`` to ``sg13g2_buf_16``, up to 0.2 ns at slow) and up to
+three chain buffers ahead of it (a few hundredths each) are sized, and the
+sizes that leave the smaller of the larger offsets at the two corners are
+kept. The inverter that heads the falling-edge branch of each band and the
+repeater that it drives are sized in the same way against the mean of all
+``adc_clk`` registers in ``func``. A sized cell moves the fast corner by
+about a third as much as the slow one, so where a tree lies apart at the
+two corners by different amounts, the sizing splits the difference. The
+flow's extraction and the sign-off's still read a test tree's offset up to
+0.05 ns apart on revision B, which the trim leaves room for by aiming at
+zero.
+
+.. list-table:: Clock trim on revision B, own clock-tree and port checks and sign-off on the sign-off's extraction
    :header-rows: 1
-   :widths: 46 54
+   :widths: 46 27 27
 
    * - Figure
-     - Value
+     - Release 1.3 (r39, fixed steps)
+     - Measured step and sizing
    * - ``adc_clk`` registers in shift, slow / fast
      - +0.124 / +0.090 ns
+     - +0.004 / +0.083 ns
    * - ``link_clk`` registers in shift, slow / fast
      - -0.106 / -0.068 ns
+     - -0.048 / -0.050 ns
+   * - Falling-edge registers from the ``adc_clk`` register mean, slow / fast (sign-off)
+     - +0.137 / -0.004 ns
+     - -0.010 / -0.048 ns
+   * - ``adc_clk`` port skew, slow / typical / fast (sign-off)
+     - 0.267 / 0.142 / 0.061 ns
+     - 0.136 / 0.090 / 0.071 ns
+   * - Least ADC group hold and setup in ``func`` and ``mbist``
+     - 0.622 / 3.401 ns
+     - 0.599 / 3.191 ns
    * - Hold in capture at fast (sign-off)
      - +0.069 ns
+     - +0.082 ns
+
+After the trim the ``adc_clk`` port skew is set by the spread of the
+rising-edge tree along the south band (``u_ch3`` at 0.136 ns early at
+slow), and at fast by a falling-edge register of ``u_ch2`` at 0.071 ns.
 
 The release 1.2 figures
 of the SRAM advance, 0.67 ns at slow and 0.29 ns at fast in its documents,
