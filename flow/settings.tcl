@@ -108,6 +108,13 @@ set place_density 0.55
 set ocv_derate 0.05
 set max_band_density 0.60
 
+# placement and decap: strips of rows before each SRAM pin edge, past the
+# halo, which decap fills first, and the SRAMs that draw the most, the
+# residual buffers, with their enable high in about three cycles of four in
+# a flash burst. Decap also fills the rows all round these.
+set sram_strip_depth 60.0
+set busy_srams {u_core.u_ch?.u_buffers.u_residual.u_mem}
+
 # ADC capture bands beside the west and south pads: their depth from the core
 # edge, up to the SRAM halos, and how far past the last ADC pad they reach
 set capture_band_depth 50.0
@@ -141,6 +148,10 @@ set spare_reach 225.0
 # decap: cells with their capacitance in fF at 1.2 V and 25 C (flow/decap_capacitance.py)
 set decap_cells {sg13g2_decap_8 35.9 sg13g2_decap_4 17.9}
 set decap_hold_share 0.25
+
+# decap: the share of each gap in the SRAM strips kept for hold buffers of
+# the SRAM inputs
+set sram_strip_hold_share 0.1
 
 # hold at the input ports: the floor that every port path keeps at sign-off,
 # and the margin that the ECO stage repairs them to
