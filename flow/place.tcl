@@ -41,7 +41,42 @@ create_bands
 source $flow_dir/metal_options.tcl
 place_metal_options
 
+# Partial blockages hold the strips before the busiest SRAMs' pin edges to
+# sram_strip_density for global placement, which would pack the bus logic
+# there, and leave room for decap. They go before legalization, since the
+# detailed placer takes a partial blockage for a full one. The SRAM pins lie
+# on the lower edge of the macro, which MX turns up.
+set block [ord::get_db_block]
+set halo [expr {round($sram_halo * [$block getDbUnitsPerMicron])}]
+set strip_depth [expr {round($sram_strip_depth * [$block getDbUnitsPerMicron])}]
+set strip_blockages {}
+foreach inst [$block getInsts] {
+    set busy 0
+    foreach pattern $busy_srams {
+        if {[string match $pattern [$inst getName]]} {
+            set busy 1
+        }
+    }
+    if {!$busy || ![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "MX"} {
+        set y0 [expr {[$box yMax] + $halo}]
+        set y1 [expr {$y0 + $strip_depth}]
+    } else {
+        set y1 [expr {[$box yMin] - $halo}]
+        set y0 [expr {$y1 - $strip_depth}]
+    }
+    set blockage [odb::dbBlockage_create $block [$box xMin] $y0 [$box xMax] $y1]
+    $blockage setMaxDensity [expr {100.0 * $sram_strip_density}]
+    lappend strip_blockages $blockage
+}
+
 global_placement -timing_driven -density $place_density
+foreach blockage $strip_blockages {
+    odb::dbBlockage_destroy $blockage
+}
 source $flow_dir/spares.tcl
 
 estimate_parasitics -placement

@@ -111,9 +111,11 @@ set max_band_density 0.60
 # placement and decap: strips of rows before each SRAM pin edge, past the
 # halo, which decap fills first, and the SRAMs that draw the most, the
 # residual buffers, with their enable high in about three cycles of four in
-# a flash burst. Decap also fills the rows all round these.
+# a flash burst. Decap also fills the rows all round these, and placement
+# holds the strips before them to sram_strip_density.
 set sram_strip_depth 60.0
 set busy_srams {u_core.u_ch?.u_buffers.u_residual.u_mem}
+set sram_strip_density 0.4
 
 # ADC capture bands beside the west and south pads: their depth from the core
 # edge, up to the SRAM halos, and how far past the last ADC pad they reach
