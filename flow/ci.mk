@@ -2,7 +2,7 @@
 # be run again alone, and leaves its result and time in build/ci/steps
 
 CI_DIR := build/ci
-CI_STEPS := ci-signoff ci-synth ci-place ci-equiv ci-early ci-floorplan
+CI_STEPS := ci-signoff ci-synth ci-gating ci-place ci-equiv ci-early ci-floorplan
 CI_CHECKS := lock,design,bench,coverage,mutants
 CI_EQUIV_CONSTANTS := {scan_en: 0, test_mode: 0}
 GLOBAL_PLACE := $(PNR_DIR)/global_place
@@ -40,6 +40,9 @@ ci-signoff:
 
 ci-synth:
 	$(call ci_step,$(MAKE) --no-print-directory synth)
+
+ci-gating: ci-synth
+	$(call ci_step,$(MAKE) --no-print-directory clock-gating)
 
 ci-place: ci-synth
 	$(call ci_step,$(MAKE) --no-print-directory $(GLOBAL_PLACE).def)
