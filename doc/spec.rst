@@ -422,6 +422,8 @@ of peak k-1::
     la[i] = sat16(A[128(e+1) + i] - carry[i])      i = 0..3
 
 Here carry holds the accumulation of peaks 1 to k-1 of this window.
+The last pass of a window writes nothing into SRAM B, since no pass reads
+that residual and the next window's pass 1 writes all 128 words again.
 
 Peak search
 -----------
@@ -2759,9 +2761,9 @@ wider than 21 bits (11 bits in ``record-wait``). A change that brings a
      - the wiring of ``channel``, where the chip reset asserts the channel's
        ``reset_sync`` at once through ``core_reset_in``
    * - ``record-count``, ``record-credit``
-     - ``test_mode`` is low
-     - functional mode. In the engine it only opens the clock gates of the
-       carry ring and the template store
+     - ``scan_en`` is low
+     - functional mode. In the engine and the builder it only opens the
+       clock gates
    * - ``record-count``, ``record-credit``
      - a record offered by the builder (``rec_valid``) is taken at most
        ``WAIT_LIMIT`` cycles after it is first offered, 54 by default
@@ -2771,8 +2773,12 @@ wider than 21 bits (11 bits in ``record-wait``). A change that brings a
        all other inputs of the engine and the builder
      - an over-approximation of the data path, so the proof holds for any
        samples. The carry ring, template store and lanes then lie outside
-       the property's cone and are dropped, so their gated clocks need no
-       model
+       the property's cone and are dropped
+   * - ``record-count``, ``record-credit``, ``record-wait``
+     - a clock gate passes its clock on (``formal/clock_gate.sv``)
+     - the solvers take no clock derived from logic. Every gated bank in
+       the harnesses keeps its own load condition, so it takes the same
+       values whether its gate opens or not
    * - ``record-credit``, second stage
      - the five sequencing facts
      - proved by abc pdr in the first stage
