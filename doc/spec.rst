@@ -2074,7 +2074,20 @@ Every spare is in the final netlist, in LVS and in the views.
 RTL freeze
 ==========
 
-The RTL of revision B is frozen at commit 8a49cef. Release 1.1 froze it
+The RTL of revision C is frozen at commit 8d69129. The freeze of revision B
+was lifted for two reasons only: clock gating throughout (Atrium-PUD Design
+Review, row R13-1, and section Clock gating) and the activity of the SRAMs
+and the data paths (row P14-3). A window's last pass no longer writes SRAM
+B, whose residual no pass reads (2,944 to 2,208 writes a channel in the
+flash-burst window), and the shaper's products, the lanes' template weights
+and the channels' read multiplexers no longer change where their results
+are not taken. The REVISION base part reads 0x03 (Revision field), and the
+reset synchronizer's test-mode bypass became a cell of its own after the
+crossings check of run r41 found it merged into the gates' reset terms.
+Each change names its reason in its commit. The RTL of revision B stays at
+commit 8a49cef, from which release 1.3 is built.
+
+The RTL of revision B was frozen at commit 8a49cef. Release 1.1 froze it
 once before; that freeze was lifted for revision B for four reasons only:
 the fixes of FR-1 to FR-3, which release 1.2 had made on metal, the faults
 FR-5 and FR-6 of the functional read before this freeze, the timestamp rule
