@@ -810,9 +810,10 @@ read as well. Revision C (release 1.4) takes up every row.
      - medium
      - Revision C gates every bank by its use, with the reset, flush and
        clear terms in each enable, and lists the rest with a reason.
-     - ``make clock-gating`` on the synthesized netlist; power table of
-       the release 1.4 record
-     - open
+     - ``make clock-gating`` on the synthesized netlist, in CI (13,247 of
+       14,182 flops behind a gate, the rest listed); power report of r42,
+       65.44 mW against 111.48 mW
+     - closed
    * - R13-2
      - The sign-off's power takes the SRAM pins' duties as independent, so
        the access condition of a state-dependent clock-pin power is
@@ -823,8 +824,10 @@ read as well. Revision C (release 1.4) takes up every row.
      - A project script computes the SRAM energy from joint access counts
        of the workload and gives the corrected flash-burst power beside
        the sign-off's, with drop and current density at both powers.
-     - power report of revision B (run r40) and of the release 1.4 record
-     - open
+     - power report of revision B (r40, 127.48 mW with the SRAMs counted
+       jointly) and of revision C (r42, 81.90 mW), with drop and density
+       at both powers
+     - closed
    * - R13-3
      - The test-tree trim moves in ``buf_4`` steps of 0.195 ns and
        0.132 ns, measured on one layout, against a bound of 0.15 ns; the
@@ -833,7 +836,8 @@ read as well. Revision C (release 1.4) takes up every row.
      - medium
      - A finer trim element, or a step derived on each build, so that each
        offset keeps at least 0.05 ns to the bound at slow and fast.
-     - clock-tree check of the release 1.4 record
+     - clock-tree check: within the bound on r42 (``adc_clk`` -0.017 /
+       +0.104 ns), but 0.046 ns to the bound at fast, short of 0.05 ns
      - open
    * - R13-4
      - The specification puts the falling-edge capture branch within
@@ -843,7 +847,11 @@ read as well. Revision C (release 1.4) takes up every row.
        was not traced.
      - low
      - Trace it, then fix the branch or correct the document.
-     - port skew of the release 1.4 record
+     - traced on the release layout: the south band's falling branch read
+       0.17 ns later on the extraction than on the placement's estimate;
+       the ECO stage now sizes the branch on the extracted layout, and
+       the specification says what it reaches; port skew of the release
+       1.4 record
      - open
    * - R13-5
      - The droop estimate's worst tiles (50% to 69%) lie before the SRAM
@@ -853,7 +861,8 @@ read as well. Revision C (release 1.4) takes up every row.
      - Decap in the strips before the SRAM pin edges and beside the
        busiest banks, within the share kept for hold repair. The budget is
        not re-derived, and the miss stays listed.
-     - droop report's worst tile and whole core before and after
+     - droop report: the strips fell to 22.5% and 25.7% (r42), but the
+       worst tile moved to the south edge at 66.3% (56.0% on r41)
      - open
 
 
@@ -888,9 +897,10 @@ plan before work began.
      - serious
      - Every gate opens while its reset is active and on every flush,
        clear, load and completion term of its bank.
-     - random-start reset runs and the MBIST cases on the gated RTL and on
-       the routed netlist
-     - open
+     - random-start runs, MBIST and the fault run on the routed netlist
+       (r41, r42), extra benches ``engine_start`` and ``clock_activity``,
+       which fail on a gate without its reset term
+     - closed
    * - P14-2
      - Gating only the banks that have a load enable today saves about 14
        to 17 mW against the 16.8 mW needed: the 1,717 ungated flops without
@@ -900,9 +910,9 @@ plan before work began.
      - Gate by use rather than by today's enable (the collars on BIST
        activity, the read check's registers on its reads), and size the
        saving bank by bank in the specification before the RTL work.
-     - the specification's gating plan; power table of the release 1.4
-       record
-     - open
+     - the specification's gating plan (section Clock gating, Plan);
+       power report of r42, 46 mW saved against 16.8 mW needed
+     - closed
    * - P14-3
      - The sign-off's SRAM power does not measure access energy (R13-2),
        so SRAM work judged on it would credit fewer accesses at a fraction
@@ -911,8 +921,9 @@ plan before work began.
      - SRAM work is judged on accesses per window and on the energy from
        joint counts; the power goal stays on the sign-off's figure, with
        the corrected figure beside it before and after.
-     - power report of revision B (run r40) and of the release 1.4 record
-     - open
+     - power reports of r40 to r42: SRAM B writes a channel 2,944 to
+       2,208 in the window, SRAMs counted jointly 36.15 to 31.95 mW
+     - closed
    * - P14-4
      - Cases that the gating needs cannot join the locked bench, which has
        the twelve runs of ``design.json``; an extra bench counts for

@@ -1549,16 +1549,13 @@ channels, so every engine runs passes back to back at the pass limit, and
 holds ``link_out_ready`` high while the link streams one record every 4.000
 link cycles. It prints the start and end of that stretch, 39.6 us and
 98.5 us, and the sign-off power analysis takes its activity over exactly
-this window. The power there is 110.5 mW at the typical corner, of which
-100.3 mW is drawn by the core and 10.2 mW by the pads, and the SRAMs take
-20.1 mW. The static drop is 0.344% on the worse rail against the 1.6%
-limit, 0.43% at 1.25 times that power against 2%, and the worst supply wire
-carries 0.446 of half its DC limit at 1.25 times that power (run record
-r18). That wire is the shared ``VDD`` rail of the two top rows beside the
-``core_clk`` pad, where the clock roots draw 85 uA between two rail vias. The
-decap along the rail to the west makes it the better conductor, so the rail
-brings most of that current from six rail vias through its last bare stretch
-(run record r27).
+this window. On revision C the power there is 65.4 mW at the typical corner
+as signed off, 81.9 mW with the SRAMs' accesses counted jointly (Power by
+unit and kind), against 111.5 mW and 127.5 mW on revision B. The static drop
+is 0.240% on the worse rail against the 1.6% limit, and the worst supply
+wire carries 0.432 of half its DC limit at 1.25 times that power, a
+``Metal1`` ``VDD`` rail of the top rows beside the ``core_clk`` pad (run
+record r42). At the jointly counted power they are 0.280% and 0.449.
 
 
 Decoupling
@@ -1591,6 +1588,18 @@ sites stay for hold repair and fill (run record r18). The ECO stage placed
 383 hold buffers in the sites kept free. The sign-off analyses
 only static drop, which decap does not change, so the droop of a cycle is
 estimated (Supply droop) and not simulated.
+
+Decap goes first where the charge is drawn. An SRAM draws its access charge
+at the column periphery along its pin edge, so each free gap in the 60 um
+strip before an SRAM's pin edge, past its halo, and in the rows within
+60 um of an SRAM B on every side (``busy_srams`` in ``flow/settings.tcl``)
+keeps a tenth of its sites for the hold buffers of the SRAM inputs. The
+capture bands keep a quarter for the ECO stage's port delays, and the other
+gaps keep 0.289, so that a quarter of all free sites stays for hold repair.
+Global placement holds the strips before the SRAM B pin edges to 40% cells
+with partial placement blockages, which are removed before legalization,
+since the detailed placer treats a partial blockage as a full one. On
+revision C the strips hold 680 pF of the chip's 2.78 nF (run record r42).
 
 
 Supply droop
@@ -1666,6 +1675,17 @@ state that as the chip's need (Atrium-PUD Integration, section Supplies).
 The check fails and stays in ``make own-checks`` as a listed miss. With the
 charges scaled by 0.05 (``DROOP_OPTIONS=--charge-scale 0.05``) it passes,
 worst 3.46%, so the pass path of the script is seen too.
+
+Revision C draws 0.40 nC in a mean cycle, about half of revision B's. On
+its first layout (run record r41) 54 tiles exceed the budget, worst 56.0%
+before the SRAM B of channel 0, and the whole core as one tile reaches
+9.5%. With the decap strips and their blockages (r42) the tiles before the
+SRAM B pin edges fall to 22% to 26%, but the south edge rises: tile 1,0,
+between channel 1's SRAM A and the south capture band, reaches 66.3% with
+one decap cell left among 279 buffers of the clock trees, hold repair and
+port delays, and tile 5,0 57.7%. The whole core stays at 9.7%. Every fill
+site taken by decap would give 6.8% and every row site 3.8%, so under this
+estimate no layout with the logic in place meets 5% either.
 
 Power by unit and kind
 ----------------------

@@ -38,3 +38,5 @@ r37,a411bd9,kit extra DRC rules on r33 GDS (--only drc),,,,,0,,,"PASS: 863 rules
 r38,6decfd7,"rehearsal: make signoff SIGNOFF_FLAGS=--release in a clean clone",1.111,0.000,0.069,0,0,101858,1699077,"SIGNOFF PASS with --release, 31 checks, record 20 of 20; netlists and DEF byte-identical to r33, GDS the same layout; own checks pass but droop; make views 2 min; pin map found stale and regenerated; 50.5 min"
 r39,29a83dd,"release 1.3: make signoff SIGNOFF_FLAGS=--release in a clean clone",1.111,0.000,0.069,0,0,101858,1699077,"SIGNOFF PASS with --release, 31 checks, record 20 of 20; netlists and DEF byte-identical to r33 and r38, GDS the same layout; every own check passes but droop (58 of 64 tiles, worst 69.3%, listed as supply_droop); extra DRC rules clean on the release GDS (863 rules, 91 min); views 96 s; pin map unchanged; CI 6 passed in 5 min 7 s; 55 min"
 r40,2638db8,"power report of the revision B release layout (make power-report)",,,,,,,,"111.476 mW as signed off, 127.483 mW with the SRAMs counted jointly (36.154 mW); registers 42.8 mW ungated, 3.3 mW gated, clock tree 21.5 mW; 33.3% of flops gated; drop 0.395%, density 0.607 at the corrected power; 12.8 min"
+r41,d59c83f,"revision C, first layout: make signoff and make power-report",0.914,0.000,0.070,0,0,102614,1740008,"SIGNOFF FAIL: crossings (raw rst_n at 4,555 registers: reset bypass merged into gate enables) and record (revision B figures); clock-tree check fails the adc_clk test tree (+0.253/+0.172 ns); 64.39 mW signed off, 80.84 mW SRAMs joint; 93.4% of flops gated; droop worst 56.0%; layout 9.6 min, sign-off 65 min"
+r42,c54037d,"revision C with the measured trim and decap strips: make signoff and make power-report",0.790,0.000,0.054,0,0,103194,1749234,"SIGNOFF FAIL: faults (record wait clean run, reset bypass cell a box in the proof; mended in d5ecdd9) and record (revision B figures); crossings pass; test trees -0.017/+0.104 (adc_clk), -0.062/-0.026 ns (link_clk); 65.44 mW signed off, 81.90 mW SRAMs joint; droop worst 66.3% (tile 1,0); 86 min"
