@@ -13,7 +13,9 @@ core clock, with nine 512x64 SRAMs, 85 pads, full scan and memory BIST.
 <img src="doc/images/atrium_revision_b.png" width="360" alt="routed chip, revision B">
 
 The picture shows revision B's routed layout, release 1.3 (run r39);
-release 1.2's is [doc/images/atrium_routed.png](doc/images/atrium_routed.png).
+revision C's layout in work (run r42) is
+[doc/images/atrium_revision_c.png](doc/images/atrium_revision_c.png), and
+release 1.2's [doc/images/atrium_routed.png](doc/images/atrium_routed.png).
 
 ## Releases
 
@@ -23,6 +25,7 @@ release 1.2's is [doc/images/atrium_routed.png](doc/images/atrium_routed.png).
 | 1.1 | mask base with spare cells and decap | commit ec56e59, `make signoff` | signed off (r18) |
 | 1.2 | metal-only change of 1.1 fixing FR-1 to FR-3 | commit 20a7212, `make signoff` (builds the 1.1 base and the change) | signed off and released (r23); change proved again in two steps (r24) |
 | 1.3 | revision B, a new full-layer base | commit 29a83dd, `make signoff SIGNOFF_FLAGS=--release` | released (r39): SIGNOFF PASS with `--release`, every own check passing but the droop estimate, which is listed; not fully signed off by the project's rule |
+| 1.4 | revision C, clock gating throughout, a new full-layer base | not yet released | in work: RTL frozen at commit 8d69129, layouts r41 and r42 |
 
 Revision B puts the fixes of FR-1 to FR-3 into the RTL, fixes two faults
 that a functional read of the remaining units found (FR-5, a channel reset
@@ -33,46 +36,66 @@ Metal2 alone (Atrium-PUD Design Review, rows FR-5 to FR-13 and PR-1 to
 PR-5). Its layout places the ADC capture in bands beside the pads, clocks
 the core registers through one delay step that meets the scan test trees
 and the SRAM advance, and holds the ADC inputs to a 0.5 ns window. The RTL
-of revision B is frozen at commit 8a49cef (Atrium-PUD Specification, section
-RTL freeze).
+of revision B is frozen at commit 8a49cef.
+
+A release is built again from its own commit: check it out into a folder of
+its own with an empty `build/` and run the command of its row. Each sign-off
+compares `tb/` and the limits with the locked copies of the project, which
+hold release 1.3's testbench, so a sign-off of releases 1.0 to 1.2 from
+their commits now fails the lock check on their older `tb/`; their other
+checks run as before.
+
+Revision C (release 1.4, in work) clocks every register bank that does not
+load in every cycle through a clock gate, opened by the bank's use and by its
+reset, flush and clear terms, with `scan_en` as every gate's test enable. A
+window's last pass no longer writes SRAM B, and the shaper's products, the
+lanes' template weights and the channels' read multiplexers no longer change
+where their results are not taken. REVISION reads 0x0300. Function, pins,
+modes and limits are those of revision B (Atrium-PUD Specification,
+sections Clock gating and RTL freeze; Atrium-PUD Design Review, rows R13-1 to
+R13-5 and P14-1 to P14-4). The RTL of revision C is frozen at commit
+8d69129.
 
 ## Targets and results
 
-The figures of release 1.3 come from its release run r39: `make signoff
+Two columns are given. Revision C's figures come from run r42, `make
+signoff` on commit c54037d, not a release run, with the power report on the
+same build ([runs/r42-revision-c-trim-decap.rst](runs/r42-revision-c-trim-decap.rst)).
+Release 1.3's come from its release run r39: `make signoff
 SIGNOFF_FLAGS=--release` in a clean clone of commit 29a83dd, alone on the
 machine, 55 minutes, then the kit's extra DRC rules on its GDS, the views
-and CI; [runs/r39-release.rst](runs/r39-release.rst) has the table against
-release 1.2's release run r23 (commit 20a7212), per mode and corner. The
-release build is byte for byte the layout of r33 (netlists and DEF; the GDS
-the same layout), on which run r34 took the sign-off's record and run r35
-made the trial of the metal revision.
+and CI ([runs/r39-release.rst](runs/r39-release.rst)); the release build is
+byte for byte the layout of r33. Release 1.2's figures (r23) stand in that
+record.
 
-| Target | Limit | Release 1.3, r39 | Release 1.2, r23 |
+| Target | Limit | Revision C, r42 | Release 1.3, r39 |
 |---|---|---|---|
-| Sign-off command verdict | SIGNOFF PASS | SIGNOFF PASS with `--release`, 31 checks, record 20 of 20 | SIGNOFF PASS, 32 checks |
-| Own checks | all pass | all pass but the droop estimate (listed in `signoff/pending`) | all pass |
-| Setup at slow with 5% OCV, func and mbist / shift and capture | 0 ns | +1.111 / +3.074 ns | +1.011 / +2.684 ns |
-| Hold at slow and fast, worst over all modes | 0 ns | +0.069 ns (shift and capture, fast) | +0.081 ns |
-| ADC inputs in func and mbist, setup and hold at slow and fast | at least 0.5 ns each | setup 3.401 ns, hold 0.622 ns (worst group and corner) | hold 0.173 ns |
-| ADC setup in capture at slow | above 0 ns | 3.017 ns | 2.658 ns (own check; the sign-off's worst setup in capture, 2.684 ns, is the figure earlier records gave) |
+| Sign-off command verdict | SIGNOFF PASS | SIGNOFF FAIL, 29 checks passed; `faults` (the record wait proof, mended after the run) and `record` (revision B's figures are recorded) failed | SIGNOFF PASS with `--release`, 31 checks, record 20 of 20 |
+| Own checks | all pass | all pass but the droop estimate and the record wait proof (mended after the run, proved in 55 s) | all pass but the droop estimate (listed in `signoff/pending`) |
+| Flash-burst power at the typical corner, as signed off / SRAMs counted jointly | at most 94.7 mW (15% below release 1.3) | 65.44 / 81.90 mW | 111.48 / 127.48 mW (r40) |
+| Flops behind a clock gate (`make clock-gating`) | every bank not listed with a reason | 13,247 of 14,182 (93.4%) | 4,624 of 13,906 (33.3%) |
+| Setup at slow with 5% OCV, func and mbist / shift and capture | 0 ns | +0.790 / +3.119 ns | +1.111 / +3.074 ns |
+| Hold at slow and fast, worst over all modes | 0 ns | +0.054 ns (shift and capture, fast) | +0.069 ns (shift and capture, fast) |
+| ADC inputs in func and mbist, setup and hold at slow and fast | at least 0.5 ns each | setup 3.576 ns, hold 0.547 ns (worst group and corner) | setup 3.401 ns, hold 0.622 ns (worst group and corner) |
+| ADC setup in capture at slow | above 0 ns | 3.064 ns | 3.017 ns |
 | Hold of every other port path, each mode at slow and fast | at least 0.1 ns | pass | pass |
-| Hold at every SRAM input, each mode at slow and fast | at least 0.1 ns | 0.164 ns (func, fast) | 0.049 ns (func, fast) |
-| SRAM clock advance at slow / fast (sign-off's extraction) | 0.75 to 6 ns at slow | 1.388 / 0.630 ns | 1.090 / 0.430 ns |
-| Test trees in shift and capture, rising-edge register means against `core_clk` | within 0.15 ns at slow and fast | `adc_clk` +0.124 / +0.090 ns, `link_clk` -0.106 / -0.068 ns | `adc_clk` +0.403 / +0.214 ns |
-| Every `adc_clk` register and tree cell in the capture bands, bands at most 60% | all, 60% | all 715 registers and 296 tree cells; 47.6% and 46.0% | 704 registers and 182 tree cells outside |
-| Port skew at port registers | 0.5 / 0.6 / 1.2 ns, 1.5 ns in test modes | 0.267 ns (`adc_clk`), 0.317 ns in test modes | 0.065 ns, 0.434 ns in test modes |
-| Static IR drop per rail at flash-burst power | 1.6% | 0.353% (111.48 mW) | 0.344% (110.55 mW) |
-| Supply current density at 1.25 times flash-burst power | under 50% of the LEF DC limit | 0.590 of the half | 0.446 of the half |
-| Supply droop within a cycle (own estimate) | 5% of VDD in every tile | **missed**: 58 of 64 tiles over, worst 69.3%; whole core 17.0%, rows all decap 6.7% | 69% (same method, r27) |
+| Hold at every SRAM input, each mode at slow and fast | at least 0.1 ns | 0.159 ns (func, fast) | 0.164 ns (func, fast) |
+| SRAM clock advance at slow / fast (sign-off's extraction) | 0.75 to 6 ns at slow | 1.443 / 0.626 ns | 1.388 / 0.630 ns |
+| Test trees in shift and capture, rising-edge register means against `core_clk` | within 0.15 ns at slow and fast | `adc_clk` -0.017 / +0.104 ns, `link_clk` -0.062 / -0.026 ns | `adc_clk` +0.124 / +0.090 ns, `link_clk` -0.106 / -0.068 ns |
+| Every `adc_clk` register and tree cell in the capture bands, bands at most 60% | all, 60% | floorplan check passes; bands 34.1% and 29.0% at placement | all 715 registers and 296 tree cells; 47.6% and 46.0% |
+| Port skew at port registers | 0.5 / 0.6 / 1.2 ns, 1.5 ns in test modes | 0.189 ns (`adc_clk`), 0.213 ns in test modes | 0.267 ns (`adc_clk`), 0.317 ns in test modes |
+| Static IR drop per rail at flash-burst power | 1.6% | 0.240% (65.44 mW) | 0.353% (111.48 mW) |
+| Supply current density at 1.25 times flash-burst power | under 50% of the LEF DC limit | 0.432 of the half | 0.590 of the half |
+| Supply droop within a cycle (own estimate) | 5% of VDD in every tile | **missed**: 54 of 64 tiles over, worst 66.3%; whole core 9.7% | **missed**: 58 of 64 tiles over, worst 69.3%; whole core 17.0%, rows all decap 6.7% |
 | DRC (main and density rules) and LVS of the sealed, filled GDS | clean | clean | clean |
-| DRC with the kit's extra rules, run on their own | clean | clean, 863 rules, on the release GDS | clean |
-| Equivalence of the routed netlist with the RTL | proved | proved, 15 s | proved (two steps, r24) |
-| Testbench: twelve runs and the planted faults | all pass, each fault caught | all pass; 8 of 8 faults caught | all pass; 4 of 4 |
-| Mutants: all / control logic | 26 of 30 / 14 of 20 | 96.7% / 95% (29 of 30, 19 of 20; at a release the SRAM fault run does not count) | 100% / 95% |
-| Coverage: lines / branches | 90% / 90% | 99.5% / 98.7% | 99.7% / 98.8% |
-| Cells | about 81,000 planned, 162,000 ceiling | 81,286 synthesized, 101,858 placed | 80,813 synthesized |
-| Die area (outline goal) | at most 9.01 mm2 | 8.988 mm2, core held at 2,237.76 um | 8.988 mm2 |
-| CI on a clean clone (`.ci/run`) | about 20 min | 6 passed in 5 min 7 s (commit 29a83dd, empty HOME under env -i) | 7 passed in 7 min 28 s |
+| DRC with the kit's extra rules, run on their own | clean | not run | clean, 863 rules, on the release GDS |
+| Equivalence of the routed netlist with the RTL | proved | proved, 16 s | proved, 15 s |
+| Testbench: twelve runs and the planted faults | all pass, each fault caught | all pass; 7 of 8 faults caught, the eighth's clean run failing (mended after the run) | all pass; 8 of 8 faults caught |
+| Mutants: all / control logic | 26 of 30 / 14 of 20 | 90% / 100% (27 of 30, 20 of 20, not a release run) | 96.7% / 95% (29 of 30, 19 of 20; at a release the SRAM fault run does not count) |
+| Coverage: lines / branches | 90% / 90% | 99.7% / 98.7% | 99.5% / 98.7% |
+| Cells | about 81,000 planned, 162,000 ceiling | 81,091 synthesized, 103,194 placed | 81,286 synthesized, 101,858 placed |
+| Die area (outline goal) | at most 9.01 mm2 | 8.988 mm2 | 8.988 mm2, core held at 2,237.76 um |
+| CI on a clean clone (`.ci/run`) | about 20 min | 7 passed in 13 min 25 s (commit 545ec6b, empty HOME under env -i; the sign-off step 13.4 min, most of it mutants with the extra benches) | 6 passed in 5 min 7 s (commit 29a83dd, empty HOME under env -i) |
 
 ## What is closed and what is open
 
@@ -97,20 +120,57 @@ pin map (r38); and the release run of 1.3 (r39): SIGNOFF PASS with
 `--release` on a clean clone, the kit's extra DRC rules on the release GDS,
 the hand-over views and the pin map.
 
+Closed for revision C: the power report by unit and kind with the SRAMs
+counted jointly and drop and current density at both powers (r40); the
+gating plan bank by bank and the clock gating of every bank but the 935
+flops listed with a reason, checked by `make clock-gating` in CI (R13-1);
+gates opened by reset, flush and clear terms, with extra benches that hold
+gates open, start gated banks away from reset and watch the gates'
+activity, and the random-start runs, MBIST on the routed netlist and the
+record proofs passing (P14-1, r42); the SRAM B writes that no pass reads
+removed and the data paths quieted (P14-3); the reset bypass made a cell
+after the crossings check of r41 found it merged into the gates' enables;
+the scan test trees trimmed by a step measured on each build (R13-3, r42);
+the falling ADC branch traced and set against the `adc_clk` mean on the
+routed layout (R13-4); and the planted faults regenerated for the gated RTL.
+
 Open, or known and listed:
+
+- Revision C is not released: its release run, with `--record` first, the
+  kit's extra DRC rules, the views and the pin map, is still to be made.
+  The sign-off's `record` check fails until the figures are taken again,
+  and `doc/pin_map.rst` still gives revision B's scan chains.
+- The droop estimate on revision C (r42): the strips before the SRAM B pin
+  edges now hold decap (tile 2,6 from 56.0% to 22.5%), but the placement
+  blockage over them pushed logic into the south tiles 1,0 and 5,0, whose
+  decap nearly vanished, and the worst tile rose to 66.3% (R13-5). The
+  cause is not traced. The budget stays listed as missed.
+- Setup at slow in func fell from 0.914 ns (r41) to 0.790 ns with the
+  strip blockage, so the margin that the specification's droop argument
+  asks for (0.83 ns plus 0.07 ns of static drop) is no longer there.
+- The `adc_clk` test tree keeps 0.046 ns to its 0.15 ns bound at fast
+  (+0.104 ns), short of the 0.05 ns aimed at: the trim sizes on the flow's
+  extraction, which reads the trees up to 0.05 ns apart from the sign-off's.
+- Three mutants of r42 survive: the kept load conditions of the arbiter's
+  data register and of `saturated_windows`, which their gates make
+  redundant so that no run can see them, and the reset bypass cell's
+  test-mode input in a channel's `adc_clk` reset synchronizer, which no run
+  exercises in test mode. The sign-off's bar (26 of 30) is met with 27.
+- A lint read of the gated RTL found multiple-driver warnings on each
+  sample FIFO's word array, which each word's gate clocks in a process of
+  its own; synthesis, equivalence and the bench accept it.
 
 - Release 1.3 is not fully signed off: the sign-off command gives SIGNOFF
   PASS with `--release`, but one own check, the droop estimate below,
   fails, and the project signs a design off only when every own check
   passes. The miss stands in `signoff/pending` (row `supply_droop`), and
   `make signoff` exits 2 on it (r39).
-- The scan test trees missed their 0.15 ns bound at slow on r30: the clock
-  step is judged on the placement's wire estimate. The ECO stage now trims
-  them on the extracted layout, which brought them within it (r32, r33),
-  but with steps a buffer measured on this layout, and the `adc_clk` tree
-  keeps only 0.026 ns to the bound at slow.
-- The droop estimate (`make droop`) fails its 5% budget in 58 of 64 tiles,
-  worst 69.3%, and cannot pass on any layout in the fixed outline: its
+- Release 1.3's scan test trees: the ECO stage of that release trimmed
+  them by steps a buffer measured on its layout, and the `adc_clk` tree
+  keeps only 0.026 ns to the bound at slow (r39); revision C measures the
+  step on each build (above).
+- Release 1.3's droop estimate (`make droop`) fails its 5% budget in 58 of
+  64 tiles, worst 69.3%, and cannot pass on any layout in the fixed outline: its
   method lets the pads deliver only the mean current within a cycle, and
   even with every row site of the core turned into decap and no logic the
   busiest cycle would take 6.7% of VDD (17.0% with the decap as built). The
@@ -172,9 +232,10 @@ which also says which tool runs each step.
 | `make place` | floorplan, power grid, scan swap, capture bands, metal options, placement and spare groups, with pictures and the floorplan check |
 | `make layout` | every stage to the sealed and filled GDS |
 | `make signoff` | the layout, the sign-off command with `signoff/atrium.toml` and the own checks; `SIGNOFF_FLAGS=--release` (every check, nothing open) or `--record` is passed to the sign-off command |
-| `make own-checks` | four-state reset check, scan shift, clock trees and test-tree offsets, port timing with the ADC window and SRAM inputs, current density, droop estimate, TopMetal2 spacing, equivalence of the routed netlist, MBIST on the routed netlist, reset runs from random starts, record count proof with its arbiter wait bound and credit rule |
+| `make own-checks` | four-state reset check, scan shift, clock gating, clock trees and test-tree offsets, port timing with the ADC window and SRAM inputs, current density, droop estimate, TopMetal2 spacing, equivalence of the routed netlist, MBIST on the routed netlist, reset runs from random starts, record count proof with its arbiter wait bound and credit rule |
 | `make port-timing`, `make clock-tree` | port and SRAM-input setup and hold, and the clock trees, in each mode at both corners on the sign-off's extraction |
 | `make droop` | the supply droop estimate per core tile |
+| `make clock-gating` | flops behind a clock gate in the synthesized netlist; every bank without one must stand, with its flop count and reason, in the specification's table of registers without a clock gate |
 | `make power-report` | flash-burst power by unit and kind with the SRAMs counted by access state, and drop and current density at that power, in `build/power/results.txt`; `SIGNOFF_DIR`, `LAYOUT_DIR` and `SYNTH_DIR` name another build, and `make power-probe` writes the bench probe again after the registers change |
 | `make record-count`, `make record-wait`, `make record-credit` | the record count proof (`WAIT_LIMIT` in cycles, 54 by default), the arbiter's wait bound and the engine's credit rule |
 | `make sweep-offsets` | the engine switch offsets that the reset sweeps reach, from a probe beside the bench |
