@@ -252,9 +252,9 @@ eight that have already reached the link transmitter.
      - 0xA0, tag[15:8], tag[7:0]
    * - 4
      - Poll STATUS of each channel until bit 0 (commit pending) is clear.
-       While pulse records are expected, leave at least 160 ns (four
-       ``link_clk`` cycles) between reads, since each answer takes a pulse
-       record's place on the link. A commit made before the channel's
+       While pulse records are expected, leave at least 240 ns (six
+       ``link_clk`` cycles) between reads, so that none is dropped while
+       ``link_out_ready`` is high. A commit made before the channel's
        stream has started clears only once the first flash has started it.
      - 0x40 + 8 x channel, 0x60
 
@@ -618,7 +618,8 @@ revision B, 0x0000 on the older parts. ID reads 0xA7D1 on all of them.
        flashes counts from the second newest.
    * - ``mbist_done`` after a restart
      - Falls within 18 core cycles of its own rise for a start held from
-       LEAVE, or 4 core cycles after a later rise of ``mbist_start``.
+       LEAVE, or at the third core edge after a later rise of ``mbist_start``,
+       or the fourth if the rise falls close to an edge.
    * - A channel reset with ``adc_clk`` stopped
      - Takes hold at once; the channel takes no sample from before it.
    * - REVISION

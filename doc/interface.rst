@@ -272,9 +272,10 @@ the target, and bits 2:0 are ignored.
 A packet with an ignored target is read to its full length and has no effect.
 Operations take effect in the order of their packets. The receiver keeps no
 state but its position in the current packet. The FPGA must send whole
-packets, and only ``rst_n`` restores the framing once it is lost. Operations
-arrive at most one per two bytes (80 ns) and the core executes one per core
-cycle, so none is lost while the chip is out of reset.
+packets, and only ``rst_n`` restores the framing once it is lost. A nop ends
+at its header and is not passed on. The other operations arrive at most one
+per two bytes (80 ns) and the core executes one per core cycle, so none is
+lost while the chip is out of reset.
 
 
 Registers
@@ -440,7 +441,8 @@ table.
      - read
      - 15:0
      - 0x0000
-     - window the engine is processing, or will start next when idle
+     - window the engine is processing; from the end of a window's last
+       pass or a drop, the next one
    * - 0x64
      - PENDING_TAG
      - read
@@ -797,15 +799,27 @@ Commits and soft resets
     already started the tagged window at the commit, switches in the
     reset's first cycle, so the channel leaves the reset with the whole new
     set. A shaper set that has already switched stays switched. A commit that reaches a
-    channel while it is in soft reset is ignored and not counted. Writes to
-    staged registers during a soft reset are accepted.
+    channel while it is in soft reset is ignored and not counted. The
+    channel leaves a soft reset 20 core cycles after the cycle in which the
+    SOFT_RESET write is executed (16 cycles of reset, one into the channel
+    and two through its reset synchronizer). A commit executed 1 to 18 core
+    cycles after the write is ignored, and one executed 19 or more cycles
+    after it is taken. At the pins, a commit sent right behind the SOFT_RESET
+    packet is ignored, one whose last byte comes five ``link_clk`` cycles or
+    more after that packet's last byte is taken, and one in between may go
+    either way. Writes to staged registers during a soft reset are accepted.
 
 Readback against a full record path
     A read loads the single readback holding register if it is empty. If it
     is full the read is dropped and counted in READ_DROPS. The holding
     register is sent at the next record boundary ahead of the record FIFO.
-    While ``link_out_ready`` is low one read waits in the holding register
-    and later reads are dropped, and no input byte or write is lost.
+    While ``link_out_ready`` is high, reads sent at least 240 ns (six
+    ``link_clk`` cycles) apart are never dropped, because the holding
+    register waits at most one record time and the FIFO pointer
+    synchronizer for its place in the link transmitter's FIFO. While
+    ``link_out_ready`` is low, reads enter the link transmitter's FIFO while
+    it has room. Then one waits in the holding register and later reads are
+    dropped. No input byte or write is lost.
 
 Readback and pulse records
     At each record boundary the holding register goes first and the head of
@@ -869,8 +883,10 @@ MBIST against traffic
 Link transmitter reset against a record in flight
     A record whose first beat is offered on the bus is not withdrawn, even if
     that beat has not transferred. It is finished first, however long
-    ``link_out_ready`` stays low, and is not counted. The reset then discards
-    the records in the link transmitter's FIFO of eight, counts them in
+    ``link_out_ready`` stays low, and is not counted. A record on the bus
+    keeps its entry in that FIFO until its last beat is offered. The reset
+    then discards the records in the link transmitter's FIFO of eight,
+    counts them in
     LINK_DISCARDS and clears the reading side of that FIFO before its writing
     side. The FIFO takes no record in the core cycle in which the reset
     arrives, so a readback handed over in that cycle stays in the holding

@@ -671,8 +671,8 @@ test starts when the controller reaches IDLE. A rise during a running test,
 before ``done`` rises, is ignored. For a rise kept in ``start_held``,
 ``mbist_done`` falls at the 18th core edge after it rose (16 in LEAVE, one
 in RESTART, one in IDLE into ENTER). For a later rise it falls at the third
-edge after the rise, through the two synchronizer flops and the edge
-detector. A rise 20 ns after ``mbist_done`` clears it 136.5 ns later.
+core edge after the rise, or the fourth if the rise falls close to an edge,
+through the two synchronizer flops and the edge detector. A rise 20 ns after ``mbist_done`` clears it 136.5 ns later.
 
 
 Resets
@@ -2182,7 +2182,8 @@ Revision field
 
 The REVISION register (Atrium-PUD Interface, section Registers) has a base
 part and a metal part. The base part, bits 15:8, is a constant of
-``config_regs``, 0x02 for revision B, and changes only with the base layers.
+``config_regs``, 0x03 on revision C (0x02 on revision B), and changes only
+with the base layers.
 Bit n of the metal part, bits 3:0, comes from the metal option ``u_metal_n``
 of ``config_regs``.
 
