@@ -296,36 +296,44 @@ samples has 1 - a = 4.0e-4, coded as POLE_K = 24 and POLE_C = 6711, which
 steps the decay constant by 0.015%. A zero in Q1.15 and a pole with K up to
 15 gave the same decay only about 13 codes, steps of 8%.
 
-A pole near 1 with its product rounded in 16 bits would leave a dead band
-(about 1,260 LSB at a = 0.9996). To avoid it the section keeps the remainder e
-of the pole product and feeds it into the next sample, and its state then
-decays to 0 from any start. The zero product is rounded to nearest. The state
-is xp (previous input) and y (previous output), both 16-bit signed, and e, 24
-bits unsigned with 0 <= e < 2^POLE_K, all reset to 0. With h = 2^(ZERO_K-1),
-or 0 when ZERO_K is 0, each input x gives::
+A coefficient near 1 with its product rounded in 16 bits would leave a dead
+band of about 1,260 LSB at 0.9996. A rounded pole product holds any y of
+smaller magnitude in place. A rounded zero product acts as b = 1 for any xp
+of smaller magnitude, and the pole then sums that loss with a gain of up to
+1 / (1 - a). To avoid both, the section keeps the remainder of each product,
+e of the pole product and q of the zero product, and adds it to the same
+product of the next sample. Its state then decays to 0 from any start, and a
+section whose pole equals its zero passes its input within 1 LSB. The state
+is xp (previous input) and y (previous output), both 16-bit signed, e, 24
+bits unsigned with 0 <= e < 2^POLE_K, and q, 24 bits unsigned with
+0 <= q < 2^ZERO_K, all reset to 0. Each input x gives::
 
-    g  = (ZERO_C * xp + h) >>> ZERO_K
+    z  = ZERO_C * xp + q                               33-bit signed
+    g  = z >>> ZERO_K
+    q' = z - (g << ZERO_K)
     f  = x - xp + g
     d  = e - POLE_C * y                                33-bit signed
     st = d >>> POLE_K
     e' = d - (st << POLE_K)
     y' = sat16(y + st + f)
-    xp = x,  y = y',  e = e'
+    xp = x,  y = y',  e = e',  q = q'
 
 The output y' goes to the second section, whose output goes to the stream
 writer. A clipped y' in either section marks the window of that sample as
 saturated. Each section has one 17 x 16 multiplier for both products, with
-ZERO_C * xp in the input cycle and POLE_C * y in the next. The third cycle
-adds, shifts, saturates and keeps e'. A section takes three core cycles and
-its pole loop closes in two, which the two-cycle sample spacing allows. The
-restorer and both sections deliver a sample to the stream writer 7 core cycles
-after it is popped.
+ZERO_C * xp in the input cycle and POLE_C * y in the next, which also forms
+g and keeps q'. The third cycle adds, shifts, saturates and keeps e'. A
+section takes three core cycles and its pole loop closes in two, which the
+two-cycle sample spacing allows. The restorer and both sections deliver a
+sample to the stream writer 7 core cycles after it is popped.
 
 The shaper set (BLR_THRESHOLD, BLR_SHIFT and both sections' ZERO_C, ZERO_K,
 POLE_C and POLE_K) is sampled with each sample. It changes only at the first
-sample of a window (Configuration switch). The states xp, y and e carry across
-the change. An e that a switch to a smaller POLE_K leaves at or above 2^POLE_K
-passes its excess into the first output after the switch.
+sample of a window (Configuration switch). The states xp, y, e and q carry
+across the change. An e that a switch to a smaller POLE_K leaves at or above
+2^POLE_K passes its excess into the first output after the switch. Of a q that
+a switch to a smaller ZERO_K leaves at or above 2^ZERO_K only the low ZERO_K
+bits count, so the zero side adds less than 1 LSB at the switch.
 
 Stream writer and buffers
 -------------------------
@@ -748,19 +756,22 @@ already in the FIFO is discarded and counted.
 Size
 ====
 
-The planned size is about 81,000 cells, with a ceiling of 162,000 in the
-limits of the level. It is derived from the unit table below: four channels
-of about 18,600 cells each and about 6,600 cells of shared units (the link
-transmitter 2,761, the link receiver 1,166, the record FIFO, arbiter, MBIST
-controller, configuration registers and pads). The synthesis at
-``TEMPLATE_LENGTH`` = 16 counted 81,062 cells, 13,905 of them registers (run
-record r06), and the first synthesis at 32 counted 85,266 (run record r04).
+The planned size is about 83,400 cells, with a ceiling of 162,000 in the
+limits of the level. It is derived from the unit table below and the zero
+remainders of the recursive sections: four channels of about 19,200 cells
+each and about 6,600 cells of shared units (the link transmitter 2,761, the
+link receiver 1,166, the record FIFO, arbiter, MBIST controller,
+configuration registers and pads). The synthesis at ``TEMPLATE_LENGTH`` = 16
+counted 81,062 cells, 13,905 of them registers (run record r06), and the
+first synthesis at 32 counted 85,266 (run record r04). Both figures predate
+the zero remainders, which add about 600 cells and 48 registers a channel.
 
 The first estimate of about 32,000 cells (7,000 a channel and 4,000 shared)
-was 2.5 times too small, and the difference lies in the channels. Each of the shaper's two sections needs a 17 x 16 multiply, a 33-bit
-shift by up to 24 places and two 34-bit sums with saturation inside two core
-cycles, which makes the shaper 6,600 cells a channel against about 1,500
-expected. The engine takes 7,626 cells for its two lanes, the peak search
+was 2.5 times too small, and the difference lies in the channels. Each of the
+shaper's two sections needs a 17 x 16 multiply, a 33-bit shift by up to 24
+places, a 25-bit sum for the zero remainder and two 34-bit sums with
+saturation inside two core cycles, which makes the shaper about 7,200 cells a
+channel against about 1,500 expected. The engine takes 7,626 cells for its two lanes, the peak search
 over two samples a cycle, the carry of two words a cycle and two template
 copies.
 

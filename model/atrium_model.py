@@ -121,19 +121,21 @@ def baseline_step(b, x, threshold, shift):
 
 
 def section_step(state, x, zero_c, zero_k, pole_c, pole_k):
-    """one sample of a recursive section; state is (xp, y, e), returns (y', state', saturated)"""
-    xp, y, e = state
+    """one sample of a recursive section; state is (xp, y, e, q), returns (y', state', saturated)"""
+    xp, y, e, q = state
     zero_k = min(zero_k, MAX_SHIFT_K)
     pole_k = min(pole_k, MAX_SHIFT_K)
-    half = (1 << (zero_k - 1)) if zero_k else 0
-    g = (zero_c * xp + half) >> zero_k
+    # a remainder that a switch to a smaller ZERO_K leaves too wide keeps its low bits
+    z = zero_c * xp + (q & ((1 << zero_k) - 1))
+    g = z >> zero_k
+    q = z - (g << zero_k)
     f = x - xp + g
     d = e - pole_c * y
     step = d >> pole_k
     e = d - (step << pole_k)
     total = y + step + f
     out = sat16(total)
-    return out, (x, out, e), out != total
+    return out, (x, out, e, q), out != total
 
 
 def effective_pass_limit(code):
@@ -286,8 +288,8 @@ class ChannelModel:
         self.flash_last = 0
         self.flash_previous = 0
         self.baseline = 0
-        self.section1 = (0, 0, 0)
-        self.section2 = (0, 0, 0)
+        self.section1 = (0, 0, 0, 0)
+        self.section2 = (0, 0, 0, 0)
         self.deconv_stream = []
         self.window_saturated = {}
         self.e = 0
@@ -723,7 +725,7 @@ def check_slowest_pole():
     failures = []
     cases = [('impulse', 2000), ('impulse', -2000), ('step', 2000), ('step', -2000)]
     for kind, height in cases:
-        state = (0, 0, 0)
+        state = (0, 0, 0, 0)
         last_nonzero = 0
         for n in range(60000):
             x = height if kind == 'step' or n == 0 else 0
@@ -746,6 +748,21 @@ def check_slowest_pole():
             failures.append('cascade not settled before sample %d' % start)
     if channel.section1[1] or channel.section2[1]:
         failures.append('cascade state not zero')
+    return failures
+
+
+def check_slowest_zero():
+    # a zero at the slowest pole, against that pole, passes steps and an impulse
+    failures = []
+    for kind, height in [('impulse', 2000), ('impulse', -2000), ('step', 2000), ('step', -2000)]:
+        state = (0, 0, 0, 0)
+        worst = 0
+        for n in range(60000):
+            x = height if kind == 'step' or n == 0 else 0
+            y, state, saturated = section_step(state, x, 6711, 24, 6711, 24)
+            worst = max(worst, abs(y - x))
+        if worst > 1:
+            failures.append('%s %+d: output off the input by up to %d' % (kind, height, worst))
     return failures
 
 
@@ -996,6 +1013,7 @@ def selftest():
     failed = 0
     checks = [
         ('slowest pole decays to zero', check_slowest_pole),
+        ('slowest zero against its pole passes the input', check_slowest_zero),
         ('off-grid pulse with phase gains', check_off_grid),
         ('off-grid pulse needs the gains', check_gains_needed),
         ('pile-up pair across a boundary', check_boundary_pair),

@@ -66,14 +66,21 @@ module recursive_section (
     end
   end
 
-  // rounding adds the last bit shifted out as a carry
-  logic signed [32:0] zero_shifted;
+  // zero step with the remainder carried to the next sample. The remainder
+  // meets only the product's low bits, and their carry out of bit ZERO_K,
+  // taken to bit 24 by the ones above the mask, enters the level sum.
+  logic        [23:0] zero_remainder;
+  logic        [23:0] zero_mask;
+  logic        [24:0] zero_low;
+  logic signed [31:0] zero_step;
   logic signed [33:0] level;
   logic signed [33:0] level_q;
   logic               level_clk;
 
-  assign zero_shifted = signed'({zero_product, 1'b0}) >>> set_zero_k;
-  assign level = 34'(out_y) + 34'(difference_q) + 34'(signed'(zero_shifted[32:1])) + 34'({1'b0, zero_shifted[0]});
+  assign zero_mask = ~(24'hffffff << set_zero_k);
+  assign zero_low = {1'b0, zero_product[23:0] | ~zero_mask} + {1'b0, zero_remainder & zero_mask};
+  assign zero_step = zero_product >>> set_zero_k;
+  assign level = 34'(out_y) + 34'(difference_q) + 34'(zero_step) + 34'({1'b0, zero_low[24]});
 
   clock_gate u_level_gate (
     .clk    (clk),
@@ -86,9 +93,11 @@ module recursive_section (
     if (!rst_n) begin
       level_q <= '0;
       pole_product <= '0;
+      zero_remainder <= '0;
     end else if (stage1) begin
       level_q <= level;
       pole_product <= product;
+      zero_remainder <= zero_low[23:0] & zero_mask;
     end
   end
 

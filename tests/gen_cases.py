@@ -127,8 +127,8 @@ def shaped_gain(shape, shaper):
 
 def shaper_response(shaper, values):
     """output of the two recursive sections for an input sequence (baseline already removed)"""
-    s1 = (0, 0, 0)
-    s2 = (0, 0, 0)
+    s1 = (0, 0, 0, 0)
+    s2 = (0, 0, 0, 0)
     out = []
     for x in values:
         y, s1, _ = am.section_step(s1, x, shaper['s1_zero_c'], shaper['s1_zero_k'],
