@@ -80,7 +80,8 @@
       "+test=mbist",
       "+test=edges",
       "+test=random",
-      "+test=halt"
+      "+test=halt",
+      "+test=section_zero"
     ]
   },
   "spec": "doc/spec.rst",

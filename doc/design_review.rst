@@ -33,17 +33,20 @@ not exist yet or has not passed.
        ``link_out_ready`` low, all writes land, drop count exact)
      - covered
    * - DR-2
-     - A 50 us decay gives a pole of 0.9996. Rounded in 16 bits, any
-       \|y\| below about 1,260 LSB is a fixed point, and the stream keeps an
-       offset.
+     - A 50 us decay gives a pole or a zero of 0.9996. Rounded in 16 bits,
+       any \|y\| below about 1,260 LSB is a fixed point of the pole, and the
+       stream keeps an offset. Below the same \|xp\| the zero acts as 1, and
+       the pole sums the loss.
      - serious
-     - Error feedback of the rounding remainder. Zero and pole both coded
-       as 1 - C * 2^-K with K up to 24, for the fine steps that pole-zero
-       cancellation needs.
+     - Error feedback of the rounding remainder of both products. Zero and
+       pole both coded as 1 - C * 2^-K with K up to 24, for the fine steps
+       that pole-zero cancellation needs.
      - slow-pole cases: model self-test (K = 24, C = 6711, impulses and
        steps of +-2,000 LSB in one section and through both, state reaches
-       0), ``+test=edges`` (channel 3 at that pole after steps and an
-       impulse, bit-exact)
+       0, and the same zero against that pole passes them within 1 LSB),
+       ``+test=edges`` (channel 3 at that pole after steps and an impulse,
+       bit-exact), ``+test=section_zero`` (that zero against poles of 0,
+       4 us, 1 us and its own, bit-exact)
      - covered
    * - DR-3
      - A pulse halfway between samples, subtracted at the integer peak,

@@ -2396,9 +2396,9 @@ Verification
 The testbench ``atrium_tb`` drives the pins alone and compares every record
 and readback with the reference model, which writes the expected streams of
 each run into ``tests/cases`` (``tests/gen_cases.py``). A run is chosen with
-``+test=NAME``. The twelve runs of the sign-off simulate 5.4 ms
-together and take 11.5 s of simulator time. Figures are from the RTL
-of release 1.2 (run r20).
+``+test=NAME``. The twelve runs of release 1.2 simulate 5.4 ms together
+and take 11.5 s of simulator time, and ``section_zero`` adds 0.1 ms. Figures
+are from the RTL of release 1.2 (run r20), except those of ``section_zero``.
 
 .. list-table:: Bench runs
    :header-rows: 1
@@ -2470,6 +2470,10 @@ of release 1.2 (run r20).
      - ``adc_clk`` stopping after a window at nine positions of the sample
        FIFO pointers
      - 213 records
+   * - ``section_zero``
+     - a zero at a 50 us decay against poles of 0, 4 us and 1 us on piled-up
+       50 us tails, and against its own pole on a step of 1,000 LSB
+     - 78 records
 
 The run ``mbist_fault`` needs ``tb/sram_fault.sv`` beside the bench,
 because the bench itself does not reach into the design. It is bound into

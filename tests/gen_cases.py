@@ -2080,6 +2080,57 @@ def test_random():
     return case
 
 
+def test_section_zero():
+    case = Case('section_zero', 4800, 111)
+    case.set_baseline(0, [1000, 1000, 1000, 1000])
+    rise = 600
+    w = lambda k: window_start(rise, k)
+    tail = charge_shape(2.0, 2500.0)
+    poles = [(1, 0), (41838, 23), (41526, 21), (6711, 24)]
+
+    # pulses whose 50 us tails pile up on ch0 to ch2, and on ch3 a step of 1000 for its section to pass
+    # whole, with short pulses on it, so that its output settles before the end
+    for c in range(4):
+        t = rise + case.rng.uniform(20, 200)
+        while t < w(31):
+            case.pulse(c, t, case.rng.uniform(40, 300), tail if c < 3 else None)
+            t += case.rng.uniform(400, 700)
+    case.set_baseline(w(4), [1000, 1000, 1000, 2000])
+    case.set_baseline(w(24), [1000, 1000, 1000, 1000])
+
+    n = 60
+    for c, (pole_c, pole_k) in enumerate(poles):
+        fields = {'blr_threshold': 0, 's1_zero_c': 6711, 's1_zero_k': 24, 's1_pole_c': pole_c,
+                  's1_pole_k': pole_k, 'peak_threshold': 25, 'pass_limit': 1}
+        case.configure(n, c, fields, commit=False)
+    case.commit(n, am.TARGET_ALL, 0)
+    case.flash_at(rise)
+    case.ready(0, READY_HIGH)
+    final_reads(case, w(32))
+    case.end(w(34))
+    case.build()
+
+    # pass-1 amplitudes against the section in double precision
+    b = 1.0 - 6711 / float(1 << 24)
+    for c, (pole_c, pole_k) in enumerate(poles):
+        a = 1.0 - pole_c / float(1 << pole_k)
+        values = case.values[c][rise:]
+        ideal = []
+        xp = y = 0.0
+        for x in values:
+            u = float(x - values[0])
+            y = u - b * xp + a * y
+            xp = u
+            ideal.append(y)
+        records = [r for r in case.chip.channels[c].records
+                   if r['pass'] == 1 and WINDOW * r['window'] + r['p'] < len(ideal)]
+        errors = [r['P'] - ideal[WINDOW * r['window'] + r['p']] for r in records]
+        if len(records) < 5 or max(abs(e) for e in errors) > 2.0:
+            raise SystemExit(f'{case.name}: ch{c} pass-1 amplitudes off the double-precision section by up to '
+                             f'{max(errors, key=abs):+.1f} over {len(records)} records')
+    return case
+
+
 TESTS = {
     'workload': test_workload,
     'overload': test_overload,
@@ -2094,6 +2145,7 @@ TESTS = {
     'edges': test_edges,
     'random': test_random,
     'halt': test_halt,
+    'section_zero': test_section_zero,
 }
 
 
