@@ -353,9 +353,12 @@ The engine processes window e when both of these hold:
 While the engine is between windows the lag, (writer window) - e, is checked,
 where the writer window is s >> 7 of the next sample to be written. While the
 lag is 14 or more, window e is dropped: e steps by 1, DROP_COUNT steps
-(saturating), the carry buffer, the claimed start and the left neighbour are
-cleared, and the next record of the channel carries DROPPED. Windows are not
-dropped inside a window. A window starts with a lag of 13 at most and lasts at
+(saturating), the carry buffer and the claimed set are cleared, and the next
+record of the channel carries DROPPED. The left neighbour takes sample 127 of
+the dropped window as SRAM A holds it, with nothing subtracted, so that the
+falling tail of a pulse at the end of that window is no local maximum on
+sample 0 of the next one. After several drops in a row the last one counts.
+Windows are not dropped inside a window. A window starts with a lag of 13 at most and lasts at
 most eight passes (560 cycles, 1.9 windows), so the lag stays below 15.9
 windows and the writer cannot reach the window being processed or its
 look-ahead.
@@ -403,8 +406,8 @@ Passes
 ------
 
 The engine keeps between windows a carry buffer carry[0..T+2] (16-bit
-signed), the claimed start and the left neighbour, all cleared by reset and
-by a drop. Within window e, r[i] (i = 0..127) is the residual and la[i]
+signed), the claimed set and the left neighbour, all cleared by reset. A drop
+sets them as given in Windows, drops and credits. Within window e, r[i] (i = 0..127) is the residual and la[i]
 (i = 0..3) the look-ahead residual. carry[i] counts as 0 for i > T + 2.
 
 Pass 1 reads SRAM A and writes r into SRAM B::
@@ -430,8 +433,8 @@ Peak search
 
 After the subtraction of pass k the engine searches the sequence z, with
 z[-1] = left neighbour, z[i] = r[i] for i = 0..127 and z[128 + j] = la[j]
-for j = 0..3. The candidates are i = claimed start..127 and i = 128..130. A
-candidate is a local maximum if z[i] > z[i-1] and z[i] >= z[i+1]. The peak p
+for j = 0..3. The candidates are i = 0..130, less the samples of the claimed
+set. A candidate is a local maximum if z[i] > z[i-1] and z[i] >= z[i+1]. The peak p
 is the local maximum with the largest z[p], the lowest p on a tie. Let
 P = z[p], L = z[p-1] and R = z[p+1].
 
@@ -496,11 +499,18 @@ sampled from the same shape, gives one record at every offset in steps of
 Window end
 ----------
 
-At the end of window e the left neighbour becomes r[127] as written in the
-last pass. A peak with p >= 128 is a look-ahead peak with m = p - 128. The
-claimed start of window e+1 is m + 1 for the largest m of the look-ahead
-peaks recorded in window e, and 0 if there was none. The search of window e+1
-thus skips the samples already recorded.
+At the end of window e the left neighbour becomes r[127] with every peak
+recorded in window e subtracted. A window that ends without a record has
+subtracted them all in its last pass, and the left neighbour is r[127] of
+that pass. A window that ends at its pass limit with a record has not
+subtracted the window part of its last peak, so the left neighbour is
+sat16(r[127] - c(127)) of that peak. This clip sets no flag.
+
+A peak with p >= 128 is a look-ahead peak with m = p - 128. The claimed set of
+window e+1 holds the m of every look-ahead peak recorded in window e and is
+empty if there was none. The search of window e+1 skips exactly these
+samples, which window e has recorded, and searches the samples before and
+after them.
 
 Saturation flag
 ---------------

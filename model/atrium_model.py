@@ -292,7 +292,7 @@ class ChannelModel:
         self.window_saturated = {}
         self.e = 0
         self.carry = [0] * (self.template_length + 3)
-        self.claimed_start = 0
+        self.claimed = set()
         self.left = 0
         self.dropped_flag = False
         self.forced_drops = 0
@@ -424,11 +424,12 @@ class ChannelModel:
         self._service_engine()
 
     def _drop_window(self):
+        # the falling tail of a pulse at the end of the dropped window must not peak on sample 0
+        self.left = self.deconv_stream[WINDOW_SAMPLES * self.e + WINDOW_SAMPLES - 1]
         self.e += 1
         self.drop_count = min(self.drop_count + 1, 0xFFFF)
         self.carry = [0] * (self.template_length + 3)
-        self.claimed_start = 0
-        self.left = 0
+        self.claimed = set()
         self.dropped_flag = True
         if self.trace_enabled:
             self.trace.append({'window': (self.e - 1) & 0xFFFF, 'dropped': True})
@@ -470,12 +471,12 @@ class ChannelModel:
         stream = self.deconv_stream
         saturated = self.window_saturated.get(e, False)
         carry_in = self.carry
-        claimed_start = self.claimed_start
+        claimed = self.claimed
         left = self.left
         window_trace = None
         if self.trace_enabled:
             window_trace = {'window': e & 0xFFFF, 'carry_in': list(carry_in), 'left': left,
-                            'claimed_start': claimed_start, 'passes': []}
+                            'claimed': set(claimed), 'passes': []}
 
         # pass 1 subtracts the carry and clears it
         residual = stream[base:base + WINDOW_SAMPLES]
@@ -491,7 +492,8 @@ class ChannelModel:
         lookahead = list(lookahead_raw)
 
         pending_contribution = None
-        claimed_next = 0
+        claimed_next = set()
+        limit_record = False
         for k in range(1, limit + 1):
             if pending_contribution is not None:
                 for i, c in pending_contribution:
@@ -512,7 +514,9 @@ class ChannelModel:
             z = [left] + residual + lookahead
             peak = -1
             best = 0
-            for i in range(claimed_start + 1, WINDOW_SAMPLES + 4):
+            for i in range(1, WINDOW_SAMPLES + 4):
+                if i - 1 in claimed:
+                    continue
                 value = z[i]
                 if value > z[i - 1] and value >= z[i + 1] and (peak < 0 or value > best):
                     peak = i
@@ -549,7 +553,8 @@ class ChannelModel:
                     v = 32767 if v > 0 else -32768
                 carry[i - WINDOW_SAMPLES] = v
             if p >= WINDOW_SAMPLES:
-                claimed_next = max(claimed_next, p - WINDOW_SAMPLES + 1)
+                claimed_next.add(p - WINDOW_SAMPLES)
+            limit_record = k == limit
 
             flags = 0
             if self.dropped_flag:
@@ -571,11 +576,15 @@ class ChannelModel:
             if pass_trace is not None:
                 pass_trace.update(p=p, P=amplitude, phase=phase, ft=ft, carry=list(carry))
 
+        # the last peak of a window stopped at the limit is still owed by the window's last sample
         self.left = residual[WINDOW_SAMPLES - 1]
-        self.claimed_start = claimed_next
+        if limit_record:
+            owed = dict(pending_contribution).get(WINDOW_SAMPLES - 1, 0)
+            self.left = sat16(self.left - owed)
+        self.claimed = claimed_next
         self.carry = carry
         if window_trace is not None:
-            window_trace.update(carry_out=list(carry), left_out=self.left, claimed_out=claimed_next,
+            window_trace.update(carry_out=list(carry), left_out=self.left, claimed_out=set(claimed_next),
                                 saturated=saturated)
             self.trace.append(window_trace)
 

@@ -226,8 +226,8 @@ class TracedChannel(am.ChannelModel):
             shadow = copy.copy(self)
             shadow.records = []
             shadow.carry = [0] * (TEMPLATE_LENGTH + 3)
-            shadow.claimed_start = 0
-            shadow.left = 0
+            shadow.claimed = set()
+            shadow.left = self.deconv_stream[WINDOW * e - 1] if e else 0
             shadow.dropped_flag = True
             shadow.trace_enabled = False
             shadow.restarts = False
@@ -242,9 +242,9 @@ class TracedChannel(am.ChannelModel):
         if max(self.carry) == 32767 or min(self.carry) == -32768:
             self.carry_full.add((self.segment, e))
         if self.restarts:
-            state = (self.carry, self.claimed_start, self.left)
+            state = (self.carry, self.claimed, self.left)
             for shadow in list(self.shadows):
-                converged = (shadow.carry, shadow.claimed_start, shadow.left) == state
+                converged = (shadow.carry, shadow.claimed, shadow.left) == state
                 if converged or e - shadow.start >= 24:
                     if not converged:
                         print(f'  warning: ch{self.channel} restart at window {shadow.start} not converged')
