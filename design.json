@@ -80,7 +80,8 @@
       "+test=mbist",
       "+test=edges",
       "+test=random",
-      "+test=halt"
+      "+test=halt",
+      "+test=edge_limit"
     ]
   },
   "spec": "doc/spec.rst",

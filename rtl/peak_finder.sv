@@ -9,7 +9,7 @@ module peak_finder (
   input  logic signed [15:0] sample_high,
   input  logic signed [15:0] left,
   input  logic signed [15:0] threshold,
-  input  logic [1:0]         claimed_start,
+  input  logic [2:0]         claimed,
   input  logic               lookahead_ready,
   input  logic               finish,
   input  logic               finish_clk,
@@ -46,6 +46,8 @@ module peak_finder (
   logic               high_above;
   logic [7:0]         even_index;
   logic [7:0]         odd_index;
+  logic               even_claimed;
+  logic               odd_claimed;
   candidate_t         odd_candidate;
   candidate_t         even_candidate;
   candidate_t         step_winner;
@@ -58,14 +60,17 @@ module peak_finder (
   assign even_index = {1'b0, pair, 1'b0};
   assign odd_index = even_index - 8'd1;
 
+  // samples 0 to 2 that the window before recorded as look-ahead peaks
+  assign even_claimed = (pair == 6'd0) ? claimed[0] : ((pair == 6'd1) && claimed[2]);
+  assign odd_claimed = (pair == 6'd1) && claimed[1];
+
   always_comb begin
-    odd_candidate.valid = !first && previous_rise && !even_rise && previous_above
-                          && (odd_index >= {6'd0, claimed_start});
+    odd_candidate.valid = !first && previous_rise && !even_rise && previous_above && !odd_claimed;
     odd_candidate.index = odd_index;
     odd_candidate.value = previous_high;
     odd_candidate.left = previous_low;
     odd_candidate.right = sample_low;
-    even_candidate.valid = even_rise && !odd_rise && low_above && (even_index >= {6'd0, claimed_start});
+    even_candidate.valid = even_rise && !odd_rise && low_above && !even_claimed;
     even_candidate.index = even_index;
     even_candidate.value = sample_low;
     even_candidate.left = even_left;

@@ -98,8 +98,8 @@ module subtraction_engine #(
 
   // window state
   logic [16:0]        next_window;
-  logic [1:0]         claimed_start;
-  logic [1:0]         claimed_next;
+  logic [2:0]         claimed_start;
+  logic [2:0]         claimed_next;
   logic signed [15:0] left;
   logic               carry_pending;
   logic               carry_cleared;
@@ -180,6 +180,7 @@ module subtraction_engine #(
   logic sweep_begin;
   logic search_finish;
   logic step_wrap;
+  logic edge_settle;
   logic window_clk;
 
   assign sweeping = (mode == PASS) || (mode == SWEEP);
@@ -199,10 +200,11 @@ module subtraction_engine #(
   end
 
   // the rest of the sequencing and the window state change only while
-  // idle, in the last step of a pass or sweep and in a pass's decision
+  // idle, in the last step of a pass or sweep, in a pass's decision and when
+  // a carry sweep settles the left neighbour
   clock_gate u_window_gate (
     .clk    (clk),
-    .en     (!rst_n || !sweeping || step_wrap || deciding),
+    .en     (!rst_n || !sweeping || step_wrap || deciding || edge_settle),
     .test_en(scan_en),
     .gclk   (window_clk)
   );
@@ -252,10 +254,11 @@ module subtraction_engine #(
     end
   end
 
-  // window bookkeeping
-  logic [1:0] claim;
+  // window bookkeeping; a look-ahead peak claims its own sample alone
+  logic [2:0]         claim;
+  logic signed [16:0] settled;
 
-  assign claim = peak_index[1:0] + 2'd1;
+  assign claim = 3'b001 << peak_index[1:0];
 
   always_ff @(posedge window_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -288,8 +291,8 @@ module subtraction_engine #(
 
       if (record_found) begin
         dropped <= 1'b0;
-        if (peak_index[7] && (claim > claimed_next)) begin
-          claimed_next <= claim;
+        if (peak_index[7]) begin
+          claimed_next <= claimed_next | claim;
         end
       end
 
@@ -297,11 +300,16 @@ module subtraction_engine #(
         next_window <= next_window + 17'd1;
         left <= last_residual;
         carry_pending <= peak_valid;
-        if (peak_valid && peak_index[7] && (claim > claimed_next)) begin
-          claimed_start <= claim;
+        if (peak_valid && peak_index[7]) begin
+          claimed_start <= claimed_next | claim;
         end else begin
           claimed_start <= claimed_next;
         end
+      end
+
+      // sample 127 still owes the window part of a peak recorded at the limit
+      if (edge_settle) begin
+        left <= saturate(settled);
       end
     end
   end
@@ -494,21 +502,31 @@ module subtraction_engine #(
   logic              template_used;
 
   // pass 1 and a sweep use the template only for the carry, so the sweep
-  // stops there after the ring steps and leaves the lanes at rest
+  // stops there after the ring steps and leaves the lanes at rest. They
+  // read samples 126 and 127 in step 0, a pair ahead of the carry, so that
+  // c(127) of the swept peak reaches the left neighbour before the search.
+  logic signed [9:0] sweep_position;
+
   assign carry_position = 10'sd128 - signed'({2'b00, peak_index}) + signed'({4'd0, offset});
-  assign read_pair = step - (delayed ? 7'd2 : 7'd1);
+  assign sweep_position = carry_position - 10'sd2;
+  assign read_pair = step - 7'd2;
   assign template_used = delayed || (step < ring_done);
-  assign reading = sweeping && (step >= (delayed ? 7'd2 : 7'd1)) && (read_pair < 7'd64) && template_used;
+  assign reading = sweeping && (delayed ? ((step >= 7'd2) && (read_pair < 7'd64)) : template_used);
+  assign edge_settle = sweeping && !delayed && use_template && (step == 7'd2);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       position <= '0;
       pair_position <= '0;
       use_template <= 1'b0;
-    end else if (sweep_begin) begin
+    end else if (start_window || start_sweep) begin
+      position <= sweep_position;
+      pair_position <= sweep_position - (slope_negative ? 10'sd0 : 10'sd1);
+      use_template <= carry_pending;
+    end else if (sweep_begin && delayed) begin
       position <= carry_position;
       pair_position <= carry_position - (slope_negative ? 10'sd0 : 10'sd1);
-      use_template <= deciding ? go_on : sweep_peak;
+      use_template <= go_on;
     end else if (reading) begin
       position <= position + 10'sd2;
       pair_position <= pair_position + 10'sd2;
@@ -592,6 +610,8 @@ module subtraction_engine #(
     .product      (product_high),
     .contribution (contribution_high)
   );
+
+  assign settled = 17'(left) - 17'(contribution_high);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -798,7 +818,7 @@ module subtraction_engine #(
     .sample_high    (residual_high),
     .left           (left),
     .threshold      (threshold),
-    .claimed_start  (claimed_start),
+    .claimed        (claimed_start),
     .lookahead_ready(lookahead_ready),
     .finish         (search_finish),
     .finish_clk     (finish_clk),

@@ -2080,6 +2080,62 @@ def test_random():
     return case
 
 
+def gaussian_shape(sigma):
+    return lambda t: math.exp(-t * t / (2.0 * sigma * sigma))
+
+
+def identity_engine(case, n, template, offset, threshold, limits):
+    """no shaping, and the same template and threshold with a pass limit for each channel"""
+    shared = dict(am.IDENTITY_SHAPER, blr_shift=6)
+    shared.update(engine_fields(template, threshold, offset=offset))
+    case.configure(n, am.TARGET_ALL, shared, template, commit=False)
+    for c in range(4):
+        case.configure(n, c, {'pass_limit': limits[c]}, commit=False)
+    case.commit(n, am.TARGET_ALL, 0)
+
+
+def test_edge_limit():
+    case = Case('edge_limit', 3800, 113)
+    case.shape = gaussian_shape(0.5)
+    rise = 700
+    w = lambda k: window_start(rise, k)
+    template = am.gaussian_template(0.5, 3, TEMPLATE_LENGTH)
+    identity_engine(case, 60, template, 3, 600, (1, 1, 8, 8))
+    case.flash_at(rise)
+    case.ready(0, READY_HIGH)
+
+    # ch0 stops at the limit on the edge pulse, ch2 reaches its limit of 8 with it, ch3 has passes to
+    # spare; ch1 records a look-ahead peak on sample 2 in front of the pulse on sample 0
+    pairs = range(1, 20, 3)
+    for k in pairs:
+        for c in (0, 2, 3):
+            case.pulse(c, w(k) + 127, 8000)
+            case.pulse(c, w(k + 1), 5000)
+        for j in range(7):
+            case.pulse(2, w(k) + 10 + 15 * j, 9000 + 100 * j)
+        case.pulse(1, w(k + 1) + 2, 8000)
+        case.pulse(1, w(k + 1), 5000)
+    final_reads(case, w(22))
+    case.end(w(24))
+    case.build()
+
+    for c in range(4):
+        found = {am.unpack_record(v)['ts'] for _, _, v in case.out[c]}
+        missed = [k for k in pairs if WINDOW * (k + 1) not in found]
+        if missed:
+            raise SystemExit(f'{case.name}: ch{c} misses the pulse on sample 0 after windows {missed}')
+    for c in (0, 2):
+        windows = records_by_window(case, c)
+        if any(not windows[k][-1]['flags'] & am.FLAG_LIMIT or windows[k][-1]['ts'] != WINDOW * k + 127
+               for k in pairs):
+            raise SystemExit(f'{case.name}: ch{c} windows do not stop at the limit on sample 127')
+    windows = records_by_window(case, 1)
+    if any(windows[k][-1]['ts'] != WINDOW * (k + 1) + 2 or not windows[k][-1]['flags'] & am.FLAG_LOOKAHEAD
+           for k in pairs):
+        raise SystemExit(f'{case.name}: ch1 windows do not end on the look-ahead peak on sample 2')
+    return case
+
+
 TESTS = {
     'workload': test_workload,
     'overload': test_overload,
@@ -2094,6 +2150,7 @@ TESTS = {
     'edges': test_edges,
     'random': test_random,
     'halt': test_halt,
+    'edge_limit': test_edge_limit,
 }
 
 
