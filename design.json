@@ -81,7 +81,8 @@
       "+test=edges",
       "+test=random",
       "+test=halt",
-      "+test=edge_limit"
+      "+test=edge_limit",
+      "+test=drop_tail"
     ]
   },
   "spec": "doc/spec.rst",

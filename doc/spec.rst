@@ -588,8 +588,11 @@ buffer lag of up to 13 windows and then drop windows.
 The carry of a peak has at most T + 3 words (51 at T = 48) and takes at most
 26 cycles at two words per cycle. It runs beside the next pass, and any wait
 it causes at T = 48 counts in the 14.4 spare cycles. The engine reads SRAM A
-in pass 1 and for the look-ahead word of each pass, and not in two
-consecutive cycles, which leaves the stream writer a free cycle in every two.
+in pass 1, for the look-ahead word of each pass and for the last word of a
+dropped window, and not in two consecutive cycles, which leaves the stream
+writer a free cycle in every two. No window starts and no other drop is made
+in the cycle after a drop. The dropped window's word reaches the left
+neighbour three cycles after its read, before the search of the next window.
 
 On the RTL ``+test=overload`` measures four passes in every window of an
 overloaded channel, each pass taking exactly 70 cycles (run record r02).

@@ -104,6 +104,7 @@ module subtraction_engine #(
   logic               carry_pending;
   logic               carry_cleared;
   logic               dropped;
+  logic [2:0]         drop_fetch;
   logic               template_switch;
   logic [7:0]         in_record_path;
   logic [1:0]         in_engine;
@@ -139,12 +140,13 @@ module subtraction_engine #(
   assign credit_ready = ({1'b0, in_record_path} + {7'd0, in_engine} + {5'd0, next_limit}) <= 9'd128;
 
   // a window whose last peak still owes its carry sweeps it first, even when
-  // the lag would drop the next window
+  // the lag would drop the next window. The cycle after a drop starts nothing,
+  // since the drop has read sram A and the stream writer needs the gap.
   always_comb begin
     start_window = 1'b0;
     start_sweep = 1'b0;
     drop_window = 1'b0;
-    if (mode == IDLE) begin
+    if ((mode == IDLE) && !drop_fetch[0]) begin
       if (lagging) begin
         start_sweep = carry_pending;
         drop_window = !carry_pending;
@@ -200,11 +202,11 @@ module subtraction_engine #(
   end
 
   // the rest of the sequencing and the window state change only while
-  // idle, in the last step of a pass or sweep, in a pass's decision and when
-  // a carry sweep settles the left neighbour
+  // idle, in the last step of a pass or sweep, in a pass's decision, when a
+  // carry sweep settles the left neighbour and while a drop fetches it
   clock_gate u_window_gate (
     .clk    (clk),
-    .en     (!rst_n || !sweeping || step_wrap || deciding || edge_settle),
+    .en     (!rst_n || !sweeping || step_wrap || deciding || edge_settle || (drop_fetch != 3'd0)),
     .test_en(scan_en),
     .gclk   (window_clk)
   );
@@ -268,12 +270,18 @@ module subtraction_engine #(
       left <= '0;
       carry_pending <= 1'b0;
       dropped <= 1'b0;
+      drop_fetch <= '0;
       drop_count <= '0;
     end else begin
+      // the dropped window's last word arrives three cycles after its read
+      drop_fetch <= {drop_fetch[1:0], drop_window};
+      if (drop_fetch[2]) begin
+        left <= signed'(a_rdata[63:48]);
+      end
+
       if (drop_window) begin
         next_window <= next_window + 17'd1;
         claimed_start <= '0;
-        left <= '0;
         dropped <= 1'b1;
         if (drop_count != 16'hFFFF) begin
           drop_count <= drop_count + 16'd1;
@@ -860,8 +868,9 @@ module subtraction_engine #(
   logic       write_slot;
 
   // words are read on odd steps; the look-ahead word of pass 1 is read in
-  // the start cycle and that of a later pass in its step 0, so sram A never
-  // sees two reads in a row and the stream writer always finds a gap
+  // the start cycle, that of a later pass in its step 0 and the last word of
+  // a dropped window in the drop's cycle, so sram A never sees two reads in
+  // a row and the stream writer always finds a gap
   assign read_word = step[5:1];
   assign write_step = step - LANE_START - 7'd2;
   assign write_word = write_step[5:1];
@@ -873,6 +882,9 @@ module subtraction_engine #(
     if (start_window || go_on) begin
       a_read = 1'b1;
       a_addr = {next_window[3:0] + 4'd1, 5'd0};
+    end else if (drop_window) begin
+      a_read = 1'b1;
+      a_addr = {next_window[3:0], 5'd31};
     end else if ((mode == PASS) && first_pass && step[0] && (step < 7'd64)) begin
       a_read = 1'b1;
     end

@@ -2136,6 +2136,44 @@ def test_edge_limit():
     return case
 
 
+def test_drop_tail():
+    case = Case('drop_tail', 7000, 114, restarts=True)
+    case.shape = gaussian_shape(2.0)
+    case.set_baseline(0, [2000] * 4)
+    rise = 700
+    w = lambda k: window_start(rise, k)
+    template = am.gaussian_template(2.0, 7, TEMPLATE_LENGTH)
+    identity_engine(case, 60, template, 7, 800, (8, 8, 8, 8))
+    case.flash_at(rise)
+    case.ready(0, READY_HIGH)
+
+    # seven passes a window outrun the stream, so the lag reaches 14 and windows are dropped; the
+    # tail of the pulse on sample 124 falls through sample 0 of the next window. ch3 stops at the
+    # limit with a record and sweeps its carry before a drop. Light windows follow, so that every
+    # drop has records after it; the engine reaches them some 14 windows late, and the counters are
+    # read after that.
+    heavy = 28
+    for k in range(1, heavy + 1):
+        for c in range(4):
+            positions = (8, 24, 40, 56, 72, 88, 104) if c == 3 else (14, 34, 54, 74, 94)
+            for position in positions:
+                case.pulse(c, w(k) + position + case.rng.uniform(-0.5, 0.5), case.rng.uniform(3000, 4200))
+            case.pulse(c, w(k) + 124, 9000)
+    for k in range(heavy + 1, heavy + 19):
+        for c in range(4):
+            case.pulse(c, w(k) + 64, 5000)
+    final_reads(case, w(heavy + 20), drops=(0, 1, 2, 3))
+    case.end(w(heavy + 22))
+    case.build()
+
+    for c in range(4):
+        restarts = [records for seg, start, records, resume in case.alts[c] if heavy - 8 <= start <= heavy]
+        if not restarts:
+            raise SystemExit(f'{case.name}: ch{c} has no restarts in the lagging windows')
+        if any(am.unpack_record(value)['ts'] % WINDOW == 0 for records in restarts for _, value in records):
+            raise SystemExit(f'{case.name}: ch{c} records a pulse on sample 0 after a drop')
+    return case
+
 TESTS = {
     'workload': test_workload,
     'overload': test_overload,
@@ -2151,6 +2189,7 @@ TESTS = {
     'random': test_random,
     'halt': test_halt,
     'edge_limit': test_edge_limit,
+    'drop_tail': test_drop_tail,
 }
 
 
