@@ -520,7 +520,6 @@ module subtraction_engine #(
   assign read_pair = step - 7'd2;
   assign template_used = delayed || (step < ring_done);
   assign reading = sweeping && (delayed ? ((step >= 7'd2) && (read_pair < 7'd64)) : template_used);
-  assign edge_settle = sweeping && !delayed && use_template && (step == 7'd2);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -619,6 +618,9 @@ module subtraction_engine #(
     .contribution (contribution_high)
   );
 
+  // outside the carry region the pair index wraps into the window, and
+  // c(127) is 0 there
+  assign edge_settle = sweeping && !delayed && use_template && (step == 7'd2) && region_delay[1];
   assign settled = 17'(left) - 17'(contribution_high);
 
   always_ff @(posedge clk or negedge rst_n) begin

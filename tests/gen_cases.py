@@ -2105,7 +2105,9 @@ def test_edge_limit():
     case.ready(0, READY_HIGH)
 
     # ch0 stops at the limit on the edge pulse, ch2 reaches its limit of 8 with it, ch3 has passes to
-    # spare; ch1 records a look-ahead peak on sample 2 in front of the pulse on sample 0
+    # spare; ch1 records a look-ahead peak on sample 2 in front of the pulse on sample 0, stops at the
+    # limit on that pulse, and records one more on sample 0 of the window after, whose phase and fine
+    # time depend on the left neighbour left by a peak far from sample 127
     pairs = range(1, 20, 3)
     for k in pairs:
         for c in (0, 2, 3):
@@ -2115,6 +2117,7 @@ def test_edge_limit():
             case.pulse(2, w(k) + 10 + 15 * j, 9000 + 100 * j)
         case.pulse(1, w(k + 1) + 2, 8000)
         case.pulse(1, w(k + 1), 5000)
+        case.pulse(1, w(k + 2) + 0.3, 3000)
     final_reads(case, w(22))
     case.end(w(24))
     case.build()
@@ -2133,6 +2136,8 @@ def test_edge_limit():
     if any(windows[k][-1]['ts'] != WINDOW * (k + 1) + 2 or not windows[k][-1]['flags'] & am.FLAG_LOOKAHEAD
            for k in pairs):
         raise SystemExit(f'{case.name}: ch1 windows do not end on the look-ahead peak on sample 2')
+    if any(windows[k + 2][0]['ts'] != WINDOW * (k + 2) or windows[k + 2][0]['phase'] == 0 for k in pairs):
+        raise SystemExit(f'{case.name}: ch1 misses the off-grid pulse on sample 0 after a limit stop on sample 0')
     return case
 
 
