@@ -358,10 +358,10 @@ record of the channel carries DROPPED. The left neighbour takes sample 127 of
 the dropped window as SRAM A holds it, with nothing subtracted, so that the
 falling tail of a pulse at the end of that window is no local maximum on
 sample 0 of the next one. After several drops in a row the last one counts.
-Windows are not dropped inside a window. A window starts with a lag of 13 at most and lasts at
-most eight passes (560 cycles, 1.9 windows), so the lag stays below 15.9
-windows and the writer cannot reach the window being processed or its
-look-ahead.
+Windows are not dropped inside a window. A window starts with a lag of 13 at
+most and lasts at most eight passes (560 cycles, 1.9 windows), so the lag
+stays below 15.9 windows and the writer cannot reach the window being
+processed or its look-ahead.
 
 Configuration switch
 --------------------
@@ -405,10 +405,11 @@ above T - 1 acts as T - 1, where T = ``TEMPLATE_LENGTH``.
 Passes
 ------
 
-The engine keeps between windows a carry buffer carry[0..T+2] (16-bit
-signed), the claimed set and the left neighbour, all cleared by reset. A drop
-sets them as given in Windows, drops and credits. Within window e, r[i] (i = 0..127) is the residual and la[i]
-(i = 0..3) the look-ahead residual. carry[i] counts as 0 for i > T + 2.
+The engine keeps between windows a carry buffer carry[0..T+2] (16-bit signed),
+the claimed set and the left neighbour, all cleared by reset. A drop sets them
+as given in Windows, drops and credits. Within window e, r[i] (i = 0..127) is
+the residual and la[i] (i = 0..3) the look-ahead residual. carry[i] counts as
+0 for i > T + 2.
 
 Pass 1 reads SRAM A and writes r into SRAM B::
 
@@ -434,8 +435,8 @@ Peak search
 After the subtraction of pass k the engine searches the sequence z, with
 z[-1] = left neighbour, z[i] = r[i] for i = 0..127 and z[128 + j] = la[j]
 for j = 0..3. The candidates are i = 0..130, less the samples of the claimed
-set. A candidate is a local maximum if z[i] > z[i-1] and z[i] >= z[i+1]. The peak p
-is the local maximum with the largest z[p], the lowest p on a tie. Let
+set. A candidate is a local maximum if z[i] > z[i-1] and z[i] >= z[i+1]. The
+peak p is the local maximum with the largest z[p], the lowest p on a tie. Let
 P = z[p], L = z[p-1] and R = z[p+1].
 
 If there is no local maximum, or P < PEAK_THRESHOLD (signed), the window
