@@ -81,7 +81,9 @@
       "+test=edges",
       "+test=random",
       "+test=halt",
-      "+test=section_zero"
+      "+test=section_zero",
+      "+test=edge_limit",
+      "+test=drop_tail"
     ]
   },
   "spec": "doc/spec.rst",

@@ -98,12 +98,13 @@ module subtraction_engine #(
 
   // window state
   logic [16:0]        next_window;
-  logic [1:0]         claimed_start;
-  logic [1:0]         claimed_next;
+  logic [2:0]         claimed_start;
+  logic [2:0]         claimed_next;
   logic signed [15:0] left;
   logic               carry_pending;
   logic               carry_cleared;
   logic               dropped;
+  logic [2:0]         drop_fetch;
   logic               template_switch;
   logic [7:0]         in_record_path;
   logic [1:0]         in_engine;
@@ -139,12 +140,13 @@ module subtraction_engine #(
   assign credit_ready = ({1'b0, in_record_path} + {7'd0, in_engine} + {5'd0, next_limit}) <= 9'd128;
 
   // a window whose last peak still owes its carry sweeps it first, even when
-  // the lag would drop the next window
+  // the lag would drop the next window. The cycle after a drop starts nothing,
+  // since the drop has read sram A and the stream writer needs the gap.
   always_comb begin
     start_window = 1'b0;
     start_sweep = 1'b0;
     drop_window = 1'b0;
-    if (mode == IDLE) begin
+    if ((mode == IDLE) && !drop_fetch[0]) begin
       if (lagging) begin
         start_sweep = carry_pending;
         drop_window = !carry_pending;
@@ -180,6 +182,7 @@ module subtraction_engine #(
   logic sweep_begin;
   logic search_finish;
   logic step_wrap;
+  logic edge_settle;
   logic window_clk;
 
   assign sweeping = (mode == PASS) || (mode == SWEEP);
@@ -199,10 +202,11 @@ module subtraction_engine #(
   end
 
   // the rest of the sequencing and the window state change only while
-  // idle, in the last step of a pass or sweep and in a pass's decision
+  // idle, in the last step of a pass or sweep, in a pass's decision, when a
+  // carry sweep settles the left neighbour and while a drop fetches it
   clock_gate u_window_gate (
     .clk    (clk),
-    .en     (!rst_n || !sweeping || step_wrap || deciding),
+    .en     (!rst_n || !sweeping || step_wrap || deciding || edge_settle || (drop_fetch != 3'd0)),
     .test_en(scan_en),
     .gclk   (window_clk)
   );
@@ -252,10 +256,11 @@ module subtraction_engine #(
     end
   end
 
-  // window bookkeeping
-  logic [1:0] claim;
+  // window bookkeeping; a look-ahead peak claims its own sample alone
+  logic [2:0]         claim;
+  logic signed [16:0] settled;
 
-  assign claim = peak_index[1:0] + 2'd1;
+  assign claim = 3'b001 << peak_index[1:0];
 
   always_ff @(posedge window_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -265,12 +270,18 @@ module subtraction_engine #(
       left <= '0;
       carry_pending <= 1'b0;
       dropped <= 1'b0;
+      drop_fetch <= '0;
       drop_count <= '0;
     end else begin
+      // the dropped window's last word arrives three cycles after its read
+      drop_fetch <= {drop_fetch[1:0], drop_window};
+      if (drop_fetch[2]) begin
+        left <= signed'(a_rdata[63:48]);
+      end
+
       if (drop_window) begin
         next_window <= next_window + 17'd1;
         claimed_start <= '0;
-        left <= '0;
         dropped <= 1'b1;
         if (drop_count != 16'hFFFF) begin
           drop_count <= drop_count + 16'd1;
@@ -288,8 +299,8 @@ module subtraction_engine #(
 
       if (record_found) begin
         dropped <= 1'b0;
-        if (peak_index[7] && (claim > claimed_next)) begin
-          claimed_next <= claim;
+        if (peak_index[7]) begin
+          claimed_next <= claimed_next | claim;
         end
       end
 
@@ -297,11 +308,16 @@ module subtraction_engine #(
         next_window <= next_window + 17'd1;
         left <= last_residual;
         carry_pending <= peak_valid;
-        if (peak_valid && peak_index[7] && (claim > claimed_next)) begin
-          claimed_start <= claim;
+        if (peak_valid && peak_index[7]) begin
+          claimed_start <= claimed_next | claim;
         end else begin
           claimed_start <= claimed_next;
         end
+      end
+
+      // sample 127 still owes the window part of a peak recorded at the limit
+      if (edge_settle) begin
+        left <= saturate(settled);
       end
     end
   end
@@ -494,21 +510,30 @@ module subtraction_engine #(
   logic              template_used;
 
   // pass 1 and a sweep use the template only for the carry, so the sweep
-  // stops there after the ring steps and leaves the lanes at rest
+  // stops there after the ring steps and leaves the lanes at rest. They
+  // read samples 126 and 127 in step 0, a pair ahead of the carry, so that
+  // c(127) of the swept peak reaches the left neighbour before the search.
+  logic signed [9:0] sweep_position;
+
   assign carry_position = 10'sd128 - signed'({2'b00, peak_index}) + signed'({4'd0, offset});
-  assign read_pair = step - (delayed ? 7'd2 : 7'd1);
+  assign sweep_position = carry_position - 10'sd2;
+  assign read_pair = step - 7'd2;
   assign template_used = delayed || (step < ring_done);
-  assign reading = sweeping && (step >= (delayed ? 7'd2 : 7'd1)) && (read_pair < 7'd64) && template_used;
+  assign reading = sweeping && (delayed ? ((step >= 7'd2) && (read_pair < 7'd64)) : template_used);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       position <= '0;
       pair_position <= '0;
       use_template <= 1'b0;
-    end else if (sweep_begin) begin
+    end else if (start_window || start_sweep) begin
+      position <= sweep_position;
+      pair_position <= sweep_position - (slope_negative ? 10'sd0 : 10'sd1);
+      use_template <= carry_pending;
+    end else if (sweep_begin && delayed) begin
       position <= carry_position;
       pair_position <= carry_position - (slope_negative ? 10'sd0 : 10'sd1);
-      use_template <= deciding ? go_on : sweep_peak;
+      use_template <= go_on;
     end else if (reading) begin
       position <= position + 10'sd2;
       pair_position <= pair_position + 10'sd2;
@@ -592,6 +617,11 @@ module subtraction_engine #(
     .product      (product_high),
     .contribution (contribution_high)
   );
+
+  // outside the carry region the pair index wraps into the window, and
+  // c(127) is 0 there
+  assign edge_settle = sweeping && !delayed && use_template && (step == 7'd2) && region_delay[1];
+  assign settled = 17'(left) - 17'(contribution_high);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -798,7 +828,7 @@ module subtraction_engine #(
     .sample_high    (residual_high),
     .left           (left),
     .threshold      (threshold),
-    .claimed_start  (claimed_start),
+    .claimed        (claimed_start),
     .lookahead_ready(lookahead_ready),
     .finish         (search_finish),
     .finish_clk     (finish_clk),
@@ -840,8 +870,9 @@ module subtraction_engine #(
   logic       write_slot;
 
   // words are read on odd steps; the look-ahead word of pass 1 is read in
-  // the start cycle and that of a later pass in its step 0, so sram A never
-  // sees two reads in a row and the stream writer always finds a gap
+  // the start cycle, that of a later pass in its step 0 and the last word of
+  // a dropped window in the drop's cycle, so sram A never sees two reads in
+  // a row and the stream writer always finds a gap
   assign read_word = step[5:1];
   assign write_step = step - LANE_START - 7'd2;
   assign write_word = write_step[5:1];
@@ -853,6 +884,9 @@ module subtraction_engine #(
     if (start_window || go_on) begin
       a_read = 1'b1;
       a_addr = {next_window[3:0] + 4'd1, 5'd0};
+    end else if (drop_window) begin
+      a_read = 1'b1;
+      a_addr = {next_window[3:0], 5'd31};
     end else if ((mode == PASS) && first_pass && step[0] && (step < 7'd64)) begin
       a_read = 1'b1;
     end

@@ -226,8 +226,8 @@ class TracedChannel(am.ChannelModel):
             shadow = copy.copy(self)
             shadow.records = []
             shadow.carry = [0] * (TEMPLATE_LENGTH + 3)
-            shadow.claimed_start = 0
-            shadow.left = 0
+            shadow.claimed = set()
+            shadow.left = self.deconv_stream[WINDOW * e - 1] if e else 0
             shadow.dropped_flag = True
             shadow.trace_enabled = False
             shadow.restarts = False
@@ -242,9 +242,9 @@ class TracedChannel(am.ChannelModel):
         if max(self.carry) == 32767 or min(self.carry) == -32768:
             self.carry_full.add((self.segment, e))
         if self.restarts:
-            state = (self.carry, self.claimed_start, self.left)
+            state = (self.carry, self.claimed, self.left)
             for shadow in list(self.shadows):
-                converged = (shadow.carry, shadow.claimed_start, shadow.left) == state
+                converged = (shadow.carry, shadow.claimed, shadow.left) == state
                 if converged or e - shadow.start >= 24:
                     if not converged:
                         print(f'  warning: ch{self.channel} restart at window {shadow.start} not converged')
@@ -2131,6 +2131,105 @@ def test_section_zero():
     return case
 
 
+def gaussian_shape(sigma):
+    return lambda t: math.exp(-t * t / (2.0 * sigma * sigma))
+
+
+def identity_engine(case, n, template, offset, threshold, limits):
+    """no shaping, and the same template and threshold with a pass limit for each channel"""
+    shared = dict(am.IDENTITY_SHAPER, blr_shift=6)
+    shared.update(engine_fields(template, threshold, offset=offset))
+    case.configure(n, am.TARGET_ALL, shared, template, commit=False)
+    for c in range(4):
+        case.configure(n, c, {'pass_limit': limits[c]}, commit=False)
+    case.commit(n, am.TARGET_ALL, 0)
+
+
+def test_edge_limit():
+    case = Case('edge_limit', 3800, 113)
+    case.shape = gaussian_shape(0.5)
+    rise = 700
+    w = lambda k: window_start(rise, k)
+    template = am.gaussian_template(0.5, 3, TEMPLATE_LENGTH)
+    identity_engine(case, 60, template, 3, 600, (1, 1, 8, 8))
+    case.flash_at(rise)
+    case.ready(0, READY_HIGH)
+
+    # ch0 stops at the limit on the edge pulse, ch2 reaches its limit of 8 with it, ch3 has passes to
+    # spare; ch1 records a look-ahead peak on sample 2 in front of the pulse on sample 0, stops at the
+    # limit on that pulse, and records one more on sample 0 of the window after, whose phase and fine
+    # time depend on the left neighbour left by a peak far from sample 127
+    pairs = range(1, 20, 3)
+    for k in pairs:
+        for c in (0, 2, 3):
+            case.pulse(c, w(k) + 127, 8000)
+            case.pulse(c, w(k + 1), 5000)
+        for j in range(7):
+            case.pulse(2, w(k) + 10 + 15 * j, 9000 + 100 * j)
+        case.pulse(1, w(k + 1) + 2, 8000)
+        case.pulse(1, w(k + 1), 5000)
+        case.pulse(1, w(k + 2) + 0.3, 3000)
+    final_reads(case, w(22))
+    case.end(w(24))
+    case.build()
+
+    for c in range(4):
+        found = {am.unpack_record(v)['ts'] for _, _, v in case.out[c]}
+        missed = [k for k in pairs if WINDOW * (k + 1) not in found]
+        if missed:
+            raise SystemExit(f'{case.name}: ch{c} misses the pulse on sample 0 after windows {missed}')
+    for c in (0, 2):
+        windows = records_by_window(case, c)
+        if any(not windows[k][-1]['flags'] & am.FLAG_LIMIT or windows[k][-1]['ts'] != WINDOW * k + 127
+               for k in pairs):
+            raise SystemExit(f'{case.name}: ch{c} windows do not stop at the limit on sample 127')
+    windows = records_by_window(case, 1)
+    if any(windows[k][-1]['ts'] != WINDOW * (k + 1) + 2 or not windows[k][-1]['flags'] & am.FLAG_LOOKAHEAD
+           for k in pairs):
+        raise SystemExit(f'{case.name}: ch1 windows do not end on the look-ahead peak on sample 2')
+    if any(windows[k + 2][0]['ts'] != WINDOW * (k + 2) or windows[k + 2][0]['phase'] == 0 for k in pairs):
+        raise SystemExit(f'{case.name}: ch1 misses the off-grid pulse on sample 0 after a limit stop on sample 0')
+    return case
+
+
+def test_drop_tail():
+    case = Case('drop_tail', 7000, 114, restarts=True)
+    case.shape = gaussian_shape(2.0)
+    case.set_baseline(0, [2000] * 4)
+    rise = 700
+    w = lambda k: window_start(rise, k)
+    template = am.gaussian_template(2.0, 7, TEMPLATE_LENGTH)
+    identity_engine(case, 60, template, 7, 800, (8, 8, 8, 8))
+    case.flash_at(rise)
+    case.ready(0, READY_HIGH)
+
+    # seven passes a window outrun the stream, so the lag reaches 14 and windows are dropped; the
+    # tail of the pulse on sample 124 falls through sample 0 of the next window. ch3 stops at the
+    # limit with a record and sweeps its carry before a drop. Light windows follow, so that every
+    # drop has records after it; the engine reaches them some 14 windows late, and the counters are
+    # read after that.
+    heavy = 28
+    for k in range(1, heavy + 1):
+        for c in range(4):
+            positions = (8, 24, 40, 56, 72, 88, 104) if c == 3 else (14, 34, 54, 74, 94)
+            for position in positions:
+                case.pulse(c, w(k) + position + case.rng.uniform(-0.5, 0.5), case.rng.uniform(3000, 4200))
+            case.pulse(c, w(k) + 124, 9000)
+    for k in range(heavy + 1, heavy + 19):
+        for c in range(4):
+            case.pulse(c, w(k) + 64, 5000)
+    final_reads(case, w(heavy + 20), drops=(0, 1, 2, 3))
+    case.end(w(heavy + 22))
+    case.build()
+
+    for c in range(4):
+        restarts = [records for seg, start, records, resume in case.alts[c] if heavy - 8 <= start <= heavy]
+        if not restarts:
+            raise SystemExit(f'{case.name}: ch{c} has no restarts in the lagging windows')
+        if any(am.unpack_record(value)['ts'] % WINDOW == 0 for records in restarts for _, value in records):
+            raise SystemExit(f'{case.name}: ch{c} records a pulse on sample 0 after a drop')
+    return case
+
 TESTS = {
     'workload': test_workload,
     'overload': test_overload,
@@ -2146,6 +2245,8 @@ TESTS = {
     'random': test_random,
     'halt': test_halt,
     'section_zero': test_section_zero,
+    'edge_limit': test_edge_limit,
+    'drop_tail': test_drop_tail,
 }
 
 
