@@ -80,7 +80,8 @@
       "+test=mbist",
       "+test=edges",
       "+test=random",
-      "+test=halt"
+      "+test=halt",
+      "+test=blr_shift"
     ]
   },
   "spec": "doc/spec.rst",

@@ -267,19 +267,39 @@ Resets.
 Baseline restorer
 -----------------
 
-The baseline b is 22 bits unsigned (Q14.8). At stream sample 0 it is loaded
-with x << 8 before the step below, so that this sample gives y = 0. The load
-takes place whatever BLR_THRESHOLD is. A baseline starting from 0 would only
-be acquired with BLR_THRESHOLD above the baseline level. For each sample x::
+The restorer subtracts a baseline b from each sample x and tracks b with the
+samples that lie less than BLR_THRESHOLD from it. b is 23 bits unsigned
+(Q14.8 with one bit above full scale). Like the sections with the pole
+product, the restorer keeps the remainder r of its step, 15 bits unsigned,
+and feeds it into the next step. With n = BLR_SHIFT each sample gives::
 
     y = x - (b >> 8)                                   16-bit signed
     if |y| < BLR_THRESHOLD:
-        b = b + (((x << 8) - b) >>> BLR_SHIFT)
+        d  = (x << 8) - b + r
+        st = d >>> n
+        r  = d - (st << n)
+        b  = b + st
 
-The result stays within 0..(16383 << 8), and BLR_THRESHOLD = 0 stops all
-updates after the load. The output y goes to the first section. The
-restorer is told of stream sample 0 by a flag that comes with the sample.
-It gives y one core cycle after the sample and updates b in the next cycle.
+b and r change together, only on a tracked sample, and each step leaves
+0 <= r < 2^n. The steps then average exactly ((x << 8) - b) / 2^n, with no
+dead band at any BLR_SHIFT. Without r a floored step would leave a dead band
+of 2^(n-8) LSB above b (16 LSB at BLR_SHIFT 12), which noise alone drives
+downwards, and a rounded step one of half that width.
+
+At stream sample 0, b is loaded with x << 8 and r with 0 before the step, so
+that this sample gives y = 0. The load takes place whatever BLR_THRESHOLD
+is. A baseline starting from 0 would only be acquired with BLR_THRESHOLD
+above the baseline level. BLR_THRESHOLD = 0 stops all updates after the
+load.
+
+A switch of BLR_SHIFT at a window tag keeps r. An r that a switch to a
+smaller BLR_SHIFT leaves at or above 2^n passes its excess into the next
+step, which leaves r below 2^n again. Only this excess takes b above
+16383 << 8, by less than 2^15, so b stays within 0..(16383 << 8) + 2^15 - 1.
+
+The output y goes to the first section. The restorer is told of stream
+sample 0 by a flag that comes with the sample. It gives y one core cycle
+after the sample and updates b in the next cycle.
 
 Recursive sections
 ------------------

@@ -113,11 +113,16 @@ def window_reached(window, tag):
     return signed16(window - tag) >= 0
 
 
-def baseline_step(b, x, threshold, shift):
+def baseline_step(state, x, threshold, shift):
+    """one sample of the restorer; state is (b, r), returns (y, state')"""
+    b, r = state
     y = x - (b >> 8)
     if abs(y) < threshold:
-        b = b + (((x << 8) - b) >> shift)
-    return y, b
+        total = (x << 8) - b + r
+        step = total >> shift
+        r = total - (step << shift)
+        b = b + step
+    return y, (b, r)
 
 
 def section_step(state, x, zero_c, zero_k, pole_c, pole_k):
@@ -285,7 +290,7 @@ class ChannelModel:
         self.s = 0
         self.flash_last = 0
         self.flash_previous = 0
-        self.baseline = 0
+        self.baseline = (0, 0)
         self.section1 = (0, 0, 0)
         self.section2 = (0, 0, 0)
         self.deconv_stream = []
@@ -399,7 +404,7 @@ class ChannelModel:
         shaper = self.shaper_active
         if s == 0:
             # the baseline starts from the first streamed sample, taken at the flash rise
-            self.baseline = x << 8
+            self.baseline = (x << 8, 0)
         y, self.baseline = baseline_step(self.baseline, x, shaper['blr_threshold'], shaper['blr_shift'])
         y, self.section1, saturated1 = section_step(
             self.section1, y, shaper['s1_zero_c'], shaper['s1_zero_k'], shaper['s1_pole_c'], shaper['s1_pole_k'])

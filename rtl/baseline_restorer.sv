@@ -13,25 +13,34 @@ module baseline_restorer (
   output logic               out_window_first
 );
 
-  // baseline, Q14.8
-  logic [21:0] baseline;
+  // baseline, Q14.8; the top bit holds the excess that a remainder kept
+  // across a switch to a smaller shift can add above full scale
+  logic [22:0] baseline;
+  logic [14:0] remainder;
 
   // restored sample and tracking step
-  logic signed [15:0] restored;
+  logic signed [15:0] difference;
   logic        [15:0] magnitude;
-  logic signed [22:0] error;
-  logic signed [22:0] step;
-  logic signed [22:0] step_q;
   logic               track;
+  logic        [3:0]  step_shift;
+  logic signed [23:0] error;
+  logic signed [23:0] sum;
+  logic signed [23:0] step;
+  logic        [14:0] remainder_next;
+  logic signed [23:0] step_q;
   logic               track_q;
 
+  assign difference = signed'({2'b00, in_x}) - signed'({1'b0, baseline[22:8]});
+  assign magnitude = difference[15] ? 16'(-difference) : 16'(difference);
+
   // the first streamed sample loads the baseline with itself, which is the
-  // same as a full step from the old baseline with its output forced to zero
-  assign restored = in_first ? 16'sd0 : signed'({2'b00, in_x}) - signed'({2'b00, baseline[21:8]});
-  assign magnitude = restored[15] ? 16'(-restored) : 16'(restored);
+  // same as a full step from the old baseline with the remainder dropped
   assign track = in_first | (magnitude < {2'b00, threshold});
-  assign error = signed'({1'b0, in_x, 8'h00}) - signed'({1'b0, baseline});
-  assign step = in_first ? error : error >>> shift;
+  assign step_shift = in_first ? 4'd0 : shift;
+  assign error = signed'({2'b00, in_x, 8'h00}) - signed'({1'b0, baseline});
+  assign sum = error + (in_first ? 24'sd0 : signed'({9'd0, remainder}));
+  assign step = sum >>> step_shift;
+  assign remainder_next = 15'(sum) & ~(15'h7fff << step_shift);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -59,17 +68,27 @@ module baseline_restorer (
       out_window_first <= 1'b0;
       step_q <= '0;
     end else if (in_valid) begin
-      out_y <= restored;
+      out_y <= in_first ? 16'sd0 : difference;
       out_window_first <= in_window_first;
       step_q <= step;
     end
   end
 
+  // the remainder is taken with the sample, a cycle ahead of the baseline;
+  // samples come at least two cycles apart, so the next step sees both
+  always_ff @(posedge sample_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      remainder <= '0;
+    end else if (in_valid && track) begin
+      remainder <= remainder_next;
+    end
+  end
+
   // tracking update, a cycle after the sample
-  logic [21:0] baseline_next;
+  logic [22:0] baseline_next;
   logic        baseline_clk;
 
-  assign baseline_next = 22'(signed'({1'b0, baseline}) + step_q);
+  assign baseline_next = 23'(signed'({1'b0, baseline}) + step_q);
 
   clock_gate u_baseline_gate (
     .clk    (clk),

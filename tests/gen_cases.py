@@ -2080,6 +2080,68 @@ def test_random():
     return case
 
 
+# restorer cases: sections passing their input, a gaussian template of sigma 2
+BLR_OFFSET = 7
+BLR_SIGMA = 2.0
+
+
+def gaussian_shape(sigma):
+    return lambda t: math.exp(-t * t / (2.0 * sigma * sigma))
+
+
+def blr_engine(threshold):
+    template = am.gaussian_template(BLR_SIGMA, BLR_OFFSET, TEMPLATE_LENGTH)
+    return template, engine_fields(template, threshold, offset=BLR_OFFSET)
+
+
+def test_blr_shift():
+    case = Case('blr_shift', 6800, 114)
+    case.shape = gaussian_shape(BLR_SIGMA)
+    rise = 500
+    w = lambda k: window_start(rise, k)
+    level, rise_by = 3000, 60
+    step_at = w(2) + 64
+    last = 46
+    case.set_baseline(0, [level] * 4)
+    case.set_baseline(step_at, [level + rise_by] * 4)
+    shifts = (6, 9, 12, 15)
+
+    template, fields = blr_engine(500)
+    fields['blr_threshold'] = 100
+    case.configure(60, am.TARGET_ALL, fields, template, commit=False)
+    for c in range(4):
+        case.configure(60, c, {'blr_shift': shifts[c]}, commit=False)
+    case.commit(60, am.TARGET_ALL, 0)
+    case.flash_at(rise)
+    case.ready(0, READY_HIGH)
+
+    t = w(1) + case.rng.uniform(0, 100)
+    while t < w(last):
+        for c in range(4):
+            case.pulse(c, t + case.rng.uniform(-0.5, 0.5), case.rng.uniform(1000, 3000))
+        t += case.rng.uniform(250, 350)
+    final_reads(case, w(last + 1))
+    case.end(w(last + 3))
+    case.build()
+
+    # the baseline seen under each peak must follow the step like an exact average with time constant
+    # 2^BLR_SHIFT; the floor of b costs half an LSB on average
+    for c, shift in enumerate(shifts):
+        start = level + sum(case.noise[c]) / 256.0
+        errors = []
+        for seg, window, value in case.out[c]:
+            r = am.unpack_record(value)
+            if window < 12 or r['pass'] != 1:
+                continue
+            n = rise + r['ts']
+            ideal = start + rise_by * (1.0 - (1.0 - 2.0 ** -shift) ** max(0, n - step_at))
+            errors.append(case.values[c][n] - r['P'] - ideal + 0.5)
+        mean = sum(errors) / len(errors)
+        if abs(mean) > 1.5:
+            raise SystemExit(f'{case.name}: ch{c} baseline {mean:+.2f} LSB from an exact average')
+    return case
+
+
 TESTS = {
     'workload': test_workload,
     'overload': test_overload,
@@ -2094,6 +2156,7 @@ TESTS = {
     'edges': test_edges,
     'random': test_random,
     'halt': test_halt,
+    'blr_shift': test_blr_shift,
 }
 
 
