@@ -81,6 +81,7 @@
       "+test=edges",
       "+test=random",
       "+test=halt",
+      "+test=blr_start",
       "+test=blr_shift"
     ]
   },

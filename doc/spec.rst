@@ -286,11 +286,22 @@ dead band at any BLR_SHIFT. Without r a floored step would leave a dead band
 of 2^(n-8) LSB above b (16 LSB at BLR_SHIFT 12), which noise alone drives
 downwards, and a rounded step one of half that width.
 
-At stream sample 0, b is loaded with x << 8 and r with 0 before the step, so
-that this sample gives y = 0. The load takes place whatever BLR_THRESHOLD
-is. A baseline starting from 0 would only be acquired with BLR_THRESHOLD
-above the baseline level. BLR_THRESHOLD = 0 stops all updates after the
-load.
+Window 0 of a stream (stream samples 0 to 127) acquires the baseline. Stream
+sample 0 loads b with x << 8 and r with 0 and gives y = 0, whatever
+BLR_THRESHOLD is. In the rest of window 0 a sample with y <= -BLR_THRESHOLD
+loads b and r in the same way and gives y = 0, and a tracked sample steps
+with n = min(BLR_SHIFT, 4), a time constant of 16 samples, so that b settles
+within the window. A stream that starts on a pulse, as one may after a soft
+reset or an MBIST test that ends during a flash, thus finds its baseline
+once the pulse has passed. From window 1 on only the rule above applies. A
+sample BLR_THRESHOLD or more above b never moves it, in window 0 or later.
+With BLR_THRESHOLD = 0, b is the lowest sample of window 0 and then stays.
+
+A sample of window 0 that lies BLR_THRESHOLD or more below the true baseline
+still sets b that low, and from window 1 on only samples within
+BLR_THRESHOLD of b can move it. A baseline still settling at the end of
+window 0, such as the slow tail of a pulse at the stream start, is followed
+at the full BLR_SHIFT from then on.
 
 A switch of BLR_SHIFT at a window tag keeps r. An r that a switch to a
 smaller BLR_SHIFT leaves at or above 2^n passes its excess into the next
@@ -298,8 +309,9 @@ step, which leaves r below 2^n again. Only this excess takes b above
 16383 << 8, by less than 2^15, so b stays within 0..(16383 << 8) + 2^15 - 1.
 
 The output y goes to the first section. The restorer is told of stream
-sample 0 by a flag that comes with the sample. It gives y one core cycle
-after the sample and updates b in the next cycle.
+sample 0 and of the first sample of each window by flags that come with the
+sample. It gives y one core cycle after the sample and updates b in the next
+cycle.
 
 Recursive sections
 ------------------

@@ -27,6 +27,7 @@ ADDR_WINDOW = 0x63
 ADDR_PENDING_TAG = 0x64
 ADDR_TEMPLATE = 0x20
 MAX_SHIFT_K = 24
+ACQUIRE_SHIFT = 4
 
 GLOBAL_ID = 0x00
 GLOBAL_SOFT_RESET = 0x01
@@ -113,11 +114,15 @@ def window_reached(window, tag):
     return signed16(window - tag) >= 0
 
 
-def baseline_step(state, x, threshold, shift):
+def baseline_step(state, x, threshold, shift, acquiring=False):
     """one sample of the restorer; state is (b, r), returns (y, state')"""
     b, r = state
     y = x - (b >> 8)
+    if acquiring and y <= -threshold:
+        return 0, (x << 8, 0)
     if abs(y) < threshold:
+        if acquiring:
+            shift = min(shift, ACQUIRE_SHIFT)
         total = (x << 8) - b + r
         step = total >> shift
         r = total - (step << shift)
@@ -405,7 +410,8 @@ class ChannelModel:
         if s == 0:
             # the baseline starts from the first streamed sample, taken at the flash rise
             self.baseline = (x << 8, 0)
-        y, self.baseline = baseline_step(self.baseline, x, shaper['blr_threshold'], shaper['blr_shift'])
+        y, self.baseline = baseline_step(self.baseline, x, shaper['blr_threshold'], shaper['blr_shift'],
+                                         s < WINDOW_SAMPLES)
         y, self.section1, saturated1 = section_step(
             self.section1, y, shaper['s1_zero_c'], shaper['s1_zero_k'], shaper['s1_pole_c'], shaper['s1_pole_k'])
         y, self.section2, saturated2 = section_step(

@@ -13,14 +13,20 @@ module baseline_restorer (
   output logic               out_window_first
 );
 
+  localparam logic [3:0] ACQUIRE_SHIFT = 4'd4;
+
   // baseline, Q14.8; the top bit holds the excess that a remainder kept
   // across a switch to a smaller shift can add above full scale
   logic [22:0] baseline;
   logic [14:0] remainder;
+  logic        acquiring;
 
   // restored sample and tracking step
+  logic               acquire;
   logic signed [15:0] difference;
+  logic signed [16:0] headroom;
   logic        [15:0] magnitude;
+  logic               load;
   logic               track;
   logic        [3:0]  step_shift;
   logic signed [23:0] error;
@@ -30,15 +36,19 @@ module baseline_restorer (
   logic signed [23:0] step_q;
   logic               track_q;
 
+  assign acquire = in_first | (acquiring & ~in_window_first);
   assign difference = signed'({2'b00, in_x}) - signed'({1'b0, baseline[22:8]});
+  assign headroom = difference + signed'({3'b000, threshold});
   assign magnitude = difference[15] ? 16'(-difference) : 16'(difference);
 
-  // the first streamed sample loads the baseline with itself, which is the
-  // same as a full step from the old baseline with the remainder dropped
-  assign track = in_first | (magnitude < {2'b00, threshold});
-  assign step_shift = in_first ? 4'd0 : shift;
+  // the first streamed sample, and in the first window every sample
+  // threshold or more below the baseline, loads the baseline with itself:
+  // a full step from the old baseline with the remainder dropped
+  assign load = in_first | (acquire & (headroom[16] | (headroom == '0)));
+  assign track = load | (magnitude < {2'b00, threshold});
+  assign step_shift = load ? 4'd0 : (acquire && shift > ACQUIRE_SHIFT) ? ACQUIRE_SHIFT : shift;
   assign error = signed'({2'b00, in_x, 8'h00}) - signed'({1'b0, baseline});
-  assign sum = error + (in_first ? 24'sd0 : signed'({9'd0, remainder}));
+  assign sum = error + (load ? 24'sd0 : signed'({9'd0, remainder}));
   assign step = sum >>> step_shift;
   assign remainder_next = 15'(sum) & ~(15'h7fff << step_shift);
 
@@ -67,10 +77,12 @@ module baseline_restorer (
       out_y <= '0;
       out_window_first <= 1'b0;
       step_q <= '0;
+      acquiring <= 1'b0;
     end else if (in_valid) begin
-      out_y <= in_first ? 16'sd0 : difference;
+      out_y <= load ? 16'sd0 : difference;
       out_window_first <= in_window_first;
       step_q <= step;
+      acquiring <= acquire;
     end
   end
 

@@ -2094,6 +2094,61 @@ def blr_engine(threshold):
     return template, engine_fields(template, threshold, offset=BLR_OFFSET)
 
 
+def test_blr_start():
+    case = Case('blr_start', 3400, 115)
+    case.shape = gaussian_shape(BLR_SIGMA)
+    level, height = 2000, 2000
+    rise = 500
+    case.set_baseline(0, [level] * 4)
+
+    template, fields = blr_engine(600)
+    case.configure(60, am.TARGET_ALL, fields, template)
+    case.flash_at(rise)
+    case.ready(0, READY_HIGH)
+
+    # stream sample 0 lies on the peak of a pulse (ch0), on a spike (ch1) or on the flat baseline (ch2, ch3)
+    case.pulse(0, rise, 3000)
+    case.pulse(1, rise, 400, lambda t: 1.0 if abs(t) < 0.5 else 0.0)
+
+    # ch3 starts again after a soft reset that ends during a flash, on a broad pulse
+    n = rise + 6 * WINDOW
+    case.flash_at(n - 30, 80)
+    soft = case.soft_reset(n, 0x8, cut_after=2)
+    executed = n + LINK_SAMPLES * 4 + EXEC_LATENCY
+    first = executed + SOFT_FIRST - TAKE_MARGIN
+    width = 3 + 2 * TAKE_MARGIN
+    case.take(n, [3], lambda: soft['t'] + SOFT_FIRST - TAKE_MARGIN, width, lambda: soft['cut'], soft_reset=True)
+    case.pulse(3, first + width // 2, 3000, gaussian_shape(3.0))
+
+    last = n + 10 * WINDOW
+    positions = list(range(rise + 150, last, 100))
+    quiet3 = (n - 3 * WINDOW, first + 150)
+    for t in positions:
+        for c in range(4):
+            if c < 3 or not quiet3[0] <= t < quiet3[1]:
+                case.pulse(c, t, height)
+    final_reads(case, last + 2 * WINDOW)
+    case.end(last + 4 * WINDOW)
+    case.build()
+    if soft['t'] != executed:
+        raise SystemExit(f'{case.name}: the soft reset of ch3 executes at {soft["t"]}, not at {executed}')
+
+    # every pulse gives one record near its height, also on the channels whose stream starts on a pulse;
+    # ch3 gives one record list for each first sample after its restart
+    after = len([t for t in positions if t >= quiet3[1]])
+    for c in range(4):
+        records = [(k, am.unpack_record(v)) for (seg, w, v), k in zip(case.out[c], case.out_candidates[c])]
+        wrong = [r['P'] for k, r in records if abs(r['P'] - height) > 10]
+        if wrong:
+            raise SystemExit(f'{case.name}: ch{c} amplitudes {wrong[:8]} far from {height}')
+        counts = [len([k for k, r in records if k == choice]) for choice in range(width + 1)]
+        if c < 3 and counts[0] != len(positions):
+            raise SystemExit(f'{case.name}: ch{c} gives {counts[0]} records for {len(positions)} pulses')
+        if c == 3 and counts[1:] != [after] * width:
+            raise SystemExit(f'{case.name}: ch3 gives {counts[1:]} records after its restart for {after} pulses')
+    return case
+
+
 def test_blr_shift():
     case = Case('blr_shift', 6800, 114)
     case.shape = gaussian_shape(BLR_SIGMA)
@@ -2156,6 +2211,7 @@ TESTS = {
     'edges': test_edges,
     'random': test_random,
     'halt': test_halt,
+    'blr_start': test_blr_start,
     'blr_shift': test_blr_shift,
 }
 
