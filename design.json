@@ -83,7 +83,9 @@
       "+test=halt",
       "+test=section_zero",
       "+test=edge_limit",
-      "+test=drop_tail"
+      "+test=drop_tail",
+      "+test=blr_start",
+      "+test=blr_shift"
     ]
   },
   "spec": "doc/spec.rst",
