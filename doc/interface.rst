@@ -315,7 +315,9 @@ table.
      - staged
      - 13:0
      - 0x0100
-     - baseline update only for \|y\| below it, 0 stops updates
+     - baseline update only for \|y\| below it; in a stream's first window
+       a sample this far below the baseline loads it, so 0 keeps the
+       lowest sample of that window
    * - 0x01
      - BLR_SHIFT
      - staged

@@ -2115,10 +2115,11 @@ def test_section_zero():
     for c, (pole_c, pole_k) in enumerate(poles):
         a = 1.0 - pole_c / float(1 << pole_k)
         values = case.values[c][rise:]
+        level = case.chip.channels[c].baseline[0] >> 8
         ideal = []
         xp = y = 0.0
         for x in values:
-            u = float(x - values[0])
+            u = float(x - level)
             y = u - b * xp + a * y
             xp = u
             ideal.append(y)
