@@ -80,12 +80,7 @@
       "+test=mbist",
       "+test=edges",
       "+test=random",
-      "+test=halt",
-      "+test=section_zero",
-      "+test=edge_limit",
-      "+test=drop_tail",
-      "+test=blr_start",
-      "+test=blr_shift"
+      "+test=halt"
     ]
   },
   "spec": "doc/spec.rst",

@@ -2444,8 +2444,8 @@ The testbench ``atrium_tb`` drives the pins alone and compares every record
 and readback with the reference model, which writes the expected streams of
 each run into ``tests/cases`` (``tests/gen_cases.py``). A run is chosen with
 ``+test=NAME``. The twelve runs of release 1.2 simulate 5.4 ms together
-and take 11.5 s of simulator time, and ``section_zero`` adds 0.1 ms. Figures
-are from the RTL of release 1.2 (run r20), except those of ``section_zero``.
+and take 11.5 s of simulator time. Figures are from the RTL of release 1.2
+(run r20).
 
 .. list-table:: Bench runs
    :header-rows: 1
@@ -2517,10 +2517,42 @@ are from the RTL of release 1.2 (run r20), except those of ``section_zero``.
      - ``adc_clk`` stopping after a window at nine positions of the sample
        FIFO pointers
      - 213 records
+
+The sign-off takes at most twelve runs of the design's bench, so the runs
+below, one for each repair of the channel datapath and the engine in
+revision C, stand beside it as an extra bench of the same testbench and
+cases (``signoff/atrium_base.toml``). They count for coverage and mutants,
+but not at a release. Each fails on the RTL before its repair.
+
+.. list-table:: Repair runs
+   :header-rows: 1
+   :widths: 14 58 28
+
+   * - Run
+     - Checks
+     - Records
+   * - ``blr_start``
+     - streams that start on a pulse, on a spike and on a flat baseline,
+       and a stream restarted on the falling edge of a pulse (section
+       Baseline restorer)
+     - 115
+   * - ``blr_shift``
+     - BLR_SHIFT 6, 9, 12 and 15 on a baseline a fraction of an LSB above
+       an integer and a step below BLR_THRESHOLD (the step's remainder)
+     - 76
    * - ``section_zero``
      - a zero at a 50 us decay against poles of 0, 4 us and 1 us on piled-up
        50 us tails, and against its own pole on a step of 1,000 LSB
-     - 78 records
+     - 78
+   * - ``edge_limit``
+     - a peak on sample 127 recorded by a window's last pass at PASS_LIMIT 1
+       and 8, and a look-ahead peak on sample 2, each with a pulse on
+       sample 0 of the next window
+     - 112
+   * - ``drop_tail``
+     - windows that need seven passes, so that windows drop, with a pulse
+       whose tail runs into the window after each drop
+     - 800
 
 The run ``mbist_fault`` needs ``tb/sram_fault.sv`` beside the bench,
 because the bench itself does not reach into the design. It is bound into

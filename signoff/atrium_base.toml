@@ -63,6 +63,13 @@ top = "atrium_tb"
 files = ["tb/atrium_tb.sv", "tests/bench/clock_activity.sv"]
 plusargs = ["+test=workload"]
 
+# one case for each repair of the channel datapath and the engine in
+# revision C; the design's bench holds at most twelve runs
+[[extra_bench]]
+top = "atrium_tb"
+files = ["tb/atrium_tb.sv"]
+plusargs = ["+test=blr_start", "+test=blr_shift", "+test=section_zero", "+test=edge_limit", "+test=drop_tail"]
+
 # modes
 [[mode]]
 name = "func"
