@@ -4,8 +4,8 @@
 # clock, and a FIFO word or held count settles before the synchronized
 # pointer or acknowledge that releases it.
 
-# two-flop synchronizers, first stage
-set sync_inputs [get_pins {u_core.*.meta*/D}]
+# two-flop synchronizers, first stage; the flash gate's is timed on adc_clk
+set sync_inputs [get_pins {u_core.u_ch*.meta*/D u_core.u_link_*.meta*/D u_core.u_mbist.*.meta*/D}]
 set_max_delay 8.696 -ignore_clock_latency -to $sync_inputs
 set_false_path -hold -to $sync_inputs
 

@@ -20,9 +20,16 @@ set_output_delay -clock link_clk -min 0.0 $link_outputs
 set mbist_status [get_ports {mbist_done mbist_fail}]
 set_max_delay 8.696 -ignore_clock_latency -to $mbist_status
 
-# rst_n, flash_gate and mbist_start have no clock outside the chip and each
-# lands only on a synchronizer, so they are bounded to one core clock period
-# for a known release and sampling latency, and carry no hold check
-set async_inputs [get_ports {rst_n flash_gate mbist_start}]
+# flash gate, driven with the high half after the rising edge of the adc_clk
+# pin; its first timebase flop keeps the hold check that fixes the sample
+# the flash bit lands on
+set flash_gate [get_ports flash_gate]
+set_input_delay -clock adc_clk -max 4.5 $flash_gate
+set_input_delay -clock adc_clk -min 1.0 $flash_gate
+
+# rst_n and mbist_start have no clock outside the chip and each lands only
+# on a synchronizer, so they are bounded to one core clock period for a
+# known release and sampling latency, and carry no hold check
+set async_inputs [get_ports {rst_n mbist_start}]
 set_max_delay 8.696 -ignore_clock_latency -from $async_inputs
 set_false_path -hold -from $async_inputs

@@ -2,16 +2,17 @@
 # flops' tree insertion leave the ADC and link inputs the thinnest hold of
 # the chip, and sign-off's extraction reads the tree later at slow than the
 # flow does, so these paths are held to port_hold_margin, above the common
-# hold margin. The ADC inputs are also placed in their capture window: in the
-# functional mode their data must arrive adc_port_margin ns after the hold
-# edge as well as before the setup edge, and they are held to that with the
-# same allowance for extraction. A delay goes in front of the capture flop's
-# data pin for each round that an endpoint stays short, sized to the
-# shortfall, which leaves the other flop on the same pad net untouched.
+# hold margin. The ADC inputs and flash_gate are also placed in their
+# capture window: in the functional mode their data must arrive
+# adc_port_margin ns after the hold edge as well as before the setup edge,
+# and they are held to that with the same allowance for extraction. A delay
+# goes in front of the capture flop's data pin for each round that an
+# endpoint stays short, sized to the shortfall, which leaves the other flop
+# on the same pad net untouched.
 
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-set port_inputs [get_ports {adc0_data[*] adc1_data[*] adc2_data[*] adc3_data[*] link_in_valid link_in_data[*] link_out_ready}]
-set adc_inputs [get_ports {adc0_data[*] adc1_data[*] adc2_data[*] adc3_data[*]}]
+set port_inputs [get_ports {adc0_data[*] adc1_data[*] adc2_data[*] adc3_data[*] flash_gate link_in_valid link_in_data[*] link_out_ready}]
+set adc_inputs [get_ports {adc0_data[*] adc1_data[*] adc2_data[*] adc3_data[*] flash_gate}]
 set adc_margin [expr {$adc_port_margin + $port_hold_margin - $port_hold_min}]
 set port_buffers 0
 
@@ -70,7 +71,7 @@ for {set round 1} {$round <= 6} {incr round} {
         incr port_buffers
     }
     puts "eco: port hold round $round, [dict size $short] endpoints under $port_hold_margin ns\
-        (ADC inputs in func: $adc_margin ns)"
+        (ADC inputs and flash_gate in func: $adc_margin ns)"
 }
 set short [concat [short_port_ends $port_inputs $port_hold_margin *] [short_port_ends $adc_inputs $adc_margin func_*]]
 puts "eco: $port_buffers delays ahead of input port endpoints, [llength $short] still short"

@@ -34,8 +34,9 @@ set groups {
     link_in {from {link_in_valid link_in_data[*]}}
     link_out_ready {from {link_out_ready}}
     link_out {to {link_out_valid link_out_data[*]}}
+    flash_gate {from {flash_gate}}
     mbist_status {to {mbist_done mbist_fail}}
-    async_in {from {rst_n flash_gate mbist_start}}
+    async_in {from {rst_n mbist_start}}
     sram_inputs {to @sram}
 }
 
@@ -68,14 +69,15 @@ foreach {group spec} $groups {
     lassign [worst $side $ports min] hold_ends hold
     set setup_text [expr {$setup eq "" ? "untimed" : [format %.3f $setup]}]
     set hold_text [expr {$hold eq "" ? "untimed" : [format %.3f $hold]}]
-    # the ADC inputs keep their window in both directions in the functional
-    # modes; in scan capture the tester's timing leaves less setup
+    # the ADC inputs and flash_gate keep their window in both directions in
+    # the functional modes; in scan capture the tester's timing leaves less
+    # setup
     set setup_floor 0.0
     set group_hold_floor $hold_floor
     if {$group eq "sram_inputs"} {
         set group_hold_floor $sram_hold_min
     }
-    if {[string match adc*_data $group] && $mode in {func mbist}} {
+    if {($group eq "flash_gate" || [string match adc*_data $group]) && $mode in {func mbist}} {
         set setup_floor $adc_port_margin
         set group_hold_floor $adc_port_margin
     }
@@ -93,7 +95,7 @@ foreach {group spec} $groups {
         $verdict $mode $corner $group $setup_text $setup_ends $hold_text $hold_ends]
 }
 puts "port timing: $mode $corner done, $faults groups under a hold of $hold_floor ns or a setup of 0\
-    (ADC inputs in func and mbist: $adc_port_margin ns each)"
+    (ADC inputs and flash_gate in func and mbist: $adc_port_margin ns each)"
 if {$faults > 0} {
     exit 1
 }
