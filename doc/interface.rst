@@ -44,7 +44,7 @@ and four IOVSS. Inputs use ``sg13g2_IOPadIn`` and outputs
      - Chip reset, active low.
    * - ``flash_gate``
      - in
-     - asynchronous
+     - ``adc_clk``, rising edge
      - High during a beam flash.
    * - ``adc0_data[6:0]`` to ``adc3_data[6:0]``
      - in

@@ -2262,6 +2262,11 @@ uncertainty and 5% OCV derates.
        clock insertion must lie between about -0.9 ns and +4.8 ns at all
        corners. The input pad falls 0.57 ns slower than it rises at slow
        (0.25 ns at fast), hence the earlier tap of the falling-edge branch.
+   * - Flash gate
+     - ``flash_gate`` changes 1.0 ns to 4.5 ns after a rising edge of
+       ``adc_clk``, like a high half, and the first timebase flop takes it
+       at the next rising edge, 20 ns later. Hold is as for the ADC inputs,
+       and setup keeps about 10 ns more.
    * - Link inputs
      - Data at most 26 ns after the ``link_clk`` pin edge leave 14 ns less
        1.2 ns uncertainty for the input pad, the clock insertion and the
@@ -2279,32 +2284,35 @@ uncertainty and 5% OCV derates.
        its clock's registers: 0.5 ns on ``core_clk``, 0.6 ns on ``adc_clk``,
        1.2 ns on ``link_clk``.
 
-Every port path keeps at least 0.1 ns of hold in every mode at both
-corners, and each ADC input group at least 0.5 ns of setup and of hold in
-``func`` and ``mbist``. For an ADC input let X be the data path's delay
-from the pin less the capture clock's insertion from the ``adc_clk`` pin.
-Data launched by one edge is captured by the opposite edge 10 ns later and
-changes 1.0 ns to 4.5 ns after its own edge, so with the 0.6 ns setup and
-0.05 ns hold uncertainty and the flop's setup and hold times t_s and t_h::
+Every port path keeps at least 0.1 ns of hold in every mode at both corners,
+and each ADC input group and ``flash_gate`` at least 0.5 ns of setup and of
+hold in ``func`` and ``mbist``. For an ADC input let X be the data path's
+delay from the pin less the capture clock's insertion from the ``adc_clk``
+pin. Data launched by one edge is captured by the opposite edge 10 ns later
+and changes 1.0 ns to 4.5 ns after its own edge, so with the 0.6 ns setup
+and 0.05 ns hold uncertainty and the flop's setup and hold times t_s and t_h::
 
    setup slack = 10 - 0.6 - t_s - 4.5 - X = 4.9 - t_s - X
    hold slack  = 1.0 - 0.05 - t_h + X    = 0.95 - t_h + X
 
-Both keep 0.5 ns when t_h - 0.45 <= X <= 4.4 - t_s, a window about 4 ns
-wide at every corner. The capture clock arrives about 2.6 ns after the pin
-at slow, far more than the pad and the short wire in the capture bands, so
-X starts near its lower bound and the hold side binds. The ECO stage puts
-delay cells ahead of each capture flop, sized to the shortfall
-(``sg13g2_dlygate4sd3_1`` for over 0.6 ns, ``sg13g2_dlygate4sd1_1`` for
-over 0.3 ns, else ``sg13g2_buf_1``), until every ADC endpoint keeps
-0.65 ns of hold in ``func`` in the flow's extraction, and every other input
-port endpoint 0.25 ns in every mode; the 0.15 ns over the limits covers the
-sign-off's heavier extraction. The same delay comes off the ADC setup in
-scan capture, where the tester drives the inputs up to 20 ns into the 25 ns
-falling edge, so that setup is only reported and kept positive at slow.
-``make port-timing`` measures every port group on the sign-off's
-extraction, with its 5% OCV, and fails under these limits. No input delay
-or uncertainty was changed.
+Both keep 0.5 ns when t_h - 0.45 <= X <= 4.4 - t_s, a window about 4 ns wide
+at every corner. For ``flash_gate`` the capture edge lies 20 ns after its
+own, so its setup slack is 14.9 - t_s - X and the same hold bound applies.
+Hold decides the sample that the flash bit lands on: a negative hold slack
+puts the level of sample k-1 on the flash bit of sample k. The capture clock
+arrives about 2.6 ns after the pin at slow, far more than the pad and the
+short wire in the capture bands, so X starts near its lower bound and the
+hold side binds. The ECO stage puts delay cells ahead of each capture flop,
+sized to the shortfall (``sg13g2_dlygate4sd3_1`` for over 0.6 ns,
+``sg13g2_dlygate4sd1_1`` for over 0.3 ns, else ``sg13g2_buf_1``), until
+every ADC and ``flash_gate`` endpoint keeps 0.65 ns of hold in ``func`` in
+the flow's extraction, and every other input port endpoint 0.25 ns in every
+mode; the 0.15 ns over the limits covers the sign-off's heavier extraction.
+The same delay comes off the ADC setup in scan capture, where the tester
+drives the inputs up to 20 ns into the 25 ns falling edge, so that setup is
+only reported and kept positive at slow. ``make port-timing`` measures every
+port group on the sign-off's extraction, with its 5% OCV, and fails under
+these limits. No input delay or uncertainty was changed.
 
 On the routed layout with extracted parasitics, the worst setup slack is
 1.011 ns at slow in ``func`` and ``mbist`` and 2.684 ns in ``shift`` and
@@ -2363,10 +2371,13 @@ Timing exceptions
 -----------------
 
 Every path between two clocks, and every path from an asynchronous input
-(``rst_n``, ``flash_gate``, ``mbist_start``), carries a maximum delay measured
-without clock latency, and its hold check is dropped. The synchronizer or
-Gray-pointer FIFO at its end makes the exact arrival irrelevant, and the
-bound keeps the crossing from growing unseen. There is no multicycle path.
+(``rst_n``, ``mbist_start``), carries a maximum delay measured without clock
+latency, and its hold check is dropped. The synchronizer or Gray-pointer
+FIFO at its end makes the exact arrival irrelevant, and the bound keeps the
+crossing from growing unseen. There is no multicycle path. ``flash_gate``
+also ends on a synchronizer, but the sample that its level lands on depends
+on the arrival, so it is timed on the rising edge of ``adc_clk`` with the
+hold check of the first timebase flop kept (Timing budgets).
 
 One exception lies inside a clock: the hold check of every scan data pin
 (SCD) is dropped in ``func`` and ``mbist``, and the setup check is replaced
