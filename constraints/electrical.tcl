@@ -1,3 +1,12 @@
+# A reset's assertion is timed onward through the registers it clears. The
+# timer leaves preset and clear arcs out unless this is set, and every mode
+# reads it here. Synthesis and placement see the reset nets before the
+# clock tree stage builds them as trees, and would size the design for
+# paths that do not yet exist, so the arcs are traced once the trees are in.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set ::sta_preset_clear_arcs_enabled 1
+}
+
 # on-chip variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05

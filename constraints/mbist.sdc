@@ -9,4 +9,5 @@ set_case_analysis 1 [get_pins {u_core.*.sram_bist_en$*/Q u_core.*.func_block$*/Q
 source $constraints/electrical.tcl
 source $constraints/ports.tcl
 source $constraints/crossings.tcl
+source $constraints/resets.tcl
 source $constraints/scan_data.tcl

@@ -2379,6 +2379,37 @@ also ends on a synchronizer, but the sample that its level lands on depends
 on the arrival, so it is timed on the rising edge of ``adc_clk`` with the
 hold check of the first timebase flop kept (Timing budgets).
 
+From the clock tree stage on, and at sign-off, the timer traces preset and
+clear arcs in every mode, so that a reset's assertion is timed onward
+through the registers it clears. Synthesis and placement leave them out,
+since the reset nets become trees only in the clock tree stage. A channel
+soft reset clears the stages of the channel's ``core_clk`` reset
+synchronizer, and ``channel_rst_n`` and its inverse ``channel_reset`` then
+reach logic on the chip reset within the same core cycle:
+``shaper_complete`` and the pending registers of the channel configuration,
+the engine's set gate and template load, and the record builder's
+``rec_valid``, which the arbiter and the engine's credit counter sample.
+These are ``core_clk`` paths with setup and hold checks. Four exceptions on
+reset paths apply in ``func`` and ``mbist``:
+
+- The stages of every reset synchronizer load a constant 1 or the stage
+  before and share one reset pin, so their outputs never fall at a clock
+  edge. Paths launched by a falling stage output are false.
+- Paths from ``rst_n`` through the chip's synchronizer stages into data
+  pins and outputs are bounded to 40 ns and have no hold check. Each
+  register they reach is cleared, or has no reset and may hold any value,
+  as at power-up, and the release comes at least 200 ns later.
+- Paths from a channel soft reset, or from its synchronized copy on
+  ``adc_clk``, to the registers that the same soft reset clears are false.
+  These registers stay cleared until the release that the synchronizers
+  time. The set is taken from the netlist as the reset pins in the fanout
+  of the soft reset register and of the channel's synchronizer stages, so
+  it holds exactly the registers that the assertion clears. Registers
+  without a reset, clock gates and SRAM inputs stay timed.
+- Paths from the soft resets through the stages of the ``adc_clk`` reset
+  synchronizers are a crossing, like those stages' reset pins, and are
+  bounded to one core clock period without a hold check.
+
 One exception lies inside a clock: the hold check of every scan data pin
 (SCD) is dropped in ``func`` and ``mbist``, and the setup check is replaced
 by a 40 ns bound. The proof that no functional data pass through SCD in these
