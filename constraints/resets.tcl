@@ -3,20 +3,18 @@ set reset_stages [get_cells {u_core.u_core_rst.stages* u_core.u_adc_rst.stages* 
 set reset_stage_outputs [get_pins -of_objects $reset_stages -filter "direction == output"]
 set chip_stage_outputs [get_pins {u_core.u_core_rst.stages*/Q u_core.u_adc_rst.stages*/Q u_core.u_link_rst.stages*/Q}]
 
-# registers that each channel soft reset clears, on both clocks; the fanout
-# stops at the first reset pins
+# core_clk registers that each channel soft reset clears; the fanout stops
+# at the first reset pins
 set channel_domains {}
 foreach channel {0 1 2 3} {
-    set soft_reset [get_cells u_core.channel_soft_reset?${channel}?*]
-    set sources [concat [get_pins -of_objects $soft_reset -filter "direction == output"] \
-        [get_pins u_core.u_ch${channel}.u_*_reset.stages*/Q]]
-    set cleared {}
-    foreach pin [get_fanout -from $sources -endpoints_only -flat] {
+    set stages [get_cells u_core.u_ch${channel}.u_core_reset.stages*]
+    set cleared $stages
+    foreach pin [get_fanout -from [get_pins -of_objects $stages -filter "direction == output"] -endpoints_only -flat] {
         if {[string match */RESET_B [get_full_name $pin]]} {
             lappend cleared [get_cells -of_objects $pin]
         }
     }
-    lappend channel_domains [concat $soft_reset [get_cells u_core.u_ch${channel}.u_soft_reset_sync.q*]] $cleared
+    lappend channel_domains [get_cells u_core.channel_soft_reset?${channel}?*] $cleared
 }
 
 # A synchronizer stage loads a constant 1 or the stage before, and both
@@ -30,20 +28,21 @@ set_false_path -from $reset_stages -fall_through $reset_stage_outputs
 # 200 ns later, so these paths are bounded to one link_clk period.
 set_max_delay 40.0 -ignore_clock_latency -from [get_ports rst_n] -through $chip_stage_outputs
 
-# A channel soft reset clears the registers of its own domain at once, and
-# they stay cleared until the release that the synchronizers time, so what
-# reaches their data pins through the clear arcs is not captured. The
-# synchronized copy on adc_clk rises two adc_clk cycles into the 16 core
-# cycles of the soft reset, while the core_clk side is already cleared.
-# Paths to every other register, to clock gates and to the SRAMs stay timed.
-foreach {soft_resets cleared} $channel_domains {
-    set_false_path -from $soft_resets -to $cleared
+# A channel soft reset clears the core_clk registers of its own domain at
+# once, and they stay cleared until the release that the synchronizer
+# times, so what reaches their data pins through the clear arcs is not
+# captured. Paths to every other register, to clock gates and to the SRAMs
+# stay timed.
+foreach {soft_reset cleared} $channel_domains {
+    set_false_path -from $soft_reset -to $cleared
 }
 
-# The soft reset asserts the adc_clk side at once, whether adc_clk runs or
-# not, so what it reaches there beyond the cleared registers is a crossing
-# like the synchronizer's reset pins, bounded to one core clock period.
-set soft_resets [get_cells {u_core.channel_soft_reset*}]
+# The soft reset also asserts the adc_clk side at once, whether adc_clk runs
+# or not, and its synchronized copy follows two adc_clk cycles later. What
+# either reaches through the adc_clk synchronizer's clear arcs crosses
+# between the clocks like the synchronizer's reset pins, and is bounded to
+# one core clock period.
+set adc_reset_starts [get_cells {u_core.channel_soft_reset* u_core.u_ch*.u_soft_reset_sync.q*}]
 set adc_stage_outputs [get_pins {u_core.u_ch*.u_adc_reset.stages*/Q}]
-set_max_delay 8.696 -ignore_clock_latency -from $soft_resets -through $adc_stage_outputs
-set_false_path -hold -from $soft_resets -through $adc_stage_outputs
+set_max_delay 8.696 -ignore_clock_latency -from $adc_reset_starts -through $adc_stage_outputs
+set_false_path -hold -from $adc_reset_starts -through $adc_stage_outputs

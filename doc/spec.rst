@@ -2399,26 +2399,26 @@ reset paths apply in ``func`` and ``mbist``:
   pins and outputs are bounded to 40 ns and have no hold check. Each
   register they reach is cleared, or has no reset and may hold any value,
   as at power-up, and the release comes at least 200 ns later.
-- Paths from a channel soft reset, or from its synchronized copy on
-  ``adc_clk``, to the registers that the same soft reset clears are false.
-  These registers stay cleared until the release that the synchronizers
-  time. The set is taken from the netlist as the reset pins in the fanout
-  of the soft reset register and of the channel's synchronizer stages, so
-  it holds exactly the registers that the assertion clears. Registers
-  without a reset, clock gates and SRAM inputs stay timed.
-- Paths from the soft resets through the stages of the ``adc_clk`` reset
-  synchronizers are a crossing, like those stages' reset pins, and are
-  bounded to one core clock period without a hold check.
+- Paths from a channel soft reset to the ``core_clk`` registers that it
+  clears are false. These registers stay cleared until the release that the
+  synchronizer times. The set is taken from the netlist as the reset pins
+  in the fanout of the channel's synchronizer stages, so it holds exactly
+  the registers that the assertion clears. Registers without a reset, clock
+  gates and SRAM inputs stay timed.
+- Paths from the soft resets, and from their synchronized copies on
+  ``adc_clk``, through the stages of the ``adc_clk`` reset synchronizers
+  cross between the clocks like those stages' reset pins, and are bounded
+  to one core clock period without a hold check.
 
-One exception lies inside a clock: the hold check of every scan data pin
-(SCD) is dropped in ``func`` and ``mbist``, and the setup check is replaced
-by a 40 ns bound. The proof that no functional data pass through SCD in these
-modes is structural. The kit's scan flop takes SCD only when SCE is high,
-every SCE pin is driven from the ``scan_en`` pad through buffers and
-inverter pairs alone, and both modes hold ``scan_en`` low. The floorplan
-check (``flow/check_floorplan.py``) traces each SCE net back to the
-``u_pad_scan_en`` pad and fails where another driver appears. The shift mode
-times every SCD pin at setup and hold.
+One more exception lies inside a clock: the hold check of every scan data
+pin (SCD) is dropped in ``func`` and ``mbist``, and the setup check is
+replaced by a 40 ns bound. The proof that no functional data pass through
+SCD in these modes is structural. The kit's scan flop takes SCD only when
+SCE is high, every SCE pin is driven from the ``scan_en`` pad through
+buffers and inverter pairs alone, and both modes hold ``scan_en`` low. The
+floorplan check (``flow/check_floorplan.py``) traces each SCE net back to
+the ``u_pad_scan_en`` pad and fails where another driver appears. The shift
+mode times every SCD pin at setup and hold.
 
 
 Verification
