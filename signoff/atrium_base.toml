@@ -115,6 +115,14 @@ name = ["mbist_done", "mbist_fail", "link_out_data", "link_out_valid"]
 modes = ["shift", "capture"]
 output_ns = [0.0, 20.0]
 
+# flash_gate changes like an ADC high half, against the adc_clk pin
+# (Atrium-PUD Integration, section Board timing at the pins)
+[[timing.port]]
+name = ["flash_gate"]
+modes = ["func", "mbist"]
+input_ns = [1.0, 4.5]
+against = "pin"
+
 # output pads
 [[timing.macro_pin]]
 name = ["u_pad_link_out_data_*/pad", "u_pad_link_out_valid/pad", "u_pad_mbist_done/pad", "u_pad_mbist_fail/pad"]
