@@ -2151,7 +2151,7 @@ Every spare is in the final netlist, in LVS and in the views.
 RTL freeze
 ==========
 
-The RTL of revision C is frozen at commit 8d69129. The freeze of revision B
+The RTL of revision C is frozen at commit 55a3b56. The freeze of revision B
 was lifted for two reasons only: clock gating throughout (Atrium-PUD Design
 Review, row R13-1, and section Clock gating) and the activity of the SRAMs
 and the data paths (row P14-3). A window's last pass no longer writes SRAM
@@ -2161,8 +2161,13 @@ and the channels' read multiplexers no longer change where their results
 are not taken. The REVISION base part reads 0x03 (Revision field), and the
 reset synchronizer's test-mode bypass became a cell of its own after the
 crossings check of run r41 found it merged into the gates' reset terms.
-Each change names its reason in its commit. The RTL of revision B stays at
-commit 8a49cef, from which release 1.3 is built.
+Each change names its reason in its commit. The freeze was lifted once more
+for five repairs of the channel datapath and the engine, each with its run
+in the table of repair runs (Verification): the baseline restorer's step
+remainder and its acquisition in a stream's first window, the sections' zero
+remainder, the left neighbour after a window that ends at its pass limit and
+the claimed look-ahead samples, and the left neighbour after a drop. The RTL
+of revision B stays at commit 8a49cef, from which release 1.3 is built.
 
 The RTL of revision B was frozen at commit 8a49cef. Release 1.1 froze it
 once before; that freeze was lifted for revision B for four reasons only:
