@@ -2473,6 +2473,14 @@ reset paths apply in ``func`` and ``mbist``:
   cross between the clocks like those stages' reset pins, and are bounded
   to one core clock period without a hold check.
 
+The first and third exceptions lie inside ``core_clk`` and are held by
+checks bound into the testbench (``tests/bench/reset_paths.sv``, an extra
+bench on the runs ``resets``, ``resetsweep`` and ``mbist``): no stage of a
+reset synchronizer would fall at a clock edge, and every core edge after a
+cycle with a channel's soft reset asserted outside test mode finds that
+channel's ``channel_rst_n`` low. Both checks were seen to fail when their
+conditions were inverted.
+
 One more exception lies inside a clock: the hold check of every scan data
 pin (SCD) is dropped in ``func`` and ``mbist``, and the setup check is
 replaced by a 40 ns bound. The proof that no functional data pass through

@@ -70,6 +70,14 @@ top = "atrium_tb"
 files = ["tb/atrium_tb.sv"]
 plusargs = ["+test=blr_start", "+test=blr_shift", "+test=section_zero", "+test=edge_limit", "+test=drop_tail"]
 
+# two false paths of the reset constraints inside core_clk: no reset
+# synchronizer stage falls at a clock edge, and a channel is in reset at
+# every core edge after a cycle with its soft reset asserted
+[[extra_bench]]
+top = "atrium_tb"
+files = ["tb/atrium_tb.sv", "tests/bench/reset_paths.sv"]
+plusargs = ["+test=resets", "+test=resetsweep", "+test=mbist"]
+
 # modes
 [[mode]]
 name = "func"
