@@ -196,8 +196,9 @@ def check_utilization(checks, layout, settings, record):
                   "%.2f um in the layout, %.2f derived" % (side_x, record["core_side_um"]))
     derived = (record["cell_area_um2"] + record["sram_area_um2"]) / (side_x * side_y)
     target = settings["core_utilization"]
-    checks.expect(abs(derived - target) <= 0.015, "starting utilization %.1f %% within 1.5 points of %.0f %%"
-                  % (100 * derived, 100 * target))
+    slack = settings["core_utilization_slack"]
+    checks.expect(abs(derived - target) <= slack, "starting utilization %.1f %% within %.1f points of %.0f %%"
+                  % (100 * derived, 100 * slack, 100 * target))
     cells = sum(area_in(c["box"], core) for c in layout.components.values()
                 if c["placed"] and layout.masters[c["master"]]["class"].startswith("CORE"))
     macros = sum(area_in(c["box"], core) for c in layout.components.values()
