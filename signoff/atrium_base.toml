@@ -130,13 +130,13 @@ name = ["mbist_done", "mbist_fail", "link_out_data", "link_out_valid"]
 modes = ["shift", "capture"]
 output_ns = [0.0, 20.0]
 
-# flash_gate changes like an ADC high half, against the adc_clk pin
-# (Atrium-PUD Integration, section Board timing at the pins)
+# flash_gate changes like an ADC high half, against the adc_clk pin, which
+# is the default for a port with a pad (Atrium-PUD Integration, section
+# Board timing at the pins)
 [[timing.port]]
 name = ["flash_gate"]
 modes = ["func", "mbist"]
 input_ns = [1.0, 4.5]
-against = "pin"
 
 # output pads
 [[timing.macro_pin]]
