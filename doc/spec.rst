@@ -802,15 +802,13 @@ already in the FIFO is discarded and counted.
 Size
 ====
 
-The planned size is about 83,400 cells, with a ceiling of 162,000 in the
-limits of the level. It is derived from the unit table below and the zero
-remainders of the recursive sections: four channels of about 19,200 cells
-each and about 6,600 cells of shared units (the link transmitter 2,761, the
-link receiver 1,166, the record FIFO, arbiter, MBIST controller,
-configuration registers and pads). The synthesis at ``TEMPLATE_LENGTH`` = 16
-counted 81,062 cells, 13,905 of them registers (run record r06), and the
-first synthesis at 32 counted 85,266 (run record r04). Both figures predate
-the zero remainders, which add about 600 cells and 48 registers a channel.
+The planned size is about 81,000 cells, with a ceiling of 162,000 in the
+limits of the level. It is derived from the unit table below: four channels
+of about 18,600 cells each and about 6,600 cells of shared units (the link
+transmitter 2,761, the link receiver 1,166, the record FIFO, arbiter, MBIST
+controller, configuration registers and pads). The synthesis at
+``TEMPLATE_LENGTH`` = 16 counted 81,062 cells, 13,905 of them registers (run
+record r06), and the first synthesis at 32 counted 85,266 (run record r04).
 
 The first estimate of about 32,000 cells (7,000 a channel and 4,000 shared)
 was 2.5 times too small, and the difference lies in the channels. Each of the
@@ -859,6 +857,13 @@ to 16 saved 4,204 cells. The chip is built at 16, the lowest accepted value.
 Revision B synthesizes to 81,286 cells and 1.31 mm\ :sup:`2` (run r30), 224
 cells more than the first synthesis for the fixes, the REVISION register and
 its metal options. The core side stays as first derived (Floorplan).
+Revision C synthesizes to 85,714 cells, 14,466 of them registers, and
+1.38 mm\ :sup:`2` (run r43). The clock gates of revision C left the count
+near revision B's (81,091 cells in run r42). The datapath repairs add about
+4,600 cells: the restorer's step remainder and first-window acquisition
+about 270 cells a channel, the sections' zero remainders about 600 cells a
+channel and the engine's left neighbour and claimed set about 300 cells a
+channel. The held core then starts at 54.6% utilization (Floorplan).
 
 
 Floorplan
@@ -875,6 +880,10 @@ therefore 2,237.76 + 2 x 380 = 2,998 um square (run record r06), and a side
 has 2,358 um between the corners for at most 22 pads, a pitch of 107.2 um. At
 ``TEMPLATE_LENGTH`` = 32 the same derivation gave a core of 2,298.24 um and a
 die of 3,059 um (run record r04). Signals are routed on Metal1 to Metal5.
+The core side is held at 2,237.76 um, since the next step would pass the
+die-area goal. The floorplan stops when cells and SRAMs fill it past 2.5
+points over 53%. Revision C with its datapath repairs starts it at 54.6%
+(run r43).
 
 The channels lie in a 2 x 2 array of tiles. In each tile SRAM A lies at the
 bottom with its pins facing up (MX) and SRAM B at the top with its pins
