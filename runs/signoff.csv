@@ -4,16 +4,16 @@ atrium,bench_burst_start_ns,39596.4
 atrium,bench_cycles,14588
 atrium,bench_link_cycles_per_record,4
 atrium,bench_passes_per_window,4
-atrium,cell_area_um2,1.69908e+06
+atrium,cell_area_um2,1.81564e+06
 atrium,core_area_um2,5.00757e+06
 atrium,die_area_um2,8.988e+06
-atrium,excepted_endpoints,58588
-atrium,exceptions,26
-atrium,hold_slack_ns,0.069154
+atrium,excepted_endpoints,295717
+atrium,exceptions,31
+atrium,hold_slack_ns,0.065877
 atrium,max_delays_ns,48.696
 atrium,period_ns,8.696
-atrium,power_mw,111.476
-atrium,setup_slack_ns,1.11133
-atrium,synth_cells,81286
-atrium,timed_endpoints,138593
-atrium,wire_length_um,5.5707e+06
+atrium,power_mw,67.152
+atrium,setup_slack_ns,0.582165
+atrium,synth_cells,85554
+atrium,timed_endpoints,146961
+atrium,wire_length_um,6.38242e+06

@@ -13,7 +13,7 @@ core clock, with nine 512x64 SRAMs, 85 pads, full scan and memory BIST.
 <img src="doc/images/atrium_revision_b.png" width="360" alt="routed chip, revision B">
 
 The picture shows revision B's routed layout, release 1.3 (run r39);
-revision C's layout in work (run r42) is
+revision C's layout in work (run r43) is
 [doc/images/atrium_revision_c.png](doc/images/atrium_revision_c.png), and
 release 1.2's [doc/images/atrium_routed.png](doc/images/atrium_routed.png).
 
@@ -25,7 +25,7 @@ release 1.2's [doc/images/atrium_routed.png](doc/images/atrium_routed.png).
 | 1.1 | mask base with spare cells and decap | commit ec56e59, `make signoff` | signed off (r18) |
 | 1.2 | metal-only change of 1.1 fixing FR-1 to FR-3 | commit 20a7212, `make signoff` (builds the 1.1 base and the change) | signed off and released (r23); change proved again in two steps (r24) |
 | 1.3 | revision B, a new full-layer base | commit 29a83dd, `make signoff SIGNOFF_FLAGS=--release` | released (r39): SIGNOFF PASS with `--release`, every own check passing but the droop estimate, which is listed; not fully signed off by the project's rule |
-| 1.4 | revision C, clock gating throughout, a new full-layer base | not yet released | in work: RTL frozen at commit 8d69129, layouts r41 and r42 |
+| 1.4 | revision C, clock gating throughout and the datapath repairs, a new full-layer base | not yet released | in work: RTL frozen at commit 55a3b56, layouts r41 to r43 |
 
 Revision B puts the fixes of FR-1 to FR-3 into the RTL, fixes two faults
 that a functional read of the remaining units found (FR-5, a channel reset
@@ -53,49 +53,67 @@ lanes' template weights and the channels' read multiplexers no longer change
 where their results are not taken. REVISION reads 0x0300. Function, pins,
 modes and limits are those of revision B (Atrium-PUD Specification,
 sections Clock gating and RTL freeze; Atrium-PUD Design Review, rows R13-1 to
-R13-5 and P14-1 to P14-4). The RTL of revision C is frozen at commit
-8d69129.
+R13-5 and P14-1 to P14-4).
+
+Revision C also repairs five faults of the channel datapath and the engine,
+each with the rule in the specification, the model, the RTL and a run of
+its own that fails on the RTL before it (Atrium-PUD Specification, sections
+Channel datapath, RTL freeze and Verification): the baseline restorer
+acquires the baseline in a stream's first window, so a stream that starts
+on a pulse no longer blinds its channel, and keeps the remainder of its
+step, so no dead band biases it at any BLR_SHIFT; each recursive section
+keeps the remainder of its zero product as it keeps that of its pole; the
+left neighbour of a window is taken after the last pass's peak is
+subtracted, and a window searches every sample but the look-ahead samples
+that the window before recorded; and after a drop the left neighbour is the
+dropped window's last sample, so a tail is no longer recorded as a pulse.
+`flash_gate` is timed on the rising edge of `adc_clk` with its hold check,
+and the layout and the sign-off trace the preset and clear arcs, so that a
+channel soft reset's assertion is timed into the chip-reset logic. The RTL
+of revision C is frozen at commit 55a3b56.
 
 ## Targets and results
 
-Two columns are given. Revision C's figures come from run r42, `make
-signoff` on commit c54037d, not a release run, with the power report on the
-same build ([runs/r42-revision-c-trim-decap.rst](runs/r42-revision-c-trim-decap.rst)).
-Release 1.3's come from its release run r39: `make signoff
-SIGNOFF_FLAGS=--release` in a clean clone of commit 29a83dd, alone on the
-machine, 55 minutes, then the kit's extra DRC rules on its GDS, the views
-and CI ([runs/r39-release.rst](runs/r39-release.rst)); the release build is
-byte for byte the layout of r33. Release 1.2's figures (r23) stand in that
-record.
+Two columns are given. Revision C's figures come from run r43, `make
+signoff SIGNOFF_FLAGS=--record` on commit 236ce9a, not a release run
+([runs/r43-revision-c-repairs.rst](runs/r43-revision-c-repairs.rst)); its
+power split with the SRAMs counted jointly is from r42 (commit c54037d),
+before the repairs. Release 1.3's come from its release run r39: `make
+signoff SIGNOFF_FLAGS=--release` in a clean clone of commit 29a83dd, alone
+on the machine, 55 minutes, then the kit's extra DRC rules on its GDS, the
+views and CI ([runs/r39-release.rst](runs/r39-release.rst)); the release
+build is byte for byte the layout of r33. Release 1.2's figures (r23) stand
+in that record.
 
-| Target | Limit | Revision C, r42 | Release 1.3, r39 |
+| Target | Limit | Revision C, r43 | Release 1.3, r39 |
 |---|---|---|---|
-| Sign-off command verdict | SIGNOFF PASS | SIGNOFF FAIL, 29 checks passed; `faults` (the record wait proof, mended after the run) and `record` (revision B's figures are recorded) failed | SIGNOFF PASS with `--release`, 31 checks, record 20 of 20 |
-| Own checks | all pass | all pass but the droop estimate and the record wait proof (mended after the run, proved in 55 s) | all pass but the droop estimate (listed in `signoff/pending`) |
-| Flash-burst power at the typical corner, as signed off / SRAMs counted jointly | at most 94.7 mW (15% below release 1.3) | 65.44 / 81.90 mW | 111.48 / 127.48 mW (r40) |
-| Flops behind a clock gate (`make clock-gating`) | every bank not listed with a reason | 13,247 of 14,182 (93.4%) | 4,624 of 13,906 (33.3%) |
-| Setup at slow with 5% OCV, func and mbist / shift and capture | 0 ns | +0.790 / +3.119 ns | +1.111 / +3.074 ns |
-| Hold at slow and fast, worst over all modes | 0 ns | +0.054 ns (shift and capture, fast) | +0.069 ns (shift and capture, fast) |
-| ADC inputs in func and mbist, setup and hold at slow and fast | at least 0.5 ns each | setup 3.576 ns, hold 0.547 ns (worst group and corner) | setup 3.401 ns, hold 0.622 ns (worst group and corner) |
-| ADC setup in capture at slow | above 0 ns | 3.064 ns | 3.017 ns |
+| Sign-off command verdict | SIGNOFF PASS | SIGNOFF FAIL, 29 checks passed, record taken; `clocks` failed on a scan lockup latch taken for an `adc_clk` port register (0.621 ns against 0.6). The constraint of commit 1c3848b drops the latches' data checks in func and mbist; with it `--only clocks` passes on the same layout (0.172 ns), which was not built again | SIGNOFF PASS with `--release`, 31 checks, record 20 of 20 |
+| Own checks | all pass | all pass but the droop estimate | all pass but the droop estimate (listed in `signoff/pending`) |
+| Flash-burst power at the typical corner, as signed off / SRAMs counted jointly | at most 94.7 mW (15% below release 1.3) | 67.15 mW / not run (81.90 mW in r42) | 111.48 / 127.48 mW (r40) |
+| Flops behind a clock gate (`make clock-gating`) | every bank not listed with a reason | 13,531 of 14,466 (93.5%) | 4,624 of 13,906 (33.3%) |
+| Setup at slow with 5% OCV, func and mbist / shift and capture | 0 ns | +0.582 / +2.938 ns | +1.111 / +3.074 ns |
+| Hold at slow and fast, worst over all modes | 0 ns | +0.066 ns (shift and capture, fast) | +0.069 ns (shift and capture, fast) |
+| ADC inputs in func and mbist, setup and hold at slow and fast | at least 0.5 ns each | setup 3.536 ns, hold 0.577 ns (worst group and corner) | setup 3.401 ns, hold 0.622 ns (worst group and corner) |
+| `flash_gate` in func and mbist, setup and hold at slow and fast | at least 0.5 ns each | setup 13.773 ns, hold 0.697 ns | hold not timed |
+| Channel soft reset through the clear arcs into chip-reset logic, setup and hold | 0 ns | met within the sign-off's slack (traced from the clock tree stage on) | not timed |
+| ADC setup in capture at slow | above 0 ns | 2.876 ns | 3.017 ns |
 | Hold of every other port path, each mode at slow and fast | at least 0.1 ns | pass | pass |
-| Hold at every SRAM input, each mode at slow and fast | at least 0.1 ns | 0.159 ns (func, fast) | 0.164 ns (func, fast) |
-| SRAM clock advance at slow / fast (sign-off's extraction) | 0.75 to 6 ns at slow | 1.443 / 0.626 ns | 1.388 / 0.630 ns |
-| Test trees in shift and capture, rising-edge register means against `core_clk` | within 0.15 ns at slow and fast | `adc_clk` -0.017 / +0.104 ns, `link_clk` -0.062 / -0.026 ns | `adc_clk` +0.124 / +0.090 ns, `link_clk` -0.106 / -0.068 ns |
-| Every `adc_clk` register and tree cell in the capture bands, bands at most 60% | all, 60% | floorplan check passes; bands 34.1% and 29.0% at placement | all 715 registers and 296 tree cells; 47.6% and 46.0% |
-| Port skew at port registers | 0.5 / 0.6 / 1.2 ns, 1.5 ns in test modes | 0.189 ns (`adc_clk`), 0.213 ns in test modes | 0.267 ns (`adc_clk`), 0.317 ns in test modes |
-| Static IR drop per rail at flash-burst power | 1.6% | 0.240% (65.44 mW) | 0.353% (111.48 mW) |
-| Supply current density at 1.25 times flash-burst power | under 50% of the LEF DC limit | 0.432 of the half | 0.590 of the half |
-| Supply droop within a cycle (own estimate) | 5% of VDD in every tile | **missed**: 54 of 64 tiles over, worst 66.3%; whole core 9.7% | **missed**: 58 of 64 tiles over, worst 69.3%; whole core 17.0%, rows all decap 6.7% |
+| Hold at every SRAM input, each mode at slow and fast | at least 0.1 ns | 0.144 ns (func, fast) | 0.164 ns (func, fast) |
+| SRAM clock advance at slow / fast (sign-off's extraction) | 0.75 to 6 ns at slow | 1.346 / 0.628 ns | 1.388 / 0.630 ns |
+| Test trees in shift and capture, rising-edge register means against `core_clk` | within 0.15 ns at slow and fast | `adc_clk` +0.080 / +0.105 ns, `link_clk` -0.070 / -0.054 ns | `adc_clk` +0.124 / +0.090 ns, `link_clk` -0.106 / -0.068 ns |
+| Port skew at port registers | 0.5 / 0.6 / 1.2 ns, 1.5 ns in test modes | 0.621 ns (`adc_clk`, the lockup latch) in the run, 0.172 ns with the lockup constraint; 0.257 ns in test modes | 0.267 ns (`adc_clk`), 0.317 ns in test modes |
+| Static IR drop per rail at flash-burst power | 1.6% | 0.241% (67.15 mW) | 0.353% (111.48 mW) |
+| Supply current density at 1.25 times flash-burst power | under 50% of the LEF DC limit | 0.469 of the half | 0.590 of the half |
+| Supply droop within a cycle (own estimate) | 5% of VDD in every tile | **missed**: 54 of 64 tiles over, worst 29.18% (tile 1,0); whole core 10.22% | **missed**: 58 of 64 tiles over, worst 69.3%; whole core 17.0%, rows all decap 6.7% |
 | DRC (main and density rules) and LVS of the sealed, filled GDS | clean | clean | clean |
 | DRC with the kit's extra rules, run on their own | clean | not run | clean, 863 rules, on the release GDS |
-| Equivalence of the routed netlist with the RTL | proved | proved, 16 s | proved, 15 s |
-| Testbench: twelve runs and the planted faults | all pass, each fault caught | all pass; 7 of 8 faults caught, the eighth's clean run failing (mended after the run) | all pass; 8 of 8 faults caught |
-| Mutants: all / control logic | 26 of 30 / 14 of 20 | 90% / 100% (27 of 30, 20 of 20, not a release run) | 96.7% / 95% (29 of 30, 19 of 20; at a release the SRAM fault run does not count) |
-| Coverage: lines / branches | 90% / 90% | 99.7% / 98.7% | 99.5% / 98.7% |
-| Cells | about 81,000 planned, 162,000 ceiling | 81,091 synthesized, 103,194 placed | 81,286 synthesized, 101,858 placed |
-| Die area (outline goal) | at most 9.01 mm2 | 8.988 mm2 | 8.988 mm2, core held at 2,237.76 um |
-| CI on a clean clone (`.ci/run`) | about 20 min | 7 passed in 13 min 25 s (commit 545ec6b, empty HOME under env -i; the sign-off step 13.4 min, most of it mutants with the extra benches) | 6 passed in 5 min 7 s (commit 29a83dd, empty HOME under env -i) |
+| Equivalence of the routed netlist with the RTL | proved | proved, 29 s | proved, 15 s |
+| Testbench: twelve runs, the repair runs and the planted faults | all pass, each fault caught | all pass; 8 of 8 faults caught | all pass; 8 of 8 faults caught |
+| Mutants: all / control logic | 26 of 30 / 14 of 20 | 90% / 100% (27 of 30, 20 of 20, extra benches counted; 83.3% by the design's own bench alone) | 96.7% / 95% (29 of 30, 19 of 20; at a release the SRAM fault run does not count) |
+| Coverage: lines / branches | 90% / 90% | 99.6% / 98.7% (99.4% / 98.5% by the design's own bench alone) | 99.5% / 98.7% |
+| Cells | about 81,000 planned, 162,000 ceiling | 85,554 synthesized, 110,929 placed | 81,286 synthesized, 101,858 placed |
+| Die area (outline goal) | at most 9.01 mm2 | 8.988 mm2, core held at 2,237.76 um, 54.6% at the start | 8.988 mm2, core held at 2,237.76 um |
+| CI on a clean clone (`.ci/run`) | about 20 min | 7 passed in 26 min (commit 236ce9a, empty HOME under env -i, beside the sign-off run; the sign-off step 26 min, most of it mutants over the twelve runs and 20 extra-bench runs) | 6 passed in 5 min 7 s (commit 29a83dd, empty HOME under env -i) |
 
 ## What is closed and what is open
 
@@ -134,28 +152,73 @@ the scan test trees trimmed by a step measured on each build (R13-3, r42);
 the falling ADC branch traced and set against the `adc_clk` mean on the
 routed layout (R13-4); and the planted faults regenerated for the gated RTL.
 
+Closed with the repairs of revision C (r43): a stream that starts on a
+pulse acquires its baseline in the first window (run `blr_start`); the
+restorer's step keeps its remainder, so no dead band at any BLR_SHIFT
+(`blr_shift`); the sections keep the remainder of the zero product
+(`section_zero`); a pulse on the first samples of a window after a window
+that ended at its pass limit on an edge peak, or recorded a look-ahead
+peak, is found (`edge_limit`); no record on the tail of a dropped window's
+pulse (`drop_tail`); each run fails on the RTL of commit 4cdf348 and passes
+now. `flash_gate` is timed on `adc_clk` with its hold check and met
+(0.697 ns of hold at slow and fast, 14 cells ahead of its synchronizer).
+The channel soft reset's paths through the clear arcs are traced by the
+layout from the clock tree stage on and by the sign-off, and meet; the two
+false paths that tracing them needs inside `core_clk` are held by checks
+bound into the testbench (`tests/bench/reset_paths.sv`), seen to fail with
+their conditions inverted. The interface and integration notes state the
+read spacing that is never dropped (240 ns), where reads wait while
+`link_out_ready` is low, when a commit after a soft reset is taken, one
+figure for the fall of `mbist_done`, the nop, WINDOW between windows, and
+REVISION 0x03.
+
 Open, or known and listed:
 
-- Revision C is not released: its release run, with `--record` first, the
-  kit's extra DRC rules, the views and the pin map, is still to be made.
-  The sign-off's `record` check fails until the figures are taken again,
-  and `doc/pin_map.rst` still gives revision B's scan chains.
-- The droop estimate on revision C (r42): the strips before the SRAM B pin
-  edges now hold decap (tile 2,6 from 56.0% to 22.5%), but the placement
-  blockage over them pushed logic into the south tiles 1,0 and 5,0, whose
-  decap nearly vanished, and the worst tile rose to 66.3% (R13-5). The
-  cause is not traced. The budget stays listed as missed.
-- Setup at slow in func fell from 0.914 ns (r41) to 0.790 ns with the
-  strip blockage, so the margin that the specification's droop argument
-  asks for (0.83 ns plus 0.07 ns of static drop) is no longer there.
-- The `adc_clk` test tree keeps 0.046 ns to its 0.15 ns bound at fast
-  (+0.104 ns), short of the 0.05 ns aimed at: the trim sizes on the flow's
-  extraction, which reads the trees up to 0.05 ns apart from the sign-off's.
-- Three mutants of r42 survive: the kept load conditions of the arbiter's
-  data register and of `saturated_windows`, which their gates make
-  redundant so that no run can see them, and the reset bypass cell's
-  test-mode input in a channel's `adc_clk` reset synchronizer, which no run
-  exercises in test mode. The sign-off's bar (26 of 30) is met with 27.
+- Revision C is not released: its release run, the kit's extra DRC rules,
+  the views and the pin map are still to be made, and `doc/pin_map.rst`
+  still gives revision B's scan chains. The layout was not built again
+  from commit 1c3848b, whose only change to r43's inputs is the lockup
+  latches' constraint; r43's sign-off verdict is SIGNOFF FAIL on that
+  check alone.
+- The droop estimate on revision C (r43): worst tile 1,0 at 29.18%, whole
+  core 10.22%, 54 of 64 tiles over (R13-5). The budget stays listed as
+  missed.
+- Setup at slow in func fell from 0.914 ns (r41) and 0.790 ns (r42) to
+  0.582 ns with the repairs and the fuller core, so the margin that the
+  specification's droop argument asks for (0.83 ns plus 0.07 ns of static
+  drop) is not there.
+- The `adc_clk` test tree keeps 0.045 ns to its 0.15 ns bound at fast
+  (+0.105 ns), short of the 0.05 ns aimed at (R13-3).
+- At a release the extra benches do not count for mutants, and the
+  design's own twelve runs then catch 25 of 30 mutants, 83.3% against a
+  bar of 85%, so a release run would fail `mutants` unless a survivor gets
+  a better test among the twelve runs. Three mutants survive even with the
+  extra benches: the kept load conditions of the arbiter's data register
+  and of `saturated_windows`, which their gates make redundant, and the
+  reset bypass cell's test-mode input in channel 1's `adc_clk` reset
+  synchronizer, which no run exercises in test mode.
+- The design's bench takes at most twelve runs, so the five repair runs
+  stand as an extra bench, which counts for coverage and mutants in CI but
+  not at a release.
+- CI took 26 minutes on a loaded machine, over the 20 aimed at: the
+  mutants repeat the twelve runs and 20 extra-bench runs.
+- The restorer's first-window acquisition leaves three weaknesses. A
+  first-window sample BLR_THRESHOLD or more below the true baseline (an
+  undershoot or a glitch) still sets it low, and a baseline still settling
+  at the end of the first window, such as a slow tail, is followed at the
+  full BLR_SHIFT from then on; the specification states both. With
+  BLR_THRESHOLD 0 the baseline is the lowest sample of the first window,
+  biased low by the noise (+1.17 LSB mean amplitude error on two channels
+  of the `edges` run, by the model).
+- Two drops in a row, whose left neighbour is the last dropped window's
+  sample 127, are not reached by the bench (checked once by a harness
+  outside the repository). The subtraction into the left neighbour after a
+  limit stop never sets SATURATED. A section switched to a smaller ZERO_K
+  keeps only the low ZERO_K bits of its zero remainder.
+- `make port-timing` takes 15 minutes, as the `rst_n` group reaches about
+  25,000 endpoints through the clear arcs. The clear arcs are left out of
+  synthesis and placement, where timing them grew synthesis by 10,700
+  cells before the reset trees exist.
 - A lint read of the gated RTL found multiple-driver warnings on each
   sample FIFO's word array, which each word's gate clocks in a process of
   its own; synthesis, equivalence and the bench accept it.
