@@ -113,7 +113,7 @@ in that record.
 | Coverage: lines / branches | 90% / 90% | 99.6% / 98.7% (99.4% / 98.5% by the design's own bench alone) | 99.5% / 98.7% |
 | Cells | about 81,000 planned, 162,000 ceiling | 85,554 synthesized, 110,929 placed | 81,286 synthesized, 101,858 placed |
 | Die area (outline goal) | at most 9.01 mm2 | 8.988 mm2, core held at 2,237.76 um, 54.6% at the start | 8.988 mm2, core held at 2,237.76 um |
-| CI on a clean clone (`.ci/run`) | about 20 min | 7 passed in 26 min (commit 236ce9a, empty HOME under env -i, beside the sign-off run; the sign-off step 26 min, most of it mutants over the twelve runs and 20 extra-bench runs) | 6 passed in 5 min 7 s (commit 29a83dd, empty HOME under env -i) |
+| CI on a clean clone (`.ci/run`) | about 20 min | 7 passed in 23 min 25 s (commit a2417e8, empty HOME under env -i, beside a sign-off run; the sign-off step 23 min, most of it mutants over the twelve runs and 17 extra-bench runs); 26 min on 236ce9a | 6 passed in 5 min 7 s (commit 29a83dd, empty HOME under env -i) |
 
 ## What is closed and what is open
 
@@ -200,8 +200,8 @@ Open, or known and listed:
 - The design's bench takes at most twelve runs, so the five repair runs
   stand as an extra bench, which counts for coverage and mutants in CI but
   not at a release.
-- CI took 26 minutes on a loaded machine, over the 20 aimed at: the
-  mutants repeat the twelve runs and 20 extra-bench runs.
+- CI took 23 to 26 minutes beside a sign-off run, over the 20 aimed at:
+  the mutants repeat the twelve runs and 17 extra-bench runs.
 - The restorer's first-window acquisition leaves three weaknesses. A
   first-window sample BLR_THRESHOLD or more below the true baseline (an
   undershoot or a glitch) still sets it low, and a baseline still settling
