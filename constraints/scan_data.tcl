@@ -13,13 +13,3 @@ if {[llength $scan_data_pins]} {
     set_max_delay 40.0 -ignore_clock_latency -to $scan_data_pins
     set_false_path -hold -to $scan_data_pins
 }
-
-# The lockup latches between clock trees hold chain data alone. Each
-# latch output reaches one SCD pin, through hold buffers at most, so in
-# these modes nothing a latch holds is captured, and its data pin carries
-# no check. Traced through the reset clear arcs, the channel soft reset
-# otherwise reaches them as an adc_clk register on a bounded path.
-set lockup_data_pins [get_pins -quiet scan_lockup_*/D]
-if {[llength $lockup_data_pins]} {
-    set_false_path -to $lockup_data_pins
-}

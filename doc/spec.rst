@@ -2490,14 +2490,6 @@ cycle with a channel's soft reset asserted outside test mode finds that
 channel's ``channel_rst_n`` low. Both checks were seen to fail when their
 conditions were inverted.
 
-The scan lockup latches between clock trees hold chain data alone, and each
-latch output reaches one SCD pin, through a hold buffer at most, so their
-data pins carry no check in ``func`` and ``mbist``. Traced through the
-clear arcs, a channel soft reset otherwise reaches a latch clocked by
-``adc_clk`` as a port register of that clock. The routed netlist of run r43
-was read for it: each of the seven latches drives one SCD pin, five through
-one buffer.
-
 One more exception lies inside a clock: the hold check of every scan data
 pin (SCD) is dropped in ``func`` and ``mbist``, and the setup check is
 replaced by a 40 ns bound. The proof that no functional data pass through
