@@ -33,12 +33,16 @@ the clear arcs of channel 3's sample FIFO pointer, on a path bounded like a
 crossing, and the check took the latch for a port register. The latch
 holds chain data alone: its output reaches one SCD pin through a hold
 buffer, as for all seven latches of the routed netlist (read from
-``build/layout/atrium.v``). Commit 1c3848b drops the check of the lockup
-latches' data pins in ``func`` and ``mbist``. On this layout with that
-constraint, ``--only clocks`` passed 26 of 26 (``adc_clk`` port skew
-0.172 ns at slow, 0.122 typical, 0.095 fast), and ``--only
-slack,exceptions,sdc,constrained,crossings`` passed as well. The layout
-was not built again from that commit in this run.
+``build/layout/atrium.v``). A trial constraint dropped the check of the
+lockup latches' data pins in ``func`` and ``mbist`` (commit 1c3848b). On
+this layout ``--only clocks`` then passed 26 of 26 (``adc_clk`` port skew
+0.172 ns at slow, 0.122 typical, 0.095 fast), but the ``constrained`` check
+failed, as it wants a bound on every crossing path::
+
+    fail crossings/func: core_clk to adc_clk: no bound on the paths to scan_lockup_6_1/D
+
+The trial was reverted (commit a505d2a), so the committed constraints are
+those of this run, and the clock check's failure stays open.
 
 The clear-arc paths meet: the pending rows that the first trial of the
 constraints needed (-0.205 ns at slow on the layout of the RTL before the
@@ -61,7 +65,7 @@ against 66.3% in r42 and 10.22% for the whole core.
      - r43 (236ce9a)
    * - Sign-off verdict
      - FAIL: faults, record
-     - FAIL: clocks (lockup latch, mended by constraint after the run)
+     - FAIL: clocks (a scan lockup latch counted as a port register)
    * - Flash-burst power, sign-off
      - 65.44 mW
      - 67.15 mW
@@ -91,7 +95,7 @@ against 66.3% in r42 and 10.22% for the whole core.
      - +0.080, +0.105 / -0.070, -0.054 ns
    * - ``adc_clk`` port skew at slow
      - 0.189 ns
-     - 0.621 ns in the run, 0.172 ns with the lockup constraint
+     - 0.621 ns (the lockup latch), 0.172 ns without it
    * - IR drop / current density at 1.25 times power
      - 0.240% / 0.432 of the half
      - 0.241% / 0.469 of the half

@@ -40,4 +40,4 @@ r39,29a83dd,"release 1.3: make signoff SIGNOFF_FLAGS=--release in a clean clone"
 r40,2638db8,"power report of the revision B release layout (make power-report)",,,,,,,,"111.476 mW as signed off, 127.483 mW with the SRAMs counted jointly (36.154 mW); registers 42.8 mW ungated, 3.3 mW gated, clock tree 21.5 mW; 33.3% of flops gated; drop 0.395%, density 0.607 at the corrected power; 12.8 min"
 r41,d59c83f,"revision C, first layout: make signoff and make power-report",0.914,0.000,0.070,0,0,102614,1740008,"SIGNOFF FAIL: crossings (raw rst_n at 4,555 registers: reset bypass merged into gate enables) and record (revision B figures); clock-tree check fails the adc_clk test tree (+0.253/+0.172 ns); 64.39 mW signed off, 80.84 mW SRAMs joint; 93.4% of flops gated; droop worst 56.0%; layout 9.6 min, sign-off 65 min"
 r42,c54037d,"revision C with the measured trim and decap strips: make signoff and make power-report",0.790,0.000,0.054,0,0,103194,1749234,"SIGNOFF FAIL: faults (record wait clean run, reset bypass cell a box in the proof; mended in d5ecdd9) and record (revision B figures); crossings pass; test trees -0.017/+0.104 (adc_clk), -0.062/-0.026 ns (link_clk); 65.44 mW signed off, 81.90 mW SRAMs joint; droop worst 66.3% (tile 1,0); 86 min"
-r43,236ce9a,"revision C with the datapath repairs, flash_gate timed and the clear arcs traced: make signoff SIGNOFF_FLAGS=--record",0.582,0.000,0.066,0,0,110929,1815639,"SIGNOFF FAIL, 29 passed, record taken: clocks (adc_clk port skew 0.621 ns on a scan lockup latch reached through the clear arcs; mended by constraint in 1c3848b, --only clocks then passes on this layout at 0.172 ns); own checks pass but droop (worst 29.18% in tile 1,0, whole core 10.22%); 67.15 mW; layout 28 min, sign-off 78 min"
+r43,236ce9a,"revision C with the datapath repairs, flash_gate timed and the clear arcs traced: make signoff SIGNOFF_FLAGS=--record",0.582,0.000,0.066,0,0,110929,1815639,"SIGNOFF FAIL, 29 passed, record taken: clocks (adc_clk port skew 0.621 ns on a scan lockup latch reached through the clear arcs; a false path to the latches passed clocks but failed the constrained check's crossing bound and was reverted); own checks pass but droop (worst 29.18% in tile 1,0, whole core 10.22%); 67.15 mW; layout 28 min, sign-off 78 min"

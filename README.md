@@ -87,7 +87,7 @@ in that record.
 
 | Target | Limit | Revision C, r43 | Release 1.3, r39 |
 |---|---|---|---|
-| Sign-off command verdict | SIGNOFF PASS | SIGNOFF FAIL, 29 checks passed, record taken; `clocks` failed on a scan lockup latch taken for an `adc_clk` port register (0.621 ns against 0.6). The constraint of commit 1c3848b drops the latches' data checks in func and mbist; with it `--only clocks` passes on the same layout (0.172 ns), which was not built again | SIGNOFF PASS with `--release`, 31 checks, record 20 of 20 |
+| Sign-off command verdict | SIGNOFF PASS | **SIGNOFF FAIL**, 29 checks passed, record taken; `clocks` failed on a scan lockup latch that the channel soft reset's clear arcs make an `adc_clk` port register (0.621 ns against 0.6). Dropping the latches' data checks (trial commit 1c3848b, reverted) passed `clocks` on the same layout (0.172 ns) but failed `constrained`, which wants a bound on those crossing paths | SIGNOFF PASS with `--release`, 31 checks, record 20 of 20 |
 | Own checks | all pass | all pass but the droop estimate | all pass but the droop estimate (listed in `signoff/pending`) |
 | Flash-burst power at the typical corner, as signed off / SRAMs counted jointly | at most 94.7 mW (15% below release 1.3) | 67.15 mW / not run (81.90 mW in r42) | 111.48 / 127.48 mW (r40) |
 | Flops behind a clock gate (`make clock-gating`) | every bank not listed with a reason | 13,531 of 14,466 (93.5%) | 4,624 of 13,906 (33.3%) |
@@ -101,7 +101,7 @@ in that record.
 | Hold at every SRAM input, each mode at slow and fast | at least 0.1 ns | 0.144 ns (func, fast) | 0.164 ns (func, fast) |
 | SRAM clock advance at slow / fast (sign-off's extraction) | 0.75 to 6 ns at slow | 1.346 / 0.628 ns | 1.388 / 0.630 ns |
 | Test trees in shift and capture, rising-edge register means against `core_clk` | within 0.15 ns at slow and fast | `adc_clk` +0.080 / +0.105 ns, `link_clk` -0.070 / -0.054 ns | `adc_clk` +0.124 / +0.090 ns, `link_clk` -0.106 / -0.068 ns |
-| Port skew at port registers | 0.5 / 0.6 / 1.2 ns, 1.5 ns in test modes | 0.621 ns (`adc_clk`, the lockup latch) in the run, 0.172 ns with the lockup constraint; 0.257 ns in test modes | 0.267 ns (`adc_clk`), 0.317 ns in test modes |
+| Port skew at port registers | 0.5 / 0.6 / 1.2 ns, 1.5 ns in test modes | **0.621 ns** (`adc_clk`, the lockup latch; 0.172 ns without it); 0.257 ns in test modes | 0.267 ns (`adc_clk`), 0.317 ns in test modes |
 | Static IR drop per rail at flash-burst power | 1.6% | 0.241% (67.15 mW) | 0.353% (111.48 mW) |
 | Supply current density at 1.25 times flash-burst power | under 50% of the LEF DC limit | 0.469 of the half | 0.590 of the half |
 | Supply droop within a cycle (own estimate) | 5% of VDD in every tile | **missed**: 54 of 64 tiles over, worst 29.18% (tile 1,0); whole core 10.22% | **missed**: 58 of 64 tiles over, worst 69.3%; whole core 17.0%, rows all decap 6.7% |
@@ -174,12 +174,18 @@ REVISION 0x03.
 
 Open, or known and listed:
 
-- Revision C is not released: its release run, the kit's extra DRC rules,
-  the views and the pin map are still to be made, and `doc/pin_map.rst`
-  still gives revision B's scan chains. The layout was not built again
-  from commit 1c3848b, whose only change to r43's inputs is the lockup
-  latches' constraint; r43's sign-off verdict is SIGNOFF FAIL on that
-  check alone.
+- Revision C is not signed off: r43 fails the sign-off's clock check on
+  the scan lockup latch `scan_lockup_6_1`. Traced through the clear arcs,
+  channel 3's soft reset reaches its data pin on a path bounded as a
+  crossing, and the check counts the latch, clocked on the low phase of
+  `adc_clk` 0.62 ns after the mean, as a port register. A false path to
+  the latches' data pins (commit 1c3848b, reverted in a505d2a) passed the
+  clock check and failed the `constrained` check, which needs a bound on
+  that crossing path. The fix is still to be found: a bound that the clock check does not
+  count, or a latch clocked nearer the mean. Revision C is not released
+  either: its release run, the kit's extra DRC rules, the views and the pin
+  map are still to be made, and `doc/pin_map.rst` still gives revision B's
+  scan chains.
 - The droop estimate on revision C (r43): worst tile 1,0 at 29.18%, whole
   core 10.22%, 54 of 64 tiles over (R13-5). The budget stays listed as
   missed.
