@@ -126,6 +126,38 @@ proc buffer_load {iterm master name point} {
     return $buffer
 }
 
+# a flop whose reset pin is tied high, so that no clear arc reaches its
+# output
+proc reset_free {inst} {
+    set reset [$inst findITerm RESET_B]
+    if {$reset eq "NULL"} {
+        return 1
+    }
+    set net [$reset getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    # back through buffers and inverters to a tie cell
+    set inverted 0
+    while {1} {
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} {
+            return 0
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+            set inverted [expr {$inverted ^ [string match sg13g2_inv_* $master]}]
+            set net [[$inst findITerm A] getNet]
+            if {$net eq "NULL"} {
+                return 0
+            }
+            continue
+        }
+        return [expr {($master eq "sg13g2_tiehi" && !$inverted) || ($master eq "sg13g2_tielo" && $inverted)}]
+    }
+}
+
 # scan flops, their clock trees and edges
 set flops {}
 foreach inst [$block getInsts] {
@@ -281,14 +313,47 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         set key "$tree($lead) [expr {$edge($lead) ? 0 : 1}]"
         dict lappend segments $key $members
     }
-    set order {}
+    set keys {}
     foreach root [lsort -unique [lmap key [dict keys $segments] {lindex $key 0}]] {
         foreach polarity {0 1} {
             if {[dict exists $segments "$root $polarity"]} {
-                foreach members [dict get $segments "$root $polarity"] {
-                    lappend order {*}$members
-                }
+                lappend keys "$root $polarity"
             }
+        }
+    }
+    # A rising segment (polarity 1) followed by another tree's rising
+    # segment ends on a lockup latch. Its
+    # last flop is one whose reset pin is tied, the one nearest the end of
+    # the segment, so that no reset reaches the latch through a clear arc
+    # and the latch stays off every path that crosses between the clocks.
+    for {set index 0} {$index < [llength $keys] - 1} {incr index} {
+        set key [lindex $keys $index]
+        set next [lindex $keys $index+1]
+        if {[lindex $key 1] != 1 || [lindex $next 1] != 1} {
+            continue
+        }
+        set members_list [dict get $segments $key]
+        if {[reset_free [lindex $members_list end end]]} {
+            continue
+        }
+        set found -1
+        for {set position [expr {[llength $members_list] - 2}]} {$position >= 0} {incr position -1} {
+            if {[reset_free [lindex $members_list $position end]]} {
+                set found $position
+                break
+            }
+        }
+        if {$found < 0} {
+            error "scan: chain $chain, tree [lindex $key 0]: no flop with a tied reset to end the segment ahead of a lockup latch"
+        }
+        set unit [lindex $members_list $found]
+        dict set segments $key [concat [lreplace $members_list $found $found] [list $unit]]
+        puts "scan: chain $chain: [[lindex $unit end] getName] moved to the end of its segment, [expr {[llength $members_list] - 1 - $found}] units from it"
+    }
+    set order {}
+    foreach key $keys {
+        foreach members [dict get $segments $key] {
+            lappend order {*}$members
         }
     }
 
