@@ -302,8 +302,8 @@ Specification, section Spare cells). They shift like every other flop and
 capture 0, since their data inputs are tied low.
 
 Where a chain passes from one clock tree to another it holds a lockup latch
-(``sg13g2_dllrq_1``, named ``scan_lockup_*``), six in all on revision B
-and nine on revision A. They are transparent while ``core_clk`` is low and
+(``sg13g2_dllrq_1``, named ``scan_lockup_*``), seven in all on revision
+C, six on revision B and nine on revision A. They are transparent while ``core_clk`` is low and
 add no shift cycle. Chains 3 to 7 on revision B, and 2 to 7 on revision A,
 begin with falling-edge capture flops, which take their scan input at the
 falling edge of the shift clock.

@@ -2053,15 +2053,20 @@ functional enable in capture, and the reset synchronizers are bypassed.
 * Where a chain passes from one clock tree to another it gets a lockup latch,
   except in front of a falling-edge flop, where the half cycle covers the
   skew.
+* A segment that ends on a lockup latch ends on a flop whose reset is tied
+  inactive, so that no reset reaches a lockup latch through a clear arc and
+  no latch lies on a path that crosses between the clocks.
 * Falling-edge flops head their chain segment.
 * No chain ends on the first stage of a synchronizer.
 * ``scan_en`` is distributed by a buffer tree.
 
-The chains hold 1,754 or 1,755 flops each, the 128 spare flops among them.
-Revision B has six lockup latches (``sg13g2_dllrq_1``, reset tied inactive),
-named ``scan_lockup_*``, and its chains 3 to 7 begin with falling-edge
-capture flops (run record r38). Revision A had nine, and falling-edge flops
-at the head of chains 2 to 7 (run record r18). The first stage of every synchronizer is stitched directly
+On revision C the chains hold 1,824 or 1,825 flops each, the 128 spare
+flops among them, with seven lockup latches (``sg13g2_dllrq_1``, reset tied
+inactive), named ``scan_lockup_*`` (run record r44). Revision B's chains
+held 1,754 or 1,755 flops with six lockup latches, and its chains 3 to 7
+began with falling-edge capture flops (run record r38). Revision A had nine
+lockup latches, and falling-edge flops at the head of chains 2 to 7 (run
+record r18). The first stage of every synchronizer is stitched directly
 ahead of its second stage. The chain order is written to
 ``build/pnr/scan_chains.txt``. A scan shift
 simulation through all eight chains on the routed netlist (``make

@@ -13,7 +13,7 @@ core clock, with nine 512x64 SRAMs, 85 pads, full scan and memory BIST.
 <img src="doc/images/atrium_revision_b.png" width="360" alt="routed chip, revision B">
 
 The picture shows revision B's routed layout, release 1.3 (run r39);
-revision C's layout in work (run r43) is
+revision C's layout that passes the sign-off command (run r44) is
 [doc/images/atrium_revision_c.png](doc/images/atrium_revision_c.png), and
 release 1.2's [doc/images/atrium_routed.png](doc/images/atrium_routed.png).
 
@@ -25,7 +25,7 @@ release 1.2's [doc/images/atrium_routed.png](doc/images/atrium_routed.png).
 | 1.1 | mask base with spare cells and decap | commit ec56e59, `make signoff` | signed off (r18) |
 | 1.2 | metal-only change of 1.1 fixing FR-1 to FR-3 | commit 20a7212, `make signoff` (builds the 1.1 base and the change) | signed off and released (r23); change proved again in two steps (r24) |
 | 1.3 | revision B, a new full-layer base | commit 29a83dd, `make signoff SIGNOFF_FLAGS=--release` | released (r39): SIGNOFF PASS with `--release`, every own check passing but the droop estimate, which is listed; not fully signed off by the project's rule |
-| 1.4 | revision C, clock gating throughout and the datapath repairs, a new full-layer base | not yet released | in work: RTL frozen at commit 55a3b56, layouts r41 to r43 |
+| 1.4 | revision C, clock gating throughout and the datapath repairs, a new full-layer base | not yet released | in work: RTL frozen at commit 55a3b56, layouts r41 to r44; SIGNOFF PASS on r44 (not a release run) |
 
 Revision B puts the fixes of FR-1 to FR-3 into the RTL, fixes two faults
 that a functional read of the remaining units found (FR-5, a channel reset
@@ -74,46 +74,46 @@ of revision C is frozen at commit 55a3b56.
 
 ## Targets and results
 
-Two columns are given. Revision C's figures come from run r43, `make
-signoff SIGNOFF_FLAGS=--record` on commit 236ce9a, not a release run
-([runs/r43-revision-c-repairs.rst](runs/r43-revision-c-repairs.rst)); its
-power split with the SRAMs counted jointly is from r42 (commit c54037d),
-before the repairs. Release 1.3's come from its release run r39: `make
+Two columns are given. Revision C's figures come from run r44, `make
+signoff SIGNOFF_FLAGS=--record` on commit 984712b, not a release run
+([runs/r44-revision-c-lockup-stitch.rst](runs/r44-revision-c-lockup-stitch.rst)),
+with its power split by `make power-report` on the same build
+([runs/r44-power.txt](runs/r44-power.txt)). Release 1.3's come from its release run r39: `make
 signoff SIGNOFF_FLAGS=--release` in a clean clone of commit 29a83dd, alone
 on the machine, 55 minutes, then the kit's extra DRC rules on its GDS, the
 views and CI ([runs/r39-release.rst](runs/r39-release.rst)); the release
 build is byte for byte the layout of r33. Release 1.2's figures (r23) stand
 in that record.
 
-| Target | Limit | Revision C, r43 | Release 1.3, r39 |
+| Target | Limit | Revision C, r44 | Release 1.3, r39 |
 |---|---|---|---|
-| Sign-off command verdict | SIGNOFF PASS | **SIGNOFF FAIL**, 29 checks passed, record taken; `clocks` failed on a scan lockup latch that the channel soft reset's clear arcs make an `adc_clk` port register (0.621 ns against 0.6). Dropping the latches' data checks (trial commit 1c3848b, reverted) passed `clocks` on the same layout (0.172 ns) but failed `constrained`, which wants a bound on those crossing paths | SIGNOFF PASS with `--release`, 31 checks, record 20 of 20 |
+| Sign-off command verdict | SIGNOFF PASS | SIGNOFF PASS, 30 checks, record taken (not a release run) | SIGNOFF PASS with `--release`, 31 checks, record 20 of 20 |
 | Own checks | all pass | all pass but the droop estimate | all pass but the droop estimate (listed in `signoff/pending`) |
-| Flash-burst power at the typical corner, as signed off / SRAMs counted jointly | at most 94.7 mW (15% below release 1.3) | 67.15 mW / not run (81.90 mW in r42) | 111.48 / 127.48 mW (r40) |
+| Flash-burst power at the typical corner, as signed off / SRAMs counted jointly | at most 94.7 mW (15% below release 1.3) | 67.19 / 83.65 mW | 111.48 / 127.48 mW (r40) |
 | Flops behind a clock gate (`make clock-gating`) | every bank not listed with a reason | 13,531 of 14,466 (93.5%) | 4,624 of 13,906 (33.3%) |
-| Setup at slow with 5% OCV, func and mbist / shift and capture | 0 ns | +0.582 / +2.938 ns | +1.111 / +3.074 ns |
-| Hold at slow and fast, worst over all modes | 0 ns | +0.066 ns (shift and capture, fast) | +0.069 ns (shift and capture, fast) |
-| ADC inputs in func and mbist, setup and hold at slow and fast | at least 0.5 ns each | setup 3.536 ns, hold 0.577 ns (worst group and corner) | setup 3.401 ns, hold 0.622 ns (worst group and corner) |
-| `flash_gate` in func and mbist, setup and hold at slow and fast | at least 0.5 ns each | setup 13.773 ns, hold 0.697 ns | hold not timed |
+| Setup at slow with 5% OCV, func and mbist / shift and capture | 0 ns | +0.649 / +2.862 ns | +1.111 / +3.074 ns |
+| Hold at slow and fast, worst over all modes | 0 ns | +0.085 ns (shift and capture, fast) | +0.069 ns (shift and capture, fast) |
+| ADC inputs in func and mbist, setup and hold at slow and fast | at least 0.5 ns each | setup 3.515 ns, hold 0.597 ns (worst group and corner) | setup 3.401 ns, hold 0.622 ns (worst group and corner) |
+| `flash_gate` in func and mbist, setup and hold at slow and fast | at least 0.5 ns each | setup 13.719 ns, hold 0.709 ns | hold not timed |
 | Channel soft reset through the clear arcs into chip-reset logic, setup and hold | 0 ns | met within the sign-off's slack (traced from the clock tree stage on) | not timed |
-| ADC setup in capture at slow | above 0 ns | 2.876 ns | 3.017 ns |
+| ADC setup in capture at slow | above 0 ns | 2.824 ns | 3.017 ns |
 | Hold of every other port path, each mode at slow and fast | at least 0.1 ns | pass | pass |
-| Hold at every SRAM input, each mode at slow and fast | at least 0.1 ns | 0.144 ns (func, fast) | 0.164 ns (func, fast) |
-| SRAM clock advance at slow / fast (sign-off's extraction) | 0.75 to 6 ns at slow | 1.346 / 0.628 ns | 1.388 / 0.630 ns |
-| Test trees in shift and capture, rising-edge register means against `core_clk` | within 0.15 ns at slow and fast | `adc_clk` +0.080 / +0.105 ns, `link_clk` -0.070 / -0.054 ns | `adc_clk` +0.124 / +0.090 ns, `link_clk` -0.106 / -0.068 ns |
-| Port skew at port registers | 0.5 / 0.6 / 1.2 ns, 1.5 ns in test modes | **0.621 ns** (`adc_clk`, the lockup latch; 0.172 ns without it); 0.257 ns in test modes | 0.267 ns (`adc_clk`), 0.317 ns in test modes |
-| Static IR drop per rail at flash-burst power | 1.6% | 0.241% (67.15 mW) | 0.353% (111.48 mW) |
-| Supply current density at 1.25 times flash-burst power | under 50% of the LEF DC limit | 0.469 of the half | 0.590 of the half |
-| Supply droop within a cycle (own estimate) | 5% of VDD in every tile | **missed**: 54 of 64 tiles over, worst 29.18% (tile 1,0); whole core 10.22% | **missed**: 58 of 64 tiles over, worst 69.3%; whole core 17.0%, rows all decap 6.7% |
+| Hold at every SRAM input, each mode at slow and fast | at least 0.1 ns | 0.150 ns (func, fast) | 0.164 ns (func, fast) |
+| SRAM clock advance at slow / fast (sign-off's extraction) | 0.75 to 6 ns at slow | 1.374 / 0.646 ns | 1.388 / 0.630 ns |
+| Test trees in shift and capture, rising-edge register means against `core_clk` | within 0.15 ns at slow and fast | `adc_clk` +0.008 / +0.057 ns, `link_clk` -0.051 / -0.064 ns | `adc_clk` +0.124 / +0.090 ns, `link_clk` -0.106 / -0.068 ns |
+| Port skew at port registers | 0.5 / 0.6 / 1.2 ns, 1.5 ns in test modes | 0.164 ns (`adc_clk`, 57 port registers); 0.214 ns in test modes | 0.267 ns (`adc_clk`), 0.317 ns in test modes |
+| Static IR drop per rail at flash-burst power | 1.6% | 0.244% (67.19 mW) | 0.353% (111.48 mW) |
+| Supply current density at 1.25 times flash-burst power | under 50% of the LEF DC limit | 0.581 of the half | 0.590 of the half |
+| Supply droop within a cycle (own estimate) | 5% of VDD in every tile | **missed**: 55 of 64 tiles over, worst 29.23% (tile 1,0); whole core 10.25% | **missed**: 58 of 64 tiles over, worst 69.3%; whole core 17.0%, rows all decap 6.7% |
 | DRC (main and density rules) and LVS of the sealed, filled GDS | clean | clean | clean |
 | DRC with the kit's extra rules, run on their own | clean | not run | clean, 863 rules, on the release GDS |
-| Equivalence of the routed netlist with the RTL | proved | proved, 29 s | proved, 15 s |
+| Equivalence of the routed netlist with the RTL | proved | proved, 26 s | proved, 15 s |
 | Testbench: twelve runs, the repair runs and the planted faults | all pass, each fault caught | all pass; 8 of 8 faults caught | all pass; 8 of 8 faults caught |
 | Mutants: all / control logic | 26 of 30 / 14 of 20 | 90% / 100% (27 of 30, 20 of 20, extra benches counted; 83.3% by the design's own bench alone) | 96.7% / 95% (29 of 30, 19 of 20; at a release the SRAM fault run does not count) |
 | Coverage: lines / branches | 90% / 90% | 99.6% / 98.7% (99.4% / 98.5% by the design's own bench alone) | 99.5% / 98.7% |
-| Cells | about 81,000 planned, 162,000 ceiling | 85,554 synthesized, 110,929 placed | 81,286 synthesized, 101,858 placed |
+| Cells | about 81,000 planned, 162,000 ceiling | 85,554 synthesized, 110,756 placed | 81,286 synthesized, 101,858 placed |
 | Die area (outline goal) | at most 9.01 mm2 | 8.988 mm2, core held at 2,237.76 um, 54.6% at the start | 8.988 mm2, core held at 2,237.76 um |
-| CI on a clean clone (`.ci/run`) | about 20 min | 7 passed in 23 min 25 s (commit a2417e8, empty HOME under env -i, beside a sign-off run; the sign-off step 23 min, most of it mutants over the twelve runs and 17 extra-bench runs); 26 min on 236ce9a | 6 passed in 5 min 7 s (commit 29a83dd, empty HOME under env -i) |
+| CI on a clean clone (`.ci/run`) | about 20 min | 7 passed in 23 min 32 s (commit a5cef28, empty HOME under env -i, beside the kit's extra DRC rules and the power report; the sign-off step 23.5 min, most of it mutants over the twelve runs and 17 extra-bench runs) | 6 passed in 5 min 7 s (commit 29a83dd, empty HOME under env -i) |
 
 ## What is closed and what is open
 
@@ -172,29 +172,37 @@ read spacing that is never dropped (240 ns), where reads wait while
 figure for the fall of `mbist_done`, the nop, WINDOW between windows, and
 REVISION 0x03.
 
+Closed in r44: the scan stitching ends every chain segment that a lockup
+latch follows on a flop whose reset pin is tied, so no reset reaches a
+lockup latch through a clear arc and no latch lies on a crossing path. In
+r43 channel 3's soft reset reached `scan_lockup_6_1` that way, and the
+sign-off's clock check counted the latch, which opens on the falling edge
+of `adc_clk`, as a port register 0.621 ns from the mean. On r44 the check
+passes (0.164 ns) and the sign-off command gives SIGNOFF PASS with 30
+checks. The pin map gives revision C's chains, and the `adc_clk` test
+tree keeps 0.093 ns to its bound at fast.
+
 Open, or known and listed:
 
-- Revision C is not signed off: r43 fails the sign-off's clock check on
-  the scan lockup latch `scan_lockup_6_1`. Traced through the clear arcs,
-  channel 3's soft reset reaches its data pin on a path bounded as a
-  crossing, and the check counts the latch, clocked on the low phase of
-  `adc_clk` 0.62 ns after the mean, as a port register. A false path to
-  the latches' data pins (commit 1c3848b, reverted in a505d2a) passed the
-  clock check and failed the `constrained` check, which needs a bound on
-  that crossing path. The fix is still to be found: a bound that the clock check does not
-  count, or a latch clocked nearer the mean. Revision C is not released
-  either: its release run, the kit's extra DRC rules, the views and the pin
-  map are still to be made, and `doc/pin_map.rst` still gives revision B's
-  scan chains.
-- The droop estimate on revision C (r43): worst tile 1,0 at 29.18%, whole
-  core 10.22%, 54 of 64 tiles over (R13-5). The budget stays listed as
+- Revision C passes the sign-off command (r44, with `--record`, not a
+  release run), but is not signed off by the project's rule, since the
+  droop estimate fails, and is not released: its release run on a clean
+  clone is still to be made.
+- The droop estimate on revision C (r44): worst tile 1,0 at 29.23%, whole
+  core 10.25%, 55 of 64 tiles over (R13-5). The budget stays listed as
   missed.
 - Setup at slow in func fell from 0.914 ns (r41) and 0.790 ns (r42) to
-  0.582 ns with the repairs and the fuller core, so the margin that the
-  specification's droop argument asks for (0.83 ns plus 0.07 ns of static
-  drop) is not there.
-- The `adc_clk` test tree keeps 0.045 ns to its 0.15 ns bound at fast
-  (+0.105 ns), short of the 0.05 ns aimed at (R13-3).
+  0.582 ns (r43) and 0.649 ns (r44) with the repairs and the fuller core,
+  so the margin that the specification's droop argument asks for (0.83 ns
+  plus 0.07 ns of static drop) is not there.
+- The worst supply current density rose from 0.469 (r43) to 0.581 of half
+  the limit (r44), on a Metal1 VDD rail; it passes, and the rise was not
+  traced.
+- Two lockup latches of r44 follow spare flops (`spare_03_flop_adc_0`
+  ahead of `scan_lockup_6_1`, `spare_06_flop_adc_0` ahead of
+  `scan_lockup_7_1`). A metal change that takes either spare into use with
+  a live reset would put its latch on a crossing path again; such a change
+  should take another spare.
 - At a release the extra benches do not count for mutants, and the
   design's own twelve runs then catch 25 of 30 mutants, 83.3% against a
   bar of 85%, so a release run would fail `mutants` unless a survivor gets
@@ -206,7 +214,7 @@ Open, or known and listed:
 - The design's bench takes at most twelve runs, so the five repair runs
   stand as an extra bench, which counts for coverage and mutants in CI but
   not at a release.
-- CI took 23 to 26 minutes beside a sign-off run, over the 20 aimed at:
+- CI took 23.5 minutes beside other runs (26 on 236ce9a), over the 20 aimed at:
   the mutants repeat the twelve runs and 17 extra-bench runs.
 - The restorer's first-window acquisition leaves three weaknesses. A
   first-window sample BLR_THRESHOLD or more below the true baseline (an
