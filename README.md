@@ -354,7 +354,7 @@ dates of a checkout rerun nothing.
 | tb/, tests/ | top-level testbench, SRAM fault injector, switch probe, generated cases and their generator, the planted faults of the sign-off |
 | constraints/ | SDC per mode |
 | flow/ | floorplan, grid, scan, placement, spare cells, clock tree, decap, routing, ECO, GDS, views and CI stages |
-| eco/ | the metal-only change stage: netlist comparison, spare cell plan, route of the touched nets, strap edit, routed comparison, mask listing; the trial patch of the metal revision |
+| eco/ | the metal-only change stage: netlist comparison, spare cell plan, route of the touched nets, strap edit, routed comparison, mask listing; the trial patch of the metal revision, made on revision B's final layout and run at commit 4706b1b (r35); revision C's layout needs no ECO |
 | signoff/ | sign-off configuration, the locked limits, the pending list, the kit's extra rules' configuration and the own checks |
 | formal/ | the record count proof, the arbiter wait bound and the credit rule |
 | tools/ | synthesis script, equivalence job and the tool-specific make include |
