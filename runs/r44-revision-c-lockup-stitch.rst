@@ -139,6 +139,13 @@ Follow-up steps on the same build
 - ``make power-report``: 67.194 mW as signed off and 83.650 mW with the
   SRAMs counted jointly (+24.5%), drop 0.287% and current density 0.576 of
   the half at the joint power (``runs/r44-power.txt``).
+- The kit's extra DRC rules (``signoff run signoff/extra/atrium.toml --only
+  drc -j 4``, beside the sign-off run and the steps above) on the same GDS:
+  863 rules, no violation, 187 minutes::
+
+      pass deck ran 863 KLayout rules, density
+      SIGNOFF PARTIAL atrium (not signed off): 1 passed; not run: lock, design, ...
+
 - CI on a clean clone of a5cef28 (``.ci/run`` under ``env -i`` with an
   empty HOME, beside the extra DRC rules and the power report): 7 passed in
   23 min 32 s.

@@ -106,7 +106,7 @@ in that record.
 | Supply current density at 1.25 times flash-burst power | under 50% of the LEF DC limit | 0.581 of the half | 0.590 of the half |
 | Supply droop within a cycle (own estimate) | 5% of VDD in every tile | **missed**: 55 of 64 tiles over, worst 29.23% (tile 1,0); whole core 10.25% | **missed**: 58 of 64 tiles over, worst 69.3%; whole core 17.0%, rows all decap 6.7% |
 | DRC (main and density rules) and LVS of the sealed, filled GDS | clean | clean | clean |
-| DRC with the kit's extra rules, run on their own | clean | not run | clean, 863 rules, on the release GDS |
+| DRC with the kit's extra rules, run on their own | clean | clean, 863 rules, on r44's GDS (187 min with `-j 4` beside other runs) | clean, 863 rules, on the release GDS |
 | Equivalence of the routed netlist with the RTL | proved | proved, 26 s | proved, 15 s |
 | Testbench: twelve runs, the repair runs and the planted faults | all pass, each fault caught | all pass; 8 of 8 faults caught | all pass; 8 of 8 faults caught |
 | Mutants: all / control logic | 26 of 30 / 14 of 20 | 90% / 100% (27 of 30, 20 of 20, extra benches counted; 83.3% by the design's own bench alone) | 96.7% / 95% (29 of 30, 19 of 20; at a release the SRAM fault run does not count) |
