@@ -316,8 +316,10 @@ table.
      - 13:0
      - 0x0100
      - baseline update only for \|y\| below it; in a stream's first window
-       a sample this far below the baseline loads it, so 0 keeps the
-       lowest sample of that window
+       only by a sample with four samples on each side also below it, and
+       samples this far from the baseline reload it once they outnumber
+       those below it (above it only before its first update); 0 keeps
+       stream sample 0
    * - 0x01
      - BLR_SHIFT
      - staged

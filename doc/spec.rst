@@ -288,20 +288,59 @@ downwards, and a rounded step one of half that width.
 
 Window 0 of a stream (stream samples 0 to 127) acquires the baseline. Stream
 sample 0 loads b with x << 8 and r with 0 and gives y = 0, whatever
-BLR_THRESHOLD is. In the rest of window 0 a sample with y <= -BLR_THRESHOLD
-loads b and r in the same way and gives y = 0, and a tracked sample steps
-with n = min(BLR_SHIFT, 4), a time constant of 16 samples, so that b settles
-within the window. A stream that starts on a pulse, as one may after a soft
-reset or an MBIST test that ends during a flash, thus finds its baseline
-once the pulse has passed. From window 1 on only the rule above applies. A
-sample BLR_THRESHOLD or more above b never moves it, in window 0 or later.
-With BLR_THRESHOLD = 0, b is the lowest sample of window 0 and then stays.
+BLR_THRESHOLD is. A load also sets three counts of the acquisition: k = 1,
+the support of b (samples within BLR_THRESHOLD of b less those beyond it,
+the loading sample counted within); m = 0, the samples averaged into b; and
+c = 1, the samples in a row within BLR_THRESHOLD of b. With T =
+BLR_THRESHOLD, each later sample of window 0 gives y as above, and then::
 
-A sample of window 0 that lies BLR_THRESHOLD or more below the true baseline
-still sets b that low, and from window 1 on only samples within
-BLR_THRESHOLD of b can move it. A baseline still settling at the end of
-window 0, such as the slow tail of a pulse at the stream start, is followed
-at the full BLR_SHIFT from then on.
+    if |y| >= T:
+        if k == 0 and |x - x[-1]| < T and (y < 0 or m == 0):
+            load b with x (y = 0), as sample 0 does
+        else:
+            k = max(k - 1, 0),  c = 0
+    else:
+        k = min(k + 1, 127),  c = min(c + 1, 9)
+        if c == 9:
+            n  = min(BLR_SHIFT, bit length of m)
+            d  = (x[-4] << 8) - b + r
+            st = d >>> n
+            r  = d - (st << n)
+            b  = b + st
+            m  = min(m + 1, 127)
+
+x[-1] and x[-4] are the samples one and four before this one. A sample
+thus steps b four samples late, and only once it and the four samples on
+each side of it have lain within T of b, all after the last load: the edges
+of a pulse or a dip that leaves the band are never averaged. The steps
+average the samples taken since the load with weights of about 1/(m + 1),
+the load's own sample not counted, and no finer than 2^-BLR_SHIFT. From
+window 1 on only the first rule of this section applies, with the full
+BLR_SHIFT, and no sample T or more from b moves it. In window 0 such a
+sample moves b only by a load, and only when such samples outnumber those
+within T since the last load (k = 0), it lies within T of the sample before
+it, and it lies below b or nothing has been averaged into b since the load
+(m = 0). A level above a baseline that holds an average is taken as a pulse,
+such as a preamplifier's tail, which would otherwise lift b and step it down
+again by loads. A stream that starts on a pulse, as one may after
+a soft reset or an MBIST test that ends during a flash, thus reloads b
+where the pulse's tail flattens and averages the baseline once the pulse
+has passed. A stream that starts on a dip or a spike reloads b on the
+baseline after it, unless nine samples in a row, the first included, lie
+within T of the dip. A dip or an undershoot later in window 0 that leaves
+the band lowers k but loads nothing while b has more support. A pulse loads
+b only if it comes before anything is averaged into b, within eight samples
+of the load. No sample within four samples of one T or more from b is
+averaged, so neither are the edges of such a dip or pulse. With T = 0 no sample lies within T and none
+loads b: b is stream sample 0 and then stays.
+
+An excursion of window 0 that stays within T, such as a pulse smaller than
+BLR_THRESHOLD, is averaged into b like any sample within T, with a weight of
+about 1/(m + 1) against 2^-BLR_SHIFT later. A baseline still settling at the
+end of window 0, such as the slow tail of a pulse at the stream start, is
+followed at the full BLR_SHIFT from then on. The acquisition holds k and m in
+7 bits, c in 4 bits and the last four samples, clocked only on the samples of
+window 0.
 
 A switch of BLR_SHIFT at a window tag keeps r. An r that a switch to a
 smaller BLR_SHIFT leaves at or above 2^n passes its excess into the next
@@ -2605,6 +2644,17 @@ but not at a release. Each fails on the RTL before its repair.
        and a stream restarted on the falling edge of a pulse (section
        Baseline restorer)
      - 115
+   * - ``blr_dip``
+     - a dip on one sample of window 0 of 400, 300 and 150 LSB (the first
+       two BLR_THRESHOLD or more below the baseline) and none, then 36
+       pulses on each channel, every one recorded within 3 LSB of its
+       height (section Baseline restorer)
+     - 144
+   * - ``blr_window``
+     - a pulse on stream sample 121 of window 0 at BLR_SHIFT 12 and 15,
+       against a channel of the same shift without it; the 16 later pulses
+       read within 1 LSB of that channel's
+     - 66
    * - ``blr_shift``
      - BLR_SHIFT 6, 9, 12 and 15 on a baseline a fraction of an LSB above
        an integer and a step below BLR_THRESHOLD (the step's remainder)

@@ -27,7 +27,8 @@ ADDR_WINDOW = 0x63
 ADDR_PENDING_TAG = 0x64
 ADDR_TEMPLATE = 0x20
 MAX_SHIFT_K = 24
-ACQUIRE_SHIFT = 4
+ACQUIRE_GUARD = 4
+ACQUIRE_COUNT_MAX = 127
 
 GLOBAL_ID = 0x00
 GLOBAL_SOFT_RESET = 0x01
@@ -115,19 +116,50 @@ def window_reached(window, tag):
 
 
 def baseline_step(state, x, threshold, shift, acquiring=False):
-    """one sample of the restorer; state is (b, r), returns (y, state')"""
-    b, r = state
+    """one sample of the restorer; state is (b, r, k, m, c, h), returns (y, state')
+
+    b and r are the baseline and the remainder of its step. In a stream's
+    first window (acquiring) k counts the samples within threshold of b less
+    those beyond it since b was loaded, m the samples averaged into b since
+    then, c the samples in a row within threshold of b since then, and h holds
+    the last ACQUIRE_GUARD samples, the newest first."""
+    b, r, k, m, c, h = state
     y = x - (b >> 8)
-    if acquiring and y <= -threshold:
-        return 0, (x << 8, 0)
-    if abs(y) < threshold:
-        if acquiring:
-            shift = min(shift, ACQUIRE_SHIFT)
+    inside = abs(y) < threshold
+    if acquiring:
+        if not inside:
+            if k == 0 and abs(x - h[0]) < threshold and (y < 0 or m == 0):
+                # the samples beyond threshold outnumber those within it since
+                # the load, this one lies within threshold of the one before,
+                # and it lies below b or b holds no average yet
+                return 0, baseline_load(x, h)
+            k, c = max(k - 1, 0), 0
+        else:
+            k, c = min(k + 1, ACQUIRE_COUNT_MAX), min(c + 1, 2 * ACQUIRE_GUARD + 1)
+            if c == 2 * ACQUIRE_GUARD + 1:
+                # the sample ACQUIRE_GUARD ago has ACQUIRE_GUARD samples within
+                # threshold on each side: it is averaged into b
+                n = min(shift, m.bit_length())
+                total = (h[-1] << 8) - b + r
+                step = total >> n
+                r = total - (step << n)
+                b = b + step
+                m = min(m + 1, ACQUIRE_COUNT_MAX)
+        return y, (b, r, k, m, c, (x,) + h[:-1])
+    if inside:
         total = (x << 8) - b + r
         step = total >> shift
         r = total - (step << shift)
         b = b + step
-    return y, (b, r)
+    return y, (b, r, k, m, c, h)
+
+
+def baseline_load(x, h):
+    """the state after a load of the baseline with x"""
+    return (x << 8, 0, 1, 0, 1, (x,) + h[:-1])
+
+
+BASELINE_RESET = (0, 0, 0, 0, 0, (0,) * 4)
 
 
 def section_step(state, x, zero_c, zero_k, pole_c, pole_k):
@@ -297,7 +329,7 @@ class ChannelModel:
         self.s = 0
         self.flash_last = 0
         self.flash_previous = 0
-        self.baseline = (0, 0)
+        self.baseline = BASELINE_RESET
         self.section1 = (0, 0, 0, 0)
         self.section2 = (0, 0, 0, 0)
         self.deconv_stream = []
@@ -411,9 +443,10 @@ class ChannelModel:
         shaper = self.shaper_active
         if s == 0:
             # the baseline starts from the first streamed sample, taken at the flash rise
-            self.baseline = (x << 8, 0)
-        y, self.baseline = baseline_step(self.baseline, x, shaper['blr_threshold'], shaper['blr_shift'],
-                                         s < WINDOW_SAMPLES)
+            y, self.baseline = 0, baseline_load(x, self.baseline[5])
+        else:
+            y, self.baseline = baseline_step(self.baseline, x, shaper['blr_threshold'], shaper['blr_shift'],
+                                             s < WINDOW_SAMPLES)
         y, self.section1, saturated1 = section_step(
             self.section1, y, shaper['s1_zero_c'], shaper['s1_zero_k'], shaper['s1_pole_c'], shaper['s1_pole_k'])
         y, self.section2, saturated2 = section_step(

@@ -2342,6 +2342,87 @@ def test_blr_shift():
     return case
 
 
+def blr_records(case, c):
+    return [am.unpack_record(v) for seg, w, v in case.out[c]]
+
+
+def test_blr_dip():
+    case = Case('blr_dip', 4600, 116)
+    case.shape = gaussian_shape(BLR_SIGMA)
+    level, height = 2000, 2000
+    rise = 500
+    case.set_baseline(0, [level] * 4)
+    case.noise = [[0] * 256 for _ in range(4)]
+
+    template, fields = blr_engine(600)
+    case.configure(60, am.TARGET_ALL, fields, template)
+    case.flash_at(rise)
+    case.ready(0, READY_HIGH)
+
+    # in window 0 ch0, ch1 and ch2 dip by 400, 300 and 150 on one sample, ch3 not at all; the first
+    # two dips lie BLR_THRESHOLD or more below the baseline, the third within it
+    dip = rise + 48
+    for c, depth in enumerate((400, 300, 150)):
+        case.pulse(c, dip, -depth)
+    positions = [rise + 300 + 100 * k for k in range(36)]
+    for t in positions:
+        for c in range(4):
+            case.pulse(c, t, height)
+    final_reads(case, positions[-1] + 2 * WINDOW)
+    case.end(positions[-1] + 4 * WINDOW)
+    case.build()
+
+    # every pulse gives one record near its height on every channel
+    for c in range(4):
+        records = blr_records(case, c)
+        wrong = [r['P'] for r in records if abs(r['P'] - height) > 3]
+        if wrong or len(records) != len(positions):
+            raise SystemExit(f'{case.name}: ch{c} gives {len(records)} records for {len(positions)} pulses, '
+                             f'amplitudes {wrong[:8]} far from {height}')
+    return case
+
+
+def test_blr_window():
+    case = Case('blr_window', 6200, 117)
+    case.shape = gaussian_shape(BLR_SIGMA)
+    level, height = 2000, 2000
+    rise = 500
+    case.set_baseline(0, [level] * 4)
+    case.noise = [[0] * 256 for _ in range(4)]
+
+    template, fields = blr_engine(600)
+    case.configure(60, am.TARGET_ALL, fields, template, commit=False)
+    for c, shift in enumerate((12, 12, 15, 15)):
+        case.configure(60, c, {'blr_shift': shift}, commit=False)
+    case.commit(60, am.TARGET_ALL, 0)
+    case.flash_at(rise)
+    case.ready(0, READY_HIGH)
+
+    # ch0 and ch2 carry a pulse on stream sample 121 of window 0, ch1 and ch3 none; the long time
+    # constants keep what window 0 leaves in the baseline
+    for c in (0, 2):
+        case.pulse(c, rise + 121, height)
+    positions = [rise + 400 + 300 * k for k in range(16)]
+    for t in positions:
+        for c in range(4):
+            case.pulse(c, t, height)
+    final_reads(case, positions[-1] + 2 * WINDOW)
+    case.end(positions[-1] + 4 * WINDOW)
+    case.build()
+
+    # the later pulses read as they do on the channel with the same shift and no pulse in window 0
+    for c in (0, 2):
+        first, later = blr_records(case, c)[0], blr_records(case, c)[1:]
+        other = blr_records(case, c + 1)
+        if abs(first['P'] - height) > 3 or len(later) != len(positions) or len(other) != len(positions):
+            raise SystemExit(f'{case.name}: ch{c} gives {first["P"]} and {len(later)} records, '
+                             f'ch{c + 1} {len(other)}, for {len(positions)} pulses')
+        wrong = [(a['P'], b['P']) for a, b in zip(later, other) if abs(a['P'] - b['P']) > 1]
+        if wrong:
+            raise SystemExit(f'{case.name}: ch{c} reads {wrong[:8]} against ch{c + 1}')
+    return case
+
+
 TESTS = {
     'workload': test_workload,
     'overload': test_overload,
@@ -2361,6 +2442,8 @@ TESTS = {
     'drop_tail': test_drop_tail,
     'blr_start': test_blr_start,
     'blr_shift': test_blr_shift,
+    'blr_dip': test_blr_dip,
+    'blr_window': test_blr_window,
 }
 
 
