@@ -2204,7 +2204,7 @@ Every spare is in the final netlist, in LVS and in the views.
 RTL freeze
 ==========
 
-The RTL of revision C is frozen at commit 55a3b56. The freeze of revision B
+The RTL of revision C is frozen at commit 3fbfd79. The freeze of revision B
 was lifted for two reasons only: clock gating throughout (Atrium-PUD Design
 Review, row R13-1, and section Clock gating) and the activity of the SRAMs
 and the data paths (row P14-3). A window's last pass no longer writes SRAM
@@ -2219,8 +2219,11 @@ for five repairs of the channel datapath and the engine, each with its run
 in the table of repair runs (Verification): the baseline restorer's step
 remainder and its acquisition in a stream's first window, the sections' zero
 remainder, the left neighbour after a window that ends at its pass limit and
-the claimed look-ahead samples, and the left neighbour after a drop. The RTL
-of revision B stays at commit 8a49cef, from which release 1.3 is built.
+the claimed look-ahead samples, and the left neighbour after a drop; and
+once more for the restorer's acquisition in a stream's first window, which
+a dip could set too low and a pulse lift (runs ``blr_dip`` and
+``blr_window``). The RTL of revision B stays at commit 8a49cef, from which
+release 1.3 is built.
 
 The RTL of revision B was frozen at commit 8a49cef. Release 1.1 froze it
 once before; that freeze was lifted for revision B for four reasons only:
