@@ -2690,12 +2690,15 @@ netlist, in 24 s with ``-j2``. Both pass on the current netlist.
 The runs with ``+gates_open`` need ``tests/bench/gates_open.sv`` beside the
 bench. It is bound into every clock gate cell, finds its gate from its path,
 which the RTL and a flat netlist share, and holds open the 32 gates of the
-record and configuration paths whose banks keep their own load condition,
-so that those banks are clocked in every cycle. ``random``, ``config``,
+record and configuration paths and the four gates of the restorers'
+first-window acquisition, whose banks keep their own load condition, so
+that those banks are clocked in every cycle. ``random``, ``config``,
 ``readback``, ``linkreset``, ``resets`` and ``mbist`` must then pass as they
 do with working gates, and a run fails if any listed gate is missing. With
 the load condition of the link receiver's packet decoder removed, ``random``
-still passes and its run with ``+gates_open`` fails. The runs are extra
+still passes and its run with ``+gates_open`` fails; with the hold of bit
+1 of a restorer's averaged count forced to 1, ``random``, ``config``,
+``resets``, ``mbist`` and ``linkreset`` fail with ``+gates_open``. The runs are extra
 benches of the sign-off, counted for coverage and mutants.
 
 Resets

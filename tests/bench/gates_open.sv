@@ -3,7 +3,7 @@
 package gates_open_list;
 
   // gates whose banks keep their own load condition, below u_core
-  localparam int GATES = 32;
+  localparam int GATES = 36;
 
   localparam string PATHS [GATES] = '{
     "u_soft_reset_gate",
@@ -19,7 +19,9 @@ package gates_open_list;
     "u_ch0.u_config.u_narrow_gate", "u_ch0.u_config.u_status_gate", "u_ch0.u_config.u_read_gate",
     "u_ch1.u_config.u_narrow_gate", "u_ch1.u_config.u_status_gate", "u_ch1.u_config.u_read_gate",
     "u_ch2.u_config.u_narrow_gate", "u_ch2.u_config.u_status_gate", "u_ch2.u_config.u_read_gate",
-    "u_ch3.u_config.u_narrow_gate", "u_ch3.u_config.u_status_gate", "u_ch3.u_config.u_read_gate"
+    "u_ch3.u_config.u_narrow_gate", "u_ch3.u_config.u_status_gate", "u_ch3.u_config.u_read_gate",
+    "u_ch0.u_restorer.u_acquire_gate", "u_ch1.u_restorer.u_acquire_gate",
+    "u_ch2.u_restorer.u_acquire_gate", "u_ch3.u_restorer.u_acquire_gate"
   };
 
   int opened = 0;
