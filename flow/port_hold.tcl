@@ -13,6 +13,7 @@
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set port_inputs [get_ports {adc0_data[*] adc1_data[*] adc2_data[*] adc3_data[*] flash_gate link_in_valid link_in_data[*] link_out_ready}]
 set adc_inputs [get_ports {adc0_data[*] adc1_data[*] adc2_data[*] adc3_data[*] flash_gate}]
+set link_inputs [get_ports {link_in_valid link_in_data[*] link_out_ready}]
 set adc_margin [expr {$adc_port_margin + $port_hold_margin - $port_hold_min}]
 set port_buffers 0
 
@@ -51,6 +52,7 @@ proc port_delay_master {shortfall} {
 for {set round 1} {$round <= 6} {incr round} {
     set short [dict create]
     foreach entry [concat [short_port_ends $port_inputs $port_hold_margin *] \
+            [short_port_ends $link_inputs $link_hold_margin *] \
             [short_port_ends $adc_inputs $adc_margin func_*]] {
         lassign $entry pin shortfall
         set name [get_full_name $pin]
@@ -71,7 +73,8 @@ for {set round 1} {$round <= 6} {incr round} {
         incr port_buffers
     }
     puts "eco: port hold round $round, [dict size $short] endpoints under $port_hold_margin ns\
-        (ADC inputs and flash_gate in func: $adc_margin ns)"
+        (link inputs: $link_hold_margin ns; ADC inputs and flash_gate in func: $adc_margin ns)"
 }
-set short [concat [short_port_ends $port_inputs $port_hold_margin *] [short_port_ends $adc_inputs $adc_margin func_*]]
+set short [concat [short_port_ends $port_inputs $port_hold_margin *] [short_port_ends $link_inputs $link_hold_margin *] \
+    [short_port_ends $adc_inputs $adc_margin func_*]]
 puts "eco: $port_buffers delays ahead of input port endpoints, [llength $short] still short"

@@ -160,6 +160,11 @@ set sram_strip_hold_share 0.1
 # and the margin that the ECO stage repairs them to
 set port_hold_min 0.1
 set port_hold_margin 0.25
+# the link inputs' paths run through long chains of hold buffers at the
+# link_clk tree's 1 ns insertion; on r45 a link_out_ready path repaired to
+# 0.25 ns at the global route's estimate kept 0.178 ns on the routed
+# extraction and 0.099 ns on the sign-off's (fast, 5% OCV)
+set link_hold_margin 0.35
 
 # setup and hold that each ADC input group keeps in func and mbist
 set adc_port_margin 0.5
