@@ -42,3 +42,5 @@ r41,d59c83f,"revision C, first layout: make signoff and make power-report",0.914
 r42,c54037d,"revision C with the measured trim and decap strips: make signoff and make power-report",0.790,0.000,0.054,0,0,103194,1749234,"SIGNOFF FAIL: faults (record wait clean run, reset bypass cell a box in the proof; mended in d5ecdd9) and record (revision B figures); crossings pass; test trees -0.017/+0.104 (adc_clk), -0.062/-0.026 ns (link_clk); 65.44 mW signed off, 81.90 mW SRAMs joint; droop worst 66.3% (tile 1,0); 86 min"
 r43,236ce9a,"revision C with the datapath repairs, flash_gate timed and the clear arcs traced: make signoff SIGNOFF_FLAGS=--record",0.582,0.000,0.066,0,0,110929,1815639,"SIGNOFF FAIL, 29 passed, record taken: clocks (adc_clk port skew 0.621 ns on a scan lockup latch reached through the clear arcs; a false path to the latches passed clocks but failed the constrained check's crossing bound and was reverted); own checks pass but droop (worst 29.18% in tile 1,0, whole core 10.22%); 67.15 mW; layout 28 min, sign-off 78 min"
 r44,984712b,"revision C with the lockup latches off the crossing paths: make signoff SIGNOFF_FLAGS=--record",0.649,0.000,0.085,0,0,110756,1815920,"SIGNOFF PASS, 30 passed, record taken: adc_clk port skew 0.164 ns, 57 port registers (the stitch ends each segment ahead of a lockup latch on a flop with a tied reset); own checks pass but droop (worst 29.23% in tile 1,0, whole core 10.25%); 67.19 mW; layout 20 min, sign-off 91 min beside the extra DRC rules, own checks 30 min"
+r45,3fbfd79,"revision C with the restorer's new first-window acquisition: make layout and make signoff THREADS=8 SIGNOFF_FLAGS=--record",,,,0,0,,,"sign-off command killed by the out-of-memory killer after 2727 s beside the kit's extra DRC rules (21 checks passed until then); own port timing FAIL: link_out_ready hold 0.099 ns at fast in func and mbist (floor 0.1); ECO stage setup +0.219 / hold +0.078 ns on the flow's extraction; layout 21 min"
+r46,3ae36ce,"revision C with the restorer's new first-window acquisition and the link inputs held to 0.35 ns in the ECO stage: make signoff THREADS=8 SIGNOFF_FLAGS=--record",0.576,0.000,0.084,0,0,111885,1846972,"SIGNOFF PASS, 30 passed, record taken; own checks pass but droop (worst 26.80% in tile 6,6, whole core 10.38%); link_out_ready hold 0.197 ns; 67.28 mW, 83.74 mW SRAMs joint; mutants 27/30 and 20/20; layout 21 min, sign-off command and own checks 104 min"

@@ -4,16 +4,16 @@ atrium,bench_burst_start_ns,39596.4
 atrium,bench_cycles,14588
 atrium,bench_link_cycles_per_record,4
 atrium,bench_passes_per_window,4
-atrium,cell_area_um2,1.81592e+06
+atrium,cell_area_um2,1.84697e+06
 atrium,core_area_um2,5.00757e+06
 atrium,die_area_um2,8.988e+06
-atrium,excepted_endpoints,295717
+atrium,excepted_endpoints,302868
 atrium,exceptions,31
-atrium,hold_slack_ns,0.084861
+atrium,hold_slack_ns,0.084029
 atrium,max_delays_ns,48.696
 atrium,period_ns,8.696
-atrium,power_mw,67.1938
-atrium,setup_slack_ns,0.648646
-atrium,synth_cells,85554
-atrium,timed_endpoints,146961
-atrium,wire_length_um,6.38539e+06
+atrium,power_mw,67.2842
+atrium,setup_slack_ns,0.575575
+atrium,synth_cells,87795
+atrium,timed_endpoints,149940
+atrium,wire_length_um,6.39924e+06
