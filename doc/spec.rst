@@ -896,13 +896,14 @@ to 16 saved 4,204 cells. The chip is built at 16, the lowest accepted value.
 Revision B synthesizes to 81,286 cells and 1.31 mm\ :sup:`2` (run r30), 224
 cells more than the first synthesis for the fixes, the REVISION register and
 its metal options. The core side stays as first derived (Floorplan).
-Revision C synthesizes to 85,714 cells, 14,466 of them registers, and
-1.38 mm\ :sup:`2` (run r43). The clock gates of revision C left the count
+Revision C synthesizes to 87,824 cells, 14,762 of them registers, and
+1.42 mm\ :sup:`2` (run r45). The clock gates of revision C left the count
 near revision B's (81,091 cells in run r42). The datapath repairs add about
-4,600 cells: the restorer's step remainder and first-window acquisition
-about 270 cells a channel, the sections' zero remainders about 600 cells a
-channel and the engine's left neighbour and claimed set about 300 cells a
-channel. The held core then starts at 54.6% utilization (Floorplan).
+6,700 cells: the restorer's step remainder about 270 cells a channel and its
+first-window acquisition about 530 cells and 74 registers a channel, the
+sections' zero remainders about 600 cells a channel and the engine's left
+neighbour and claimed set about 300 cells a channel. The held core then
+starts at 55.3% utilization (Floorplan).
 
 
 Floorplan
@@ -921,8 +922,8 @@ has 2,358 um between the corners for at most 22 pads, a pitch of 107.2 um. At
 die of 3,059 um (run record r04). Signals are routed on Metal1 to Metal5.
 The core side is held at 2,237.76 um, since the next step would pass the
 die-area goal. The floorplan stops when cells and SRAMs fill it past 2.5
-points over 53%. Revision C with its datapath repairs starts it at 54.6%
-(run r43).
+points over 53%. Revision C with its datapath repairs starts it at 55.3%
+(run r45).
 
 The channels lie in a 2 x 2 array of tiles. In each tile SRAM A lies at the
 bottom with its pins facing up (MX) and SRAM B at the top with its pins
@@ -2433,14 +2434,16 @@ only reported and kept positive at slow. ``make port-timing`` measures every
 port group on the sign-off's extraction, with its 5% OCV, and fails under
 these limits. No input delay or uncertainty was changed.
 
-On the routed layout with extracted parasitics, the worst setup slack is
-1.011 ns at slow in ``func`` and ``mbist`` and 2.684 ns in ``shift`` and
-``capture``. The worst hold slack is 0.081 ns, in ``shift`` and
-``capture`` at the fast corner, and 0.088 ns in ``func``. The worst port
-path keeps 0.173 ns of hold (``adc3_data`` at slow), and the ADC inputs
-keep 3.86 ns of setup or more. Port skew is at most 0.065 ns in ``func``
-and ``mbist`` and 0.434 ns in ``shift`` and ``capture`` (run records r18
-and r23, the same in both).
+On the routed layout of revision C with the sign-off's extraction and its
+5% OCV, the worst setup slack is 0.576 ns at slow in ``func`` and
+``mbist`` and 2.512 ns in ``shift`` and ``capture``. The worst hold slack
+is 0.084 ns, in ``shift`` and ``capture`` at the fast corner, and 0.088 ns
+in ``func``. Apart from the ADC inputs, the worst port path keeps 0.197 ns
+of hold (``link_out_ready`` at fast), and the SRAM inputs 0.142 ns. The ADC
+inputs keep 3.148 ns of setup and 0.593 ns of hold in ``func`` (both at
+slow) and 2.468 ns of setup in ``capture``. Port skew is at most 0.240 ns
+in ``func`` and ``mbist`` (``adc_clk``) and 0.224 ns in ``shift`` and
+``capture`` (run r46).
 
 .. list-table:: Hold of the input groups in ``func``, sign-off extraction
    :header-rows: 1

@@ -13,7 +13,7 @@ core clock, with nine 512x64 SRAMs, 85 pads, full scan and memory BIST.
 <img src="doc/images/atrium_revision_b.png" width="360" alt="routed chip, revision B">
 
 The picture shows revision B's routed layout, release 1.3 (run r39);
-revision C's layout that passes the sign-off command (run r44) is
+revision C's layout that passes the sign-off command (run r46) is
 [doc/images/atrium_revision_c.png](doc/images/atrium_revision_c.png), and
 release 1.2's [doc/images/atrium_routed.png](doc/images/atrium_routed.png).
 
@@ -25,7 +25,7 @@ release 1.2's [doc/images/atrium_routed.png](doc/images/atrium_routed.png).
 | 1.1 | mask base with spare cells and decap | commit ec56e59, `make signoff` | signed off (r18) |
 | 1.2 | metal-only change of 1.1 fixing FR-1 to FR-3 | commit 20a7212, `make signoff` (builds the 1.1 base and the change) | signed off and released (r23); change proved again in two steps (r24) |
 | 1.3 | revision B, a new full-layer base | commit 29a83dd, `make signoff SIGNOFF_FLAGS=--release` | released (r39): SIGNOFF PASS with `--release`, every own check passing but the droop estimate, which is listed; not fully signed off by the project's rule |
-| 1.4 | revision C, clock gating throughout and the datapath repairs, a new full-layer base | not yet released | in work: RTL frozen at commit 55a3b56, layouts r41 to r44; SIGNOFF PASS on r44 (not a release run) |
+| 1.4 | revision C, clock gating throughout and the datapath repairs, a new full-layer base | not yet released | in work: RTL frozen at commit 3fbfd79, layouts r41 to r46; SIGNOFF PASS on r46 (not a release run) |
 
 Revision B puts the fixes of FR-1 to FR-3 into the RTL, fixes two faults
 that a functional read of the remaining units found (FR-5, a channel reset
@@ -59,9 +59,13 @@ Revision C also repairs five faults of the channel datapath and the engine,
 each with the rule in the specification, the model, the RTL and a run of
 its own that fails on the RTL before it (Atrium-PUD Specification, sections
 Channel datapath, RTL freeze and Verification): the baseline restorer
-acquires the baseline in a stream's first window, so a stream that starts
-on a pulse no longer blinds its channel, and keeps the remainder of its
-step, so no dead band biases it at any BLR_SHIFT; each recursive section
+acquires the baseline in a stream's first window by averaging only samples
+that lie, with four samples on each side, within BLR_THRESHOLD of it, and
+reloads it only when samples beyond the threshold outnumber those within
+it, so a stream that starts on a pulse or a dip no longer blinds its
+channel and a dip or a pulse later in that window no longer moves the
+baseline; it keeps the remainder of its step, so no dead band biases it at
+any BLR_SHIFT; each recursive section
 keeps the remainder of its zero product as it keeps that of its pole; the
 left neighbour of a window is taken after the last pass's peak is
 subtracted, and a window searches every sample but the look-ahead samples
@@ -70,50 +74,50 @@ dropped window's last sample, so a tail is no longer recorded as a pulse.
 `flash_gate` is timed on the rising edge of `adc_clk` with its hold check,
 and the layout and the sign-off trace the preset and clear arcs, so that a
 channel soft reset's assertion is timed into the chip-reset logic. The RTL
-of revision C is frozen at commit 55a3b56.
+of revision C is frozen at commit 3fbfd79.
 
 ## Targets and results
 
-Two columns are given. Revision C's figures come from run r44, `make
-signoff SIGNOFF_FLAGS=--record` on commit 984712b, not a release run
-([runs/r44-revision-c-lockup-stitch.rst](runs/r44-revision-c-lockup-stitch.rst)),
+Two columns are given. Revision C's figures come from run r46, `make
+signoff THREADS=8 SIGNOFF_FLAGS=--record` on commit 3ae36ce, not a release
+run ([runs/r46-revision-c-restorer.rst](runs/r46-revision-c-restorer.rst)),
 with its power split by `make power-report` on the same build
-([runs/r44-power.txt](runs/r44-power.txt)). Release 1.3's come from its release run r39: `make
+([runs/r46-power.txt](runs/r46-power.txt)). Release 1.3's come from its release run r39: `make
 signoff SIGNOFF_FLAGS=--release` in a clean clone of commit 29a83dd, alone
 on the machine, 55 minutes, then the kit's extra DRC rules on its GDS, the
 views and CI ([runs/r39-release.rst](runs/r39-release.rst)); the release
 build is byte for byte the layout of r33. Release 1.2's figures (r23) stand
 in that record.
 
-| Target | Limit | Revision C, r44 | Release 1.3, r39 |
+| Target | Limit | Revision C, r46 | Release 1.3, r39 |
 |---|---|---|---|
 | Sign-off command verdict | SIGNOFF PASS | SIGNOFF PASS, 30 checks, record taken (not a release run) | SIGNOFF PASS with `--release`, 31 checks, record 20 of 20 |
 | Own checks | all pass | all pass but the droop estimate | all pass but the droop estimate (listed in `signoff/pending`) |
-| Flash-burst power at the typical corner, as signed off / SRAMs counted jointly | at most 94.7 mW (15% below release 1.3) | 67.19 / 83.65 mW | 111.48 / 127.48 mW (r40) |
-| Flops behind a clock gate (`make clock-gating`) | every bank not listed with a reason | 13,531 of 14,466 (93.5%) | 4,624 of 13,906 (33.3%) |
-| Setup at slow with 5% OCV, func and mbist / shift and capture | 0 ns | +0.649 / +2.862 ns | +1.111 / +3.074 ns |
-| Hold at slow and fast, worst over all modes | 0 ns | +0.085 ns (shift and capture, fast) | +0.069 ns (shift and capture, fast) |
-| ADC inputs in func and mbist, setup and hold at slow and fast | at least 0.5 ns each | setup 3.515 ns, hold 0.597 ns (worst group and corner) | setup 3.401 ns, hold 0.622 ns (worst group and corner) |
-| `flash_gate` in func and mbist, setup and hold at slow and fast | at least 0.5 ns each | setup 13.719 ns, hold 0.709 ns | hold not timed |
+| Flash-burst power at the typical corner, as signed off / SRAMs counted jointly | at most 94.7 mW (15% below release 1.3) | 67.28 / 83.74 mW | 111.48 / 127.48 mW (r40) |
+| Flops behind a clock gate (`make clock-gating`) | every bank not listed with a reason | 13,827 of 14,762 (93.7%) | 4,624 of 13,906 (33.3%) |
+| Setup at slow with 5% OCV, func and mbist / shift and capture | 0 ns | +0.576 / +2.512 ns | +1.111 / +3.074 ns |
+| Hold at slow and fast, worst over all modes | 0 ns | +0.084 ns (shift and capture, fast) | +0.069 ns (shift and capture, fast) |
+| ADC inputs in func and mbist, setup and hold at slow and fast | at least 0.5 ns each | setup 3.148 ns, hold 0.593 ns (worst group and corner) | setup 3.401 ns, hold 0.622 ns (worst group and corner) |
+| `flash_gate` in func and mbist, setup and hold at slow and fast | at least 0.5 ns each | setup 13.653 ns, hold 0.711 ns | hold not timed |
 | Channel soft reset through the clear arcs into chip-reset logic, setup and hold | 0 ns | met within the sign-off's slack (traced from the clock tree stage on) | not timed |
-| ADC setup in capture at slow | above 0 ns | 2.824 ns | 3.017 ns |
+| ADC setup in capture at slow | above 0 ns | 2.468 ns | 3.017 ns |
 | Hold of every other port path, each mode at slow and fast | at least 0.1 ns | pass | pass |
-| Hold at every SRAM input, each mode at slow and fast | at least 0.1 ns | 0.150 ns (func, fast) | 0.164 ns (func, fast) |
-| SRAM clock advance at slow / fast (sign-off's extraction) | 0.75 to 6 ns at slow | 1.374 / 0.646 ns | 1.388 / 0.630 ns |
-| Test trees in shift and capture, rising-edge register means against `core_clk` | within 0.15 ns at slow and fast | `adc_clk` +0.008 / +0.057 ns, `link_clk` -0.051 / -0.064 ns | `adc_clk` +0.124 / +0.090 ns, `link_clk` -0.106 / -0.068 ns |
-| Port skew at port registers | 0.5 / 0.6 / 1.2 ns, 1.5 ns in test modes | 0.164 ns (`adc_clk`, 57 port registers); 0.214 ns in test modes | 0.267 ns (`adc_clk`), 0.317 ns in test modes |
-| Static IR drop per rail at flash-burst power | 1.6% | 0.244% (67.19 mW) | 0.353% (111.48 mW) |
-| Supply current density at 1.25 times flash-burst power | under 50% of the LEF DC limit | 0.581 of the half | 0.590 of the half |
-| Supply droop within a cycle (own estimate) | 5% of VDD in every tile | **missed**: 55 of 64 tiles over, worst 29.23% (tile 1,0); whole core 10.25% | **missed**: 58 of 64 tiles over, worst 69.3%; whole core 17.0%, rows all decap 6.7% |
+| Hold at every SRAM input, each mode at slow and fast | at least 0.1 ns | 0.142 ns (func, fast) | 0.164 ns (func, fast) |
+| SRAM clock advance at slow / fast (sign-off's extraction) | 0.75 to 6 ns at slow | 1.348 / 0.648 ns | 1.388 / 0.630 ns |
+| Test trees in shift and capture, rising-edge register means against `core_clk` | within 0.15 ns at slow and fast | `adc_clk` +0.085 / +0.103 ns, `link_clk` -0.074 / -0.080 ns | `adc_clk` +0.124 / +0.090 ns, `link_clk` -0.106 / -0.068 ns |
+| Port skew at port registers | 0.5 / 0.6 / 1.2 ns, 1.5 ns in test modes | 0.240 ns (`adc_clk`, 57 port registers); 0.224 ns in test modes | 0.267 ns (`adc_clk`), 0.317 ns in test modes |
+| Static IR drop per rail at flash-burst power | 1.6% | 0.221% (67.28 mW) | 0.353% (111.48 mW) |
+| Supply current density at 1.25 times flash-burst power | under 50% of the LEF DC limit | 0.535 of the half | 0.590 of the half |
+| Supply droop within a cycle (own estimate) | 5% of VDD in every tile | **missed**: 55 of 64 tiles over, worst 26.80% (tile 6,6); whole core 10.38% | **missed**: 58 of 64 tiles over, worst 69.3%; whole core 17.0%, rows all decap 6.7% |
 | DRC (main and density rules) and LVS of the sealed, filled GDS | clean | clean | clean |
-| DRC with the kit's extra rules, run on their own | clean | clean, 863 rules, on r44's GDS (187 min with `-j 4` beside other runs) | clean, 863 rules, on the release GDS |
-| Equivalence of the routed netlist with the RTL | proved | proved, 26 s | proved, 15 s |
+| DRC with the kit's extra rules, run on their own | clean | **not run** on r46's GDS (r45's run beside the sign-off was stopped after it ran out of memory, and no time was left for a run of its own); clean, 863 rules, on r44's GDS | clean, 863 rules, on the release GDS |
+| Equivalence of the routed netlist with the RTL | proved | proved, 29 s | proved, 15 s |
 | Testbench: twelve runs, the repair runs and the planted faults | all pass, each fault caught | all pass; 8 of 8 faults caught | all pass; 8 of 8 faults caught |
-| Mutants: all / control logic | 26 of 30 / 14 of 20 | 90% / 100% (27 of 30, 20 of 20, extra benches counted; 83.3% by the design's own bench alone) | 96.7% / 95% (29 of 30, 19 of 20; at a release the SRAM fault run does not count) |
-| Coverage: lines / branches | 90% / 90% | 99.6% / 98.7% (99.4% / 98.5% by the design's own bench alone) | 99.5% / 98.7% |
-| Cells | about 81,000 planned, 162,000 ceiling | 85,554 synthesized, 110,756 placed | 81,286 synthesized, 101,858 placed |
-| Die area (outline goal) | at most 9.01 mm2 | 8.988 mm2, core held at 2,237.76 um, 54.6% at the start | 8.988 mm2, core held at 2,237.76 um |
-| CI on a clean clone (`.ci/run`) | about 20 min | 7 passed in 23 min 32 s (commit a5cef28, empty HOME under env -i, beside the kit's extra DRC rules and the power report; the sign-off step 23.5 min, most of it mutants over the twelve runs and 17 extra-bench runs) | 6 passed in 5 min 7 s (commit 29a83dd, empty HOME under env -i) |
+| Mutants: all / control logic | 26 of 30 / 14 of 20 | 90% / 100% (27 of 30, 20 of 20, extra benches counted; 83.3% / 95.0% by the design's own bench alone) | 96.7% / 95% (29 of 30, 19 of 20; at a release the SRAM fault run does not count) |
+| Coverage: lines / branches | 90% / 90% | 99.7% / 98.9% (99.6% / 98.7% by the design's own bench alone) | 99.5% / 98.7% |
+| Cells | about 81,000 planned, 162,000 ceiling | 87,795 synthesized, 111,885 placed | 81,286 synthesized, 101,858 placed |
+| Die area (outline goal) | at most 9.01 mm2 | 8.988 mm2, core held at 2,237.76 um, 55.3% at the start | 8.988 mm2, core held at 2,237.76 um |
+| CI on a clean clone (`.ci/run`) | about 20 min | 7 passed in 23 min 52 s (commit 3ae36ce, empty HOME under env -i, beside the own checks and the power report of r46; the sign-off step 23.9 min, most of it mutants over the twelve runs and 19 extra-bench runs) | 6 passed in 5 min 7 s (commit 29a83dd, empty HOME under env -i) |
 
 ## What is closed and what is open
 
@@ -182,27 +186,51 @@ passes (0.164 ns) and the sign-off command gives SIGNOFF PASS with 30
 checks. The pin map gives revision C's chains, and the `adc_clk` test
 tree keeps 0.093 ns to its bound at fast.
 
+Closed with the restorer's first-window acquisition (commit 3fbfd79, runs
+r45 and r46): a dip in a stream's first window BLR_THRESHOLD or more below
+the baseline no longer sets it (run `blr_dip`: on the RTL of e15cedf
+channel 0 read every later pulse 336 LSB high), and a pulse in that window
+no longer lifts it for 2^BLR_SHIFT samples (`blr_window`: the later pulses
+read as on a channel without it); both runs fail on the RTL of e15cedf and
+pass now, and `blr_start` and `blr_shift` pass as before. The cases are
+regenerated from the model. The gates-open runs also hold the four
+acquisition gates open, so the hold arm of the acquisition bank is tested
+(control mutant 96 survived without it). The ECO stage holds the link
+inputs to 0.35 ns, after r45's `link_out_ready` path kept 0.099 ns of hold
+at the sign-off's extraction.
+
 Open, or known and listed:
 
-- Revision C passes the sign-off command (r44, with `--record`, not a
+- Revision C passes the sign-off command (r46, with `--record`, not a
   release run), but is not signed off by the project's rule, since the
   droop estimate fails, and is not released: its release run on a clean
   clone is still to be made.
-- The droop estimate on revision C (r44): worst tile 1,0 at 29.23%, whole
-  core 10.25%, 55 of 64 tiles over (R13-5). The budget stays listed as
+- The droop estimate on revision C (r46): worst tile 6,6 at 26.80%, whole
+  core 10.38%, 55 of 64 tiles over (R13-5). The budget stays listed as
   missed.
 - Setup at slow in func fell from 0.914 ns (r41) and 0.790 ns (r42) to
-  0.582 ns (r43) and 0.649 ns (r44) with the repairs and the fuller core,
+  0.582 ns (r43), 0.649 ns (r44) and 0.576 ns (r46) with the repairs and
+  the fuller core,
   so the margin that the specification's droop argument asks for (0.83 ns
   plus 0.07 ns of static drop) is not there.
-- The worst supply current density rose from 0.469 (r43) to 0.581 of half
-  the limit (r44), on a Metal1 VDD rail; it passes, and the rise was not
-  traced.
-- Two lockup latches of r44 follow spare flops (`spare_03_flop_adc_0`
-  ahead of `scan_lockup_6_1`, `spare_06_flop_adc_0` ahead of
-  `scan_lockup_7_1`). A metal change that takes either spare into use with
-  a live reset would put its latch on a crossing path again; such a change
-  should take another spare.
+- The worst supply current density moved from 0.469 (r43) to 0.581 (r44)
+  and 0.535 of half the limit (r46, a Metal1 VSS rail at (645.60,
+  669.06)); it passes, and the moves were not traced.
+- The kit's extra DRC rules were not run on r46's GDS: the run started
+  beside r45's sign-off was stopped after that sign-off ran out of memory,
+  and no time was left for a run of its own. They last passed on r44's GDS.
+- The sign-off's `rtl` check rests 739 of 46,861 compare points (the
+  engines' phase and gain registers among them) on 20,000 random cycles
+  rather than a proof, as it did on r44. The routed netlist is proved equal
+  to the RTL by the equivalence checker (`make equiv-final`, 29 s on r46),
+  with `scan_en` and `test_mode` held low.
+- Four lockup latches of r46 follow spare flops (`spare_55_flop_link_1`
+  ahead of `scan_lockup_0_1`, `spare_48_flop_adc_1` ahead of
+  `scan_lockup_3_1`, `spare_03_flop_adc_1` ahead of `scan_lockup_6_1` and
+  `spare_07_flop_adc_1` ahead of `scan_lockup_7_1`).
+  A metal change that takes one of these spares into use with a live reset
+  would put its latch on a crossing path again; such a change should take
+  another spare.
 - At a release the extra benches do not count for mutants, and the
   design's own twelve runs then catch 25 of 30 mutants, 83.3% against a
   bar of 85%, so a release run would fail `mutants` unless a survivor gets
@@ -211,19 +239,26 @@ Open, or known and listed:
   and of `saturated_windows`, which their gates make redundant, and the
   reset bypass cell's test-mode input in channel 1's `adc_clk` reset
   synchronizer, which no run exercises in test mode.
-- The design's bench takes at most twelve runs, so the five repair runs
+- The design's bench takes at most twelve runs, so the seven repair runs
   stand as an extra bench, which counts for coverage and mutants in CI but
   not at a release.
-- CI took 23.5 minutes beside other runs (26 on 236ce9a), over the 20 aimed at:
-  the mutants repeat the twelve runs and 17 extra-bench runs.
-- The restorer's first-window acquisition leaves three weaknesses. A
-  first-window sample BLR_THRESHOLD or more below the true baseline (an
-  undershoot or a glitch) still sets it low, and a baseline still settling
-  at the end of the first window, such as a slow tail, is followed at the
-  full BLR_SHIFT from then on; the specification states both. With
-  BLR_THRESHOLD 0 the baseline is the lowest sample of the first window,
-  biased low by the noise (+1.17 LSB mean amplitude error on two channels
-  of the `edges` run, by the model).
+- CI took 23.9 minutes beside other runs (23.5 on a5cef28), over the 20
+  aimed at: the mutants repeat the twelve runs and 19 extra-bench runs.
+- The restorer's first-window acquisition leaves these weaknesses, each
+  stated in the specification (section Baseline restorer) and seen in the
+  model, not in a run of the bench:
+  - an excursion of the first window that stays within BLR_THRESHOLD, such
+    as a pulse smaller than it, is averaged with a weight of about 1/(m + 1)
+    (a pulse of 200 LSB on sample 120 leaves the baseline 14 LSB high at the
+    end of the window at BLR_SHIFT 6);
+  - a stream that starts on a dip nine samples or more long within
+    BLR_THRESHOLD keeps the dip as its baseline, and a pulse within eight
+    samples of the stream's start can load the baseline on its tail, which
+    then steps down by loads;
+  - a baseline still settling at the end of the first window, such as a
+    slow tail, is followed at the full BLR_SHIFT from then on;
+  - with BLR_THRESHOLD 0 the baseline is stream sample 0, its noise
+    included, or a pulse if the stream starts on one.
 - Two drops in a row, whose left neighbour is the last dropped window's
   sample 127, are not reached by the bench (checked once by a harness
   outside the repository). The subtraction into the left neighbour after a
