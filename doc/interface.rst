@@ -316,10 +316,10 @@ table.
      - 13:0
      - 0x0100
      - baseline update only for \|y\| below it; in a stream's first window
-       only by a sample with four samples on each side also below it, and
-       samples this far from the baseline reload it once they outnumber
-       those below it (above it only before its first update); 0 keeps
-       stream sample 0
+       only by a sample with four samples on each side also below it,
+       samples this far below the baseline reload it once they outnumber
+       those within it, and twelve this far above it that hold a level
+       reload it; 0 keeps stream sample 0
    * - 0x01
      - BLR_SHIFT
      - staged

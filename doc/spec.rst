@@ -288,51 +288,62 @@ downwards, and a rounded step one of half that width.
 
 Window 0 of a stream (stream samples 0 to 127) acquires the baseline. Stream
 sample 0 loads b with x << 8 and r with 0 and gives y = 0, whatever
-BLR_THRESHOLD is. A load also sets three counts of the acquisition: k = 1,
+BLR_THRESHOLD is. A load also sets the counts of the acquisition: k = 1,
 the support of b (samples within BLR_THRESHOLD of b less those beyond it,
-the loading sample counted within); m = 0, the samples averaged into b; and
-c = 1, the samples in a row within BLR_THRESHOLD of b. With T =
-BLR_THRESHOLD, each later sample of window 0 gives y as above, and then::
+the loading sample counted within); m = 0, the samples averaged into b; c =
+1, the samples in a row within BLR_THRESHOLD of b; u = 0, the samples in a
+row BLR_THRESHOLD or more above b that lie within BLR_THRESHOLD of the first
+of them, v; and f = 0, which a sample BLR_THRESHOLD or more from b sets.
+With T = BLR_THRESHOLD, each later sample of window 0 gives y as above, and
+then::
 
     if |y| >= T:
-        if k == 0 and |x - x[-1]| < T and (y < 0 or m == 0):
+        if y < 0:                        u = 0
+        elif u > 0 and |x - v| < T:      u = min(u + 1, 12)
+        else:                            u = 1,  v = x
+        if y < 0 and k == 0 and |x - x[-1]| < T:
+            load b with x (y = 0), as sample 0 does
+        elif u == 12 and x >= x[-4] >= x[-8]:
             load b with x (y = 0), as sample 0 does
         else:
-            k = max(k - 1, 0),  c = 0
+            k = max(k - 1, 0),  c = 0,  f = 1
     else:
-        k = min(k + 1, 127),  c = min(c + 1, 9)
+        k = min(k + 1, 127),  c = min(c + 1, 9),  u = 0
         if c == 9:
-            n  = min(BLR_SHIFT, bit length of m)
+            n  = BLR_SHIFT if f else min(BLR_SHIFT, bit length of m)
             d  = (x[-4] << 8) - b + r
             st = d >>> n
             r  = d - (st << n)
             b  = b + st
             m  = min(m + 1, 127)
 
-x[-1] and x[-4] are the samples one and four before this one. A sample
-thus steps b four samples late, and only once it and the four samples on
-each side of it have lain within T of b, all after the last load: the edges
-of a pulse or a dip that leaves the band are never averaged. The steps
-average the samples taken since the load with weights of about 1/(m + 1),
-the load's own sample not counted, and no finer than 2^-BLR_SHIFT. From
-window 1 on only the first rule of this section applies, with the full
-BLR_SHIFT, and no sample T or more from b moves it. In window 0 such a
-sample moves b only by a load, and only when such samples outnumber those
-within T since the last load (k = 0), it lies within T of the sample before
-it, and it lies below b or nothing has been averaged into b since the load
-(m = 0). A level above a baseline that holds an average is taken as a pulse,
-such as a preamplifier's tail, which would otherwise lift b and step it down
-again by loads. A stream that starts on a pulse, as one may after
-a soft reset or an MBIST test that ends during a flash, thus reloads b
-where the pulse's tail flattens and averages the baseline once the pulse
-has passed. A stream that starts on a dip or a spike reloads b on the
-baseline after it, unless nine samples in a row, the first included, lie
-within T of the dip. A dip or an undershoot later in window 0 that leaves
-the band lowers k but loads nothing while b has more support. A pulse loads
-b only if it comes before anything is averaged into b, within eight samples
-of the load. No sample within four samples of one T or more from b is
-averaged, so neither are the edges of such a dip or pulse. With T = 0 no sample lies within T and none
-loads b: b is stream sample 0 and then stays.
+x[-1], x[-4] and x[-8] are the samples one, four and eight before this
+one. A sample thus steps b four samples late, and only once it and the four
+samples on each side of it have lain within T of b, all after the last
+load. Until a sample leaves the band, the steps average the samples taken
+since the load with weights of about 1/(m + 1), the load's own sample not
+counted, and no finer than 2^-BLR_SHIFT. From the first sample T or more
+from b on, window 0 steps b with the full BLR_SHIFT, as later windows do,
+until the next load: the tail of a pulse and the recovery from a dip that
+come back into the band then move b no more than they would later. From
+window 1 on only the first rule of this section applies, and no sample T
+or more from b moves it.
+
+In window 0 a sample T or more from b moves b only by a load. Below b it
+loads b when such samples outnumber those within T since the last load (k
+= 0) and it lies within T of the sample before it: a dip shorter than the
+baseline before it loads nothing, and a stream that starts on a pulse
+follows the pulse down by loads. Above b it loads b when it ends a level:
+twelve samples in a row T or more above b, each within T of the first of
+them, with this sample no lower than the one four before and that one no
+lower than the one eight before. A level thus takes over from a low start,
+a long dip or an undershoot, whatever the support of b, and the latest one
+in window 0 holds. The tail of a pulse, a preamplifier's included, falls
+and loads nothing. So does a pulse that piles up on the tail of another:
+its rise leaves the band of the level's first sample, or the tail has
+fallen between the samples eight and four before. A signal that rises by less than T in twelve samples,
+such as the end of an undershoot, is taken as a level. With T = 0 no sample
+lies within T and none loads b: b is stream sample 0 and then stays.
 
 An excursion of window 0 that stays within T, such as a pulse smaller than
 BLR_THRESHOLD, is averaged into b like any sample within T, with a weight of
@@ -2221,9 +2232,10 @@ in the table of repair runs (Verification): the baseline restorer's step
 remainder and its acquisition in a stream's first window, the sections' zero
 remainder, the left neighbour after a window that ends at its pass limit and
 the claimed look-ahead samples, and the left neighbour after a drop; and
-once more for the restorer's acquisition in a stream's first window, which
-a dip could set too low and a pulse lift (runs ``blr_dip`` and
-``blr_window``). The RTL of revision B stays at commit 8a49cef, from which
+twice more for the restorer's acquisition in a stream's first window, which
+a dip, a low start or an undershoot could set too low and a pulse or its
+tail lift (runs ``blr_dip``, ``blr_window``, ``blr_level`` and
+``blr_tail``). The RTL of revision B stays at commit 8a49cef, from which
 release 1.3 is built.
 
 The RTL of revision B was frozen at commit 8a49cef. Release 1.1 froze it
@@ -2661,6 +2673,21 @@ but not at a release. Each fails on the RTL before its repair.
        against a channel of the same shift without it; the 16 later pulses
        read within 1 LSB of that channel's
      - 66
+   * - ``blr_level``
+     - window 0 starts on a level 400 LSB low held to stream sample 39, on
+       an undershoot 839 LSB deep that recovers with a time constant of 40
+       samples, on a dip of 400 LSB over stream samples 30 to 89, and on
+       the baseline; the 36 later pulses on each channel read within 3 LSB
+       of their height, and on the undershoot's channel the first two
+       within 12 LSB, since the undershoot is still 35 LSB deep at the end
+       of window 0 (section Baseline restorer)
+     - 144
+   * - ``blr_tail``
+     - a pulse with a tail that decays by 0.9 a sample on stream sample 20
+       at BLR_SHIFT 12 and on stream sample 40 at BLR_SHIFT 15, against a
+       channel of the same shift without it; the 16 later pulses read
+       within 1 LSB of that channel's
+     - 70
    * - ``blr_shift``
      - BLR_SHIFT 6, 9, 12 and 15 on a baseline a fraction of an LSB above
        an integer and a step below BLR_THRESHOLD (the step's remainder)

@@ -28,6 +28,8 @@ ADDR_PENDING_TAG = 0x64
 ADDR_TEMPLATE = 0x20
 MAX_SHIFT_K = 24
 ACQUIRE_GUARD = 4
+ACQUIRE_HISTORY = 8
+ACQUIRE_LEVEL_RUN = 12
 ACQUIRE_COUNT_MAX = 127
 
 GLOBAL_ID = 0x00
@@ -116,50 +118,65 @@ def window_reached(window, tag):
 
 
 def baseline_step(state, x, threshold, shift, acquiring=False):
-    """one sample of the restorer; state is (b, r, k, m, c, h), returns (y, state')
+    """one sample of the restorer; state is (b, r, k, m, c, h, u, v, f), returns (y, state')
 
     b and r are the baseline and the remainder of its step. In a stream's
     first window (acquiring) k counts the samples within threshold of b less
     those beyond it since b was loaded, m the samples averaged into b since
-    then, c the samples in a row within threshold of b since then, and h holds
-    the last ACQUIRE_GUARD samples, the newest first."""
-    b, r, k, m, c, h = state
+    then, and c the samples in a row within threshold of b since then; u
+    counts the samples in a row threshold or more above b that lie within
+    threshold of the first of them, v; f is set by a sample threshold or more
+    from b since the load; h holds the last ACQUIRE_HISTORY samples, the
+    newest first."""
+    b, r, k, m, c, h, u, v, f = state
     y = x - (b >> 8)
     inside = abs(y) < threshold
     if acquiring:
         if not inside:
-            if k == 0 and abs(x - h[0]) < threshold and (y < 0 or m == 0):
+            if y < 0:
+                u = 0
+            elif u > 0 and abs(x - v) < threshold:
+                u = min(u + 1, ACQUIRE_LEVEL_RUN)
+            else:
+                u, v = 1, x
+            if y < 0 and k == 0 and abs(x - h[0]) < threshold:
                 # the samples beyond threshold outnumber those within it since
-                # the load, this one lies within threshold of the one before,
-                # and it lies below b or b holds no average yet
+                # the load, and this one lies below b and within threshold of
+                # the one before
                 return 0, baseline_load(x, h)
-            k, c = max(k - 1, 0), 0
+            if u == ACQUIRE_LEVEL_RUN and x >= h[ACQUIRE_GUARD - 1] >= h[-1]:
+                # a level above b: ACQUIRE_LEVEL_RUN samples in a row lie
+                # threshold or more above b and within threshold of the first
+                # of them, and the samples four and eight before do not fall
+                return 0, baseline_load(x, h)
+            k, c, f = max(k - 1, 0), 0, 1
         else:
-            k, c = min(k + 1, ACQUIRE_COUNT_MAX), min(c + 1, 2 * ACQUIRE_GUARD + 1)
+            k, c, u = min(k + 1, ACQUIRE_COUNT_MAX), min(c + 1, 2 * ACQUIRE_GUARD + 1), 0
             if c == 2 * ACQUIRE_GUARD + 1:
                 # the sample ACQUIRE_GUARD ago has ACQUIRE_GUARD samples within
-                # threshold on each side: it is averaged into b
-                n = min(shift, m.bit_length())
-                total = (h[-1] << 8) - b + r
+                # threshold on each side: it is averaged into b, with the full
+                # shift once a sample has left the band since the load
+                n = shift if f else min(shift, m.bit_length())
+                total = (h[ACQUIRE_GUARD - 1] << 8) - b + r
                 step = total >> n
                 r = total - (step << n)
                 b = b + step
                 m = min(m + 1, ACQUIRE_COUNT_MAX)
-        return y, (b, r, k, m, c, (x,) + h[:-1])
+        return y, (b, r, k, m, c, (x,) + h[:-1], u, v, f)
     if inside:
         total = (x << 8) - b + r
         step = total >> shift
         r = total - (step << shift)
         b = b + step
-    return y, (b, r, k, m, c, h)
+    return y, (b, r, k, m, c, h, u, v, f)
 
 
 def baseline_load(x, h):
     """the state after a load of the baseline with x"""
-    return (x << 8, 0, 1, 0, 1, (x,) + h[:-1])
+    return (x << 8, 0, 1, 0, 1, (x,) + h[:-1], 0, 0, 0)
 
 
-BASELINE_RESET = (0, 0, 0, 0, 0, (0,) * 4)
+BASELINE_RESET = (0, 0, 0, 0, 0, (0,) * 8, 0, 0, 0)
 
 
 def section_step(state, x, zero_c, zero_k, pole_c, pole_k):

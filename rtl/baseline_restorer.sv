@@ -13,10 +13,13 @@ module baseline_restorer (
   output logic               out_window_first
 );
 
-  // samples on each side of an averaged first-window sample, and the
+  // samples on each side of an averaged first-window sample, samples kept,
+  // samples in a row that make a level above the baseline, and the
   // saturation of the first window's counts
   localparam int GUARD = 4;
+  localparam int HISTORY = 2 * GUARD;
   localparam logic [3:0] GUARD_RUN = 4'(2 * GUARD + 1);
+  localparam logic [3:0] LEVEL_RUN = 4'd12;
   localparam logic [6:0] COUNT_MAX = 7'd127;
 
   // baseline, Q14.8; the top bit holds the excess that a remainder kept
@@ -27,11 +30,17 @@ module baseline_restorer (
 
   // first-window acquisition: support (samples within threshold less those
   // beyond it since the load), samples averaged since the load, samples in a
-  // row within threshold since the load, and the last GUARD samples
+  // row within threshold since the load, samples in a row threshold or more
+  // above the baseline and within threshold of the first of them (the level
+  // start), whether a sample has lain threshold or more from the baseline
+  // since the load, and the last HISTORY samples
   logic [6:0]  support;
   logic [6:0]  averaged;
   logic [3:0]  run;
-  logic [13:0] history [GUARD];
+  logic [3:0]  level;
+  logic [13:0] level_start;
+  logic        departed;
+  logic [13:0] history [HISTORY];
 
   // restored sample and tracking step
   logic               acquire;
@@ -40,6 +49,14 @@ module baseline_restorer (
   logic               near;
   logic signed [14:0] change;
   logic        [14:0] change_magnitude;
+  logic signed [14:0] level_change;
+  logic        [14:0] level_change_magnitude;
+  logic               above;
+  logic               level_holds;
+  logic        [3:0]  level_next;
+  logic               rising;
+  logic               reload_below;
+  logic               reload_above;
   logic               reload;
   logic               average;
   logic               load;
@@ -60,19 +77,33 @@ module baseline_restorer (
   assign near = magnitude < {2'b00, threshold};
   assign change = signed'({1'b0, in_x}) - signed'({1'b0, history[0]});
   assign change_magnitude = change[14] ? 15'(-change) : 15'(change);
+  assign level_change = signed'({1'b0, in_x}) - signed'({1'b0, level_start});
+  assign level_change_magnitude = level_change[14] ? 15'(-level_change) : 15'(level_change);
+
+  // a sample threshold or more above the baseline extends the level that
+  // the samples before it began if it lies within threshold of its start,
+  // and begins one otherwise
+  assign above = ~near & ~difference[15];
+  assign level_holds = (level != '0) & (level_change_magnitude < {1'b0, threshold});
+  assign level_next = ~above ? 4'd0 : ~level_holds ? 4'd1 : (level == LEVEL_RUN) ? level : level + 4'd1;
+  assign rising = (in_x >= history[GUARD-1]) & (history[GUARD-1] >= history[HISTORY-1]);
 
   // the first streamed sample loads the baseline with itself, and so does a
-  // first-window sample threshold or more from it once such samples
+  // first-window sample threshold or more below it once such samples
   // outnumber those within it since the load, if it lies within threshold
-  // of the sample before, and below the baseline or with nothing averaged
-  // into it yet: a full step from the old baseline with the remainder dropped
-  assign reload = acquire & ~in_first & ~near & (support == '0) & (change_magnitude < {1'b0, threshold})
-                & (difference[15] | (averaged == '0));
+  // of the sample before, and one threshold or more above it that completes
+  // a level of LEVEL_RUN samples and lies no lower than the sample GUARD
+  // before, which lies no lower than the one HISTORY before: a full step
+  // from the old baseline with the remainder dropped
+  assign reload_below = ~near & difference[15] & (support == '0) & (change_magnitude < {1'b0, threshold});
+  assign reload_above = above & (level_next == LEVEL_RUN) & rising;
+  assign reload = acquire & ~in_first & (reload_below | reload_above);
   assign load = in_first | reload;
 
   // in the first window the sample GUARD ago steps the baseline once it and
   // GUARD samples on each side lie within threshold since the load, with a
-  // shift of the bit length of the samples averaged, up to the shift
+  // shift of the bit length of the samples averaged, up to the shift, and
+  // with the shift itself once a sample has left the band since the load
   assign average = acquire & ~in_first & near & (run >= GUARD_RUN - 4'd1);
   assign track = load | average | (~acquire & near);
 
@@ -83,7 +114,8 @@ module baseline_restorer (
     end
   end
 
-  assign step_shift = load ? 4'd0 : (average && shift > {1'b0, average_shift}) ? {1'b0, average_shift} : shift;
+  assign step_shift = load ? 4'd0
+                    : (average && !departed && shift > {1'b0, average_shift}) ? {1'b0, average_shift} : shift;
   assign source = average ? history[GUARD-1] : in_x;
   assign error = signed'({2'b00, source, 8'h00}) - signed'({1'b0, baseline});
   assign sum = error + (load ? 24'sd0 : signed'({9'd0, remainder}));
@@ -149,22 +181,31 @@ module baseline_restorer (
       support <= '0;
       averaged <= '0;
       run <= '0;
-      for (int i = 0; i < GUARD; i++) history[i] <= '0;
+      level <= '0;
+      level_start <= '0;
+      departed <= 1'b0;
+      for (int i = 0; i < HISTORY; i++) history[i] <= '0;
     end else if (in_valid && acquire) begin
       if (load) begin
         support <= 7'd1;
         averaged <= '0;
         run <= 4'd1;
+        level <= '0;
+        departed <= 1'b0;
       end else if (near) begin
         support <= (support == COUNT_MAX) ? support : support + 7'd1;
         averaged <= (average && averaged != COUNT_MAX) ? averaged + 7'd1 : averaged;
         run <= (run == GUARD_RUN) ? run : run + 4'd1;
+        level <= '0;
       end else begin
         support <= (support == '0) ? support : support - 7'd1;
         run <= '0;
+        level <= level_next;
+        departed <= 1'b1;
+        if (above && !level_holds) level_start <= in_x;
       end
       history[0] <= in_x;
-      for (int i = 1; i < GUARD; i++) history[i] <= history[i-1];
+      for (int i = 1; i < HISTORY; i++) history[i] <= history[i-1];
     end
   end
 

@@ -2423,6 +2423,104 @@ def test_blr_window():
     return case
 
 
+
+def box_shape(length):
+    """a level held for length samples from t = 0"""
+    return lambda t: 1.0 if 0 <= t < length else 0.0
+
+
+def tail_shape(sigma, ratio):
+    """a gaussian of width sigma passed through 1 / (1 - ratio z^-1), on whole samples, peak 1"""
+    raw, y = {}, 0.0
+    for t in range(-12, 400):
+        y = math.exp(-t * t / (2.0 * sigma * sigma)) + ratio * y
+        raw[t] = y
+    peak = max(raw.values())
+    return lambda t: raw.get(int(round(t)), 0.0) / peak if -12 <= t < 400 else 0.0
+
+
+def test_blr_level():
+    case = Case('blr_level', 4600, 118)
+    case.shape = gaussian_shape(BLR_SIGMA)
+    level, height, low = 2000, 2000, 1600
+    rise = 500
+    case.set_baseline(0, [level] * 4)
+    case.noise = [[0] * 256 for _ in range(4)]
+
+    template, fields = blr_engine(600)
+    case.configure(60, am.TARGET_ALL, fields, template)
+    case.flash_at(rise)
+    case.ready(0, READY_HIGH)
+
+    # window 0 does not start on the baseline: ch0 holds a low level from three samples before stream
+    # sample 0 to stream sample 39, ch1 recovers from an undershoot 839 deep at stream sample 0 with a
+    # time constant of 40 samples, and ch2 dips to the low level on stream samples 30 to 89, a dip longer
+    # than the samples before it; ch3 holds the baseline
+    case.pulse(0, rise - 3, low - level, box_shape(43))
+    case.pulse(1, rise - 7, -1000, lambda t: math.exp(-t / 40.0) if t >= 0 else 0.0)
+    case.pulse(2, rise + 30, low - level, box_shape(60))
+    positions = [rise + 300 + 100 * k for k in range(36)]
+    for t in positions:
+        for c in range(4):
+            case.pulse(c, t, height)
+    final_reads(case, positions[-1] + 2 * WINDOW)
+    case.end(positions[-1] + 4 * WINDOW)
+    case.build()
+
+    # every pulse gives one record near its height on every channel; the undershoot of ch1 is still
+    # 35 LSB deep at the end of window 0, and the time constant of 64 samples that follows it leaves
+    # the first pulses up to 12 LSB high
+    for c in range(4):
+        records = blr_records(case, c)
+        wrong = [(k, r['P']) for k, r in enumerate(records)
+                 if abs(r['P'] - height) > (12 if c == 1 and k < 2 else 3)]
+        if wrong or len(records) != len(positions):
+            raise SystemExit(f'{case.name}: ch{c} gives {len(records)} records for {len(positions)} pulses, '
+                             f'amplitudes {wrong[:8]} far from {height}')
+    return case
+
+
+def test_blr_tail():
+    case = Case('blr_tail', 6200, 119)
+    case.shape = gaussian_shape(BLR_SIGMA)
+    level, height = 2000, 2000
+    rise = 500
+    case.set_baseline(0, [level] * 4)
+    case.noise = [[0] * 256 for _ in range(4)]
+
+    template, fields = blr_engine(600)
+    case.configure(60, am.TARGET_ALL, fields, template, commit=False)
+    for c, shift in enumerate((12, 12, 15, 15)):
+        case.configure(60, c, {'blr_shift': shift}, commit=False)
+    case.commit(60, am.TARGET_ALL, 0)
+    case.flash_at(rise)
+    case.ready(0, READY_HIGH)
+
+    # ch0 and ch2 carry a pulse with a tail that decays by 0.9 a sample, on stream samples 20 and 40
+    # of window 0; the tail stays within BLR_THRESHOLD for about fifty samples after the pulse has
+    # left it; ch1 and ch3 carry none, and the long time constants keep what window 0 leaves in b
+    for c, p in ((0, 20), (2, 40)):
+        case.pulse(c, rise + p, height, tail_shape(BLR_SIGMA, 0.9))
+    positions = [rise + 400 + 300 * k for k in range(16)]
+    for t in positions:
+        for c in range(4):
+            case.pulse(c, t, height)
+    final_reads(case, positions[-1] + 2 * WINDOW)
+    case.end(positions[-1] + 4 * WINDOW)
+    case.build()
+
+    # the later pulses read as they do on the channel with the same shift and no pulse in window 0
+    for c in (0, 2):
+        records, other = blr_records(case, c), blr_records(case, c + 1)
+        later = records[len(records) - len(positions):]
+        if len(records) < len(positions) + 1 or len(other) != len(positions):
+            raise SystemExit(f'{case.name}: ch{c} gives {len(records)} records, ch{c + 1} {len(other)}, '
+                             f'for {len(positions)} pulses after window 0')
+        wrong = [(a['P'], b['P']) for a, b in zip(later, other) if abs(a['P'] - b['P']) > 1]
+        if wrong:
+            raise SystemExit(f'{case.name}: ch{c} reads {wrong[:8]} against ch{c + 1}')
+    return case
+
 TESTS = {
     'workload': test_workload,
     'overload': test_overload,
@@ -2444,6 +2542,8 @@ TESTS = {
     'blr_shift': test_blr_shift,
     'blr_dip': test_blr_dip,
     'blr_window': test_blr_window,
+    'blr_level': test_blr_level,
+    'blr_tail': test_blr_tail,
 }
 
 
