@@ -932,9 +932,9 @@ has 2,358 um between the corners for at most 22 pads, a pitch of 107.2 um. At
 ``TEMPLATE_LENGTH`` = 32 the same derivation gave a core of 2,298.24 um and a
 die of 3,059 um (run record r04). Signals are routed on Metal1 to Metal5.
 The core side is held at 2,237.76 um, since the next step would pass the
-die-area goal. The floorplan stops when cells and SRAMs fill it past 2.5
-points over 53%. Revision C with its datapath repairs starts it at 55.3%
-(run r45).
+die-area goal. The floorplan stops when cells and SRAMs fill it past 3
+points over 53%. Revision C with its datapath repairs starts it at 55.8%
+(run r47).
 
 The channels lie in a 2 x 2 array of tiles. In each tile SRAM A lies at the
 bottom with its pins facing up (MX) and SRAM B at the top with its pins
