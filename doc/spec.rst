@@ -2674,8 +2674,8 @@ but not at a release. Each fails on the RTL before its repair.
        read within 1 LSB of that channel's
      - 66
    * - ``blr_level``
-     - window 0 starts on a level 400 LSB low held to stream sample 39, on
-       an undershoot 839 LSB deep that recovers with a time constant of 40
+     - window 0 starts on levels 400 LSB low held to stream samples 39
+       and 8, on an undershoot 839 LSB deep that recovers with a time constant of 40
        samples, on a dip of 400 LSB over stream samples 30 to 89, and on
        the baseline; the 36 later pulses on each channel read within 3 LSB
        of their height, and on the undershoot's channel the first two

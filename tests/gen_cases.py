@@ -2452,13 +2452,14 @@ def test_blr_level():
     case.flash_at(rise)
     case.ready(0, READY_HIGH)
 
-    # window 0 does not start on the baseline: ch0 holds a low level from three samples before stream
-    # sample 0 to stream sample 39, ch1 recovers from an undershoot 839 deep at stream sample 0 with a
-    # time constant of 40 samples, and ch2 dips to the low level on stream samples 30 to 89, a dip longer
-    # than the samples before it; ch3 holds the baseline
+    # window 0 does not start on the baseline: ch0 and ch3 hold a low level from three samples before
+    # stream sample 0 to stream samples 39 and 8, ch1 recovers from an undershoot 839 deep at stream
+    # sample 0 with a time constant of 40 samples, and ch2 dips to the low level on stream samples 30
+    # to 89, a dip longer than the samples before it
     case.pulse(0, rise - 3, low - level, box_shape(43))
     case.pulse(1, rise - 7, -1000, lambda t: math.exp(-t / 40.0) if t >= 0 else 0.0)
     case.pulse(2, rise + 30, low - level, box_shape(60))
+    case.pulse(3, rise - 3, low - level, box_shape(12))
     positions = [rise + 300 + 100 * k for k in range(36)]
     for t in positions:
         for c in range(4):
