@@ -2675,10 +2675,10 @@ but not at a release. Each fails on the RTL before its repair.
      - 66
    * - ``blr_level``
      - window 0 starts on levels 400 LSB low held to stream samples 39
-       and 8, on an undershoot 839 LSB deep that recovers with a time constant of 40
-       samples, on a dip of 400 LSB over stream samples 30 to 89, and on
-       the baseline; the 36 later pulses on each channel read within 3 LSB
-       of their height, and on the undershoot's channel the first two
+       and 8, on an undershoot 839 LSB deep that recovers with a time
+       constant of 40 samples, and on the baseline with a dip of 400 LSB
+       over stream samples 30 to 89; the 36 later pulses on each channel
+       read within 3 LSB of their height, and on the undershoot's channel the first two
        within 12 LSB, since the undershoot is still 35 LSB deep at the end
        of window 0 (section Baseline restorer)
      - 144
