@@ -333,7 +333,11 @@ In window 0 a sample T or more from b moves b only by a load. Below b it
 loads b when such samples outnumber those within T since the last load (k
 = 0) and it lies within T of the sample before it: a dip shorter than the
 baseline before it loads nothing, and a stream that starts on a pulse
-follows the pulse down by loads. Above b it loads b when it ends a level:
+follows the pulse down by loads. These loads lag a falling tail by up to
+2T, so a tail that still lies far above the baseline near the end of
+window 0, such as a preamplifier's, can leave b T or more above the signal
+at the end of window 0, and then no sample moves b until the channel is
+reset. Above b it loads b when it ends a level:
 twelve samples in a row T or more above b, each within T of the first of
 them, with this sample no lower than the one four before and that one no
 lower than the one eight before. A level thus takes over from a low start,
@@ -907,14 +911,14 @@ to 16 saved 4,204 cells. The chip is built at 16, the lowest accepted value.
 Revision B synthesizes to 81,286 cells and 1.31 mm\ :sup:`2` (run r30), 224
 cells more than the first synthesis for the fixes, the REVISION register and
 its metal options. The core side stays as first derived (Floorplan).
-Revision C synthesizes to 87,824 cells, 14,762 of them registers, and
-1.42 mm\ :sup:`2` (run r45). The clock gates of revision C left the count
+Revision C synthesizes to 88,851 cells, 15,062 of them registers, and
+1.44 mm\ :sup:`2` (run r47). The clock gates of revision C left the count
 near revision B's (81,091 cells in run r42). The datapath repairs add about
-6,700 cells: the restorer's step remainder about 270 cells a channel and its
-first-window acquisition about 530 cells and 74 registers a channel, the
+7,800 cells: the restorer's step remainder about 270 cells a channel and its
+first-window acquisition about 790 cells and 149 registers a channel, the
 sections' zero remainders about 600 cells a channel and the engine's left
 neighbour and claimed set about 300 cells a channel. The held core then
-starts at 55.3% utilization (Floorplan).
+starts at 55.8% utilization (Floorplan).
 
 
 Floorplan
@@ -2216,7 +2220,7 @@ Every spare is in the final netlist, in LVS and in the views.
 RTL freeze
 ==========
 
-The RTL of revision C is frozen at commit 3fbfd79. The freeze of revision B
+The RTL of revision C is frozen at commit 19d4b78. The freeze of revision B
 was lifted for two reasons only: clock gating throughout (Atrium-PUD Design
 Review, row R13-1, and section Clock gating) and the activity of the SRAMs
 and the data paths (row P14-3). A window's last pass no longer writes SRAM
@@ -2447,15 +2451,16 @@ port group on the sign-off's extraction, with its 5% OCV, and fails under
 these limits. No input delay or uncertainty was changed.
 
 On the routed layout of revision C with the sign-off's extraction and its
-5% OCV, the worst setup slack is 0.576 ns at slow in ``func`` and
-``mbist`` and 2.512 ns in ``shift`` and ``capture``. The worst hold slack
-is 0.084 ns, in ``shift`` and ``capture`` at the fast corner, and 0.088 ns
-in ``func``. Apart from the ADC inputs, the worst port path keeps 0.197 ns
-of hold (``link_out_ready`` at fast), and the SRAM inputs 0.142 ns. The ADC
-inputs keep 3.148 ns of setup and 0.593 ns of hold in ``func`` (both at
-slow) and 2.468 ns of setup in ``capture``. Port skew is at most 0.240 ns
-in ``func`` and ``mbist`` (``adc_clk``) and 0.224 ns in ``shift`` and
-``capture`` (run r46).
+5% OCV, the worst setup slack is 0.287 ns at slow in ``func`` and
+``mbist``, on the path from a channel's sample register through the
+restorer's level rule to its step register, and 2.751 ns in ``shift`` and
+``capture``. The worst hold slack is 0.078 ns, in ``shift`` and
+``capture`` at the fast corner, and 0.095 ns in ``func``. Apart from the
+ADC inputs, the worst port path keeps 0.253 ns of hold (``link_in`` at
+fast), and the SRAM inputs 0.161 ns. The ADC inputs keep 3.467 ns of setup
+and 0.597 ns of hold in ``func`` (both at slow) and 2.774 ns of setup in
+``capture``. Port skew is at most 0.335 ns in ``func`` and ``mbist``
+(``adc_clk``) and 0.338 ns in ``shift`` and ``capture`` (run r47).
 
 .. list-table:: Hold of the input groups in ``func``, sign-off extraction
    :header-rows: 1

@@ -13,7 +13,7 @@ core clock, with nine 512x64 SRAMs, 85 pads, full scan and memory BIST.
 <img src="doc/images/atrium_revision_b.png" width="360" alt="routed chip, revision B">
 
 The picture shows revision B's routed layout, release 1.3 (run r39);
-revision C's layout that passes the sign-off command (run r46) is
+revision C's layout that passes the sign-off command (run r47) is
 [doc/images/atrium_revision_c.png](doc/images/atrium_revision_c.png), and
 release 1.2's [doc/images/atrium_routed.png](doc/images/atrium_routed.png).
 
@@ -25,7 +25,7 @@ release 1.2's [doc/images/atrium_routed.png](doc/images/atrium_routed.png).
 | 1.1 | mask base with spare cells and decap | commit ec56e59, `make signoff` | signed off (r18) |
 | 1.2 | metal-only change of 1.1 fixing FR-1 to FR-3 | commit 20a7212, `make signoff` (builds the 1.1 base and the change) | signed off and released (r23); change proved again in two steps (r24) |
 | 1.3 | revision B, a new full-layer base | commit 29a83dd, `make signoff SIGNOFF_FLAGS=--release` | released (r39): SIGNOFF PASS with `--release`, every own check passing but the droop estimate, which is listed; not fully signed off by the project's rule |
-| 1.4 | revision C, clock gating throughout and the datapath repairs, a new full-layer base | not yet released | in work: RTL frozen at commit 3fbfd79, layouts r41 to r46; SIGNOFF PASS on r46 (not a release run) |
+| 1.4 | revision C, clock gating throughout and the datapath repairs, a new full-layer base | not yet released | in work: RTL frozen at commit 19d4b78, layouts r41 to r47; SIGNOFF PASS on r47 (not a release run) |
 
 Revision B puts the fixes of FR-1 to FR-3 into the RTL, fixes two faults
 that a functional read of the remaining units found (FR-5, a channel reset
@@ -60,12 +60,13 @@ each with the rule in the specification, the model, the RTL and a run of
 its own that fails on the RTL before it (Atrium-PUD Specification, sections
 Channel datapath, RTL freeze and Verification): the baseline restorer
 acquires the baseline in a stream's first window by averaging only samples
-that lie, with four samples on each side, within BLR_THRESHOLD of it, and
-reloads it only when samples beyond the threshold outnumber those within
-it, so a stream that starts on a pulse or a dip no longer blinds its
-channel and a dip or a pulse later in that window no longer moves the
-baseline; it keeps the remainder of its step, so no dead band biases it at
-any BLR_SHIFT; each recursive section
+that lie, with four samples on each side, within BLR_THRESHOLD of it, with
+the full BLR_SHIFT once a sample has left that band; it reloads it below
+when samples beyond the threshold outnumber those within it, and above on
+a level of twelve samples that does not fall, so a low start, a long dip
+or an undershoot no longer sets the baseline, and a short dip, a pulse or
+a pulse's tail in that window no longer moves it; it keeps the remainder
+of its step, so no dead band biases it at any BLR_SHIFT; each recursive section
 keeps the remainder of its zero product as it keeps that of its pole; the
 left neighbour of a window is taken after the last pass's peak is
 subtracted, and a window searches every sample but the look-ahead samples
@@ -74,49 +75,50 @@ dropped window's last sample, so a tail is no longer recorded as a pulse.
 `flash_gate` is timed on the rising edge of `adc_clk` with its hold check,
 and the layout and the sign-off trace the preset and clear arcs, so that a
 channel soft reset's assertion is timed into the chip-reset logic. The RTL
-of revision C is frozen at commit 3fbfd79.
+of revision C is frozen at commit 19d4b78.
 
 ## Targets and results
 
-Two columns are given. Revision C's figures come from run r46, `make
-signoff THREADS=8 SIGNOFF_FLAGS=--record` on commit 3ae36ce, not a release
-run ([runs/r46-revision-c-restorer.rst](runs/r46-revision-c-restorer.rst)),
+Two columns are given. Revision C's figures come from run r47, `make
+layout THREADS=8` and `make signoff THREADS=8 SIGNOFF_FLAGS=--record` on
+commit 8a271cf, not a release run
+([runs/r47-revision-c-restorer-level.rst](runs/r47-revision-c-restorer-level.rst)),
 with its power split by `make power-report` on the same build
-([runs/r46-power.txt](runs/r46-power.txt)). Release 1.3's come from its release run r39: `make
+([runs/r47-power.txt](runs/r47-power.txt)). Release 1.3's come from its release run r39: `make
 signoff SIGNOFF_FLAGS=--release` in a clean clone of commit 29a83dd, alone
 on the machine, 55 minutes, then the kit's extra DRC rules on its GDS, the
 views and CI ([runs/r39-release.rst](runs/r39-release.rst)); the release
 build is byte for byte the layout of r33. Release 1.2's figures (r23) stand
 in that record.
 
-| Target | Limit | Revision C, r46 | Release 1.3, r39 |
+| Target | Limit | Revision C, r47 | Release 1.3, r39 |
 |---|---|---|---|
 | Sign-off command verdict | SIGNOFF PASS | SIGNOFF PASS, 30 checks, record taken (not a release run) | SIGNOFF PASS with `--release`, 31 checks, record 20 of 20 |
 | Own checks | all pass | all pass but the droop estimate | all pass but the droop estimate (listed in `signoff/pending`) |
-| Flash-burst power at the typical corner, as signed off / SRAMs counted jointly | at most 94.7 mW (15% below release 1.3) | 67.28 / 83.74 mW | 111.48 / 127.48 mW (r40) |
-| Flops behind a clock gate (`make clock-gating`) | every bank not listed with a reason | 13,827 of 14,762 (93.7%) | 4,624 of 13,906 (33.3%) |
-| Setup at slow with 5% OCV, func and mbist / shift and capture | 0 ns | +0.576 / +2.512 ns | +1.111 / +3.074 ns |
-| Hold at slow and fast, worst over all modes | 0 ns | +0.084 ns (shift and capture, fast) | +0.069 ns (shift and capture, fast) |
-| ADC inputs in func and mbist, setup and hold at slow and fast | at least 0.5 ns each | setup 3.148 ns, hold 0.593 ns (worst group and corner) | setup 3.401 ns, hold 0.622 ns (worst group and corner) |
-| `flash_gate` in func and mbist, setup and hold at slow and fast | at least 0.5 ns each | setup 13.653 ns, hold 0.711 ns | hold not timed |
+| Flash-burst power at the typical corner, as signed off / SRAMs counted jointly | at most 94.7 mW (15% below release 1.3) | 67.12 / 83.58 mW | 111.48 / 127.48 mW (r40) |
+| Flops behind a clock gate (`make clock-gating`) | every bank not listed with a reason | 14,127 of 15,062 (93.8%) | 4,624 of 13,906 (33.3%) |
+| Setup at slow with 5% OCV, func and mbist / shift and capture | 0 ns | +0.287 / +2.751 ns | +1.111 / +3.074 ns |
+| Hold at slow and fast, worst over all modes | 0 ns | +0.078 ns (shift and capture, fast) | +0.069 ns (shift and capture, fast) |
+| ADC inputs in func and mbist, setup and hold at slow and fast | at least 0.5 ns each | setup 3.467 ns, hold 0.597 ns (worst group and corner) | setup 3.401 ns, hold 0.622 ns (worst group and corner) |
+| `flash_gate` in func and mbist, setup and hold at slow and fast | at least 0.5 ns each | setup 13.671 ns, hold 0.701 ns | hold not timed |
 | Channel soft reset through the clear arcs into chip-reset logic, setup and hold | 0 ns | met within the sign-off's slack (traced from the clock tree stage on) | not timed |
-| ADC setup in capture at slow | above 0 ns | 2.468 ns | 3.017 ns |
-| Hold of every other port path, each mode at slow and fast | at least 0.1 ns | pass | pass |
-| Hold at every SRAM input, each mode at slow and fast | at least 0.1 ns | 0.142 ns (func, fast) | 0.164 ns (func, fast) |
-| SRAM clock advance at slow / fast (sign-off's extraction) | 0.75 to 6 ns at slow | 1.348 / 0.648 ns | 1.388 / 0.630 ns |
-| Test trees in shift and capture, rising-edge register means against `core_clk` | within 0.15 ns at slow and fast | `adc_clk` +0.085 / +0.103 ns, `link_clk` -0.074 / -0.080 ns | `adc_clk` +0.124 / +0.090 ns, `link_clk` -0.106 / -0.068 ns |
-| Port skew at port registers | 0.5 / 0.6 / 1.2 ns, 1.5 ns in test modes | 0.240 ns (`adc_clk`, 57 port registers); 0.224 ns in test modes | 0.267 ns (`adc_clk`), 0.317 ns in test modes |
-| Static IR drop per rail at flash-burst power | 1.6% | 0.221% (67.28 mW) | 0.353% (111.48 mW) |
-| Supply current density at 1.25 times flash-burst power | under 50% of the LEF DC limit | 0.535 of the half | 0.590 of the half |
-| Supply droop within a cycle (own estimate) | 5% of VDD in every tile | **missed**: 55 of 64 tiles over, worst 26.80% (tile 6,6); whole core 10.38% | **missed**: 58 of 64 tiles over, worst 69.3%; whole core 17.0%, rows all decap 6.7% |
+| ADC setup in capture at slow | above 0 ns | 2.774 ns | 3.017 ns |
+| Hold of every other port path, each mode at slow and fast | at least 0.1 ns | 0.253 ns (`link_in`, fast) | pass |
+| Hold at every SRAM input, each mode at slow and fast | at least 0.1 ns | 0.161 ns (func, fast) | 0.164 ns (func, fast) |
+| SRAM clock advance at slow / fast (sign-off's extraction) | 0.75 to 6 ns at slow | 1.398 / 0.681 ns | 1.388 / 0.630 ns |
+| Test trees in shift and capture, rising-edge register means against `core_clk` | within 0.15 ns at slow and fast | `adc_clk` +0.004 / +0.034 ns, `link_clk` -0.046 / -0.093 ns | `adc_clk` +0.124 / +0.090 ns, `link_clk` -0.106 / -0.068 ns |
+| Port skew at port registers | 0.5 / 0.6 / 1.2 ns, 1.5 ns in test modes | 0.335 ns (`adc_clk`, 57 port registers); 0.338 ns in test modes | 0.267 ns (`adc_clk`), 0.317 ns in test modes |
+| Static IR drop per rail at flash-burst power | 1.6% | 0.219% (67.12 mW) | 0.353% (111.48 mW) |
+| Supply current density at 1.25 times flash-burst power | under 50% of the LEF DC limit | 0.518 of the half | 0.590 of the half |
+| Supply droop within a cycle (own estimate) | 5% of VDD in every tile | **missed**: 56 of 64 tiles over, worst 31.87% (tile 1,0); whole core 10.49% | **missed**: 58 of 64 tiles over, worst 69.3%; whole core 17.0%, rows all decap 6.7% |
 | DRC (main and density rules) and LVS of the sealed, filled GDS | clean | clean | clean |
-| DRC with the kit's extra rules, run on their own | clean | **not run** on r46's GDS (r45's run beside the sign-off was stopped after it ran out of memory, and no time was left for a run of its own); clean, 863 rules, on r44's GDS | clean, 863 rules, on the release GDS |
-| Equivalence of the routed netlist with the RTL | proved | proved, 29 s | proved, 15 s |
+| DRC with the kit's extra rules, run on their own | clean | **not run** on r47's GDS at this commit (the run on its own was under way); clean, 863 rules, on r44's GDS | clean, 863 rules, on the release GDS |
+| Equivalence of the routed netlist with the RTL | proved | proved, 25 s | proved, 15 s |
 | Testbench: twelve runs, the repair runs and the planted faults | all pass, each fault caught | all pass; 8 of 8 faults caught | all pass; 8 of 8 faults caught |
-| Mutants: all / control logic | 26 of 30 / 14 of 20 | 90% / 100% (27 of 30, 20 of 20, extra benches counted; 83.3% / 95.0% by the design's own bench alone) | 96.7% / 95% (29 of 30, 19 of 20; at a release the SRAM fault run does not count) |
+| Mutants: all / control logic | 26 of 30 / 14 of 20 | 90% / 100% (27 of 30, 20 of 20, extra benches counted; 83.3% / 85.0% by the design's own bench alone) | 96.7% / 95% (29 of 30, 19 of 20; at a release the SRAM fault run does not count) |
 | Coverage: lines / branches | 90% / 90% | 99.7% / 98.9% (99.6% / 98.7% by the design's own bench alone) | 99.5% / 98.7% |
-| Cells | about 81,000 planned, 162,000 ceiling | 87,795 synthesized, 111,885 placed | 81,286 synthesized, 101,858 placed |
-| Die area (outline goal) | at most 9.01 mm2 | 8.988 mm2, core held at 2,237.76 um, 55.3% at the start | 8.988 mm2, core held at 2,237.76 um |
+| Cells | about 81,000 planned, 162,000 ceiling | 88,822 synthesized, 113,677 placed | 81,286 synthesized, 101,858 placed |
+| Die area (outline goal) | at most 9.01 mm2 | 8.988 mm2, core held at 2,237.76 um, 55.8% at the start | 8.988 mm2, core held at 2,237.76 um |
 | CI on a clean clone (`.ci/run`) | about 20 min | 7 passed in 23 min 52 s (commit 3ae36ce, empty HOME under env -i, beside the own checks and the power report of r46; the sign-off step 23.9 min, most of it mutants over the twelve runs and 19 extra-bench runs) | 6 passed in 5 min 7 s (commit 29a83dd, empty HOME under env -i) |
 
 ## What is closed and what is open
@@ -186,48 +188,42 @@ passes (0.164 ns) and the sign-off command gives SIGNOFF PASS with 30
 checks. The pin map gives revision C's chains, and the `adc_clk` test
 tree keeps 0.093 ns to its bound at fast.
 
-Closed with the restorer's first-window acquisition (commit 3fbfd79, runs
-r45 and r46): a dip in a stream's first window BLR_THRESHOLD or more below
-the baseline no longer sets it (run `blr_dip`: on the RTL of e15cedf
-channel 0 read every later pulse 336 LSB high), and a pulse in that window
-no longer lifts it for 2^BLR_SHIFT samples (`blr_window`: the later pulses
-read as on a channel without it); both runs fail on the RTL of e15cedf and
-pass now, and `blr_start` and `blr_shift` pass as before. The cases are
-regenerated from the model. The gates-open runs also hold the four
-acquisition gates open, so the hold arm of the acquisition bank is tested
-(control mutant 96 survived without it). The ECO stage holds the link
-inputs to 0.35 ns, after r45's `link_out_ready` path kept 0.099 ns of hold
-at the sign-off's extraction.
+Closed with the restorer's first-window acquisition (commits 3fbfd79 and
+19d4b78, runs r46 and r47): a dip, a low start or an undershoot in a
+stream's first window no longer sets the baseline, and a pulse or its tail
+there no longer lifts it (runs `blr_dip`, `blr_window`, `blr_level` and
+`blr_tail`, each failing on the RTL before its repair; `blr_start`,
+`blr_shift` and `halt` pass as before). The gates-open runs hold the four
+acquisition gates open, so the hold arm of the acquisition bank is tested.
+The ECO stage holds the link inputs to 0.35 ns of hold on the global
+route's estimate, which keeps `link_out_ready` above 0.1 ns at the
+sign-off's extraction.
 
 Open, or known and listed:
 
-- Revision C passes the sign-off command (r46, with `--record`, not a
+- Revision C passes the sign-off command (r47, with `--record`, not a
   release run), but is not signed off by the project's rule, since the
   droop estimate fails, and is not released: its release run on a clean
   clone is still to be made.
-- The droop estimate on revision C (r46): worst tile 6,6 at 26.80%, whole
-  core 10.38%, 55 of 64 tiles over (R13-5). The budget stays listed as
+- The droop estimate on revision C (r47): worst tile 1,0 at 31.87%, whole
+  core 10.49%, 56 of 64 tiles over (R13-5). The budget stays listed as
   missed.
-- Setup at slow in func fell from 0.914 ns (r41) and 0.790 ns (r42) to
-  0.582 ns (r43), 0.649 ns (r44) and 0.576 ns (r46) with the repairs and
-  the fuller core,
-  so the margin that the specification's droop argument asks for (0.83 ns
-  plus 0.07 ns of static drop) is not there.
-- The worst supply current density moved from 0.469 (r43) to 0.581 (r44)
-  and 0.535 of half the limit (r46, a Metal1 VSS rail at (645.60,
-  669.06)); it passes, and the moves were not traced.
-- The kit's extra DRC rules were not run on r46's GDS: the run started
-  beside r45's sign-off was stopped after that sign-off ran out of memory,
-  and no time was left for a run of its own. They last passed on r44's GDS.
-- The sign-off's `rtl` check rests 739 of 46,861 compare points (the
+- Setup at slow in func is 0.287 ns (r47), so the margin that the
+  specification's droop argument asks for (0.83 ns plus 0.07 ns of static
+  drop) is not there. The worst path runs through the restorer's level
+  rule, from the sample register to the step register, in one core cycle.
+- The worst supply current density is 0.518 of half the limit (r47, a
+  Metal1 VSS rail at (689.11, 669.06)); it passes.
+- The kit's extra DRC rules have not been run on r47's GDS at this
+  commit; they last passed on r44's GDS.
+- The sign-off's `rtl` check rests 745 of 47,761 compare points (the
   engines' phase and gain registers among them) on 20,000 random cycles
-  rather than a proof, as it did on r44. The routed netlist is proved equal
-  to the RTL by the equivalence checker (`make equiv-final`, 29 s on r46),
-  with `scan_en` and `test_mode` held low.
-- Four lockup latches of r46 follow spare flops (`spare_55_flop_link_1`
-  ahead of `scan_lockup_0_1`, `spare_48_flop_adc_1` ahead of
-  `scan_lockup_3_1`, `spare_03_flop_adc_1` ahead of `scan_lockup_6_1` and
-  `spare_07_flop_adc_1` ahead of `scan_lockup_7_1`).
+  rather than a proof. The routed netlist is proved equal to the RTL by the
+  equivalence checker (`make equiv-final`, 25 s on r47), with `scan_en` and
+  `test_mode` held low.
+- Three lockup latches of r47 follow spare flops (`spare_48_flop_adc_1`
+  ahead of `scan_lockup_3_1`, `spare_05_flop_adc_0` ahead of
+  `scan_lockup_6_1` and `spare_07_flop_adc_0` ahead of `scan_lockup_7_1`).
   A metal change that takes one of these spares into use with a live reset
   would put its latch on a crossing path again; such a change should take
   another spare.
@@ -239,24 +235,38 @@ Open, or known and listed:
   and of `saturated_windows`, which their gates make redundant, and the
   reset bypass cell's test-mode input in channel 1's `adc_clk` reset
   synchronizer, which no run exercises in test mode.
-- The design's bench takes at most twelve runs, so the seven repair runs
+- The design's bench takes at most twelve runs, so the nine repair runs
   stand as an extra bench, which counts for coverage and mutants in CI but
-  not at a release.
+  not at a release. The twelve runs alone do not reach the restorer's
+  level rule, and catch 17 of the 20 control mutants (85.0%, r47).
 - CI took 23.9 minutes beside other runs (23.5 on a5cef28), over the 20
   aimed at: the mutants repeat the twelve runs and 19 extra-bench runs.
 - The restorer's first-window acquisition leaves these weaknesses, each
   stated in the specification (section Baseline restorer) and seen in the
-  model, not in a run of the bench:
-  - an excursion of the first window that stays within BLR_THRESHOLD, such
-    as a pulse smaller than it, is averaged with a weight of about 1/(m + 1)
-    (a pulse of 200 LSB on sample 120 leaves the baseline 14 LSB high at the
-    end of the window at BLR_SHIFT 6);
-  - a stream that starts on a dip nine samples or more long within
-    BLR_THRESHOLD keeps the dip as its baseline, and a pulse within eight
-    samples of the stream's start can load the baseline on its tail, which
-    then steps down by loads;
-  - a baseline still settling at the end of the first window, such as a
-    slow tail, is followed at the full BLR_SHIFT from then on;
+  model, not in a run of the bench unless named:
+  - an excursion of the first window that stays within BLR_THRESHOLD
+    before any sample has left it, such as a pulse smaller than it, is
+    averaged with a weight of about 1/(m + 1) (a pulse of 200 LSB on sample
+    120 leaves the baseline 14 LSB high at the end of the window at
+    BLR_SHIFT 6);
+  - a stream that starts on a pulse follows its tail down by loads, which
+    lag the tail; where the tail still lies far above the baseline near the
+    end of the first window, the baseline can end it BLR_THRESHOLD or more
+    above the signal, and no later sample moves it until a reset: 114 of
+    990 streams that start 0 to 29 samples after the peak of a
+    preamplifier pulse of 1,000 to 9,000 LSB with a time constant of 40
+    samples end so at BLR_THRESHOLD 256 (118 before the level rule);
+  - a level takes twelve samples, so a low start or a dip that lasts past
+    stream sample 115 keeps the baseline on it; a rise of less than
+    BLR_THRESHOLD over twelve samples, or a tail that falls by less than
+    the noise over four, is taken as a level;
+  - once a sample has left the band, the first window averages at the full
+    BLR_SHIFT, so a pulse early in the window leaves the baseline with the
+    noise of the few samples before it for about 2^BLR_SHIFT samples;
+  - a baseline still settling at the end of the first window, such as the
+    end of an undershoot, is followed at the full BLR_SHIFT from then on
+    (run `blr_level`: the first pulse after an undershoot 35 LSB deep at
+    the window's end reads 10 LSB high);
   - with BLR_THRESHOLD 0 the baseline is stream sample 0, its noise
     included, or a pulse if the stream starts on one.
 - Two drops in a row, whose left neighbour is the last dropped window's
