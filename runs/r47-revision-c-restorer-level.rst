@@ -31,6 +31,23 @@ THREADS=8 SIGNOFF_FLAGS=--record`` on 8a271cf then ran the sign-off command
 alone on the machine (91 minutes) and the own checks (18 minutes; 109 in
 all), with ``make power-report THREADS=4`` started beside the own checks.
 
+A study of the model's restorer alone, outside the repository, weighed the
+rule before the RTL changed: over the issue's ranges (low starts to stream
+samples 8 to 39, undershoots 740 to 840 LSB deep, dips of 10 to 30 samples
+longer than the baseline before them) every later pulse reads within 12 LSB
+of the channel without them, and without noise equal to it but after the
+undershoot; a pulse
+with a tail of 0.9 a sample on stream samples 20 to 60 leaves every later
+pulse within 1 LSB at BLR_SHIFT 12 and 15, noise of 2 LSB included; of
+1,200 streams with two preamplifier pulses of 3,000 to 9,000 LSB (time
+constant 40 samples) in each of windows 0 to 2, none ends with the
+baseline more than 3 LSB off, where the rule of 3fbfd79 left 4 of the first
+300 streams over 500 LSB above it. A first level rule that loaded on one
+sample no lower than the one four before loaded 167 of those 300 streams
+on a tail or a piled-up pulse; the count of twelve samples within
+BLR_THRESHOLD of the first and the two comparisons four and eight samples
+back are the rule that left none.
+
 Results
 -------
 

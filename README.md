@@ -255,7 +255,9 @@ Open, or known and listed:
     above the signal, and no later sample moves it until a reset: 114 of
     990 streams that start 0 to 29 samples after the peak of a
     preamplifier pulse of 1,000 to 9,000 LSB with a time constant of 40
-    samples end so at BLR_THRESHOLD 256 (118 before the level rule);
+    samples end so at BLR_THRESHOLD 256 and BLR_SHIFT 6, by a study of the
+    model's restorer alone outside the repository (118 under the rule of
+    3fbfd79);
   - a level takes twelve samples, so a low start or a dip that lasts past
     stream sample 115 keeps the baseline on it; a rise of less than
     BLR_THRESHOLD over twelve samples, or a tail that falls by less than
