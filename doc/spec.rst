@@ -337,25 +337,31 @@ follows the pulse down by loads. These loads lag a falling tail by up to
 2T, so a tail that still lies far above the baseline near the end of
 window 0, such as a preamplifier's, can leave b T or more above the signal
 at the end of window 0, and then no sample moves b until the channel is
-reset. Above b it loads b when it ends a level:
-twelve samples in a row T or more above b, each within T of the first of
-them, with this sample no lower than the one four before and that one no
-lower than the one eight before. A level thus takes over from a low start,
-a long dip or an undershoot, whatever the support of b, and the latest one
-in window 0 holds. The tail of a pulse, a preamplifier's included, falls
-and loads nothing. So does a pulse that piles up on the tail of another:
-its rise leaves the band of the level's first sample, or the tail has
-fallen between the samples eight and four before. A signal that rises by less than T in twelve samples,
-such as the end of an undershoot, is taken as a level. With T = 0 no sample
-lies within T and none loads b: b is stream sample 0 and then stays.
+reset.
 
-An excursion of window 0 that stays within T, such as a pulse smaller than
-BLR_THRESHOLD, is averaged into b like any sample within T, with a weight of
-about 1/(m + 1) against 2^-BLR_SHIFT later. A baseline still settling at the
-end of window 0, such as the slow tail of a pulse at the stream start, is
-followed at the full BLR_SHIFT from then on. The acquisition holds k and m in
-7 bits, c in 4 bits and the last four samples, clocked only on the samples of
-window 0.
+Above b a sample loads b when it ends a level: twelve samples in a row T
+or more above b, each within T of the first of them, with this sample no
+lower than the one four before and that one no lower than the one eight
+before. A level thus takes over from a low start, a long dip or an
+undershoot, whatever the support of b, and the latest one in window 0
+holds; a level that begins after stream sample 116 is not reached. The
+tail of a pulse, a preamplifier's included, falls and loads nothing. So
+does a pulse that piles up on the tail of another: its rise leaves the
+band of the level's first sample, or the tail has fallen between the
+samples eight and four before. A signal that rises by less than T in
+twelve samples, such as the end of an undershoot, is taken as a level, and
+so is a tail that falls by less than the noise over four samples. With T =
+0 no sample lies within T and none loads b: b is stream sample 0 and then
+stays.
+
+An excursion of window 0 that stays within T before any sample has left
+the band, such as a pulse smaller than BLR_THRESHOLD, is averaged into b
+like any sample within T, with a weight of about 1/(m + 1) against
+2^-BLR_SHIFT later. A baseline still settling at the end of window 0, such
+as the end of an undershoot, is followed at the full BLR_SHIFT from then
+on. The acquisition holds k and m in 7 bits, c and u in 4 bits, v in 14
+bits, f in one bit and the last eight samples, clocked only on the samples
+of window 0.
 
 A switch of BLR_SHIFT at a window tag keeps r. An r that a switch to a
 smaller BLR_SHIFT leaves at or above 2^n passes its excess into the next
@@ -2115,9 +2121,9 @@ functional enable in capture, and the reset synchronizers are bypassed.
 * No chain ends on the first stage of a synchronizer.
 * ``scan_en`` is distributed by a buffer tree.
 
-On revision C the chains hold 1,824 or 1,825 flops each, the 128 spare
+On revision C the chains hold 1,898 or 1,899 flops each, the 128 spare
 flops among them, with seven lockup latches (``sg13g2_dllrq_1``, reset tied
-inactive), named ``scan_lockup_*`` (run record r44). Revision B's chains
+inactive), named ``scan_lockup_*`` (run record r47). Revision B's chains
 held 1,754 or 1,755 flops with six lockup latches, and its chains 3 to 7
 began with falling-edge capture flops (run record r38). Revision A had nine
 lockup latches, and falling-edge flops at the head of chains 2 to 7 (run
