@@ -176,3 +176,6 @@ Follow-up steps on the same build
   and 83.578 mW with the SRAMs counted jointly (+24.5%), drop 0.257% and
   current density 0.528 of the half at the joint power
   (``runs/r47-power.txt``).
+- CI on a clean clone of f062f40 (``.ci/run`` under ``env -i`` with an
+  empty HOME, beside the kit's extra DRC rules): 7 passed in 28 min 5 s,
+  the sign-off step 1,686 s.

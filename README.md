@@ -119,7 +119,7 @@ in that record.
 | Coverage: lines / branches | 90% / 90% | 99.7% / 98.9% (99.6% / 98.7% by the design's own bench alone) | 99.5% / 98.7% |
 | Cells | about 81,000 planned, 162,000 ceiling | 88,822 synthesized, 113,677 placed | 81,286 synthesized, 101,858 placed |
 | Die area (outline goal) | at most 9.01 mm2 | 8.988 mm2, core held at 2,237.76 um, 55.8% at the start | 8.988 mm2, core held at 2,237.76 um |
-| CI on a clean clone (`.ci/run`) | about 20 min | 7 passed in 23 min 52 s (commit 3ae36ce, empty HOME under env -i, beside the own checks and the power report of r46; the sign-off step 23.9 min, most of it mutants over the twelve runs and 19 extra-bench runs) | 6 passed in 5 min 7 s (commit 29a83dd, empty HOME under env -i) |
+| CI on a clean clone (`.ci/run`) | about 20 min | 7 passed in 28 min 5 s (commit f062f40, empty HOME under env -i, beside the kit's extra DRC rules on r47's GDS; the sign-off step 28.1 min, most of it mutants over the twelve runs and 21 extra-bench runs) | 6 passed in 5 min 7 s (commit 29a83dd, empty HOME under env -i) |
 
 ## What is closed and what is open
 
@@ -239,8 +239,9 @@ Open, or known and listed:
   stand as an extra bench, which counts for coverage and mutants in CI but
   not at a release. The twelve runs alone do not reach the restorer's
   level rule, and catch 17 of the 20 control mutants (85.0%, r47).
-- CI took 23.9 minutes beside other runs (23.5 on a5cef28), over the 20
-  aimed at: the mutants repeat the twelve runs and 19 extra-bench runs.
+- CI took 28.1 minutes on f062f40 beside the kit's extra DRC rules, over
+  the 20 aimed at: the mutants repeat the twelve runs and 21 extra-bench
+  runs.
 - The restorer's first-window acquisition leaves these weaknesses, each
   stated in the specification (section Baseline restorer) and seen in the
   model, not in a run of the bench unless named:
