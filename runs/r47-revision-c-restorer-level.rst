@@ -179,3 +179,10 @@ Follow-up steps on the same build
 - CI on a clean clone of f062f40 (``.ci/run`` under ``env -i`` with an
   empty HOME, beside the kit's extra DRC rules): 7 passed in 28 min 5 s,
   the sign-off step 1,686 s.
+- The kit's extra DRC rules on this GDS (``signoff run
+  signoff/extra/atrium.toml --only drc --out build/so-extra-drc -j 8``,
+  from the end of the own checks, with CI beside it for its last 77
+  minutes): PASS, 863 KLayout rules and density in 11,343 s::
+
+      PASS  drc          3 of 3 items passed, 11343 s
+          note: not counted: 987 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, Pad.fR_M3, Pad.fR_M4, Pad.fR_M5, Pad.fR_TM1, Pad.fR_TM2)
