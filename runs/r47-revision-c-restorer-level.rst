@@ -181,7 +181,7 @@ Follow-up steps on the same build
   the sign-off step 1,686 s.
 - The kit's extra DRC rules on this GDS (``signoff run
   signoff/extra/atrium.toml --only drc --out build/so-extra-drc -j 8``,
-  from the end of the own checks, with CI beside it for its last 77
+  from the end of the own checks, with CI beside it for 28 of its 189
   minutes): PASS, 863 KLayout rules and density in 11,343 s::
 
       PASS  drc          3 of 3 items passed, 11343 s
