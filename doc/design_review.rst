@@ -412,6 +412,30 @@ not exist yet or has not passed.
      - sign-off clocks and slack in capture, own checks ``port-timing``,
        ``clock-tree`` and the floorplan check
      - closed (r39)
+   * - IR-13
+     - With the reset of the MBIST controller's per-SRAM fail bits removed
+       (``fail_latched <= '0`` in its reset branch), every run of the
+       continuous integration passes. Only the start of a test clears those
+       bits, so after a failed test a chip reset leaves its fail bits in
+       MBIST_STATUS. No run read MBIST_STATUS after a chip reset that
+       follows a failed test, and the bench's readback compare passes a bit
+       that the four-state simulator leaves unknown, so the same bits
+       unknown from power-up pass too.
+     - minor
+     - No RTL change. ``+test=mbist_fault`` ends with a fourth test that
+       fails the four SRAMs B (0xC0AA) and a chip reset, after which
+       MBIST_STATUS must read 0x0000. With the reset removed in a copy of
+       the RTL the run fails, reading 0x00AA; it passes on the RTL. The
+       own check ``bench-random-start`` also fails on that copy, in 9 of
+       its 12 runs, which read MBIST_STATUS after a reset from a random
+       two-state start; ``resetsweep`` passes there, since its tests clear
+       the bits before it reads them. The compare that passes unknown bits is in
+       the locked testbench and stays; the weakness is listed in the README.
+       The removed reset stands as a planted fault of the sign-off.
+     - ``+test=mbist_fault`` on the RTL (``make mbist-fault``) and as an
+       extra bench of the sign-off, ``make bench-random-start``, the
+       planted fault ``without_mbist_fail_reset``
+     - covered
 
 The surviving mutants and the weaknesses that no kept test reaches are listed
 in the README.

@@ -2724,9 +2724,16 @@ netlist share, and holds one read data bit stuck when the case selects that
 SRAM. MBIST must report channel 0 SRAM A alone (MBIST_STATUS 0xC001), then
 all nine SRAMs (0xC1FF), then pass again (0x4000), on ``mbist_fail`` and in
 MBIST_STATUS. With fault-free models an inverted operation valid in a collar
-goes unseen, and this run finds it. ``make mbist-fault`` runs it on the RTL.
-``make gate-mbist`` runs ``mbist`` and ``mbist_fault`` on the routed
-netlist, in 24 s with ``-j2``. Both pass on the current netlist.
+goes unseen, and this run finds it. After the datapath has restarted, a
+fourth test fails the four SRAMs B with a bit stuck at 0 (0xC0AA) and a chip
+reset follows: ``mbist_done`` and ``mbist_fail`` must be low during the
+reset and MBIST_STATUS must read 0x0000 after it, since ``rst_n`` clears the
+result (Atrium-PUD Interface, Test and MBIST pins). No other run reads
+MBIST_STATUS after a chip reset that follows a failed test, so only this one
+tells fail bits that the reset clears from bits that keep the last result.
+``make mbist-fault`` runs it on the RTL. ``make gate-mbist`` runs ``mbist``
+and ``mbist_fault`` on the routed netlist, in 24 s with ``-j2``. Both pass
+on the current netlist.
 
 The runs with ``+gates_open`` need ``tests/bench/gates_open.sv`` beside the
 bench. It is bound into every clock gate cell, finds its gate from its path,

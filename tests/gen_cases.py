@@ -1797,7 +1797,7 @@ def test_mbist():
 
 def test_mbist_fault():
     """needs the fault injector of tb/sram_fault.sv beside the bench"""
-    case = Case('mbist_fault', 17400, 112)
+    case = Case('mbist_fault', 22300, 112)
     preamble(case)
     rise = 700
     case.flash_at(rise)
@@ -1823,7 +1823,14 @@ def test_mbist_fault():
             for _ in range(2):
                 case.pulse(c, window_start(rise2, k) + case.rng.uniform(5, 120), case.rng.uniform(3000, 9000))
     t = final_reads(case, window_start(rise2, 6))
-    case.end(t + 100)
+
+    # rst_n clears a failed test's result: after a test that fails four SRAMs with a bit stuck at 0,
+    # MBIST_STATUS reads 0x0000 once the chip reset is released, and mbist_done and mbist_fail are low
+    done = case.mbist(t + 40, faults=0x0AA, stuck=0)
+    case.read(done + 40, am.TARGET_GLOBAL, am.GLOBAL_MBIST_STATUS)
+    release = case.pin_reset(done + 80, 200)
+    case.read(release + 20, am.TARGET_GLOBAL, am.GLOBAL_MBIST_STATUS)
+    case.end(release + 100)
     case.build()
     return case
 

@@ -270,6 +270,13 @@ Open, or known and listed:
     the window's end reads 10 LSB high);
   - with BLR_THRESHOLD 0 the baseline is stream sample 0, its noise
     included, or a pulse if the stream starts on one.
+- The bench compares a readback's data with two-state operators, so in
+  the simulator's four-state runs (`make mbist-fault`, `make gate-mbist`)
+  a readback bit that reads X passes: with the reset of the MBIST
+  controller's fail bits removed in a copy of the RTL, `config` reads
+  MBIST_STATUS as 0x0XXX and passes. The sign-off's bench, coverage and
+  mutants run two-state, where no bit is unknown. The compare lies in the
+  locked testbench and stays (Atrium-PUD Design Review, row IR-13).
 - Two drops in a row, whose left neighbour is the last dropped window's
   sample 127, are not reached by the bench (checked once by a harness
   outside the repository). The subtraction into the left neighbour after a
