@@ -286,3 +286,11 @@ fails = "bench"
 name = "without_shaper_reset_fix"
 patch = "tests/faults/without_shaper_reset_fix.patch"
 fails = "bench"
+
+# the reset of the MBIST fail bits taken out: the SRAM fault run reads the
+# last test's fail bits in MBIST_STATUS after a chip reset
+[[fault]]
+name = "without_mbist_fail_reset"
+patch = "tests/faults/without_mbist_fail_reset.patch"
+command = "make mbist-fault"
+says = "target 7 addr 04 data 00aa"
