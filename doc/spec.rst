@@ -2732,8 +2732,9 @@ result (Atrium-PUD Interface, Test and MBIST pins). No other run reads
 MBIST_STATUS after a chip reset that follows a failed test, so only this one
 tells fail bits that the reset clears from bits that keep the last result.
 ``make mbist-fault`` runs it on the RTL. ``make gate-mbist`` runs ``mbist``
-and ``mbist_fault`` on the routed netlist, in 24 s with ``-j2``. Both pass
-on the current netlist.
+and ``mbist_fault`` on the routed netlist, in 150 s with ``-j2`` and four
+threads a run (117 s and 35 s alone, on the netlist of run r48). Both pass
+on that netlist.
 
 The runs with ``+gates_open`` need ``tests/bench/gates_open.sv`` beside the
 bench. It is bound into every clock gate cell, finds its gate from its path,

@@ -13,7 +13,7 @@ core clock, with nine 512x64 SRAMs, 85 pads, full scan and memory BIST.
 <img src="doc/images/atrium_revision_b.png" width="360" alt="routed chip, revision B">
 
 The picture shows revision B's routed layout, release 1.3 (run r39);
-revision C's layout that passes the sign-off command (run r47) is
+revision C's layout that passes the sign-off command (runs r47 and r48) is
 [doc/images/atrium_revision_c.png](doc/images/atrium_revision_c.png), and
 release 1.2's [doc/images/atrium_routed.png](doc/images/atrium_routed.png).
 
@@ -25,7 +25,7 @@ release 1.2's [doc/images/atrium_routed.png](doc/images/atrium_routed.png).
 | 1.1 | mask base with spare cells and decap | commit ec56e59, `make signoff` | signed off (r18) |
 | 1.2 | metal-only change of 1.1 fixing FR-1 to FR-3 | commit 20a7212, `make signoff` (builds the 1.1 base and the change) | signed off and released (r23); change proved again in two steps (r24) |
 | 1.3 | revision B, a new full-layer base | commit 29a83dd, `make signoff SIGNOFF_FLAGS=--release` | released (r39): SIGNOFF PASS with `--release`, every own check passing but the droop estimate, which is listed; not fully signed off by the project's rule |
-| 1.4 | revision C, clock gating throughout and the datapath repairs, a new full-layer base | not yet released | in work: RTL frozen at commit 19d4b78, layouts r41 to r47; SIGNOFF PASS on r47 (not a release run) |
+| 1.4 | revision C, clock gating throughout and the datapath repairs, a new full-layer base | not yet released | in work: RTL frozen at commit 19d4b78, layouts r41 to r48; SIGNOFF PASS on r48 (not a release run) |
 
 Revision B puts the fixes of FR-1 to FR-3 into the RTL, fixes two faults
 that a functional read of the remaining units found (FR-5, a channel reset
@@ -79,11 +79,15 @@ of revision C is frozen at commit 19d4b78.
 
 ## Targets and results
 
-Two columns are given. Revision C's figures come from run r47, `make
+Two columns are given. Revision C's figures come from run r48, `make
 layout THREADS=8` and `make signoff THREADS=8 SIGNOFF_FLAGS=--record` on
-commit 8a271cf, not a release run
-([runs/r47-revision-c-restorer-level.rst](runs/r47-revision-c-restorer-level.rst)),
-with its power split by `make power-report` on the same build
+commit 491fe48, not a release run
+([runs/r48-revision-c-mbist-reset-test.rst](runs/r48-revision-c-mbist-reset-test.rst)).
+Its RTL and layout inputs are those of r47 (commit 8a271cf,
+[runs/r47-revision-c-restorer-level.rst](runs/r47-revision-c-restorer-level.rst)),
+and every figure of the design that the sign-off records or prints
+(slack, ports, power, cells, wire) is r47's; `make
+power-report` on r48's build repeats every line of r47's excerpt
 ([runs/r47-power.txt](runs/r47-power.txt)). Release 1.3's come from its release run r39: `make
 signoff SIGNOFF_FLAGS=--release` in a clean clone of commit 29a83dd, alone
 on the machine, 55 minutes, then the kit's extra DRC rules on its GDS, the
@@ -91,7 +95,7 @@ views and CI ([runs/r39-release.rst](runs/r39-release.rst)); the release
 build is byte for byte the layout of r33. Release 1.2's figures (r23) stand
 in that record.
 
-| Target | Limit | Revision C, r47 | Release 1.3, r39 |
+| Target | Limit | Revision C, r48 | Release 1.3, r39 |
 |---|---|---|---|
 | Sign-off command verdict | SIGNOFF PASS | SIGNOFF PASS, 30 checks, record taken (not a release run) | SIGNOFF PASS with `--release`, 31 checks, record 20 of 20 |
 | Own checks | all pass | all pass but the droop estimate | all pass but the droop estimate (listed in `signoff/pending`) |
@@ -112,14 +116,14 @@ in that record.
 | Supply current density at 1.25 times flash-burst power | under 50% of the LEF DC limit | 0.518 of the half | 0.590 of the half |
 | Supply droop within a cycle (own estimate) | 5% of VDD in every tile | **missed**: 56 of 64 tiles over, worst 31.87% (tile 1,0); whole core 10.49% | **missed**: 58 of 64 tiles over, worst 69.3%; whole core 17.0%, rows all decap 6.7% |
 | DRC (main and density rules) and LVS of the sealed, filled GDS | clean | clean | clean |
-| DRC with the kit's extra rules, run on their own | clean | clean, 863 rules, on r47's GDS (189 min with 8 jobs, CI beside it for 28 of them) | clean, 863 rules, on the release GDS |
-| Equivalence of the routed netlist with the RTL | proved | proved, 25 s | proved, 15 s |
-| Testbench: twelve runs, the repair runs and the planted faults | all pass, each fault caught | all pass; 8 of 8 faults caught | all pass; 8 of 8 faults caught |
+| DRC with the kit's extra rules, run on their own | clean | clean, 863 rules, on r47's GDS (189 min with 8 jobs, CI beside it for 28 of them); not run on r48's GDS | clean, 863 rules, on the release GDS |
+| Equivalence of the routed netlist with the RTL | proved | proved, 20 s | proved, 15 s |
+| Testbench: twelve runs, the repair runs and the planted faults | all pass, each fault caught | all pass; 9 of 9 faults caught | all pass; 8 of 8 faults caught |
 | Mutants: all / control logic | 26 of 30 / 14 of 20 | 90% / 100% (27 of 30, 20 of 20, extra benches counted; 83.3% / 85.0% by the design's own bench alone) | 96.7% / 95% (29 of 30, 19 of 20; at a release the SRAM fault run does not count) |
 | Coverage: lines / branches | 90% / 90% | 99.7% / 98.9% (99.6% / 98.7% by the design's own bench alone) | 99.5% / 98.7% |
 | Cells | about 81,000 planned, 162,000 ceiling | 88,822 synthesized, 113,677 placed | 81,286 synthesized, 101,858 placed |
 | Die area (outline goal) | at most 9.01 mm2 | 8.988 mm2, core held at 2,237.76 um, 55.8% at the start | 8.988 mm2, core held at 2,237.76 um |
-| CI on a clean clone (`.ci/run`) | about 20 min | 7 passed in 28 min 5 s (commit f062f40, empty HOME under env -i, beside the kit's extra DRC rules on r47's GDS; the sign-off step 28.1 min, most of it mutants over the twelve runs and 21 extra-bench runs) | 6 passed in 5 min 7 s (commit 29a83dd, empty HOME under env -i) |
+| CI on a clean clone (`.ci/run`) | about 20 min | 7 passed in 19 min 13 s (commit 491fe48, empty HOME under env -i, `make power-report` beside it for 15 of them; the sign-off step 19.2 min, most of it mutants over the twelve runs and 21 extra-bench runs) | 6 passed in 5 min 7 s (commit 29a83dd, empty HOME under env -i) |
 
 ## What is closed and what is open
 
@@ -188,6 +192,16 @@ passes (0.164 ns) and the sign-off command gives SIGNOFF PASS with 30
 checks. The pin map gives revision C's chains, and the `adc_clk` test
 tree keeps 0.093 ns to its bound at fast.
 
+Closed in r48 (commits d378eaa and 491fe48): `rst_n` clears the MBIST
+result, and a run now shows it. The SRAM fault run `mbist_fault` ends with
+a test that fails the four SRAMs B and a chip reset, after which
+MBIST_STATUS must read 0x0000; no run read MBIST_STATUS after a chip reset
+that followed a failed test, so with the reset of the controller's fail
+bits removed every CI test passed. On that fault the run now fails,
+reading 0x00AA, and the fault stands as the sign-off's planted fault
+`without_mbist_fail_reset` (Atrium-PUD Design Review, row IR-13). The RTL
+is unchanged.
+
 Closed with the restorer's first-window acquisition (commits 3fbfd79 and
 19d4b78, runs r46 and r47): a dip, a low start or an undershoot in a
 stream's first window no longer sets the baseline, and a pulse or its tail
@@ -201,25 +215,25 @@ sign-off's extraction.
 
 Open, or known and listed:
 
-- Revision C passes the sign-off command (r47, with `--record`, not a
+- Revision C passes the sign-off command (r48, with `--record`, not a
   release run), but is not signed off by the project's rule, since the
   droop estimate fails, and is not released: its release run on a clean
   clone is still to be made.
-- The droop estimate on revision C (r47): worst tile 1,0 at 31.87%, whole
+- The droop estimate on revision C (r48, as r47): worst tile 1,0 at 31.87%, whole
   core 10.49%, 56 of 64 tiles over (R13-5). The budget stays listed as
   missed.
-- Setup at slow in func is 0.287 ns (r47), so the margin that the
+- Setup at slow in func is 0.287 ns (r48), so the margin that the
   specification's droop argument asks for (0.83 ns plus 0.07 ns of static
   drop) is not there. The worst path runs through the restorer's level
   rule, from the sample register to the step register, in one core cycle.
-- The worst supply current density is 0.518 of half the limit (r47, a
+- The worst supply current density is 0.518 of half the limit (r48, a
   Metal1 VSS rail at (689.11, 669.06)); it passes.
 - The sign-off's `rtl` check rests 745 of 47,761 compare points (the
   engines' phase and gain registers among them) on 20,000 random cycles
   rather than a proof. The routed netlist is proved equal to the RTL by the
-  equivalence checker (`make equiv-final`, 25 s on r47), with `scan_en` and
+  equivalence checker (`make equiv-final`, 20 s on r48), with `scan_en` and
   `test_mode` held low.
-- Three lockup latches of r47 follow spare flops (`spare_48_flop_adc_1`
+- Three lockup latches of r48 follow spare flops (`spare_48_flop_adc_1`
   ahead of `scan_lockup_3_1`, `spare_05_flop_adc_0` ahead of
   `scan_lockup_6_1` and `spare_07_flop_adc_0` ahead of `scan_lockup_7_1`).
   A metal change that takes one of these spares into use with a live reset
@@ -236,10 +250,11 @@ Open, or known and listed:
 - The design's bench takes at most twelve runs, so the nine repair runs
   stand as an extra bench, which counts for coverage and mutants in CI but
   not at a release. The twelve runs alone do not reach the restorer's
-  level rule, and catch 17 of the 20 control mutants (85.0%, r47).
-- CI took 28.1 minutes on f062f40 beside the kit's extra DRC rules, over
-  the 20 aimed at: the mutants repeat the twelve runs and 21 extra-bench
-  runs.
+  level rule, and catch 17 of the 20 control mutants (85.0%, r48).
+- CI took 19.2 minutes on 491fe48 with `make power-report` beside it,
+  within the 20 aimed at, and 28.1 minutes on f062f40 beside the kit's
+  extra DRC rules: the mutants repeat the twelve runs and 21 extra-bench
+  runs, so the margin is small.
 - The restorer's first-window acquisition leaves these weaknesses, each
   stated in the specification (section Baseline restorer) and seen in the
   model, not in a run of the bench unless named:
