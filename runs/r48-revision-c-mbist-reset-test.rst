@@ -49,7 +49,8 @@ count), cell area, wire length (6.26 m), setup +0.287 ns and hold +0.078
 ns, port skew, power 67.122 mW, IR drop, and every group of the own port
 timing check. The ECO stage again placed 258 delays ahead of input port
 endpoints with 4 short of the flow's 0.25 ns. The GDS differs from r47's in
-its bytes: it carries the date it was written. The kit's extra DRC rules
+its bytes; it carries the date it was written, and r47's GDS was no longer
+at hand to compare the rest. The kit's extra DRC rules
 were not run on r48's GDS; they passed on r47's.
 
 Mutants and coverage are those of r47: the longer ``mbist_fault`` run
