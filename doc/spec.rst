@@ -286,9 +286,38 @@ dead band at any BLR_SHIFT. Without r a floored step would leave a dead band
 of 2^(n-8) LSB above b (16 LSB at BLR_SHIFT 12), which noise alone drives
 downwards, and a rounded step one of half that width.
 
+In every window a signal that comes to rest BLR_THRESHOLD or more from b
+loads b. With T = BLR_THRESHOLD, the restorer counts w, the samples in a
+row T or more from b on one side (a = 1 above b, a = 0 below) that lie
+within T of the first of them, z; a sample at full scale (16383) is never
+counted. Each sample, ahead of the rules below, gives::
+
+    if |y| < T or x == 16383:                        w = 0
+    elif w > 0 and (y > 0) == a and |x - z| < T:     w = min(w + 1, 64)
+    else:                                            w = 1,  z = x,  a = (y > 0)
+    settled = (w == 64) and (a == 0 or x >= z)
+
+A settled sample loads b with x << 8 and r with 0 and gives y = 0 (a
+settled run). From window 1 on, a settled sample loads b, a sample within
+T tracks it by the first rule of this section, and no other sample moves
+it. No pulse stays 64 samples within T of one level, the samples of a
+falling tail end below the first sample of their run, and a pulse that the
+ADC clips at full scale counts nothing, so a settled run is a signal that
+has come to rest T or more from b: the end of a tail or of a clipped pulse
+that window 0 left b on, a low start or a dip that outlasts window 0, or a
+step of the input's baseline. b is loaded 64 samples after the signal has
+come to rest, and pulses before that read against the old b. A pulse
+within those 64 samples starts the run again, so pulses less than about 64
+samples and their width apart hold the old b until a gap of that length
+comes. A run below b on a signal that still falls loads b above its final
+level, and later runs load it again until b lies within T of that level,
+which b then follows at the full BLR_SHIFT. w (7 bits), z (14 bits) and a
+(one bit) are clocked on every sample.
+
 Window 0 of a stream (stream samples 0 to 127) acquires the baseline. Stream
 sample 0 loads b with x << 8 and r with 0 and gives y = 0, whatever
-BLR_THRESHOLD is. A load also sets the counts of the acquisition: k = 1,
+BLR_THRESHOLD is. A load, settled or not, also sets w = 0 and the counts
+of the acquisition: k = 1,
 the support of b (samples within BLR_THRESHOLD of b less those beyond it,
 the loading sample counted within); m = 0, the samples averaged into b; c =
 1, the samples in a row within BLR_THRESHOLD of b; u = 0, the samples in a
@@ -298,12 +327,14 @@ With T = BLR_THRESHOLD, each later sample of window 0 gives y as above, and
 then::
 
     if |y| >= T:
-        if y < 0:                        u = 0
+        if y < 0 or x == 16383:          u = 0
         elif u > 0 and |x - v| < T:      u = min(u + 1, 12)
         else:                            u = 1,  v = x
         if y < 0 and k == 0 and |x - x[-1]| < T:
             load b with x (y = 0), as sample 0 does
         elif u == 12 and x >= x[-4] >= x[-8]:
+            load b with x (y = 0), as sample 0 does
+        elif settled:
             load b with x (y = 0), as sample 0 does
         else:
             k = max(k - 1, 0),  c = 0,  f = 1
@@ -326,8 +357,8 @@ counted, and no finer than 2^-BLR_SHIFT. From the first sample T or more
 from b on, window 0 steps b with the full BLR_SHIFT, as later windows do,
 until the next load: the tail of a pulse and the recovery from a dip that
 come back into the band then move b no more than they would later. From
-window 1 on only the first rule of this section applies, and no sample T
-or more from b moves it.
+window 1 on only the first rule of this section and the settled run
+apply.
 
 In window 0 a sample T or more from b moves b only by a load. Below b it
 loads b when such samples outnumber those within T since the last load (k
@@ -336,15 +367,18 @@ baseline before it loads nothing, and a stream that starts on a pulse
 follows the pulse down by loads. These loads lag a falling tail by up to
 2T, so a tail that still lies far above the baseline near the end of
 window 0, such as a preamplifier's, can leave b T or more above the signal
-at the end of window 0, and then no sample moves b until the channel is
-reset.
+at the end of window 0. The settled run then loads b once the tail has
+come to rest, and the pulses before that load read low by the
+difference.
 
 Above b a sample loads b when it ends a level: twelve samples in a row T
 or more above b, each within T of the first of them, with this sample no
 lower than the one four before and that one no lower than the one eight
 before. A level thus takes over from a low start, a long dip or an
 undershoot, whatever the support of b, and the latest one in window 0
-holds; a level that begins after stream sample 116 is not reached. The
+holds; a level that begins after stream sample 116 is left to the
+settled run. A sample at full scale neither begins nor extends a level, so
+a pulse that the ADC clips for twelve samples or more loads nothing. The
 tail of a pulse, a preamplifier's included, falls and loads nothing. So
 does a pulse that piles up on the tail of another: its rise leaves the
 band of the level's first sample, or the tail has fallen between the
@@ -2612,7 +2646,7 @@ and take 11.5 s of simulator time. Figures are from the RTL of release 1.2
      - engines waiting for credit, dropped windows, a commit whose tagged
        window is dropped, records built 13 windows late after three short
        flashes of which one counts
-     - 744 records, 5 restarts after drops
+     - 748 records, 5 restarts after drops
    * - ``linkreset``
      - link transmitter reset with ``link_out_ready`` held low at each beat
        and with random ready, LINK_DISCARDS exact. An MBIST start one core
@@ -2624,7 +2658,7 @@ and take 11.5 s of simulator time. Figures are from the RTL of release 1.2
        mid-traffic, each channel soft reset alone and all soft resets
        together, each followed by a write and a commit, and a channel soft
        reset and a chip reset that end while ``flash_gate`` is high
-     - 310 records
+     - 320 records
    * - ``resetsweep``
      - resets in each cycle of the transfers between clocks (Resets, below).
        24 channel soft resets and 20 MBIST starts across an engine switch,
@@ -2699,6 +2733,29 @@ but not at a release. Each fails on the RTL before its repair.
        channel of the same shift without it; the 16 later pulses read
        within 1 LSB of that channel's
      - 70
+   * - ``blr_tailstart``
+     - streams that start 2, 5 and 25 samples after the peak of a
+       preamplifier pulse of 12,942, 8,422 and 3,000 LSB with a time
+       constant of 40 samples, and one on the flat baseline; the tail of
+       the first still lies 554 LSB above the baseline on stream sample
+       127. The 33 pulses from stream sample 600 on read within 3 LSB of
+       their height on every channel (section Baseline restorer)
+     - 132
+   * - ``blr_clip``
+     - a preamplifier pulse of 30,923, 16,000 and 10,000 LSB with a time
+       constant of 40 samples on stream samples 89, 50 and 60, which the
+       ADC holds at full scale for 31, 4 and no samples, and a channel
+       without it; the 31 pulses from stream sample 800 on read within
+       3 LSB of their height on every channel
+     - 136
+   * - ``blr_settle``
+     - with noise, a stream that starts on a level 400 LSB low held to
+       stream sample 199, a dip of 400 LSB over stream samples 30 to 299,
+       and steps of the baseline by +400 and -400 LSB on stream samples
+       260 and 330 that last; the 33 pulses from stream sample 600 on read
+       within 10 LSB of their height (the noise spreads them by up to
+       8 LSB)
+     - 132
    * - ``blr_shift``
      - BLR_SHIFT 6, 9, 12 and 15 on a baseline a fraction of an LSB above
        an integer and a step below BLR_THRESHOLD (the step's remainder)

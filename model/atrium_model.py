@@ -31,6 +31,8 @@ ACQUIRE_GUARD = 4
 ACQUIRE_HISTORY = 8
 ACQUIRE_LEVEL_RUN = 12
 ACQUIRE_COUNT_MAX = 127
+SETTLE_RUN = 64
+FULL_SCALE = 16383
 
 GLOBAL_ID = 0x00
 GLOBAL_SOFT_RESET = 0x01
@@ -118,7 +120,7 @@ def window_reached(window, tag):
 
 
 def baseline_step(state, x, threshold, shift, acquiring=False):
-    """one sample of the restorer; state is (b, r, k, m, c, h, u, v, f), returns (y, state')
+    """one sample of the restorer; state is (b, r, k, m, c, h, u, v, f, w, z, g), returns (y, state')
 
     b and r are the baseline and the remainder of its step. In a stream's
     first window (acquiring) k counts the samples within threshold of b less
@@ -127,13 +129,27 @@ def baseline_step(state, x, threshold, shift, acquiring=False):
     counts the samples in a row threshold or more above b that lie within
     threshold of the first of them, v; f is set by a sample threshold or more
     from b since the load; h holds the last ACQUIRE_HISTORY samples, the
-    newest first."""
-    b, r, k, m, c, h, u, v, f = state
+    newest first. In every window w counts the samples in a row threshold or
+    more from b on one side, g (above), that lie within threshold of the
+    first of them, z."""
+    b, r, k, m, c, h, u, v, f, w, z, g = state
     y = x - (b >> 8)
     inside = abs(y) < threshold
+    clipped = x == FULL_SCALE
+    # a settled run: SETTLE_RUN samples in a row threshold or more from b on
+    # one side, each within threshold of the first of them and none at full
+    # scale, ending no lower than the first when above b, loads b in any
+    # window, since no pulse stays so long and so flat
+    if inside or clipped:
+        w = 0
+    elif w > 0 and (y > 0) == g and abs(x - z) < threshold:
+        w = min(w + 1, SETTLE_RUN)
+    else:
+        w, z, g = 1, x, y > 0
+    settled = w == SETTLE_RUN and (not g or x >= z)
     if acquiring:
         if not inside:
-            if y < 0:
+            if y < 0 or clipped:
                 u = 0
             elif u > 0 and abs(x - v) < threshold:
                 u = min(u + 1, ACQUIRE_LEVEL_RUN)
@@ -147,7 +163,10 @@ def baseline_step(state, x, threshold, shift, acquiring=False):
             if u == ACQUIRE_LEVEL_RUN and x >= h[ACQUIRE_GUARD - 1] >= h[-1]:
                 # a level above b: ACQUIRE_LEVEL_RUN samples in a row lie
                 # threshold or more above b and within threshold of the first
-                # of them, and the samples four and eight before do not fall
+                # of them, none at full scale, and the samples four and eight
+                # before do not fall
+                return 0, baseline_load(x, h)
+            if settled:
                 return 0, baseline_load(x, h)
             k, c, f = max(k - 1, 0), 0, 1
         else:
@@ -162,21 +181,24 @@ def baseline_step(state, x, threshold, shift, acquiring=False):
                 r = total - (step << n)
                 b = b + step
                 m = min(m + 1, ACQUIRE_COUNT_MAX)
-        return y, (b, r, k, m, c, (x,) + h[:-1], u, v, f)
+        return y, (b, r, k, m, c, (x,) + h[:-1], u, v, f, w, z, g)
+    if settled:
+        # after window 0 the acquisition's state is not clocked
+        return 0, (x << 8, 0, k, m, c, h, u, v, f, 0, z, g)
     if inside:
         total = (x << 8) - b + r
         step = total >> shift
         r = total - (step << shift)
         b = b + step
-    return y, (b, r, k, m, c, h, u, v, f)
+    return y, (b, r, k, m, c, h, u, v, f, w, z, g)
 
 
-def baseline_load(x, h):
+def baseline_load(x, h, z=0, g=False):
     """the state after a load of the baseline with x"""
-    return (x << 8, 0, 1, 0, 1, (x,) + h[:-1], 0, 0, 0)
+    return (x << 8, 0, 1, 0, 1, (x,) + h[:-1], 0, 0, 0, 0, z, g)
 
 
-BASELINE_RESET = (0, 0, 0, 0, 0, (0,) * 8, 0, 0, 0)
+BASELINE_RESET = (0, 0, 0, 0, 0, (0,) * 8, 0, 0, 0, 0, 0, False)
 
 
 def section_step(state, x, zero_c, zero_k, pole_c, pole_k):

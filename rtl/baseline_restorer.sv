@@ -14,13 +14,15 @@ module baseline_restorer (
 );
 
   // samples on each side of an averaged first-window sample, samples kept,
-  // samples in a row that make a level above the baseline, and the
-  // saturation of the first window's counts
+  // samples in a row that make a level above the baseline, the saturation
+  // of the first window's counts, and samples in a row that make a settled
+  // run in any window
   localparam int GUARD = 4;
   localparam int HISTORY = 2 * GUARD;
   localparam logic [3:0] GUARD_RUN = 4'(2 * GUARD + 1);
   localparam logic [3:0] LEVEL_RUN = 4'd12;
   localparam logic [6:0] COUNT_MAX = 7'd127;
+  localparam logic [6:0] SETTLE_RUN = 7'd64;
 
   // baseline, Q14.8; the top bit holds the excess that a remainder kept
   // across a switch to a smaller shift can add above full scale
@@ -42,6 +44,13 @@ module baseline_restorer (
   logic        departed;
   logic [13:0] history [HISTORY];
 
+  // in every window: samples in a row threshold or more from the baseline
+  // on one side and within threshold of the first of them (the settled
+  // run), that first sample, and the side
+  logic [6:0]  settle_run;
+  logic [13:0] settle_start;
+  logic        settle_above;
+
   // restored sample and tracking step
   logic               acquire;
   logic signed [15:0] difference;
@@ -58,14 +67,24 @@ module baseline_restorer (
   logic               reload_below;
   logic               reload_above;
   logic               reload;
+  logic               clipped;
+  logic signed [14:0] settle_change;
+  logic        [14:0] settle_change_magnitude;
+  logic               settle_holds;
+  logic        [6:0]  settle_next;
+  logic               settled;
   logic               average;
   logic               load;
   logic               track;
   logic        [2:0]  average_shift;
+  logic        [3:0]  average_step_shift;
   logic        [3:0]  step_shift;
-  logic        [13:0] source;
-  logic signed [23:0] error;
+  logic signed [23:0] load_step;
+  logic signed [23:0] sample_sum;
+  logic signed [23:0] average_sum;
   logic signed [23:0] sum;
+  logic signed [23:0] tracking_step;
+  logic        [14:0] tracking_remainder;
   logic signed [23:0] step;
   logic        [14:0] remainder_next;
   logic signed [23:0] step_q;
@@ -83,9 +102,11 @@ module baseline_restorer (
   // a sample threshold or more above the baseline extends the level that
   // the samples before it began if it lies within threshold of its start,
   // and begins one otherwise
+  // a sample at full scale neither begins nor extends a level or a settled run
+  assign clipped = &in_x;
   assign above = ~near & ~difference[15];
   assign level_holds = (level != '0) & (level_change_magnitude < {1'b0, threshold});
-  assign level_next = ~above ? 4'd0 : ~level_holds ? 4'd1 : (level == LEVEL_RUN) ? level : level + 4'd1;
+  assign level_next = (~above | clipped) ? 4'd0 : ~level_holds ? 4'd1 : (level == LEVEL_RUN) ? level : level + 4'd1;
   assign rising = (in_x >= history[GUARD-1]) & (history[GUARD-1] >= history[HISTORY-1]);
 
   // the first streamed sample loads the baseline with itself, and so does a
@@ -97,7 +118,22 @@ module baseline_restorer (
   // from the old baseline with the remainder dropped
   assign reload_below = ~near & difference[15] & (support == '0) & (change_magnitude < {1'b0, threshold});
   assign reload_above = above & (level_next == LEVEL_RUN) & rising;
-  assign reload = acquire & ~in_first & (reload_below | reload_above);
+
+  // in any window a sample threshold or more from the baseline extends the
+  // settled run that the samples before it began on its side if it lies
+  // within threshold of its start, and begins one otherwise; it loads the
+  // baseline when it completes a run of SETTLE_RUN samples, and lies no
+  // lower than the run's start if above the baseline
+  assign settle_change = signed'({1'b0, in_x}) - signed'({1'b0, settle_start});
+  assign settle_change_magnitude = settle_change[14] ? 15'(-settle_change) : 15'(settle_change);
+  assign settle_holds = (settle_run != '0) & (above == settle_above)
+                      & (settle_change_magnitude < {1'b0, threshold});
+  assign settle_next = (near | clipped) ? 7'd0
+                     : ~settle_holds ? 7'd1
+                     : (settle_run == SETTLE_RUN) ? settle_run : settle_run + 7'd1;
+  assign settled = (settle_next == SETTLE_RUN) & (~above | ~settle_change[14]);
+
+  assign reload = ~in_first & ((acquire & (reload_below | reload_above)) | settled);
   assign load = in_first | reload;
 
   // in the first window the sample GUARD ago steps the baseline once it and
@@ -114,13 +150,22 @@ module baseline_restorer (
     end
   end
 
-  assign step_shift = load ? 4'd0
-                    : (average && !departed && shift > {1'b0, average_shift}) ? {1'b0, average_shift} : shift;
-  assign source = average ? history[GUARD-1] : in_x;
-  assign error = signed'({2'b00, source, 8'h00}) - signed'({1'b0, baseline});
-  assign sum = error + (load ? 24'sd0 : signed'({9'd0, remainder}));
-  assign step = sum >>> step_shift;
-  assign remainder_next = 15'(sum) & ~(15'h7fff << step_shift);
+  // the sums of an average (the sample GUARD ago) and of tracking (this
+  // sample) are formed side by side, so that the sample's distance from the
+  // baseline only selects a sum and its shift, and the load's conditions
+  // select last: a load, never an average, steps the baseline by the
+  // sample's whole error and clears the remainder
+  assign average_step_shift = (!departed && shift > {1'b0, average_shift}) ? {1'b0, average_shift} : shift;
+  assign load_step = signed'({2'b00, in_x, 8'h00}) - signed'({1'b0, baseline});
+  assign sample_sum = load_step + signed'({9'd0, remainder});
+  assign average_sum = signed'({2'b00, history[GUARD-1], 8'h00}) - signed'({1'b0, baseline})
+                     + signed'({9'd0, remainder});
+  assign sum = average ? average_sum : sample_sum;
+  assign step_shift = average ? average_step_shift : shift;
+  assign tracking_step = sum >>> step_shift;
+  assign tracking_remainder = 15'(sum) & ~(15'h7fff << step_shift);
+  assign step = load ? load_step : tracking_step;
+  assign remainder_next = load ? '0 : tracking_remainder;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -153,6 +198,21 @@ module baseline_restorer (
       out_window_first <= in_window_first;
       step_q <= step;
       acquiring <= acquire;
+    end
+  end
+
+  // settled run, clocked on each sample; a load ends it
+  always_ff @(posedge sample_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settle_run <= '0;
+      settle_start <= '0;
+      settle_above <= 1'b0;
+    end else if (in_valid) begin
+      settle_run <= load ? 7'd0 : settle_next;
+      if (!near && !clipped && !settle_holds) begin
+        settle_start <= in_x;
+        settle_above <= above;
+      end
     end
   end
 

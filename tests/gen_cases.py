@@ -2529,6 +2529,121 @@ def test_blr_tail():
             raise SystemExit(f'{case.name}: ch{c} reads {wrong[:8]} against ch{c + 1}')
     return case
 
+def preamp_tail(tau):
+    """a preamplifier pulse without rise: its peak on t = 0 and a decay of time constant tau"""
+    return lambda t: math.exp(-t / tau) if t >= 0 else 0.0
+
+
+def blr_isolated(case, c, positions, height, limit, rise):
+    """every pulse at positions gives one record within limit LSB of height, and none comes between
+    the samples before the first of them and the last"""
+    records = [r for r in blr_records(case, c) if rise + r['ts'] >= positions[0] - 20]
+    wrong = [(k, r['P']) for k, r in enumerate(records) if abs(r['P'] - height) > limit]
+    if wrong or len(records) != len(positions):
+        raise SystemExit(f'{case.name}: ch{c} gives {len(records)} records for {len(positions)} pulses, '
+                         f'amplitudes {wrong[:8]} far from {height}')
+
+
+def test_blr_tailstart():
+    case = Case('blr_tailstart', 4900, 120)
+    case.shape = gaussian_shape(BLR_SIGMA)
+    level, height = 2000, 2000
+    rise = 500
+    case.set_baseline(0, [level] * 4)
+    case.noise = [[0] * 256 for _ in range(4)]
+
+    template, fields = blr_engine(600)
+    case.configure(60, am.TARGET_ALL, fields, template)
+    case.flash_at(rise)
+    case.ready(0, READY_HIGH)
+
+    # the stream starts a samples after the peak of a preamplifier pulse of height H with a time
+    # constant of 40 samples: ch0 H 12942 and a = 2, whose tail still lies 554 LSB above the
+    # baseline on stream sample 127, ch1 H 8422 and a = 5, ch2 H 3000 and a = 25; ch3 carries none
+    for c, (h, a) in enumerate(((12942, 2), (8422, 5), (3000, 25))):
+        case.pulse(c, rise - a, h, preamp_tail(40.0))
+    positions = [rise + 600 + 100 * k for k in range(33)]
+    for t in positions:
+        for c in range(4):
+            case.pulse(c, t, height)
+    final_reads(case, positions[-1] + 2 * WINDOW)
+    case.end(positions[-1] + 4 * WINDOW)
+    case.build()
+
+    # the tail has fallen below 0.01 LSB before the first of the later pulses, and every one of them
+    # reads as on the channel without a tail
+    for c in range(4):
+        blr_isolated(case, c, positions, height, 3, rise)
+    return case
+
+
+def test_blr_clip():
+    case = Case('blr_clip', 4900, 121)
+    case.shape = gaussian_shape(BLR_SIGMA)
+    level, height = 2000, 2000
+    rise = 500
+    case.set_baseline(0, [level] * 4)
+    case.noise = [[0] * 256 for _ in range(4)]
+
+    template, fields = blr_engine(600)
+    case.configure(60, am.TARGET_ALL, fields, template)
+    case.flash_at(rise)
+    case.ready(0, READY_HIGH)
+
+    # a preamplifier pulse of height H with a time constant of 40 samples on stream sample p of
+    # window 0, which the ADC clips at full scale: ch0 H 30923 on p = 89, held at 16383 for 31
+    # samples, ch1 H 16000 on p = 50, held for 4, ch2 H 10000 on p = 60, not clipped; ch3 none
+    for c, (h, p) in enumerate(((30923, 89), (16000, 50), (10000, 60))):
+        case.pulse(c, rise + p, h, preamp_tail(40.0))
+    positions = [rise + 800 + 100 * k for k in range(31)]
+    for t in positions:
+        for c in range(4):
+            case.pulse(c, t, height)
+    final_reads(case, positions[-1] + 2 * WINDOW)
+    case.end(positions[-1] + 4 * WINDOW)
+    case.build()
+
+    clipped = sum(1 for v in case.values[0][rise:rise + WINDOW] if v == 16383)
+    if clipped < 12:
+        raise SystemExit(f'{case.name}: ch0 holds full scale for {clipped} samples of window 0')
+    for c in range(4):
+        blr_isolated(case, c, positions, height, 3, rise)
+    return case
+
+
+def test_blr_settle():
+    case = Case('blr_settle', 4900, 122)
+    case.shape = gaussian_shape(BLR_SIGMA)
+    level, height, low = 2000, 2000, 1600
+    rise = 500
+    case.set_baseline(0, [level] * 4)
+
+    template, fields = blr_engine(600)
+    case.configure(60, am.TARGET_ALL, fields, template)
+    case.flash_at(rise)
+    case.ready(0, READY_HIGH)
+
+    # the signal settles BLR_THRESHOLD or more from the baseline after window 0: ch0 starts on a low
+    # level held to stream sample 199, ch1 dips to it on stream samples 30 to 299, ch2 steps up by
+    # 400 on stream sample 260 and ch3 down by 400 on stream sample 330 for good, with noise
+    case.pulse(0, rise - 3, low - level, box_shape(203))
+    case.pulse(1, rise + 30, low - level, box_shape(270))
+    case.pulse(2, rise + 260, 400, box_shape(10000))
+    case.pulse(3, rise + 330, -400, box_shape(10000))
+    positions = [rise + 600 + 100 * k for k in range(33)]
+    for t in positions:
+        for c in range(4):
+            case.pulse(c, t, height)
+    final_reads(case, positions[-1] + 2 * WINDOW)
+    case.end(positions[-1] + 4 * WINDOW)
+    case.build()
+
+    # the noise of 2 LSB spreads the readings by up to 8 LSB on a channel without a step
+    for c in range(4):
+        blr_isolated(case, c, positions, height, 10, rise)
+    return case
+
+
 TESTS = {
     'workload': test_workload,
     'overload': test_overload,
@@ -2552,6 +2667,9 @@ TESTS = {
     'blr_window': test_blr_window,
     'blr_level': test_blr_level,
     'blr_tail': test_blr_tail,
+    'blr_tailstart': test_blr_tailstart,
+    'blr_clip': test_blr_clip,
+    'blr_settle': test_blr_settle,
 }
 
 
