@@ -2725,8 +2725,11 @@ but not at a release. Each fails on the RTL before its repair.
        over stream samples 30 to 89; the 36 later pulses on each channel
        read within 3 LSB of their height, and on the undershoot's channel the first two
        within 12 LSB, since the undershoot is still 35 LSB deep at the end
-       of window 0 (section Baseline restorer)
-     - 144
+       of window 0 (section Baseline restorer). The channel whose low start
+       ends on stream sample 8 also carries a pulse on stream sample 40,
+       which reads within 3 LSB once the level has loaded the baseline on
+       stream sample 20, 52 samples before a settled run would
+     - 145
    * - ``blr_tail``
      - a pulse with a tail that decays by 0.9 a sample on stream sample 20
        at BLR_SHIFT 12 and on stream sample 40 at BLR_SHIFT 15, against a

@@ -2471,6 +2471,12 @@ def test_blr_level():
     for t in positions:
         for c in range(4):
             case.pulse(c, t, height)
+    # ch3 also carries a pulse on stream sample 40, after its level has loaded the baseline on stream
+    # sample 20 and before a settled run could (stream sample 72)
+    early = {3: [rise + 40]}
+    for c, times in early.items():
+        for t in times:
+            case.pulse(c, t, height)
     final_reads(case, positions[-1] + 2 * WINDOW)
     case.end(positions[-1] + 4 * WINDOW)
     case.build()
@@ -2480,10 +2486,11 @@ def test_blr_level():
     # the first pulses up to 12 LSB high
     for c in range(4):
         records = blr_records(case, c)
+        expected = len(early.get(c, [])) + len(positions)
         wrong = [(k, r['P']) for k, r in enumerate(records)
                  if abs(r['P'] - height) > (12 if c == 1 and k < 2 else 3)]
-        if wrong or len(records) != len(positions):
-            raise SystemExit(f'{case.name}: ch{c} gives {len(records)} records for {len(positions)} pulses, '
+        if wrong or len(records) != expected:
+            raise SystemExit(f'{case.name}: ch{c} gives {len(records)} records for {expected} pulses, '
                              f'amplitudes {wrong[:8]} far from {height}')
     return case
 
