@@ -2260,7 +2260,7 @@ Every spare is in the final netlist, in LVS and in the views.
 RTL freeze
 ==========
 
-The RTL of revision C is frozen at commit 19d4b78. The freeze of revision B
+The RTL of revision C is frozen at commit becf293. The freeze of revision B
 was lifted for two reasons only: clock gating throughout (Atrium-PUD Design
 Review, row R13-1, and section Clock gating) and the activity of the SRAMs
 and the data paths (row P14-3). A window's last pass no longer writes SRAM
@@ -2279,7 +2279,11 @@ the claimed look-ahead samples, and the left neighbour after a drop; and
 twice more for the restorer's acquisition in a stream's first window, which
 a dip, a low start or an undershoot could set too low and a pulse or its
 tail lift (runs ``blr_dip``, ``blr_window``, ``blr_level`` and
-``blr_tail``). The RTL of revision B stays at commit 8a49cef, from which
+``blr_tail``); and once more for a baseline that window 0 leaves
+BLR_THRESHOLD or more from a signal that then comes to rest, on the tail
+of a preamplifier pulse, on a clipped pulse, or on a low start or a dip
+that outlasts window 0, which no later sample moved (runs
+``blr_tailstart``, ``blr_clip`` and ``blr_settle``). The RTL of revision B stays at commit 8a49cef, from which
 release 1.3 is built.
 
 The RTL of revision B was frozen at commit 8a49cef. Release 1.1 froze it
