@@ -791,7 +791,7 @@ source $flow_dir/modes.tcl
 estimate_parasitics -placement
 report_scenes tree
 set hold_margin 0.05
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 puts "bands: [join_bands] placed cells joined"
 detailed_placement

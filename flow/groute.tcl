@@ -91,13 +91,13 @@ global_route -verbose
 estimate_parasitics -global_routing
 report_scenes global
 
-# repair on the routed wires, of setup only where it fails, since the
-# repair otherwise sizes the whole design for area; the routes of the cells
-# that it touches follow
+# repair on the routed wires, of setup only where it misses the margin,
+# since the repair otherwise sizes the whole design for area; the routes of
+# the cells that it touches follow
 global_route -start_incremental
 set setup_slack [tcl::mathfunc::min {*}[lmap scene $scenes {worst_slack -max -scene $scene}]]
-if {$setup_slack < 0.0} {
-    repair_timing -setup
+if {$setup_slack < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin
 }
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 puts "bands: [join_bands] placed cells joined"

@@ -169,6 +169,13 @@ set link_hold_margin 0.35
 # setup and hold that each ADC input group keeps in func and mbist
 set adc_port_margin 0.5
 
+# setup: the slack that the repairs after the clock trees and after the
+# global route aim at, above the sign-off's floor of 0; the sections'
+# pole and zero products, left unrepaired, kept 0.649 ns on r44 and
+# 0.576 ns on r46 at slow, and the restorer's change may not take the
+# design's worst below the latter
+set setup_margin 0.7
+
 # in shift and capture, the mean clock arrival of each tree's rising-edge
 # registers against the core_clk registers'
 set test_tree_offset_max 0.15
