@@ -951,14 +951,15 @@ to 16 saved 4,204 cells. The chip is built at 16, the lowest accepted value.
 Revision B synthesizes to 81,286 cells and 1.31 mm\ :sup:`2` (run r30), 224
 cells more than the first synthesis for the fixes, the REVISION register and
 its metal options. The core side stays as first derived (Floorplan).
-Revision C synthesizes to 88,851 cells, 15,062 of them registers, and
-1.44 mm\ :sup:`2` (run r47). The clock gates of revision C left the count
+Revision C synthesizes to 89,958 cells, 15,150 of them registers, and
+1.45 mm\ :sup:`2` (run r49). The clock gates of revision C left the count
 near revision B's (81,091 cells in run r42). The datapath repairs add about
-7,800 cells: the restorer's step remainder about 270 cells a channel and its
-first-window acquisition about 790 cells and 149 registers a channel, the
-sections' zero remainders about 600 cells a channel and the engine's left
-neighbour and claimed set about 300 cells a channel. The held core then
-starts at 55.8% utilization (Floorplan).
+8,900 cells: the restorer's step remainder about 270 cells a channel, its
+first-window acquisition about 790 cells and 149 registers a channel, and
+its settled run with the step's sums side by side about 280 cells and 22
+registers a channel, the sections' zero remainders about 600 cells a
+channel and the engine's left neighbour and claimed set about 300 cells a
+channel. The held core then starts at 55.97% utilization (Floorplan).
 
 
 Floorplan
@@ -977,8 +978,8 @@ has 2,358 um between the corners for at most 22 pads, a pitch of 107.2 um. At
 die of 3,059 um (run record r04). Signals are routed on Metal1 to Metal5.
 The core side is held at 2,237.76 um, since the next step would pass the
 die-area goal. The floorplan stops when cells and SRAMs fill it past 3
-points over 53%. Revision C with its datapath repairs starts it at 55.8%
-(run r47).
+points over 53%. Revision C with its datapath repairs starts it at 55.97%
+(run r49), 1,574 um\ :sup:`2` of cells short of that stop.
 
 The channels lie in a 2 x 2 array of tiles. In each tile SRAM A lies at the
 bottom with its pins facing up (MX) and SRAM B at the top with its pins
@@ -2155,9 +2156,10 @@ functional enable in capture, and the reset synchronizers are bypassed.
 * No chain ends on the first stage of a synchronizer.
 * ``scan_en`` is distributed by a buffer tree.
 
-On revision C the chains hold 1,898 or 1,899 flops each, the 128 spare
-flops among them, with seven lockup latches (``sg13g2_dllrq_1``, reset tied
-inactive), named ``scan_lockup_*`` (run record r47). Revision B's chains
+On revision C the chains hold 1,909 or 1,910 flops each, the 128 spare
+flops among them, with eight lockup latches, one a chain
+(``sg13g2_dllrq_1``, reset tied inactive), named ``scan_lockup_*`` (run
+record r49). Revision B's chains
 held 1,754 or 1,755 flops with six lockup latches, and its chains 3 to 7
 began with falling-edge capture flops (run record r38). Revision A had nine
 lockup latches, and falling-edge flops at the head of chains 2 to 7 (run
@@ -2495,16 +2497,20 @@ port group on the sign-off's extraction, with its 5% OCV, and fails under
 these limits. No input delay or uncertainty was changed.
 
 On the routed layout of revision C with the sign-off's extraction and its
-5% OCV, the worst setup slack is 0.287 ns at slow in ``func`` and
-``mbist``, on the path from a channel's sample register through the
-restorer's level rule to its step register, and 2.751 ns in ``shift`` and
-``capture``. The worst hold slack is 0.078 ns, in ``shift`` and
-``capture`` at the fast corner, and 0.095 ns in ``func``. Apart from the
-ADC inputs, the worst port path keeps 0.253 ns of hold (``link_in`` at
-fast), and the SRAM inputs 0.161 ns. The ADC inputs keep 3.467 ns of setup
-and 0.597 ns of hold in ``func`` (both at slow) and 2.774 ns of setup in
-``capture``. Port skew is at most 0.335 ns in ``func`` and ``mbist``
-(``adc_clk``) and 0.338 ns in ``shift`` and ``capture`` (run r47).
+5% OCV, the worst setup slack is 0.669 ns at slow in ``func`` and
+``mbist``, on the path from channel 3's soft reset register to the enable
+of its engine's window clock gate, and 2.572 ns in ``shift`` and
+``capture``. The layout repairs setup to 0.7 ns on its own estimates and
+extraction after the clock trees, after the global route and in the ECO
+stage. The restorer's worst path keeps 0.97 ns, from its baseline
+register to its step register. The worst hold slack is 0.095 ns, in
+``shift`` and ``capture`` at the fast corner, and 0.097 ns in ``func``.
+Apart from the ADC inputs, the worst port path keeps 0.226 ns of hold
+(``link_out_ready`` at fast), and the SRAM inputs 0.162 ns. The ADC inputs
+keep 3.120 ns of setup and 0.541 ns of hold in ``func`` (both at slow) and
+2.532 ns of setup in ``capture``. Port skew is at most 0.262 ns in
+``func`` and ``mbist`` (``adc_clk``) and 0.252 ns in ``shift`` and
+``capture`` (run r49).
 
 .. list-table:: Hold of the input groups in ``func``, sign-off extraction
    :header-rows: 1

@@ -46,3 +46,4 @@ r45,3fbfd79,"revision C with the restorer's new first-window acquisition: make l
 r46,3ae36ce,"revision C with the restorer's new first-window acquisition and the link inputs held to 0.35 ns in the ECO stage: make signoff THREADS=8 SIGNOFF_FLAGS=--record",0.576,0.000,0.084,0,0,111885,1846972,"SIGNOFF PASS, 30 passed, record taken; own checks pass but droop (worst 26.80% in tile 6,6, whole core 10.38%); link_out_ready hold 0.197 ns; 67.28 mW, 83.74 mW SRAMs joint; mutants 27/30 and 20/20; layout 21 min, sign-off command and own checks 104 min"
 r47,8a271cf,"revision C with the restorer's level rule: make layout THREADS=8 and make signoff THREADS=8 SIGNOFF_FLAGS=--record",0.287,0.000,0.078,0,0,113677,1878646,"SIGNOFF PASS, 30 passed, record taken; own checks pass but droop (worst 31.87% in tile 1,0, whole core 10.49%); worst setup path through the restorer's level rule; adc_clk port skew 0.335 ns; 67.12 mW, 83.58 mW SRAMs joint; mutants 27/30 and 20/20; layout 19.5 min, sign-off command and own checks 109 min"
 r48,491fe48,revision C with the SRAM fault run's reset test and the planted fault without_mbist_fail_reset: make layout THREADS=8 and make signoff THREADS=8 SIGNOFF_FLAGS=--record,0.287,0.000,0.078,0,0,113677,1878646,"SIGNOFF PASS, 30 passed, record taken, every recorded figure equal to r47's; faults 9 of 9; own checks pass but droop (worst 31.87% in tile 1,0, whole core 10.49%); mutants 27/30 and 20/20; coverage 99.7/98.9; layout 12.5 min, sign-off command 57 min and own checks 12 min"
+r49,704f3a7,"revision C with the restorer's settled run and setup repaired to 0.7 ns in the layout: make layout THREADS=8 and make signoff THREADS=8 SIGNOFF_FLAGS=--record",0.669,0.000,0.095,0.000,0,118460,1921194,"SIGNOFF PASS, 30 passed, record taken; own checks pass but droop (worst 47.16% in tile 2,0, whole core 11.09%); worst setup path from channel 3's soft reset to its engine's window clock gate, the restorer's 0.970 ns; global route 22 tracks over on 20 gcell edges; 68.62 mW, 85.07 mW SRAMs joint; mutants 27/30 and 20/20; coverage 99.7/98.9; layout 19 min and ECO rerun 9 min, sign-off command 66 min and own checks 11 min"

@@ -13,7 +13,7 @@ core clock, with nine 512x64 SRAMs, 85 pads, full scan and memory BIST.
 <img src="doc/images/atrium_revision_b.png" width="360" alt="routed chip, revision B">
 
 The picture shows revision B's routed layout, release 1.3 (run r39);
-revision C's layout that passes the sign-off command (runs r47 and r48) is
+revision C's layout that passes the sign-off command (run r49) is
 [doc/images/atrium_revision_c.png](doc/images/atrium_revision_c.png), and
 release 1.2's [doc/images/atrium_routed.png](doc/images/atrium_routed.png).
 
@@ -25,7 +25,7 @@ release 1.2's [doc/images/atrium_routed.png](doc/images/atrium_routed.png).
 | 1.1 | mask base with spare cells and decap | commit ec56e59, `make signoff` | signed off (r18) |
 | 1.2 | metal-only change of 1.1 fixing FR-1 to FR-3 | commit 20a7212, `make signoff` (builds the 1.1 base and the change) | signed off and released (r23); change proved again in two steps (r24) |
 | 1.3 | revision B, a new full-layer base | commit 29a83dd, `make signoff SIGNOFF_FLAGS=--release` | released (r39): SIGNOFF PASS with `--release`, every own check passing but the droop estimate, which is listed; not fully signed off by the project's rule |
-| 1.4 | revision C, clock gating throughout and the datapath repairs, a new full-layer base | not yet released | in work: RTL frozen at commit 19d4b78, layouts r41 to r48; SIGNOFF PASS on r48 (not a release run) |
+| 1.4 | revision C, clock gating throughout and the datapath repairs, a new full-layer base | not yet released | in work: RTL frozen at commit becf293, layouts r41 to r49; SIGNOFF PASS on r49 (not a release run) |
 
 Revision B puts the fixes of FR-1 to FR-3 into the RTL, fixes two faults
 that a functional read of the remaining units found (FR-5, a channel reset
@@ -63,9 +63,15 @@ acquires the baseline in a stream's first window by averaging only samples
 that lie, with four samples on each side, within BLR_THRESHOLD of it, with
 the full BLR_SHIFT once a sample has left that band; it reloads it below
 when samples beyond the threshold outnumber those within it, and above on
-a level of twelve samples that does not fall, so a low start, a long dip
-or an undershoot no longer sets the baseline, and a short dip, a pulse or
-a pulse's tail in that window no longer moves it; it keeps the remainder
+a level of twelve samples that does not fall and is not held at full
+scale, so a low start, a long dip or an undershoot no longer sets the
+baseline, and a short dip, a pulse, a clipped pulse or a pulse's tail in
+that window no longer moves it; in any window, 64 samples in a row
+BLR_THRESHOLD or more from the baseline on one side, each within
+BLR_THRESHOLD of the first of them, none at full scale and, above the
+baseline, the last no lower than the first, reload it, so a baseline that
+the first window leaves on a tail, a low start or a dip, or a step of the
+input's baseline, no longer blinds a channel until a reset; it keeps the remainder
 of its step, so no dead band biases it at any BLR_SHIFT; each recursive section
 keeps the remainder of its zero product as it keeps that of its pole; the
 left neighbour of a window is taken after the last pass's peak is
@@ -75,54 +81,50 @@ dropped window's last sample, so a tail is no longer recorded as a pulse.
 `flash_gate` is timed on the rising edge of `adc_clk` with its hold check,
 and the layout and the sign-off trace the preset and clear arcs, so that a
 channel soft reset's assertion is timed into the chip-reset logic. The RTL
-of revision C is frozen at commit 19d4b78.
+of revision C is frozen at commit becf293.
 
 ## Targets and results
 
-Two columns are given. Revision C's figures come from run r48, `make
+Two columns are given. Revision C's figures come from run r49, `make
 layout THREADS=8` and `make signoff THREADS=8 SIGNOFF_FLAGS=--record` on
-commit 491fe48, not a release run
-([runs/r48-revision-c-mbist-reset-test.rst](runs/r48-revision-c-mbist-reset-test.rst)).
-Its RTL and layout inputs are those of r47 (commit 8a271cf,
-[runs/r47-revision-c-restorer-level.rst](runs/r47-revision-c-restorer-level.rst)),
-and every figure of the design that the sign-off records or prints
-(slack, ports, power, cells, wire) is r47's; `make
-power-report` on r48's build repeats every line of r47's excerpt
-([runs/r47-power.txt](runs/r47-power.txt)). Release 1.3's come from its release run r39: `make
+commit 704f3a7, not a release run
+([runs/r49-revision-c-settled-run.rst](runs/r49-revision-c-settled-run.rst)),
+with `make power-report` on the same build
+([runs/r49-power.txt](runs/r49-power.txt)). Release 1.3's come from its release run r39: `make
 signoff SIGNOFF_FLAGS=--release` in a clean clone of commit 29a83dd, alone
 on the machine, 55 minutes, then the kit's extra DRC rules on its GDS, the
 views and CI ([runs/r39-release.rst](runs/r39-release.rst)); the release
 build is byte for byte the layout of r33. Release 1.2's figures (r23) stand
 in that record.
 
-| Target | Limit | Revision C, r48 | Release 1.3, r39 |
+| Target | Limit | Revision C, r49 | Release 1.3, r39 |
 |---|---|---|---|
 | Sign-off command verdict | SIGNOFF PASS | SIGNOFF PASS, 30 checks, record taken (not a release run) | SIGNOFF PASS with `--release`, 31 checks, record 20 of 20 |
 | Own checks | all pass | all pass but the droop estimate | all pass but the droop estimate (listed in `signoff/pending`) |
-| Flash-burst power at the typical corner, as signed off / SRAMs counted jointly | at most 94.7 mW (15% below release 1.3) | 67.12 / 83.58 mW | 111.48 / 127.48 mW (r40) |
-| Flops behind a clock gate (`make clock-gating`) | every bank not listed with a reason | 14,127 of 15,062 (93.8%) | 4,624 of 13,906 (33.3%) |
-| Setup at slow with 5% OCV, func and mbist / shift and capture | 0 ns | +0.287 / +2.751 ns | +1.111 / +3.074 ns |
-| Hold at slow and fast, worst over all modes | 0 ns | +0.078 ns (shift and capture, fast) | +0.069 ns (shift and capture, fast) |
-| ADC inputs in func and mbist, setup and hold at slow and fast | at least 0.5 ns each | setup 3.467 ns, hold 0.597 ns (worst group and corner) | setup 3.401 ns, hold 0.622 ns (worst group and corner) |
-| `flash_gate` in func and mbist, setup and hold at slow and fast | at least 0.5 ns each | setup 13.671 ns, hold 0.701 ns | hold not timed |
+| Flash-burst power at the typical corner, as signed off / SRAMs counted jointly | at most 94.7 mW (15% below release 1.3) | 68.62 / 85.07 mW | 111.48 / 127.48 mW (r40) |
+| Flops behind a clock gate (`make clock-gating`) | every bank not listed with a reason | 14,215 of 15,150 (93.8%) | 4,624 of 13,906 (33.3%) |
+| Setup at slow with 5% OCV, func and mbist / shift and capture | 0 ns | +0.669 / +2.572 ns | +1.111 / +3.074 ns |
+| Hold at slow and fast, worst over all modes | 0 ns | +0.095 ns (shift and capture, fast) | +0.069 ns (shift and capture, fast) |
+| ADC inputs in func and mbist, setup and hold at slow and fast | at least 0.5 ns each | setup 3.120 ns, hold 0.541 ns (worst group and corner) | setup 3.401 ns, hold 0.622 ns (worst group and corner) |
+| `flash_gate` in func and mbist, setup and hold at slow and fast | at least 0.5 ns each | setup 13.600 ns, hold 0.724 ns | hold not timed |
 | Channel soft reset through the clear arcs into chip-reset logic, setup and hold | 0 ns | met within the sign-off's slack (traced from the clock tree stage on) | not timed |
-| ADC setup in capture at slow | above 0 ns | 2.774 ns | 3.017 ns |
-| Hold of every other port path, each mode at slow and fast | at least 0.1 ns | 0.253 ns (`link_in`, fast) | pass |
-| Hold at every SRAM input, each mode at slow and fast | at least 0.1 ns | 0.161 ns (func, fast) | 0.164 ns (func, fast) |
-| SRAM clock advance at slow / fast (sign-off's extraction) | 0.75 to 6 ns at slow | 1.398 / 0.681 ns | 1.388 / 0.630 ns |
-| Test trees in shift and capture, rising-edge register means against `core_clk` | within 0.15 ns at slow and fast | `adc_clk` +0.004 / +0.034 ns, `link_clk` -0.046 / -0.093 ns | `adc_clk` +0.124 / +0.090 ns, `link_clk` -0.106 / -0.068 ns |
-| Port skew at port registers | 0.5 / 0.6 / 1.2 ns, 1.5 ns in test modes | 0.335 ns (`adc_clk`, 57 port registers); 0.338 ns in test modes | 0.267 ns (`adc_clk`), 0.317 ns in test modes |
-| Static IR drop per rail at flash-burst power | 1.6% | 0.219% (67.12 mW) | 0.353% (111.48 mW) |
-| Supply current density at 1.25 times flash-burst power | under 50% of the LEF DC limit | 0.518 of the half | 0.590 of the half |
-| Supply droop within a cycle (own estimate) | 5% of VDD in every tile | **missed**: 56 of 64 tiles over, worst 31.87% (tile 1,0); whole core 10.49% | **missed**: 58 of 64 tiles over, worst 69.3%; whole core 17.0%, rows all decap 6.7% |
+| ADC setup in capture at slow | above 0 ns | 2.532 ns | 3.017 ns |
+| Hold of every other port path, each mode at slow and fast | at least 0.1 ns | 0.226 ns (`link_out_ready`, fast) | pass |
+| Hold at every SRAM input, each mode at slow and fast | at least 0.1 ns | 0.162 ns (func and capture, fast) | 0.164 ns (func, fast) |
+| SRAM clock advance at slow / fast (sign-off's extraction) | 0.75 to 6 ns at slow | 1.402 / 0.661 ns | 1.388 / 0.630 ns |
+| Test trees in shift and capture, rising-edge register means against `core_clk` | within 0.15 ns at slow and fast | `adc_clk` +0.028 / +0.118 ns, `link_clk` -0.070 / -0.070 ns | `adc_clk` +0.124 / +0.090 ns, `link_clk` -0.106 / -0.068 ns |
+| Port skew at port registers | 0.5 / 0.6 / 1.2 ns, 1.5 ns in test modes | 0.262 ns (`adc_clk`, 57 port registers); 0.252 ns in test modes | 0.267 ns (`adc_clk`), 0.317 ns in test modes |
+| Static IR drop per rail at flash-burst power | 1.6% | 0.262% (68.62 mW) | 0.353% (111.48 mW) |
+| Supply current density at 1.25 times flash-burst power | under 50% of the LEF DC limit | 0.483 of the half | 0.590 of the half |
+| Supply droop within a cycle (own estimate) | 5% of VDD in every tile | **missed**: 55 of 64 tiles over, worst 47.16% (tile 2,0); whole core 11.09% | **missed**: 58 of 64 tiles over, worst 69.3%; whole core 17.0%, rows all decap 6.7% |
 | DRC (main and density rules) and LVS of the sealed, filled GDS | clean | clean | clean |
 | DRC with the kit's extra rules, run on their own | clean | clean, 863 rules, on r47's GDS (189 min with 8 jobs, CI beside it for 28 of them); not run on r48's GDS | clean, 863 rules, on the release GDS |
-| Equivalence of the routed netlist with the RTL | proved | proved, 20 s | proved, 15 s |
+| Equivalence of the routed netlist with the RTL | proved | proved, 19 s | proved, 15 s |
 | Testbench: twelve runs, the repair runs and the planted faults | all pass, each fault caught | all pass; 9 of 9 faults caught | all pass; 8 of 8 faults caught |
-| Mutants: all / control logic | 26 of 30 / 14 of 20 | 90% / 100% (27 of 30, 20 of 20, extra benches counted; 83.3% / 85.0% by the design's own bench alone) | 96.7% / 95% (29 of 30, 19 of 20; at a release the SRAM fault run does not count) |
-| Coverage: lines / branches | 90% / 90% | 99.7% / 98.9% (99.6% / 98.7% by the design's own bench alone) | 99.5% / 98.7% |
-| Cells | about 81,000 planned, 162,000 ceiling | 88,822 synthesized, 113,677 placed | 81,286 synthesized, 101,858 placed |
-| Die area (outline goal) | at most 9.01 mm2 | 8.988 mm2, core held at 2,237.76 um, 55.8% at the start | 8.988 mm2, core held at 2,237.76 um |
+| Mutants: all / control logic | 26 of 30 / 14 of 20 | 90% / 100% (27 of 30, 20 of 20, extra benches counted; 83.3% / 90.0% by the design's own bench alone) | 96.7% / 95% (29 of 30, 19 of 20; at a release the SRAM fault run does not count) |
+| Coverage: lines / branches | 90% / 90% | 99.7% / 98.9% (99.6% / 98.8% by the design's own bench alone) | 99.5% / 98.7% |
+| Cells | about 81,000 planned, 162,000 ceiling | 89,929 synthesized, 118,460 placed | 81,286 synthesized, 101,858 placed |
+| Die area (outline goal) | at most 9.01 mm2 | 8.988 mm2, core held at 2,237.76 um, 55.97% at the start (the floorplan stops past 56.0%) | 8.988 mm2, core held at 2,237.76 um |
 | CI on a clean clone (`.ci/run`) | about 20 min | 7 passed in 19 min 13 s (commit 491fe48, empty HOME under env -i, `make power-report` beside it for 15 of them; the sign-off step 19.2 min, most of it mutants over the twelve runs and 21 extra-bench runs) | 6 passed in 5 min 7 s (commit 29a83dd, empty HOME under env -i) |
 
 ## What is closed and what is open
@@ -202,12 +204,24 @@ reading 0x00AA, and the fault stands as the sign-off's planted fault
 `without_mbist_fail_reset` (Atrium-PUD Design Review, row IR-13). The RTL
 is unchanged.
 
-Closed with the restorer's first-window acquisition (commits 3fbfd79 and
-19d4b78, runs r46 and r47): a dip, a low start or an undershoot in a
-stream's first window no longer sets the baseline, and a pulse or its tail
-there no longer lifts it (runs `blr_dip`, `blr_window`, `blr_level` and
-`blr_tail`, each failing on the RTL before its repair; `blr_start`,
-`blr_shift` and `halt` pass as before). The gates-open runs hold the four
+Closed with the restorer's acquisition (commits 3fbfd79, 19d4b78 and
+becf293, runs r46, r47 and r49): a dip, a low start or an undershoot in a
+stream's first window no longer sets the baseline, a pulse or its tail
+there no longer lifts it unless it rises by less than BLR_THRESHOLD over
+twelve samples (listed below), and a pulse that the ADC clips makes no
+level (runs `blr_dip`, `blr_window`, `blr_level`, `blr_tail` and
+`blr_clip`). A baseline that the first window leaves BLR_THRESHOLD or more
+from a signal that then comes to rest, on the tail of a preamplifier
+pulse, on a clipped pulse, or on a low start or a dip that outlasts the
+window, and a step of the input's baseline, no longer blind a channel
+until a reset: a settled run reloads the baseline in any window 64
+samples after the signal has come to rest (runs `blr_tailstart`,
+`blr_clip` and `blr_settle`). Each run fails on the RTL before its repair;
+`blr_start`, `blr_shift` and `halt` pass as before. The restorer forms the
+sums of its step ahead of the selects, so its worst setup path keeps
+0.97 ns at slow, and the layout repairs setup to 0.7 ns on its own
+estimates and extraction: the worst setup slack at slow in func and mbist
+is 0.669 ns (r49), above the 0.576 ns of r46. The gates-open runs hold the four
 acquisition gates open, so the hold arm of the acquisition bank is tested.
 The ECO stage holds the link inputs to 0.35 ns of hold on the global
 route's estimate, which keeps `link_out_ready` above 0.1 ns at the
@@ -215,30 +229,35 @@ sign-off's extraction.
 
 Open, or known and listed:
 
-- Revision C passes the sign-off command (r48, with `--record`, not a
+- Revision C passes the sign-off command (r49, with `--record`, not a
   release run), but is not signed off by the project's rule, since the
   droop estimate fails, and is not released: its release run on a clean
   clone is still to be made.
-- The droop estimate on revision C (r48, as r47): worst tile 1,0 at 31.87%, whole
-  core 10.49%, 56 of 64 tiles over (R13-5). The budget stays listed as
-  missed.
-- Setup at slow in func is 0.287 ns (r48), so the margin that the
-  specification's droop argument asks for (0.83 ns plus 0.07 ns of static
-  drop) is not there. The worst path runs through the restorer's level
-  rule, from the sample register to the step register, in one core cycle.
-- The worst supply current density is 0.518 of half the limit (r48, a
-  Metal1 VSS rail at (689.11, 669.06)); it passes.
-- The sign-off's `rtl` check rests 745 of 47,761 compare points (the
+- The droop estimate on revision C (r49): worst tile 2,0 at 47.16%, whole
+  core 11.09%, 55 of 64 tiles over (R13-5); r48 gave 31.87% in tile 1,0
+  and 10.49%. Tile 2,0 holds 647 cells beside 117 decap cells (3.9 pF).
+  The budget stays listed as missed.
+- Setup at slow in func and mbist is 0.669 ns (r49), so the margin that
+  the specification's droop argument asks for (0.83 ns plus 0.07 ns of
+  static drop) is not there. The worst paths run from a channel's soft
+  reset register into the enables of its engine's clock gates; the
+  restorer's worst keeps 0.97 ns. The layout repairs setup to 0.7 ns on
+  its own estimates and extraction.
+- The floorplan starts at 55.97% (r49), 1,574 um2 of cells short of its
+  stop at 56.0% in the held core: a change that adds about 0.1% of the
+  cell area stops the floorplan.
+- The worst supply current density is 0.483 of half the limit (r49, a
+  Metal1 VDD rail at (1523.14, 2615.76)); it passes.
+- The sign-off's `rtl` check rests 744 of 48,025 compare points (the
   engines' phase and gain registers among them) on 20,000 random cycles
   rather than a proof. The routed netlist is proved equal to the RTL by the
-  equivalence checker (`make equiv-final`, 20 s on r48), with `scan_en` and
+  equivalence checker (`make equiv-final`, 19 s on r49), with `scan_en` and
   `test_mode` held low.
-- Three lockup latches of r48 follow spare flops (`spare_48_flop_adc_1`
-  ahead of `scan_lockup_3_1`, `spare_05_flop_adc_0` ahead of
-  `scan_lockup_6_1` and `spare_07_flop_adc_0` ahead of `scan_lockup_7_1`).
-  A metal change that takes one of these spares into use with a live reset
-  would put its latch on a crossing path again; such a change should take
-  another spare.
+- Two lockup latches of r49 follow spare flops (`spare_05_flop_adc_1`
+  ahead of `scan_lockup_6_1` and `spare_07_flop_adc_0` ahead of
+  `scan_lockup_7_1`). A metal change that takes one of these spares into
+  use with a live reset would put its latch on a crossing path again; such
+  a change should take another spare.
 - At a release the extra benches do not count for mutants, and the
   design's own twelve runs then catch 25 of 30 mutants, 83.3% against a
   bar of 85%, so a release run would fail `mutants` unless a survivor gets
@@ -247,15 +266,15 @@ Open, or known and listed:
   and of `saturated_windows`, which their gates make redundant, and the
   reset bypass cell's test-mode input in channel 1's `adc_clk` reset
   synchronizer, which no run exercises in test mode.
-- The design's bench takes at most twelve runs, so the nine repair runs
+- The design's bench takes at most twelve runs, so the twelve repair runs
   stand as an extra bench, which counts for coverage and mutants in CI but
   not at a release. The twelve runs alone do not reach the restorer's
-  level rule, and catch 17 of the 20 control mutants (85.0%, r48).
+  level rule, and catch 18 of the 20 control mutants (90.0%, r49).
 - CI took 19.2 minutes on 491fe48 with `make power-report` beside it,
   within the 20 aimed at, and 28.1 minutes on f062f40 beside the kit's
   extra DRC rules: the mutants repeat the twelve runs and 21 extra-bench
   runs, so the margin is small.
-- The restorer's first-window acquisition leaves these weaknesses, each
+- The restorer's acquisition leaves these weaknesses, each
   stated in the specification (section Baseline restorer) and seen in the
   model, not in a run of the bench unless named:
   - an excursion of the first window that stays within BLR_THRESHOLD
@@ -264,18 +283,26 @@ Open, or known and listed:
     120 leaves the baseline 14 LSB high at the end of the window at
     BLR_SHIFT 6);
   - a stream that starts on a pulse follows its tail down by loads, which
-    lag the tail; where the tail still lies far above the baseline near the
-    end of the first window, the baseline can end it BLR_THRESHOLD or more
-    above the signal, and no later sample moves it until a reset: 114 of
-    990 streams that start 0 to 29 samples after the peak of a
-    preamplifier pulse of 1,000 to 9,000 LSB with a time constant of 40
-    samples end so at BLR_THRESHOLD 256 and BLR_SHIFT 6, by a study of the
-    model's restorer alone outside the repository (118 under the rule of
-    3fbfd79);
-  - a level takes twelve samples, so a low start or a dip that lasts past
-    stream sample 115 keeps the baseline on it; a rise of less than
-    BLR_THRESHOLD over twelve samples, or a tail that falls by less than
-    the noise over four, is taken as a level;
+    lag the tail, so the baseline can end the first window BLR_THRESHOLD
+    or more above the signal; a settled run reloads it 64 samples after
+    the tail has come to rest within BLR_THRESHOLD of one level, and the
+    pulses before that read low by the difference (run `blr_tailstart`:
+    on the stream that starts 2 samples after a peak of 12,942 LSB the
+    baseline lies within 3 LSB of the input's from stream sample 436 on,
+    in the model);
+  - a signal that comes to rest BLR_THRESHOLD or more from the baseline
+    after the first window, or a level there that begins after stream
+    sample 116, is taken up only 64 samples after it has come to rest;
+    a pulse within those 64 samples starts the run again, so pulses less
+    than about 64 samples and their width apart keep the old baseline
+    until such a gap comes, and the pulses read against it;
+  - a signal BLR_THRESHOLD or more above the baseline that falls by less
+    than the noise over 64 samples, such as a sum of long tails at a
+    steady rate, can be taken as a settled run and load the baseline; a
+    settled run below it later takes the baseline back;
+  - in the first window a rise of less than BLR_THRESHOLD over twelve
+    samples, or a tail that falls by less than the noise over four, is
+    taken as a level;
   - once a sample has left the band, the first window averages at the full
     BLR_SHIFT, so a pulse early in the window leaves the baseline with the
     noise of the few samples before it for about 2^BLR_SHIFT samples;
