@@ -300,19 +300,25 @@ counted. Each sample, ahead of the rules below, gives::
 A settled sample loads b with x << 8 and r with 0 and gives y = 0 (a
 settled run). From window 1 on, a settled sample loads b, a sample within
 T tracks it by the first rule of this section, and no other sample moves
-it. No pulse stays 64 samples within T of one level, the samples of a
-falling tail end below the first sample of their run, and a pulse that the
-ADC clips at full scale counts nothing, so a settled run is a signal that
-has come to rest T or more from b: the end of a tail or of a clipped pulse
-that window 0 left b on, a low start or a dip that outlasts window 0, or a
-step of the input's baseline. b is loaded 64 samples after the signal has
-come to rest, and pulses before that read against the old b. A pulse
-within those 64 samples starts the run again, so pulses less than about 64
-samples and their width apart hold the old b until a gap of that length
-comes. A run below b on a signal that still falls loads b above its final
-level, and later runs load it again until b lies within T of that level,
-which b then follows at the full BLR_SHIFT. w (7 bits), z (14 bits) and a
-(one bit) are clocked on every sample.
+it. A pulse that leaves the band of its first sample within 64 samples
+completes no run, the samples of a falling tail end below the first
+sample of their run, and a pulse that the ADC clips at full scale counts
+nothing, so a settled run is a signal that has come to rest T or more
+from b: the end of a tail or of a clipped pulse that window 0 left b on, a
+low start or a dip that outlasts window 0, or a step of the input's
+baseline. b is loaded 64 samples after the signal has come to rest, and
+pulses before that read against the old b. A pulse within those 64
+samples starts the run again, so pulses less than about 64 samples and
+their width apart hold the old b until a gap of that length comes. A
+signal T or more above b that falls by less than the noise over 64
+samples, such as a sum of long tails at a steady rate, or a pulse whose
+top stays within T of one level for 64 samples below full scale, can end
+no lower than it began and is then taken as settled; a settled run below
+b takes b back once that signal has fallen. A run below b on a signal
+that still falls loads b above its final level, and later runs load it
+again until b lies within T of that level, which b then follows at the
+full BLR_SHIFT. w (7 bits), z (14 bits) and a (one bit) are clocked on
+every sample.
 
 Window 0 of a stream (stream samples 0 to 127) acquires the baseline. Stream
 sample 0 loads b with x << 8 and r with 0 and gives y = 0, whatever

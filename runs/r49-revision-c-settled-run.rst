@@ -179,7 +179,12 @@ Follow-up steps on the same build
 - ``make mbist-fault`` passes on the RTL (11 s); ``mbist_fault`` also
   passed in the sign-off's coverage check and on the routed netlist in
   the own checks (``make gate-mbist``).
+- CI on a clean clone of dde1516 (``.ci/run`` under ``env -i`` with an
+  empty HOME): 7 passed in 24 min 38 s, the sign-off step 1,478 s (bench
+  304 s, coverage 476 s, mutants 1,477 s from its start), with the kit's
+  extra DRC rules beside it throughout and ``make power-report`` and
+  ``make views`` for 22 of its minutes.
 - The kit's extra DRC rules on r49's GDS (``signoff run
-  signoff/extra/atrium.toml --only drc -j 8``) and CI on a clean clone of
-  dde1516 were running when this record was first written; their results
-  follow in a later commit.
+  signoff/extra/atrium.toml --only drc -j 8``) were running when this
+  record was last written before their end; their result follows in a
+  later commit.

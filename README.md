@@ -118,14 +118,14 @@ in that record.
 | Supply current density at 1.25 times flash-burst power | under 50% of the LEF DC limit | 0.483 of the half | 0.590 of the half |
 | Supply droop within a cycle (own estimate) | 5% of VDD in every tile | **missed**: 55 of 64 tiles over, worst 47.16% (tile 2,0); whole core 11.09% | **missed**: 58 of 64 tiles over, worst 69.3%; whole core 17.0%, rows all decap 6.7% |
 | DRC (main and density rules) and LVS of the sealed, filled GDS | clean | clean | clean |
-| DRC with the kit's extra rules, run on their own | clean | clean, 863 rules, on r47's GDS (189 min with 8 jobs, CI beside it for 28 of them); not run on r48's GDS | clean, 863 rules, on the release GDS |
+| DRC with the kit's extra rules, run on their own | clean | clean, 863 rules, on r47's GDS (189 min with 8 jobs, CI beside it for 28 of them); on r49's GDS still running at commit 50d68f4 | clean, 863 rules, on the release GDS |
 | Equivalence of the routed netlist with the RTL | proved | proved, 19 s | proved, 15 s |
 | Testbench: twelve runs, the repair runs and the planted faults | all pass, each fault caught | all pass; 9 of 9 faults caught | all pass; 8 of 8 faults caught |
 | Mutants: all / control logic | 26 of 30 / 14 of 20 | 90% / 100% (27 of 30, 20 of 20, extra benches counted; 83.3% / 90.0% by the design's own bench alone) | 96.7% / 95% (29 of 30, 19 of 20; at a release the SRAM fault run does not count) |
 | Coverage: lines / branches | 90% / 90% | 99.7% / 98.9% (99.6% / 98.8% by the design's own bench alone) | 99.5% / 98.7% |
 | Cells | about 81,000 planned, 162,000 ceiling | 89,929 synthesized, 118,460 placed | 81,286 synthesized, 101,858 placed |
 | Die area (outline goal) | at most 9.01 mm2 | 8.988 mm2, core held at 2,237.76 um, 55.97% at the start (the floorplan stops past 56.0%) | 8.988 mm2, core held at 2,237.76 um |
-| CI on a clean clone (`.ci/run`) | about 20 min | 7 passed in 19 min 13 s (commit 491fe48, empty HOME under env -i, `make power-report` beside it for 15 of them; the sign-off step 19.2 min, most of it mutants over the twelve runs and 21 extra-bench runs) | 6 passed in 5 min 7 s (commit 29a83dd, empty HOME under env -i) |
+| CI on a clean clone (`.ci/run`) | about 20 min | 7 passed in 24 min 38 s (commit dde1516, empty HOME under env -i, the kit's extra DRC rules beside it throughout and `make power-report` and `make views` for 22 of those minutes; the sign-off step 24.6 min, most of it mutants over the twelve runs and 24 extra-bench runs) | 6 passed in 5 min 7 s (commit 29a83dd, empty HOME under env -i) |
 
 ## What is closed and what is open
 
@@ -270,10 +270,10 @@ Open, or known and listed:
   stand as an extra bench, which counts for coverage and mutants in CI but
   not at a release. The twelve runs alone do not reach the restorer's
   level rule, and catch 18 of the 20 control mutants (90.0%, r49).
-- CI took 19.2 minutes on 491fe48 with `make power-report` beside it,
-  within the 20 aimed at, and 28.1 minutes on f062f40 beside the kit's
-  extra DRC rules: the mutants repeat the twelve runs and 21 extra-bench
-  runs, so the margin is small.
+- CI took 24.6 minutes on dde1516 beside the kit's extra DRC rules, the
+  power report and the views, over the 20 aimed at (19.2 minutes on
+  491fe48 with the power report beside it): the mutants repeat the twelve
+  runs and 24 extra-bench runs. It was not run alone on the machine.
 - The restorer's acquisition leaves these weaknesses, each
   stated in the specification (section Baseline restorer) and seen in the
   model, not in a run of the bench unless named:
@@ -298,8 +298,10 @@ Open, or known and listed:
     until such a gap comes, and the pulses read against it;
   - a signal BLR_THRESHOLD or more above the baseline that falls by less
     than the noise over 64 samples, such as a sum of long tails at a
-    steady rate, can be taken as a settled run and load the baseline; a
-    settled run below it later takes the baseline back;
+    steady rate, or a pulse whose top stays within BLR_THRESHOLD of one
+    level for 64 samples below full scale, can be taken as a settled run
+    and load the baseline; a settled run below it later takes the
+    baseline back;
   - in the first window a rise of less than BLR_THRESHOLD over twelve
     samples, or a tail that falls by less than the noise over four, is
     taken as a level;
