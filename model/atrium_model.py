@@ -193,9 +193,9 @@ def baseline_step(state, x, threshold, shift, acquiring=False):
     return y, (b, r, k, m, c, h, u, v, f, w, z, g)
 
 
-def baseline_load(x, h, z=0, g=False):
+def baseline_load(x, h):
     """the state after a load of the baseline with x"""
-    return (x << 8, 0, 1, 0, 1, (x,) + h[:-1], 0, 0, 0, 0, z, g)
+    return (x << 8, 0, 1, 0, 1, (x,) + h[:-1], 0, 0, 0, 0, 0, False)
 
 
 BASELINE_RESET = (0, 0, 0, 0, 0, (0,) * 8, 0, 0, 0, 0, 0, False)
