@@ -176,6 +176,11 @@ Follow-up steps on the same build
 - ``make views THREADS=4`` wrote the hand-over views
   (``runs/r49-views-manifest.txt``), and ``make routed-picture`` the
   picture ``doc/images/atrium_revision_c.png``.
+- ``blr_tailstart``, ``blr_clip`` and ``blr_settle`` pass on the routed
+  netlist in the simulator's four-state runs (the bench with
+  ``build/layout/atrium.v`` and the kit's cell models, 4 s for the three);
+  the design's twelve runs pass on the synthesized netlist in the
+  sign-off's gatesim check.
 - ``make mbist-fault`` passes on the RTL (11 s); ``mbist_fault`` also
   passed in the sign-off's coverage check and on the routed netlist in
   the own checks (``make gate-mbist``).
@@ -185,6 +190,10 @@ Follow-up steps on the same build
   extra DRC rules beside it throughout and ``make power-report`` and
   ``make views`` for 22 of its minutes.
 - The kit's extra DRC rules on r49's GDS (``signoff run
-  signoff/extra/atrium.toml --only drc -j 8``) were running when this
-  record was last written before their end; their result follows in a
-  later commit.
+  signoff/extra/atrium.toml --only drc -j 8``, started beside the own
+  checks, then with CI, the power report and the views beside it): PASS,
+  863 KLayout rules and density, 7,454 s; the 987 Pad.fR markers where
+  the kit's bond pad meets its I/O cell are noted by the command and not
+  counted::
+
+      PASS  drc          3 of 3 items passed, 7454 s
