@@ -39,8 +39,9 @@ full scale for up to 41 samples (756 streams), and of 15,000 to 16,500 and
 8,000 to 12,000 (240), leave none from stream sample 800 on. A low start
 or a dip of 400 LSB that lasts to stream samples 100 to 991, with noise of
 2 LSB (200 streams), leaves the baseline within 1 LSB of the input 200 to
-600 samples after it ends. A run length of 32 samples gave the same on
-these inputs; 64 keeps further from the length of a pulse.
+600 samples after it ends. A first harness with the rule written apart
+from the model, on a coarser grid of these inputs, left none either at run
+lengths of 32 and 64 samples; 64 keeps further from the length of a pulse.
 
 ``make synth THREADS=4`` gave 89,958 cells, 15,150 of them registers (88
 more, 22 a channel). A first synthesis with the average's and tracking's
@@ -85,7 +86,7 @@ rebuilt, levels and record not applicable; the record was written to
     PASS  faults       9 of 9 items passed, 92 s
     lines 99.722 % (1436 of 1440), branches 98.904 % (722 of 730)
     mutants all 90 % (27 of 30 caught), control 100 % (20 of 20 caught)
-    rtl: 744 of 48025 compare points rest on 20000 random cycles
+    note: not a full proof: 744 of 48025 compare points rest on 20000 random cycles
 
 .. list-table:: r48 against r49
    :header-rows: 1
@@ -179,8 +180,8 @@ Follow-up steps on the same build
 - ``blr_tailstart``, ``blr_clip`` and ``blr_settle`` pass on the routed
   netlist in the simulator's four-state runs (the bench with
   ``build/layout/atrium.v`` and the kit's cell models, 4 s for the three);
-  the design's twelve runs pass on the synthesized netlist in the
-  sign-off's gatesim check.
+  the design's twelve runs pass on the synthesized and the final netlist
+  in the sign-off's gatesim check.
 - ``make mbist-fault`` passes on the RTL (11 s); ``mbist_fault`` also
   passed in the sign-off's coverage check and on the routed netlist in
   the own checks (``make gate-mbist``).
