@@ -189,7 +189,9 @@ Follow-up steps on the same build
   empty HOME): 7 passed in 24 min 38 s, the sign-off step 1,478 s (bench
   304 s, coverage 476 s, mutants 1,477 s from its start), with the kit's
   extra DRC rules beside it throughout and ``make power-report`` and
-  ``make views`` for 22 of its minutes.
+  ``make views`` for 22 of its minutes. CI on a clean clone of 8190613,
+  alone on the machine: 7 passed in 17 min 48 s, the sign-off step 1,068
+  s.
 - The kit's extra DRC rules on r49's GDS (``signoff run
   signoff/extra/atrium.toml --only drc -j 8``, started beside the own
   checks, then with CI, the power report and the views beside it): PASS,

@@ -125,7 +125,7 @@ in that record.
 | Coverage: lines / branches | 90% / 90% | 99.7% / 98.9% (99.6% / 98.8% by the design's own bench alone) | 99.5% / 98.7% |
 | Cells | about 81,000 planned, 162,000 ceiling | 89,929 synthesized, 118,460 placed | 81,286 synthesized, 101,858 placed |
 | Die area (outline goal) | at most 9.01 mm2 | 8.988 mm2, core held at 2,237.76 um, 55.97% at the start (the floorplan stops past 56.0%) | 8.988 mm2, core held at 2,237.76 um |
-| CI on a clean clone (`.ci/run`) | about 20 min | 7 passed in 24 min 38 s (commit dde1516, empty HOME under env -i, the kit's extra DRC rules beside it throughout and `make power-report` and `make views` for 22 of those minutes; the sign-off step 24.6 min, most of it mutants over the twelve runs and 24 extra-bench runs) | 6 passed in 5 min 7 s (commit 29a83dd, empty HOME under env -i) |
+| CI on a clean clone (`.ci/run`) | about 20 min | 7 passed in 17 min 48 s (commit 8190613, empty HOME under env -i, alone on the machine; the sign-off step 17.8 min, most of it mutants over the twelve runs and 24 extra-bench runs) | 6 passed in 5 min 7 s (commit 29a83dd, empty HOME under env -i) |
 
 ## What is closed and what is open
 
@@ -270,10 +270,10 @@ Open, or known and listed:
   stand as an extra bench, which counts for coverage and mutants in CI but
   not at a release. The twelve runs alone do not reach the restorer's
   level rule, and catch 18 of the 20 control mutants (90.0%, r49).
-- CI took 24.6 minutes on dde1516 beside the kit's extra DRC rules, the
-  power report and the views, over the 20 aimed at (19.2 minutes on
-  491fe48 with the power report beside it): the mutants repeat the twelve
-  runs and 24 extra-bench runs. It was not run alone on the machine.
+- CI took 17.8 minutes on 8190613 alone on the machine, within the 20
+  aimed at, and 24.6 minutes on dde1516 beside the kit's extra DRC rules,
+  the power report and the views: the mutants repeat the twelve runs and
+  24 extra-bench runs, so the margin is small.
 - The restorer's acquisition leaves these weaknesses, each
   stated in the specification (section Baseline restorer) and seen in the
   model, not in a run of the bench unless named:
