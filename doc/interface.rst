@@ -319,10 +319,12 @@ table.
        only by a sample with four samples on each side also below it,
        samples this far below the baseline reload it once they outnumber
        those within it, and twelve this far above it that hold a level
-       reload it; in any window 64 in a row this far from it on one side,
-       each within it of the first of them, none at full scale and, above
-       the baseline, the last no lower than the first, reload it; 0 keeps
-       stream sample 0
+       reload it; in any window samples this far below it and within it of
+       the first of them reload it once they outnumber the other samples
+       since then by 64, and 256 in a row this far above it, each within it
+       of the first of them and none at full scale, whose samples 192 to 223
+       sum no lower than samples 64 to 95 by more than a quarter of sample
+       64's height, reload it; 0 keeps stream sample 0
    * - 0x01
      - BLR_SHIFT
      - staged

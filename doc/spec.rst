@@ -287,38 +287,65 @@ of 2^(n-8) LSB above b (16 LSB at BLR_SHIFT 12), which noise alone drives
 downwards, and a rounded step one of half that width.
 
 In every window a signal that comes to rest BLR_THRESHOLD or more from b
-loads b. With T = BLR_THRESHOLD, the restorer counts w, the samples in a
-row T or more from b on one side (a = 1 above b, a = 0 below) that lie
-within T of the first of them, z; a sample at full scale (16383) is never
-counted. Each sample, ahead of the rules below, gives::
+loads b (a settled run). With T = BLR_THRESHOLD, the restorer keeps w, the
+count of the run, z, its first sample, a, its side (a = 1 above b, a = 0
+below), and d, a sum over a run above b. A sample extends the run when it
+lies T or more from b on side a, within T of z and below full scale
+(16383). Each sample gives, ahead of the rules below, with i = w on its
+arrival::
 
-    if |y| < T or x == 16383:                        w = 0
-    elif w > 0 and (y > 0) == a and |x - z| < T:     w = min(w + 1, 64)
-    else:                                            w = 1,  z = x,  a = (y > 0)
-    settled = (w == 64) and (a == 0 or x >= z)
+    if w > 0 and |y| >= T and (y > 0) == a and |x - z| < T and x != 16383:
+        if a == 1:
+            if i == 64:             d = (y >>> 2) - x
+            elif 64 < i < 96:       d = d - x
+            elif 192 <= i < 224:    d = d + x
+            settled = (i == 255) and (d >= 0)
+            w = 0 if i == 255 else w + 1
+        else:
+            settled = (i == 63)
+            w = w + 1
+    elif w > 0 and a == 0 and not (y <= -T and x < z):
+        w = w - 1
+    elif |y| >= T and x != 16383:
+        w = 1,  z = x,  a = (y > 0)
+    else:
+        w = 0
 
-A settled sample loads b with x << 8 and r with 0 and gives y = 0 (a
-settled run). From window 1 on, a settled sample loads b, a sample within
-T tracks it by the first rule of this section, and no other sample moves
-it. A pulse that leaves the band of its first sample within 64 samples
-completes no run, the samples of a falling tail end below the first
-sample of their run, and a pulse that the ADC clips at full scale counts
-nothing, so a settled run is a signal that has come to rest T or more
-from b: the end of a tail or of a clipped pulse that window 0 left b on, a
-low start or a dip that outlasts window 0, or a step of the input's
-baseline. b is loaded 64 samples after the signal has come to rest, and
-pulses before that read against the old b. A pulse within those 64
-samples starts the run again, so pulses less than about 64 samples and
-their width apart hold the old b until a gap of that length comes. A
-signal T or more above b that falls by less than the noise over 64
-samples, such as a sum of long tails at a steady rate, or a pulse whose
-top stays within T of one level for 64 samples below full scale, can end
-no lower than it began and is then taken as settled; a settled run below
-b takes b back once that signal has fallen. A run below b on a signal
-that still falls loads b above its final level, and later runs load it
-again until b lies within T of that level, which b then follows at the
-full BLR_SHIFT. w (7 bits), z (14 bits) and a (one bit) are clocked on
-every sample.
+A settled sample loads b with x << 8 and r with 0 and gives y = 0. From
+window 1 on, a settled sample loads b, a sample within T tracks it by the
+first rule of this section, and no other sample moves it.
+
+Below b the run counts the samples within T of z less all other samples,
+but a sample T or more below b and T or more below z begins a new run.
+Pulses rise from the signal, so a
+run below b completes 64 samples after the signal has come to rest when no
+pulse comes, and later while pulses come, once the samples at rest outnumber
+those of the pulses by 64. A dip below b loads b only when its samples
+outnumber by 64 those at b since it began. A signal that still falls begins
+new runs and loads b once it falls by less than T over the run, above its
+final level, which b then follows at the full BLR_SHIFT. These are the ends
+of a tail or of a clipped pulse that window 0 left b on, a step down of the
+input's baseline, and a held top that loaded b (below).
+
+Above b the run must be unbroken for 256 samples, and its last sample loads
+b only when d >= 0: the sum of run samples 192 to 223 lies no lower than the
+sum of run samples 64 to 95 by more than a quarter of the height y of run
+sample 64. The mean of the late block then lies no more than y / 128 below
+that of the early block, 128 samples before. A decay of time constant tau
+falls by about 128 y / tau over that distance, so the tail of a pulse, a
+preamplifier's and a pile-up of them included, loads nothing for any tau
+below 16,384 samples (328 us), and neither does a rising edge, whose top
+falls after it. A run that fails the test ends, and the next sample T or
+more from b begins a new one. Noise of sigma LSB fails a flat signal with
+the probability that a normal variable lies below -y / (32 sigma), 3e-5 at
+y = 256 and sigma = 2. A top held below full scale for fewer than 256
+samples loads nothing. A signal at rest above b, such as the end of a low
+start or of a dip that outlasts window 0, or a step up of the input's
+baseline, loads b once 256 samples in a row have lain within T of its
+level, and pulses T or more above that level that come closer than that
+hold the old b. A top held for 256 samples or more loads b, and once it has
+fallen the run below b loads b back. w (8 bits), z (14 bits), a (one bit)
+and d (20 bits signed) are clocked on every sample.
 
 Window 0 of a stream (stream samples 0 to 127) acquires the baseline. Stream
 sample 0 loads b with x << 8 and r with 0 and gives y = 0, whatever
@@ -957,15 +984,15 @@ to 16 saved 4,204 cells. The chip is built at 16, the lowest accepted value.
 Revision B synthesizes to 81,286 cells and 1.31 mm\ :sup:`2` (run r30), 224
 cells more than the first synthesis for the fixes, the REVISION register and
 its metal options. The core side stays as first derived (Floorplan).
-Revision C synthesizes to 89,958 cells, 15,150 of them registers, and
-1.45 mm\ :sup:`2` (run r49). The clock gates of revision C left the count
+Revision C synthesizes to 90,669 cells, 15,234 of them registers, and
+1.46 mm\ :sup:`2` (run r50). The clock gates of revision C left the count
 near revision B's (81,091 cells in run r42). The datapath repairs add about
-8,900 cells: the restorer's step remainder about 270 cells a channel, its
+9,600 cells: the restorer's step remainder about 270 cells a channel, its
 first-window acquisition about 790 cells and 149 registers a channel, and
-its settled run with the step's sums side by side about 280 cells and 22
+its settled run with the step's sums side by side about 510 cells and 43
 registers a channel, the sections' zero remainders about 600 cells a
 channel and the engine's left neighbour and claimed set about 300 cells a
-channel. The held core then starts at 55.97% utilization (Floorplan).
+channel. The held core then starts at 56.2% utilization (Floorplan).
 
 
 Floorplan
@@ -983,9 +1010,10 @@ has 2,358 um between the corners for at most 22 pads, a pitch of 107.2 um. At
 ``TEMPLATE_LENGTH`` = 32 the same derivation gave a core of 2,298.24 um and a
 die of 3,059 um (run record r04). Signals are routed on Metal1 to Metal5.
 The core side is held at 2,237.76 um, since the next step would pass the
-die-area goal. The floorplan stops when cells and SRAMs fill it past 3
-points over 53%. Revision C with its datapath repairs starts it at 55.97%
-(run r49), 1,574 um\ :sup:`2` of cells short of that stop.
+die-area goal. The floorplan stops when cells and SRAMs fill it past 3.5
+points over 53%. Revision C with its datapath repairs starts it at 56.2%
+(run r50), 1,462,760 um\ :sup:`2` of cells beside the SRAMs, about
+15,600 um\ :sup:`2` short of that stop.
 
 The channels lie in a 2 x 2 array of tiles. In each tile SRAM A lies at the
 bottom with its pins facing up (MX) and SRAM B at the top with its pins
@@ -2291,7 +2319,11 @@ tail lift (runs ``blr_dip``, ``blr_window``, ``blr_level`` and
 BLR_THRESHOLD or more from a signal that then comes to rest, on the tail
 of a preamplifier pulse, on a clipped pulse, or on a low start or a dip
 that outlasts window 0, which no later sample moved (runs
-``blr_tailstart``, ``blr_clip`` and ``blr_settle``). The RTL of revision B stays at commit 8a49cef, from which
+``blr_tailstart``, ``blr_clip`` and ``blr_settle``); and once more for the
+settled run, which loaded b on a preamplifier's tail, on a rising edge or on
+a top held below full scale, and which pulses less than about 64 samples
+apart held off below b (runs ``blr_pileup``, ``blr_hold`` and
+``blr_train``). The RTL of revision B stays at commit 8a49cef, from which
 release 1.3 is built.
 
 The RTL of revision B was frozen at commit 8a49cef. Release 1.1 froze it
@@ -2744,7 +2776,7 @@ but not at a release. Each fails on the RTL before its repair.
        of window 0 (section Baseline restorer). The channel whose low start
        ends on stream sample 8 also carries a pulse on stream sample 40,
        which reads within 3 LSB once the level has loaded the baseline on
-       stream sample 20, 52 samples before a settled run would
+       stream sample 20, long before a settled run could
      - 145
    * - ``blr_tail``
      - a pulse with a tail that decays by 0.9 a sample on stream sample 20
@@ -2775,6 +2807,29 @@ but not at a release. Each fails on the RTL before its repair.
        within 10 LSB of their height (the noise spreads them by up to
        8 LSB)
      - 132
+   * - ``blr_pileup``
+     - a baseline of 1000 with Gaussian pulses of 100 to 250 LSB, sigma 2
+       samples, at fractional times through a 50 us preamplifier decay that
+       section 1's zero cancels, 100 to 500 samples apart (one channel 200
+       to 800), so that the tails pile up to thousands of LSB, and a channel
+       at BLR_THRESHOLD 0; every pulse gives one record within 0.1 sample
+       of its time and 3% + 4 LSB of its height
+     - 101
+   * - ``blr_hold``
+     - tops of 15,024, 15,600 and 16,300 LSB held below full scale for 92,
+       70 and 190 samples after window 0, then falling with a time constant
+       of 40 samples, and a channel without one, under trains of pulses 34
+       to 60 samples apart; every pulse of the trains outside the top and
+       its fall gives one record within 0.1 sample and 3% + 4 LSB
+     - 254
+   * - ``blr_train``
+     - streams that start 5 and 3 samples after the peak of preamplifier
+       pulses of 13,647 and 12,279 LSB with a time constant of 40 samples,
+       under trains of pulses 34 to 60 samples apart, the first tail under
+       pulses 100 samples apart, and a channel without a tail; every pulse
+       from stream sample 590 on gives one record within 0.1 sample and
+       3% + 4 LSB
+     - 230
    * - ``blr_shift``
      - BLR_SHIFT 6, 9, 12 and 15 on a baseline a fraction of an LSB above
        an integer and a step below BLR_THRESHOLD (the step's remainder)

@@ -31,7 +31,11 @@ ACQUIRE_GUARD = 4
 ACQUIRE_HISTORY = 8
 ACQUIRE_LEVEL_RUN = 12
 ACQUIRE_COUNT_MAX = 127
-SETTLE_RUN = 64
+SETTLE_BELOW = 64
+SETTLE_ABOVE = 256
+SETTLE_EARLY = 64
+SETTLE_LATE = 192
+SETTLE_BLOCK = 32
 FULL_SCALE = 16383
 
 GLOBAL_ID = 0x00
@@ -120,7 +124,7 @@ def window_reached(window, tag):
 
 
 def baseline_step(state, x, threshold, shift, acquiring=False):
-    """one sample of the restorer; state is (b, r, k, m, c, h, u, v, f, w, z, g), returns (y, state')
+    """one sample of the restorer; state is (b, r, k, m, c, h, u, v, f, w, z, g, d), returns (y, state')
 
     b and r are the baseline and the remainder of its step. In a stream's
     first window (acquiring) k counts the samples within threshold of b less
@@ -129,24 +133,42 @@ def baseline_step(state, x, threshold, shift, acquiring=False):
     counts the samples in a row threshold or more above b that lie within
     threshold of the first of them, v; f is set by a sample threshold or more
     from b since the load; h holds the last ACQUIRE_HISTORY samples, the
-    newest first. In every window w counts the samples in a row threshold or
-    more from b on one side, g (above), that lie within threshold of the
-    first of them, z."""
-    b, r, k, m, c, h, u, v, f, w, z, g = state
+    newest first. In every window w counts the settled run, on the side g
+    (above) of b, of samples threshold or more from b that lie within
+    threshold of its first sample, z, and d holds the run's late block sum
+    less its early one."""
+    b, r, k, m, c, h, u, v, f, w, z, g, d = state
     y = x - (b >> 8)
     inside = abs(y) < threshold
     clipped = x == FULL_SCALE
-    # a settled run: SETTLE_RUN samples in a row threshold or more from b on
-    # one side, each within threshold of the first of them and none at full
-    # scale, ending no lower than the first when above b, loads b in any
-    # window, since no pulse stays so long and so flat
-    if inside or clipped:
-        w = 0
-    elif w > 0 and (y > 0) == g and abs(x - z) < threshold:
-        w = min(w + 1, SETTLE_RUN)
-    else:
+    # a settled run loads b in any window. Below b it needs SETTLE_BELOW
+    # samples within threshold of its first more than the others since then,
+    # a lower sample beginning a new run, so that pulses on the signal do not
+    # hold it off. Above b it needs SETTLE_ABOVE samples in a row, longer
+    # than a top held ahead of the ADC, and a late block that lies no lower
+    # than its early one by 1/128 of the height above b, as a preamplifier's
+    # tail does
+    settled = False
+    if w > 0 and not inside and not clipped and (y > 0) == g and abs(x - z) < threshold:
+        if g:
+            if SETTLE_EARLY <= w < SETTLE_EARLY + SETTLE_BLOCK:
+                d = ((y >> 2) if w == SETTLE_EARLY else d) - x
+            elif SETTLE_LATE <= w < SETTLE_LATE + SETTLE_BLOCK:
+                d = d + x
+            if w == SETTLE_ABOVE - 1:
+                settled = d >= 0
+                w = 0
+            else:
+                w = w + 1
+        else:
+            settled = w == SETTLE_BELOW - 1
+            w = w + 1
+    elif w > 0 and not g and not (not inside and y < 0 and x < z):
+        w = w - 1
+    elif not inside and not clipped:
         w, z, g = 1, x, y > 0
-    settled = w == SETTLE_RUN and (not g or x >= z)
+    else:
+        w = 0
     if acquiring:
         if not inside:
             if y < 0 or clipped:
@@ -181,24 +203,24 @@ def baseline_step(state, x, threshold, shift, acquiring=False):
                 r = total - (step << n)
                 b = b + step
                 m = min(m + 1, ACQUIRE_COUNT_MAX)
-        return y, (b, r, k, m, c, (x,) + h[:-1], u, v, f, w, z, g)
+        return y, (b, r, k, m, c, (x,) + h[:-1], u, v, f, w, z, g, d)
     if settled:
         # after window 0 the acquisition's state is not clocked
-        return 0, (x << 8, 0, k, m, c, h, u, v, f, 0, z, g)
+        return 0, (x << 8, 0, k, m, c, h, u, v, f, 0, z, g, d)
     if inside:
         total = (x << 8) - b + r
         step = total >> shift
         r = total - (step << shift)
         b = b + step
-    return y, (b, r, k, m, c, h, u, v, f, w, z, g)
+    return y, (b, r, k, m, c, h, u, v, f, w, z, g, d)
 
 
 def baseline_load(x, h):
     """the state after a load of the baseline with x"""
-    return (x << 8, 0, 1, 0, 1, (x,) + h[:-1], 0, 0, 0, 0, 0, False)
+    return (x << 8, 0, 1, 0, 1, (x,) + h[:-1], 0, 0, 0, 0, 0, False, 0)
 
 
-BASELINE_RESET = (0, 0, 0, 0, 0, (0,) * 8, 0, 0, 0, 0, 0, False)
+BASELINE_RESET = (0, 0, 0, 0, 0, (0,) * 8, 0, 0, 0, 0, 0, False, 0)
 
 
 def section_step(state, x, zero_c, zero_k, pole_c, pole_k):

@@ -15,14 +15,15 @@ module baseline_restorer (
 
   // samples on each side of an averaged first-window sample, samples kept,
   // samples in a row that make a level above the baseline, the saturation
-  // of the first window's counts, and samples in a row that make a settled
-  // run in any window
+  // of the first window's counts, and the lengths of a settled run below and
+  // above the baseline in any window
   localparam int GUARD = 4;
   localparam int HISTORY = 2 * GUARD;
   localparam logic [3:0] GUARD_RUN = 4'(2 * GUARD + 1);
   localparam logic [3:0] LEVEL_RUN = 4'd12;
   localparam logic [6:0] COUNT_MAX = 7'd127;
-  localparam logic [6:0] SETTLE_RUN = 7'd64;
+  localparam logic [7:0] SETTLE_BELOW_LAST = 8'd63;
+  localparam logic [7:0] SETTLE_ABOVE_LAST = 8'd255;
 
   // baseline, Q14.8; the top bit holds the excess that a remainder kept
   // across a switch to a smaller shift can add above full scale
@@ -44,12 +45,12 @@ module baseline_restorer (
   logic        departed;
   logic [13:0] history [HISTORY];
 
-  // in every window: samples in a row threshold or more from the baseline
-  // on one side and within threshold of the first of them (the settled
-  // run), that first sample, and the side
-  logic [6:0]  settle_run;
-  logic [13:0] settle_start;
-  logic        settle_above;
+  // in every window: the settled run's count, its first sample, its side,
+  // and above the baseline the sum of its late block less its early block
+  logic [7:0]         settle_run;
+  logic [13:0]        settle_start;
+  logic               settle_above;
+  logic signed [19:0] settle_slope;
 
   // restored sample and tracking step
   logic               acquire;
@@ -71,7 +72,11 @@ module baseline_restorer (
   logic signed [14:0] settle_change;
   logic        [14:0] settle_change_magnitude;
   logic               settle_holds;
-  logic        [6:0]  settle_next;
+  logic               settle_drop;
+  logic               settle_begin;
+  logic               settle_last;
+  logic               settle_flat;
+  logic        [7:0]  settle_next;
   logic               settled;
   logic               average;
   logic               load;
@@ -119,19 +124,24 @@ module baseline_restorer (
   assign reload_below = ~near & difference[15] & (support == '0) & (change_magnitude < {1'b0, threshold});
   assign reload_above = above & (level_next == LEVEL_RUN) & rising;
 
-  // in any window a sample threshold or more from the baseline extends the
-  // settled run that the samples before it began on its side if it lies
-  // within threshold of its start, and begins one otherwise; it loads the
-  // baseline when it completes a run of SETTLE_RUN samples, and lies no
-  // lower than the run's start if above the baseline
+  // settled run: a sample threshold or more from the baseline on the run's
+  // side and within threshold of its start extends it. Below the baseline
+  // any other sample but a lower one takes one back, so that pulses riding
+  // on a low signal do not restart it; above it the run must be unbroken,
+  // and its flatness is judged from block sums held in registers
   assign settle_change = signed'({1'b0, in_x}) - signed'({1'b0, settle_start});
   assign settle_change_magnitude = settle_change[14] ? 15'(-settle_change) : 15'(settle_change);
-  assign settle_holds = (settle_run != '0) & (above == settle_above)
+  assign settle_holds = (settle_run != '0) & ~near & ~clipped & (above == settle_above)
                       & (settle_change_magnitude < {1'b0, threshold});
-  assign settle_next = (near | clipped) ? 7'd0
-                     : ~settle_holds ? 7'd1
-                     : (settle_run == SETTLE_RUN) ? settle_run : settle_run + 7'd1;
-  assign settled = (settle_next == SETTLE_RUN) & (~above | ~settle_change[14]);
+  assign settle_drop = (settle_run != '0) & ~settle_above & ~settle_holds
+                     & ~(~near & difference[15] & settle_change[14]);
+  assign settle_begin = ~near & ~clipped & ~settle_holds & ~settle_drop;
+  assign settle_last = settle_above ? (settle_run == SETTLE_ABOVE_LAST) : (settle_run == SETTLE_BELOW_LAST);
+  assign settle_flat = ~settle_above | ~settle_slope[19];
+  assign settle_next = settle_holds ? (settle_last ? 8'd0 : settle_run + 8'd1)
+                     : settle_drop ? settle_run - 8'd1
+                     : settle_begin ? 8'd1 : 8'd0;
+  assign settled = settle_holds & settle_last & settle_flat;
 
   assign reload = ~in_first & ((acquire & (reload_below | reload_above)) | settled);
   assign load = in_first | reload;
@@ -201,17 +211,25 @@ module baseline_restorer (
     end
   end
 
-  // settled run, clocked on each sample; a load ends it
+  // settled run, clocked on each sample; a load ends it. Above the baseline
+  // the slope starts from a quarter of run sample 64's height, run samples 64
+  // to 95 are taken from it and 192 to 223 added to it
   always_ff @(posedge sample_clk or negedge rst_n) begin
     if (!rst_n) begin
       settle_run <= '0;
       settle_start <= '0;
       settle_above <= 1'b0;
+      settle_slope <= '0;
     end else if (in_valid) begin
-      settle_run <= load ? 7'd0 : settle_next;
-      if (!near && !clipped && !settle_holds) begin
+      settle_run <= load ? 8'd0 : settle_next;
+      if (settle_begin) begin
         settle_start <= in_x;
         settle_above <= above;
+      end
+      if (settle_holds && settle_above && settle_run[7:5] == 3'b010) begin
+        settle_slope <= ((settle_run[4:0] == '0) ? 20'(difference >>> 2) : settle_slope) - signed'({6'd0, in_x});
+      end else if (settle_holds && settle_above && settle_run[7:5] == 3'b110) begin
+        settle_slope <= settle_slope + signed'({6'd0, in_x});
       end
     end
   end

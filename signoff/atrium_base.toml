@@ -68,7 +68,7 @@ plusargs = ["+test=workload"]
 [[extra_bench]]
 top = "atrium_tb"
 files = ["tb/atrium_tb.sv"]
-plusargs = ["+test=blr_start", "+test=blr_dip", "+test=blr_window", "+test=blr_level", "+test=blr_tail", "+test=blr_tailstart", "+test=blr_clip", "+test=blr_settle", "+test=blr_shift", "+test=section_zero", "+test=edge_limit", "+test=drop_tail"]
+plusargs = ["+test=blr_start", "+test=blr_dip", "+test=blr_window", "+test=blr_level", "+test=blr_tail", "+test=blr_tailstart", "+test=blr_clip", "+test=blr_settle", "+test=blr_pileup", "+test=blr_hold", "+test=blr_train", "+test=blr_shift", "+test=section_zero", "+test=edge_limit", "+test=drop_tail"]
 
 # two false paths of the reset constraints inside core_clk: no reset
 # synchronizer stage falls at a clock edge, and a channel is in reset at

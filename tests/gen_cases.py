@@ -2472,7 +2472,7 @@ def test_blr_level():
         for c in range(4):
             case.pulse(c, t, height)
     # ch3 also carries a pulse on stream sample 40, after its level has loaded the baseline on stream
-    # sample 20 and before a settled run could (stream sample 72)
+    # sample 20 and long before a settled run could
     early = {3: [rise + 40]}
     for c, times in early.items():
         for t in times:
@@ -2651,6 +2651,207 @@ def test_blr_settle():
     return case
 
 
+def preamp_gaussian(sigma, ratio):
+    """a gaussian of width sigma and height 1 passed through 1 / (1 - ratio z^-1), on the samples it
+    lands on"""
+    reach = int(math.ceil(6.0 * sigma))
+    runs = {}
+
+    def shape(t):
+        m = math.floor(t + 1e-9)
+        fraction = round(t - m, 9)
+        if fraction not in runs:
+            y, run = 0.0, []
+            for k in range(-reach, reach + 1):
+                y = math.exp(-(k + fraction) ** 2 / (2.0 * sigma * sigma)) + ratio * y
+                run.append(y)
+            runs[fraction] = run
+        if m < -reach:
+            return 0.0
+        if m <= reach:
+            return runs[fraction][m + reach]
+        return runs[fraction][-1] * ratio ** (m - reach)
+    return shape
+
+
+def held_shape(sigma, length, tau):
+    """a gaussian rise of width sigma to a level held for length samples from t = 0, then a decay of
+    time constant tau"""
+    def shape(t):
+        if t < 0:
+            return math.exp(-t * t / (2.0 * sigma * sigma))
+        if t < length:
+            return 1.0
+        return math.exp(-(t - length) / tau)
+    return shape
+
+
+def pulse_train(case, start, end, low, high):
+    """stream times of pulses low to high samples apart, from start to end"""
+    times = []
+    t = start + case.rng.random()
+    while t < end:
+        times.append(t)
+        t += case.rng.uniform(low, high)
+    return times
+
+
+def largest_sample(case, t, height):
+    """a record gives the largest sample of a pulse, up to 3% below the peak of an off-grid gaussian"""
+    return height * case.shape(t - round(t))
+
+
+def blr_truth(case, c, pulses, first=0, skip=()):
+    """every pulse (stream time, height) from stream sample first on gives one record within 0.1
+    sample and 3% + 4 LSB of its height, and no other record comes from 20 samples before the first
+    of them to 20 after the last; neither pulses nor records are checked in the skipped stream spans"""
+    def skipped(t):
+        return any(begin <= t < end for begin, end in skip)
+    checked = [(t, h) for t, h in pulses if t >= first and not skipped(t)]
+    found = [[] for _ in checked]
+    stray = []
+    for r in blr_records(case, c):
+        # ts counts from stream sample 0, the one flash rise, and ft adds the fraction in 1/256 sample
+        time = r['ts'] + r['ft'] / 256.0
+        if skipped(time) or not checked[0][0] - 20 <= time <= checked[-1][0] + 20:
+            continue
+        k = min(range(len(checked)), key=lambda k: abs(checked[k][0] - time))
+        if abs(checked[k][0] - time) > 12:
+            stray.append((round(time, 2), r['P']))
+            continue
+        found[k].append((time, r['P']))
+    wrong = []
+    for (t, h), records in zip(checked, found):
+        if len(records) != 1 or abs(records[0][0] - t) > 0.1 or abs(records[0][1] - h) > 0.03 * h + 4:
+            wrong.append(((round(t, 2), round(h)), [(round(time, 2), P) for time, P in records]))
+    if wrong or stray:
+        raise SystemExit(f'{case.name}: ch{c} misreads {len(wrong)} of {len(checked)} pulses from stream sample '
+                         f'{first} on, as (time, height) -> records {wrong[:6]}, stray records {stray[:6]}')
+
+
+def test_blr_pileup():
+    case = Case('blr_pileup', 8950, 123)
+    case.shape = gaussian_shape(BLR_SIGMA)
+    rise, last = 500, 7900
+    case.set_baseline(0, [1000] * 4)
+    case.noise = [[0] * 256 for _ in range(4)]
+
+    # the first section's zero cancels the preamplifier decay; ch3 tracks no sample
+    template, fields = blr_engine(25)
+    fields.update(s1_zero_c=6711, s1_zero_k=24)
+    case.configure(60, am.TARGET_ALL, fields, template, commit=False)
+    case.configure(60, 3, {'blr_threshold': 0}, commit=False)
+    case.commit(60, am.TARGET_ALL, 0)
+    case.flash_at(rise)
+    case.ready(0, READY_HIGH)
+
+    # gaussian pulses of 100 to 250 LSB behind a preamplifier decay of 1 - 6711 * 2^-24 a sample,
+    # from stream sample 200 on, 100 to 500 samples apart (ch1 200 to 800). Each tail starts near
+    # five times its pulse, and the tails pile up to 5,000 to 10,000 LSB above the baseline. The
+    # case has no noise, which would move the fine time of the smallest pulses by more than 0.1
+    # sample.
+    preamp = preamp_gaussian(BLR_SIGMA, 1.0 - 6711 / float(1 << 24))
+    pulses = []
+    for c in range(4):
+        spacing = (200, 800) if c == 1 else (100, 500)
+        train = [(t, case.rng.uniform(100, 250)) for t in pulse_train(case, 200, last, *spacing)]
+        for t, h in train:
+            case.pulse(c, rise + t, h, preamp)
+        pulses.append([(t, largest_sample(case, t, h)) for t, h in train])
+    final_reads(case, rise + last + 2 * WINDOW)
+    case.end(rise + last + 4 * WINDOW)
+    case.build()
+
+    # the sections leave the gaussians
+    for c in range(4):
+        blr_truth(case, c, pulses[c])
+    return case
+
+
+def test_blr_hold():
+    case = Case('blr_hold', 4300, 124)
+    case.shape = gaussian_shape(BLR_SIGMA)
+    level, height = 2000, 2000
+    rise, last = 500, 3200
+    case.set_baseline(0, [level] * 4)
+    case.noise = [[0] * 256 for _ in range(4)]
+
+    template, fields = blr_engine(600)
+    case.configure(60, am.TARGET_ALL, fields, template)
+    case.flash_at(rise)
+    case.ready(0, READY_HIGH)
+
+    # an amplifier holds a pulse at a level below full scale from stream sample p for n samples,
+    # then lets it fall with a time constant of 40 samples: ch0 15024 from p = 997 for 92 samples,
+    # ch1 15600 from p = 940 for 70 and ch2 16300 from p = 1030 for 190; ch3 has none. Each
+    # channel carries one train of pulses 34 to 60 samples apart, so at most four in a window, from
+    # stream sample 140 on. The train leaves out each top from 20 samples before the window it
+    # starts in, whose passes it takes, to 160 samples after its fall, four time constants, so that
+    # no quiet stretch follows the decay.
+    tops = {0: (15024, 997, 92), 1: (15600, 940, 70), 2: (16300, 1030, 190)}
+    train = pulse_train(case, 140, last, 34, 60)
+    pulses = []
+    skips = [()] * 4
+    for c in range(4):
+        times = train
+        if c in tops:
+            top, p, n = tops[c]
+            case.pulse(c, rise + p, top - level, held_shape(BLR_SIGMA, n, 40.0))
+            start = WINDOW * (p // WINDOW) - 20
+            times = [t for t in train if not start <= t < p + n + 160]
+            skips[c] = ((start, p + n + 400),)
+        for t in times:
+            case.pulse(c, rise + t, height)
+        pulses.append([(t, largest_sample(case, t, height)) for t in times])
+    final_reads(case, rise + last + 2 * WINDOW)
+    case.end(rise + last + 4 * WINDOW)
+    case.build()
+
+    # every pulse of the train but those on the decay, which adds more than 1 LSB to them up to 400
+    # samples after the fall
+    for c in range(4):
+        blr_truth(case, c, pulses[c], skip=skips[c])
+    return case
+
+
+def test_blr_train():
+    case = Case('blr_train', 4400, 125)
+    case.shape = gaussian_shape(BLR_SIGMA)
+    level, height = 2000, 2000
+    rise, last = 500, 3300
+    case.set_baseline(0, [level] * 4)
+    case.noise = [[0] * 256 for _ in range(4)]
+
+    template, fields = blr_engine(600)
+    case.configure(60, am.TARGET_ALL, fields, template)
+    case.flash_at(rise)
+    case.ready(0, READY_HIGH)
+
+    # the stream starts a samples after the peak of a preamplifier pulse of height H with a time
+    # constant of 40 samples: ch0 and ch2 H 13647 and a = 5, ch1 H 12279 and a = 3; ch3 carries
+    # none. From stream sample 140 on, ch0, ch1 and ch3 carry one train of pulses 34 to 60 samples
+    # apart, so at most four in a window and too close for a settled run between them, and ch2
+    # pulses 100 samples apart
+    for c, (h, a) in enumerate(((13647, 5), (12279, 3), (13647, 5))):
+        case.pulse(c, rise - a, h, preamp_tail(40.0))
+    train = pulse_train(case, 140, last, 34, 60)
+    spaced = [t + case.rng.random() for t in range(140, last, 100)]
+    pulses = []
+    for c in range(4):
+        times = spaced if c == 2 else train
+        for t in times:
+            case.pulse(c, rise + t, height)
+        pulses.append([(t, largest_sample(case, t, height)) for t in times])
+    final_reads(case, rise + last + 2 * WINDOW)
+    case.end(rise + last + 4 * WINDOW)
+    case.build()
+
+    # the tails have fallen below 0.01 LSB by stream sample 590
+    for c in range(4):
+        blr_truth(case, c, pulses[c], first=590)
+    return case
+
+
 TESTS = {
     'workload': test_workload,
     'overload': test_overload,
@@ -2677,6 +2878,9 @@ TESTS = {
     'blr_tailstart': test_blr_tailstart,
     'blr_clip': test_blr_clip,
     'blr_settle': test_blr_settle,
+    'blr_pileup': test_blr_pileup,
+    'blr_hold': test_blr_hold,
+    'blr_train': test_blr_train,
 }
 
 
