@@ -2190,10 +2190,10 @@ functional enable in capture, and the reset synchronizers are bypassed.
 * No chain ends on the first stage of a synchronizer.
 * ``scan_en`` is distributed by a buffer tree.
 
-On revision C the chains hold 1,909 or 1,910 flops each, the 128 spare
-flops among them, with eight lockup latches, one a chain
+On revision C the chains hold 1,920 or 1,921 flops each, the 128 spare
+flops among them, with seven lockup latches, one on every chain but chain 2
 (``sg13g2_dllrq_1``, reset tied inactive), named ``scan_lockup_*`` (run
-record r49). Revision B's chains
+record r50). Revision B's chains
 held 1,754 or 1,755 flops with six lockup latches, and its chains 3 to 7
 began with falling-edge capture flops (run record r38). Revision A had nine
 lockup latches, and falling-edge flops at the head of chains 2 to 7 (run
@@ -2535,20 +2535,22 @@ port group on the sign-off's extraction, with its 5% OCV, and fails under
 these limits. No input delay or uncertainty was changed.
 
 On the routed layout of revision C with the sign-off's extraction and its
-5% OCV, the worst setup slack is 0.669 ns at slow in ``func`` and
-``mbist``, on the path from channel 3's soft reset register to the enable
-of its engine's window clock gate, and 2.572 ns in ``shift`` and
-``capture``. The layout repairs setup to 0.7 ns on its own estimates and
-extraction after the clock trees, after the global route and in the ECO
-stage. The restorer's worst path keeps 0.97 ns, from its baseline
-register to its step register. The worst hold slack is 0.095 ns, in
-``shift`` and ``capture`` at the fast corner, and 0.097 ns in ``func``.
-Apart from the ADC inputs, the worst port path keeps 0.226 ns of hold
-(``link_out_ready`` at fast), and the SRAM inputs 0.162 ns. The ADC inputs
-keep 3.120 ns of setup and 0.541 ns of hold in ``func`` (both at slow) and
-2.532 ns of setup in ``capture``. Port skew is at most 0.262 ns in
-``func`` and ``mbist`` (``adc_clk``) and 0.252 ns in ``shift`` and
-``capture`` (run r49).
+5% OCV, the worst setup slack is 0.614 ns at slow in ``func`` and
+``mbist``, on the path from channel 0's soft reset register through the
+clear arcs of its reset synchronizer and sample FIFO to the enable of its
+shaper's clock gate, and 2.759 ns in ``shift`` and ``capture``. The layout
+repairs setup to 0.7 ns on its own estimates and extraction after the
+clock trees, after the global route and in the ECO stage, where this path
+read 0.736 ns; its last gate, a ``sg13g2_a21oi_1`` driving 41 fF, reads
+slower at the sign-off's extraction. The restorer's worst path keeps
+1.14 ns, to its step register. The worst hold slack is 0.037 ns, in
+``shift`` and ``capture`` at the fast corner, and 0.075 ns in ``func``.
+Apart from the ADC inputs, the worst port path keeps 0.272 ns of hold
+(``link_out_ready`` at fast), and the SRAM inputs 0.173 ns. The ADC inputs
+keep 3.360 ns of setup and 0.566 ns of hold in ``func`` (both at slow) and
+2.681 ns of setup in ``capture``. Port skew is at most 0.300 ns in
+``func`` and ``mbist`` (``adc_clk``) and 0.222 ns in ``shift`` and
+``capture`` (run r50).
 
 .. list-table:: Hold of the input groups in ``func``, sign-off extraction
    :header-rows: 1

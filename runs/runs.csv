@@ -47,3 +47,5 @@ r46,3ae36ce,"revision C with the restorer's new first-window acquisition and the
 r47,8a271cf,"revision C with the restorer's level rule: make layout THREADS=8 and make signoff THREADS=8 SIGNOFF_FLAGS=--record",0.287,0.000,0.078,0,0,113677,1878646,"SIGNOFF PASS, 30 passed, record taken; own checks pass but droop (worst 31.87% in tile 1,0, whole core 10.49%); worst setup path through the restorer's level rule; adc_clk port skew 0.335 ns; 67.12 mW, 83.58 mW SRAMs joint; mutants 27/30 and 20/20; layout 19.5 min, sign-off command and own checks 109 min"
 r48,491fe48,revision C with the SRAM fault run's reset test and the planted fault without_mbist_fail_reset: make layout THREADS=8 and make signoff THREADS=8 SIGNOFF_FLAGS=--record,0.287,0.000,0.078,0,0,113677,1878646,"SIGNOFF PASS, 30 passed, record taken, every recorded figure equal to r47's; faults 9 of 9; own checks pass but droop (worst 31.87% in tile 1,0, whole core 10.49%); mutants 27/30 and 20/20; coverage 99.7/98.9; layout 12.5 min, sign-off command 57 min and own checks 12 min"
 r49,704f3a7,"revision C with the restorer's settled run and setup repaired to 0.7 ns in the layout: make layout THREADS=8 and make signoff THREADS=8 SIGNOFF_FLAGS=--record",0.669,0.000,0.095,0.000,0,118460,1921194,"SIGNOFF PASS, 30 passed, record taken; own checks pass but droop (worst 47.16% in tile 2,0, whole core 11.09%); worst setup path from channel 3's soft reset to its engine's window clock gate, the restorer's 0.970 ns; global route 22 tracks over on 20 gcell edges; 68.62 mW, 85.07 mW SRAMs joint; mutants 27/30 and 20/20; coverage 99.7/98.9; layout 19 min and ECO rerun 9 min, sign-off command 66 min and own checks 11 min"
+r50,3116f8a,"revision C with the settled run mended (4c1d4ec): make layout THREADS=8 and make signoff THREADS=8 SIGNOFF_FLAGS=--record",0.614,0.000,0.037,0.000,0,122191,1970948,"SIGNOFF PASS, 30 passed, record taken; own checks pass but droop (worst 30.81% in tile 1,0, whole core 11.36%); worst setup path from channel 0's soft reset through clear arcs to its shaper's clock gate, below r49's 0.669; the restorer's 1.14 ns; global route 9 tracks over on 9 gcell edges; 68.74 mW; mutants 27/30 and 20/20; coverage 99.7/98.9; layout 19 min, sign-off command 100 min and own checks 11 min"
+r51,r50 build,"trial: the ECO stage repairs setup to 0.82 ns on its extraction; make layout THREADS=6 from r50's build in a copy, then signoff run --only slack",0.672,0.000,0.037,,0,,,"slack check alone, 72 of 72 passed; 31 cells resized; not signed off, no own checks, no extra DRC"
