@@ -62,14 +62,15 @@ global_route -start_incremental
 source $flow_dir/clock_trim.tcl
 
 # setup on the routed extraction, only where it misses the margin; no cell
-# moves and the clock trees stay. The repairs before the route aim at the
-# same margin on estimates that differ from this extraction, and the
-# sign-off's extraction reads slower still (0.585 ns here against 0.525 ns
-# there on the worst path of the first layout of commit becf293)
+# moves and the clock trees stay. The sign-off's extraction reads slower on
+# paths that a weak cell ends on a long wire: 0.736 ns here against 0.614 ns
+# there into a channel's shaper gate enable (run r50), so this stage
+# repairs to 0.12 ns over the margin of the earlier stages
+set eco_setup_margin [expr {$setup_margin + 0.12}]
 set setup_slack [tcl::mathfunc::min {*}[lmap scene $scenes {worst_slack -max -scene $scene}]]
 puts "eco: worst setup [format %.3f $setup_slack] ns on the routed extraction"
-if {$setup_slack < $setup_margin} {
-    repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -skip_last_gasp
+if {$setup_slack < $eco_setup_margin} {
+    repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves -skip_last_gasp
 }
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 source $flow_dir/port_hold.tcl
