@@ -2296,7 +2296,7 @@ Every spare is in the final netlist, in LVS and in the views.
 RTL freeze
 ==========
 
-The RTL of revision C is frozen at commit becf293. The freeze of revision B
+The RTL of revision C is frozen at commit 4c1d4ec. The freeze of revision B
 was lifted for two reasons only: clock gating throughout (Atrium-PUD Design
 Review, row R13-1, and section Clock gating) and the activity of the SRAMs
 and the data paths (row P14-3). A window's last pass no longer writes SRAM

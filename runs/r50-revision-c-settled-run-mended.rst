@@ -185,9 +185,9 @@ An ECO stage rerun during the own checks
 
 A trial change of ``flow/eco.tcl`` was written in the checkout while the
 own checks ran. ``make`` then ran the ECO stage again for
-``equiv-final``, and the equivalence check, MBIST on the routed netlist,
-the random-start runs and the record proofs ran on that trial's routed
-netlist; the checks before them had read this run's. The GDS was not
+``equiv-final``, and the equivalence check and MBIST on the routed
+netlist ran on that trial's routed netlist; the checks before them had
+read this run's. The GDS was not
 rebuilt. With ``flow/eco.tcl`` restored, ``make layout THREADS=8`` ran
 the ECO stage and the finish again: the routed netlist is byte for byte
 the one copied after the first build, and the rebuild was stopped before
@@ -204,3 +204,16 @@ Follow-up steps on the same build
 - ``make pin-map`` wrote ``doc/pin_map.rst``: chains of 1,920 and 1,921
   flops, seven lockup latches, none on chain 2.
 - ``make routed-picture`` gave ``doc/images/atrium_revision_c.png``.
+- ``make power-report THREADS=4`` first stopped on a cell that the trial
+  ECO stage above had resized in the routed netlist; after the restore it
+  passed (about 20 minutes, beside the kit's extra DRC rules): 68.744 mW as
+  signed off, 85.200 mW with the SRAMs counted jointly, static drop
+  0.235% and current density 0.499 of the half at the sign-off's power,
+  0.277% and 0.509 with the SRAMs counted jointly (``runs/r50-power.txt``).
+  The restorers take 2.788 mW, 0.385 mW more than on r49.
+- ``make views THREADS=4`` wrote the hand-over views
+  (``runs/r50-views-manifest.txt``).
+- CI on a clean clone of 564e267 (``.ci/run`` under ``env -i`` with an
+  empty HOME), beside the kit's extra DRC rules, the power report and the
+  views: 7 passed in 31 min 38 s, the sign-off step 1,897 s, of which the
+  mutants 1,896 s from its start, over the 20 minutes aimed at.

@@ -13,7 +13,7 @@ core clock, with nine 512x64 SRAMs, 85 pads, full scan and memory BIST.
 <img src="doc/images/atrium_revision_b.png" width="360" alt="routed chip, revision B">
 
 The picture shows revision B's routed layout, release 1.3 (run r39);
-revision C's layout that passes the sign-off command (run r49) is
+revision C's layout that passes the sign-off command (run r50) is
 [doc/images/atrium_revision_c.png](doc/images/atrium_revision_c.png), and
 release 1.2's [doc/images/atrium_routed.png](doc/images/atrium_routed.png).
 
@@ -25,7 +25,7 @@ release 1.2's [doc/images/atrium_routed.png](doc/images/atrium_routed.png).
 | 1.1 | mask base with spare cells and decap | commit ec56e59, `make signoff` | signed off (r18) |
 | 1.2 | metal-only change of 1.1 fixing FR-1 to FR-3 | commit 20a7212, `make signoff` (builds the 1.1 base and the change) | signed off and released (r23); change proved again in two steps (r24) |
 | 1.3 | revision B, a new full-layer base | commit 29a83dd, `make signoff SIGNOFF_FLAGS=--release` | released (r39): SIGNOFF PASS with `--release`, every own check passing but the droop estimate, which is listed; not fully signed off by the project's rule |
-| 1.4 | revision C, clock gating throughout and the datapath repairs, a new full-layer base | not yet released | in work: RTL frozen at commit becf293, layouts r41 to r49; SIGNOFF PASS on r49 (not a release run) |
+| 1.4 | revision C, clock gating throughout and the datapath repairs, a new full-layer base | not yet released | in work: RTL frozen at commit 4c1d4ec, layouts r41 to r50; SIGNOFF PASS on r50 (not a release run) |
 
 Revision B puts the fixes of FR-1 to FR-3 into the RTL, fixes two faults
 that a functional read of the remaining units found (FR-5, a channel reset
@@ -66,12 +66,14 @@ when samples beyond the threshold outnumber those within it, and above on
 a level of twelve samples that does not fall and is not held at full
 scale, so a low start, a long dip or an undershoot no longer sets the
 baseline, and a short dip, a pulse, a clipped pulse or a pulse's tail in
-that window no longer moves it; in any window, 64 samples in a row
-BLR_THRESHOLD or more from the baseline on one side, each within
-BLR_THRESHOLD of the first of them, none at full scale and, above the
-baseline, the last no lower than the first, reload it, so a baseline that
-the first window leaves on a tail, a low start or a dip, or a step of the
-input's baseline, no longer blinds a channel until a reset; it keeps the remainder
+that window no longer moves it; in any window a settled run reloads it,
+below the baseline once the samples at rest outnumber the others by 64,
+pulses included, and above it after 256 samples in a row at rest whose
+late block has not fallen from its early one, so a baseline that the
+first window leaves on a tail, a low start or a dip, or a step of the
+input's baseline, no longer blinds a channel until a reset, and neither a
+preamplifier's tail nor a rising edge nor a top held below full scale
+moves it; it keeps the remainder
 of its step, so no dead band biases it at any BLR_SHIFT; each recursive section
 keeps the remainder of its zero product as it keeps that of its pole; the
 left neighbour of a window is taken after the last pass's peak is
@@ -81,51 +83,51 @@ dropped window's last sample, so a tail is no longer recorded as a pulse.
 `flash_gate` is timed on the rising edge of `adc_clk` with its hold check,
 and the layout and the sign-off trace the preset and clear arcs, so that a
 channel soft reset's assertion is timed into the chip-reset logic. The RTL
-of revision C is frozen at commit becf293.
+of revision C is frozen at commit 4c1d4ec.
 
 ## Targets and results
 
-Two columns are given. Revision C's figures come from run r49, `make
+Two columns are given. Revision C's figures come from run r50, `make
 layout THREADS=8` and `make signoff THREADS=8 SIGNOFF_FLAGS=--record` on
-commit 704f3a7, not a release run
-([runs/r49-revision-c-settled-run.rst](runs/r49-revision-c-settled-run.rst)),
+commit 3116f8a, not a release run
+([runs/r50-revision-c-settled-run-mended.rst](runs/r50-revision-c-settled-run-mended.rst)),
 with `make power-report` on the same build
-([runs/r49-power.txt](runs/r49-power.txt)). Release 1.3's come from its release run r39: `make
+([runs/r50-power.txt](runs/r50-power.txt)). Release 1.3's come from its release run r39: `make
 signoff SIGNOFF_FLAGS=--release` in a clean clone of commit 29a83dd, alone
 on the machine, 55 minutes, then the kit's extra DRC rules on its GDS, the
 views and CI ([runs/r39-release.rst](runs/r39-release.rst)); the release
 build is byte for byte the layout of r33. Release 1.2's figures (r23) stand
 in that record.
 
-| Target | Limit | Revision C, r49 | Release 1.3, r39 |
+| Target | Limit | Revision C, r50 | Release 1.3, r39 |
 |---|---|---|---|
 | Sign-off command verdict | SIGNOFF PASS | SIGNOFF PASS, 30 checks, record taken (not a release run) | SIGNOFF PASS with `--release`, 31 checks, record 20 of 20 |
 | Own checks | all pass | all pass but the droop estimate | all pass but the droop estimate (listed in `signoff/pending`) |
-| Flash-burst power at the typical corner, as signed off / SRAMs counted jointly | at most 94.7 mW (15% below release 1.3) | 68.62 / 85.07 mW | 111.48 / 127.48 mW (r40) |
-| Flops behind a clock gate (`make clock-gating`) | every bank not listed with a reason | 14,215 of 15,150 (93.8%) | 4,624 of 13,906 (33.3%) |
-| Setup at slow with 5% OCV, func and mbist / shift and capture | 0 ns | +0.669 / +2.572 ns | +1.111 / +3.074 ns |
-| Hold at slow and fast, worst over all modes | 0 ns | +0.095 ns (shift and capture, fast) | +0.069 ns (shift and capture, fast) |
-| ADC inputs in func and mbist, setup and hold at slow and fast | at least 0.5 ns each | setup 3.120 ns, hold 0.541 ns (worst group and corner) | setup 3.401 ns, hold 0.622 ns (worst group and corner) |
-| `flash_gate` in func and mbist, setup and hold at slow and fast | at least 0.5 ns each | setup 13.600 ns, hold 0.724 ns | hold not timed |
+| Flash-burst power at the typical corner, as signed off / SRAMs counted jointly | at most 94.7 mW (15% below release 1.3) | 68.74 / 85.20 mW | 111.48 / 127.48 mW (r40) |
+| Flops behind a clock gate (`make clock-gating`) | every bank not listed with a reason | 14,299 of 15,234 (93.9%) | 4,624 of 13,906 (33.3%) |
+| Setup at slow with 5% OCV, func and mbist / shift and capture | 0 ns | +0.614 / +2.759 ns (**below** r49's +0.669 ns, the repair's own target) | +1.111 / +3.074 ns |
+| Hold at slow and fast, worst over all modes | 0 ns | +0.037 ns (shift and capture, fast) | +0.069 ns (shift and capture, fast) |
+| ADC inputs in func and mbist, setup and hold at slow and fast | at least 0.5 ns each | setup 3.360 ns, hold 0.566 ns (worst group and corner) | setup 3.401 ns, hold 0.622 ns (worst group and corner) |
+| `flash_gate` in func and mbist, setup and hold at slow and fast | at least 0.5 ns each | setup 13.681 ns, hold 0.752 ns | hold not timed |
 | Channel soft reset through the clear arcs into chip-reset logic, setup and hold | 0 ns | met within the sign-off's slack (traced from the clock tree stage on) | not timed |
-| ADC setup in capture at slow | above 0 ns | 2.532 ns | 3.017 ns |
-| Hold of every other port path, each mode at slow and fast | at least 0.1 ns | 0.226 ns (`link_out_ready`, fast) | pass |
-| Hold at every SRAM input, each mode at slow and fast | at least 0.1 ns | 0.162 ns (func and capture, fast) | 0.164 ns (func, fast) |
-| SRAM clock advance at slow / fast (sign-off's extraction) | 0.75 to 6 ns at slow | 1.402 / 0.661 ns | 1.388 / 0.630 ns |
-| Test trees in shift and capture, rising-edge register means against `core_clk` | within 0.15 ns at slow and fast | `adc_clk` +0.028 / +0.118 ns, `link_clk` -0.070 / -0.070 ns | `adc_clk` +0.124 / +0.090 ns, `link_clk` -0.106 / -0.068 ns |
-| Port skew at port registers | 0.5 / 0.6 / 1.2 ns, 1.5 ns in test modes | 0.262 ns (`adc_clk`, 57 port registers); 0.252 ns in test modes | 0.267 ns (`adc_clk`), 0.317 ns in test modes |
-| Static IR drop per rail at flash-burst power | 1.6% | 0.262% (68.62 mW) | 0.353% (111.48 mW) |
-| Supply current density at 1.25 times flash-burst power | under 50% of the LEF DC limit | 0.483 of the half | 0.590 of the half |
-| Supply droop within a cycle (own estimate) | 5% of VDD in every tile | **missed**: 55 of 64 tiles over, worst 47.16% (tile 2,0); whole core 11.09% | **missed**: 58 of 64 tiles over, worst 69.3%; whole core 17.0%, rows all decap 6.7% |
+| ADC setup in capture at slow | above 0 ns | 2.681 ns | 3.017 ns |
+| Hold of every other port path, each mode at slow and fast | at least 0.1 ns | 0.272 ns (`link_out_ready`, fast) | pass |
+| Hold at every SRAM input, each mode at slow and fast | at least 0.1 ns | 0.173 ns (func, shift and capture, fast) | 0.164 ns (func, fast) |
+| SRAM clock advance at slow / fast (sign-off's extraction) | 0.75 to 6 ns at slow | 1.480 / 0.702 ns | 1.388 / 0.630 ns |
+| Test trees in shift and capture, rising-edge register means against `core_clk` | within 0.15 ns at slow and fast | `adc_clk` +0.095 / +0.109 ns, `link_clk` -0.062 / -0.076 ns | `adc_clk` +0.124 / +0.090 ns, `link_clk` -0.106 / -0.068 ns |
+| Port skew at port registers | 0.5 / 0.6 / 1.2 ns, 1.5 ns in test modes | 0.300 ns (`adc_clk`, 57 port registers); 0.222 ns in test modes | 0.267 ns (`adc_clk`), 0.317 ns in test modes |
+| Static IR drop per rail at flash-burst power | 1.6% | 0.236% (68.74 mW) | 0.353% (111.48 mW) |
+| Supply current density at 1.25 times flash-burst power | under 50% of the LEF DC limit | 0.500 of the half | 0.590 of the half |
+| Supply droop within a cycle (own estimate) | 5% of VDD in every tile | **missed**: 58 of 64 tiles over, worst 30.81% (tile 1,0); whole core 11.36% | **missed**: 58 of 64 tiles over, worst 69.3%; whole core 17.0%, rows all decap 6.7% |
 | DRC (main and density rules) and LVS of the sealed, filled GDS | clean | clean | clean |
 | DRC with the kit's extra rules, run on their own | clean | clean, 863 rules, on r49's GDS (124 min with 8 jobs; the own checks beside it for 11 of them, then CI, the power report and the views) | clean, 863 rules, on the release GDS |
-| Equivalence of the routed netlist with the RTL | proved | proved, 19 s | proved, 15 s |
+| Equivalence of the routed netlist with the RTL | proved | proved, 32 s | proved, 15 s |
 | Testbench: twelve runs, the repair runs and the planted faults | all pass, each fault caught | all pass; 9 of 9 faults caught | all pass; 8 of 8 faults caught |
 | Mutants: all / control logic | 26 of 30 / 14 of 20 | 90% / 100% (27 of 30, 20 of 20, extra benches counted; 83.3% / 90.0% by the design's own bench alone) | 96.7% / 95% (29 of 30, 19 of 20; at a release the SRAM fault run does not count) |
-| Coverage: lines / branches | 90% / 90% | 99.7% / 98.9% (99.6% / 98.8% by the design's own bench alone) | 99.5% / 98.7% |
-| Cells | about 81,000 planned, 162,000 ceiling | 89,929 synthesized, 118,460 placed | 81,286 synthesized, 101,858 placed |
-| Die area (outline goal) | at most 9.01 mm2 | 8.988 mm2, core held at 2,237.76 um, 55.97% at the start (the floorplan stops past 56.0%) | 8.988 mm2, core held at 2,237.76 um |
-| CI on a clean clone (`.ci/run`) | about 20 min | 7 passed in 17 min 48 s (commit 8190613, empty HOME under env -i, alone on the machine; the sign-off step 17.8 min, most of it mutants over the twelve runs and 24 extra-bench runs) | 6 passed in 5 min 7 s (commit 29a83dd, empty HOME under env -i) |
+| Coverage: lines / branches | 90% / 90% | 99.7% / 98.9% (99.4% / 98.6% by the design's own bench alone) | 99.5% / 98.7% |
+| Cells | about 81,000 planned, 162,000 ceiling | 90,640 synthesized, 122,191 placed | 81,286 synthesized, 101,858 placed |
+| Die area (outline goal) | at most 9.01 mm2 | 8.988 mm2, core held at 2,237.76 um, 56.2% at the start (the floorplan stops past 56.5%) | 8.988 mm2, core held at 2,237.76 um |
+| CI on a clean clone (`.ci/run`) | about 20 min | 7 passed in 31 min 38 s (commit 564e267, empty HOME under env -i, beside the kit's extra DRC rules, the power report and the views; the sign-off step 31.6 min, most of it mutants over the twelve runs and 27 extra-bench runs); **over** the 20 min aimed at | 6 passed in 5 min 7 s (commit 29a83dd, empty HOME under env -i) |
 
 ## What is closed and what is open
 
@@ -204,8 +206,8 @@ reading 0x00AA, and the fault stands as the sign-off's planted fault
 `without_mbist_fail_reset` (Atrium-PUD Design Review, row IR-13). The RTL
 is unchanged.
 
-Closed with the restorer's acquisition (commits 3fbfd79, 19d4b78 and
-becf293, runs r46, r47 and r49): a dip, a low start or an undershoot in a
+Closed with the restorer's acquisition (commits 3fbfd79, 19d4b78,
+becf293 and 4c1d4ec, runs r46, r47, r49 and r50): a dip, a low start or an undershoot in a
 stream's first window no longer sets the baseline, a pulse or its tail
 there no longer lifts it unless it rises by less than BLR_THRESHOLD over
 twelve samples (listed below), and a pulse that the ADC clips makes no
@@ -214,14 +216,19 @@ level (runs `blr_dip`, `blr_window`, `blr_level`, `blr_tail` and
 from a signal that then comes to rest, on the tail of a preamplifier
 pulse, on a clipped pulse, or on a low start or a dip that outlasts the
 window, and a step of the input's baseline, no longer blind a channel
-until a reset: a settled run reloads the baseline in any window 64
-samples after the signal has come to rest (runs `blr_tailstart`,
-`blr_clip` and `blr_settle`). Each run fails on the RTL before its repair;
-`blr_start`, `blr_shift` and `halt` pass as before. The restorer forms the
-sums of its step ahead of the selects, so its worst setup path keeps
-0.97 ns at slow, and the layout repairs setup to 0.7 ns on its own
-estimates and extraction: the worst setup slack at slow in func and mbist
-is 0.669 ns (r49), above the 0.576 ns of r46. The gates-open runs hold the four
+until a reset: a settled run reloads the baseline in any window (runs
+`blr_tailstart`, `blr_clip` and `blr_settle`). Below the baseline the run
+loads once the samples at rest outnumber the others by 64, so a train of
+pulses 34 to 60 samples apart no longer holds a baseline that lies above
+the signal (run `blr_train`); above it the run needs 256 samples in a row
+whose late block has not fallen from its early one, so neither a pile-up
+of 50 us preamplifier tails, nor a rising edge, nor a top held below full
+scale for up to 255 samples reloads it (runs `blr_pileup` and
+`blr_hold`). These three runs check every record against the pulses of
+their own stimulus, within 0.1 sample and 3% + 4 LSB. Each run fails on
+the RTL before its repair; `blr_start`, `blr_shift`, `halt` and every
+other run pass as before. The restorer forms the sums of its step ahead
+of the selects, so its worst setup path keeps 1.14 ns at slow (r50). The gates-open runs hold the four
 acquisition gates open, so the hold arm of the acquisition bank is tested.
 The ECO stage holds the link inputs to 0.35 ns of hold on the global
 route's estimate, which keeps `link_out_ready` above 0.1 ns at the
@@ -229,35 +236,41 @@ sign-off's extraction.
 
 Open, or known and listed:
 
-- Revision C passes the sign-off command (r49, with `--record`, not a
+- Revision C passes the sign-off command (r50, with `--record`, not a
   release run), but is not signed off by the project's rule, since the
   droop estimate fails, and is not released: its release run on a clean
   clone is still to be made.
-- The droop estimate on revision C (r49): worst tile 2,0 at 47.16%, whole
-  core 11.09%, 55 of 64 tiles over (R13-5); r48 gave 31.87% in tile 1,0
-  and 10.49%. Tile 2,0 holds 647 cells beside 117 decap cells (3.9 pF).
-  The budget stays listed as missed.
-- Setup at slow in func and mbist is 0.669 ns (r49), so the margin that
-  the specification's droop argument asks for (0.83 ns plus 0.07 ns of
-  static drop) is not there. The worst paths run from a channel's soft
-  reset register into the enables of its engine's clock gates; the
-  restorer's worst keeps 0.97 ns. The layout repairs setup to 0.7 ns on
-  its own estimates and extraction.
-- The floorplan starts at 55.97% (r49), 1,574 um2 of cells short of its
-  stop at 56.0% in the held core: a change that adds about 0.1% of the
-  cell area stops the floorplan.
-- The worst supply current density is 0.483 of half the limit (r49, a
-  Metal1 VDD rail at (1523.14, 2615.76)); it passes.
-- The sign-off's `rtl` check rests 744 of 48,025 compare points (the
+- Setup at slow in func and mbist is 0.614 ns on r50, below the 0.669 ns
+  of r49 that the mended restorer's layout was to keep, and below the
+  margin that the specification's droop argument asks for (0.83 ns plus
+  0.07 ns of static drop). The worst path runs from channel 0's soft
+  reset register through the clear arcs of its reset synchronizer and
+  sample FIFO into the enable of its shaper's clock gate, whose last gate
+  drives 41 fF at a slew of 0.55 ns; the ECO stage read it at 0.736 ns and
+  so repaired nothing, 0.12 ns more than the sign-off's extraction gives.
+  At the head of this checkout the ECO stage repairs setup to 0.82 ns on
+  its extraction (commit ebdea7d); that layout, r51, gives 0.672 ns in the
+  sign-off's slack check alone, and has not been signed off, nor its GDS
+  run through the kit's extra DRC rules. r50, the last finished layout,
+  is built by commit 3116f8a and holds the RTL of commit 4c1d4ec.
+- The droop estimate on revision C (r50): worst tile 1,0 at 30.81%, whole
+  core 11.36%, 58 of 64 tiles over (R13-5); r49 gave 47.16% in tile 2,0
+  and 11.09%. The budget stays listed as missed.
+- The floorplan starts at 56.2% (r50), about 15,600 um2 of cells short of
+  its stop at 56.5% in the held core.
+- The worst supply current density is 0.500 of half the limit (r50, a
+  Metal1 VDD rail at (672.82, 687.96)); it passes.
+- The sign-off's `rtl` check rests 747 of 48,277 compare points (the
   engines' phase and gain registers among them) on 20,000 random cycles
   rather than a proof. The routed netlist is proved equal to the RTL by the
-  equivalence checker (`make equiv-final`, 19 s on r49), with `scan_en` and
+  equivalence checker (`make equiv-final`, 32 s on r50), with `scan_en` and
   `test_mode` held low.
-- Two lockup latches of r49 follow spare flops (`spare_05_flop_adc_1`
-  ahead of `scan_lockup_6_1` and `spare_07_flop_adc_0` ahead of
-  `scan_lockup_7_1`). A metal change that takes one of these spares into
-  use with a live reset would put its latch on a crossing path again; such
-  a change should take another spare.
+- Four lockup latches of r50 follow spare flops (`spare_55_flop_link_1`
+  ahead of `scan_lockup_0_1`, `spare_48_flop_adc_1` ahead of
+  `scan_lockup_3_1`, `spare_03_flop_adc_1` ahead of `scan_lockup_6_1` and
+  `spare_06_flop_adc_1` ahead of `scan_lockup_7_1`). A metal change that
+  takes one of these spares into use with a live reset would put its latch
+  on a crossing path again; such a change should take another spare.
 - At a release the extra benches do not count for mutants, and the
   design's own twelve runs then catch 25 of 30 mutants, 83.3% against a
   bar of 85%, so a release run would fail `mutants` unless a survivor gets
@@ -266,14 +279,17 @@ Open, or known and listed:
   and of `saturated_windows`, which their gates make redundant, and the
   reset bypass cell's test-mode input in channel 1's `adc_clk` reset
   synchronizer, which no run exercises in test mode.
-- The design's bench takes at most twelve runs, so the twelve repair runs
+- The design's bench takes at most twelve runs, so the fifteen repair runs
   stand as an extra bench, which counts for coverage and mutants in CI but
   not at a release. The twelve runs alone do not reach the restorer's
-  level rule, and catch 18 of the 20 control mutants (90.0%, r49).
-- CI took 17.8 minutes on 8190613 alone on the machine, within the 20
-  aimed at, and 24.6 minutes on dde1516 beside the kit's extra DRC rules,
-  the power report and the views: the mutants repeat the twelve runs and
-  24 extra-bench runs, so the margin is small.
+  level rule, and catch 18 of the 20 control mutants (90.0%, r50).
+- CI took 31.6 minutes on 564e267 beside the kit's extra DRC rules, the
+  power report and the views, over the 20 aimed at: the mutants repeat the
+  twelve runs and 27 extra-bench runs, among them the 8,950 samples of
+  `blr_pileup`, and the sign-off's bench check notes that its runs took
+  70 s where 40 s keeps gatesim and mutants quick. CI was not run alone on
+  the machine this time (17.8 minutes on 8190613 before the three new
+  runs).
 - The restorer's acquisition leaves these weaknesses, each
   stated in the specification (section Baseline restorer) and seen in the
   model, not in a run of the bench unless named:
@@ -284,27 +300,38 @@ Open, or known and listed:
     BLR_SHIFT 6);
   - a stream that starts on a pulse follows its tail down by loads, which
     lag the tail, so the baseline can end the first window BLR_THRESHOLD
-    or more above the signal; a settled run reloads it 64 samples after
-    the tail has come to rest within BLR_THRESHOLD of one level, and the
-    pulses before that read low by the difference (run `blr_tailstart`:
+    or more above the signal; the settled run below the baseline reloads
+    it once the samples within BLR_THRESHOLD of one level outnumber the
+    others by 64, and the pulses before that read low by the difference
+    (run `blr_tailstart`:
     on the stream that starts 2 samples after a peak of 12,942 LSB the
     baseline lies within 3 LSB of the input's from stream sample 436 on,
     in the model);
-  - a signal that comes to rest BLR_THRESHOLD or more from the baseline
+  - a signal that comes to rest BLR_THRESHOLD or more above the baseline
     after the first window, or a level there that begins after stream
-    sample 116, is taken up only 64 samples after it has come to rest;
-    a pulse within those 64 samples starts the run again, so pulses less
-    than about 64 samples and their width apart keep the old baseline
-    until such a gap comes, and the pulses read against it;
-  - a signal BLR_THRESHOLD or more above the baseline that falls by less
-    than the noise over 64 samples, such as a sum of long tails at a
-    steady rate, or a pulse whose top stays within BLR_THRESHOLD of one
-    level for 64 samples below full scale, can be taken as a settled run
-    and load the baseline; a settled run below it later takes the
-    baseline back;
+    sample 116, such as the end of a low start or of a dip that outlasts
+    the window or a step up of the input's baseline, is taken up only
+    after 256 samples in a row within BLR_THRESHOLD of its level; a pulse
+    BLR_THRESHOLD or more above that level starts the run again, so pulses
+    less than about 256 samples apart keep the old baseline until such a
+    gap comes, and the pulses read against it;
+  - below the baseline the settled run needs 64 more samples at rest than
+    other samples, so pulses that fill half the samples or more hold it off;
+  - a decay slower than 16,384 samples (328 us), or a top held below full
+    scale for 256 samples or more, BLR_THRESHOLD or more above the
+    baseline, is taken as a settled run and loads the baseline, and noise
+    can pass the run's test on a tail whose late block lies only a little
+    further below its early one; the settled run below the baseline takes
+    the baseline back once the signal has fallen;
   - in the first window a rise of less than BLR_THRESHOLD over twelve
-    samples, or a tail that falls by less than the noise over four, is
-    taken as a level;
+    samples, a tail that falls by less than the noise over four, or a top
+    held below full scale for twelve samples is taken as a level; once
+    such a top has fallen, the settled run below the baseline reloads it
+    on the falling tail, above its final level, which it then follows at
+    the full BLR_SHIFT (in the model: a top of 15,000 LSB held for 50
+    samples from stream sample 30 leaves the baseline 279 LSB high after
+    its fall and 29 LSB high 300 samples later, under pulses 45 samples
+    apart);
   - once a sample has left the band, the first window averages at the full
     BLR_SHIFT, so a pulse early in the window leaves the baseline with the
     noise of the few samples before it for about 2^BLR_SHIFT samples;
