@@ -217,3 +217,9 @@ Follow-up steps on the same build
   empty HOME), beside the kit's extra DRC rules, the power report and the
   views: 7 passed in 31 min 38 s, the sign-off step 1,897 s, of which the
   mutants 1,896 s from its start, over the 20 minutes aimed at.
+- The kit's extra DRC rules on r50's GDS (``signoff run
+  signoff/extra/atrium.toml --only drc --out build/so-extra-drc -j 8``),
+  started beside the own checks, then with the trial, CI, the power report
+  and the views beside it, had given no verdict after 2 h 50 min, one rule
+  job of the extra deck still running, when the session had to end. They
+  are not run on r50; on r49's GDS they passed in 124 minutes.
