@@ -62,7 +62,7 @@ netlist of this run. Regenerating every case changed one record of
 ``blr_settle`` by 1 LSB.
 
 A study of the model's restorer alone, outside the repository, fed the
-issue's inputs with random pulse times and heights: 160 streams of
+faulty inputs with random pulse times and heights: 160 streams of
 piled-up 50 us tails (100 to 500 and 200 to 800 samples apart, with and
 without noise of 2 LSB), 80 with decays of 0.993 to 0.996 and a second
 pole of 0.50 to 0.65 at BLR_THRESHOLD 100 and BLR_SHIFT 4, and 100 held

@@ -14,11 +14,10 @@ The ECO stage now repairs setup to the earlier stages' margin plus
 0.12 ns, 0.82 ns on its extraction, still with no cell moves and the clock
 trees kept (``flow/eco.tcl``). In a copy of the checkout with r50's
 build, ``make layout THREADS=6`` ran the ECO stage and the GDS again (13
-minutes): 31 endpoints repaired by resizing 31 cells (28 up, 3 down), one
-hold buffer more, and 0.820 ns on the stage's extraction after the route::
+minutes). The router found 31 endpoints under the margin and resized 31
+cells (28 up, 3 down), and its hold repair added one buffer more; after
+the route the stage's extraction gave::
 
-    [INFO RSZ-0094] Found 31 endpoints with setup violations.
-    [INFO RSZ-0051] Resized 31 instances: 28 up, 0 up match, 3 down, 0 VT
     timing eco func_slow: setup WNS 0.820 TNS 0.000, hold WNS 0.268 TNS 0.000 ns
 
 The sign-off's slack check alone on that layout (``signoff run
