@@ -220,6 +220,8 @@ Follow-up steps on the same build
 - The kit's extra DRC rules on r50's GDS (``signoff run
   signoff/extra/atrium.toml --only drc --out build/so-extra-drc -j 8``),
   started beside the own checks, then with the trial, CI, the power report
-  and the views beside it, had given no verdict after 2 h 50 min, one rule
-  job of the extra deck still running, when the session had to end. They
-  are not run on r50; on r49's GDS they passed in 124 minutes.
+  and the views beside it: PASS in 10,289 s; the 987 Pad.fR markers where
+  the kit's bond pad meets its I/O cell are noted by the command and not
+  counted::
+
+      PASS  drc          3 of 3 items passed, 10289 s
